@@ -1,0 +1,692 @@
+LZC interface
+=============
+
+The ``lzc`` block compresses 64-byte flits from the protocol layer into a
+token stream for the PHY adapter, and rebuilds flits from the token stream
+that arrives from the far port. This document gives everything that can be
+seen at the block's ports and registers. You can verify the block from it
+without reading the RTL.
+
+Conventions
+-----------
+
+* A flit is 64 bytes, carried as four 16-byte beats. Beat ``b`` holds flit
+  bytes ``16b`` to ``16b+15``, and byte ``i`` of a beat is on data bits
+  ``8i+7:8i``.
+* A transfer on a valid/ready port happens at a rising ``core_clk`` edge
+  where both signals are high.
+* Positions are 16-bit history byte addresses that wrap at 65,536. All
+  arithmetic on positions and distances is modulo 2^16.
+* ``POSITIONS`` is 16. The rate below scales as ``64 / POSITIONS`` cycles
+  per flit if the parameter is changed.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.475 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pl_tx_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - transmit beat offered
+   * - ``pl_tx_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - transmit beat taken
+   * - ``pl_tx_data``
+     - in
+     - 128
+     - ``core_clk``
+     - transmit beat bytes
+   * - ``pl_tx_first``
+     - in
+     - 1
+     - ``core_clk``
+     - first beat of a flit
+   * - ``pl_tx_last``
+     - in
+     - 1
+     - ``core_clk``
+     - fourth beat of a flit
+   * - ``pl_rx_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - receive beat offered
+   * - ``pl_rx_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - receive beat taken
+   * - ``pl_rx_data``
+     - out
+     - 128
+     - ``core_clk``
+     - receive beat bytes
+   * - ``pl_rx_first``
+     - out
+     - 1
+     - ``core_clk``
+     - first beat of a flit
+   * - ``pl_rx_last``
+     - out
+     - 1
+     - ``core_clk``
+     - fourth beat of a flit
+   * - ``ll_tx_ack``
+     - in
+     - 1
+     - ``core_clk``
+     - one pulse frees the oldest outstanding flit
+   * - ``ll_tx_retry``
+     - in
+     - 1
+     - ``core_clk``
+     - one pulse starts a retry
+   * - ``phy_tx0_data``, ``phy_tx1_data``
+     - out
+     - 64
+     - ``tx_fclk0``, ``tx_fclk1``
+     - link beat bytes 0 to 7 and 8 to 15
+   * - ``phy_tx0_valid``, ``phy_tx1_valid``
+     - out
+     - 1
+     - ``tx_fclk0``, ``tx_fclk1``
+     - flit beat
+   * - ``phy_tx0_start``, ``phy_tx1_start``
+     - out
+     - 1
+     - ``tx_fclk0``, ``tx_fclk1``
+     - flit start or marker
+   * - ``tx_fclk0``, ``tx_fclk1``
+     - out
+     - 1
+     -
+     - forwarded clocks, ``core_clk`` inverted
+   * - ``phy_rx0_data``, ``phy_rx1_data``
+     - in
+     - 64
+     - ``rx_fclk0``, ``rx_fclk1``
+     - link beat bytes 0 to 7 and 8 to 15
+   * - ``phy_rx0_valid``, ``phy_rx1_valid``
+     - in
+     - 1
+     - ``rx_fclk0``, ``rx_fclk1``
+     - flit beat
+   * - ``phy_rx0_start``, ``phy_rx1_start``
+     - in
+     - 1
+     - ``rx_fclk0``, ``rx_fclk1``
+     - flit start or marker
+   * - ``rx_fclk0``, ``rx_fclk1``
+     - in
+     - 1
+     -
+     - receive clocks from the PHY, 1.475 GHz
+   * - ``rx0_rst_n``, ``rx1_rst_n``
+     - in
+     - 1
+     - async
+     - receive lane group resets, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 250 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - register ring reset, active low
+   * - ``ring_in``
+     - in
+     - 8
+     - ``ring_clk``
+     - ring symbols from the previous node
+   * - ``ring_out``
+     - out
+     - 8
+     - ``ring_clk``
+     - ring symbols to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     - every clock
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 20
+     - per chain
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - per chain
+     - scan chain outputs
+
+The receive clocks must come from the same reference as ``core_clk``. They may
+differ from it in phase, and that phase may wander, but not in frequency
+(see `Receive FIFOs`_).
+
+Transmit flits (``pl_tx``)
+--------------------------
+
+You offer a flit as four beats with ``pl_tx_first`` on the first and
+``pl_tx_last`` on the fourth. Beats of one flit need not be consecutive.
+The block frames flits by ``pl_tx_first`` and a count of four. A flit whose
+``pl_tx_last`` is not on its fourth beat, or which has ``pl_tx_first`` on
+another beat, sets the ``TX_FRAMING`` error flag. It is still framed by the
+count, so the beat with the misplaced ``pl_tx_first`` is taken as a later
+beat of the current flit.
+
+``pl_tx_ready`` is low
+
+* while the core reset is asserted, and for at most 4 cycles after its
+  synchronized release,
+* while 64 flits are outstanding (see `Retry`_),
+* for at most 8 cycles after a retry.
+
+``pl_tx_ready`` does not depend combinationally on ``pl_tx_valid``. It can
+be high in every cycle, so back-to-back flits are taken at one beat a
+cycle.
+
+After a core reset, beats are taken and discarded up to the first beat that
+has ``pl_tx_first`` high, which starts the first flit. So a flit cut by the
+reset is dropped, and a whole flit offered after the reset is sent.
+
+Transmit link (``phy_tx0``, ``phy_tx1``)
+-----------------------------------------
+
+The two lane groups carry the two halves of one 16-byte link beat, bytes 0
+to 7 on lane group 0 and bytes 8 to 15 on lane group 1. Every lane group
+signal is launched from ``core_clk`` and is centred on the rising edge of its
+forwarded clock, which is ``core_clk`` inverted. A link beat is one of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - ``valid`` 0/1
+     - ``start`` 0/1
+     - Data
+   * - idle
+     - 0 / 0
+     - 0 / 0
+     - zero
+   * - rewind marker
+     - 0 / 0
+     - 1 / 1
+     - bits 15:0 of each lane group carry the rewind position, the rest zero
+   * - first beat of a raw flit
+     - 1 / 1
+     - 1 / 0
+     - flit bytes 0 to 15
+   * - first beat of a compressed flit
+     - 1 / 1
+     - 0 / 1
+     - token stream bytes 0 to 15
+   * - later beat of a flit
+     - 1 / 1
+     - 0 / 0
+     - the next 16 bytes
+
+A raw flit is exactly four beats. A compressed flit is one to three beats,
+and its last beat is padded with zero bytes. Beats of one flit are sent in
+consecutive cycles. Flit starts are at least four cycles apart.
+
+A flit is sent compressed when ``CONTROL.COMPRESS`` is 1, ``CONTROL.RAW`` is
+0 and its token stream is 48 bytes or less. Otherwise it is sent raw.
+
+Token stream
+~~~~~~~~~~~~
+
+A compressed flit is a byte stream of four descriptors, one for each 16
+output bytes (one output beat) of the flit, in order. Each descriptor is
+followed by that output beat's literal bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptor
+     - Bytes
+     - Byte 0
+     - Byte 1
+     - Byte 2
+   * - literal
+     - 1
+     - ``0x00``
+     -
+     -
+   * - copy
+     - 3
+     - ``1 0 0 0 s[3:0]``
+     - ``0 d[10:8] (n-1)[3:0]``
+     - ``d[7:0]``
+   * - continued copy
+     - 2
+     - ``1 1 0 0 s[3:0]``
+     - ``0 0 0 0 (n-1)[3:0]``
+     -
+
+A copy fills output bytes ``s`` to ``s+n-1`` of the output beat from the
+history at distance ``d``: output byte at position ``q`` takes the byte at
+position ``q - d``. A continued copy uses the distance of the previous copy
+or continued copy of the same flit. The literal bytes follow the descriptor:
+16 of them for a literal descriptor, and otherwise the ``16 - n`` output
+bytes outside ``s`` to ``s+n-1``, in increasing order.
+
+A descriptor is malformed when
+
+* byte 0 is not one of the three forms above, or byte 1's unused bits are
+  not zero,
+* ``s + n`` is more than 16,
+* ``d`` is under 16 or over 1,967,
+* ``d`` is more than the number of bytes written since the last marker, so
+  that the source lies before the marker,
+* a continued copy has no earlier copy in the same flit, or
+* the stream needs more bytes than the flit's beats carry.
+
+The transmitter never sends a malformed descriptor. See
+`Receiving a malformed flit`_ for what the receiver does with one.
+
+Copy rule
+~~~~~~~~~
+
+The transmitter copies the byte at position ``q``, which is byte ``i`` of
+its beat (``i = q mod 16``), from position ``p = q - d`` only if
+
+* ``16 <= d``,
+* ``d <= 1952 + i``, and
+* ``d`` is at most the number of bytes written since the last marker or
+  reset.
+
+The bound ``1952 + i`` comes from the transmit pipeline, which reads a
+beat's sources six beats after that beat's own history write (see the
+plan). Every byte of a copy meets the rule, continued copies included, so a
+copy of distance ``d`` starts at byte ``s >= d - 1952``. The receiver checks
+only the wider bounds of `Token stream`_. You can check the rule at the
+link.
+
+Sizes
+~~~~~
+
+The transmitter finds a copy only where the 4-byte prefix at some byte has
+been seen before and its candidate-table entry survived, so the compressed
+size depends on the data and on the hash. The sizes below are targets that
+the testbench measures on its own data. Only the first is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data, with compression enabled and no retry or reset in between
+     - Sent as
+   * - a flit of random bytes that occur nowhere earlier
+     - raw, always
+   * - a flit of 64 equal bytes after a flit of the same bytes
+     - one beat
+   * - a flit that repeats the flit just before it
+     - compressed every time, and one beat in at least 9 of 10 flits
+   * - a flit whose bytes repeat with a period of 16 to 24, 64 or 1,024
+       bytes, with the pattern running since at least one period plus 64
+       bytes before the flit and after the last marker
+     - compressed in at least 9 of 10 flits
+
+Receive link (``phy_rx0``, ``phy_rx1``)
+---------------------------------------
+
+The receive link carries the same beats as the transmit link, from the far
+port's transmitter. Each lane group is captured on the rising edge of its own
+``rx_fclk``, where the PHY holds data valid from 200 ps before to 200 ps
+after that edge. Idle beats (``valid`` and ``start`` low) are not stored.
+
+Receive FIFOs
+~~~~~~~~~~~~~
+
+Each lane group writes its beats into its own 8-entry FIFO on its own clock.
+The core side reads both FIFOs together, one entry of each, and joins them
+into one link beat. Because the receive clocks are locked to ``core_clk`` in
+frequency, the FIFOs absorb only phase. They tolerate a phase difference of
+up to four cycles between the lane groups and ``core_clk``, from wherever it
+stood at the last reset. A FIFO that overflows anyway loses the beat, sets
+``RX_OVERFLOW0`` or ``RX_OVERFLOW1``, and is handled like a reset of its lane
+group (`Receive lane group reset`_).
+
+Lane alignment
+~~~~~~~~~~~~~~
+
+The two entries read together must be halves of one beat. A pair that is
+not (one half a marker and the other not, or ``valid`` or ``start`` unequal
+in a way the table above does not allow) sets ``RX_ALIGN``, cuts the flit in
+progress, and makes each lane group discard entries up to and including its
+own half of the next marker. Because a marker has ``start`` high and
+``valid`` low on each group, each group finds its own half without the
+other.
+
+Receive flits (``pl_rx``)
+-------------------------
+
+Receive flits come out as four beats with ``pl_rx_first`` on the first and
+``pl_rx_last`` on the fourth. ``pl_rx_valid`` stays high and the beat stays
+unchanged until it is taken. ``pl_rx_valid`` is low while the core reset is
+asserted.
+
+A flit can be cut: it then has ``pl_rx_first`` and fewer than four beats,
+and no ``pl_rx_last``. You must drop an unfinished flit when the next
+``pl_rx_first`` arrives. This happens only after a reset, an overflow, a lane
+misalignment or a malformed flit.
+
+The output buffer holds four flits. A flit whose first beat is decoded while
+fewer than four beat places are free is dropped whole, so a flit is never
+cut for lack of room. It counts in ``RX_DROPPED`` and sets ``RX_EGRESS``. The
+link layer recovers it by retry.
+
+Receive decoding
+~~~~~~~~~~~~~~~~
+
+After a core reset the receiver decodes nothing until a marker arrives. On a
+marker it takes the marker's position, from lane group 0 with its low six
+bits ignored, as the position of the next flit. It restarts its window
+there, so no copy may reach a byte written before the marker. Every flit
+then takes the next 64 positions, whether it was sent raw or compressed.
+
+A start beat while a flit is in progress cuts that flit, sets ``RX_MALFORMED``
+and makes the receiver discard everything up to the next marker.
+
+Receiving a malformed flit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a malformed descriptor the receiver stops the flit, so its remaining beats
+never appear on ``pl_rx`` and it has no ``pl_rx_last``. It sets
+``RX_MALFORMED``, counts the flit in ``RX_DROPPED``, and discards every beat
+up to the next marker, because its history no longer matches the
+transmitter's.
+
+Retry
+-----
+
+A flit is outstanding from the acceptance of its first beat until its
+acknowledge. The checkpoint table holds the position of each outstanding
+flit, at most 64. ``pl_tx_ready`` is low while 64 flits are outstanding.
+
+Each cycle with ``ll_tx_ack`` high frees the oldest outstanding flit. An
+acknowledge with no flit outstanding sets ``TX_ACK_UNDERFLOW`` and is
+otherwise ignored.
+
+In a cycle with ``ll_tx_retry`` high the transmitter
+
+#. applies an acknowledge of the same cycle first,
+#. takes the rewind point: the position of the oldest outstanding flit, or
+   the position of the next flit when none is outstanding,
+#. empties the checkpoint table; acknowledges after the retry refer only to
+   flits accepted after it,
+#. finishes the flit or marker now on the link, and discards every flit
+   behind it that has not started on the link,
+#. sets its write position to the rewind point,
+#. sends a marker with the rewind point, and then the flits accepted after
+   the retry, starting at the rewind point.
+
+The flit accepted in part, or offered with ``pl_tx_valid`` high, in the
+retry cycle is taken to its fourth beat and discarded. The next flit offered
+starts the replay. With no such flit, nothing is discarded. A retry that
+arrives before the marker of an earlier retry has been sent replaces it, so
+one marker goes out, with the later rewind point.
+
+The marker restarts the window on both sides, so the two histories never
+need to agree on anything older than the last marker. A receiver that
+decoded flits which the transmitter still counts as outstanding stays
+correct.
+
+After a core reset the checkpoint table is empty, the write position is 0,
+and the first thing sent on the link is a marker with position 0.
+
+Register ring
+-------------
+
+The register ring links the six ports' nodes in a daisy chain on
+``ring_clk``, 8 bits each way. Each node forwards every symbol from
+``ring_in`` to ``ring_out`` with one ``ring_clk`` cycle of delay. Symbol
+``0x00`` is idle. A packet is four consecutive symbols:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Bits
+   * - header
+     - ``1 R W h[4:0]``: ``R`` is 0 for a request and 1 for a response, ``W``
+       is 1 for a write, ``h`` is the hop count
+   * - address
+     - register address
+   * - data low
+     - bits 7:0
+   * - data high
+     - bits 15:8
+
+A node that receives a request with ``h`` not zero forwards it with ``h``
+less one. A request with ``h`` zero is for this node. The node performs the
+access and forwards a response in its place: the header with ``R`` set and
+``h`` zero, the same address, and the register's value after the access. A
+response is forwarded unchanged. A read request's data symbols are ignored.
+Packets need no gap between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - ``0x00``
+     - ``ID``
+     - read
+     - ``0x4C5A``
+     - block identifier
+   * - ``0x01``
+     - ``CONTROL``
+     - read, write
+     - ``0x0001``
+     - bit 0 ``COMPRESS``, bit 1 ``RAW``
+   * - ``0x02``
+     - ``ERROR``
+     - read, write 1 to clear
+     - ``0x0000``
+     - sticky error flags, below
+   * - ``0x03``
+     - ``TX_FLITS``
+     - read
+     - 0
+     - flits sent on the link
+   * - ``0x04``
+     - ``TX_COMPRESSED``
+     - read
+     - 0
+     - flits sent compressed
+   * - ``0x05``
+     - ``TX_RETRIES``
+     - read
+     - 0
+     - retries taken
+   * - ``0x06``
+     - ``RX_FLITS``
+     - read
+     - 0
+     - flits delivered whole on ``pl_rx``
+   * - ``0x07``
+     - ``RX_DROPPED``
+     - read
+     - 0
+     - flits dropped by the receiver
+   * - ``0x08``
+     - ``RX_MARKERS``
+     - read
+     - 0
+     - markers received
+
+Other addresses read 0 and ignore writes. Counters are 16 bits and wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ERROR`` bit
+     - Name
+     - Set by
+   * - 0
+     - ``TX_FRAMING``
+     - a transmit flit with ``pl_tx_first`` or ``pl_tx_last`` misplaced
+   * - 1
+     - ``TX_ACK_UNDERFLOW``
+     - an acknowledge with no flit outstanding
+   * - 2
+     - ``RX_MALFORMED``
+     - a malformed descriptor, or a start beat inside a flit
+   * - 3
+     - ``RX_OVERFLOW0``
+     - an overflow of lane group 0's FIFO
+   * - 4
+     - ``RX_OVERFLOW1``
+     - an overflow of lane group 1's FIFO
+   * - 5
+     - ``RX_ALIGN``
+     - a lane pair that is not one beat
+   * - 6
+     - ``RX_EGRESS``
+     - a flit dropped for lack of room in the output buffer
+
+``CONTROL``, the error flags and the counters live in the core. The ring
+node keeps a copy of the status that is refreshed by a handshake into the
+ring clock domain, so a read returns values at most 64 ``ring_clk`` cycles
+old. A write to ``CONTROL``, and the clear of a written ``ERROR`` bit, reach
+the core by a second handshake within 64 ``ring_clk`` cycles. When two
+writes to ``CONTROL`` follow each other closely, the core takes the later
+value, and may or may not see the earlier one for a while. A flag that is
+set in the core in the same handshake as its clear may stay set or be
+cleared. A change of ``CONTROL`` applies to flits whose first beat is
+accepted after it reaches the core.
+
+Resets
+------
+
+Each clock domain has its own asynchronous active-low reset. Assertion and
+release are both synchronized to the domain's clock by two flops, so
+outputs change only after a clock edge. ``test_mode`` bypasses the
+synchronizers. The clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Other domains see
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - the transmit pipeline, checkpoint table and write position; the
+       receive decoder, copy engine and output buffer; the core's
+       ``CONTROL``, flags and counters. Both receive FIFOs are emptied by
+       moving their read pointers to the write pointers.
+     - the link goes idle, then carries a marker with position 0; the ring
+       node reads reset values, and sends ``CONTROL`` again so that the
+       core takes the ring's value
+   * - ``rx0_rst_n``, ``rx1_rst_n``
+     - 16 cycles of both ``rx_fclkN`` and ``core_clk``
+     - that lane group's capture registers and FIFO write side. The reset is
+       also synchronized into ``core_clk``, where, while it is asserted, reads
+       of both FIFOs stop, that FIFO's read pointer returns to zero and the
+       other FIFO is emptied.
+     - a flit in progress on ``pl_rx`` is cut; both lane groups then discard
+       entries up to their own halves of the next marker
+   * - ``ring_rst_n``
+     - 16 ``ring_clk`` cycles
+     - the ring node, its copy of ``CONTROL`` (back to its reset value) and
+       its status copy; ``ring_out`` is idle
+     - a packet passing through the node is lost; the core takes the reset
+       value of ``CONTROL`` by the next handshake
+
+No port accepts a transfer while the logic behind it is in reset:
+``pl_tx_ready`` and ``pl_rx_valid`` are low, acknowledges and retries are
+ignored, and the transmit link is idle. The forwarded clocks keep running.
+
+Rate and latency
+----------------
+
+Each direction sustains one flit every four cycles on any data, with
+``pl_rx_ready`` held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - From
+     - To
+     - Cycles
+   * - transmit
+     - edge that accepts a flit's first beat, with the beats back to back and
+       the link idle
+     - edge after which the flit's first link beat is at the pins
+     - at most 17
+   * - receive
+     - ``rx_fclk`` edge that captures a flit's first beat
+     - ``core_clk`` edge after which its first beat is on ``pl_rx``
+     - at most 12
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a candidate-table row read and written in one cycle
+     - the read data is not used; a probe of the entry being written takes
+       the inserted entry, and a probe of the other entry of that row finds
+       no candidate
+   * - a transmit history slot read and written in one cycle
+     - cannot happen for a copy that meets the copy rule
+   * - a receive history word read and written in one cycle
+     - cannot happen: the two most recent output beats are taken from
+       registers, never from the history
+   * - an acknowledge and a retry in one cycle
+     - the acknowledge is applied first
+   * - a retry during a flit on the link
+     - the flit is finished, then the marker is sent
+   * - a retry during a marker
+     - the marker is finished, then a new marker with the new rewind point
+   * - two retries before the first marker goes out
+     - one marker, with the later rewind point
+   * - a retry with 64 flits outstanding
+     - the table is emptied, so the replay is accepted
+   * - ``pl_rx_ready`` low past the output buffer
+     - whole flits are dropped and counted
+   * - a receive FIFO overflow
+     - as a reset of that lane group, with its flag set
+   * - a malformed descriptor
+     - the flit is cut and dropped, and the receiver waits for a marker
+   * - a start beat inside a flit
+     - as a malformed descriptor
+   * - two ``CONTROL`` writes close together
+     - the later value wins; the order in which the core sees them is free

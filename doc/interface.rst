@@ -323,9 +323,11 @@ its beat (``i = q mod 16``), from position ``p = q - d`` only if
 * ``d`` is at most the number of bytes written since the last marker or
   reset.
 
-The bound ``1952 + i`` comes from the transmit pipeline, which reads a
-beat's sources six beats after that beat's own history write (see the
-plan). Every byte of a copy meets the rule, continued copies included, so a
+The bound ``1952 + i`` comes from the transmit pipeline. A beat's sources
+are read five cycles after the beat's own history write, and by then the
+five beats behind it have been written, the last of them in the read cycle
+itself, so six beats of the 2,048-byte history are newer than the oldest
+byte that can still be read (see the plan). Every byte of a copy meets the rule, continued copies included, so a
 copy of distance ``d`` starts at byte ``s >= d - 1952``. The receiver checks
 only the wider bounds of `Token stream`_. You can check the rule at the
 link.
@@ -372,7 +374,7 @@ frequency, the FIFOs absorb only phase. They tolerate a phase difference of
 up to four cycles between the lane groups and ``core_clk``, from wherever it
 stood at the last reset. A FIFO that overflows anyway loses the beat, sets
 ``RX_OVERFLOW0`` or ``RX_OVERFLOW1``, and is handled like a reset of its lane
-group (`Receive lane group reset`_).
+group (see `Resets`_).
 
 Lane alignment
 ~~~~~~~~~~~~~~

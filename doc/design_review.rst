@@ -1,0 +1,237 @@
+LZC design review
+=================
+
+The plan was reviewed before any design work by reviewers who had only the
+statement of work and the plan. They worked concrete cases through it and
+reported only faults that they could show. The findings fall into ordinary
+operation (O), limits, errors and mode changes (L) and budgets (B). A second
+review of the plan against the statement of work added six cases (S). Every
+fix below is in the plan (doc/plan.rst) and the interface specification
+(doc/interface.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - A candidate 1,984 bytes back passed the distance test, but newer
+       beats had rewritten its history slot before the read at +6. The
+       transmitter compared against the new bytes and the receiver copied
+       the old ones, so a flit arrived wrong with no error.
+     - serious
+     - Copy rule ``d <= 1952 + i``, which is 2 KB less the six beats
+       written between a beat's own write and its read. It is derived again
+       whenever the pipeline changes.
+     - ``test=window`` (sources 1,940 to 2,048 bytes back whose old and new
+       bytes differ), pipeline model
+   * - O2
+     - A probe at byte 13 found a forwarded insert at the previous beat's
+       base. Its lower bound was taken from the beat's write position, so it
+       passed with a distance of 13, which the format cannot carry.
+     - serious
+     - Lower bound ``16 <= q - p`` on the probe's own position.
+     - ``test=window`` (zero flit after a nonzero flit), the bench's copy
+       check on every loopback run, pipeline model
+   * - O3
+     - Beat ``k + 1`` chose its candidates before beat ``k``'s compare was
+       known, and one 16-byte read covers only part of the next beat. A
+       flit with a period of 17 bytes took three link beats instead of one.
+     - serious
+     - Speculative continuation of the previous beat's first-ranked
+       candidate, 24 bytes from two copies, kept only when the previous
+       compare reached byte 15.
+     - ``test=sizes``
+   * - O4
+     - A receive clock 100 ppm fast overflows the 8-deep FIFO after tens of
+       thousands of beats of raw traffic, because the receiver cannot slow
+       the far transmitter.
+     - serious
+     - The receive clocks share ``core_clk``'s reference and differ only in
+       phase, as the integration notes require. An overflow is handled like
+       a reset of its lane group.
+     - ``test=rx_faults`` (forced overflow, drifting phase),
+       ``test=workload`` (drifting phase)
+   * - L1
+     - With flit 10 acknowledged at the receiver but not yet at the
+       transmitter, the transmitter rewound to 640 and the receiver to 704,
+       and the first replayed copy read different bytes on the two sides. A
+       corrupted marker or a reset of one chip had no recovery.
+     - serious
+     - Every marker restarts the window and the receiver takes the
+       marker's position. ``ll_rx_ack`` is removed. An acknowledge in the
+       cycle of a retry is applied first.
+     - ``test=retry`` (acknowledge in flight and in the same cycle,
+       corrupted marker), message model
+   * - L2
+     - After a rewind from 1,344 to 1,024, a zero entry written at 1,328
+       passed the window test. At the 16-bit wrap a high-water mark either
+       admitted overwritten slots or rejected nearly every candidate.
+     - serious
+     - Distances modulo 2^16, bounded by the bytes written since the last
+       marker or reset. No high-water mark.
+     - ``test=retry`` (zero flits behind the rewind point), ``test=window``
+       (over 1,024 flits, so positions wrap), pipeline model
+   * - L3
+     - A reset of one receive lane group cleared its Gray write pointer in
+       one step. The core saw up to 11 entries in an 8-deep FIFO, the other
+       group overflowed, and neither group could find a marker alone.
+     - serious
+     - Receive resets are synchronized into ``core_clk``, where reads of both
+       FIFOs are held, that FIFO's read pointer is reset and the other is
+       flushed. A marker has start high and valid low on each group.
+     - ``test=reset_rx``
+   * - L4
+     - With ``pl_tx_valid`` and ``pl_tx_ready`` high when ``core_rst_n``
+       fell, the sender counted a beat that the ingress dropped, and the
+       next flit had three beats.
+     - serious
+     - First fixed by gating the handshakes with the asynchronously
+       asserted reset and discarding through the next ``pl_tx_last``. Now
+       handled by synchronized assertion (S6) and ``pl_tx_first`` framing
+       (S4).
+     - ``test=reset_core``
+   * - B1
+     - The receive history address (descriptor select, position less
+       distance, row of each bank) took 17 gate levels, about 623 ps, in the
+       parse cycle, against 468 ps to a macro pin.
+     - serious
+     - Own address stage. The first beat is out in cycle 11, or 12 when the
+       first descriptor straddles two link beats.
+     - placed and routed timing at SS (runs/), ``rx_latency_cycles`` of
+       ``test=workload``
+   * - B2
+     - Transmit stage +4 needed 12 levels and +5 needed 15 levels plus
+       wire, 112 ps short at LVT, while +3 had slack.
+     - serious
+     - Bank and half selection moved into the table-read cycle, and the
+       first levels of the lowest-position search into +4. Latency
+       unchanged.
+     - placed and routed timing of the candidate path at SS (runs/)
+   * - B3
+     - The token-start carry loop was about 17 levels and closed only at
+       SLVT.
+     - minor
+     - The segment choice is precomputed for each carry value in +8 and the
+       carry closes in +9. The first link beat moves to cycle 16.
+     - routed timing of the loop (runs/), ``tx_latency_cycles`` of
+       ``test=workload``
+   * - B4
+     - Macro hold is 55 ps with the derate against about 33 ps of clock to
+       output at FF, so about 490 write nets need about three buffers each,
+       which the estimate left out.
+     - minor
+     - 1,500 to 5,000 hold buffers counted in the cell estimate and the
+       outline, placed on each net before its fan-out.
+     - buffer count and FF hold of the first routed run (runs/)
+   * - B5
+     - Every flit takes 64 positions, so the 64-entry checkpoint table holds
+       what a counter would.
+     - minor
+     - No change, because the statement of work asks for a checkpoint table
+       of the outstanding flits' positions. The specification states what it
+       holds.
+     - ``test=retry`` (the rewind point of every marker)
+   * - S1
+     - A prefix at byte 13 is hashed a cycle late, so its candidate is read
+       in cycle +7, when the write of position 4,192 reuses the slot of
+       2,144. The rule still admitted ``d`` up to 1,952 + 13 for it.
+     - serious
+     - The rule applies to each compared byte with its index in the beat
+       being compared. Prefixes that cross a beat are compared against the
+       next beat's bytes. Continuations follow the same rule.
+     - ``test=window``, pipeline model
+   * - S2
+     - A retry did not free the checkpoint table. After a reset of the far
+       side the table was full, no replayed flit could be accepted and the
+       link hung.
+     - serious
+     - A retry empties the table, and later acknowledges refer only to
+       flits accepted after it.
+     - ``test=retry`` (64 outstanding), message model
+   * - S3
+     - A core reset in mid-flit left the first beats of a flit on
+       ``pl_rx`` with nothing to mark where the next flit began, so the
+       protocol layer joined two flits.
+     - serious
+     - New output ``pl_rx_first``. The protocol layer drops an unfinished
+       flit at the next ``pl_rx_first``.
+     - ``test=reset_core``, ``test=reset_rx``
+   * - S4
+     - After a reset the transmitter discarded up to and including the next
+       ``pl_tx_last``. When the reset fell between flits, the first complete
+       flit was accepted and thrown away.
+     - serious
+     - New input ``pl_tx_first``. After a reset only the beats before the
+       next ``pl_tx_first`` are discarded.
+     - ``test=reset_core``
+   * - S5
+     - At a retry the boundary between old and replayed beats on ``pl_tx``
+       was undefined, so a flit could be cut or duplicated.
+     - serious
+     - The flit accepted in part, or offered, in the retry cycle is
+       completed and discarded through its fourth beat. The next flit starts
+       the replay.
+     - ``test=retry``
+   * - S6
+     - The asynchronous reset edge drove ``pl_tx_ready`` and ``pl_rx_valid``
+       combinationally into the neighbours' running domain, so a transfer
+       could be seen by one side only.
+     - serious
+     - The reset's assertion is synchronized too, by two flops, and both the
+       handshake gating and the core logic use the registered reset. Its
+       delay is counted in the minimum reset length.
+     - ``test=reset_core``
+
+The bench runs are selected by the plusarg ``+test``. The message model and
+the pipeline model run with ``make model`` (doc/models.rst). Timing findings
+are covered by the placed and routed timing runs at SS, recorded in runs/,
+and by the bench's latency figures. The routed runs need the layout beyond
+placement, which is not built yet, so B1 to B4 are open until it is.
+
+The first review also worked through these cases and found them sound: the
+transmit latency, the receive three-word read, the forwarding of the two
+latest receive beats, bursts of short compressed flits, the transmit pin
+window (29 ps setup and 41 ps hold margin), receive capture, the 210 x 140 um
+outline with its macro rows and pin pitch, and ``core_clk`` insertion with
+LVT clock cells.
+
+Changes after the second review
+-------------------------------
+
+The fixes of the second review changed the architecture:
+
+* two new ports, ``pl_tx_first`` and ``pl_rx_first``,
+* synchronous assertion of every reset, through the same two flops as its
+  release,
+* the checkpoint table emptied on a retry,
+* a defined retry boundary at ``pl_tx``,
+* the distance rule applied per compared byte.
+
+These changes were reviewed by the same method, with the statement of work,
+the plan and the specification. The cases worked through were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a retry with 64 flits outstanding and ``pl_tx_ready`` low
+     - the table is emptied, the marker carries the oldest position,
+       ``pl_tx_ready`` returns within 8 cycles and the replay is allocated
+       afresh, so no deadlock remains
+   * - a core reset between flits, after one flit's ``pl_tx_last``
+     - nothing is discarded, and the next flit, with ``pl_tx_first``, is
+       sent whole after the marker with position 0
+   * - a core reset after two beats of a flit on ``pl_rx``
+     - ``pl_rx_valid`` stays low through the reset, the receiver waits for
+       a marker, and the next flit starts with ``pl_rx_first``, at which the
+       protocol layer drops the two beats
+   * - a prefix at byte 13 read in cycle +7
+     - its compare is against the next beat, whose bound holds with that
+       beat's own byte index, and the slot reused in that cycle is never
+       admitted

@@ -1,0 +1,767 @@
+LZC design plan
+===============
+
+``lzc`` is the link compression engine of one chip-to-chip port. It takes
+64-byte flits from the protocol layer on the north edge, compresses each one
+into literal and copy tokens against a 2 KB history, and sends it to the PHY
+adapter on two 64-bit lane groups on the south edge. The receive path rebuilds
+flits from the far port's token stream against a mirrored history, and a
+retry rewinds both histories to the last acknowledged flit. The block is one
+flat level on ASAP7 (top module ``lzc``) with about 82,000 cells and 20
+register-file macros, and it runs at 1.475 GHz (0.6779 ns) at SS, 0.63 V and
+100 C.
+
+Everything that can be seen at the ports and registers is specified in the
+interface specification (doc/interface.rst). This plan is the design behind
+it, with its floorplan and clocking, and it does not repeat the link format,
+the token encoding or the register map.
+
+Sizing
+------
+
+The top parameter ``POSITIONS`` is the number of byte positions that the
+transmit path hashes, probes and verifies in one cycle. The design point is
+16, so the transmit path takes one 16-byte beat a cycle and one flit every
+four cycles. The transmit rate scales as ``64 / POSITIONS`` cycles per flit.
+The macros, the history sizes, the interface widths and the receive path do
+not change with it. The README gives the rate for the value that was built.
+Every cycle count in this plan is for ``POSITIONS`` = 16. A smaller value
+spreads a beat over several cycles, so the transmit latency and the distance
+bound below must then be derived again.
+
+Units
+-----
+
+Each unit is one module and one instance of the top, named ``u_`` and the
+module name (with the lane group number where there are two). Core units run
+on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Work
+   * - ``tx_ingress``
+     - core
+     - ``pl_tx`` handshake, framing by ``pl_tx_first`` and a count of four,
+       discard after a reset and at a retry, write position, window base,
+       epoch, checkpoint allocation
+   * - ``tx_hash``
+     - core
+     - history write of the beat, hash of 16 prefixes
+   * - ``tx_probe``
+     - core
+     - bank arbitration of probes and inserts, compare with the inserts not
+       yet readable
+   * - ``cand_table``
+     - core
+     - eight table banks, bank and half selection
+   * - ``tx_candidate``
+     - core
+     - check compare, forwarded inserts, copy rule, lowest-position search,
+       history addresses
+   * - ``tx_history``
+     - core
+     - four history copies
+   * - ``tx_verify``
+     - core
+     - byte compare into match vectors
+   * - ``tx_packer``
+     - core
+     - copy segment choice, token-start carry, token stream, raw or compressed
+   * - ``tx_lanes``
+     - core
+     - output queue, markers, lane registers, forwarded clocks
+   * - ``tx_checkpoint``
+     - core
+     - checkpoint table, acknowledges, retry
+   * - ``rx_capture0``, ``rx_capture1``
+     - ``rx_fclkN``
+     - capture registers at the pins
+   * - ``rx_fifo0``, ``rx_fifo1``
+     - ``rx_fclkN`` and core
+     - 8-entry FIFO with Gray pointers, overflow detection
+   * - ``rx_merge``
+     - core
+     - joins the lane groups, alignment, marker search, receive reset
+       handling
+   * - ``rx_parser``
+     - core
+     - descriptor decode, carry of the next descriptor start
+   * - ``rx_copy``
+     - core
+     - source address, three-word read, rotate and merge, forwarding of the
+       two latest output beats
+   * - ``rx_history``
+     - core
+     - four interleaved history banks
+   * - ``rx_egress``
+     - core
+     - history write, four-flit output buffer, ``pl_rx`` handshake
+   * - ``ring_node``
+     - ``ring_clk``
+     - ring packets, copies of the registers
+   * - ``core_regs``
+     - core
+     - ``CONTROL``, error flags, counters, handshakes with the ring node
+
+SRAMs, clock gates, the clock inverters and synchronizers are instantiated
+only through their wrappers (``sram_128x64``, ``sram_64x64``,
+``clock_gate``, ``clock_inverter``, ``synchronizer`` and ``reset_sync``).
+
+Transmit pipeline
+-----------------
+
+Cycles count from the edge that takes a beat into the ingress register. Every
+beat goes through the match engine (``tx_hash`` to ``tx_verify``) in exactly
+seven cycles, and the engine never stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ``tx_ingress``
+     - beat registered with its position, flags, compression choice and
+       epoch
+   * - +1
+     - ``tx_hash``
+     - beat written into all four history copies, and the prefixes at
+       positions ``pos - 3`` to ``pos + 12`` hashed into bank, row, half and
+       a 16-bit check
+   * - +2
+     - ``tx_probe``
+     - one probe and one insert per bank (lowest position wins each), table
+       read issued, probes compared with the inserts of the window ahead,
+       which are written in this cycle
+   * - +3
+     - ``cand_table``
+     - table data steered by bank and half to each position, this window's
+       inserts written
+   * - +4
+     - ``tx_candidate``
+     - check compare, forwarded inserts substituted, copy rule, first levels
+       of the lowest-position search
+   * - +5
+     - ``tx_candidate``
+     - up to four candidates chosen, history addresses registered
+   * - +6
+     - ``tx_history``
+     - history read, 16 bytes from each copy
+   * - +7
+     - ``tx_verify``
+     - byte compare into one 16-bit match vector per candidate
+   * - +8
+     - ``tx_packer``
+     - copy segment chosen for each value of the carry
+   * - +9
+     - ``tx_packer``
+     - carry closed, descriptor and literals appended
+   * - +10
+     - ``tx_packer``
+     - at the fourth beat, length known and raw or compressed chosen
+   * - +11 to +13
+     - ``tx_lanes``
+     - output queue and lane registers, first link beat at the pins
+
+With beats back to back the last beat of a flit is taken in cycle 3. A flit
+cannot leave before its last beat is packed, because raw or compressed is
+chosen per flit. Its first link beat is therefore at the pins after the edge
+of cycle 3 + 13 = 16, against the bound of 17.
+
+The prefixes of the last three bytes of a beat run into the next beat, so
+they are hashed and probed with that beat. They are joined to it only when
+its position follows by 16, so a position jump at a retry is never probed
+across. The candidates they find are compared against the next beat's bytes.
+
+Each history copy returns 16 bytes from an 8-byte boundary, so a new
+candidate is verified for at least 9 bytes from its probe. A match that
+reaches the end of its beat continues through a speculative continuation of
+the previous beat's first-ranked candidate at the same distance. It is
+chosen before the previous compare is known, reads 24 bytes from two copies
+so that it covers the whole beat at any alignment, and is kept only when the
+previous compare reached byte 15. The other copies take new candidates, so
+each cycle verifies four new candidates, or two and the continuation.
+
+The block has two one-cycle loops. The forwarding of inserts into the probes
+of the next window closes in +2, and the token-start carry closes in +9
+because the choice for each carry value is ready from +8. Both must close as
+they stand, and they may use SLVT cells.
+
+Every beat carries a 2-bit epoch. At a retry the epoch changes, and the
+packer drops the beats of an older epoch that are still in the engine.
+
+Candidate table and histories
+-----------------------------
+
+Word ``w`` below is ``(position / 8) mod 256``, one 8-byte word of a 2 KB
+history.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Organisation
+     - Read
+     - Write
+   * - candidate table
+     - 2,048 entries of ``{position[15:0], check[15:0]}`` in eight banks of
+       one 128x64 macro, two entries a row
+     - one probe per bank a cycle
+     - one insert per bank a cycle, by half-row mask, one cycle after the
+       probes of the same window
+   * - transmit history
+     - four copies of 2 KB, each two 128x64 macros for the even and odd
+       words (word ``w`` in macro ``w mod 2``, row ``w / 2``)
+     - 16 bytes from any 8-byte boundary per copy
+     - every beat into all four copies at +1
+   * - receive history
+     - 2 KB in four 64x64 macros (word ``w`` in bank ``w mod 4``, row
+       ``w / 4``)
+     - three consecutive words from three banks, so any 16-byte string is
+       one read
+     - each output beat into two banks
+
+The hash of a 4-byte prefix into bank, row, half and check is chosen in
+``tx_hash`` and is not part of the specification. A probe whose check
+matches becomes a candidate at distance ``d = q - p`` modulo 2^16. A row that
+is read and written in the same cycle is never trusted. The forwarded insert
+replaces the entry when it is the same entry, and otherwise the probe finds
+nothing.
+
+Distances are taken modulo 2^16 and bounded by the bytes written since the
+last marker or reset, so stale, aliased, never-written and rewound entries
+all fail the copy rule and cost only a wasted read.
+
+Distance bound
+~~~~~~~~~~~~~~
+
+The copy rule limits a copied byte ``i`` of its beat to ``d <= 1952 + i``. The
+figure comes from the transmit history, which is 2,048 bytes per copy and is
+written by later beats while a beat waits for its candidates' read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - beat ``k`` at position ``P`` written into the history
+     - cycle +1
+   * - its candidates read
+     - cycle +6
+   * - beats written from +1 to +6, the read cycle counted (``k`` to
+       ``k + 5``)
+     - 6 x 16 = 96 bytes, newest ``P + 95``
+   * - oldest position still held
+     - ``P + 96 - 2048 = P - 1952``
+   * - bound for byte ``i`` at ``q = P + i``
+     - ``d <= 1952 + i``
+
+The write in the read cycle is counted because a macro row read and written
+in one cycle returns unknown data.
+
+The bound is applied to each compared byte, with the index of that byte in
+its own beat. A prefix at bytes 13 to 15 of beat ``k`` is probed with beat
+``k + 1``, and its candidate is read in cycle +7 of beat ``k``, while beat
+``k + 6`` is written. That read is the +6 read of beat ``k + 1``, and the
+candidate is compared against the bytes of beat ``k + 1``, so the bound of
+beat ``k + 1`` applies. Taking the index of the prefix's own byte admitted a
+source that had just been overwritten. With beat ``k`` at 4,096, a prefix at
+byte 13 (``q`` = 4,109) could take ``d`` = 1,965 from position 2,144, whose
+slot the write of position 4,192 reuses in that cycle. Continuations follow
+the same rule, so a copy of distance ``d`` starts at byte ``d - 1952`` or
+later. If you change the pipeline, derive the bound again.
+
+Receive pipeline
+----------------
+
+Cycles count from the ``rx_fclk`` edge that captures a flit's first beat, in
+``core_clk`` cycles, with one cycle allowed for the phase of the crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0 to 1
+     - ``rx_captureN``, ``rx_fifoN``
+     - capture at the pins on ``rx_fclkN``, FIFO write
+   * - 2 to 4
+     - ``rx_merge``
+     - write pointer synchronized in two stages, both FIFOs read together
+       into one link beat
+   * - 5
+     - ``rx_parser``
+     - descriptor of the next 16 output bytes found in a byte window, carry
+       of the next descriptor start
+   * - 6
+     - ``rx_copy``
+     - source position and row address of each bank
+   * - 7
+     - ``rx_copy``
+     - history read of three consecutive words from three banks
+   * - 8
+     - ``rx_copy``
+     - rotate, literals merged, the two latest output beats forwarded
+   * - 9 to 10
+     - ``rx_egress``
+     - history write, output buffer, ``pl_rx`` registers
+
+The first beat is on ``pl_rx`` after the edge of cycle 11, or of cycle 12
+when the first descriptor and its literals straddle two link beats. The bound
+is 12, so the receive path has no spare cycle and any stage added to it must
+be paid for elsewhere. The two latest output beats come from registers
+because they may not be in the history yet.
+
+``rx_egress`` holds four flits (16 beats). A flit whose first beat finds
+fewer than four free places is dropped whole and counted, and the link layer
+recovers it by retry.
+
+Receive FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+The receive clocks are locked to ``core_clk`` in frequency, so the FIFOs
+absorb only phase. At one beat a cycle an entry is read about three cycles
+after it is written (write, two synchronizer stages, read), so about four of
+the eight entries are in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - depth
+     - 8 entries
+   * - in use at full rate
+     - about 4
+   * - phase that the receive clock may gain on ``core_clk`` from an even
+       start
+     - about 4 cycles (2.7 ns)
+
+A receive clock that falls behind only empties its FIFO and leaves bubbles.
+One that gains more than about four cycles overflows it, and the overflow is
+handled like a reset of that lane group. A frequency offset would overflow a
+FIFO of any depth on sustained raw traffic, because the receiver cannot slow
+the far transmitter.
+
+Retry and rewind
+----------------
+
+``tx_checkpoint`` holds the position of each outstanding flit, at most 64, as
+a FIFO in flops. The ingress allocates an entry at each first beat it keeps,
+an acknowledge frees the oldest, and ``pl_tx_ready`` falls while all 64 are
+in use. Every flit takes 64 positions, so the table holds what a counter
+would. It stays because the statement of work asks for a checkpoint table of
+the outstanding flits' positions.
+
+On ``ll_tx_retry`` the design does the following in one cycle:
+
+#. applies an acknowledge of the same cycle first,
+#. takes the rewind point from the oldest entry, or the ingress write
+   position when the table is empty,
+#. empties the table, so that later acknowledges count only flits accepted
+   after the retry and a full table can never block the replay,
+#. steps the epoch, so that the packer drops every beat still in the engine,
+#. sends the rewind point to ``tx_ingress``, which sets its write position
+   and window base, and to ``tx_lanes``, which finishes the beats on the
+   wire, drops every queued flit that has not started and sends the marker.
+
+The ingress completes and discards the flit accepted in part, or offered,
+in the retry cycle through its fourth beat. The next flit starts the replay.
+
+The marker restarts the window on both sides, and the receiver takes the
+marker's position as its own. The two histories never need to agree on
+anything older than the last marker, so the receiver needs no acknowledge
+count of its own.
+
+Resets, scan and clock gating
+-----------------------------
+
+Each clock domain has an asynchronous reset port that passes through its own
+``reset_sync``, two flops that synchronize both assertion and release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Clock
+     - From
+   * - ``u_core_reset``
+     - ``core_clk``
+     - ``core_rst_n``
+   * - ``u_rx0_reset``, ``u_rx1_reset``
+     - ``rx_fclk0``, ``rx_fclk1``
+     - ``rx0_rst_n``, ``rx1_rst_n``
+   * - ``u_rx0_reset_core``, ``u_rx1_reset_core``
+     - ``core_clk``
+     - ``rx0_rst_n``, ``rx1_rst_n``
+   * - ``u_ring_reset``
+     - ``ring_clk``
+     - ``ring_rst_n``
+
+Registers take the synchronized reset synchronously, because the ASAP7 scan
+flops have no reset pin. The gating of ``pl_tx_ready`` and ``pl_rx_valid``
+uses the same registered reset as the logic behind them, so no output
+changes at the reset pin's edge and no transfer is seen by one side only.
+Beats are taken normally until the synchronized reset arrives, two cycles
+after the pin. A flit that the reset cuts is lost, and after the reset the
+ingress discards beats until the next ``pl_tx_first``, so the first whole
+flit is sent. The minimum reset lengths of the specification include the two
+cycles of the synchronizer. ``test_mode`` bypasses the synchronizers.
+
+There are 20 scan chains, each in one clock domain: 17 on ``core_clk`` and
+one each on ``rx_fclk0``, ``rx_fclk1`` and ``ring_clk``. The flops are
+swapped for scan flops after the floorplan and stitched by location after a
+first global placement. The reset synchronizer flops stay off the chains,
+and no chain ends on the first stage of a synchronizer. Shift runs at 250 MHz
+on every clock pin with ``scan_en`` = 1.
+
+Clock gates (``ICGx1`` in ``clock_gate``) sit on the history and table write
+data registers and the wide pipeline registers. Their test enable is
+``scan_en``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Instances
+     - Macro
+     - Count
+     - Size (um)
+   * - candidate table, eight banks
+     - ``u_cand_table.g_bank[b].u_ram``
+     - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.6
+   * - transmit history, four copies of even and odd words
+     - ``u_tx_history.g_copy[c].g_half[h].u_ram``
+     - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.6
+   * - receive history, four interleaved banks
+     - ``u_rx_history.g_bank[b].u_ram``
+     - ``fakeregfile_64x64``
+     - 4
+     - 8.36 x 28.0
+
+The macros have typical views only. They are timed with a 10% derate in place
+of the 5% OCV, and every figure that rests on them is an estimate. Their pins
+are on the left edge on M4, with M1 to M4 blocked over them.
+
+Period budget
+-------------
+
+Each stage must fit 0.6779 ns less 20 ps of setup uncertainty, with the 5%
+OCV on its cells and wires. A scan flop at SS has about 60 ps of clock to
+output and about 25 ps of setup. The macro figures are 218 ps of clock to
+output and 50 ps of setup, each with the 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Arithmetic (ps)
+     - Left for logic and wire
+   * - flop to flop
+     - (677.9 - 20 - 25) / 1.05 - 60
+     - about 540 ps, 15 levels of LVT at about 35 ps
+   * - macro output to flop
+     - (677.9 - 20 - 218 x 1.1 - 25) / 1.05
+     - about 375 ps, 10 levels
+   * - flop to macro input
+     - (677.9 - 20 - 50 x 1.1) / 1.05 - 60
+     - about 515 ps less the wire to the macro pin
+
+The stages that take a macro's output (+3 and +7 on transmit, 8 on receive)
+only steer, compare or rotate. The address of a macro read is registered close to the
+macro, which is why the receive path has its own address stage (6). A path
+between far regions can also see up to the 60 ps of clock skew, so the
+crossbars between the table, the candidate logic and the history copies stay
+in the band between the macro rows.
+
+Hold into the macros is 50 ps x 1.1 = 55 ps against about 33 ps of clock to
+output at FF, so each of the about 490 macro write nets needs about three
+hold buffers. The cell estimate counts 1,500 to 5,000 of them.
+
+Floorplan
+---------
+
+The outline is derived from the cell and macro area. The figures below are
+the plan's estimate, and the outline is fixed at RTL freeze from the first
+full pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - 128x64 macros
+     - 16 x 8.36 x 33.6
+     - 4,494 um2
+   * - 64x64 macros
+     - 4 x 8.36 x 28.0
+     - 936 um2
+   * - cells and macros
+     - estimate
+     - 18,000 um2
+   * - core at 62%
+     - 18,000 / 0.62
+     - about 29,000 um2
+   * - outline at 1.5:1
+     - width = sqrt(29,000 x 1.5), height = width / 1.5
+     - about 210 x 140 um
+   * - macros with 2 um halos
+     - 16 x 12.36 x 37.6 + 4 x 12.36 x 32.0
+     - 9,018 um2, 31% of the core
+
+Data enters and leaves on both long edges, so the two engines run north to
+south side by side. The split between the regions follows the cell areas of
+the first full pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents, north to south
+   * - receive
+     - west third, about 70 um
+     - egress at the ``pl_rx`` pins, parser and copy engine, the four
+       receive history macros as two back-to-back pairs at mid height,
+       FIFOs and capture at the receive lane pins
+   * - transmit
+     - east two thirds, about 140 um
+     - ingress and hash band at the ``pl_tx`` pins, the row of eight table
+       macros, probe, candidate and forwarding band, the row of eight
+       history macros, packer and lane registers at the transmit lane pins
+   * - ring and test
+     - west edge
+     - ring node and the test ports
+
+A macro stands at R0 (pins west) or MY (pins east), with its pins toward the
+logic that uses them. Each row is four back-to-back pairs, so two macros
+share no channel where their pinless edges meet. A pair is 2 x 8.36 + 4 =
+20.7 um wide with halos. Four pairs with 6 um channels where pins face take
+4 x 20.7 + 3 x 6 = 101 um of the 140 um of the transmit region, and the two
+pairs of the receive history take 47 um of its 70 um. The two transmit rows
+take 2 x 37.6 = 75 um of the 140 um height, which leaves about 65 um for the
+three logic bands. Every macro keeps a 2 um halo.
+
+Pins
+~~~~
+
+Pins on the north and south edges are on M5 (0.048 um pitch), and on the
+west edge on M4 (0.048 um pitch). At two tracks a pin, the busiest edge uses
+26 um of its 210 um, so pins are spread along their region to keep routes
+short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Length at two tracks
+   * - north
+     - ``core_clk`` in the middle, ``pl_tx_*`` east of it, ``pl_rx_*`` over
+       the receive third, ``ll_*``, ``core_rst_n``
+     - 132 + 132 + 2 + 2 = 268
+     - 26 um of 210 um
+   * - south
+     - ``phy_tx0_*``, ``tx_fclk0``, ``phy_tx1_*`` and ``tx_fclk1`` under
+       transmit (67 a group), ``phy_rx0_*``, ``rx_fclk0``, ``rx0_rst_n`` and
+       the same for group 1 under receive (68 a group)
+     - 134 + 136 = 270
+     - 26 um of 210 um
+   * - west
+     - ``ring_*``, ``ring_rst_n``, ``scan_*``, ``test_mode``
+     - 18 + 42 = 60
+     - 6 um of 140 um
+   * - east
+     - none
+     - 0
+     -
+
+Each lane group's pins are contiguous, with its clock pin in the middle.
+
+Clocks
+------
+
+``core_clk`` enters at the middle of the north edge and is built as one
+balanced tree on M5 to M7 with LVT or SLVT clock cells, because an RVT tree
+alone reaches about 380 ps. It clocks every core register and the clock pins
+of all 20 macros, which hang on the register tree. The farthest sinks, in the
+south-east corner, are about 105 + 140 = 245 um of wire from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion
+     - Skew
+   * - ``core_clk``
+     - every core register, 20 macros
+     - at most 380 ps
+     - at most 60 ps
+   * - ``rx_fclk0``, ``rx_fclk1``
+     - capture registers and FIFO write side of its group, about 600 flops
+     - at most 150 ps
+     - no target
+   * - ``ring_clk``
+     - ring node and its side of the handshakes
+     - no target
+     - no target
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+``tx_fclkN`` is ``core_clk`` through a clock inverter (``u_fclk0_inv``,
+``u_fclk1_inv`` in ``tx_lanes``) on the leaf that clocks the lane group's
+launch flops. It is delayed to match their clock to output and leaves through
+the same output buffer type as the data, so data-to-clock skew stays within
+40 ps at SS and FF. The forwarded rising edge sits half a period (339 ps)
+after the launch edge, and the PHY needs data valid 230 ps either side of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (ps)
+     - Setup side
+     - Hold side
+   * - half period less the window, 339 - 230
+     - 109
+     - 109
+   * - data-to-clock skew
+     - -40
+     - -40
+   * - OCV, 5% of about 200 ps of unshared data and clock path each
+     - -20
+     - -20
+   * - uncertainty
+     - -20
+     - -8
+   * - margin
+     - 29
+     - 41
+
+Receive capture
+~~~~~~~~~~~~~~~
+
+The PHY holds data valid 200 ps either side of the ``rx_fclk`` rising edge,
+which is an input delay of 200 ps minimum and 677.9 - 200 = 478 ps maximum at
+the pin. With ``L`` the clock insertion to the capture flop and ``D`` the data
+delay from pin to flop, the setup margin is about 200 - 20 - 25 + (L - D) and
+the hold margin about 200 - 8 - 10 - (L - D). The hold side sets the limit.
+At the 150 ps cap, with 20 ps from pin to flop and 5% OCV on both, the hold
+margin is about 45 ps and the setup margin about 280 ps. The capture flops
+stand at the pins, and their tree aims well below the cap.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use
+   * - M1, M2
+     - rails along the standard-cell rows
+   * - M5, M6
+     - straps over the whole core, the macros included, where M5 meets the
+       macros' M4 power stripes
+   * - M8, M9
+     - straps that carry power only
+   * - M1 to M7
+     - signals
+
+Each rail is fed at points on its M9 straps that stand for the chip's bumps,
+every 50 um in x and y, and the points of the two rails are offset by 25 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - static drop limit per rail
+     - 3% x 0.63 V
+     - 18.9 mV
+   * - macro power
+     - 16 x 1.6 mW + 4 x 0.9 mW
+     - 29.2 mW
+   * - macro current
+     - 29.2 mW / 0.63 V
+     - 46 mA
+   * - one transmit macro row
+     - 8 x 1.6 mW / 0.63 V
+     - 20 mA
+   * - feed points per rail
+     - 5 columns x 3 rows at 50 um over 210 x 140 um
+     - about 15
+   * - macro current per feed point
+     - 46 mA / 15
+     - about 3 mA
+
+The cell power comes from the activity of the bench's sustained workload, and
+with the typical-only macro figures the drop is an estimate until the static
+IR analysis of the routed block.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Plan
+     - Measured by
+   * - cells
+     - about 82,000
+     - including 1,500 to 5,000 hold buffers
+     - synthesis
+   * - SLVT share
+     - at most 28% of cells
+     - at most about 23,000 cells (loops, macro-read stages, clock tree)
+     - synthesis report, project script
+   * - transmit latency
+     - at most 17 cycles
+     - 16
+     - bench FIGURE ``tx_latency_cycles``
+   * - receive latency
+     - at most 12 cycles
+     - 11, or 12 when straddling
+     - bench FIGURE ``rx_latency_cycles``
+   * - rate
+     - 4 cycles per flit each way
+     - 4 at ``POSITIONS`` = 16
+     - bench FIGUREs ``tx_cycles_per_flit``, ``rx_cycles_per_flit``
+   * - ``core_clk`` insertion and skew
+     - 380 ps, 60 ps
+     - LVT or SLVT tree from the north middle
+     - extracted timing
+   * - transmit data-to-clock skew
+     - 40 ps per group
+     - 29 ps setup and 41 ps hold margin
+     - extracted timing
+   * - receive capture
+     - closed per group, 150 ps insertion
+     - about 45 ps hold margin at the cap
+     - extracted timing
+   * - static IR drop
+     - 3% per rail
+     - 18.9 mV
+     - sign-off IR analysis
+
+The outline, the cell count and the power figures are estimates until the
+first full pass. Timing that involves a macro rests on its typical-only model
+and stays an estimate after sign-off.

@@ -197,8 +197,9 @@ Transmit flits (``pl_tx``)
 You offer a flit as four beats with ``pl_tx_first`` on the first and
 ``pl_tx_last`` on the fourth. Beats of one flit need not be consecutive.
 The block frames flits by ``pl_tx_first`` and a count of four. A flit whose
-``pl_tx_last`` is not on its fourth beat, or which has ``pl_tx_first`` on
-another beat, sets the ``TX_FRAMING`` error flag. It is still framed by the
+``pl_tx_last`` is not on its fourth beat, or whose ``pl_tx_first`` is
+missing from its first beat or present on another beat, sets the
+``TX_FRAMING`` error flag. It is still framed by the
 count, so the beat with the misplaced ``pl_tx_first`` is taken as a later
 beat of the current flit.
 
@@ -462,7 +463,9 @@ decoded flits which the transmitter still counts as outstanding stays
 correct.
 
 After a core reset the checkpoint table is empty, the write position is 0,
-and the first thing sent on the link is a marker with position 0.
+and the first thing sent on the link is a marker with position 0. The
+candidate table is cleared in the 128 cycles after the reset's synchronized
+release, and a flit whose first beat is accepted in that time is sent raw.
 
 Register ring
 -------------

@@ -11,6 +11,7 @@ module cand_table (
   input  logic [7:0][6:0]    table_write_row,
   input  logic [7:0]         table_write_half,
   input  logic [7:0][31:0]   table_write_entry,
+  input  logic               table_write_clear,
 
   // granted probes
   input  logic               probe_valid,
@@ -55,7 +56,7 @@ module cand_table (
   logic [7:0][15:0]     source;
   logic [7:0][7:0]      earlier;
 
-  // table macros
+  // table macros, both halves written by the clear
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     sram_128x64 u_ram (
       .clk     (clk),
@@ -65,7 +66,7 @@ module cand_table (
       .wr_en   (table_write_enable[b]),
       .wr_addr (table_write_row[b]),
       .wr_data ({table_write_entry[b], table_write_entry[b]}),
-      .wr_mask ({{32{table_write_half[b]}}, {32{!table_write_half[b]}}})
+      .wr_mask ({{32{table_write_half[b] | table_write_clear}}, {32{!table_write_half[b] | table_write_clear}}})
     );
   end
 

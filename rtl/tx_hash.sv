@@ -34,7 +34,11 @@ module tx_hash (
   output logic [15:0][7:0]   hash_bank,
   output logic [15:0][6:0]   hash_row,
   output logic [15:0]        hash_half,
-  output logic [15:0][15:0]  hash_check
+  output logic [15:0][15:0]  hash_check,
+
+  // table clear after reset
+  output logic               hash_clear,
+  output logic [6:0]         hash_clear_row
 );
 
   localparam int POSITIONS = 16;
@@ -70,6 +74,11 @@ module tx_hash (
   logic [15:0][10:0] index;
   logic [15:0][15:0] check;
   logic [15:0][7:0]  bank;
+  logic         clearing;
+  logic [6:0]   clear_row;
+  logic         settling;
+  logic         quiet_flit;
+  logic         quiet;
 
   // write the beat into every history copy
   assign history_write_enable = in_valid;
@@ -80,16 +89,50 @@ module tx_hash (
   assign contiguous = previous_valid & (in_pos == previous_pos + 16'd16);
   assign window = {in_data, previous_tail};
 
+  // walk every table row once after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_row <= '0;
+      settling <= 1'b1;
+    end else begin
+      if (clearing) begin
+        clear_row <= clear_row + 7'd1;
+      end
+      if (clear_row == 7'd127) begin
+        clearing <= 1'b0;
+      end
+      settling <= clearing;
+    end
+  end
+
+  assign hash_clear = clearing;
+  assign hash_clear_row = clear_row;
+
+  // A beat that reaches this stage while the clear runs would read rows that are not yet
+  // cleared, so it neither probes nor inserts. A flit whose first beat was accepted in the 128
+  // cycles after reset probes nothing in any beat, so that it goes raw. Its first beat arrives
+  // here a cycle after the accept, so the flit is judged by the delayed clear flag.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_flit <= 1'b1;
+    end else if (in_valid & in_first) begin
+      quiet_flit <= settling;
+    end
+  end
+
+  assign quiet = in_first ? settling : (quiet_flit | clearing);
+
   // Positions that cross from the previous beat are probed only inside a flit, because no copy
   // crosses a flit. They are still inserted, and neither happens after a position jump.
   always_comb begin
     for (int j = 0; j < POSITIONS; j++) begin
       if (j < CROSSING) begin
-        probe[j] = contiguous & !in_first;
-        insert[j] = contiguous;
+        probe[j] = contiguous & !in_first & !quiet;
+        insert[j] = contiguous & !clearing;
       end else begin
-        probe[j] = 1'b1;
-        insert[j] = 1'b1;
+        probe[j] = !quiet;
+        insert[j] = !clearing;
       end
     end
   end

@@ -20,6 +20,8 @@ module tx_probe (
   input  logic [15:0][6:0]   hash_row,
   input  logic [15:0]        hash_half,
   input  logic [15:0][15:0]  hash_check,
+  input  logic               hash_clear,
+  input  logic [6:0]         hash_clear_row,
 
   // table read and write ports
   output logic [7:0]         table_read_enable,
@@ -28,6 +30,7 @@ module tx_probe (
   output logic [7:0][6:0]    table_write_row,
   output logic [7:0]         table_write_half,
   output logic [7:0][31:0]   table_write_entry,
+  output logic               table_write_clear,
 
   // granted probes
   output logic               probe_valid,
@@ -178,7 +181,7 @@ module tx_probe (
   // register the grants and the inserts
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (hash_valid),
+    .enable      (hash_valid | hash_clear),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -187,9 +190,11 @@ module tx_probe (
     if (!rst_n) begin
       probe_valid <= 1'b0;
       table_write_enable <= '0;
+      table_write_clear <= 1'b0;
     end else begin
       probe_valid <= hash_valid;
-      table_write_enable <= insert_enable;
+      table_write_enable <= insert_enable | {8{hash_clear}};
+      table_write_clear <= hash_clear;
     end
   end
 
@@ -210,10 +215,23 @@ module tx_probe (
     probe_forward <= forward;
     for (int b = 0; b < BANKS; b++) begin
       probe_forward_pos[b] <= table_write_entry[b][31:16];
-      table_write_row[b] <= insert_row[b];
       table_write_half[b] <= insert_half[b];
-      table_write_entry[b] <= {insert_pos[b], insert_check[b]};
+    end
+
+    // write zero entries while the table is cleared
+    for (int b = 0; b < BANKS; b++) begin
+      if (hash_clear) begin
+        table_write_row[b] <= hash_clear_row;
+        table_write_entry[b] <= '0;
+      end else begin
+        table_write_row[b] <= insert_row[b];
+        table_write_entry[b] <= {insert_pos[b], insert_check[b]};
+      end
     end
   end
+
+  // Beats that reach the probe while the clear runs carry no probes, so no row is read before
+  // it is cleared.
+  assert property (@(posedge clk) disable iff (!rst_n) hash_clear |-> table_read_enable == '0);
 
 endmodule

@@ -1,0 +1,12 @@
+# Synthesis and layout tools
+
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+THREADS ?= 4
+
+# Synthesis runs the project's script; its inputs come from the environment.
+synth_command = SYNTH_DIR=$(BUILD)/synth SYNTH_NETLIST=$(BUILD)/1_synth.v THREADS=$(THREADS) \
+	RTL_FILES="$(RTL_FILES)" $(SYNTH_TOOL) tools/synth.tcl
+
+# Each layout stage is one script, run to its end in a fresh session.
+layout_command = BUILD_DIR=$(BUILD) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit

@@ -1,0 +1,74 @@
+# Testbench runs in Poppy and Verilator
+
+SIM_BUILD := build/sim
+SIM_SEED ?= 1
+SIM_THREADS ?= 4
+
+# Design and bench files, the bench runs and the core clock period, from design.json
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+SIM_RTL := $(call design_field,"\n".join(d["files"]))
+SIM_BENCH := $(call design_field,"\n".join(d["bench"]["files"]))
+SIM_RUNS := $(call design_field,"\n".join(a.replace(" ", ",") for a in d["bench"]["plusargs"]))
+SIM_PERIOD := $(call design_field,d["clocks"][0]["period_ns"])
+
+# Models of the macros and of the kit cells that the RTL instantiates
+SIM_MACROS := $(filter-out $(SIM_RTL),$(wildcard models/fakeregfile_*.v))
+SIM_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELLS = $(sort $(shell grep -ho '\b[A-Za-z0-9]*_ASAP7_75t_[RLS]*\b' $(SIM_RTL)))
+SIM_CELL_MODELS = $(sort $(foreach cell,$(SIM_CELLS),$(shell grep -l "^module $(cell) " $(SIM_CELL_DIR)/*.v)))
+
+.PHONY: sim sim-poppy sim-random sim-verilator
+
+sim: sim-poppy sim-random
+
+$(SIM_BUILD)/files.f: design.json $(SIM_RTL) $(SIM_BENCH)
+	@mkdir -p $(@D)
+	@test -n "$(SIM_CELL_MODELS)" || { echo "no kit model found for $(SIM_CELLS)"; exit 1; }
+	printf '%s\n' $(SIM_CELL_MODELS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH) > $@
+
+# Run every bench run once; $(1) is the log folder, $(2) the simulator command
+# that takes the run's plusargs last. The verdict is the run's last BENCH line.
+define sim_runs
+	@mkdir -p $(1)
+	@passed=0; failed=0; \
+	for run in $(SIM_RUNS); do \
+		args="$${run//,/ } +period_ns=$(SIM_PERIOD)"; \
+		name=$$(echo "$${run//+/}" | tr '=' '-'); \
+		start=$$(date +%s.%N); \
+		$(2) $$args > $(1)/$$name.log 2>&1; status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$$name.log | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+			passed=$$((passed + 1)); printf '%-28s pass  %6.2f s\n' $$name $$seconds; \
+		else \
+			failed=$$((failed + 1)); printf '%-28s FAIL  %6.2f s  %s\n' $$name $$seconds "$${verdict:-no verdict, exit $$status}"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+sim-poppy: $(SIM_BUILD)/files.f
+	$(call sim_runs,$(SIM_BUILD)/poppy,poppy sim -f $(SIM_BUILD)/files.f --timescale 1ns/1ps --top lzc_tb --seed $(SIM_SEED))
+
+# Every run again from a random start state of the design
+sim-random: $(SIM_BUILD)/files.f
+	$(call sim_runs,$(SIM_BUILD)/poppy-random,poppy sim -f $(SIM_BUILD)/files.f --timescale 1ns/1ps --top lzc_tb --seed $(SIM_SEED) --two-state=random:$(SIM_SEED) --two-state-module lzc)
+
+# Verilator, as the sign-off bench check builds it; the runs must stay under
+# 40 seconds together.
+$(SIM_BUILD)/verilator/Vlzc_tb: $(SIM_BUILD)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		-j $(SIM_THREADS) --top-module lzc_tb -Mdir $(@D) -f $(SIM_BUILD)/files.f \
+		> $(SIM_BUILD)/verilator.log 2>&1 || { tail -20 $(SIM_BUILD)/verilator.log; exit 1; }
+
+sim-verilator: $(SIM_BUILD)/verilator/Vlzc_tb
+	@start=$$(date +%s.%N); \
+	$(MAKE) --no-print-directory sim-verilator-runs; status=$$?; \
+	total=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	printf 'all runs %.1f s (limit 40 s)\n' $$total; \
+	test $$status -eq 0 && echo "$$total < 40" | bc | grep -q 1
+
+.PHONY: sim-verilator-runs
+sim-verilator-runs:
+	$(call sim_runs,$(SIM_BUILD)/verilator,$(SIM_BUILD)/verilator/Vlzc_tb)

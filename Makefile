@@ -1,0 +1,62 @@
+# lzc block
+
+DESIGN := lzc
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# RTL sources, from design.json once it exists; the register file models are never synthesized.
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))')
+else
+RTL_FILES := $(wildcard rtl/*.sv)
+endif
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/lzc_func.sdc
+
+.DEFAULT_GOAL := place
+include tools/*.mk
+
+.PHONY: synth floorplan scan place picture check-floorplan clean
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/3_pdn.odb
+scan: $(BUILD)/4_scan.odb
+place: $(BUILD)/5_place.odb $(BUILD)/5_place.png
+picture: $(BUILD)/5_place.png
+
+# Run one layout stage: it reads the stage before and saves NAME.odb and NAME.def.
+define layout_stage
+	@mkdir -p $(LOGS)
+	$(layout_command) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(notdir $(basename $@)).log
+endef
+
+$(BUILD)/1_synth.v: $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/lzc_func.sdc
+	@mkdir -p $(LOGS)
+	$(synth_command) 2>&1 | tee $(LOGS)/1_synth.log
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+	$(call layout_stage,floorplan)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call layout_stage,pdn)
+
+$(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON)
+	$(call layout_stage,scan)
+
+$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl $(FLOW_COMMON)
+	$(call layout_stage,place)
+
+# Pictures come from the DEF that each stage writes beside its database.
+$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LOGS)/$*_picture.log
+
+# Hold the placed design to the floorplan and scan targets.
+check-floorplan: $(BUILD)/5_place.odb
+	CHECK_DEF=$(BUILD)/5_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)

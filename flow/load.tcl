@@ -1,0 +1,42 @@
+# Reading the design for a stage
+
+source flow/settings.tcl
+set build_dir $::env(BUILD_DIR)
+file mkdir $build_dir/reports
+
+# Read every Liberty view, the kit's cells ahead of the register files.
+proc read_libraries {} {
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty $lib
+    }
+}
+
+# Read the technology and cell LEFs, then the netlist.
+proc read_netlist {netlist} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+    read_libraries
+    read_verilog $netlist
+    link_design $::design_top
+}
+
+# Read the database that the stage before saved.
+proc read_stage {name} {
+    read_libraries
+    read_db $::build_dir/$name.odb
+}
+
+# Read the functional constraints and the wire estimate.
+proc read_constraints {} {
+    read_sdc $::synth_sdc
+    source $::rc_file
+}
+
+# Save the stage as a database and as DEF.
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+    puts "saved $::build_dir/$name.odb and $name.def"
+}

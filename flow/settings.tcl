@@ -1,0 +1,105 @@
+# lzc flow settings
+
+set design_top lzc
+
+# platform
+if {[info exists ::env(FLOW_HOME)]} {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+    set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set rc_file $platform_dir/setRC.tcl
+
+# Vt flavours, the primary one first
+set vt_tags {R L SL}
+set vt_names {RVT LVT SLVT}
+
+# slow corner libraries, macros last because the first file sets the units
+set slow_libs {}
+foreach vt $vt_names {
+    lappend slow_libs \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+
+# physical views
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $vt_tags { string cat $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
+
+# cells kept out of synthesis and repair
+# Flops without a scan twin (DFFHQx4, DFFLQx4, the set/reset flop) are barred, and so are
+# the scan flops themselves, which the scan stage swaps in.
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+    SDF*
+}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set scan_twins {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1
+    DFFLQNx2 SDFLx2
+    DFFLQNx3 SDFLx3
+}
+
+# synthesis
+set synth_sdc constraints/lzc_func.sdc
+set slvt_share_limit 0.28
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set core_utilization 0.62
+set aspect_width_to_height 1.5
+set core_margin 2.16
+set macro_halo 2.0
+set table_row_top 0.84
+set history_row_bottom 0.16
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set pdn_m5_width 0.12
+set pdn_m5_pitch 5.4
+set pdn_m5_offset 1.35
+set pdn_m6_width 0.288
+set pdn_m6_pitch 10.8
+set pdn_m6_offset 2.7
+set pdn_m7_width 0.544
+set pdn_top_width 1.6
+set pdn_v6_cut_pitch 0.078
+set pdn_upper_cut_pitch 0.114
+set bump_pitch 50.0
+set bump_offset 12.5
+
+# pins and routing layers
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_pitch 0.384
+set signal_layers M2-M7
+set clock_layers M4-M7
+set signal_layer_bottom M1
+set signal_layer_top M7
+
+# scan
+set core_scan_chains 17
+set reset_ports {core_rst_n rx0_rst_n rx1_rst_n ring_rst_n}
+set scan_chain_clocks {core_clk rx_fclk0 rx_fclk1 ring_clk}
+
+# placement
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+set port_buffer BUFx2_ASAP7_75t_R
+set place_density 0.70
+set wire_rc_clock_layer M5

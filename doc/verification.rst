@@ -1,0 +1,289 @@
+LZC verification
+================
+
+The block is verified by one self-checking testbench, ``lzc_tb``
+(tb/lzc_tb.sv), and a reference model in SystemVerilog, the package
+``lzc_model`` (tb/lzc_model.sv). Both were written from the interface
+specification (doc/interface.rst) alone, without reading the RTL. The bench
+drives every port of ``lzc`` and judges only what the specification says can
+be seen at the ports and registers.
+
+Testbench
+---------
+
+The bench instantiates ``lzc`` once, with its default parameters. Its main
+parts are:
+
+* Clocks. ``core_clk`` runs at the period given by ``+period_ns`` (0.6779 ns
+  by default) and ``ring_clk`` at 4 ns. The receive clocks ``rx_fclk0`` and
+  ``rx_fclk1`` have ``core_clk``'s period, each at its own phase, and the
+  phase of each moves as a triangle of ±150 ps around its centre over 600
+  cycles (±250 ps in ``rx_faults``). A run may add a slew to one of them on
+  purpose.
+* The protocol layer. A transmit driver offers flits on ``pl_tx`` from a
+  list that each run builds, replays from the oldest unacknowledged flit
+  after a retry, and can leave gaps between and inside flits. A receive
+  driver holds ``pl_rx_ready`` high, low one cycle in four, low for a period,
+  or random.
+* The link layer. An acknowledger pulses ``ll_tx_ack`` for each flit eight
+  cycles after the flit has left the link. Runs also force acknowledges and
+  retries in chosen cycles.
+* The bench link. The transmit lanes are sampled on the forwarded clocks and
+  loop back to the receive lanes through one queue per lane group, which
+  re-times each beat to the receive clock's falling edge so that it is
+  centred on the rising edge. Runs that test the receiver alone drive the
+  receive lanes from a stream made by the model's encoder instead. Either
+  source can blank chosen beats on one lane group or corrupt marker
+  positions.
+* The register ring driver sends packets on ``ring_in`` on the falling edge
+  of ``ring_clk`` and checks every symbol on ``ring_out``.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The package holds:
+
+* ``lzc_decoder``, which decodes link beats and the token stream of
+  "Transmit link" and "Token stream" into flits against its own 64 KB
+  history, with the window restarted at each marker. On the receive side it
+  cuts a flit at each malformed descriptor and then waits for a marker. In
+  transmit mode it also applies the copy rule to every copied byte
+  (``16 <= d``, ``d <= 1952 + i``, source at or after the last marker), and
+  checks padding, marker format and framing.
+* ``lzc_receiver``, which pairs the entries of the two lane groups as the
+  receive FIFOs do, flags misaligned pairs, and makes each lane group
+  discard up to its own half of the next marker after a lane reset, an
+  overflow or a misalignment.
+* ``lzc_encoder``, which makes legal compressed flits from a descriptor
+  plan, and malformed ones of every kind on request. It keeps the history
+  the receiver will hold, so the flit that a plan stands for is known.
+* Ring packet helpers and a random number generator that gives the same
+  sequence in every simulator.
+
+The model was tested against itself before the RTL existed: 3,000 random
+flits round trip from encoder to decoder, each malformed kind is cut at the
+expected output beat, the transmit rules reject a copy one byte past
+``1952 + i``, a distance of 15, a source before the marker, nonzero padding
+and a flit before the first marker, and a misaligned lane pair is found.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Where
+     - Check
+   * - transmit link
+     - Every flit on the link is the next flit accepted on ``pl_tx`` since
+       the last marker, byte for byte, and obeys the copy rule, the beat
+       table, zero padding and consecutive beats. Flit starts are at least
+       four cycles apart. Every marker carries the rewind point of a retry
+       (or 0 after a core reset) and both halves agree. No flit starts more
+       than one cycle after a retry and before its marker.
+   * - transmit link
+     - A later retry is answered by a later marker, unless it came within
+       four cycles of the marker, when one more marker may follow.
+       Forwarded clocks are ``core_clk`` inverted.
+   * - ``pl_tx``
+     - No first beat is taken while 64 flits are outstanding.
+       ``pl_tx_ready`` is low only during a core reset and up to nine cycles
+       after its release, with 64 flits outstanding, or up to nine cycles
+       after a retry.
+   * - ``pl_rx``
+     - Every flit the model decodes from the receive lanes comes out whole
+       and in order, unless a reset, overflow or full output buffer allows
+       its loss. A cut flit matches its decoded beats and is followed by
+       ``pl_rx_first``. ``pl_rx_last`` is on the fourth beat only. A beat
+       stays unchanged until taken.
+   * - handshakes
+     - ``pl_tx_ready`` and ``pl_rx_valid`` change only at a ``core_clk``
+       rising edge.
+   * - register ring
+     - Each symbol on ``ring_out`` follows the node rules one cycle after
+       its input: hop counts, responses in place, responses passing
+       unchanged, ``ID``, ``CONTROL`` and unused addresses read back exactly.
+   * - registers
+     - At the end of each run, ``ERROR`` and the counters are read through
+       the ring, 70 ring cycles after the traffic, and compared with the
+       bench's own counts.
+   * - outputs
+     - No control output is unknown after its domain's reset has been
+       released for three cycles (in the four-state simulator).
+
+Runs
+----
+
+You select a run with ``+test=NAME``. ``+seed=N`` changes the data and the
+receive clock phases, and ``+trace`` prints every link beat, captured lane
+entry, decoded flit and ``pl_rx`` beat. Each run prints a line per phase,
+and its last line is ``BENCH PASS`` or ``BENCH FAIL`` with the reason. A
+watchdog ends a run that has not finished after 150,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 30 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - Loopback. Six uncontended flits, 1,200 flits back to back of mixed
+       data (30% text-like, 25% repeats of recent flits, 15% zero, 30%
+       random), then 150 flits with gaps inside flits and ``pl_rx_ready``
+       low one cycle in four.
+     - ``tx_cycles_per_flit`` and ``rx_cycles_per_flit`` over 900 flits
+       (six drift periods) at most 4.0, ``tx_latency_cycles`` at most 17,
+       ``rx_latency_cycles`` at most 12, ``ERROR`` zero, counters exact.
+     - Rate and latency, O4 (drifting phase), B1, B3 (latency figures).
+       Activity for power.
+   * - ``sizes``
+     - Loopback. 40 random flits, 20 equal-byte pairs, 40 repeated pairs,
+       periodic data at periods 16 to 24, 64 and 1,024 after a warm-up of
+       one period plus 64 bytes.
+     - Random flits always raw, equal-byte repeats in one beat, repeats
+       compressed every time and in one beat in 9 of 10, each period
+       compressed in 9 of 10.
+     - Sizes, O3
+   * - ``window``
+     - Loopback. 1,100 flits (positions wrap) of compressible filler with
+       177 cases of a key whose source is 1,940 to 2,048 bytes back, bytes
+       after the key that differ between source and target, and the
+       overwriting bytes equal to the target. A quarter sit at
+       ``1952 + i - 1`` to ``+ 1``, a quarter start at bytes 13 to 15 with
+       distances from 1,965. All-zero flits follow nonzero flits.
+     - Copy rule on every copied byte, exact decode at both ends. Prints
+       ``window_far_copies`` and ``window_max_distance``.
+     - O1, O2, S1, L2 (wrap)
+   * - ``rx_tokens``
+     - Receive stream from the encoder. Flits until every ``(s, n)`` pair
+       of copies and continued copies, distances 16, 17 and 1,967, raw
+       flits and 1, 2 and 3-beat compressed flits are covered, with markers
+       whose low bits and lane group 1 half differ. Then each malformed
+       kind at each output beat, a raw flit cut by a start, each followed
+       by a discarded flit, a marker and good flits.
+     - Every good flit whole and exact, malformed flits cut after the good
+       beats, nothing until the next marker, ``RX_MALFORMED`` set,
+       ``RX_DROPPED`` at least the malformed count, ``RX_MARKERS`` exact.
+     - Token stream, malformed descriptors, receive decoding
+   * - ``retry``
+     - Loopback. Retries with 0, 1, 32, 33 and 64 outstanding (with the
+       65th flit offered and refused), during a raw flit on the link, four
+       timings around the first marker, three in a row, with an acknowledge
+       in the same cycle, with a flit taken in part, with corrupted marker
+       positions on both lane groups, with zero flits behind the rewind
+       point, and an acknowledge with nothing outstanding.
+     - Rewind point of every marker, replay accepted and decoded at the
+       receiver, ``TX_ACK_UNDERFLOW``, ``TX_RETRIES`` between the markers
+       seen and the retries sent.
+     - Retry, L1, L2, S2, S5
+   * - ``rx_faults``
+     - Receive stream. ``pl_rx_ready`` low one cycle in four, then held low
+       for 16 raw flits; lane group 0 clock 10% fast for 100 cycles during
+       raw traffic, then back; a raw flit lost on lane group 1 before a
+       compressed flit, and a compressed flit lost on lane group 0 before a
+       raw flit.
+     - No loss under the pattern, four or five flits kept when held low and
+       the rest dropped whole with ``RX_DROPPED`` exact, ``RX_EGRESS``,
+       ``RX_OVERFLOW0``, ``RX_ALIGN``, decoding resumed at the next marker.
+     - Output buffer, O4, lane alignment
+   * - ``reset_core``
+     - Loopback. ``core_rst_n`` for 16 cycles, four times, while both
+       ``pl_tx`` and ``pl_rx`` take mid-flit beats, alternately continuing
+       the cut flit and offering a new flit in the first cycle after. Then a
+       core reset with ``CONTROL.RAW`` set.
+     - Link idle in reset then marker 0, first whole flit sent, cut
+       ``pl_rx`` flit followed by ``pl_rx_first``, handshakes low in reset
+       and changing only at clock edges, counters from zero, ``RAW`` still
+       in force after the reset.
+     - L4, S3, S4, S6, core reset
+   * - ``reset_rx``
+     - Receive stream. ``rx0_rst_n`` and then ``rx1_rst_n`` for 16 cycles,
+       each asserted at 12 points half a cycle apart after a flit reaches the
+       pins, with beats arriving in the first cycle after the release and a
+       marker eight cycles later.
+     - Flits before the reset whole or lost, cut flits exact as far as they
+       go, every flit after the next marker delivered, ``ERROR`` zero.
+     - L3, S3, receive lane group reset
+   * - ``reset_ring``
+     - Loopback traffic with ``CONTROL.RAW`` set and ring packets. Two
+       ``ring_rst_n`` pulses of 16 ring cycles in mid-packet, each released
+       with a read arriving in the first ring cycle after.
+     - ``ring_out`` idle in reset, the first read answered or lost whole,
+       ``CONTROL`` back to 1 and repeated flits compressed again, link
+       traffic unaffected.
+     - Ring reset
+   * - ``reset_all``
+     - Loopback traffic and ring packets. All four resets together, three
+       times, at their minimum lengths, with a flit offered and a ring read
+       arriving in the first cycle after.
+     - As for the single resets, with traffic resuming at once.
+     - Resets together
+   * - ``ring``
+     - Reads and writes of every register and of unused addresses, requests
+       for hop counts 1 to 31, responses passing through, six packets back
+       to back, ``CONTROL.RAW``, ``CONTROL.COMPRESS = 0``, two ``CONTROL``
+       writes back to back, ``TX_FRAMING`` by a misplaced ``pl_tx_last``
+       and ``pl_tx_first``, ``TX_ACK_UNDERFLOW``, ``RX_EGRESS``, two retries.
+     - Register contents, forwarding, raw flits while forced, the later
+       write winning, each flag set and cleared by writing 1.
+     - Register ring
+
+Running
+-------
+
+The make include tools/sim.mk runs every run listed in design.json:
+``make sim`` in the four-state simulator and again from a random start
+state of the design, and ``make sim-verilator`` as the sign-off bench check
+builds it, which also fails when the runs take 40 seconds or more together.
+Logs go to build/sim/. tools/README.rst names the simulators.
+
+Before the RTL existed the bench was brought up against a behavioural
+stand-in of the ports, kept outside the repository, in both simulators. Faults
+put into the stand-in were caught as follows, and one that was not caught
+led to the compressible filler of ``window``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Fault
+     - Run
+     - Failure
+   * - copies allowed to 2,040 bytes
+     - ``window``
+     - distance 1971 out of range
+   * - first link beat two cycles later
+     - ``workload``
+     - transmit latency 18 cycles, over 17
+   * - marker position one flit late
+     - ``retry``
+     - marker with position 1088, expected 1024
+   * - one bit flipped on ``pl_rx``
+     - ``workload``
+     - pl_rx flit differs at byte 32
+   * - no drop when the output buffer is full
+     - ``rx_faults``
+     - 16 flits kept with pl_rx_ready low
+   * - hop count not decremented
+     - ``ring``
+     - ring_out a1, expected a0
+   * - beats discarded up to ``pl_tx_last`` after reset
+     - ``reset_core``
+     - flit of item 0 differs on the link
+
+Results
+-------
+
+The RTL results are recorded here when the design runs.
+
+Not covered
+-----------
+
+The counters are not run to their 16-bit wrap, because that takes 65,536
+flits. Scan shift and ``test_mode`` are left to the scan shift simulation.
+The bench does not check that every flit of 48 token bytes or fewer is sent
+compressed, because it cannot know the transmitter's token stream for a
+flit sent raw. It checks the size targets instead.

@@ -18,6 +18,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/lzc_func.sdc
 
 .DEFAULT_GOAL := place
 include tools/*.mk
+include model/model.mk
 
 .PHONY: synth floorplan scan place picture check-floorplan clean
 

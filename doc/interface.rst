@@ -438,6 +438,20 @@ Each cycle with ``ll_tx_ack`` high frees the oldest outstanding flit. An
 acknowledge with no flit outstanding sets ``TX_ACK_UNDERFLOW`` and is
 otherwise ignored.
 
+The link layer must keep two rules, because the block cannot recover
+without them.
+
+* It asserts ``ll_tx_retry`` when no acknowledge has come for a time. A far
+  receiver that lost a marker, was reset, or met a malformed flit decodes
+  nothing until the next marker, so it reports no gap and no retry request
+  would otherwise come.
+* An acknowledge counts only flits accepted since the last retry. The link
+  layer passes on no acknowledge for a flit until that flit's first beat has
+  been accepted again after the retry. An acknowledge that was in flight
+  across a retry would otherwise free a replayed flit that the far side
+  drops as a duplicate, and such entries would add up until 64 of them hold
+  ``pl_tx_ready`` low.
+
 In a cycle with ``ll_tx_retry`` high the transmitter
 
 #. applies an acknowledge of the same cycle first,

@@ -37,6 +37,8 @@ module rx_parser (
   logic [1:0]   slot_kind [4];
   logic [3:0]   slot_cut;
   logic [3:0]   slot_full;
+  logic [3:0]   slot_old;
+  logic [3:0]   slot_marker;
   logic [1:0]   tail;
   logic [1:0]   head;
   logic [3:0]   offset;
@@ -52,6 +54,7 @@ module rx_parser (
   logic         in_flit;
   logic         flit_raw;
   logic         at_start;
+  logic [1:0]   flit_slot;
   logic [1:0]   beat_index;
   logic [6:0]   write_beat;
   logic [6:0]   marker_beats;
@@ -71,6 +74,9 @@ module rx_parser (
   logic [1:0]   head1;
   logic [1:0]   head2;
   logic         start_slot;
+  logic [1:0]   head_index;
+  logic         spent;
+  logic         too_long;
   logic         current_ok;
   logic [3:0]   slot_later;
   logic         current_stop;
@@ -83,6 +89,8 @@ module rx_parser (
   logic         ready;
   logic         broken;
   logic         broken_by_cut;
+  logic [3:0]   stale;
+  logic [2:0]   stale_count;
 
   // decisions of the cycle
   logic         take_marker;
@@ -94,7 +102,7 @@ module rx_parser (
   logic         malformed;
   logic         cut;
   logic         cut_started;
-  logic [1:0]   advance;
+  logic [2:0]   advance;
   logic [3:0]   released;
 
   // descriptor fields
@@ -198,7 +206,29 @@ module rx_parser (
   // Check the slots that the descriptor needs. A later beat continues the flit, and anything
   // else (a start, a marker or a cut) ends it.
   for (genvar j = 0; j < 4; j++) begin : g_later
-    assign slot_later[j] = slot_full[j] & ~slot_cut[j] & (slot_kind[j] == KIND_LATER);
+    assign slot_later[j]  = slot_full[j] & ~slot_cut[j] & (slot_kind[j] == KIND_LATER);
+    assign slot_marker[j] = slot_full[j] & ~slot_cut[j] & (slot_kind[j] == KIND_MARKER);
+  end
+
+  // While hunting, every slot ahead of the next marker is dropped in one cycle. The parser
+  // can then win back the cycles that a malformed or cut flit held it, because the link keeps
+  // delivering one beat a cycle and the FIFOs cannot be read any faster.
+  for (genvar i = 0; i < 4; i++) begin : g_stale
+    assign stale[i] = slot_full[2'(head + 2'(i))] & ~slot_marker[2'(head + 2'(i))];
+  end
+
+  always_comb begin
+    if (!stale[0]) begin
+      stale_count = 3'd0;
+    end else if (!stale[1]) begin
+      stale_count = 3'd1;
+    end else if (!stale[2]) begin
+      stale_count = 3'd2;
+    end else if (!stale[3]) begin
+      stale_count = 3'd3;
+    end else begin
+      stale_count = 3'd4;
+    end
   end
 
   assign head1         = head + 2'd1;
@@ -212,11 +242,24 @@ module rx_parser (
   assign stop2         = slot_full[head2] & ~slot_later[head2];
   assign need1         = last_slots != 2'd0;
   assign need2         = last_slots[1];
-  assign ready         = current_ok & (~need1 | later1) & (~need2 | later2);
-  assign broken        = current_stop | (current_ok & need1 & (stop1 | (later1 & need2 & stop2)));
-  assign broken_by_cut = (current_stop & slot_cut[head])
-                       | (current_ok & need1 & ((stop1 & slot_cut[head1])
-                                                | (later1 & need2 & stop2 & slot_cut[head2])));
+
+  // A compressed flit carries at most three link beats, so a descriptor that reaches past
+  // its third beat is malformed whatever follows, and so is a flit whose three beats are used
+  // up before its fourth output beat. The length is trusted only once byte 1 is in, except in
+  // the third beat, where every known form already runs past the end.
+  assign head_index = in_flit ? flit_slot : 2'd0;
+  assign spent      = head_index == 2'd3;
+  assign too_long   = spent
+                    | ((({1'b0, head_index} + {1'b0, last_slots}) > 3'd2)
+                       & ((offset != 4'd15) | slot_full[head1] | head_index[1]));
+
+  assign ready         = current_ok & ~too_long & (~need1 | later1) & (~need2 | later2);
+  assign broken        = current_stop | spent | (current_ok & too_long)
+                       | (current_ok & need1 & (stop1 | (later1 & need2 & stop2)));
+  assign broken_by_cut = ~spent
+                       & ((current_stop & slot_cut[head])
+                          | (current_ok & ~too_long & need1 & ((stop1 & slot_cut[head1])
+                                                               | (later1 & need2 & stop2 & slot_cut[head2]))));
 
   // A malformed beat sent out in the previous cycle stops the flit now.
   assign abort = pr_valid & pr_error;
@@ -232,8 +275,8 @@ module rx_parser (
     cut         = 1'b0;
     cut_started = 1'b0;
     if (hunting || abort) begin
-      take_marker = slot_full[head] & ~slot_cut[head] & (slot_kind[head] == KIND_MARKER);
-      drop_slot   = slot_full[head] & ~take_marker;
+      take_marker = slot_marker[head];
+      drop_slot   = stale[0];
     end else if (!in_flit) begin
       if (slot_full[head] && slot_cut[head]) begin
         drop_slot = 1'b1;
@@ -242,9 +285,9 @@ module rx_parser (
         case (slot_kind[head])
           KIND_MARKER: take_marker = 1'b1;
           KIND_LATER:  drop_slot   = 1'b1;
-          KIND_RAW:    emit_raw    = 1'b1;
+          KIND_RAW:    emit_raw    = slot_old[head];
           KIND_PACKED: begin
-            emit_packed = ready;
+            emit_packed = ready & slot_old[head];
             give_up     = ~ready & broken;
             malformed   = ~ready & broken & ~broken_by_cut;
             cut         = ~ready & broken;
@@ -270,14 +313,16 @@ module rx_parser (
 
   // count the slots passed
   always_comb begin
-    if (take_marker || drop_slot || emit_raw) begin
-      advance = 2'd1;
+    if (hunting || abort) begin
+      advance = take_marker ? 3'd1 : stale_count;
+    end else if (take_marker || drop_slot || emit_raw) begin
+      advance = 3'd1;
     end else if (emit_packed && beat_index == 2'd3) begin
-      advance = last_slots + 2'd1;
+      advance = {1'b0, last_slots} + 3'd1;
     end else if (emit_packed) begin
-      advance = next_slots;
+      advance = {1'b0, next_slots};
     end else begin
-      advance = 2'd0;
+      advance = 3'd0;
     end
   end
 
@@ -285,16 +330,16 @@ module rx_parser (
     logic [1:0] distance_from_head;
 
     assign distance_from_head = 2'(j) - head;
-    assign released[j]        = distance_from_head < advance;
+    assign released[j]        = {1'b0, distance_from_head} < advance;
   end
 
   // move the pointer
-  assign head_next = head + advance;
+  assign head_next = head + advance[1:0];
 
   always_comb begin
     if (emit_packed && beat_index != 2'd3) begin
       offset_next = next_offset;
-    end else if (advance != 2'd0) begin
+    end else if (advance != 3'd0) begin
       offset_next = '0;
     end else begin
       offset_next = offset;
@@ -302,15 +347,20 @@ module rx_parser (
   end
 
   // A copy of the pointer steers the rotation, so that its load stays off the pointer loop.
+  // A flit starts only from a slot that was already full in the previous cycle. A flit whose
+  // first descriptor straddles two link beats needs that cycle anyway, so every flit then
+  // leaves at the same latency and back-to-back flits never slip behind by a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_full <= '0;
+      slot_old  <= '0;
       tail      <= '0;
       head      <= '0;
       offset    <= '0;
       turn      <= '0;
     end else begin
       slot_full <= (slot_full & ~released) | ({3'b000, accept} << tail);
+      slot_old  <= slot_full & ~released;
       if (accept) begin
         tail <= tail + 2'd1;
       end
@@ -347,7 +397,8 @@ module rx_parser (
       flit_raw <= emit_raw;
     end
     if (emit_packed) begin
-      at_start <= start_slot & (next_slots == 2'd0);
+      at_start  <= start_slot & (next_slots == 2'd0);
+      flit_slot <= head_index + next_slots;
     end
   end
 

@@ -1,10 +1,10 @@
 // LZC top-level testbench
 
 module lzc_tb;
-  import lzc_model::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import lzc_model::*;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -102,6 +102,7 @@ module lzc_tb;
   real       ring_period_ns;
   realtime   clock_start;
   lzc_random rng;
+  lzc_random rng_drive;
   int        watchdog_cycles;
 
   bit failed;
@@ -302,6 +303,7 @@ module lzc_tb;
   bit             tx_sampled [2];
   lane_t          link_queue0 [$];
   lane_t          link_queue1 [$];
+  bit             loopback;
   int             link_flits;
   int             link_compressed;
   int             link_markers;
@@ -393,7 +395,7 @@ module lzc_tb;
       end
     end
     tx_beat++;
-    tx_gap_now = (tx_beat < 4) && (tx_beat_gap_percent > 0) && rng.chance(tx_beat_gap_percent);
+    tx_gap_now = (tx_beat < 4) && (tx_beat_gap_percent > 0) && rng_drive.chance(tx_beat_gap_percent);
     if (tx_beat == 4)
       tx_busy = 0;
   endfunction
@@ -456,9 +458,9 @@ module lzc_tb;
     else begin
       tx_gap_now = 0;
       pl_tx_valid <= 1'b0;
-      pl_tx_data  <= {rng.next(), rng.next(), rng.next(), rng.next()};
-      pl_tx_first <= rng.chance(50);
-      pl_tx_last  <= rng.chance(50);
+      pl_tx_data  <= {rng_drive.next(), rng_drive.next(), rng_drive.next(), rng_drive.next()};
+      pl_tx_first <= rng_drive.chance(50);
+      pl_tx_last  <= rng_drive.chance(50);
     end
 
     // link layer
@@ -657,7 +659,6 @@ module lzc_tb;
     bit      no_cut;
   } window_t;
 
-  bit             loopback;
   bit             link_primed [2];
   int             marker_corrupt [2];
   stream_beat_t   rx_stream [$];
@@ -961,7 +962,7 @@ module lzc_tb;
     case (rx_ready_mode)
       READY_PATTERN: pl_rx_ready <= (core_cycle % 4) != 1;
       READY_LOW:     pl_rx_ready <= 1'b0;
-      READY_RANDOM:  pl_rx_ready <= rng.chance(70);
+      READY_RANDOM:  pl_rx_ready <= rng_drive.chance(70);
       default:       pl_rx_ready <= 1'b1;
     endcase
   endfunction
@@ -1458,9 +1459,10 @@ module lzc_tb;
   // ---------------------------------------------------------------------------
   // Run: workload
 
+  // Cycles per flit between two flits of a list of start cycles
   function automatic real rate(longint cycles [$], int first, int last);
-    if (last <= first)
-      return 0.0;
+    if (last <= first || last >= cycles.size())
+      return 99.0;
     return real'(cycles[last] - cycles[first]) / real'(last - first);
   endfunction
 
@@ -1492,15 +1494,17 @@ module lzc_tb;
     drain();
 
     note("workload: back-to-back flits of mixed data");
-    count = 1200;
+    count = 3800;
     tx_base = link_start_cycles.size();
     rx_base = rx_first_cycles.size();
     for (int i = 0; i < count; i++)
       void'(add_flit(mixed_flit()));
     drain(count * 8);
     // The window spans a whole number of drift periods, so the receive clocks
-    // stand at the same phase at both ends of it.
-    window = 6 * DRIFT_PERIOD / 4;
+    // stand at the same phase at both ends of it. It is long because the
+    // receive FIFOs may take up a cycle or two of phase once for good, which
+    // moves the average by 0.0003 a cycle here.
+    window = 24 * DRIFT_PERIOD / 4;
     tx_rate = rate(link_start_cycles, tx_base + 100, tx_base + 100 + window);
     rx_rate = rate(rx_first_cycles, rx_base + 100, rx_base + 100 + window);
     note($sformatf("workload: %0d flits, %0d compressed, %0d in one beat", link_flits, link_compressed, link_one_beat));
@@ -1918,6 +1922,8 @@ module lzc_tb;
         if ((fault == BAD_TOO_LONG && k > 0) || (fault == BAD_CONTINUE_FIRST && k == 3) ||
             (fault == BAD_CUT_BY_START && (k == 0 || k == 3)))
           continue;
+        if (trace)
+          note($sformatf("trace case %s at output beat %0d", fault.name(), k));
         send_marker();
         send_raw(rng.flit());
         if (fault == BAD_TOO_LONG) begin
@@ -1951,6 +1957,8 @@ module lzc_tb;
 
     // a raw flit cut by the next flit's start
     for (int k = 1; k < 4; k++) begin
+      if (trace)
+        note($sformatf("trace case raw flit cut after %0d beats", k));
       send_marker();
       send_raw(rng.flit());
       send_raw(rng.flit(), k);
@@ -2213,7 +2221,7 @@ module lzc_tb;
     wait_cycles(80);
     close_window(window, $realtime);
     delivered = rx_whole - count_before;
-    note($sformatf("rx_faults: %0d of 16 flits delivered with pl_rx_ready low, %0d dropped", delivered, rx_lost));
+    note($sformatf("rx_faults: %0d of 16 flits delivered with pl_rx_ready low, %0d dropped", delivered, 16 - delivered));
     if (delivered < 4 || delivered > 5)
       fail($sformatf("%0d flits kept with pl_rx_ready low, expected the four of the output buffer", delivered));
     expect_error |= 1 << ERR_RX_EGRESS;
@@ -2649,7 +2657,7 @@ module lzc_tb;
     int h;
     h = 17;
     for (int i = 0; i < text.len(); i++)
-      h = h * 31 + text[i];
+      h = (h * 31 + int'(text[i])) & 32'h00FF_FFFF;
     return h;
   endfunction
 
@@ -2664,7 +2672,8 @@ module lzc_tb;
       period_ns = 0.6779;
     ring_period_ns = 4.0;
     clock_start = 2.0;
-    rng = new(64'(seed) * 64'h1_0000_0001 + 64'(name_hash(test_name)));
+    rng = new({32'(seed), 32'(name_hash(test_name))});
+    rng_drive = new({32'(name_hash(test_name)), 32'(seed)});
 
     // ports
     core_clk    = 1'b0;

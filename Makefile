@@ -19,6 +19,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/lzc_func.sdc
 .DEFAULT_GOAL := place
 include tools/*.mk
 include model/model.mk
+include signoff.mk
 
 .PHONY: synth floorplan scan place picture check-floorplan clean
 
@@ -27,6 +28,8 @@ floorplan: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_place.odb $(BUILD)/5_place.png
 picture: $(BUILD)/5_place.png
+	@mkdir -p doc/images
+	cp $< doc/images/lzc_placed.png
 
 # Run one layout stage: it reads the stage before and saves NAME.odb and NAME.def.
 define layout_stage
@@ -49,6 +52,9 @@ $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON)
 
 $(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl $(FLOW_COMMON)
 	$(call layout_stage,place)
+
+# Each layout stage writes its DEF beside its database.
+$(BUILD)/%.def: $(BUILD)/%.odb ;
 
 # Pictures come from the DEF that each stage writes beside its database.
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl

@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Landing checks, each run to its end; the closing line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+# run one check and count it
+check() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+check signoff-function signoff run signoff/lzc.toml --only lock,design,bench,mutants
+check flow make place THREADS="$threads"
+check floorplan-targets make check-floorplan
+check signoff-early make early
+check equivalence make equiv
+
+if ((failed)); then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))

@@ -8,5 +8,6 @@ THREADS ?= 4
 synth_command = SYNTH_DIR=$(BUILD)/synth SYNTH_NETLIST=$(BUILD)/1_synth.v THREADS=$(THREADS) \
 	RTL_FILES="$(RTL_FILES)" $(SYNTH_TOOL) tools/synth.tcl
 
-# Each layout stage is one script, run to its end in a fresh session.
-layout_command = BUILD_DIR=$(BUILD) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
+# Each layout stage is one script, run to its end in a fresh session. The placement stage
+# adds laypnr's own reports from this folder.
+layout_command = BUILD_DIR=$(BUILD) PLACE_REPORTS=tools/place_reports.tcl $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit

@@ -181,6 +181,41 @@ set transmit_width [expr {$core_x1 - $receive_x1}]
 place_lane_group [concat [bus phy_tx0_data 64] phy_tx0_valid phy_tx0_start] tx_fclk0 [expr {$receive_x1 + 0.25 * $transmit_width}]
 place_lane_group [concat [bus phy_tx1_data 64] phy_tx1_valid phy_tx1_start] tx_fclk1 [expr {$receive_x1 + 0.75 * $transmit_width}]
 
+# Hold a lane group's launch flops, their output inverters and the forwarded clock's inverter
+# in a band of rows over its pins, so that data and clock leave the core from one place.
+proc lane_band {name ports x} {
+    set half [expr {0.5 * [llength $ports] * $::pin_pitch + $::lane_band_margin}]
+    set x0 [expr {round(($x - $half) / $::site_width) * $::site_width}]
+    set x1 [expr {round(($x + $half) / $::site_width) * $::site_width}]
+    set y1 [expr {$::core_y0 + $::lane_band_rows * $::row_height}]
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($::core_y0 * $::dbu)}] \
+        [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach port $ports {
+        set net [[$::block findBTerm $port] getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} break
+            $group addInst $driver
+            incr members
+            if {[regexp {^(DFF|SDF|CKINV)} [[$driver getMaster] getName]]} break
+            set net "NULL"
+            foreach iterm [$driver getITerms] {
+                if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL"} { set net [$iterm getNet] }
+            }
+        }
+    }
+    puts [format "floorplan: %s holds %d cells in %.2f to %.2f um, %.2f to %.2f um" $name $members $x0 $x1 $::core_y0 $y1]
+}
+lane_band tx_lanes0 [concat [bus phy_tx0_data 64] phy_tx0_valid phy_tx0_start tx_fclk0] [expr {$receive_x1 + 0.25 * $transmit_width}]
+lane_band tx_lanes1 [concat [bus phy_tx1_data 64] phy_tx1_valid phy_tx1_start tx_fclk1] [expr {$receive_x1 + 0.75 * $transmit_width}]
+
 # Place the receive lane groups under the receive third.
 set receive_width [expr {$receive_x1 - $core_x0}]
 place_lane_group [concat [bus phy_rx0_data 64] phy_rx0_valid rx0_rst_n phy_rx0_start] rx_fclk0 [expr {$core_x0 + 0.25 * $receive_width}]

@@ -96,12 +96,13 @@ foreach inst $flops {
 }
 puts "scan: [llength $flops] flops, [llength $reset_stages] reset synchronizer stages kept plain, [llength $first_stages] synchronizer first stages"
 
-# Replace a flop by its scan twin under the same name, since the twin has more pins and
-# cannot be swapped in place.
+# Replace a flop by its scan twin under the same name and placement group, since the twin
+# has more pins and cannot be swapped in place.
 proc scan_twin {inst} {
     regexp {^(\w+)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> function flavour
     set twin [$::db findMaster [dict get $::scan_twins $function]_$flavour]
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {CLK D QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -111,6 +112,7 @@ proc scan_twin {inst} {
     dict for {pin net} $nets {
         if {$net ne "NULL" && $net ne ""} { [$inst findITerm $pin] connect $net }
     }
+    if {$group ne "NULL"} { $group addInst $inst }
     return $inst
 }
 

@@ -65,10 +65,12 @@ set core_utilization 0.62
 set aspect_width_to_height 1.5
 set core_margin 2.16
 set macro_halo 2.0
-set table_row_top 0.84
-set history_row_bottom 0.16
+set table_row_top 0.87
+set history_row_bottom 0.22
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set lane_band_rows 12
+set lane_band_margin 2.0
 
 # power grid
 set pdn_m5_width 0.12

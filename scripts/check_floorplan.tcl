@@ -358,6 +358,40 @@ dict for {flop chain} $on_chains {
 }
 check {$reset_on_chain == 0} "no reset synchronizer flop on a chain ($reset_on_chain found)"
 
+# Transmit lane groups: launch flops, inverters and output buffers in the band over the pins,
+# with one buffer type for the data and the forwarded clock.
+set band_top [expr {[um [$core yMin]] + $lane_band_rows * $row_height}]
+foreach group {0 1} {
+    set clock tx_fclk$group
+    set xs [lmap {name place} $sides { expr {[string match "phy_tx${group}_*" $name] || $name eq $clock ? [lindex $place 1] : [continue]} }]
+    set x0 [expr {[tcl::mathfunc::min {*}$xs] - $lane_band_margin}]
+    set x1 [expr {[tcl::mathfunc::max {*}$xs] + $lane_band_margin}]
+    set buffer_types {}
+    set outside {}
+    set flops 0
+    foreach name [dict keys $sides] {
+        if {![string match "phy_tx${group}_*" $name] && $name ne $clock} continue
+        set driver [net_driver [[$block findBTerm $name] getNet]]
+        set first 1
+        while {$driver ne "" && ![string match *dbBTerm* $driver]} {
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {$first} { lappend buffer_types $master }
+            set first 0
+            set box [$cell getBBox]
+            if {[um [$box xMin]] < $x0 || [um [$box xMax]] > $x1 || [um [$box yMax]] > $band_top + 1e-6} { lappend outside [$cell getName] }
+            if {[is_flop $cell]} { incr flops }
+            if {[is_flop $cell] || [string match CKINV* $master]} break
+            set input [lindex [lmap pin [$cell getITerms] { expr {[$pin getIoType] eq "INPUT" && [$pin getSigType] eq "SIGNAL" ? $pin : [continue]} }] 0]
+            set driver [net_driver [$input getNet]]
+        }
+    }
+    set types [lsort -unique $buffer_types]
+    check {[llength $types] == 1} "lane group $group: data and $clock leave through one output buffer type ($types)"
+    check {$flops == [llength $xs] - 1 && ![llength $outside]} [format "lane group %d: %d launch flops and their output cells within %.1f to %.1f um and below %.2f um %s" \
+        $group $flops $x0 $x1 $band_top [lrange $outside 0 3]]
+}
+
 if {$failures} {
     puts "check_floorplan: $failures checks failed on $def_file"
     exit 1

@@ -688,7 +688,6 @@ module lzc_tb;
   localparam int READY_HIGH    = 0;
   localparam int READY_PATTERN = 1;
   localparam int READY_LOW     = 2;
-  localparam int READY_RANDOM  = 3;
 
   function automatic void stream_push(beat_t b, bit [1:0] blank = 2'b00);
     stream_beat_t s;
@@ -962,7 +961,6 @@ module lzc_tb;
     case (rx_ready_mode)
       READY_PATTERN: pl_rx_ready <= (core_cycle % 4) != 1;
       READY_LOW:     pl_rx_ready <= 1'b0;
-      READY_RANDOM:  pl_rx_ready <= rng_drive.chance(70);
       default:       pl_rx_ready <= 1'b1;
     endcase
   endfunction
@@ -1915,9 +1913,12 @@ module lzc_tb;
     note("rx_tokens: malformed flits");
     cases = 0;
     discarded = 0;
+    // each kind at each output beat four times, with new bytes each time
     for (int bad = BAD_BYTE0; bad <= BAD_CUT_BY_START; bad++) begin
-      for (int k = 0; k < 4; k++) begin
+      for (int pass = 0; pass < 16; pass++) begin
         bad_e fault;
+        int   k;
+        k = pass % 4;
         fault = bad_e'(bad);
         if ((fault == BAD_TOO_LONG && k > 0) || (fault == BAD_CONTINUE_FIRST && k == 3) ||
             (fault == BAD_CUT_BY_START && (k == 0 || k == 3)))
@@ -2662,6 +2663,10 @@ module lzc_tb;
   endfunction
 
   initial begin : main
+    int        hash;
+    bit [63:0] seed_main;
+    bit [63:0] seed_drive;
+
     $timeformat(-9, 3, " ns", 12);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2672,8 +2677,13 @@ module lzc_tb;
       period_ns = 0.6779;
     ring_period_ns = 4.0;
     clock_start = 2.0;
-    rng = new({32'(seed), 32'(name_hash(test_name))});
-    rng_drive = new({32'(name_hash(test_name)), 32'(seed)});
+    // Form the seeds first, because a concatenation with a call in it, given
+    // to new() directly, is garbled by Verilator.
+    hash = name_hash(test_name);
+    seed_main = {32'(seed), 32'(hash)};
+    seed_drive = {32'(hash), 32'(seed)};
+    rng = new(seed_main);
+    rng_drive = new(seed_drive);
 
     // ports
     core_clk    = 1'b0;

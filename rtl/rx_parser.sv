@@ -38,6 +38,9 @@ module rx_parser (
   logic [3:0]   slot_cut;
   logic [3:0]   slot_full;
   logic [3:0]   slot_old;
+  logic         starved;
+  logic         settle;
+  logic         flit_go;
   logic [3:0]   slot_marker;
   logic [1:0]   tail;
   logic [1:0]   head;
@@ -285,9 +288,9 @@ module rx_parser (
         case (slot_kind[head])
           KIND_MARKER: take_marker = 1'b1;
           KIND_LATER:  drop_slot   = 1'b1;
-          KIND_RAW:    emit_raw    = slot_old[head];
+          KIND_RAW:    emit_raw    = flit_go;
           KIND_PACKED: begin
-            emit_packed = ready & slot_old[head];
+            emit_packed = ready & flit_go;
             give_up     = ~ready & broken;
             malformed   = ~ready & broken & ~broken_by_cut;
             cut         = ~ready & broken;
@@ -346,10 +349,25 @@ module rx_parser (
     end
   end
 
+  // After the pipeline has run dry, the next flit starts only from a slot that was already
+  // full in the previous cycle. A flit whose first descriptor straddles two link beats needs
+  // that cycle anyway, so every flit leaves at the same latency and back-to-back flits never
+  // slip behind by a cycle. The cycle is taken once a burst, because the beats queued behind
+  // it cannot be read out of the FIFOs any faster than the link brings them.
+  assign starved = ~|slot_full & ~lk_valid;
+  assign flit_go = slot_old[head] | ~settle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 1'b1;
+    end else if (starved) begin
+      settle <= 1'b1;
+    end else if (emit && beat_index == 2'd0) begin
+      settle <= 1'b0;
+    end
+  end
+
   // A copy of the pointer steers the rotation, so that its load stays off the pointer loop.
-  // A flit starts only from a slot that was already full in the previous cycle. A flit whose
-  // first descriptor straddles two link beats needs that cycle anyway, so every flit then
-  // leaves at the same latency and back-to-back flits never slip behind by a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_full <= '0;

@@ -12,7 +12,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $def_file
 
 # Show cells, macros and pins; leave out the grid's wide straps, which hide the cells.
-save_image -resolution 0.1 \
+save_image -resolution 0.2 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $image_file

@@ -1,0 +1,169 @@
+# lzc clock trees
+
+source flow/load.tcl
+
+# Read the libraries of the slow and fast corners, then the placed design, timed in the
+# functional mode alone until the trees are built.
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+foreach lib [concat $slow_libs $fast_libs $macro_libs] {
+    read_liberty $lib
+}
+read_db $build_dir/5_place.odb
+set_mode func
+define_scene func_slow -mode func -liberty [concat $slow_libs $macro_libs]
+define_scene func_fast -mode func -liberty [concat $fast_libs $macro_libs]
+set scenes {func_slow func_fast}
+read_sdc -mode func $synth_sdc
+source $rc_file
+set_dont_use $layout_dont_use
+set_routing_layers -signal $signal_layers -clock M5-M7
+set_wire_rc -clock -layer $wire_rc_clock_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build_dir/reports
+
+# Build every tree from LVT clock cells, with an SLVT root at each clock pin.
+set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_SL
+clock_tree_synthesis -max_skew 40 -apply_ndr none
+report_cts -out_file $reports/cts_tree.txt
+
+# Delay each forwarded clock inverter by two buffers, which stand in for the clock to output
+# of the launch flops on the same leaf, so that data and clock reach the pins together.
+foreach group {0 1} {
+    set inverter u_tx_lanes.u_fclk${group}_inv.u_inv
+    set location [lmap value [[$block findInst $inverter] getLocation] { expr {double($value) / $dbu} }]
+    set delays {}
+    foreach stage {0 1} {
+        lappend delays [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $inverter/A] \
+            -buffer_name fclk${group}_delay$stage -net_name fclk${group}_delay$stage -location $location]
+    }
+    foreach delay $delays {
+        set_dont_touch $delay
+        set_dont_touch [get_nets -of_objects [get_pins -of_objects $delay -filter "direction == output"]]
+    }
+}
+
+# Keep repairs off the nets into the lane group output buffers and into the gates that drive
+# them. Hold repair at global route otherwise put buffers on some data bits alone, which moved
+# them 20 ps later against the forwarded clock.
+set lane_buffers [get_cells -of_objects [get_pins -of_objects \
+    [get_nets -of_objects [get_ports {phy_tx0_* phy_tx1_* tx_fclk0 tx_fclk1}]] -filter "direction == output"]]
+foreach buffer $lane_buffers {
+    set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+    set_dont_touch $net
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {![get_property $driver is_sequential]} {
+        set_dont_touch [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    }
+}
+
+# Time both modes at both corners, with port budgets against the registers' mean arrival.
+set shift_sdc constraints/lzc_shift.sdc
+set_mode shift
+define_scene shift_slow -mode shift -liberty [concat $slow_libs $macro_libs]
+define_scene shift_fast -mode shift -liberty [concat $fast_libs $macro_libs]
+lappend scenes shift_slow shift_fast
+set ::clock_tree_built 1
+read_sdc -mode func $synth_sdc
+read_sdc -mode shift $shift_sdc
+set_mode func
+estimate_parasitics -placement
+foreach scene $scenes {
+    puts [format "cts: %s before repair, setup %.1f ps, hold %.1f ps" $scene \
+        [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+
+# Repair the scan enable tree, which case analysis hides from timing, then setup, then hold in
+# every scene with a little margin for the routes to come.
+repair_design -case_ports
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_endpoints.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $reports/cts_endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports/cts_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+
+# Return the early and late arrivals of a pin or port in one scene from one clock edge, a pair
+# for each of its own edges that arrives, rising first.
+proc arrival_windows {object scene head} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $object }
+    set windows {}
+    foreach line [split $text \n] {
+        if {[string first $head $line] != 0} continue
+        foreach {match early late} [regexp -all -inline {[rf] (-?[\d.]+):(-?[\d.]+)} $line] {
+            lappend windows [list $early $late]
+        }
+    }
+    return $windows
+}
+
+# Write the insertion and skew of a tree in one scene, midway between early and late, with its
+# register files apart. Clock gates sit above their registers and are left out.
+proc report_tree {summary clock scene} {
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $master]} continue
+        set window [lindex [arrival_windows $pin $scene "($clock ^)"] 0]
+        if {![llength $window]} continue
+        set time [expr {([lindex $window 0] + [lindex $window 1]) / 2}]
+        if {[string match fakeregfile* $master]} { lappend macros $time } else { lappend registers $time }
+    }
+    set low [tcl::mathfunc::min {*}$registers]
+    set high [tcl::mathfunc::max {*}$registers]
+    set line [format "%s %s: %d registers %.1f to %.1f ps, skew %.1f ps" $clock $scene [llength $registers] $low $high [expr {$high - $low}]]
+    if {[llength $macros]} {
+        append line [format ", register file clock pins %.1f to %.1f ps" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+    }
+    puts $line
+    puts $summary [format "%s_%s_insertion_ps %.1f" $scene $clock $high]
+    puts $summary [format "%s_%s_skew_ps %.1f" $scene $clock [expr {$high - $low}]]
+}
+
+# Write the spread of each lane group's data against its forwarded clock at the pins in one
+# scene, midway between early and late.
+proc report_lanes {summary scene} {
+    set half_period [expr {0.5 * [get_property [get_clocks core_clk] period]}]
+    foreach group {0 1} {
+        lassign [lindex [arrival_windows [get_ports tx_fclk$group] $scene "(tx_fclk$group ^)"] 0] early late
+        set clock_at [expr {($early + $late) / 2 - $half_period}]
+        set low 1e9
+        set high -1e9
+        foreach port [get_ports "phy_tx${group}_data* phy_tx${group}_valid phy_tx${group}_start"] {
+            foreach window [arrival_windows $port $scene "(core_clk ^)"] {
+                set skew [expr {([lindex $window 0] + [lindex $window 1]) / 2 - $clock_at}]
+                set low [expr {min($low, $skew)}]
+                set high [expr {max($high, $skew)}]
+            }
+        }
+        puts [format "lane group %d %s: data against tx_fclk%d at the pins %+.1f to %+.1f ps" $group $scene $group $low $high]
+        puts $summary [format "%s_tx%d_skew_ps %.1f" $scene $group [expr {max(abs($low), abs($high))}]]
+    }
+}
+
+# Write the figures of the stage.
+set summary [open $reports/cts_summary.txt w]
+foreach scene $scenes {
+    puts $summary [format "%s_setup_wns_ps %.1f" $scene [worst_slack -max -scene $scene]]
+    puts $summary [format "%s_hold_wns_ps %.1f" $scene [worst_slack -min -scene $scene]]
+}
+foreach scene {func_slow func_fast} {
+    foreach clock {core_clk rx_fclk0 rx_fclk1 ring_clk} {
+        report_tree $summary $clock $scene
+    }
+    report_lanes $summary $scene
+}
+puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+close $summary
+
+save_stage 6_cts

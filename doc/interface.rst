@@ -372,7 +372,7 @@ Each lane group writes its beats into its own 8-entry FIFO on its own clock.
 The core side reads both FIFOs together, one entry of each, and joins them
 into one link beat. Because the receive clocks are locked to ``core_clk`` in
 frequency, the FIFOs absorb only phase. They tolerate a phase difference of
-up to four cycles between the lane groups and ``core_clk``, from wherever it
+up to three cycles between the lane groups and ``core_clk``, from wherever it
 stood at the last reset. A FIFO that overflows anyway loses the beat, sets
 ``RX_OVERFLOW0`` or ``RX_OVERFLOW1``, and is handled like a reset of its lane
 group (see `Resets`_).

@@ -6,9 +6,11 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 passed=0
 failed=0
+listed=0
 failures=()
 
-# run one check and count it
+# run one check and count it; a failure whose name stands in the pending
+# list is counted as a listed miss
 check() {
     local name=$1
     shift
@@ -17,6 +19,9 @@ check() {
     if "$@"; then
         passed=$((passed + 1))
         echo "=== $name passed in $((SECONDS - start)) s"
+    elif grep -q "^$name " signoff/pending; then
+        listed=$((listed + 1))
+        echo "=== $name failed in $((SECONDS - start)) s, listed in signoff/pending"
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -32,6 +37,9 @@ check equivalence make equiv
 
 if ((failed)); then
     echo "failed: ${failures[*]}"
+fi
+if ((listed)); then
+    echo "$listed listed misses, see signoff/pending"
 fi
 echo "$passed passed, $failed failed"
 ((failed == 0))

@@ -67,8 +67,8 @@ the same time.
 The receive clocks must come from the same reference as ``core_clk`` and be
 locked to it in frequency. Only their phase may differ. Each lane group
 writes into an 8-deep FIFO that absorbs the phase. From an even start (the
-phase at the last reset) a receive clock may gain up to about four cycles
-(2.7 ns) on ``core_clk``. Losing phase costs only bubbles. A larger gain, or
+phase at the last reset) a receive clock may gain up to three cycles
+(2.0 ns) on ``core_clk``. Losing phase costs only bubbles. A larger gain, or
 any frequency offset under sustained traffic, overflows the FIFO, which
 sets ``RX_OVERFLOW0`` or ``RX_OVERFLOW1`` and loses flits until the next
 marker. The link layer then recovers them by retry.

@@ -1,6 +1,7 @@
-# Equivalence of the placed netlist to the RTL
+# Equivalence of a layout netlist to the RTL
 
 EQUIV_TOOL ?= eqcheck
+EQUIV_STAGE ?= 5_place
 EQUIV_BUDGET_S ?= 1800
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_CLOCKS := core_clk, rx_fclk0, rx_fclk1, ring_clk
@@ -11,12 +12,12 @@ equiv_libraries = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_li
 
 .PHONY: equiv
 
-# Write the placed netlist and its copy without the scan outputs.
-$(EQUIV_DIR)/lzc.v: $(BUILD)/5_place.odb flow/netlist.tcl
+# Write the stage's netlist and its copy without the scan outputs.
+$(EQUIV_DIR)/$(EQUIV_STAGE).v: $(BUILD)/$(EQUIV_STAGE).odb flow/netlist.tcl
 	@mkdir -p $(@D) $(LOGS)
-	EQUIV_NETLIST=$@ $(layout_command) flow/netlist.tcl 2>&1 | tee $(LOGS)/5_place_netlist.log
+	NETLIST_STAGE=$(EQUIV_STAGE) EQUIV_NETLIST=$@ $(layout_command) flow/netlist.tcl 2>&1 | tee $(LOGS)/$(EQUIV_STAGE)_netlist.log
 
-# Write the reference from the RTL; the scan outputs are tied low there and left out.
+# Write the reference from the RTL without the scan outputs, which the RTL ties low.
 $(EQUIV_DIR)/ref.v: $(RTL_FILES) flow/settings.tcl
 	@mkdir -p $(@D) $(LOGS)
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(equiv_libraries)) --remove-port scan_out \
@@ -24,12 +25,12 @@ $(EQUIV_DIR)/ref.v: $(RTL_FILES) flow/settings.tcl
 
 # The findings name x in the RTL (an index past the end of a table), so x is a don't care.
 # The check reads its inputs below its own folder, which must be the real build folder.
-$(EQUIV_DIR)/job.yaml: tools/equiv.mk flow/settings.tcl
+$(EQUIV_DIR)/$(EQUIV_STAGE).yaml: tools/equiv.mk flow/settings.tcl
 	@mkdir -p $(@D)
 	{ \
 	echo "input_paths:"; \
 	echo "  - ['equiv/ref.v', 'equiv/ref.v.boxes']"; \
-	echo "  - ['equiv/lzc.v', 'equiv/ref.v.boxes']"; \
+	echo "  - ['equiv/$(EQUIV_STAGE).v', 'equiv/ref.v.boxes']"; \
 	echo "verilog_design1_top: $(DESIGN)"; \
 	echo "verilog_design2_top: $(DESIGN)"; \
 	echo "liberty_files: [$$(echo $(equiv_libraries) | sed 's/ /, /g')]"; \
@@ -44,13 +45,14 @@ $(EQUIV_DIR)/job.yaml: tools/equiv.mk flow/settings.tcl
 	echo "hints: ['synth/stages']"; \
 	echo "threads: $(THREADS)"; \
 	echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
-	echo "report_json: equiv/report.json"; \
-	echo "log_file: equiv/eqcheck.log"; \
+	echo "report_json: equiv/$(EQUIV_STAGE).json"; \
+	echo "log_file: equiv/$(EQUIV_STAGE).log"; \
 	} > $@
 
-# Prove the placed netlist equal to the RTL; only exit 0 passes.
-equiv: $(EQUIV_DIR)/lzc.v $(EQUIV_DIR)/ref.v $(EQUIV_DIR)/job.yaml
+# Prove the stage's netlist equal to the RTL, the placed one unless EQUIV_STAGE names
+# another. Only exit 0 passes.
+equiv: $(EQUIV_DIR)/$(EQUIV_STAGE).v $(EQUIV_DIR)/ref.v $(EQUIV_DIR)/$(EQUIV_STAGE).yaml
 	@start=$$(date +%s); \
-	cd $$(realpath $(BUILD)) && $(EQUIV_TOOL) --config equiv/job.yaml; status=$$?; \
+	cd $$(realpath $(BUILD)) && $(EQUIV_TOOL) --config equiv/$(EQUIV_STAGE).yaml; status=$$?; \
 	echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status

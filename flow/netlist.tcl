@@ -1,14 +1,15 @@
-# lzc placed netlist
+# lzc netlist of a saved stage
 
 source flow/load.tcl
-read_stage 5_place
+set stage [expr {[info exists ::env(NETLIST_STAGE)] ? $::env(NETLIST_STAGE) : "5_place"}]
+read_stage $stage
 set block [ord::get_db_block]
 
-# Write the placed netlist, taps left out because they hold no logic.
-write_verilog -remove_cells $tap_master $build_dir/5_place.v
+# Write the netlist, taps left out because they hold no logic.
+write_verilog -remove_cells $tap_master $build_dir/$stage.v
 
 # Write a copy without the scan outputs for the equivalence check. The RTL ties them low and
-# the chains drive them, so they are compared nowhere; scan_en is held low in that check.
+# the chains drive them, so they are compared nowhere, and scan_en is held low in that check.
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
 }

@@ -20,9 +20,9 @@ the flow besides the ideal clocks.
 
 - The data and the forwarded clock left through different buffers. The
   forwarded clocks kept ``BUFx2_ASAP7_75t_R`` from ``buffer_ports``, while
-  repairs swapped the data buffers to ``BUFx2_ASAP7_75t_SL`` or
-  ``BUFx3_ASAP7_75t_SL`` and ``BUFx6f_ASAP7_75t_SL``, one output got an
-  ``INVx6_ASAP7_75t_SL``, and in one run a buffer was removed altogether.
+  repairs resized the data buffers to four other SLVT buffers and
+  inverters (``BUFx2``, ``BUFx3``, ``BUFx6f``, ``INVx6``). In another run a
+  data buffer was removed altogether.
 - The launch flops were placed by timing alone. In P0 the mean distance from a
   flop to its pin was 14.8 um, and ``phy_tx1_data[35]`` stood 67 um away.
 - Each launch flop's ``QN`` also drives the next flop of its scan chain, so a
@@ -63,16 +63,16 @@ Before and after
 ----------------
 
 =============================================== ======== ======== ========
-Figure                                          P0       P1       P4
+Figure                                          P0       P1       P5
 =============================================== ======== ======== ========
-worst ``phy_tx`` output slack, flow (ps)        -52.7    +8.8     +14.4
-worst ``phy_tx`` output slack, SDC alone (ps)   -52.7    -47.7    -42.1
+worst ``phy_tx`` output slack, flow (ps)        -52.7    +8.8     +14.1
+worst ``phy_tx`` output slack, SDC alone (ps)   -52.7    -47.7    -42.4
 mean launch flop to pin distance (um)           14.8     10.8     5.7
 worst launch flop to pin distance (um)          67.4     64.0     10.0
 output buffer types at the lane pins            5        1        1
 =============================================== ======== ======== ========
 
-In P4 the data of the worst output reaches the pin 131 ps after the launch
+In P5 the data of the worst output reaches the pin 131 ps after the launch
 edge (flop 56 ps, inverter 13 ps, buffer 62 ps), against 56.5 ps for the
 forwarded clock. The held ``BUFx2_ASAP7_75t_R`` is slower than the SLVT
 buffers that repair chose in P0, which is the price of one buffer type.

@@ -53,18 +53,18 @@ the 28% limit, and the area did not change.
 Worst slack of each path family by the timer, with the forwarded clock latency
 counted from P1 on (ps):
 
-=========================================== ====== ====== ====== ======
-Family                                      P0     P1     P2     P4
-=========================================== ====== ====== ====== ======
-``ll_tx_retry`` to ``tx_lanes``             -73.1  +18.7  +24.4  +21.8
-``tx_lanes`` to the ``phy_tx`` ports        -52.7  +8.8   +14.0  +14.4
-``remaining`` to the lane data registers    -80.2  +80.1  +131.3 +172.5
-``tx_probe.probe_forward``                  -22.8  +14.3  +18.4  +6.6
-``tx_packer``                               -67.3  +38.2  +49.4  +59.6
-``tx_candidate``                            -6.2   +20.2  -4.9   +23.5
-``rx_parser``                               -5.8   +23.3  +22.3  +14.7
-``core_regs`` counters                      -56.7  +104.5 +122.8 +117.6
-=========================================== ====== ====== ====== ======
+=========================================== ====== ====== ====== ====== ======
+Family                                      P0     P1     P2     P4     P5
+=========================================== ====== ====== ====== ====== ======
+``ll_tx_retry`` to ``tx_lanes``             -73.1  +18.7  +24.4  +21.8  +25.1
+``tx_lanes`` to the ``phy_tx`` ports        -52.7  +8.8   +14.0  +14.4  +14.1
+``remaining`` to the lane data registers    -80.2  +80.1  +131.3 +172.5 +214.0
+``tx_probe.probe_forward``                  -22.8  +14.3  +18.4  +6.6   +15.7
+``tx_packer``                               -67.3  +38.2  +49.4  +59.6  +46.2
+``tx_candidate``                            -6.2   +20.2  -4.9   +23.5  +16.7
+``rx_parser``                               -5.8   +23.3  +22.3  +14.7  +16.6
+``core_regs`` counters                      -56.7  +104.5 +122.8 +117.6 +104.7
+=========================================== ====== ====== ====== ====== ======
 
 The repair did not remove the wire part of the long loops. In P4 the worst
 path runs from ``u_tx_hash.hash_bank[10]`` to ``u_tx_probe.probe_forward[2]``

@@ -78,25 +78,38 @@ and cells count the placed netlist without taps and register files.
      - 13,735 (64%)
      - 49,838
      - 9.8%
+     - ``equiv_placed.rst``
+   * - P5, flow and RTL at ``3d13a35``
+     - placement, equivalence, early sign-off
+     - +14.1 (-42.4 by the SDC alone)
+     - 0
+     - +17.1
+     - routes, 121%
+     - not routed
+     - 13,726 (64%)
+     - 49,789
+     - 10.9%
      - ``place_checks.rst``, ``equiv_placed.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
-``675f0a1``. P4 synthesized to 45,257 cells (11,873 flops, SLVT 8.4%). The
-spread between P1, P2 and P4 (-4.9 to +8.8 ps) is what unrelated changes move
-the placement by, so a single run decides nothing finer than about 15 ps.
+``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells
+(SLVT 7.4%). The spread between P1, P2, P4 and P5 (-4.9 to +14.1 ps) is what
+unrelated changes move the placement by, so a single run decides nothing finer
+than about 15 ps.
 
-The CI targets on P4, each from the state that the one before left:
+The CI targets on P5, each from the state that the one before left, on a
+machine shared with other runs:
 
 =================== ========= ===========================================================
 Target              Time      Result
 =================== ========= ===========================================================
-``place``           40 s      synthesis to placement from a clean folder, four threads
-``check-floorplan`` 6 s       every check passes
-``equiv``           13 s      equivalent (eqcheck exit 0, 11 s of it in eqcheck)
-``early``           147 s     SIGNOFF PARTIAL, lock, placement, constrained, exceptions
+``place``           48 s      synthesis to placement from a clean folder, four threads
+``check-floorplan`` 10 s      every check passes
+``equiv``           18 s      equivalent (eqcheck exit 0, 16 s of it in eqcheck)
+``early``           212 s     SIGNOFF PARTIAL, lock, placement, constrained, exceptions
                               and sdc passed in both modes
 =================== ========= ===========================================================
 
-The picture ``doc/images/lzc_placed.png`` is the placement of P4. It is made by
+The picture ``doc/images/lzc_placed.png`` is the placement of P5. It is made by
 ``make picture``, which draws ``5_place.png`` from the placed DEF and copies it
 there, and it is committed as it was made.

@@ -364,8 +364,10 @@ set band_top [expr {[um [$core yMin]] + $lane_band_rows * $row_height}]
 foreach group {0 1} {
     set clock tx_fclk$group
     set xs [lmap {name place} $sides { expr {[string match "phy_tx${group}_*" $name] || $name eq $clock ? [lindex $place 1] : [continue]} }]
-    set x0 [expr {[tcl::mathfunc::min {*}$xs] - $lane_band_margin}]
-    set x1 [expr {[tcl::mathfunc::max {*}$xs] + $lane_band_margin}]
+    set middle [expr {0.5 * ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs])}]
+    set half [expr {0.5 * [llength $xs] * $pin_pitch + $lane_band_margin + $site_width}]
+    set x0 [expr {$middle - $half}]
+    set x1 [expr {$middle + $half}]
     set buffer_types {}
     set outside {}
     set flops 0

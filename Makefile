@@ -20,6 +20,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/lzc_func.sdc
 include tools/*.mk
 include model/model.mk
 include signoff.mk
+include route.mk
 
 .PHONY: synth floorplan scan place picture check-floorplan clean
 

@@ -33,5 +33,5 @@ The variant passed all eleven bench runs. It was not adopted, because it
 spends both cycles of latency margin to reach the limit of 17 exactly,
 while P5 already meets placed timing and the first routed pass met setup by
 7 ps after extraction. Repeated placements of unchanged logic spread by
-about 30 ps, so most of the WNS difference is noise. The variant stays
-available if routed timing later needs the margin on these paths.
+about 30 ps, so most of the WNS difference is noise. The change can be
+made again if routed timing later needs the margin on these paths.

@@ -3,10 +3,12 @@ LZC verification
 
 The block is verified by one self-checking testbench, ``lzc_tb``
 (tb/lzc_tb.sv), and a reference model in SystemVerilog, the package
-``lzc_model`` (tb/lzc_model.sv). Both were written from the interface
-specification (doc/interface.rst) alone, without reading the RTL. The bench
-drives every port of ``lzc`` and judges only what the specification says can
-be seen at the ports and registers.
+``lzc_model`` (tb/lzc_model.sv). Their checks were written from the LZC
+interface document alone. The bench drives every port of ``lzc`` and judges
+only what the specification says can be seen at the ports and registers. The
+data of a few phases is shaped to reach parts of the design that the mutant
+check found untested (see `Mutation check`_), and their outcome is still
+judged from the specification.
 
 Testbench
 ---------
@@ -163,10 +165,16 @@ watchdog ends a run that has not finished after 150,000 cycles.
        after the key that differ between source and target, and the
        overwriting bytes equal to the target. A quarter sit at
        ``1952 + i - 1`` to ``+ 1``, a quarter start at bytes 13 to 15 with
-       distances from 1,965. All-zero flits follow nonzero flits.
-     - Copy rule on every copied byte, exact decode at both ends. Prints
+       distances from 1,965. All-zero flits follow nonzero flits. Then
+       10,240 near misses: a random flit, and a flit that repeats the 64
+       bytes from 64 to 71 bytes back with one bit of one byte changed in
+       each beat, and a second byte changed just outside the 16-byte read
+       that covers the first. Each group of 1,024 takes every byte, bit,
+       source bit level, word offset and read once, in a new beat position.
+     - Copy rule on every copied byte, exact decode at both ends, so a
+       near miss taken as a copy shows as a wrong byte. Prints
        ``window_far_copies`` and ``window_max_distance``.
-     - O1, O2, S1, L2 (wrap)
+     - O1, O2, S1, L2 (wrap), candidate byte compare
    * - ``rx_tokens``
      - Receive stream from the encoder. Flits until every ``(s, n)`` pair
        of copies and continued copies, distances 16, 17 and 1,967, raw
@@ -194,17 +202,21 @@ watchdog ends a run that has not finished after 150,000 cycles.
    * - ``rx_faults``
      - Receive stream. ``pl_rx_ready`` low one cycle in four, then held low
        for 16 raw flits. The lane group 0 clock runs 10% fast for 100 cycles
-       during raw traffic and then returns. Lane group 1 loses a raw flit
+       during raw traffic and then returns. ``ERROR`` is cleared, and the
+       lane group 1 clock does the same. Lane group 1 loses a raw flit
        before a compressed flit, and lane group 0 a compressed flit before a
        raw flit.
      - No loss under the pattern, four or five flits kept when held low and
        the rest dropped whole with ``RX_DROPPED`` exact, ``RX_EGRESS``,
-       ``RX_OVERFLOW0``, ``RX_ALIGN``, decoding resumed at the next marker.
+       ``RX_OVERFLOW0`` after the first overflow, ``RX_OVERFLOW1`` after the
+       second, ``RX_ALIGN``, decoding resumed at the next marker.
      - Output buffer, O4, lane alignment
    * - ``reset_core``
-     - Loopback. ``core_rst_n`` for 16 cycles, four times, while both
+     - Loopback. ``core_rst_n`` for 16 cycles, six times, while both
        ``pl_tx`` and ``pl_rx`` take mid-flit beats, alternately continuing
-       the cut flit and offering a new flit in the first cycle after. Then a
+       the cut flit and offering a new flit in the first cycle after. In the
+       last two, ``pl_rx_ready`` is low one cycle in four before and after
+       the reset, so the output buffer holds beats when it comes. Then a
        core reset with ``CONTROL.RAW`` set.
      - Link idle in reset then marker 0, first whole flit sent, cut
        ``pl_rx`` flit followed by ``pl_rx_first``, handshakes low in reset
@@ -240,7 +252,8 @@ watchdog ends a run that has not finished after 150,000 cycles.
        writes back to back, ``TX_FRAMING`` by a misplaced ``pl_tx_last``
        and ``pl_tx_first``, ``TX_ACK_UNDERFLOW``, ``RX_EGRESS``, two retries.
      - Register contents, forwarding, raw flits while forced, the later
-       write winning, each flag set and cleared by writing 1.
+       write winning, each flag set and cleared by writing 1, and set again
+       after its clear.
      - Register ring
 
 Running
@@ -292,8 +305,12 @@ Results
 The runs below were made on the current RTL, which includes the receive
 parser fix described at the end of this section, with the bench's default
 seed, in both simulators and from a random start state. Both
-simulators give the same result for each run. The eleven runs took 2.5
-seconds together in Verilator, against the 40 seconds allowed.
+simulators give the same result for each run. The eleven runs took 3.6
+seconds together in Verilator as the sign-off bench check runs them (5.8
+seconds with start-up in ``make sim-verilator``), against the 40 seconds
+allowed. ``window`` takes 2.5 of them, with 87,265 cycles. In the four-state
+simulator the runs take 10 seconds, and 57 from a random start state, of
+which ``window`` takes 39.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +331,8 @@ seconds together in Verilator, against the 40 seconds allowed.
    * - ``window``
      - pass
      - 15 copies from 1,940 bytes or more, the longest 1,965, every one
-       within ``1952 + i``.
+       within ``1952 + i``. 9,369 of the 10,240 near-miss flits sent
+       compressed, every one decoded exactly.
    * - ``rx_tokens``
      - pass
      - 155 malformed cases, each cut where the model cuts it. Seeds 1 to 12
@@ -326,8 +344,9 @@ seconds together in Verilator, against the 40 seconds allowed.
    * - ``rx_faults``
      - pass
      - Four of 16 flits kept with ``pl_rx_ready`` low, 12 dropped and
-       counted. ``ERROR`` 0x0078, with ``RX_OVERFLOW1`` set as well as
-       ``RX_OVERFLOW0``.
+       counted. ``ERROR`` 0x0058 after the lane group 0 overflow, with
+       ``RX_OVERFLOW1`` set as well as ``RX_OVERFLOW0``, and 0x0018 after
+       the lane group 1 overflow, again with both. 0x0038 at the end.
    * - ``reset_core``, ``reset_rx``, ``reset_ring``, ``reset_all``
      - pass
      -
@@ -350,6 +369,129 @@ of each kind, too few to hit the fault with every seed, so it now sends
 sixteen. The next change to the parser removed the fault. To see every beat
 of a run, use ``+trace``.
 
+Mutation check
+--------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic, and the bench must catch 26 and 14 of them. Before the
+changes described here it caught 25 and 15. Four runs were sharpened
+(``window``, ``rx_faults``, ``reset_core`` and ``ring``), and the same draw
+now gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Draw
+     - Before
+     - After
+     - Needed
+   * - all modules
+     - 25 of 30
+     - 27 of 30
+     - 26
+   * - control logic
+     - 15 of 20
+     - 16 of 20
+     - 14
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 14 36
+
+   * - Mutant
+     - Change
+     - Run
+     - First failure
+   * - 10
+     - bit 0 of the source byte of byte 1 at word offset 4 stuck at 0 in the
+       compare of the fourth candidate (``tx_verify``)
+     - ``window``
+     - flit of item 18006 differs on the link at byte 17: 51, expected 50
+   * - 18
+     - overflow of lane group 1's FIFO never reaches the core
+       (``rx_fifo1`` overflow synchronizer)
+     - ``rx_faults``
+     - pl_rx flit from cycle 2529 that was never sent
+   * - 98
+     - output buffer read index kept through a core reset (``rx_egress``)
+     - ``reset_core``
+     - fourth pl_rx beat without pl_rx_last
+
+Mutant 18 survived because ``rx_faults`` allowed ``RX_OVERFLOW1`` but never
+overflowed lane group 1 alone. Mutant 98 needs beats held in the output
+buffer at the reset, which ``pl_rx_ready`` held high never gives. Mutant 10
+passes a byte that differs from its source in one bit, which only a near
+miss shows. It shows only when the fourth candidate reads from word offset
+4 and is the longest run, so the near misses are repeated ten times. It is
+caught with every seed from 1 to 20, with seed 1 in the ninth pass of
+1,024 groups.
+
+The seven survivors cannot be caught at the ports within the
+specification. Mutants 3, 9, 15, 95 and 108 only lose compression, and with
+each of them every share of ``sizes`` stays at 1.000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no port check catches it
+   * - 3
+     - the check of table bank 5 takes the check bits of the prefix at byte
+       15 of the beat before as well (``tx_probe``)
+     - It only loses hits in one bank of eight, where the beat before
+       differs between insert and probe, and other banks find the same
+       copies. Every size target is still met, and the hash that would
+       steer a prefix into that bank is not part of the specification.
+   * - 9
+     - the three prefixes that cross into the first beat of a flit are no
+       longer inserted (``tx_hash``)
+     - Inside a flit the probe winners insert the same prefixes, so only
+       the flit start loses them. For equal bytes the continued copy then
+       covers the beats that lose their new candidate, and the size targets
+       are met.
+   * - 15
+     - the even word of the second candidate's read counts as overwritten
+       (``tx_history``)
+     - It only loses matches of that candidate and of the third word of a
+       continued copy. The target data mostly copies from 16, 19, 64 or
+       1,024 bytes, or a period of 16 to 24, which start in an odd word or
+       need no third word, and other candidates cover the rest.
+   * - 95
+     - a continued copy is dropped whenever the last one checked had the
+       same distance, broken or not (``tx_candidate``)
+     - New candidates cover the beats of the target data. The continued
+       copy is the only source only where no prefix of a beat survives in
+       the table, which happens now and then at a period of 1,024, and a
+       flit with two such beats still fits in 48 bytes.
+   * - 96
+     - every cycle of a lane group reset cuts the flit, not only the first
+       (``rx_merge``)
+     - The extra cuts reach a parser that already waits for a marker and
+       drops them. The one cycle that the last cut holds the FIFOs after
+       the release is taken up by the FIFO.
+   * - 100
+     - clears sent to the core are not kept in the mask of the ring's
+       status copy (``ring_node``)
+     - A status refresh taken before the core applied a clear shows the
+       flag again for a few ring cycles. A read right after a clear gave
+       0x0042 with the mutant and 0x0000 without it, and 0x0000 from the
+       second read on. The interface allows a read to return status up to
+       64 ring cycles old, so this is within it. If it said that a cleared
+       flag reads clear until it is set again, one read after the clear
+       would catch the mutant.
+   * - 108
+     - a continued copy is kept across a position jump (``tx_probe``)
+     - Positions jump only at a rewind marker, where the copy rule refuses
+       every byte before the marker. The kept copy only takes two
+       candidate places in the two beats after the marker, in a flit that
+       no size target covers.
+
+To repeat a mutant's run, use the ``.cmd`` file beside its log in the
+mutant check's output.
+
 Not covered
 -----------
 
@@ -357,4 +499,7 @@ The counters are not run to their 16-bit wrap, because that takes 65,536
 flits. Scan shift and ``test_mode`` are left to the scan shift simulation.
 The bench does not check that every flit of 48 token bytes or fewer is sent
 compressed, because it cannot know the transmitter's token stream for a
-flit sent raw. It checks the size targets instead.
+flit sent raw. It checks the size targets instead, so a fault that only
+loses compression outside the target data goes unseen (mutants 3, 9, 15, 95
+and 108 above). Nor does it read ``ERROR`` in the first ring cycles after a
+clear, because the interface allows that read to be stale.

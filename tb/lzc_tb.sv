@@ -1639,6 +1639,84 @@ module lzc_tb;
   // ---------------------------------------------------------------------------
   // Run: window
 
+  // Near misses. Each group is a random flit and a target flit that repeats
+  // the 64 bytes from d = 64 to 71 bytes back, so the source of byte 0 takes
+  // every offset s in an 8-byte word. Each target beat differs from its
+  // source in one bit of byte i, whose source level is set, and in byte
+  // 16 - s or 7 - s, just outside one of the two 16-byte reads that a
+  // candidate at offset s can make. A compare that misses the bit at byte i
+  // then finds the longest run through i, and the link checker sees the
+  // source byte on the link. A pass of 1,024 groups takes every byte, bit,
+  // level, offset and read once, and each pass moves the cases on by one beat.
+  // A source byte inside the previous target keeps the level it has.
+  int near_miss_items [$];
+
+  task automatic near_misses(int groups);
+    bit [7:0]   bytes [192];
+    bit [511:0] flit;
+
+    // lead in with a random flit
+    foreach (bytes[k])
+      bytes[k] = 8'(rng.next());
+    for (int k = 0; k < 64; k++)
+      flit[8*k +: 8] = bytes[128 + k];
+    void'(add_flit(flit));
+
+    for (int g = 0; g < groups; g++) begin
+      int s;
+      int d;
+      int i [4];
+      int j [4];
+      int bit_index [4];
+      s = g % 8;
+      d = 64 + (8 - s) % 8;
+
+      // move the last target back and draw a random flit
+      for (int k = 0; k < 64; k++) begin
+        bytes[k] = bytes[128 + k];
+        bytes[64 + k] = 8'(rng.next());
+      end
+
+      // In odd passes the random flit ends with a beat from d back, so the
+      // target's first beat continues a copy as its later beats do.
+      if ((g / 1024) % 2)
+        for (int k = 112; k < 128; k++)
+          bytes[k] = bytes[k - d];
+
+      // pick each beat's case and set its source level
+      for (int b = 0; b < 4; b++) begin
+        int choice;
+        int source;
+        choice = ((g % 1024) / 8) * 4 + (b + g / 1024) % 4;
+        i[b] = choice % 16;
+        bit_index[b] = (choice / 16) % 8;
+        j[b] = (choice / 256) ? 7 - s : 16 - s;
+        source = 128 - d + 16 * b + i[b];
+        if (source >= 64)
+          bytes[source][bit_index[b]] = (choice / 128) % 2;
+      end
+
+      // copy the source and flip the chosen bits
+      for (int k = 0; k < 64; k++)
+        bytes[128 + k] = bytes[128 - d + k];
+      for (int b = 0; b < 4; b++) begin
+        bytes[128 + 16 * b + i[b]] ^= 8'(1 << bit_index[b]);
+        if (j[b] <= 15 && j[b] != i[b])
+          bytes[128 + 16 * b + j[b]] ^= 8'(1 << rng.range(0, 7));
+      end
+
+      // offer the random flit and the target
+      for (int f = 1; f < 3; f++) begin
+        int item;
+        for (int k = 0; k < 64; k++)
+          flit[8*k +: 8] = bytes[64 * f + k];
+        item = add_flit(flit);
+        if (f == 2)
+          near_miss_items.push_back(item);
+      end
+    end
+  endtask
+
   task automatic test_window();
     int       flits;
     bit [7:0] stream [];
@@ -1716,6 +1794,12 @@ module lzc_tb;
                    tx_decoder.far_copies, tx_decoder.max_distance, flits * 64 / 65536));
     $display("FIGURE window_far_copies %0d", tx_decoder.far_copies);
     $display("FIGURE window_max_distance %0d", tx_decoder.max_distance);
+
+    note("window: near misses, one bit off in each beat");
+    near_misses(10240);
+    drain(10240 * 2 * 8);
+    note($sformatf("window: %0d near-miss flits, %0d sent compressed", near_miss_items.size(),
+                   int'(share(near_miss_items, 1, 3) * near_miss_items.size())));
     check_counters("window");
   endtask
 
@@ -2191,6 +2275,33 @@ module lzc_tb;
     end
   endtask
 
+  // Run lane group n's clock 10% fast for 100 cycles during raw traffic, so
+  // that its FIFO overflows, then bring it back to its phase
+  task automatic overflow_lane(int n);
+    int window;
+    send_marker();
+    send_mixed_stream(4);
+    stream_wait(0);
+    wait_cycles(10);
+    window = open_window($realtime, 0);
+    rx_slew[n] = -0.1 * period_ns;
+    rx_slew_cycles[n] = 100;
+    for (int i = 0; i < 30; i++)
+      send_raw(rng.flit());
+    wait_cycles(100);
+    rx_model.resync();
+    rx_collect();
+    rx_slew[n] = 0.1 * period_ns;
+    rx_slew_cycles[n] = 100;
+    wait_cycles(130);
+    close_window(window, $realtime);
+    stream_wait(0);
+    wait_cycles(10);
+    send_marker();
+    send_mixed_stream(8);
+    drain();
+  endtask
+
   task automatic test_rx_faults();
     int window;
     int count_before;
@@ -2233,29 +2344,24 @@ module lzc_tb;
     drain();
 
     note("rx_faults: receive FIFO overflow, lane group 0 running fast");
-    send_marker();
-    send_mixed_stream(4);
-    stream_wait(0);
-    wait_cycles(10);
-    window = open_window($realtime, 0);
-    rx_slew[0] = -0.1 * period_ns;
-    rx_slew_cycles[0] = 100;
-    for (int i = 0; i < 30; i++)
-      send_raw(rng.flit());
-    wait_cycles(100);
-    rx_model.resync();
-    rx_collect();
-    rx_slew[0] = 0.1 * period_ns;
-    rx_slew_cycles[0] = 100;
-    wait_cycles(130);
-    close_window(window, $realtime);
-    stream_wait(0);
-    wait_cycles(10);
-    send_marker();
-    send_mixed_stream(8);
-    drain();
+    overflow_lane(0);
     expect_error |= 1 << ERR_RX_OVERFLOW0;
     allow_error |= 1 << ERR_RX_OVERFLOW1;
+    check_error_register("rx_faults after the lane group 0 overflow");
+
+    // The lane group 0 overflow may take lane group 1 past its depth as well,
+    // so the flags are cleared before lane group 1 overflows alone.
+    note("rx_faults: ERROR cleared");
+    ring_write(REG_ERROR, 16'hFFFF);
+    expect_error = 0;
+    allow_error = 0;
+    check_error_register("rx_faults after the clear");
+
+    note("rx_faults: receive FIFO overflow, lane group 1 running fast");
+    overflow_lane(1);
+    expect_error |= 1 << ERR_RX_OVERFLOW1;
+    allow_error |= 1 << ERR_RX_OVERFLOW0;
+    check_error_register("rx_faults after the lane group 1 overflow");
 
     note("rx_faults: lane misalignment, lane group 1 loses a raw flit");
     send_marker();
@@ -2325,10 +2431,21 @@ module lzc_tb;
     add_mixed(30);
     drain();
 
-    for (int i = 0; i < 4; i++) begin
-      note($sformatf("reset_core: core_rst_n in mid-traffic, %s", (i % 2) ? "new flit in the first cycle after" :
-                     "cut flit continued after"));
-      add_mixed(80);
+    // The last two resets come while the output buffer holds beats, because
+    // pl_rx_ready is low one cycle in four, and traffic goes on that way after.
+    for (int i = 0; i < 6; i++) begin
+      bit    paced;
+      string how;
+      paced = i >= 4;
+      how = (i % 2) ? "new flit in the first cycle after" : "cut flit continued after";
+      if (paced)
+        how = {how, ", pl_rx_ready low one cycle in four"};
+      note({"reset_core: core_rst_n in mid-traffic, ", how});
+      rx_ready_mode = paced ? READY_PATTERN : READY_HIGH;
+      if (paced)
+        add_mixed(80, 3);
+      else
+        add_mixed(80);
       wait_both_handshakes();
       core_reset_assert();
       #((16.0 - 0.3 - 0.1 * i) * period_ns);
@@ -2350,6 +2467,7 @@ module lzc_tb;
       drain();
       check_counters($sformatf("reset_core %0d", i));
     end
+    rx_ready_mode = READY_HIGH;
 
     note("reset_core: CONTROL.RAW kept across a core reset");
     ring_write(REG_CONTROL, 16'h0003);
@@ -2649,6 +2767,20 @@ module lzc_tb;
     expect_error = 0;
     wait_ring_cycles(70);
     check_error_register("ring after clearing every flag");
+
+    note("ring: flags set again after their clear");
+    item = add_flit(make_flit(KIND_TEXT));
+    tx_items[item].last_beat = 2;
+    drain();
+    wait_acked();
+    ack_force = 1;
+    wait_cycles(4);
+    expect_error = (1 << ERR_TX_FRAMING) | (1 << ERR_TX_ACK_UNDERFLOW);
+    check_error_register("ring after a second framing error and underflow");
+    ring_write(REG_ERROR, 16'(1 << ERR_TX_ACK_UNDERFLOW));
+    expect_error = 1 << ERR_TX_FRAMING;
+    wait_ring_cycles(70);
+    check_error_register("ring after clearing TX_ACK_UNDERFLOW again");
   endtask
 
   // ---------------------------------------------------------------------------

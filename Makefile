@@ -14,13 +14,16 @@ else
 RTL_FILES := $(wildcard rtl/*.sv)
 endif
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/lzc_func.sdc
+FLOW_HOME ?= /opt/orfs/flow
+MACRO_LEFS := $(BUILD)/lef/fakeregfile_128x64.lef
+FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/lzc_func.sdc $(MACRO_LEFS)
 
 .DEFAULT_GOAL := place
 include tools/*.mk
 include model/model.mk
 include signoff.mk
 include route.mk
+include layout_checks.mk
 
 .PHONY: synth floorplan scan place picture check-floorplan clean
 
@@ -38,7 +41,11 @@ define layout_stage
 	$(layout_command) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(notdir $(basename $@)).log
 endef
 
-$(BUILD)/1_synth.v: $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/lzc_func.sdc
+# Correct the register file abstract for the run.
+$(BUILD)/lef/%.lef: flow/macro_lef.tcl
+	tclsh flow/macro_lef.tcl $(FLOW_HOME)/platforms/asap7/lef/$*.lef $@
+
+$(BUILD)/1_synth.v: $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/lzc_func.sdc $(MACRO_LEFS)
 	@mkdir -p $(LOGS)
 	$(synth_command) 2>&1 | tee $(LOGS)/1_synth.log
 

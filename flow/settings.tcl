@@ -32,7 +32,13 @@ set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
 # physical views
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt $vt_tags { string cat $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
-set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
+# The 128x64 abstract is a copy that the build corrects (flow/macro_lef.tcl).
+if {[info exists ::env(BUILD_DIR)]} {
+    set macro_lef_dir $::env(BUILD_DIR)/lef
+} else {
+    set macro_lef_dir build/lzc/lef
+}
+set macro_lefs [list $macro_lef_dir/fakeregfile_128x64.lef $lef_dir/fakeregfile_64x64.lef]
 
 # cells kept out of synthesis and repair
 # Flops without a scan twin (DFFHQx4, DFFLQx4, the set/reset flop) are barred, and so are

@@ -1,0 +1,32 @@
+# Layout figures against the specification's limits
+
+LAYOUT_DB ?= $(BUILD)/9_final.odb
+
+.PHONY: layout-checks layout-checks-selftest
+
+# Measure the final layout on extracted wires. The script exits 1 on any miss.
+layout-checks: $(LAYOUT_DB)
+	@mkdir -p $(LOGS)
+	LAYOUT_DB=$(LAYOUT_DB) $(layout_command) scripts/measure_layout.tcl 2>&1 | tee $(LOGS)/layout_checks.log
+
+# Show the checks failing on two bad inputs: the clock tree database, which has no routes, and
+# the final layout against limits that no figure can meet. It passes only if both runs fail.
+layout-checks-selftest: $(BUILD)/6_cts.odb $(BUILD)/9_final.odb
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "selftest: measuring $(BUILD)/6_cts.odb, which has no routes"
+	if LAYOUT_DB=$(BUILD)/6_cts.odb LAYOUT_FIGURES=$(BUILD)/reports/layout_figures_unrouted.txt \
+		$(layout_command) scripts/measure_layout.tcl > $(LOGS)/layout_checks_unrouted.log 2>&1; then \
+		echo "selftest: FAIL, the checks passed on a database without routes"; exit 1; fi
+	grep -E '^(FAIL|layout checks:)' $(LOGS)/layout_checks_unrouted.log
+	grep -q '^FAIL routing' $(LOGS)/layout_checks_unrouted.log
+	@echo "selftest: measuring $(BUILD)/9_final.odb against limits that no figure can meet"
+	printf 'set %s\n' 'core_clk_insertion_limit -1' 'core_clk_skew_limit -1' 'rx_fclk_insertion_limit -1' \
+		'tx_skew_limit -1' 'tx_window_slack_limit 1e6' 'rx_capture_slack_limit 1e6' \
+		'slvt_share_limit_pct -1' 'utilization_limit_pct -1' > $(BUILD)/reports/layout_limits_unmet.tcl
+	if LAYOUT_LIMITS=$(BUILD)/reports/layout_limits_unmet.tcl LAYOUT_FIGURES=$(BUILD)/reports/layout_figures_unmet.txt \
+		$(layout_command) scripts/measure_layout.tcl > $(LOGS)/layout_checks_unmet.log 2>&1; then \
+		echo "selftest: FAIL, the checks passed against limits that no figure can meet"; exit 1; fi
+	grep -E '^(FAIL|PASS|layout checks:)' $(LOGS)/layout_checks_unmet.log
+	grep -qE '^layout checks: 0 passed, [1-9][0-9]* failed$$' $(LOGS)/layout_checks_unmet.log
+	! grep -q '^FAIL .* not measured' $(LOGS)/layout_checks_unmet.log
+	@echo "selftest: passed, every check failed on a bad input"

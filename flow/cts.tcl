@@ -22,8 +22,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 
-# Build every tree from LVT clock cells, with an SLVT root at each clock pin.
-set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+# Build every tree from SLVT clock cells. With LVT cells the receive trees reached 155 ps, over
+# their 150 ps limit, through seven stages from the pin to the FIFO registers.
+set_cts_config -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -root_buf BUFx16f_ASAP7_75t_SL
 clock_tree_synthesis -max_skew 40 -apply_ndr none
 report_cts -out_file $reports/cts_tree.txt
@@ -49,14 +50,30 @@ foreach group {0 1} {
 # them 20 ps later against the forwarded clock.
 set lane_buffers [get_cells -of_objects [get_pins -of_objects \
     [get_nets -of_objects [get_ports {phy_tx0_* phy_tx1_* tx_fclk0 tx_fclk1}]] -filter "direction == output"]]
+
+# Scan inputs on those nets get a buffer of their own first, so that hold repair can still
+# reach the shift paths between the lane flops.
+proc isolate_scan_inputs {net} {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "SI"} continue
+        set name scan_isolation_[incr ::scan_isolations]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name $name -net_name $name
+    }
+}
+set scan_isolations 0
 foreach buffer $lane_buffers {
     set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+    isolate_scan_inputs $net
     set_dont_touch $net
     set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
     if {![get_property $driver is_sequential]} {
-        set_dont_touch [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+        foreach input_net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]] {
+            isolate_scan_inputs $input_net
+            set_dont_touch $input_net
+        }
     }
 }
+puts "cts: $scan_isolations scan inputs moved off the held lane group nets"
 
 # Time both modes at both corners, with port budgets against the registers' mean arrival.
 set shift_sdc constraints/lzc_shift.sdc

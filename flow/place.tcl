@@ -6,8 +6,24 @@ read_constraints
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Buffer the ports, so that every port that switches has a cell of its own at the edge.
+# Buffer the ports, so that every port that switches has a cell of its own at the edge. Hold
+# the buffers, since repair otherwise removes some of them and leaves a port on a long net.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set port_buffers {}
+foreach net [get_nets -of_objects [get_ports *]] {
+    set pins [get_pins -of_objects $net]
+    if {[llength $pins] != 1} continue
+    set cell [get_cells -of_objects $pins]
+    if {[get_property $cell ref_name] eq $port_buffer} { lappend port_buffers $cell }
+}
+set_dont_touch $port_buffers
+puts "place: [llength $port_buffers] port buffers held"
+
+# Hold the reset bypass selects as the RTL builds them. Restructured, they can join the raw reset
+# to the functional path through a consensus term.
+set bypass_cells [get_cells {*u_bypass *u_select_inv}]
+set_dont_touch $bypass_cells
+puts "place: [llength $bypass_cells] reset bypass cells held"
 
 # Hold the lane group data and forwarded clock buffers at one type, so that their delays match
 # at the pins. Repairs would otherwise resize or swap the data side only.

@@ -648,6 +648,9 @@ synchronizers. The clocks must run during a reset.
 No port accepts a transfer while the logic behind it is in reset:
 ``pl_tx_ready`` and ``pl_rx_valid`` are low, acknowledges and retries are
 ignored, and the transmit link is idle. The forwarded clocks keep running.
+Once a reset has acted, every control output is 0 or 1: ``pl_rx_first`` and
+``pl_rx_last`` are low until the first beat is loaded, and only
+``pl_rx_data`` may hold unknown values while ``pl_rx_valid`` is low.
 
 Rate and latency
 ----------------

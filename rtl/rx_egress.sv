@@ -50,6 +50,7 @@ module rx_egress (
   logic [3:0]   write_next;
   logic [3:0]   read_next;
   logic         out_clk;
+  logic [129:0] out_next;
 
   // write the history, two words of one row
   assign hist_wr_en   = {{2{cp_valid & cp_beat[0]}}, {2{cp_valid & ~cp_beat[0]}}};
@@ -135,11 +136,19 @@ module rx_egress (
     .gated_clk   (out_clk)
   );
 
+  assign out_next = any_stored ? entry[read_index] : {cp_last, cp_first, cp_data};
+
   always_ff @(posedge out_clk) begin
-    if (any_stored) begin
-      {pl_rx_last, pl_rx_first, pl_rx_data} <= entry[read_index];
-    end else begin
-      {pl_rx_last, pl_rx_first, pl_rx_data} <= {cp_last, cp_first, cp_data};
+    pl_rx_data <= out_next[127:0];
+  end
+
+  // The framing flags take the reset, so that they are never unknown once it has acted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pl_rx_first <= 1'b0;
+      pl_rx_last  <= 1'b0;
+    end else if (load) begin
+      {pl_rx_last, pl_rx_first} <= out_next[129:128];
     end
   end
 

@@ -2,15 +2,29 @@
 
 SIGNOFF_CONFIG := signoff/lzc.toml
 
-.PHONY: ci early signoff-function
+.PHONY: ci signoff early routed-checks check-power-sources signoff-function
 
 # the README's test command
 ci:
 	scripts/ci.sh
 
+# the whole sign-off command and the project's own checks, from the RTL to GDS
+signoff:
+	scripts/signoff.sh
+
+# The drop analysis feed points in the configuration must be the grid's bumps.
+check-power-sources: $(BUILD)/3_pdn.odb scripts/power_sources.tcl
+	tclsh scripts/power_sources.tcl $(BUILD)/reports/bumps.txt $(BUILD)/reports/lzc.power.toml
+	diff signoff/lzc.power.toml $(BUILD)/reports/lzc.power.toml
+
 # constraints and taps of the placed design, in every mode and corner
 early: $(BUILD)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out build/signoff/lzc.early
+
+# legal macros, connected supplies, every net routed without a router violation, and slack in
+# every mode and corner, on the final layout
+routed-checks: $(BUILD)/9_final.def
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out build/signoff/lzc.routed
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench

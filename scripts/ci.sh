@@ -30,10 +30,12 @@ check() {
 }
 
 check signoff-function signoff run signoff/lzc.toml --only lock,design,bench,mutants
-check flow make place THREADS="$threads"
+check flow make finish THREADS="$threads"
 check floorplan-targets make check-floorplan
 check signoff-early make early
-check equivalence make equiv
+check signoff-routed make routed-checks
+check power-sources make check-power-sources
+check equivalence make equiv EQUIV_STAGE=9_final THREADS="$threads"
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

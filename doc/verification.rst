@@ -101,7 +101,7 @@ Checks in every run
        stays unchanged until taken.
    * - handshakes
      - ``pl_tx_ready`` and ``pl_rx_valid`` change only at a ``core_clk``
-       rising edge.
+       rising edge, unless ``test_mode`` is set.
    * - register ring
      - Each symbol on ``ring_out`` follows the node rules one cycle after
        its input: hop counts, responses in place, responses passing
@@ -117,15 +117,26 @@ Checks in every run
 Runs
 ----
 
-The rates are taken between flit 100 and flit 3,700 of the back-to-back
-phase, from the first link beat of each flit and from its first beat on
-``pl_rx``. That window is 24 periods of the receive clock drift, so the
-clocks stand at the same phase at both ends. The receive FIFOs may take up
-a cycle of phase for good during the run, which the interface allows, and
-over this window that moves the figure by 0.0003. A receiver that fell
-behind would overflow its FIFO and fail the run on ``RX_OVERFLOW0``. The
-latencies are the largest over the six uncontended flits, four raw and two
-compressed, each sent after 40 idle cycles.
+The rate figures are taken between flit 100 and flit 3,700 of the
+back-to-back phase, from the first link beat of each flit and from its first
+beat on ``pl_rx``. That window is 24 periods of the receive clock drift, so
+the clocks stand at the same phase at both ends. The transmit figure must be
+at most 4.0.
+
+The receive figure is printed but not judged. ``pl_rx`` carries a beat in
+every cycle of that phase, so when the drifting receive clock captures a
+flit a cycle late, the output stays a cycle behind for good, which the
+interface allows. With seeds 4, 8, 9 and 10 this happened inside the window
+and the figure read 4.0003. Instead, every flit of the phase must leave
+``pl_rx`` at most four cycles after the flit before it, or, if later, at
+most 12 cycles after its own capture, the receive latency limit. A receiver
+that loses cycles falls behind its captures, so it fails by its third lost
+cycle at the latest. The run prints the cycles that late captures cost.
+
+The latencies are the largest over seven uncontended flits, each sent after
+40 idle cycles: three random flits, three text-like flits, and a flit whose
+first beat is new and whose other beats repeat the flit before, so that its
+literal first beat runs into the second link beat.
 
 You select a run with ``+test=NAME``. ``+seed=N`` changes the data and the
 receive clock phases, and ``+trace`` prints every link beat, captured lane
@@ -142,11 +153,11 @@ watchdog ends a run that has not finished after 150,000 cycles.
      - Checks
      - Covers
    * - ``workload``
-     - Loopback. Six uncontended flits, 3,800 flits back to back of mixed
+     - Loopback. Seven uncontended flits, 3,800 flits back to back of mixed
        data (30% text-like, 25% repeats of recent flits, 15% zero, 30%
        random), then 150 flits with gaps inside flits and ``pl_rx_ready``
        low one cycle in four.
-     - ``tx_cycles_per_flit`` and ``rx_cycles_per_flit`` at most 4.0,
+     - ``tx_cycles_per_flit`` at most 4.0, receive pacing as above,
        ``tx_latency_cycles`` at most 17, ``rx_latency_cycles`` at most 12,
        ``ERROR`` zero, counters exact.
      - Rate and latency, O4 (drifting phase), B1, B3 (latency figures).
@@ -157,7 +168,9 @@ watchdog ends a run that has not finished after 150,000 cycles.
        one period plus 64 bytes.
      - Random flits always raw, equal-byte repeats in one beat, repeats
        compressed every time and in one beat in 9 of 10, each period
-       compressed in 9 of 10.
+       compressed in 9 of 10, and period 64, where each flit repeats the
+       one before, in one beat in 9 of 10. Prints each period's share in
+       one beat.
      - Sizes, O3
    * - ``window``
      - Loopback. 1,100 flits (positions wrap) of compressible filler with
@@ -189,12 +202,13 @@ watchdog ends a run that has not finished after 150,000 cycles.
        ``RX_DROPPED`` at least the malformed count, ``RX_MARKERS`` exact.
      - Token stream, malformed descriptors, receive decoding
    * - ``retry``
-     - Loopback. Retries with 0, 1, 32, 33 and 64 outstanding (with the
-       65th flit offered and refused), during a raw flit on the link, four
+     - Loopback. Retries with 0, 1, 32, 33 and 64 outstanding (the 64th
+       flit held after its first beat), during a raw flit on the link, four
        timings around the first marker, three in a row, with an acknowledge
        in the same cycle, with a flit taken in part, with corrupted marker
        positions on both lane groups, with zero flits behind the rewind
-       point, and an acknowledge with nothing outstanding.
+       point, with a second retry in the next cycle while a first beat is
+       offered and refused, and an acknowledge with nothing outstanding.
      - Rewind point of every marker, replay accepted and decoded at the
        receiver, ``TX_ACK_UNDERFLOW``, ``TX_RETRIES`` between the markers
        seen and the retries sent.
@@ -205,24 +219,30 @@ watchdog ends a run that has not finished after 150,000 cycles.
        during raw traffic and then returns. ``ERROR`` is cleared, and the
        lane group 1 clock does the same. Lane group 1 loses a raw flit
        before a compressed flit, and lane group 0 a compressed flit before a
-       raw flit.
+       raw flit. A later beat follows a raw flit, and a zero later beat a
+       one-beat compressed flit, with no flit open.
      - No loss under the pattern, four or five flits kept when held low and
        the rest dropped whole with ``RX_DROPPED`` exact, ``RX_EGRESS``,
        ``RX_OVERFLOW0`` after the first overflow, ``RX_OVERFLOW1`` after the
-       second, ``RX_ALIGN``, decoding resumed at the next marker.
+       second, ``RX_ALIGN``, decoding resumed at the next marker. The
+       interface does not say what a later beat with no flit open does, so
+       the flits up to the next marker may be lost and ``RX_MALFORMED`` may
+       be set.
      - Output buffer, O4, lane alignment
    * - ``reset_core``
      - Loopback. ``core_rst_n`` for 16 cycles, six times, while both
        ``pl_tx`` and ``pl_rx`` take mid-flit beats, alternately continuing
        the cut flit and offering a new flit in the first cycle after. In the
        last two, ``pl_rx_ready`` is low one cycle in four before and after
-       the reset, so the output buffer holds beats when it comes. Then a
-       core reset with ``CONTROL.RAW`` set.
+       the reset, so the output buffer holds beats when it comes. Then the
+       same in mid-traffic with ``test_mode`` set, and a core reset with
+       ``CONTROL.RAW`` set.
      - Link idle in reset then marker 0, first whole flit sent, cut
        ``pl_rx`` flit followed by ``pl_rx_first``, handshakes low in reset
        and changing only at clock edges, counters from zero, ``RAW`` still
-       in force after the reset.
-     - L4, S3, S4, S6, core reset
+       in force after the reset. With ``test_mode`` set, both handshakes
+       low 0.1 cycle after ``core_rst_n`` falls, before any clock edge.
+     - L4, S3, S4, S6, core reset, reset bypass
    * - ``reset_rx``
      - Receive stream. ``rx0_rst_n`` and then ``rx1_rst_n`` for 16 cycles,
        each asserted at 12 points half a cycle apart after a flit reaches the
@@ -305,12 +325,12 @@ Results
 The runs below were made on the current RTL, which includes the receive
 parser fix described at the end of this section, with the bench's default
 seed, in both simulators and from a random start state. Both
-simulators give the same result for each run. The eleven runs took 3.6
-seconds together in Verilator as the sign-off bench check runs them (5.8
+simulators give the same result for each run. The eleven runs took 3.0
+seconds together in Verilator as the sign-off bench check runs them (5.2
 seconds with start-up in ``make sim-verilator``), against the 40 seconds
-allowed. ``window`` takes 2.5 of them, with 87,265 cycles. In the four-state
-simulator the runs take 10 seconds, and 57 from a random start state, of
-which ``window`` takes 39.
+allowed. ``window`` takes 1.5 of them, with 87,265 cycles. In the four-state
+simulator the runs take 9.6 seconds, and 59 from a random start state, of
+which ``window`` takes 42.
 
 .. list-table::
    :header-rows: 1
@@ -322,12 +342,15 @@ which ``window`` takes 39.
    * - ``workload``
      - pass
      - ``tx_cycles_per_flit`` 4.000, ``rx_cycles_per_flit`` 4.000,
-       ``tx_latency_cycles`` 15, ``rx_latency_cycles`` 11 (10 for raw
-       flits). 3,806 flits, 2,341 compressed, 1,115 in one beat.
+       ``tx_latency_cycles`` 15, ``rx_latency_cycles`` 11 for every one of
+       the seven flits. 3,807 flits, 2,344 compressed, 1,117 in one beat.
+       Late captures cost ``pl_rx`` one cycle with seeds 4, 8, 9 and 10
+       (and seed 1 in the four-state simulator), and none with the other
+       seeds up to 12.
    * - ``sizes``
      - pass
      - Every share 1.000: random flits raw, equal-byte and repeated flits
-       in one beat, every period compressed.
+       in one beat, every period compressed and in one beat.
    * - ``window``
      - pass
      - 15 copies from 1,940 bytes or more, the longest 1,965, every one
@@ -339,23 +362,72 @@ which ``window`` takes 39.
        pass.
    * - ``retry``
      - pass
-     - Marker on the link one cycle after the retry. 21 retries gave 22
-       markers, with the reset marker.
+     - Marker on the link one cycle after the retry. 23 retries gave 22
+       markers, the reset marker among them, because a retry that comes
+       before the marker of the one before it shares that marker.
    * - ``rx_faults``
      - pass
      - Four of 16 flits kept with ``pl_rx_ready`` low, 12 dropped and
        counted. ``ERROR`` 0x0058 after the lane group 0 overflow, with
        ``RX_OVERFLOW1`` set as well as ``RX_OVERFLOW0``, and 0x0018 after
-       the lane group 1 overflow, again with both. 0x0038 at the end.
-   * - ``reset_core``, ``reset_rx``, ``reset_ring``, ``reset_all``
+       the lane group 1 overflow, again with both. 0x0038 at the end, so the
+       later beats with no flit open left ``RX_MALFORMED`` clear.
+   * - ``reset_core``
+     - pass
+     - With ``test_mode`` set, both handshakes were low 0.1 cycle after
+       ``core_rst_n`` fell.
+   * - ``reset_rx``, ``reset_ring``, ``reset_all``
      - pass
      -
    * - ``ring``
      - pass
      -
 
-Seeds 2 and 3 of every run pass as well. Each malformed kind, repeated 40
-times at every output beat with new bytes, passes for three seeds.
+Seeds 1 to 12 of every run pass in both simulators, and seeds 1 to 3 from a
+random start state. Each malformed kind, repeated 40 times at every output
+beat with new bytes, passes for three seeds.
+
+Before the present receive check, ``workload`` judged the receive figure
+against 4.0. It failed with seeds 4, 8 and 9 in both simulators, and with
+seed 10 in the four-state simulator, where the figure read 4.0003. In each
+of them one flit came out on ``pl_rx`` five cycles after the flit before
+it, 11 cycles after its capture, and the flits after it kept four-cycle
+spacing. Seed 9 also failed ``ring`` in the four-state simulator
+("pl_rx flit from cycle 7326 differs at byte 0"). Twelve flits were dropped
+while ``pl_rx_ready`` was low, and the retry after them replayed one with
+the same data, which the scoreboard matched to the dropped copy. The bench
+now forgets the undelivered flits of that window once ``pl_rx`` has
+drained.
+
+The receive check was seen to fail on a real slowdown. A copy of the bench,
+not kept, took ``pl_rx_ready`` low for one cycle every N flits of the
+back-to-back phase, or left ``pl_tx`` idle for one cycle before every Nth
+flit. These ran in the four-state simulator with seed 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Result
+   * - ``pl_rx_ready`` low once every 1,000 flits
+     - fail at the first low cycle, "pl_rx flit from cycle 4005 came 5
+       cycles after the flit before it and 13 cycles after its capture,
+       over 12" (seed 4 fails the same way)
+   * - ``pl_rx_ready`` low once every 50 flits
+     - fail when the output buffer drops a flit, "pl_rx flit from cycle
+       2816 differs at byte 0"
+   * - ``pl_rx_ready`` low once in the whole phase
+     - pass, with two cycles lost, one of them to a late capture
+   * - ``pl_tx`` idle before every 1,000th flit
+     - fail, "transmit rate 4.0008 cycles per flit, over 4"
+   * - ``pl_tx`` idle before every 50th flit
+     - fail, "transmit rate 4.0200 cycles per flit, over 4"
+
+A single lost cycle can pass when it falls on a flit captured early enough,
+which is no more than a late capture may cost. With the idle cycles on
+``pl_tx`` the receive check passes, because the receiver kept up with its
+captures.
 
 The receive parser of commit 675f0a1 failed ``rx_tokens``. After a malformed flit of
 two or three link beats (a continued copy with ``s`` 9 and ``n`` 15, or a
@@ -369,6 +441,20 @@ of each kind, too few to hit the fault with every seed, so it now sends
 sixteen. The next change to the parser removed the fault. To see every beat
 of a run, use ``+trace``.
 
+Coverage
+--------
+
+All runs together reach 100% of the RTL's lines (1,285) and branches (447)
+in the sign-off coverage check, against 90% required, with no exclusion.
+On the RTL before commit e935b04, the bench without the later beats with no
+flit open in ``rx_faults``, the second retry in ``retry`` and the
+``test_mode`` reset in ``reset_core`` reached 99.8% and 99.3%. The receive
+parser's drop of a later beat outside a flit, the transmit ingress's
+discard of a first beat refused in a retry cycle, and the reset
+synchronizer's test-mode select were then not reached. The select is now
+built from kit cells and no longer counts as a branch, but ``reset_core``
+still checks it.
+
 Mutation check
 --------------
 
@@ -376,7 +462,10 @@ The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic, and the bench must catch 26 and 14 of them. Before the
 changes described here it caught 25 and 15. Four runs were sharpened
 (``window``, ``rx_faults``, ``reset_core`` and ``ring``), and the same draw
-now gives:
+then gave the figures below, and the tests added for coverage left them
+unchanged. Commit e935b04 then built the reset synchronizer's test-mode
+select from kit cells, which moved the draw. On the current RTL it gives 26
+of 30 and 16 of 20, with mutant 16 as an eighth survivor.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +516,7 @@ miss shows. It shows only when the fourth candidate reads from word offset
 caught with every seed from 1 to 20, with seed 1 in the ninth pass of
 1,024 groups.
 
-The seven survivors cannot be caught at the ports within the
+The eight survivors cannot be caught at the ports within the
 specification. Mutants 3, 9, 15, 95 and 108 only lose compression, and with
 each of them every share of ``sizes`` stays at 1.000.
 
@@ -466,6 +555,13 @@ each of them every share of ``sizes`` stays at 1.000.
        copy is the only source only where no prefix of a beat survives in
        the table, which happens now and then at a period of 1,024, and a
        flit with two such beats still fits in 48 bytes.
+   * - 16
+     - ``test_mode`` stuck at 0 at the inverter of the select that brings
+       ``rx1_rst_n`` into ``core_clk`` (``reset_sync``)
+     - With ``test_mode`` set, the core then sees a lane group 1 reset two
+       cycles late, and nothing else changes. A flit in progress is cut a
+       little later, and the interface leaves open where a lane group reset
+       cuts it.
    * - 96
      - every cycle of a lane group reset cuts the flit, not only the first
        (``rx_merge``)
@@ -496,7 +592,8 @@ Not covered
 -----------
 
 The counters are not run to their 16-bit wrap, because that takes 65,536
-flits. Scan shift and ``test_mode`` are left to the scan shift simulation.
+flits. Scan shift is left to the scan shift simulation, and ``test_mode``
+is only checked for its reset bypass.
 The bench does not check that every flit of 48 token bytes or fewer is sent
 compressed, because it cannot know the transmitter's token stream for a
 flit sent raw. It checks the size targets instead, so a fault that only

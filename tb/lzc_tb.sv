@@ -683,6 +683,7 @@ module lzc_tb;
   int             rx_cut;
   int             rx_lost;
   longint         rx_first_cycles [$];
+  realtime        rx_capture_times [$];
   int             rx_latencies [$];
 
   localparam int READY_HIGH    = 0;
@@ -729,6 +730,18 @@ module lzc_tb;
 
   function automatic void close_window(int index, realtime to_time);
     windows[index].to_time = to_time;
+  endfunction
+
+  // Once pl_rx has drained, flits of a closed window that never came out are
+  // lost for good. Forget them, or a replay of the same data would be
+  // matched against them and the replayed flit taken as missing.
+  function automatic void forget_lost();
+    if (pl_rx_valid === 1'b1 || rx_open_beats > 0)
+      fail("forget_lost called while a pl_rx flit is open");
+    while (rx_expect.size() > 0 && !rx_expect[0].must) begin
+      void'(rx_expect.pop_front());
+      rx_lost++;
+    end
   endfunction
 
   function automatic void rx_collect();
@@ -841,6 +854,11 @@ module lzc_tb;
     return clock_start + (cycle - 1) * period_ns;
   endfunction
 
+  // Cycles from a first beat's capture to the edge after which it is on pl_rx
+  function automatic int receive_cycles(longint cycle, realtime captured);
+    return int'($ceil((edge_time(cycle) - captured) / period_ns - 0.002));
+  endfunction
+
   function automatic bit prefix_equal(bit [511:0] a, bit [511:0] b, int beats);
     for (int k = 0; k < beats; k++)
       if (a[128*k +: 128] != b[128*k +: 128])
@@ -856,10 +874,11 @@ module lzc_tb;
         void'(rx_expect.pop_front());
         rx_whole++;
         rx_first_cycles.push_back(rx_open_cycle);
+        rx_capture_times.push_back(e.first_time);
         foreach (measured_data[i])
           if (measured_data[i] == e.data) begin
             int cycles;
-            cycles = int'($ceil((edge_time(rx_open_cycle) - e.first_time) / period_ns - 0.002));
+            cycles = receive_cycles(rx_open_cycle, e.first_time);
             rx_latencies.push_back(cycles);
             note($sformatf("uncontended flit out on pl_rx after cycle %0d, %0d cycles after its capture",
                            rx_open_cycle, cycles));
@@ -976,7 +995,7 @@ module lzc_tb;
     last_core_rise = $realtime;
 
   always @(pl_tx_ready or pl_rx_valid)
-    if (started && $realtime != last_core_rise)
+    if (started && $realtime != last_core_rise && test_mode !== 1'b1)
       fail($sformatf("pl_tx_ready or pl_rx_valid changed %0.3f ns after the core_clk edge",
                      $realtime - last_core_rise));
 
@@ -1259,9 +1278,12 @@ module lzc_tb;
     rx_model.decoder.malformed_count = 0;
     rx_lost = 0;
     rx_cut = 0;
+    // With test_mode set the release reaches the receive FIFOs at once, and
+    // the marker that follows can arrive within the usual three cycles.
     fork
       begin
-        wait_cycles(3);
+        if (test_mode !== 1'b1)
+          wait_cycles(3);
         rx_flushing = 0;
       end
     join_none
@@ -1464,6 +1486,32 @@ module lzc_tb;
     return real'(cycles[last] - cycles[first]) / real'(last - first);
   endfunction
 
+  // The receive side keeps one flit every four cycles if each flit leaves
+  // pl_rx at most four cycles after the flit before it, or later only while
+  // it is still within the receive latency of its own capture. A late capture
+  // on a drifting receive clock can then cost the output a cycle for good,
+  // but a receiver that loses cycles runs past the latency by its third lost
+  // cycle at the latest. Returns the cycles taken up by late captures.
+  function automatic int receive_pacing(int first, int last);
+    int taken;
+    taken = 0;
+    if (last >= rx_first_cycles.size())
+      fail($sformatf("%0d flits delivered on pl_rx, expected %0d", rx_first_cycles.size(), last + 1));
+    for (int k = first + 1; k <= last && !failed; k++) begin
+      longint gap;
+      int     cycles;
+      gap = rx_first_cycles[k] - rx_first_cycles[k - 1];
+      if (gap > 4) begin
+        cycles = receive_cycles(rx_first_cycles[k], rx_capture_times[k]);
+        if (cycles > 12)
+          fail($sformatf("pl_rx flit from cycle %0d came %0d cycles after the flit before it and %0d cycles after its capture, over 12",
+                         rx_first_cycles[k], gap, cycles));
+        taken = taken + int'(gap) - 4;
+      end
+    end
+    return taken;
+  endfunction
+
   function automatic int max_of(int values [$]);
     int result;
     result = -1;
@@ -1481,12 +1529,24 @@ module lzc_tb;
     real rx_rate;
     int  tx_latency;
     int  rx_latency;
+    int  rx_taken;
     int  window;
 
     note("workload: uncontended flits");
     for (int i = 0; i < 6; i++) begin
       int item;
       item = add_flit(make_flit((i % 2) ? KIND_TEXT : KIND_RANDOM), 40);
+      tx_items[item].measure = 1;
+    end
+
+    // New bytes in the first beat and the flit before in the rest, so the
+    // literal first beat runs into the second link beat
+    begin
+      bit [511:0] f;
+      int         item;
+      f = recent[recent.size() - 1];
+      f[127:0] = {rng.next(), rng.next(), rng.next(), rng.next()};
+      item = add_flit(f, 40);
       tx_items[item].measure = 1;
     end
     drain();
@@ -1498,14 +1558,15 @@ module lzc_tb;
     for (int i = 0; i < count; i++)
       void'(add_flit(mixed_flit()));
     drain(count * 8);
-    // The window spans a whole number of drift periods, so the receive clocks
-    // stand at the same phase at both ends of it. It is long because the
-    // receive FIFOs may take up a cycle or two of phase once for good, which
-    // moves the average by 0.0003 a cycle here.
+    rx_taken = receive_pacing(rx_base, rx_base + count - 1);
+
+    // Take the figures over whole drift periods, so that the receive clocks
+    // stand at the same phase at both ends.
     window = 24 * DRIFT_PERIOD / 4;
     tx_rate = rate(link_start_cycles, tx_base + 100, tx_base + 100 + window);
     rx_rate = rate(rx_first_cycles, rx_base + 100, rx_base + 100 + window);
     note($sformatf("workload: %0d flits, %0d compressed, %0d in one beat", link_flits, link_compressed, link_one_beat));
+    note($sformatf("workload: pl_rx lost %0d cycles to late captures, each within the receive latency", rx_taken));
 
     note("workload: gaps inside flits and pl_rx_ready low one cycle in four");
     tx_beat_gap_percent = 25;
@@ -1522,10 +1583,10 @@ module lzc_tb;
     $display("FIGURE rx_cycles_per_flit %0.3f", rx_rate);
     $display("FIGURE tx_latency_cycles %0d", tx_latency);
     $display("FIGURE rx_latency_cycles %0d", rx_latency);
-    if (tx_latencies.size() != 6 || rx_latencies.size() != 6)
-      fail($sformatf("measured %0d transmit and %0d receive latencies of 6", tx_latencies.size(), rx_latencies.size()));
-    if (tx_rate > 4.0 || rx_rate > 4.0)
-      fail($sformatf("rate %0.3f transmit, %0.3f receive cycles per flit, over 4", tx_rate, rx_rate));
+    if (tx_latencies.size() != 7 || rx_latencies.size() != 7)
+      fail($sformatf("measured %0d transmit and %0d receive latencies of 7", tx_latencies.size(), rx_latencies.size()));
+    if (tx_rate > 4.0)
+      fail($sformatf("transmit rate %0.4f cycles per flit, over 4", tx_rate));
     if (tx_latency > 17)
       fail($sformatf("transmit latency %0d cycles, over 17", tx_latency));
     if (rx_latency > 12)
@@ -1627,12 +1688,18 @@ module lzc_tb;
     foreach (periods[p]) begin
       value = share(period_items[periods[p]], 1, 3);
       $display("FIGURE size_period_%0d_compressed_share %0.3f", periods[p], value);
+      note($sformatf("sizes: period %0d in one beat %0.3f", periods[p], share(period_items[periods[p]], 1, 1)));
       if (value < lowest)
         lowest = value;
     end
     $display("FIGURE size_periodic_compressed_share %0.3f", lowest);
     if (lowest < 0.9)
       fail($sformatf("periodic data compressed in %0.3f of flits at the worst period, under 0.9", lowest));
+
+    // At a period of 64 bytes every flit repeats the flit before it
+    value = share(period_items[64], 1, 1);
+    if (value < 0.9)
+      fail($sformatf("flits of period 64 in one beat: %0.3f, under 0.9", value));
     check_counters("sizes");
   endtask
 
@@ -2225,6 +2292,21 @@ module lzc_tb;
     drain();
     wait_acked();
 
+    // The first retry holds pl_tx_ready low in the next cycle, so the flit
+    // offered then is refused while the second retry arrives.
+    note("retry: second retry in the next cycle, with a first beat offered and refused");
+    tx_hold = 1;
+    add_mixed(6);
+    @(posedge core_clk);
+    #0.001;
+    retry_force = 1;
+    @(posedge core_clk);
+    #0.001;
+    retry_force = 1;
+    tx_hold = 0;
+    drain();
+    wait_acked();
+
     note("retry: acknowledge with nothing outstanding");
     ack_force = 1;
     wait_cycles(4);
@@ -2400,6 +2482,31 @@ module lzc_tb;
     send_marker();
     send_mixed_stream(4);
     drain();
+
+    // The interface does not say what a later beat with no flit open does, so
+    // the flits up to the next marker may be lost, and RX_MALFORMED may be set.
+    note("rx_faults: later beats with no flit open");
+    send_marker();
+    send_mixed_stream(3);
+    stream_wait(0);
+    wait_cycles(10);
+    window = open_window($realtime, 0);
+    send_raw(rng.flit());
+    stream_push(data_beat({rng.next(), rng.next(), rng.next(), rng.next()}, 1'b0, 1'b0));
+    send_mixed_stream(2);
+    one_beat_flit();
+    stream_push(data_beat('0, 1'b0, 1'b0));
+    send_mixed_stream(2);
+    stream_wait(0);
+    wait_cycles(10);
+    close_window(window, $realtime);
+    allow_error |= 1 << ERR_RX_MALFORMED;
+    send_marker();
+    send_mixed_stream(4);
+    drain();
+    if (rx_model.decoder.stray_beats != 2)
+      fail($sformatf("model saw %0d later beats with no flit open, expected 2", rx_model.decoder.stray_beats));
+
     if (rx_model.align_errors != 2)
       fail($sformatf("model saw %0d misaligned pairs, expected 2", rx_model.align_errors));
     expect_error |= 1 << ERR_RX_ALIGN;
@@ -2468,6 +2575,23 @@ module lzc_tb;
       check_counters($sformatf("reset_core %0d", i));
     end
     rx_ready_mode = READY_HIGH;
+
+    // With test_mode set the reset reaches the handshakes without the two
+    // synchronizer flops, so both fall before the next core_clk edge.
+    note("reset_core: core_rst_n in mid-traffic with test_mode set");
+    add_mixed(80);
+    wait_both_handshakes();
+    test_mode = 1'b1;
+    core_reset_assert();
+    #(0.1 * period_ns);
+    if (pl_tx_ready !== 1'b0 || pl_rx_valid !== 1'b0)
+      fail("pl_tx_ready or pl_rx_valid still high in a core reset with test_mode set");
+    #((16.0 - 0.1) * period_ns);
+    core_reset_release();
+    wait_cycles(3);
+    test_mode = 1'b0;
+    drain();
+    check_counters("reset_core with test_mode set");
 
     note("reset_core: CONTROL.RAW kept across a core reset");
     ring_write(REG_CONTROL, 16'h0003);
@@ -2749,6 +2873,7 @@ module lzc_tb;
       rx_ready_mode = READY_HIGH;
       wait_cycles(60);
       close_window(window, $realtime);
+      forget_lost();
     end
     wait_acked();
     retry_now();

@@ -15,8 +15,8 @@ RTL_FILES := $(wildcard rtl/*.sv)
 endif
 
 FLOW_HOME ?= /opt/orfs/flow
-MACRO_LEFS := $(BUILD)/lef/fakeregfile_128x64.lef
-FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/lzc_func.sdc $(MACRO_LEFS)
+MACRO_VIEWS := $(BUILD)/lef/fakeregfile_128x64.lef $(BUILD)/lib/fakeregfile_128x64.lib $(BUILD)/lib/fakeregfile_64x64.lib
+FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/lzc_func.sdc $(MACRO_VIEWS)
 
 .DEFAULT_GOAL := place
 include tools/*.mk
@@ -45,7 +45,11 @@ endef
 $(BUILD)/lef/%.lef: flow/macro_lef.tcl
 	tclsh flow/macro_lef.tcl $(FLOW_HOME)/platforms/asap7/lef/$*.lef $@
 
-$(BUILD)/1_synth.v: $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/lzc_func.sdc $(MACRO_LEFS)
+# Leave the placeholder power out of the register file views that sign-off reads.
+$(BUILD)/lib/%.lib: flow/macro_lib.tcl
+	tclsh flow/macro_lib.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+$(BUILD)/1_synth.v: $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/lzc_func.sdc $(MACRO_VIEWS)
 	@mkdir -p $(LOGS)
 	$(synth_command) 2>&1 | tee $(LOGS)/1_synth.log
 

@@ -16,11 +16,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -pitch $pdn_m5_pitch -offset $pdn_m5_offset
 add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -pitch $pdn_m6_pitch -offset $pdn_m6_offset
 
-# The upper straps stand on the bump pitch, each rail's straps half a pitch from the other's.
-# M7 straps lie under the M9 straps only to join M6 to M8, which run the same way.
-add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -pitch $bump_pitch -offset [expr {$bump_offset - 0.5 * $pdn_m7_width}]
-add_pdn_stripe -grid core -layer M8 -width $pdn_top_width -pitch $bump_pitch -offset [expr {$bump_offset - 0.5 * $pdn_top_width}]
-add_pdn_stripe -grid core -layer M9 -width $pdn_top_width -pitch $bump_pitch -offset [expr {$bump_offset - 0.5 * $pdn_top_width}]
+# M7 joins the M6 straps to M8 across the whole core. M8 runs dense and M9 carries each rail's
+# bumps: VDD straps under the VDD bumps, VSS straps 25 um east under the VSS bumps.
+add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -pitch $pdn_m7_pitch -offset $pdn_m7_offset
+add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -pitch $pdn_m8_pitch -offset [expr {$bump_offset - 0.5 * $pdn_m8_width}]
+add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -pitch $bump_pitch -offset [expr {$bump_offset - 0.5 * $pdn_m9_width}] \
+    -spacing [expr {0.5 * $bump_pitch - $pdn_m9_width}]
 
 # Space the cuts of the upper vias wider than the generator's default, to meet the via spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -37,7 +38,9 @@ add_pdn_connect -grid register_files -layers {M4 M5}
 
 pdngen
 
-# List the bump points for the drop analysis: each rail at the crossings of its own M8 and M9 straps.
+# List the feed points for the drop analysis: each rail's bumps every bump pitch on its own M9
+# straps, the VSS bumps half a pitch east of the VDD bumps. The analysis feeds a square of the
+# strap's width at each point, so two points, one above the other, cover a bump's pad.
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set x0 [expr {double([$core xMin]) / $dbu}]
@@ -47,8 +50,10 @@ set y1 [expr {double([$core yMax]) / $dbu}]
 set bumps [open $build_dir/reports/bumps.txt w]
 foreach {net shift} [list VDD 0.0 VSS [expr {0.5 * $bump_pitch}]] {
     for {set x [expr {$x0 + $bump_offset + $shift}]} {$x < $x1} {set x [expr {$x + $bump_pitch}]} {
-        for {set y [expr {$y0 + $bump_offset + $shift}]} {$y < $y1} {set y [expr {$y + $bump_pitch}]} {
-            puts $bumps [format "%s M9 %.3f %.3f" $net $x $y]
+        for {set y [expr {$y0 + $bump_offset}]} {$y < $y1} {set y [expr {$y + $bump_pitch}]} {
+            foreach side {-0.5 0.5} {
+                puts $bumps [format "%s M9 %.3f %.3f" $net $x [expr {$y + $side * ($bump_pad - $pdn_m9_width)}]]
+            }
         }
     }
 }

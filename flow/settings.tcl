@@ -70,6 +70,10 @@ set site_width 0.054
 set core_utilization 0.62
 set aspect_width_to_height 1.5
 set core_margin 2.16
+# Outline frozen at RTL freeze: die 184.248 x 122.850 um, core 179.928 x 118.530 um. The
+# frozen netlist fills 62.0% of this core with cells, scan twins and macros.
+set frozen_core_rows 439
+set frozen_core_sites 3332
 set macro_halo 2.0
 set table_row_top 0.87
 set history_row_bottom 0.22
@@ -79,18 +83,23 @@ set lane_band_rows 12
 set lane_band_margin 2.0
 
 # power grid
-set pdn_m5_width 0.12
+set pdn_m5_width 0.216
 set pdn_m5_pitch 5.4
 set pdn_m5_offset 1.35
-set pdn_m6_width 0.288
+set pdn_m6_width 0.544
 set pdn_m6_pitch 10.8
 set pdn_m6_offset 2.7
-set pdn_m7_width 0.544
-set pdn_top_width 1.6
+set pdn_m7_width 0.288
+set pdn_m7_pitch 10.8
+set pdn_m7_offset 5.4
+set pdn_m8_width 2.0
+set pdn_m8_pitch 6.0
+set pdn_m9_width 10.0
 set pdn_v6_cut_pitch 0.078
 set pdn_upper_cut_pitch 0.114
 set bump_pitch 50.0
-set bump_offset 12.5
+set bump_offset 15.0
+set bump_pad 16.0
 
 # pins and routing layers
 set pin_layer_horizontal M4

@@ -6,6 +6,10 @@ synth = "build/lzc/1_synth.v"
 def = "build/lzc/9_final.def"
 gds = "build/lzc/9_final.gds"
 
+# Power and drop at the slow corner, where the specification's targets hold
+[power]
+corner = "SS"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lzc_func.sdc"]
@@ -14,14 +18,18 @@ sdc = ["constraints/lzc_func.sdc"]
 name = "shift"
 sdc = ["constraints/lzc_shift.sdc"]
 
-# The flow writes a copy of the kit's abstract with the M4 supply stripes moved off the pins.
+# The flow writes a copy of the kit's abstract with the M4 supply stripes moved off the pins,
+# and copies of the timing views without their placeholder power, so that each macro draws the
+# power that [power] macro_mw states.
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "build/lzc/lef/fakeregfile_128x64.lef"
+lib = "build/lzc/lib/fakeregfile_128x64.lib"
 model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = "build/lzc/lib/fakeregfile_64x64.lib"
 model = ["models/fakeregfile_64x64.v"]
 
 [[inserted]]

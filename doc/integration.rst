@@ -1,12 +1,12 @@
 LZC integration notes
 =====================
 
-``lzc`` is a flat hard block of about 210 x 140 um that sits between one
+``lzc`` is a flat hard block of 184.248 x 122.850 um that sits between one
 port's protocol layer and its PHY adapter. Place it with its north edge
 toward the protocol and link layers, its south edge toward the PHY adapter,
 and its west edge toward the register ring and the test controller. The east
-edge has no pins. The outline above is the plan's estimate and is fixed at
-RTL freeze. Everything seen at the ports is specified in the interface
+edge has no pins. The outline was fixed at RTL freeze. Everything seen at
+the ports is specified in the interface
 specification (doc/interface.rst), and the design behind it is in the plan
 (doc/plan.rst).
 
@@ -330,21 +330,25 @@ cell power needs the activity of the sustained workload on the routed block.
      - 29.2 mW (16 x 1.6 mW + 4 x 0.9 mW)
      - per-macro figures of the statement of work
    * - cells and clock tree
-     - not yet estimated
-     - workload activity on the routed block
+     - 37.0 mW
+     - sign-off power check at SS on the workload, run R6
    * - static IR drop
-     - at most 3% per rail (18.9 mV)
-     - block target
+     - VDD 1.63% (10.3 mV), VSS 2.46% (15.5 mV), limit 3% per rail
+     - sign-off drop check at SS, run R6
 
-Signals use M1 to M7. M8 and M9 carry only the block's power straps. Feed
-each rail from the chip's bumps onto its M9 straps, at points 50 um apart in
-x and y, with the two rails' points offset by 25 um.
+Signals use M1 to M7. M8 and M9 carry only the block's power straps. The
+block's M9 straps run north to south, 10 um wide: VDD straps centred 15 um
+east of the core's west edge and every 50 um after that, VSS straps 25 um
+east of each VDD strap. Feed each rail from the chip's bumps onto its own
+straps, with the bump rows 50 um apart starting 15 um north of the core's
+south edge. The drop figures assume a 16 um pad at each bump on that
+lattice. Relative to the die's origin, the VDD bumps stand at x = 17.16 +
+50i um and the VSS bumps at x = 42.16 + 50i um, both at y = 17.16 + 50j um.
 
 What is not built yet
 ---------------------
 
-The layout beyond placement is not built yet. There is no clock tree,
-routing, extraction or GDS, so the GDS, LEF, Liberty, SPEF and the routed
-netlist do not exist, and the clock insertion and skew, the transmit skew,
-the receive capture slack, the IR drop and the power are plan figures, not
-measurements. Sign-off has not run on a layout.
+``make finish`` builds the routed database, its DEF and the GDS, and
+``make equiv EQUIV_STAGE=9_final`` writes the final netlist. The hand-off
+LEF abstract, the Liberty timing views and the SPEF are not written by the
+Makefile yet. The block is not signed off: ``README.rst`` lists what is open.

@@ -7,6 +7,10 @@ that arrives from the far port. This document gives everything that can be
 seen at the block's ports and registers. You can verify the block from it
 without reading the RTL.
 
+The RTL is frozen. A change to it from now on needs a reason from a
+sign-off report, a review finding or a failing test, and is recorded in
+``runs/``.
+
 Conventions
 -----------
 

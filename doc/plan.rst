@@ -494,8 +494,13 @@ Floorplan
 ---------
 
 The outline is derived from the cell and macro area. The figures below are
-the plan's estimate, and the outline is fixed at RTL freeze from the first
-full pass.
+the plan's estimate. The outline was fixed at RTL freeze from the frozen
+netlist: its 6,927 um2 of cells, 866 um2 more once every flop is swapped for
+its scan twin, and 5,431 um2 of register files need 21,327 um2 of core at 62%
+utilization. At 1.5:1 with a 2.16 um margin that is a core of 439 rows of
+3,332 sites (179.928 x 118.530 um) and a die of 184.248 x 122.850 um
+(22,635 um2). ``flow/settings.tcl`` holds it, and the floorplan stage stops
+if a netlist needs more than that core at 62%.
 
 .. list-table::
    :header-rows: 1

@@ -36,11 +36,16 @@ set margin $core_margin
 set ratio $aspect_width_to_height
 set linear [expr {2.0 * $margin * ($ratio + 1.0)}]
 set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $ratio * (4.0 * $margin * $margin - $needed_area))) / (2.0 * $ratio)}]
-set core_rows [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
+set derived_rows [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
+set derived_sites [expr {int(round(($ratio * ($derived_rows * $row_height + 2.0 * $margin) - 2.0 * $margin) / $site_width))}]
+
+# Keep the outline frozen at RTL freeze, and stop if the netlist no longer fits it at the target.
+set core_rows $frozen_core_rows
+set core_sites $frozen_core_sites
 set core_height [expr {$core_rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set core_sites [expr {int(round(($ratio * $die_height - 2.0 * $margin) / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
+set frozen_utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
+set die_height [expr {$core_height + 2.0 * $margin}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set core_x0 $margin
 set core_y0 $margin
@@ -54,6 +59,12 @@ puts [format "  macros           %9.1f um2" $macro_area]
 puts [format "  core needed      %9.1f um2 at %.0f%% utilization" $needed_area [expr {100.0 * $core_utilization}]]
 puts [format "  core             %7.3f x %7.3f um (%d rows of %d sites), %.1f um2" $core_width $core_height $core_rows $core_sites [expr {$core_width * $core_height}]]
 puts [format "  die              %7.3f x %7.3f um, ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "  derived core     %d rows of %d sites, frozen core %d rows of %d sites" $derived_rows $derived_sites $core_rows $core_sites]
+puts [format "  utilization      %.2f%% of the frozen core" [expr {100.0 * $frozen_utilization}]]
+if {$frozen_utilization > $core_utilization + 0.005} {
+    puts "floorplan: the netlist needs more than the frozen outline at [expr {100.0 * $core_utilization}]% utilization"
+    exit 1
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -39,6 +39,10 @@ set die_height [um [$die dy]]
 set ratio [expr {$die_width / $die_height}]
 check {abs($ratio - 1.5) <= 0.02} [format "outline %.2f x %.2f um, ratio %.3f" $die_width $die_height $ratio]
 check {$die_width > $die_height} "outline: long edges north and south"
+set frozen_core_width [expr {$frozen_core_sites * $site_width}]
+set frozen_core_height [expr {$frozen_core_rows * $row_height}]
+check {abs([um [$core dx]] - $frozen_core_width) < 0.001 && abs([um [$core dy]] - $frozen_core_height) < 0.001} \
+    [format "outline: core %.3f x %.3f um, frozen at %.3f x %.3f um" [um [$core dx]] [um [$core dy]] $frozen_core_width $frozen_core_height]
 
 # utilization: cells, taps and macros over the core
 set cell_area 0.0

@@ -29,7 +29,7 @@ check() {
     fi
 }
 
-check signoff-function signoff run signoff/lzc.toml --only lock,design,bench,mutants
+check signoff-function signoff run signoff/lzc.toml --only lock,design,bench,coverage,mutants
 check flow make finish THREADS="$threads"
 check floorplan-targets make check-floorplan
 check signoff-early make early

@@ -190,8 +190,17 @@ fix below is in the plan (doc/plan.rst) and the interface specification
 The bench runs are selected by the plusarg ``+test``. The message model and
 the pipeline model run with ``make model`` (doc/models.rst). Timing findings
 are covered by the placed and routed timing runs at SS, recorded in runs/,
-and by the bench's latency figures. The routed runs need the layout beyond
-placement, which is not built yet, so B1 to B4 are open until it is.
+and by the bench's latency figures. B1 to B3 close in routed run R6
+(``runs/runs.rst``) with setup +11.4 ps at SS in both modes, read by the
+sign-off slack check. For B4, run R6 holds 2,882 hold buffers in its final netlist, against 1,500 to 5,000
+estimated, and hold +6.3 ps at FF.
+
+Two covering tests are weaker than the table claims. For O3, ``test=sizes``
+requires periods 16 to 24 to be compressed in 9 of 10 flits, and a flit
+with a period of 17 that took three link beats would still pass; the bench
+prints each period's one-beat share (all 1.000 in the last run), but no
+target bounds it. For B1, no measured flit reaches the straddling case of
+12 cycles, so only the 11-cycle case is measured.
 
 The first review also worked through these cases and found them sound: the
 transmit latency, the receive three-word read, the forwarding of the two

@@ -1,13 +1,15 @@
 Runs
 ====
 
+Placed runs
+-----------
+
 Each row is one run of the flow at full size, in a build folder of its own
 outside the repository. Setup and hold are the flow's own figures at SS with
 5% OCV, 20 ps setup and 8 ps hold uncertainty, on wires estimated from the
 placement and with ideal clocks, so hold is not yet meaningful. Routability is
 the global route check of a copy of the placement (the tightest area against
-what detailed routing fills with ease). No run was routed, so there is no DRC
-count yet. Area is all cells, taps and register files (``report_design_area``),
+what detailed routing fills with ease). Area is all cells, taps and register files (``report_design_area``),
 and cells count the placed netlist without taps and register files.
 
 .. list-table::
@@ -113,3 +115,94 @@ Target              Time      Result
 The picture ``doc/images/lzc_placed.png`` is the placement of P5. It is made by
 ``make picture``, which draws ``5_place.png`` from the placed DEF and copies it
 there, and it is committed as it was made.
+
+Routed runs
+-----------
+
+Each row is one run of the flow from the RTL to GDS (``make finish``), eight
+threads, about 3.5 to 4.5 minutes. Setup and hold are the ECO stage's figures
+on extracted wires, the worst of both modes, setup at SS and hold at FF, with
+the same margins as above. The global route had no overflow in any run. DRC
+is the router's violation count at the end. Cells count the final layout
+without fillers, taps and register files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - DRC
+     - Cells
+     - SLVT
+     - Record
+   * - R0
+     - first routed pass on the kit's register file abstracts
+     - +7.1
+     - +4.4
+     - 5,063
+     - 54,205
+     - not read
+     - ``route_first_pass.rst``, ``route_register_file_pins.rst``
+   * - R1
+     - corrected 128x64 abstract (trial)
+     - +24.7
+     - +6.7
+     - 0
+     - not read
+     - 12.0%
+     - ``route_register_file_pins.rst``
+   * - R2
+     - R1 in the flow, port buffers held
+     - +14.8
+     - -2.3 (lane scan inputs)
+     - 0
+     - about 54,000
+     - 13.6%
+     - ``layout_checks.rst``
+   * - R3
+     - SLVT clock trees, own buffer on lane scan inputs
+     - +18.1
+     - +6.7
+     - 0
+     - 53,820
+     - 15.4%
+     - ``layout_checks.rst``
+   * - R4
+     - reset bypass from kit cells
+     - +26.2
+     - +5.1
+     - 0
+     - not read
+     - not read
+     - ``signoff_run1.rst``
+   * - R5
+     - receive framing flags reset
+     - +22.1
+     - +7.4
+     - 0
+     - not read
+     - not read
+     - ``signoff_run1.rst``
+   * - G1 to G4
+     - power grid trials
+     - +12.3 to +16.5
+     - +4.1 to +5.7
+     - 0 to 41
+     - not read
+     - not read
+     - ``grid_drop.rst``
+   * - R6
+     - adopted grid, frozen outline
+     - +11.1
+     - +6.2
+     - 0
+     - 52,717
+     - 11.8%
+     - ``grid_drop.rst``
+
+R0 and R1 ran on the RTL of ``3d13a35``, R2 to R4 on that of ``b03571e`` with
+the reset bypass of R4, and R5, the grid trials and R6 on the frozen RTL.
+R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
+to the SLVT trees of R3. The first whole sign-off run was made on R5.

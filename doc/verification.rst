@@ -113,6 +113,13 @@ Checks in every run
    * - outputs
      - No control output is unknown after its domain's reset has been
        released for three cycles (in the four-state simulator).
+   * - start-up
+     - No check looks at a domain's outputs before the first reset of that
+       domain has acted, on the third edge of its clock after assertion
+       (two synchronizer flops, then the registers behind them). Until then
+       the outputs hold whatever state the simulator started from. From
+       that edge on every check applies, idle outputs during the reset
+       included.
 
 Runs
 ----
@@ -386,6 +393,20 @@ which ``window`` takes 42.
 Seeds 1 to 12 of every run pass in both simulators, and seeds 1 to 3 from a
 random start state. Each malformed kind, repeated 40 times at every output
 beat with new bytes, passes for three seeds.
+
+The sign-off gate-level check runs every run on the synthesized and the
+final netlist, from all ones and from three random start states. All 22
+items pass, in 321 seconds for the whole check. Before the bench waited for
+the first reset to act, every item failed in the first two cycles, because
+the receive monitor took a ``pl_rx`` beat from the start state, where
+``pl_rx_valid`` can be high until the core reset has passed its
+synchronizer. From all ones it failed at the first edge ("pl_rx_last on
+beat 1"), and from a random start at the first or second edge ("pl_rx beat
+without pl_rx_first"). The RTL runs start from X, which the monitor does not
+count as a beat, so they never showed the fault. A copy of the bench, not
+kept, that took a core reset to act two cycles early failed ``reset_core``
+and ``reset_all`` with "pl_rx_valid not low during core reset", so the
+checks during a reset are still in force.
 
 Before the present receive check, ``workload`` judged the receive figure
 against 4.0. It failed with seeds 4, 8 and 9 in both simulators, and with

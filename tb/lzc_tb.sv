@@ -125,6 +125,26 @@ module lzc_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Reset state seen by the checkers
+
+  bit      started;
+  bit      core_in_reset;
+  bit      core_acted;
+  longint  core_reset_cycle;
+  longint  core_release_cycle;
+  bit      lane_in_reset [2];
+  bit      ring_in_reset;
+  bit      ring_acted;
+  longint  ring_reset_cycle;
+  longint  ring_release_cycle;
+
+  // A reset reaches the registers behind its two synchronizer flops on the
+  // third edge after assertion. Until the first reset of a domain has done
+  // so, that domain's outputs follow the simulator's start state, so no
+  // check looks at them.
+  localparam int RESET_EDGES = 3;
+
+  // ---------------------------------------------------------------------------
   // Clocks
 
   longint core_cycle;
@@ -147,6 +167,8 @@ module lzc_tb;
     forever begin
       #(next - $realtime);
       core_cycle = core_cycle + 1;
+      if (core_in_reset && core_cycle > core_reset_cycle + RESET_EDGES)
+        core_acted = 1;
       core_clk = 1'b1;
       #(next + period_ns / 2.0 - $realtime);
       core_clk = 1'b0;
@@ -192,6 +214,8 @@ module lzc_tb;
     forever begin
       #(next - $realtime);
       ring_cycle = ring_cycle + 1;
+      if (ring_in_reset && ring_cycle > ring_reset_cycle + RESET_EDGES)
+        ring_acted = 1;
       ring_clk = 1'b1;
       #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
@@ -211,18 +235,6 @@ module lzc_tb;
   function automatic int ring_in_core(int n);
     return int'($ceil(n * ring_period_ns / period_ns)) + 2;
   endfunction
-
-  // ---------------------------------------------------------------------------
-  // Reset state seen by the checkers
-
-  bit      started;
-  bit      core_in_reset;
-  longint  core_reset_cycle;
-  longint  core_release_cycle;
-  bit      lane_in_reset [2];
-  bit      ring_in_reset;
-  longint  ring_reset_cycle;
-  longint  ring_release_cycle;
 
   // ---------------------------------------------------------------------------
   // Transmit flits, link layer and the transmitter's bookkeeping
@@ -415,13 +427,13 @@ module lzc_tb;
   function automatic void tx_edge();
     bit accepted;
 
-    if (!core_in_reset && core_cycle > core_release_cycle + 3 && $isunknown(pl_tx_ready))
+    if (!core_in_reset && core_cycle > core_release_cycle + RESET_EDGES && $isunknown(pl_tx_ready))
       fail("pl_tx_ready unknown");
     if (ll_tx_ack === 1'b1)
       ack_applied();
     if (pl_tx_ready === 1'b0)
       check_ready_low();
-    accepted = (pl_tx_valid === 1'b1) && (pl_tx_ready === 1'b1);
+    accepted = core_acted && (pl_tx_valid === 1'b1) && (pl_tx_ready === 1'b1);
     if (accepted)
       beat_accepted();
     if (ll_tx_retry === 1'b1)
@@ -589,7 +601,7 @@ module lzc_tb;
     if (trace && kind != BEAT_IDLE)
       $display("%t trace link %0d %s", $realtime, cycle, beat_text(b));
     if (core_in_reset) begin
-      if (cycle > core_reset_cycle + 3 && kind != BEAT_IDLE)
+      if (cycle > core_reset_cycle + RESET_EDGES && kind != BEAT_IDLE)
         fail($sformatf("link not idle during core reset: %s", beat_text(b)));
       return;
     end
@@ -614,7 +626,7 @@ module lzc_tb;
   function automatic void tx_lane_sample(int n, logic valid, logic start, logic [63:0] data);
     if (!started)
       return;
-    if (!core_in_reset && core_cycle > core_release_cycle + 3 && $isunknown({valid, start, data}))
+    if (!core_in_reset && core_cycle > core_release_cycle + RESET_EDGES && $isunknown({valid, start, data}))
       fail($sformatf("unknown on transmit lane group %0d", n));
     tx_lane[n].valid = (valid === 1'b1);
     tx_lane[n].start = (start === 1'b1);
@@ -948,7 +960,7 @@ module lzc_tb;
     end
   endfunction
 
-  function automatic void rx_edge();
+  function automatic void rx_judge();
     bit was_held;
     was_held = rx_held;
     if (rx_held) begin
@@ -960,9 +972,9 @@ module lzc_tb;
         fail("pl_rx beat changed before it was taken");
     end
     rx_held = 0;
-    if (core_in_reset && core_cycle > core_reset_cycle + 3 && pl_rx_valid !== 1'b0)
+    if (core_in_reset && core_cycle > core_reset_cycle + RESET_EDGES && pl_rx_valid !== 1'b0)
       fail("pl_rx_valid not low during core reset");
-    if (!core_in_reset && core_cycle > core_release_cycle + 3 && $isunknown(pl_rx_valid))
+    if (!core_in_reset && core_cycle > core_release_cycle + RESET_EDGES && $isunknown(pl_rx_valid))
       fail("pl_rx_valid unknown");
     if (pl_rx_valid === 1'b1) begin
       if ($isunknown({pl_rx_first, pl_rx_last, pl_rx_data}))
@@ -976,7 +988,11 @@ module lzc_tb;
         rx_held_beat = {pl_rx_first, pl_rx_last, pl_rx_data};
       end
     end
+  endfunction
 
+  function automatic void rx_edge();
+    if (core_acted)
+      rx_judge();
     case (rx_ready_mode)
       READY_PATTERN: pl_rx_ready <= (core_cycle % 4) != 1;
       READY_LOW:     pl_rx_ready <= 1'b0;
@@ -995,7 +1011,7 @@ module lzc_tb;
     last_core_rise = $realtime;
 
   always @(pl_tx_ready or pl_rx_valid)
-    if (started && $realtime != last_core_rise && test_mode !== 1'b1)
+    if (core_acted && $realtime != last_core_rise && test_mode !== 1'b1)
       fail($sformatf("pl_tx_ready or pl_rx_valid changed %0.3f ns after the core_clk edge",
                      $realtime - last_core_rise));
 
@@ -1060,14 +1076,16 @@ module lzc_tb;
     got = ring_out;
     symbol = ring_last_in;
     ring_last_in = ring_in;
+    if (!ring_acted)
+      return;
     if ($isunknown(ring_out)) begin
-      if (!ring_in_reset && ring_cycle > ring_release_cycle + 3)
+      if (!ring_in_reset && ring_cycle > ring_release_cycle + RESET_EDGES)
         fail("ring_out unknown");
       return;
     end
     if (ring_in_reset) begin
       node_count = 0;
-      if (ring_cycle > ring_reset_cycle + 3 && got != 8'h00)
+      if (ring_cycle > ring_reset_cycle + RESET_EDGES && got != 8'h00)
         fail($sformatf("ring_out %02h during ring reset", got));
       return;
     end
@@ -2973,11 +2991,13 @@ module lzc_tb;
     core_cycle = 0;
     ring_cycle = 0;
     core_in_reset = 1;
+    core_acted = 0;
     core_reset_cycle = 0;
     core_release_cycle = 0;
     lane_in_reset[0] = 1;
     lane_in_reset[1] = 1;
     ring_in_reset = 1;
+    ring_acted = 0;
     ring_reset_cycle = 0;
     ring_release_cycle = 0;
     ring_lenient_until = 0;

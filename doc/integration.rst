@@ -283,33 +283,39 @@ over with the netlist.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed
-tools.
+``make handoff`` builds every view into ``build/lzc/handoff`` from the final
+layout, and ``make handoff-check`` reads each one back and compares it with
+the layout and the flow's timing (``runs/handoff_views.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Format
-     - Built from
+     - File
+     - Notes
    * - layout
-     - GDS
+     - ``lzc.gds``
      - the routed and finished layout
    * - abstract
-     - LEF
-     - the routed and finished layout
+     - ``lzc.lef``
+     - pins on M4 and M5, the supplies on the M9 straps, M1 to M9 obstructed
    * - timing model
-     - Liberty, for each corner and mode
-     - the routed layout with extracted parasitics
+     - ``lzc_SS.lib``, ``lzc_FF.lib``, ``lzc_TT.lib``
+     - functional mode, each corner written in a session of its own; delay
+       arcs carry no OCV derate, so apply the 5% derate to the instance
    * - netlist
-     - Verilog
-     - synthesis, then the routed layout with its scan chains
+     - ``lzc.v``
+     - the final netlist with its scan chains, without taps and fillers
    * - parasitics
-     - SPEF
-     - extraction of the routed layout
+     - ``lzc.spef``
+     - one RC corner, as the platform's extraction rules give
    * - constraints
-     - SDC for func and for shift
-     - constraints/, kept by hand
+     - ``lzc_func.sdc``, ``lzc_shift.sdc``
+     - the block's constraints with each port budget's reference pin written
+       out for this layout, so they must be written again after any layout
+       change
+
+No timing model of the shift mode is written.
 
 Power
 -----
@@ -345,10 +351,7 @@ south edge. The drop figures assume a 16 um pad at each bump on that
 lattice. Relative to the die's origin, the VDD bumps stand at x = 17.16 +
 50i um and the VSS bumps at x = 42.16 + 50i um, both at y = 17.16 + 50j um.
 
-What is not built yet
----------------------
+Open items
+----------
 
-``make finish`` builds the routed database, its DEF and the GDS, and
-``make equiv EQUIV_STAGE=9_final`` writes the final netlist. The hand-off
-LEF abstract, the Liberty timing views and the SPEF are not written by the
-Makefile yet. The block is not signed off: ``README.rst`` lists what is open.
+The block is not signed off: ``README.rst`` lists what is open.

@@ -39,6 +39,7 @@ check power-sources make check-power-sources
 check layout-checks make layout-checks THREADS="$threads"
 check scan-shift make scan-sim
 check reset-x make reset-x-sim
+check handoff make handoff-check THREADS="$threads"
 check signoff signoff run signoff/lzc.toml ${SIGNOFF_ARGS:-}
 
 if ((failed)); then

@@ -1,0 +1,67 @@
+# Hand-off views of the final layout
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := SS FF TT
+HANDOFF_SESSION := $(addprefix $(HANDOFF_DIR)/,lzc.lef lzc.v lzc_func.sdc lzc_shift.sdc)
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lzc_$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF_SESSION) $(HANDOFF_DIR)/lzc.spef $(HANDOFF_LIBS) $(HANDOFF_DIR)/lzc.gds
+
+.PHONY: handoff handoff-check
+
+handoff: $(HANDOFF_VIEWS)
+
+# One session writes the abstract, the netlist, the parasitics and both modes' constraints.
+$(HANDOFF_DIR)/lzc.spef: $(BUILD)/9_final.odb flow/handoff.tcl $(FLOW_COMMON) constraints/lzc_shift.sdc
+	@mkdir -p $(@D) $(LOGS)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(layout_command) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff.log
+
+$(HANDOFF_SESSION): $(HANDOFF_DIR)/lzc.spef ;
+
+# Each corner's timing view is written in a session of its own.
+$(HANDOFF_DIR)/lzc_%.lib: $(HANDOFF_DIR)/lzc.spef $(HANDOFF_DIR)/lzc_func.sdc flow/handoff_model.tcl $(FLOW_COMMON)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(layout_command) flow/handoff_model.tcl 2>&1 \
+		| tee $(LOGS)/handoff_$*.log
+
+$(HANDOFF_DIR)/lzc.gds: $(BUILD)/9_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Run check $(1) with the command $(2) and log $(3). A check that ends without its closing line
+# has failed, whatever its status.
+define handoff_run
+	echo "== $(1)"; \
+	$(2) > $(3) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|handoff-check)|not compared' $(3); \
+	passed=$$((passed + $$(grep -c '^PASS' $(3)))); \
+	failed=$$((failed + $$(grep -c '^FAIL' $(3)))); \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(3) || ! grep -qE '^handoff-check .*: [0-9]+ passed, [0-9]+ failed$$' $(3); then \
+		echo "FAIL $(1): exit $$status without its closing line, see $(3)"; failed=$$((failed + 1)); \
+	fi;
+endef
+
+handoff_env = BUILD_DIR=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR)
+
+# Check the abstract against the final layout, the netlist, parasitics and constraints timed
+# flat against the routed repair stage, and each timing view against that flat timing.
+handoff-check: $(HANDOFF_VIEWS)
+	@mkdir -p $(LOGS) $(HANDOFF_WORK)
+	@rm -f $(HANDOFF_WORK)/flat_*.txt
+	@passed=0; failed=0; \
+	echo "== GDS"; \
+	if cmp -s $(HANDOFF_DIR)/lzc.gds $(BUILD)/9_final.gds; then \
+		echo "PASS lzc.gds equals 9_final.gds"; passed=$$((passed + 1)); \
+	else \
+		echo "FAIL lzc.gds differs from 9_final.gds"; failed=$$((failed + 1)); \
+	fi; \
+	$(call handoff_run,abstract,$(handoff_env) openroad -no_init -no_splash -exit flow/handoff_check_lef.tcl,$(LOGS)/handoff_check_lef.log) \
+	for corner in $(HANDOFF_CORNERS); do \
+		$(call handoff_run,func $$corner,$(handoff_env) HANDOFF_CORNER=$$corner HANDOFF_MODE=func \
+			sta -threads $(THREADS) -no_splash -exit flow/handoff_check_flat.tcl,$(LOGS)/handoff_check_func_$$corner.log) \
+		$(call handoff_run,lzc_$$corner.lib,$(handoff_env) HANDOFF_CORNER=$$corner \
+			sta -no_splash -exit flow/handoff_check_lib.tcl,$(LOGS)/handoff_check_lib_$$corner.log) \
+	done; \
+	$(call handoff_run,shift SS,$(handoff_env) HANDOFF_CORNER=SS HANDOFF_MODE=shift \
+		sta -threads $(THREADS) -no_splash -exit flow/handoff_check_flat.tcl,$(LOGS)/handoff_check_shift_SS.log) \
+	echo "handoff-check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

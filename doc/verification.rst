@@ -172,12 +172,15 @@ watchdog ends a run that has not finished after 150,000 cycles.
    * - ``sizes``
      - Loopback. 40 random flits, 20 equal-byte pairs, 40 repeated pairs,
        periodic data at periods 16 to 24, 64 and 1,024 after a warm-up of
-       one period plus 64 bytes.
+       one period plus 64 bytes. Then two runs of 22 equal flits of two
+       byte values, one with 63 equal bytes and another at byte 63, one in
+       halves of 32 bytes.
      - Random flits always raw, equal-byte repeats in one beat, repeats
        compressed every time and in one beat in 9 of 10, each period
        compressed in 9 of 10, and period 64, where each flit repeats the
-       one before, in one beat in 9 of 10. Prints each period's share in
-       one beat.
+       one before, in one beat in 9 of 10. The runs of two byte values,
+       after their first two flits, compressed every time and in one beat
+       in 9 of 10. Prints each period's share in one beat.
      - Sizes, O3
    * - ``window``
      - Loopback. 1,100 flits (positions wrap) of compressible filler with
@@ -357,7 +360,9 @@ which ``window`` takes 42.
    * - ``sizes``
      - pass
      - Every share 1.000: random flits raw, equal-byte and repeated flits
-       in one beat, every period compressed and in one beat.
+       in one beat, every period compressed and in one beat. 39 of the 40
+       repeated flits of two byte values in one beat (the halves lose
+       one), with seeds 1 to 12.
    * - ``window``
      - pass
      - 15 copies from 1,940 bytes or more, the longest 1,965, every one
@@ -396,17 +401,20 @@ beat with new bytes, passes for three seeds.
 
 The sign-off gate-level check runs every run on the synthesized and the
 final netlist, from all ones and from three random start states. All 22
-items pass, in 321 seconds for the whole check. Before the bench waited for
-the first reset to act, every item failed in the first two cycles, because
-the receive monitor took a ``pl_rx`` beat from the start state, where
-``pl_rx_valid`` can be high until the core reset has passed its
-synchronizer. From all ones it failed at the first edge ("pl_rx_last on
-beat 1"), and from a random start at the first or second edge ("pl_rx beat
+items pass, in about 300 seconds for the whole check. Before the bench
+waited for the first reset to act, every item failed in the first two
+cycles, because the receive monitor took a ``pl_rx`` beat from the start
+state, where ``pl_rx_valid`` can be high until the core reset has passed its
+synchronizer. From all ones it failed at the first edge ("pl_rx_last on beat
+1"), and from a random start at the first or second edge ("pl_rx beat
 without pl_rx_first"). The RTL runs start from X, which the monitor does not
 count as a beat, so they never showed the fault. A copy of the bench, not
 kept, that took a core reset to act two cycles early failed ``reset_core``
-and ``reset_all`` with "pl_rx_valid not low during core reset", so the
-checks during a reset are still in force.
+and ``reset_all`` with "pl_rx_valid not low during core reset". Another that
+took the first reset to act two cycles early failed on the synthesized
+netlist at once, from all ones with "pl_rx_valid not low during core reset"
+and from a random start with "link not idle during core reset". The checks
+during a reset are therefore still in force.
 
 Before the present receive check, ``workload`` judged the receive figure
 against 4.0. It failed with seeds 4, 8 and 9 in both simulators, and with
@@ -485,8 +493,10 @@ changes described here it caught 25 and 15. Four runs were sharpened
 (``window``, ``rx_faults``, ``reset_core`` and ``ring``), and the same draw
 then gave the figures below, and the tests added for coverage left them
 unchanged. Commit e935b04 then built the reset synchronizer's test-mode
-select from kit cells, which moved the draw. On the current RTL it gives 26
-of 30 and 16 of 20, with mutant 16 as an eighth survivor.
+select from kit cells, which moved the draw. On the current RTL it gave 26
+of 30 and 16 of 20, with mutant 16 as an eighth survivor. The runs of two
+byte values in ``sizes`` then caught mutant 95, and the check now gives 26
+of 30 and 17 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -527,19 +537,33 @@ of 30 and 16 of 20, with mutant 16 as an eighth survivor.
      - output buffer read index kept through a core reset (``rx_egress``)
      - ``reset_core``
      - fourth pl_rx beat without pl_rx_last
+   * - 95
+     - a continued copy is dropped whenever the last one checked had the
+       same distance, broken or not (``tx_candidate``)
+     - ``sizes``
+     - repeated flits of two byte values in one beat: 0.000, under 0.9
 
 Mutant 18 survived because ``rx_faults`` allowed ``RX_OVERFLOW1`` but never
 overflowed lane group 1 alone. Mutant 98 needs beats held in the output
 buffer at the reset, which ``pl_rx_ready`` held high never gives. Mutant 10
 passes a byte that differs from its source in one bit, which only a near
-miss shows. It shows only when the fourth candidate reads from word offset
-4 and is the longest run, so the near misses are repeated ten times. It is
-caught with every seed from 1 to 20, with seed 1 in the ninth pass of
-1,024 groups.
+miss shows. It shows only when the fourth candidate reads from word offset 4
+and is the longest run, so the near misses are repeated ten times. It is
+caught with every seed from 1 to 20, with seed 1 in the ninth pass of 1,024
+groups. In a flit of two byte values most prefixes are equal, so a beat
+finds no new candidate at the distance of the flit before, and only the
+continued copy covers it whole. With mutant 95 such flits went in two
+beats, every one with seeds 1 to 6 and 8 and half of them with seed 7.
 
-The eight survivors cannot be caught at the ports within the
-specification. Mutants 3, 9, 15, 95 and 108 only lose compression, and with
-each of them every share of ``sizes`` stays at 1.000.
+The seven survivors cannot be caught at the ports within the
+specification. Mutants 3, 9, 15 and 108 only lose compression. To look for
+data that shows them, runs of 20 flits of periodic data were sent in a copy
+of the bench, not kept, at periods 16 to 24, 64 and 1,024, with patterns of
+equal bytes and one to six other bytes, of two or four byte values, and in
+halves. No mutant among 3, 9 and 15 lost the compression of a flit or the
+one-beat share of period 64. They changed only the one-beat share at
+periods of 16 to 24, which the interface does not bound (mutant 15, for
+example, 9 flits of 20 in one beat against 20 at a period of 23).
 
 .. list-table::
    :header-rows: 1
@@ -569,13 +593,6 @@ each of them every share of ``sizes`` stays at 1.000.
        continued copy. The target data mostly copies from 16, 19, 64 or
        1,024 bytes, or a period of 16 to 24, which start in an odd word or
        need no third word, and other candidates cover the rest.
-   * - 95
-     - a continued copy is dropped whenever the last one checked had the
-       same distance, broken or not (``tx_candidate``)
-     - New candidates cover the beats of the target data. The continued
-       copy is the only source only where no prefix of a beat survives in
-       the table, which happens now and then at a period of 1,024, and a
-       flit with two such beats still fits in 48 bytes.
    * - 16
      - ``test_mode`` stuck at 0 at the inverter of the select that brings
        ``rx1_rst_n`` into ``core_clk`` (``reset_sync``)
@@ -618,6 +635,17 @@ is only checked for its reset bypass.
 The bench does not check that every flit of 48 token bytes or fewer is sent
 compressed, because it cannot know the transmitter's token stream for a
 flit sent raw. It checks the size targets instead, so a fault that only
-loses compression outside the target data goes unseen (mutants 3, 9, 15, 95
+loses compression outside the target data goes unseen (mutants 3, 9, 15
 and 108 above). Nor does it read ``ERROR`` in the first ring cycles after a
 clear, because the interface allows that read to be stale.
+
+The one-beat target for a flit that repeats the flit before it is not met
+on every kind of data. A copy of the bench, not kept, sent runs of eight
+equal flits of 63 equal bytes and one other byte, with the other byte at
+each of the 64 places in turn. Every flit after the first two was
+compressed, but with the other byte at 14 of the 64 places (6, 8, 21 to 23,
+25, 31, 37 to 40, 52, 54 and 55 with seed 1) each flit went in two beats, so
+300 of 384 flits (78%) went in one beat, under 9 of 10. Seed 2 gave 294 of
+384. The interface calls its sizes targets that the bench measures on its
+own data, so ``sizes`` judges only the two shapes of two byte values that
+it sends. The case is written up in tests/cases/sparse_repeats.md.

@@ -1631,6 +1631,7 @@ module lzc_tb;
     int  repeat_items [$];
     int  periods [$];
     int  period_items [int][$];
+    int  sparse_items [$];
     real value;
     real lowest;
 
@@ -1684,6 +1685,25 @@ module lzc_tb;
           period_items[periods[p]].push_back(item);
       end
     end
+
+    // With few distinct prefixes the transmitter finds little in a beat but
+    // the copy it continues from the beat before.
+    note("sizes: repeated flits of two byte values");
+    for (int shape = 0; shape < 2; shape++) begin
+      bit [511:0] flit;
+      bit [7:0]   low;
+      bit [7:0]   high;
+      low = 8'(rng.next());
+      high = low ^ 8'(rng.range(1, 255));
+      for (int j = 0; j < 64; j++)
+        flit[8*j +: 8] = ((shape == 0) ? (j == 63) : (j >= 32)) ? high : low;
+      for (int f = 0; f < 22; f++) begin
+        int item;
+        item = add_flit(flit);
+        if (f >= 2)
+          sparse_items.push_back(item);
+      end
+    end
     drain(6000);
 
     value = share(random_items, 0, 0);
@@ -1718,6 +1738,13 @@ module lzc_tb;
     value = share(period_items[64], 1, 1);
     if (value < 0.9)
       fail($sformatf("flits of period 64 in one beat: %0.3f, under 0.9", value));
+    value = share(sparse_items, 1, 3);
+    if (value < 1.0)
+      fail($sformatf("repeated flits of two byte values compressed: %0.3f", value));
+    value = share(sparse_items, 1, 1);
+    note($sformatf("sizes: repeated flits of two byte values in one beat %0.3f", value));
+    if (value < 0.9)
+      fail($sformatf("repeated flits of two byte values in one beat: %0.3f, under 0.9", value));
     check_counters("sizes");
   endtask
 

@@ -1,0 +1,32 @@
+# Repeated flits of two byte values
+
+A flit that repeats the flit just before it is to be compressed every time
+and sent in one link beat in at least 9 of 10 flits ("Sizes" in the
+interface). The case below sends repeats with few distinct prefixes, where a
+beat finds little in the candidate table but the copy continued from the
+beat before.
+
+## Case
+
+- After at least 40 random flits, so the candidate table clear is over,
+  pick two byte values `a` and `b`, with `b` not equal to `a`.
+- Build one flit of 63 bytes `a` and one byte `b` at place `k`.
+- Offer it eight times back to back, with compression enabled and no retry
+  or reset in between. Judge flits 3 to 8.
+- Send four random flits, then repeat for the next `k`, from 0 to 63.
+- Expect: every judged flit compressed, and at least 9 of 10 of them in one
+  link beat.
+
+## Result on the current RTL
+
+Every judged flit was compressed. With `b` at some places every judged flit
+went in two link beats, so the one-beat share over all 64 places was under
+the target:
+
+| Seed | Places sent in two beats | Flits in one beat |
+| --- | --- | --- |
+| 1 | 6, 8, 21 to 23, 25, 31, 37 to 40, 52, 54, 55 | 300 of 384 (78%) |
+| 2 | 6, 8, 21 to 24, 26, 31, 37 to 39, 41, 52, 54, 55 | 294 of 384 (77%) |
+
+With `b` at place 63, and for a flit in halves of 32 bytes `a` and 32 bytes
+`b`, the target is met, and the `sizes` run sends those two shapes.

@@ -17,11 +17,18 @@ add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -pitch $pdn_m5_pitch -o
 add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -pitch $pdn_m6_pitch -offset $pdn_m6_offset
 
 # M7 joins the M6 straps to M8 across the whole core. M8 runs dense and M9 carries each rail's
-# bumps: VDD straps under the VDD bumps, VSS straps 25 um east under the VSS bumps.
+# bumps: a group of VDD straps under the VDD bumps, a group of VSS straps 25 um east under the
+# VSS bumps. M9 straps may be no wider than 2 um, so each group is several straps side by side.
 add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -pitch $pdn_m7_pitch -offset $pdn_m7_offset
 add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -pitch $pdn_m8_pitch -offset [expr {$bump_offset - 0.5 * $pdn_m8_width}]
-add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -pitch $bump_pitch -offset [expr {$bump_offset - 0.5 * $pdn_m9_width}] \
-    -spacing [expr {0.5 * $bump_pitch - $pdn_m9_width}]
+set m9_strap_offsets {}
+for {set strap 0} {$strap < $pdn_m9_straps} {incr strap} {
+    lappend m9_strap_offsets [expr {($strap - 0.5 * ($pdn_m9_straps - 1)) * $pdn_m9_strap_pitch}]
+}
+foreach strap_offset $m9_strap_offsets {
+    add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -pitch $bump_pitch \
+        -offset [expr {$bump_offset + $strap_offset - 0.5 * $pdn_m9_width}] -spacing [expr {0.5 * $bump_pitch - $pdn_m9_width}]
+}
 
 # Space the cuts of the upper vias wider than the generator's default, to meet the via spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -40,7 +47,8 @@ pdngen
 
 # List the feed points for the drop analysis: each rail's bumps every bump pitch on its own M9
 # straps, the VSS bumps half a pitch east of the VDD bumps. The analysis feeds a square of the
-# strap's width at each point, so two points, one above the other, cover a bump's pad.
+# strap's width at each point, so a column of points on each strap of the group covers the pad,
+# as far as the straps reach.
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set x0 [expr {double([$core xMin]) / $dbu}]
@@ -51,8 +59,12 @@ set bumps [open $build_dir/reports/bumps.txt w]
 foreach {net shift} [list VDD 0.0 VSS [expr {0.5 * $bump_pitch}]] {
     for {set x [expr {$x0 + $bump_offset + $shift}]} {$x < $x1} {set x [expr {$x + $bump_pitch}]} {
         for {set y [expr {$y0 + $bump_offset}]} {$y < $y1} {set y [expr {$y + $bump_pitch}]} {
-            foreach side {-0.5 0.5} {
-                puts $bumps [format "%s M9 %.3f %.3f" $net $x [expr {$y + $side * ($bump_pad - $pdn_m9_width)}]]
+            foreach strap_offset $m9_strap_offsets {
+                for {set step [expr {0.5 * $pdn_m9_width - 0.5 * $bump_pad}]} {$step < 0.5 * $bump_pad} {set step [expr {$step + $pdn_m9_width}]} {
+                    set point_y [expr {$y + $step}]
+                    if {$point_y < $y0 + 0.5 * $pdn_m9_width || $point_y > $y1 - 0.5 * $pdn_m9_width} continue
+                    puts $bumps [format "%s M9 %.3f %.3f" $net [expr {$x + $strap_offset}] $point_y]
+                }
             }
         }
     }

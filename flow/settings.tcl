@@ -94,7 +94,9 @@ set pdn_m7_pitch 10.8
 set pdn_m7_offset 5.4
 set pdn_m8_width 2.0
 set pdn_m8_pitch 6.0
-set pdn_m9_width 10.0
+set pdn_m9_width 2.0
+set pdn_m9_straps 2
+set pdn_m9_strap_pitch 6.4
 set pdn_v6_cut_pitch 0.078
 set pdn_upper_cut_pitch 0.114
 set bump_pitch 50.0

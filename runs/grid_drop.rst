@@ -45,15 +45,16 @@ Changes
      - 2.0 um (the layer's maximum), 6.0 um pitch
    * - M9 straps
      - 1.6 um, one per rail every 50 um
-     - 10 um, one per rail every 50 um, VSS 25 um east of VDD
+     - a group of two 2 um straps 6.4 um apart, one group per rail every
+       50 um, VSS 25 um east of VDD
    * - bumps
      - VSS 25 um from VDD in x and y
      - VSS 25 um east of VDD, rows every 50 um, lattice starting 15 um
        inside the core
    * - feed points
      - one per bump
-     - two per bump, 6 um above and below its centre, so that the fed
-       squares cover a 16 um pad
+     - a column of points 2 um apart on each strap of the bump's group,
+       covering a 16 um pad as far as the straps reach
 
 The M8 pitch is 6.0 um because straps of 2 um need 1 um of spacing on a long
 parallel run. Trial G3 and G4 at 5.0 um left 41 M8 spacing violations.
@@ -103,6 +104,12 @@ their vias, not in the top layers. In G3 the worst VSS cells stood in a strip
 east of the last pair of register files (x = 172 to 180 um) and in the channel
 between register file pairs.
 
-The adopted grid is G4 with the M8 pitch at 6.0 um (run R6 in ``runs.rst``). Its
-sign-off power and drop checks at SS gave 66.2 mW, VDD 1.63% (10.3 mV) and
-VSS 2.46% (15.5 mV), with no router violation, setup +11.4 ps and hold +6.3 ps.
+The adopted grid was first G4 with the M8 pitch at 6.0 um (run R6 in
+``runs.rst``). Its sign-off power and drop checks at SS gave 66.2 mW, VDD
+1.63% (10.3 mV) and VSS 2.46% (15.5 mV), with no router violation, setup
++11.4 ps and hold +6.3 ps. The whole sign-off run on it then failed the deck's
+maximum M9 width of 2 um (``signoff_run2.rst``), which the technology LEF does
+not state. Each 10 um strap became a group of 2 um straps. A group of four at
+3.2 um pitch came out of the grid generator as its two outer straps only, so
+the group is two straps 6.4 um apart (run R7). Signal routing and timing are
+unchanged from R6, since only M9 changed.

@@ -202,7 +202,16 @@ without fillers, taps and register files.
      - 11.8%
      - ``grid_drop.rst``
 
+   * - R7
+     - M9 straps in groups of 2 um straps
+     - +11.1
+     - +6.2
+     - 0
+     - 52,717
+     - 11.8%
+     - ``grid_drop.rst``, ``signoff_run2.rst``
+
 R0 and R1 ran on the RTL of ``3d13a35``, R2 to R4 on that of ``b03571e`` with
-the reset bypass of R4, and R5, the grid trials and R6 on the frozen RTL.
+the reset bypass of R4, and R5, the grid trials, R6 and R7 on the frozen RTL.
 R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
 to the SLVT trees of R3. The first whole sign-off run was made on R5.

@@ -1,0 +1,37 @@
+name,figure,value
+lzc,bench_cycles,17833
+lzc,bench_rx_cycles_per_flit,4
+lzc,bench_rx_latency_cycles,11
+lzc,bench_size_equal_one_beat_share,1
+lzc,bench_size_period_1024_compressed_share,1
+lzc,bench_size_period_16_compressed_share,1
+lzc,bench_size_period_17_compressed_share,1
+lzc,bench_size_period_18_compressed_share,1
+lzc,bench_size_period_19_compressed_share,1
+lzc,bench_size_period_20_compressed_share,1
+lzc,bench_size_period_21_compressed_share,1
+lzc,bench_size_period_22_compressed_share,1
+lzc,bench_size_period_23_compressed_share,1
+lzc,bench_size_period_24_compressed_share,1
+lzc,bench_size_period_64_compressed_share,1
+lzc,bench_size_periodic_compressed_share,1
+lzc,bench_size_random_raw_share,1
+lzc,bench_size_repeat_compressed_share,1
+lzc,bench_size_repeat_one_beat_share,1
+lzc,bench_tx_cycles_per_flit,4
+lzc,bench_tx_latency_cycles,15
+lzc,bench_window_far_copies,15
+lzc,bench_window_max_distance,1965
+lzc,cell_area_um2,8516.4
+lzc,core_area_um2,21326.9
+lzc,die_area_um2,22634.9
+lzc,excepted_endpoints,1168
+lzc,exceptions,23
+lzc,hold_slack_ns,0.006159
+lzc,max_delays_ns,0.6779
+lzc,period_ns,0.6779
+lzc,power_mw,66.1936
+lzc,setup_slack_ns,0.011484
+lzc,synth_cells,44828
+lzc,timed_endpoints,52325
+lzc,wire_length_um,409338

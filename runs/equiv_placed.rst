@@ -44,7 +44,7 @@ RTL does not pass.
 
 The fault of the last run was made by hand in a copy of the netlist
 (``BUFx2_ASAP7_75t_L output561`` driving ``pl_rx_valid`` changed to
-``INVx2_ASAP7_75t_L``), and eqcheck found it with exit 1.
+``INVx2_ASAP7_75t_L``), and the equivalence check found it with exit 1.
 
 What the proof assumes
 ----------------------

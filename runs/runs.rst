@@ -107,7 +107,7 @@ Target              Time      Result
 =================== ========= ===========================================================
 ``place``           48 s      synthesis to placement from a clean folder, four threads
 ``check-floorplan`` 10 s      every check passes
-``equiv``           18 s      equivalent (eqcheck exit 0, 16 s of it in eqcheck)
+``equiv``           18 s      equivalent (exit 0, 16 s of it in the checker)
 ``early``           212 s     SIGNOFF PARTIAL, lock, placement, constrained, exceptions
                               and sdc passed in both modes
 =================== ========= ===========================================================

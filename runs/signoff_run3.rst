@@ -71,3 +71,9 @@ same layout:
      - feed points equal to the grid's bumps
    * - ``make handoff-check``
      - 42 passed, 0 failed
+
+``make signoff`` was then run from a clean checkout of commit ``8f18cb8``: it
+built the layout from the RTL to GDS, passed the six own checks (feed points,
+layout checks, scan shift, reset, hand-off views) and ended
+``SIGNOFF PASS lzc: 29 passed``, with ``record`` now comparing all 38 figures
+within 2% of ``runs/signoff.csv``.

@@ -7,8 +7,8 @@ into literal and copy tokens against a 2 KB history, and sends it to the PHY
 adapter on two 64-bit lane groups on the south edge. The receive path rebuilds
 flits from the far port's token stream against a mirrored history, and a
 retry rewinds both histories to the last acknowledged flit. The block is one
-flat level on ASAP7 (top module ``lzc``) with about 82,000 cells and 20
-register-file macros, and it runs at 1.475 GHz (0.6779 ns) at SS, 0.63 V and
+flat level on ASAP7 (top module ``lzc``) with about 45,000 synthesized cells
+and 20 register-file macros, and it runs at 1.475 GHz (0.6779 ns) at SS, 0.63 V and
 100 C.
 
 Everything that can be seen at the ports and registers is specified in the
@@ -25,6 +25,9 @@ transmit path hashes, probes and verifies in one cycle. The design point is
 four cycles. The transmit rate scales as ``64 / POSITIONS`` cycles per flit.
 The macros, the history sizes, the interface widths and the receive path do
 not change with it. The README gives the rate for the value that was built.
+Trial synthesis gave about 45,000 cells at 16, the largest value allowed, so
+the planned size is about 45,000 synthesized cells, and the first estimate of
+82,000 no longer stands.
 Every cycle count in this plan is for ``POSITIONS`` = 16. A smaller value
 spreads a beat over several cycles, so the transmit latency and the distance
 bound below must then be derived again.
@@ -731,7 +734,7 @@ Budgets
      - Plan
      - Measured by
    * - cells
-     - about 82,000
+     - about 45,000 synthesized at ``POSITIONS`` = 16, held to 90,000
      - including 1,500 to 5,000 hold buffers
      - synthesis
    * - SLVT share

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: about 82,000 cells, held to twice that
-cells = 164000
+# planned size: about 45,000 synthesized cells at 16 positions, the largest allowed,
+# corrected from the first estimate of 82,000 after trial synthesis; held to twice that
+cells = 90000
 
 [limits]
 ir_drop_pct = 3
@@ -121,3 +122,8 @@ max = 17
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 184.248 x 122.850 um, 1.5:1 at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22635

@@ -30,3 +30,13 @@ layout-checks-selftest: $(BUILD)/6_cts.odb $(BUILD)/9_final.odb
 	grep -qE '^layout checks: 0 passed, [1-9][0-9]* failed$$' $(LOGS)/layout_checks_unmet.log
 	! grep -q '^FAIL .* not measured' $(LOGS)/layout_checks_unmet.log
 	@echo "selftest: passed, every check failed on a bad input"
+
+.PHONY: paths
+
+# Report the worst setup path at SS and hold path at FF into each clock, in both modes.
+paths: $(LAYOUT_DB)
+	@mkdir -p $(LOGS)
+	for mode in func shift; do \
+		LAYOUT_DB=$(LAYOUT_DB) PATHS_MODE=$$mode $(layout_command) scripts/report_paths.tcl \
+			2>&1 | tee $(LOGS)/paths_$$mode.log || exit 1; \
+	done

@@ -29,6 +29,7 @@ module rx_egress (
   localparam logic [4:0]  DROP_USE = 5'd12;
 
   logic [129:0] entry [ENTRIES];
+  logic [129:0] entry_read;
   logic [3:0]   write_index;
   logic [3:0]   read_index;
   logic [3:0]   stored;
@@ -136,7 +137,16 @@ module rx_egress (
     .gated_clk   (out_clk)
   );
 
-  assign out_next = any_stored ? entry[read_index] : {cp_last, cp_first, cp_data};
+  // The read is an AND-OR over the 15 entries, so that read_index 15, which the wrap at 14 never
+  // gives, reads zero in simulation and in the netlist alike.
+  always_comb begin
+    entry_read = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_read |= {130{read_index == 4'(e)}} & entry[e];
+    end
+  end
+
+  assign out_next = any_stored ? entry_read : {cp_last, cp_first, cp_data};
 
   always_ff @(posedge out_clk) begin
     pl_rx_data <= out_next[127:0];
@@ -154,5 +164,14 @@ module rx_egress (
 
   // Valid is gated by the synchronized reset, so no beat is taken while the core is in reset.
   assign pl_rx_valid = out_valid & rst_n;
+
+  // The indexes are checked step by step, so that a random start state before the first reset
+  // cannot fail the check. They reset to 0, which is inside the table.
+  property indexes_stay_inside;
+    @(posedge clk) disable iff (!rst_n)
+      (read_index < 4'(ENTRIES)) && (write_index < 4'(ENTRIES))
+      |=> (read_index < 4'(ENTRIES)) && (write_index < 4'(ENTRIES));
+  endproperty
+  assert property (indexes_stay_inside);
 
 endmodule

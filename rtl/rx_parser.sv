@@ -287,7 +287,13 @@ module rx_parser (
       end else if (slot_full[head]) begin
         case (slot_kind[head])
           KIND_MARKER: take_marker = 1'b1;
-          KIND_LATER:  drop_slot   = 1'b1;
+          // A later beat with no flit open means that a start beat was lost, so the history
+          // is behind the transmitter's. Flag it and discard up to the next marker.
+          KIND_LATER: begin
+            drop_slot = 1'b1;
+            give_up   = 1'b1;
+            malformed = 1'b1;
+          end
           KIND_RAW:    emit_raw    = flit_go;
           KIND_PACKED: begin
             emit_packed = ready & flit_go;

@@ -23,7 +23,7 @@ $(EQUIV_DIR)/ref.v: $(RTL_FILES) flow/settings.tcl
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(equiv_libraries)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/findings.txt -o $@ $(RTL_FILES) 2>&1 | tee $(LOGS)/equiv_ref.log
 
-# The findings name x in the RTL (an index past the end of a table), so x is a don't care.
+# The reference holds x as the default of a few parallel selects, so x is a don't care.
 # The check reads its inputs below its own folder, which must be the real build folder.
 $(EQUIV_DIR)/$(EQUIV_STAGE).yaml: tools/equiv.mk flow/settings.tcl
 	@mkdir -p $(@D)

@@ -190,7 +190,8 @@ flit open, and none in the other runs.
 
 On ``d714d64`` the sign-off coverage check reached every line and branch,
 and the mutant check caught 26 of 30 and 17 of 20, with the same seven
-survivors as before (run ``build/signoff/rx_function``). Clock trees,
+survivors as before (run ``build/signoff/rx_function``). ``make sim`` passed
+all 11 runs from an unknown and from a random start state. Clock trees,
 routing, the later layout stages and the sign-off timing were not run on
 either change, so the routed figures of the README still belong to the
 frozen RTL.

@@ -141,9 +141,8 @@ the transmitter sends ``(length - 1) / 16 + 1`` beats for a token stream of
 ``length`` bytes, and the parser passes, at the fourth descriptor, every
 beat up to the one that holds the last stream byte. A monitor in the
 simulator (not kept either) counted the beats that set the flag in the 11
-bench runs. There
-was one, the first of the two later beats that ``rx_faults`` sends with no
-flit open, and none in the other runs.
+bench runs. There was one, the first of the two later beats that
+``rx_faults`` sends with no flit open, and none in the other runs.
 
 .. list-table::
    :header-rows: 1

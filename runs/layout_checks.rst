@@ -19,7 +19,8 @@ What is measured
 ----------------
 
 Timing is read in the functional mode at SS and FF, with the functional
-constraints, 5% OCV and propagated clocks.
+constraints, 5% OCV and propagated clocks. Every lane group figure is
+measured and checked for its own group, never as the worst of two.
 
 .. list-table::
    :header-rows: 1
@@ -35,18 +36,22 @@ constraints, 5% OCV and propagated clocks.
      - the latest less the earliest late arrival over the same sinks, at SS
        and at FF
      - at most 60 ps
-   * - ``rx_fclk0_insertion_ss_ps``, ``rx_fclk1_``
-     - the latest late arrival at SS over every flop of the tree
+   * - ``rx_fclkN_insertion_ss_ps``, ``_ff_ps``
+     - the latest late arrival over every flop of the tree of group N, at SS
+       and at FF
      - at most 150 ps
    * - ``txN_skew_ss_ps``, ``_ff_ps``
      - the largest offset of a ``phy_txN_*`` pin from the rising edge of
        ``tx_fclkN`` at the pins, either way
      - at most 40 ps
-   * - ``txN_window_setup_ss_ps`` and the hold and FF variants
-     - the worst slack at the ``phy_txN_*`` ports against the constraints'
-       window of 230 ps either side of ``tx_fclkN``
+   * - ``txN_window_setup_ss_ps``, ``_ff_ps``
+     - the worst slack at the ``phy_txN_*`` ports against the side of the
+       PHY window before the rising edge of ``tx_fclkN`` (230 ps)
      - at least 0
-   * - ``rxN_setup_ss_ps``, ``rxN_hold_ss_ps``, ``rxN_hold_ff_ps``
+   * - ``txN_window_hold_ss_ps``, ``_ff_ps``
+     - the same against the side after the edge (230 ps)
+     - at least 0
+   * - ``rxN_setup_ss_ps``, ``_ff_ps``, ``rxN_hold_ss_ps``, ``_ff_ps``
      - the worst slack of the paths from ``phy_rxN_*`` against the
        constraints' window of 200 ps either side of ``rx_fclkN``
      - at least 0
@@ -60,20 +65,25 @@ constraints, 5% OCV and propagated clocks.
 
 The clock figures use the late arrival, which carries the 1.05 derate, and
 never the mean of early and late. The flow's stage reports
-(``cts_summary.txt``, ``eco_summary.txt``) give the mean, which read 8% lower
-than the late arrival in these runs (155.2 against 168.0 ps at the latest
-``rx_fclk0`` sink). Sinks are the edge-triggered registers that the
-clock's rising edge reaches, and every clock pin of the register files. Both
-``rclk`` and ``wclk`` are taken, because ``all_registers`` returns only
-``rclk`` of each register file. A falling-edge register or a sink without an
-arrival counts as not measured. Clock gates are latches and are not sinks, but
-the flops behind them are.
+(``cts_summary.txt``, ``eco_summary.txt``) give the mean, which reads about
+10 ps lower on the receive trees (106.7 against 116.1 ps for ``rx_fclk0`` at
+SS in R7). Sinks are the edge-triggered registers that the clock's rising
+edge reaches, and every clock pin of the register files. Both ``rclk`` and
+``wclk`` are taken, because ``all_registers`` returns only ``rclk`` of each
+register file. A falling-edge register or a sink without an arrival counts
+as not measured. Clock gates are latches and are not sinks, but the flops
+behind them are.
 
 A lane pin's offset is taken midway between its early and late arrival, for
 both data edges, against the rising edge of the forwarded clock at its pin,
 taken the same way, half a period after the launch edge. The window and
 capture slacks are those of ``report_checks`` and so carry OCV and
-uncertainty. Hold on the receive side is checked at SS as well as FF.
+uncertainty.
+
+Both corners are timed in one session. A forwarded clock's latency can mix
+corners in such a session, so the FF figures were also measured once by hand
+in a session with only the FF libraries loaded. Every transmit and receive
+figure at FF came out the same to 0.1 ps.
 
 The SLVT share counts every standard cell of the layout, tie cells and clock
 and hold buffers included, and leaves out fillers, taps (end caps included)
@@ -84,78 +94,103 @@ cells of ``build/lzc/1_synth.v``, each flop at the size of its scan twin, and
 the register files, over the core area of the final layout. The floorplan
 rounds the outline to whole rows and sites, so 0.5% over the 62% target is
 allowed. The layout's own utilization, every cell but fillers over the core,
-is written as ``utilization_layout_pct`` for information, as are the FF
-insertions and the earliest arrivals.
+is written as ``utilization_layout_pct`` for information, as are the
+``core_clk`` insertion at FF, the lane offsets and the earliest arrivals.
 
 Results
 -------
 
-Two routed databases were measured, each in a build folder outside the
-repository. The first comes from the pass with the corrected register file
-abstract and no router violation. The second comes from a later pass, still
-with LVT clock buffers in the receive trees.
+The figures below are those of run R7 (the flow and RTL of commit
+``1db9bed``), measured on ``build/lzc/9_final.odb`` as rebuilt for that run
+in this worktree's build folder. Every check passed::
 
-.. list-table::
+    layout checks: 29 passed, 0 failed
+
+.. list-table:: Lane groups, R7
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Limit
+     - Group 0
+     - Group 1
+   * - TX data-to-clock skew, SS
+     - at most 40
+     - 28.2
+     - 26.3
+   * - TX data-to-clock skew, FF
+     - at most 40
+     - 10.9
+     - 10.2
+   * - TX pin offsets from the clock edge, SS
+     -
+     - -28.2 to +8.1
+     - -26.3 to +11.7
+   * - TX window slack before the edge, SS
+     - at least 0
+     - 45.6
+     - 43.1
+   * - TX window slack after the edge, SS
+     - at least 0
+     - 39.8
+     - 41.2
+   * - TX window slack before the edge, FF
+     - at least 0
+     - 66.9
+     - 66.2
+   * - TX window slack after the edge, FF
+     - at least 0
+     - 72.2
+     - 75.2
+   * - RX capture setup slack, SS
+     - at least 0
+     - 154.2
+     - 150.0
+   * - RX capture hold slack, SS
+     - at least 0
+     - 133.2
+     - 142.2
+   * - RX capture setup slack, FF
+     - at least 0
+     - 183.6
+     - 177.5
+   * - RX capture hold slack, FF
+     - at least 0
+     - 144.0
+     - 150.5
+   * - ``rx_fclkN`` insertion, SS
+     - at most 150
+     - 116.1
+     - 118.8
+   * - ``rx_fclkN`` insertion, FF
+     - at most 150
+     - 75.2
+     - 76.1
+
+.. list-table:: Other figures, R7
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Corrected abstract pass
-     - Current pass
+     - R7
    * - ``core_clk`` insertion, SS (FF)
      - 380 ps
-     - 208.5 (129.8)
-     - 212.1 (132.5)
+     - 204.0 ps (132.8 ps)
    * - ``core_clk`` skew, SS and FF
      - 60 ps
-     - 21.1, 16.4
-     - 16.9, 16.9
-   * - ``rx_fclk0`` insertion, SS (FF)
-     - 150 ps
-     - 127.8 (80.0)
-     - **168.0** (103.8)
-   * - ``rx_fclk1`` insertion, SS (FF)
-     - 150 ps
-     - 137.7 (85.6)
-     - 148.1 (91.7)
-   * - lane group 0 skew, SS and FF
-     - 40 ps
-     - 21.7, 7.7
-     - 26.9, 8.1
-   * - lane group 1 skew, SS and FF
-     - 40 ps
-     - 26.2, 8.9
-     - 24.1, 7.5
-   * - lane window, worst setup and hold slack
-     - 0
-     - 30.2 setup at SS (group 0)
-     - 37.7 hold at SS (group 0)
-   * - receive capture, worst slack
-     - 0
-     - 113.1 hold at SS (group 0)
-     - 98.2 hold at SS (group 0)
+     - 16.9 ps, 13.8 ps
    * - SLVT share
      - 28%
-     - 12.0% (6,476 of 53,953)
-     - 13.6% (7,391 of 54,191)
+     - 11.8% (6,223 of 52,717)
    * - outline utilization
      - 62.5%
-     - 61.9%
-     - 61.8%
+     - 62.0%
    * - layout utilization (information)
      -
-     - 66.3%
-     - 66.3%
+     - 66.0%
 
-The current pass fails on ``rx_fclk0``::
-
-    measure: rx_fclk0 func_slow has 613 flops and 0 register file clock pins, 0 not measured
-    FAIL rx_fclk0_insertion_ss_ps 168.0 (at most 150.0)
-    layout checks: 24 passed, 1 failed
-
-The routed repair stage reported 155.2 ps for the same tree as the mean of
-early and late, and ``rx_fclk1`` is within 2 ps of the limit. The receive trees
-must be built to a late arrival below 150 ps, which is a mean of about 139 ps.
+Before the receive trees were built from SLVT cells (R2), ``rx_fclk0``
+read 168.0 ps at SS against the 150 ps limit, and that miss led to R3
+(``runs.rst``).
 
 Bad inputs
 ----------
@@ -164,22 +199,24 @@ Bad inputs
 only when both runs fail. The first reads ``6_cts.odb``, which has no routes,
 and the script stops before it measures anything::
 
-    FAIL routing: 54596 signal nets of build/lzc/6_cts.odb have no wires, so no figure is measured
+    FAIL routing: 53360 signal nets of build/lzc/6_cts.odb have no wires, so no figure is measured
     layout checks: 0 passed, 1 failed
 
 The second reads ``9_final.odb`` with a limits file (``LAYOUT_LIMITS``) that
 sets every upper limit to -1 and every slack limit to 1,000,000 ps. Every check
-must then fail on a measured figure, none as not measured::
+must then fail on a measured figure, none as not measured. On R7 each of the
+29 checks failed, every lane group figure among them::
 
-    FAIL slvt_share_pct 12.0 (at most -1.0)
-    FAIL utilization_outline_pct 61.9 (at most -1.0)
-    FAIL core_clk_insertion_ss_ps 208.5 (at most -1.0)
-    FAIL tx0_window_setup_ss_ps 30.2 (at least 1000000.0)
-    FAIL rx1_hold_ff_ps 140.4 (at least 1000000.0)
-    layout checks: 0 passed, 25 failed
+    FAIL rx_fclk1_insertion_ff_ps 76.1 (at most -1.0)
+    FAIL tx0_window_hold_ss_ps 39.8 (at least 1000000.0)
+    FAIL tx1_skew_ff_ps 10.2 (at most -1.0)
+    FAIL rx0_setup_ff_ps 183.6 (at least 1000000.0)
+    FAIL rx1_hold_ss_ps 142.2 (at least 1000000.0)
+    layout checks: 0 passed, 29 failed
 
-Both runs together take about 15 s. Three more bad inputs were run by hand,
-and each exited 1:
+Both runs together take about 25 s. Three more bad inputs were run by hand on
+an earlier version of the script, before the FF setup and insertion checks
+of the receive groups were added, and each exited 1:
 
 .. list-table::
    :header-rows: 1

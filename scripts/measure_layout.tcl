@@ -247,10 +247,8 @@ foreach {clock scene corner} {core_clk func_slow ss core_clk func_fast ff rx_fcl
             record core_clk_insertion_ff_ps [expr {$insertion eq "" ? "unmeasured" : [format %.1f $insertion]}]
         }
         check core_clk_skew_${corner}_ps $skew max $core_clk_skew_limit
-    } elseif {$corner eq "ss"} {
-        check ${clock}_insertion_ss_ps $insertion max $rx_fclk_insertion_limit
     } else {
-        record ${clock}_insertion_ff_ps [expr {$insertion eq "" ? "unmeasured" : [format %.1f $insertion]}]
+        check ${clock}_insertion_${corner}_ps $insertion max $rx_fclk_insertion_limit
     }
 }
 
@@ -301,12 +299,14 @@ foreach group {0 1} {
     }
 }
 
-# Check the capture of each receive lane group against the constraints' window.
+# Check the capture of each receive lane group against the constraints' window at both corners.
 foreach group {0 1} {
     set ports [get_ports "phy_rx${group}_*"]
-    check rx${group}_setup_ss_ps [worst_path_slack -from $ports -path_delay max -scene func_slow] min $rx_capture_slack_limit
-    check rx${group}_hold_ss_ps [worst_path_slack -from $ports -path_delay min -scene func_slow] min $rx_capture_slack_limit
-    check rx${group}_hold_ff_ps [worst_path_slack -from $ports -path_delay min -scene func_fast] min $rx_capture_slack_limit
+    puts "measure: receive lane group $group, [llength $ports] pins on rx_fclk$group"
+    foreach {scene corner} {func_slow ss func_fast ff} {
+        check rx${group}_setup_${corner}_ps [worst_path_slack -from $ports -path_delay max -scene $scene] min $rx_capture_slack_limit
+        check rx${group}_hold_${corner}_ps [worst_path_slack -from $ports -path_delay min -scene $scene] min $rx_capture_slack_limit
+    }
 }
 
 finish

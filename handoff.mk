@@ -2,26 +2,28 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF TT
-HANDOFF_SESSION := $(addprefix $(HANDOFF_DIR)/,lzc.lef lzc.v lzc_func.sdc lzc_shift.sdc)
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lzc_$(corner).lib)
+HANDOFF_SESSION := $(addprefix $(HANDOFF_DIR)/,lzc.lef lzc.v lzc_func.sdc lzc_shift.sdc lzc_crossings.sdc)
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lzc_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF_SESSION) $(HANDOFF_DIR)/lzc.spef $(HANDOFF_LIBS) $(HANDOFF_DIR)/lzc.gds
 
 .PHONY: handoff handoff-check
 
 handoff: $(HANDOFF_VIEWS)
 
-# One session writes the abstract, the netlist, the parasitics and both modes' constraints.
+# One session writes the abstract, the netlist, the parasitics, both modes' constraints and the
+# crossing bounds for the top.
 $(HANDOFF_DIR)/lzc.spef: $(BUILD)/9_final.odb flow/handoff.tcl $(FLOW_COMMON) constraints/lzc_shift.sdc
 	@mkdir -p $(@D) $(LOGS)
 	HANDOFF_DIR=$(HANDOFF_DIR) $(layout_command) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff.log
 
 $(HANDOFF_SESSION): $(HANDOFF_DIR)/lzc.spef ;
 
-# Each corner's timing view is written in a session of its own.
-$(HANDOFF_DIR)/lzc_%.lib: $(HANDOFF_DIR)/lzc.spef $(HANDOFF_DIR)/lzc_func.sdc flow/handoff_model.tcl $(FLOW_COMMON)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(layout_command) flow/handoff_model.tcl 2>&1 \
-		| tee $(LOGS)/handoff_$*.log
+# Each mode and corner's timing view is written in a session of its own.
+$(HANDOFF_DIR)/lzc_%.lib: $(HANDOFF_DIR)/lzc.spef flow/handoff_model.tcl $(FLOW_COMMON)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(layout_command) flow/handoff_model.tcl 2>&1 | tee $(LOGS)/handoff_$*.log
 
 $(HANDOFF_DIR)/lzc.gds: $(BUILD)/9_final.gds
 	@mkdir -p $(@D)
@@ -40,10 +42,11 @@ define handoff_run
 	fi;
 endef
 
-handoff_env = BUILD_DIR=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR)
+handoff_env = BUILD_DIR=$(abspath $(BUILD)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 
-# Check the abstract against the final layout, the netlist, parasitics and constraints timed
-# flat against the routed repair stage, and each timing view against that flat timing.
+# Check the abstract against the final layout. For each mode and corner, read the netlist,
+# parasitics and constraints alone in the hand-off folder and time them flat, against the routed
+# repair stage where it timed the same, then check the timing view against that flat timing.
 handoff-check: $(HANDOFF_VIEWS)
 	@mkdir -p $(LOGS) $(HANDOFF_WORK)
 	@rm -f $(HANDOFF_WORK)/flat_*.txt
@@ -55,13 +58,13 @@ handoff-check: $(HANDOFF_VIEWS)
 		echo "FAIL lzc.gds differs from 9_final.gds"; failed=$$((failed + 1)); \
 	fi; \
 	$(call handoff_run,abstract,$(handoff_env) openroad -no_init -no_splash -exit flow/handoff_check_lef.tcl,$(LOGS)/handoff_check_lef.log) \
-	for corner in $(HANDOFF_CORNERS); do \
-		$(call handoff_run,func $$corner,$(handoff_env) HANDOFF_CORNER=$$corner HANDOFF_MODE=func \
-			sta -threads $(THREADS) -no_splash -exit flow/handoff_check_flat.tcl,$(LOGS)/handoff_check_func_$$corner.log) \
-		$(call handoff_run,lzc_$$corner.lib,$(handoff_env) HANDOFF_CORNER=$$corner \
-			sta -no_splash -exit flow/handoff_check_lib.tcl,$(LOGS)/handoff_check_lib_$$corner.log) \
+	for mode in $(HANDOFF_MODES); do \
+		for corner in $(HANDOFF_CORNERS); do \
+			$(call handoff_run,$$mode $$corner,$(handoff_env) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+				sta -threads $(THREADS) -no_splash -exit flow/handoff_check_flat.tcl,$(LOGS)/handoff_check_$${mode}_$$corner.log) \
+			$(call handoff_run,lzc_$${mode}_$$corner.lib,$(handoff_env) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+				sta -no_splash -exit flow/handoff_check_lib.tcl,$(LOGS)/handoff_check_lib_$${mode}_$$corner.log) \
+		done; \
 	done; \
-	$(call handoff_run,shift SS,$(handoff_env) HANDOFF_CORNER=SS HANDOFF_MODE=shift \
-		sta -threads $(THREADS) -no_splash -exit flow/handoff_check_flat.tcl,$(LOGS)/handoff_check_shift_SS.log) \
 	echo "handoff-check: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

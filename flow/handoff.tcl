@@ -43,10 +43,17 @@ set ::clock_tree_built 1
 read_sdc -mode func constraints/lzc_func.sdc
 read_sdc -mode shift constraints/lzc_shift.sdc
 
-# Write each mode's constraints with the port budgets fixed to this layout. The constraints
-# count port delays from the mean clock arrival at the registers, which the sign-off command's
-# sdc.tcl finds at run time as the register clock pin nearest that mean. The copies name the
-# pin that it finds at SS and FF, so they read without that file, but hold for this layout only.
+# Return the lines of a constraints file with continued lines joined.
+proc sdc_lines {text} {
+    split [regsub -all {\\\n\s*} $text { }] \n
+}
+
+# Write each mode's constraints so that they read with the hand-off netlist alone. The port
+# budgets count from the mean clock arrival at the registers, which the sign-off command's
+# sdc.tcl finds at run time as the register clock pin nearest that mean. Each copy names the
+# pin that it finds at SS and FF instead, and so holds for this layout only. Any other file
+# that the constraints source stops the hand-off, because the copy could not stand alone.
+set crossings [dict create]
 foreach mode {func shift} {
     set_mode $mode
     set in [open constraints/lzc_$mode.sdc]
@@ -56,6 +63,9 @@ foreach mode {func shift} {
     set propagated "# The block is timed behind its built clock trees.\nset_propagated_clock \[all_clocks\]"
     if {[regsub -line {^source /opt/signoff/sdc\.tcl$} $text $propagated text] != 1} {
         error "handoff: constraints/lzc_$mode.sdc does not source sdc.tcl exactly once"
+    }
+    if {[regexp -line {^\s*source\s.*$} $text line]} {
+        error "handoff: constraints/lzc_$mode.sdc has another file to read ($line)"
     }
 
     set calls [dict create]
@@ -69,9 +79,59 @@ foreach mode {func shift} {
         set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin_name}\]\]"] $text]
         puts "handoff: $mode port budgets on $clock count from $pin_name"
     }
+    if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::} $text word]} {
+        error "handoff: lzc_$mode.sdc still calls $word, which only sdc.tcl defines"
+    }
 
+    regsub {\n} $text "\n# Written by flow/handoff.tcl from constraints/lzc_$mode.sdc for this layout.\n" text
     set out [open $handoff_dir/lzc_$mode.sdc w]
     puts -nonewline $out $text
     close $out
     puts "handoff: wrote lzc_$mode.sdc"
+
+    # Collect the bounds between clocks, with the variables of the file put in.
+    set values [interp create -safe]
+    set bounds {}
+    foreach line [sdc_lines $text] {
+        if {[regexp {^set \w+ [-\d.]+$} $line]} {
+            $values eval $line
+        } elseif {[regexp {^set_(max_delay|false_path)\s.*-from \[get_clocks .*-to \[get_clocks } $line]} {
+            lappend bounds [$values eval [list subst -nocommands -nobackslashes $line]]
+        }
+    }
+    interp delete $values
+    dict set crossings $mode $bounds
+    puts "handoff: $mode bounds [llength $bounds] crossings between clocks"
 }
+
+# Write the crossing bounds for the top, which the timing views leave out. Both modes must bound
+# the same crossings, since the file serves both.
+if {[dict get $crossings func] ne [dict get $crossings shift]} {
+    error "handoff: the modes bound their crossings differently, so one file cannot serve both"
+}
+set clocks {}
+set lines {}
+foreach line [dict get $crossings func] {
+    foreach {match names} [regexp -all -inline {\[get_clocks \{?([\w ]+)\}?\]} $line] {
+        set mapped [lmap name $names { string cat {$lzc_clock(} $name {)} }]
+        set line [string map [list $match "\[get_clocks \[list [join $mapped]\]\]"] $line]
+        lappend clocks {*}$names
+    }
+    lappend lines $line
+}
+set out [open $handoff_dir/lzc_crossings.sdc w]
+puts $out "# lzc crossing bounds for the top"
+puts $out "# Written by flow/handoff.tcl from the crossing bounds of constraints/lzc_func.sdc and lzc_shift.sdc."
+puts $out ""
+puts $out "# Set lzc_clock(NAME) before reading this file where the top's clock at the block's pin NAME"
+puts $out "# has another name."
+foreach clock [lsort -unique $clocks] {
+    puts $out "if {!\[info exists lzc_clock($clock)\]} { set lzc_clock($clock) $clock }"
+}
+puts $out ""
+puts $out "# Bound each crossing as the block does, with no hold check across it."
+foreach line $lines {
+    puts $out $line
+}
+close $out
+puts "handoff: wrote lzc_crossings.sdc, [llength $lines] exceptions"

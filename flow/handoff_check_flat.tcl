@@ -5,6 +5,7 @@ set build_dir $::env(BUILD_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
+set work_dir $build_dir/handoff_work
 set tolerance 5.0
 set passed 0
 set failed 0
@@ -24,19 +25,33 @@ proc finish {} {
     exit [expr {$::failed > 0}]
 }
 
-# Read the corner's libraries and the netlist.
+# Read the routed repair stage's slacks, which are compared below.
+set summary [dict create]
+if {[file exists $build_dir/reports/eco_summary.txt]} {
+    set in [open $build_dir/reports/eco_summary.txt]
+    foreach {key value} [read $in] { dict set summary $key $value }
+    close $in
+}
+
+# Read the corner's libraries from the kit.
 foreach lib [concat [lmap lib $slow_libs { string map [list _SS_ _${corner}_] $lib }] $macro_libs] {
     read_liberty $lib
 }
-read_verilog $handoff_dir/lzc.v
+
+# Read the hand-off files by name from within their folder, with source refused, so that they
+# read as an integrator who has only that folder reads them.
+cd $handoff_dir
+rename source source_refused
+proc source {args} { error "the hand-off reads another file: source $args" }
+read_verilog lzc.v
 if {[catch { link_design $design_top } message]} {
-    judge 0 "netlist: $handoff_dir/lzc.v does not link, $message"
+    judge 0 "netlist: lzc.v does not link, $message"
     finish
 }
 
 # Check that every net with a load is annotated. A cell output that drives nothing has no wire
 # in the layout and so no entry in the file.
-read_spef $handoff_dir/lzc.spef
+read_spef lzc.spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -57,13 +72,18 @@ foreach line [split $annotation \n] {
 judge [expr {[regexp {Found (\d+) unannotated drivers} $annotation] && ![llength $unannotated]}] \
     "parasitics: [llength $unannotated] nets with loads unannotated[expr {[llength $unannotated] ? " ([join [lrange $unannotated 0 4] {, }])" : ""}], $open_outputs cell outputs drive nothing"
 
-# Read the constraints as handed over, which must name nothing that the netlist lacks.
+# Read the constraints as handed over. They must name nothing that the netlist lacks, call no
+# procedure of the sign-off command and read no other file.
+set in [open lzc_$mode.sdc]
+set includes [regexp -all -line -inline {^\s*(?:source|read_sdc|sta::include_file)\s.*$} [read $in]]
+close $in
 sta::redirect_string_begin
-set status [catch { read_sdc $handoff_dir/lzc_$mode.sdc } message]
+set status [catch { read_sdc lzc_$mode.sdc } message]
 set warnings [sta::redirect_string_end]
 puts -nonewline $warnings
 set warning_count [regexp -all -line {^(Warning|Error)} $warnings]
-judge [expr {!$status && !$warning_count}] "constraints: lzc_$mode.sdc read, warnings and errors: $warning_count[expr {$status ? ", $message" : ""}]"
+judge [expr {!$status && !$warning_count && ![llength $includes]}] \
+    "constraints: lzc_$mode.sdc read alone in [pwd], warnings and errors: $warning_count, other files read: [llength $includes][expr {$status ? ", $message" : ""}]"
 if {$status} finish
 
 # Compare the functional mode's worst slacks with the routed repair stage's, where it timed this
@@ -73,12 +93,6 @@ if {$status} finish
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set scene [dict get {SS slow FF fast TT typical} $corner]
-set summary [dict create]
-if {[file exists $build_dir/reports/eco_summary.txt]} {
-    set in [open $build_dir/reports/eco_summary.txt]
-    foreach {key value} [read $in] { dict set summary $key $value }
-    close $in
-}
 foreach {check slack} [list setup $setup hold $hold] {
     set key ${mode}_${scene}_${check}_wns_ps
     if {$mode eq "func" && [dict exists $summary $key]} {
@@ -91,24 +105,60 @@ foreach {check slack} [list setup $setup hold $hold] {
         puts [format "%s slack %.1f ps, not compared" $check $slack]
     }
 }
-if {$mode ne "func"} finish
 
-# Write the figures that the timing views must reproduce. An arrival at an output counts from
-# its launch edge, and an input's setup and hold limits count from its arrival at the pin.
-set period [get_property [get_clocks core_clk] period]
-set figures [open $build_dir/handoff_work/flat_$corner.txt w]
-foreach {name delay} {tx_late max tx_early min} {
-    set path [lindex [find_timing_paths -to [get_ports {phy_tx0_data[0]}] -path_delay $delay] 0]
-    set arrival [get_property [lindex [get_property $path points] end] arrival]
-    puts $figures "$name [expr {fmod($arrival, $period)}]"
+# Count the scan ports that OpenSTA leaves untimed in shift mode. It passes no clock edge through
+# a clock gate whose test enable is held at 1, so the chains behind gates have no paths here,
+# although the layout tool times them and the timing view holds their arcs.
+if {$mode eq "shift"} {
+    set untimed {}
+    foreach port [get_ports {scan_in[*] scan_out[*]}] {
+        set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        if {![llength [find_timing_paths $option $port -path_delay max]]} { lappend untimed [get_full_name $port] }
+    }
+    puts "scan ports without a path in OpenSTA: [llength $untimed] of 40, not compared ([join [lsort -dictionary $untimed] {, }])"
 }
-foreach {name delay} {in_setup max in_hold min} {
-    set path [lindex [find_timing_paths -from [get_ports {pl_tx_data[0]}] -path_delay $delay] 0]
-    set points [get_property $path points]
-    set start [get_property [lindex $points 0] arrival]
-    set slack [get_property $path slack]
-    puts $figures "$name [expr {$delay eq "max" ? $slack + $start : $start - $slack}]"
+
+# Write the figures that the timing view must reproduce, for one output and one input of each
+# interface of the mode, in shift mode on chains that OpenSTA times. An arrival at an output
+# counts from its launch edge, and an input's setup and hold limits count from the clock edge
+# at its clock port.
+set probes [dict get {
+    func {
+        outputs {phy_tx0_data[0] phy_tx1_data[63] pl_rx_data[0] ring_out[0]}
+        inputs {pl_tx_data[0] phy_rx0_data[0] phy_rx1_data[63] ring_in[0]}
+    }
+    shift {
+        outputs {scan_out[7] scan_out[19]}
+        inputs {scan_in[0] scan_in[19]}
+    }
+} $mode]
+set figures [open $work_dir/flat_${mode}_$corner.txt w]
+foreach port [dict get $probes outputs] {
+    foreach {name delay} {late max early min} {
+        set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $delay] 0]
+        if {$path eq ""} {
+            judge 0 "$port: no $delay path in the flat timing"
+            continue
+        }
+        set clock [get_property $path startpoint_clock]
+        set period [get_property $clock period]
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        puts $figures [list $port $name [get_name $clock] [expr {fmod($arrival, $period)}]]
+    }
+}
+foreach port [dict get $probes inputs] {
+    foreach {name delay} {setup max hold min} {
+        set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $delay] 0]
+        if {$path eq ""} {
+            judge 0 "$port: no $delay path in the flat timing"
+            continue
+        }
+        set clock [get_property $path startpoint_clock]
+        set start [get_property [lindex [get_property $path points] 0] arrival]
+        set slack [get_property $path slack]
+        puts $figures [list $port $name [get_name $clock] [expr {$delay eq "max" ? $slack + $start : $start - $slack}]]
+    }
 }
 close $figures
-puts "wrote $build_dir/handoff_work/flat_$corner.txt"
+puts "wrote $work_dir/flat_${mode}_$corner.txt"
 finish

@@ -113,5 +113,39 @@ for {set metal 1} {$metal <= 9} {incr metal} {
 }
 judge [expr {![llength $open_layers]}] "obstructions: [expr {9 - [llength $open_layers]}] of M1 to M9 blocked[names $open_layers]"
 
+# Check that each supply pin is exactly the M9 straps that the grid built, and list their widths.
+foreach net_name {VDD VSS} {
+    set built {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend built [list M9 [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+                    [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+            }
+        }
+    }
+    set pin_shapes {}
+    if {[dict exists $abstract_pins $net_name]} { set pin_shapes [mterm_shapes [dict get $abstract_pins $net_name]] }
+    set widths [lsort -unique -real [lmap shape $pin_shapes { expr {double([lindex $shape 3] - [lindex $shape 1]) / $micron} }]]
+    set centres [lsort -real [lmap shape $pin_shapes { expr {0.5 * ([lindex $shape 1] + [lindex $shape 3]) / $micron} }]]
+    judge [expr {[llength $built] && [lsort $built] eq $pin_shapes}] \
+        "$net_name: [llength $pin_shapes] straps in the abstract, [llength $built] M9 straps in the layout's grid, widths [join $widths {, }] um, centred at x = [join $centres {, }] um"
+}
+
+# The kit states no antenna rule and its cells no gate or diffusion area, so the abstract can
+# carry no antenna figure. Check that this still holds, so that the figures are added once the
+# kit has them.
+set kit_statements 0
+foreach lef [concat [list $tech_lef] $cell_lefs] {
+    set in [open $lef]
+    incr kit_statements [regexp -all -line {^\s*ANTENNA\w*\s} [read $in]]
+    close $in
+}
+set in [open $handoff_dir/lzc.lef]
+set abstract_statements [regexp -all -line {^\s*ANTENNA\w*\s} [read $in]]
+close $in
+judge [expr {$kit_statements == 0}] \
+    "antenna: $kit_statements antenna statements in the kit's technology and cell LEFs, $abstract_statements in the abstract"
+
 puts "handoff-check lef: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -1,7 +1,8 @@
-# lzc timing view of one corner
+# lzc timing view of one mode and corner
 
 source flow/load.tcl
 set handoff_dir $::env(HANDOFF_DIR)
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 
 # Read this corner's libraries alone. With a second corner in the session, the fast view takes
@@ -12,21 +13,28 @@ foreach lib [concat $corner_libs $macro_libs] {
 }
 read_db $build_dir/9_final.odb
 
-# Time the functional mode on the hand-off parasitics and constraints, without driving cells,
-# because a driving cell on the clock port would count into every arc.
+# Time the mode on the hand-off parasitics and constraints, without driving cells, because a
+# driving cell on the clock port would count into every arc.
 read_spef $handoff_dir/lzc.spef
 file mkdir $build_dir/handoff_work
-set view_sdc $build_dir/handoff_work/lzc_func_$corner.sdc
-set in [open $handoff_dir/lzc_func.sdc]
-set out [open $view_sdc w]
-foreach line [split [read $in] \n] {
-    if {![string match set_driving_cell* $line]} { puts $out $line }
-}
+set view_sdc $build_dir/handoff_work/lzc_${mode}_$corner.sdc
+set in [open $handoff_dir/lzc_$mode.sdc]
+set text [regsub -all {\\\n\s*} [read $in] { }]
 close $in
+set out [open $view_sdc w]
+set dropped 0
+foreach line [split $text \n] {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+        incr dropped
+    } else {
+        puts $out $line
+    }
+}
 close $out
 read_sdc $view_sdc
-puts [format "handoff: %s setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+puts [format "handoff: %s %s setup %.1f ps, hold %.1f ps, %d driving cells left out" \
+    $mode $corner [worst_slack -max] [worst_slack -min] $dropped]
 
 # Write the view
-write_timing_model -library_name lzc_$corner -cell_name $design_top $handoff_dir/lzc_$corner.lib
-puts "handoff: wrote lzc_$corner.lib"
+write_timing_model -library_name lzc_${mode}_$corner -cell_name $design_top $handoff_dir/lzc_${mode}_$corner.lib
+puts "handoff: wrote lzc_${mode}_$corner.lib"

@@ -355,3 +355,44 @@ Open items
 ----------
 
 The block is not signed off: ``README.rst`` lists what is open.
+
+Constraints for the top
+-----------------------
+
+The timing views hold only the block's arcs at its pins, so the bounds that
+the block's constraints set between its asynchronous clocks are not in them.
+``make handoff`` writes these bounds from the block's constraints into
+``lzc_crossings.sdc`` in the hand-off folder, and you read that file at the
+top after your clocks are defined. Both modes bound the same crossings, so
+the file serves ``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Setup
+     - Hold
+   * - ``rx_fclk0``, ``rx_fclk1``
+     - ``core_clk``
+     - at most 677.9 ps, clock latency ignored
+     - not checked
+   * - ``core_clk``
+     - ``rx_fclk0``, ``rx_fclk1``
+     - at most 677.9 ps, clock latency ignored
+     - not checked
+   * - ``ring_clk``
+     - ``core_clk``
+     - at most 677.9 ps, clock latency ignored
+     - not checked
+   * - ``core_clk``
+     - ``ring_clk``
+     - at most 677.9 ps, clock latency ignored
+     - not checked
+
+The file names the clocks as the block does. Where your clock at one of the
+block's clock pins has another name, set ``lzc_clock`` for that pin before you
+read the file, for example ``set lzc_clock(core_clk) port0_core_clk``. The
+bounds then hold for every path between those clocks at the top, your own
+crossings between them included. The reset ports are bounded in the block's
+constraints by their own ``set_max_delay``, which the file does not carry.

@@ -13,7 +13,7 @@ netlist cannot be read.
 
 Run it with ``make layout-checks`` (the make include is
 ``layout_checks.mk``). Give ``LAYOUT_DB=FILE`` to measure another database.
-A run takes about 15 s with four threads, of which extraction takes 2 s.
+A run takes about 12 s with four threads, of which extraction takes 2 s.
 
 What is measured
 ----------------
@@ -214,7 +214,7 @@ must then fail on a measured figure, none as not measured. On R7 each of the
     FAIL rx1_hold_ss_ps 142.2 (at least 1000000.0)
     layout checks: 0 passed, 29 failed
 
-Both runs together take about 25 s. Three more bad inputs were run by hand on
+Both runs together take about 13 s. Three more bad inputs were run by hand on
 an earlier version of the script, before the FF setup and insertion checks
 of the receive groups were added, and each exited 1:
 

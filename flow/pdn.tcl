@@ -25,9 +25,10 @@ set m9_strap_offsets {}
 for {set strap 0} {$strap < $pdn_m9_straps} {incr strap} {
     lappend m9_strap_offsets [expr {($strap - 0.5 * ($pdn_m9_straps - 1)) * $pdn_m9_strap_pitch}]
 }
+# The offset places a strap's centre line, so each pair stands centred under its bumps.
 foreach strap_offset $m9_strap_offsets {
     add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -pitch $bump_pitch \
-        -offset [expr {$bump_offset + $strap_offset - 0.5 * $pdn_m9_width}] -spacing [expr {0.5 * $bump_pitch - $pdn_m9_width}]
+        -offset [expr {$bump_offset + $strap_offset}] -spacing [expr {0.5 * $bump_pitch - $pdn_m9_width}]
 }
 
 # Space the cuts of the upper vias wider than the generator's default, to meet the via spacing rules.

@@ -24,13 +24,17 @@ transmit path hashes, probes and verifies in one cycle. The design point is
 16, so the transmit path takes one 16-byte beat a cycle and one flit every
 four cycles. The transmit rate scales as ``64 / POSITIONS`` cycles per flit.
 The macros, the history sizes, the interface widths and the receive path do
-not change with it. The README gives the rate for the value that was built.
+not change with it. The RTL builds only 16. The top passes ``POSITIONS`` to
+the units that it sizes (``tx_hash``, ``tx_probe``, ``tx_history`` and
+``tx_verify``), and elaboration stops with an error at any other value,
+because no unit spreads a beat over several cycles. The README gives the
+rate for the value that was built.
 Trial synthesis gave about 45,000 cells at 16, the largest value allowed, so
 the planned size is about 45,000 synthesized cells, and the first estimate of
 82,000 no longer stands.
 Every cycle count in this plan is for ``POSITIONS`` = 16. A smaller value
-spreads a beat over several cycles, so the transmit latency and the distance
-bound below must then be derived again.
+would spread a beat over several cycles, so the units, the transmit latency
+and the distance bound below would then have to be built and derived again.
 
 Units
 -----

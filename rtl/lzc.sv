@@ -59,6 +59,12 @@ module lzc #(
   output logic [19:0]  scan_out
 );
 
+  // Stop elaboration at any other value, because the ports, the history read and the packer
+  // take one 16-byte beat a cycle and nothing spreads a beat over several cycles.
+  if (POSITIONS != 16) begin : g_positions
+    $fatal(1, "lzc: POSITIONS = %0d is not built, only 16", POSITIONS);
+  end
+
   // synchronized resets
   logic core_rst_sync_n;
   logic rx0_rst_sync_n;
@@ -387,7 +393,9 @@ module lzc #(
   );
 
   // match engine
-  tx_hash u_tx_hash (
+  tx_hash #(
+    .POSITIONS (POSITIONS)
+  ) u_tx_hash (
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
     .scan_en              (scan_en),
@@ -421,7 +429,9 @@ module lzc #(
     .hash_clear_row       (hash_clear_row)
   );
 
-  tx_probe u_tx_probe (
+  tx_probe #(
+    .POSITIONS (POSITIONS)
+  ) u_tx_probe (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
     .scan_en            (scan_en),
@@ -548,7 +558,9 @@ module lzc #(
     .pick_continue          (pick_continue)
   );
 
-  tx_history u_tx_history (
+  tx_history #(
+    .POSITIONS (POSITIONS)
+  ) u_tx_history (
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
     .scan_en              (scan_en),
@@ -592,7 +604,9 @@ module lzc #(
     .read_word_odd        (read_word_odd)
   );
 
-  tx_verify u_tx_verify (
+  tx_verify #(
+    .POSITIONS (POSITIONS)
+  ) u_tx_verify (
     .clk                    (core_clk),
     .rst_n                  (core_rst_sync_n),
     .scan_en                (scan_en),

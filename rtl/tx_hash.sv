@@ -1,5 +1,7 @@
 // Transmit prefix hash
-module tx_hash (
+module tx_hash #(
+  parameter int POSITIONS = 16
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -41,7 +43,6 @@ module tx_hash (
   output logic [6:0]         hash_clear_row
 );
 
-  localparam int POSITIONS = 16;
   localparam int CROSSING = 3;
 
   // The hash is a GF(2) map of rank 27. Each index bit is the parity of six prefix bits, at

@@ -1,5 +1,7 @@
 // Transmit history, four copies
-module tx_history (
+module tx_history #(
+  parameter int POSITIONS = 16
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -52,7 +54,6 @@ module tx_history (
 );
 
   localparam int COPIES = 4;
-  localparam int POSITIONS = 16;
 
   logic              gated_clk;
   logic [3:0][1:0][63:0] read_word;

@@ -1,5 +1,7 @@
 // Candidate table bank arbitration
-module tx_probe (
+module tx_probe #(
+  parameter int POSITIONS = 16
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -51,7 +53,6 @@ module tx_probe (
   output logic [7:0][15:0]   probe_forward_pos
 );
 
-  localparam int POSITIONS = 16;
   localparam int BANKS = 8;
   localparam int CROSSING = 3;
   localparam int REACH_MAX = 122;

@@ -1,5 +1,7 @@
 // Candidate byte compare
-module tx_verify (
+module tx_verify #(
+  parameter int POSITIONS = 16
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -43,7 +45,6 @@ module tx_verify (
 );
 
   localparam int COPIES = 4;
-  localparam int POSITIONS = 16;
 
   logic              gated_clk;
   logic [3:0][2:0][63:0]  word;

@@ -69,3 +69,10 @@ Each check that the project writes was run once on a bad input:
      - the placed DEF without its top row
      - ``FAIL: outline: core 179.928 x 118.260 um, frozen at 179.928 x
        118.530 um``
+   * - ``POSITIONS`` check in ``lzc``
+     - ``POSITIONS`` = 8 given to the top, in the simulator, in synthesis
+       (``tools/synth.tcl`` with the parameter added) and in Verilator
+     - the simulator and synthesis stop at elaboration with ``lzc:
+       POSITIONS = 8 is not built, only 16``, exit 1. Verilator with
+       ``-Wno-fatal``, as ``make sim-verilator`` builds the bench, prints
+       the message as a ``USERFATAL`` warning and builds and runs the model

@@ -132,8 +132,8 @@ The table macros are not stored. A table read that passes the check, and a
 forwarded insert likewise, can give any position, which covers stale,
 aliased, never-written and rewound entries at once. Each probe that survives
 arbitration is therefore tried at every distance, and the history read is
-checked for each distance that passes the rule. The first-ranked candidate
-is chosen freely among them and continues into the next beat of the flit.
+checked for each distance that passes the rule. The candidate that
+continues into the next beat of the flit is chosen freely among them.
 The model makes these choices at the read rather than at +4 and +5. That
 changes nothing, because the distance rule depends only on the beat and the
 distance, and the continuation is still chosen one beat ahead of its use.

@@ -187,11 +187,22 @@ across. The candidates they find are compared against the next beat's bytes.
 Each history copy returns 16 bytes from an 8-byte boundary, so a new
 candidate is verified for at least 9 bytes from its probe. A match that
 reaches the end of its beat continues through a speculative continuation of
-the previous beat's first-ranked candidate at the same distance. It is
-chosen before the previous compare is known, reads 24 bytes from two copies
-so that it covers the whole beat at any alignment, and is kept only when the
-previous compare reached byte 15. The other copies take new candidates, so
-each cycle verifies four new candidates, or two and the continuation.
+a candidate of the previous beat at the same distance. It is chosen before
+the previous compare is known, reads 24 bytes from two copies so that it
+covers the whole beat at any alignment, and is kept only when the previous
+compare reached byte 15. The other copies take new candidates, so each cycle
+verifies four new candidates, or two and the continuation.
+
+The continuation takes the candidate that was read for the previous beat
+with the highest probe position, because that one is the most likely to run
+into the next beat. A continuation in use yields only to a second new
+candidate. A prefix that repeats through a beat (a run of equal bytes, say)
+is probed and inserted only at its lowest position, so its candidate ranks
+first and its distance is the run's own spacing, 16 from one beat to the
+next. When the first-ranked candidate was continued, the continuation kept
+that distance, and on repeated flits of one byte value with one other byte a
+copy at 16 breaks in the beat that holds the other byte and in the beat
+after it (``runs/tx_sparse_repeats.rst``).
 
 The block has two one-cycle loops. The forwarding of inserts into the probes
 of the next window closes in +2, and the token-start carry closes in +9

@@ -94,6 +94,7 @@ module tx_candidate (
   logic [3:0][6:0]      new_odd_row;
   logic                 continue_valid;
   logic [10:0]          continue_dist;
+  logic [10:0]          next_dist;
   logic                 stale;
   logic                 use_continue;
   logic [10:0]          continue_start;
@@ -204,7 +205,7 @@ module tx_candidate (
     end
   end
 
-  // The continuation rereads the source of the previous beat's first candidate at the same
+  // The continuation rereads the source of a candidate of the previous beat at the same
   // distance, 24 bytes from two copies. A compare that shows it broken at byte 15 drops it,
   // so that a new candidate can take its place.
   assign stale = verify_continue_valid & verify_continue_broken & (verify_continue_dist == continue_dist);
@@ -227,9 +228,27 @@ module tx_candidate (
     end
   end
 
+  // Continue the read candidate probed nearest the end of the beat. A prefix that repeats
+  // through the beat is probed only at its lowest position, so the first candidate of such a
+  // beat has the run's own distance, usually 16, and a candidate behind it more likely runs
+  // into the next beat. A continuation in use yields only to a second candidate, because a
+  // lone first one is most often that run.
+  always_comb begin
+    if (use_continue) begin
+      next_dist = new_valid[1] ? new_dist[1] : continue_dist;
+    end else begin
+      next_dist = new_dist[0];
+      for (int r = 1; r < SLOTS; r++) begin
+        if (new_valid[r]) begin
+          next_dist = new_dist[r];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (found_valid & !use_continue) begin
-      continue_dist <= new_dist[0];
+    if (found_valid) begin
+      continue_dist <= next_dist;
     end
   end
 

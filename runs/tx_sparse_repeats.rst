@@ -1,0 +1,338 @@
+Repeated flits of two byte values
+=================================
+
+A flit of 63 bytes ``a`` and one byte ``b`` at place ``k``, offered eight
+times back to back, went in two link beats at every judged flit for 14 to
+16 of the 64 places (``tests/cases/sparse_repeats.md``). The cause was in
+which candidate the transmitter continues from one beat into the next.
+Commit ``cd09eca`` continues another candidate and puts every judged flit in
+one link beat, within the existing pipeline, table and four candidates.
+
+The figures come from a copy of the top-level testbench with a run of its
+own, kept in the build folder and not committed. It sends 40 random flits,
+then for each ``k`` from 0 to 63 eight equal flits with new ``a`` and ``b``
+and four random flits, and judges flits 3 to 8 (384 flits in all). The
+bench of the repository judges only the two shapes of its ``sizes`` run.
+
+Cause
+-----
+
+The trace below is seed 1, ``k`` = 6 (``a`` = 0x6a, ``b`` = 0xac), on the
+unchanged RTL (``6b69d2b``), for the flit at position 7424, the fifth of its
+eight. The other flits of the run go the same way.
+
+A prefix that repeats through a beat (``aaaa`` here) hashes to one bank, so
+it is probed and inserted only at its lowest position in the window. Each
+beat therefore finds the ``aaaa`` entry inserted by the beat before at the
+same place, at a distance of 16, or 19 at a flit's first beat, whose
+crossing positions are not probed. Only the four prefixes that hold ``b``
+occur once per flit, and they find the flit before at a distance of 64.
+Ranked by probe position, the ``aaaa`` candidate comes first unless ``b``
+is among the first bytes of the beat.
+
+The continuation took the first-ranked candidate of a beat without one,
+and then kept its distance for as long as its compare reached byte 15. A
+distance of 16 reaches byte 15 in every beat of these flits unless ``b`` is
+byte 15 of a beat, so it was never dropped, although it breaks inside the
+beat that holds ``b`` and inside the beat after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Candidates read (+5)
+     - Compare (+7)
+     - Packer (+9)
+     - Token bytes
+   * - 0 (7424, ``b`` at byte 6)
+     - continuation 16, new ``aaaa`` at 19 (probe at byte 0) and a ``b``
+       prefix at 64 (probe at byte 3)
+     - 16 breaks at byte 6, 19 matches bytes 0 to 5 and 7 to 10 (its read
+       ends there), 64 matches all 16
+     - first beat, copy at 64, bytes 0 to 15
+     - 3
+   * - 1 (7440)
+     - continuation 16, new ``aaaa`` at 16 (crossing probe at 7437)
+     - both break at byte 6, where the source is beat 0's ``b``
+     - no candidate at 64, so a new copy at 16 of bytes 7 to 15
+     - 10
+   * - 2 (7456)
+     - continuation 16, new ``aaaa`` at 16
+     - both whole
+     - continued copy at 16
+     - 2
+   * - 3 (7472)
+     - continuation 16, new ``aaaa`` at 16
+     - both whole
+     - continued copy at 16
+     - 2
+
+The stream is 17 bytes, one more than a link beat. Beat 1 needs a distance
+of 32, 48 or 64, which no probe of an all-``a`` beat can find, so only the
+continuation can bring it, and the packer's choice of 64 at beat 0 (+9)
+comes four cycles after beat 1's continuation is fixed (its +5). Whether a
+place failed depended on the distance that the continuation had locked on
+to and on where its break fell. At ``k`` = 7 the continuation had locked on
+to 19, beat 1 then took a copy of bytes 0 to 9 with six literals, and the
+flit fitted in exactly 16 bytes.
+
+Attempts
+--------
+
+Attempt 1 let every beat hand the continuation to the read candidate with
+the highest probe position, which in a beat that holds ``b`` is a ``b``
+prefix at 64. It failed the bench's ``sizes`` run ("repeated flits of two
+byte values in one beat: 0.500, under 0.9") and was not placed. In the flit
+of 32 bytes ``a`` and 32 bytes ``b`` the highest candidate is itself a run:
+``aaaa`` at 51 is the only candidate of beat 0, and ``bbbb`` at 51 is probed
+behind the three prefixes across the change in beat 2. A continuation at 51
+breaks in beats 1 and 3, which find nothing else, and once one compare has
+shown it broken, the stale check refuses it from then on.
+
+Attempt 2, kept, also continues the read candidate with the highest probe
+position, but a continuation in use yields only to a second new candidate.
+A lone candidate in a beat with a continuation is most often the first
+probe of a run, as in the all-``a`` beats and beat 0 of the halves. The
+change is in ``tx_candidate`` alone, in the choice of the next
+continuation's distance at +5. With seed 1 and ``k`` = 6 the beat that holds
+``b`` hands 64 to the continuation, the lone ``aaaa`` candidates do not
+displace it, and every beat is a continued copy at 64 (9 bytes a flit).
+
+Attempt 3, not kept, marked each bank whose probe had lost to a lower
+position of the same window (a prefix that repeats, or another prefix in
+the same bank). The mark travelled with the candidate from ``tx_probe``
+through ``cand_table`` (24 more flops), and the continuation took the first
+read candidate without it, while a continuation in use yielded only to
+such a candidate. It met the target with little margin, because a ``b``
+prefix often shares its bank with another prefix of the window and then
+counts as repeated. Its RTL is not in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Unchanged (``6b69d2b``)
+     - Attempt 1
+     - Attempt 2 (``cd09eca``)
+     - Attempt 3
+   * - one beat, 64 places, seed 1
+     - 294 of 384 (76.6%)
+     - 384 of 384
+     - 384 of 384
+     - 348 of 384 (90.6%)
+   * - one beat, seeds 2, 3, 4
+     - 292, 294, 300
+     - 384, 378, 384
+     - 384 each
+     - 348 each
+   * - one beat, seeds 5 to 10
+     - not run
+     - not run
+     - 384 each
+     - 360, 366, 360, 360, 372, 354
+   * - bench ``sizes``, seeds 1 to 30 in the simulator
+     - 30 pass
+     - seed 1 fails
+     - 30 pass
+     - 30 pass
+   * - setup WNS at SS, placement
+     - +10.2 ps
+     - not placed
+     - +11.2 ps
+     - +1.3 ps
+   * - TX latency, bench ``tx_latency_cycles``
+     - 15
+     - 15 (simulator)
+     - 15
+     - 15
+   * - TX rate, bench ``tx_cycles_per_flit``
+     - 4.000
+     - 4.000 (simulator)
+     - 4.000
+     - 4.000
+   * - synthesized cells
+     - 44,828
+     - not synthesized
+     - 45,074
+     - 44,994
+   * - floorplan need of the frozen core
+     - 62.00%
+     - not synthesized
+     - 62.09%
+     - 62.12%
+
+The placement figures are from ``make place`` with four threads. The
+POSITIONS commit ``9e906f2`` synthesized to the same netlist as ``6b69d2b``
+and placed to the same figures. The floorplan stage stops above 62.5%.
+``make check-floorplan`` passed on the placement of ``cd09eca``. The bench
+figures of attempts 2 and 3 are from the sign-off ``--only design,bench``
+runs, which passed 14 of 14 and 17 of 17 for each.
+
+From ``reports/place_summary.txt``::
+
+   6b69d2b    setup_wns_ps 10.2  setup_tns_ps 0.0  hold_wns_ps 15.9  cells 49254  routable 1
+   cd09eca    setup_wns_ps 11.2  setup_tns_ps 0.0  hold_wns_ps 16.0  cells 49748  routable 1
+   attempt 3  setup_wns_ps 1.3   setup_tns_ps 0.0  hold_wns_ps 16.5  cells 49646  routable 1
+
+Loops
+~~~~~
+
+The paths were timed on each placed database with the placement's wire
+estimate and the functional constraints. ``tx_packer`` and ``tx_probe`` are
+unchanged in attempt 2, so the logic of both loops is the same, and their
+figures moved by synthesis and placement alone (placements of unchanged
+logic spread by about 30 ps, ``runs/tx_registered_retry.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - ``6b69d2b``
+     - ``cd09eca``
+     - Attempt 3
+   * - token-start carry, worst into ``b_choose``, ``b_chosen``,
+       ``carry_valid``, ``carry_dist``
+     - ``b_chosen`` to ``carry_dist[5]``, 15 levels, 553.9 ps, +61.9 ps
+     - ``b_chosen`` to ``carry_dist[7]``, 13 levels, 575.3 ps, +40.7 ps
+     - ``a_eq_prev[2][3]`` to ``carry_dist[9]``, 12 levels, 556.6 ps,
+       +59.2 ps
+   * - token-start carry, back into ``b_choose``, ``b_chosen``
+     - ``b_chosen`` to itself, 14 levels, 507.2 ps, +119.6 ps
+     - ``b_chosen`` to itself, 13 levels, 540.2 ps, +92.6 ps
+     - ``b_choose[2]`` to ``b_chosen``, 12 levels, 538.7 ps, +94.2 ps
+   * - insert forwarding, worst into ``probe_forward``, ``probe_conflict``
+     - ``u_tx_hash.hash_bank[13]`` to ``probe_forward[5]``, 15 levels,
+       602.4 ps, +16.6 ps
+     - the same ends, 15 levels, 600.3 ps, +18.7 ps
+     - ``u_tx_hash.hash_probe[0]`` to ``probe_forward[6]``, 16 levels,
+       608.4 ps, +10.2 ps
+   * - insert forwarding, from ``table_write_entry``
+     - 5 levels, 379.9 ps, +249.2 ps
+     - 4 levels, 354.3 ps, +274.9 ps
+     - 5 levels, 403.9 ps, +214.5 ps
+   * - changed logic, worst into ``u_tx_candidate.continue_dist``
+     - 9 levels, 523.8 ps, +105.2 ps
+     - 16 levels, 594.4 ps, +45.3 ps
+     - 15 levels, 602.7 ps, +18.8 ps
+
+The worst path out of the candidate stage's registers was +45.7 ps before
+and +44.9 ps with attempt 2, so its longer continuation choice does not set
+that stage. Attempt 3 loads the grant's priority chain in the forwarding
+stage with its mark, and that stage's worst path took one more level.
+
+Equivalence, coverage and mutants
+---------------------------------
+
+``make equiv EQUIV_STAGE=5_place`` proved the placed netlist of ``cd09eca``
+equivalent to its RTL (exit 0, 13 s). The sign-off ``--only
+coverage,mutants`` run on ``cd09eca`` passed both, with the same seven
+survivors as before (3, 9, 15, 16, 96, 100 and 108). The placed netlist of
+``6b69d2b`` was also proved equivalent to the RTL of ``9e906f2``.
+
+Other data
+----------
+
+The simulator's ``workload`` run (3,807 flits) gave these counts. Attempt 2
+costs a few compressed flits of mixed data and gains more flits in one beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Compressed, before
+     - Compressed, attempt 2
+     - One beat, before
+     - One beat, attempt 2
+   * - 1
+     - 2,398
+     - 2,393
+     - 1,124
+     - 1,138
+   * - 2
+     - 2,384
+     - 2,376
+     - 1,159
+     - 1,172
+   * - 3
+     - 2,302
+     - 2,298
+     - 1,062
+     - 1,069
+   * - 4
+     - 2,320
+     - 2,323
+     - 1,119
+     - 1,132
+
+The probe also sent other repeated flits of few byte values, 48 runs of
+eight flits of each shape after four random flits, with seeds 1 to 6. The
+table gives the judged flits in one beat of 1,728 per shape. ``9e906f2`` is
+the unchanged function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - ``9e906f2``
+     - Attempt 2
+     - Attempt 3
+   * - two bytes ``b`` at random places
+     - 526
+     - 1,058
+     - 826
+   * - each byte ``b`` with 10% chance
+     - 204
+     - 333
+     - 453
+   * - runs of 1 to 24 bytes of three values
+     - 1,182
+     - 1,451
+     - 1,432
+   * - 32 bytes ``a``, 32 bytes ``c`` and one ``b``
+     - 1,503 (87.0%)
+     - 1,619 (93.7%)
+     - 1,458 (84.4%)
+   * - 32 bytes ``a`` and 32 bytes ``b``
+     - 1,542 (89.2%)
+     - 1,380 (79.9%)
+     - 1,548 (89.6%)
+
+Attempt 2 was kept for the target, which it meets at every place with
+every seed, where attempt 3 stays within six failing places of missing it.
+Its weakness is the last row. After random flits, 11 of 48 runs of halves
+with seed 1 took three link beats at every flit, where none did before. In
+each, beat 2 had no continuation in use and its highest candidate was
+``bbbb`` at 51, behind one prefix across the change. The continuation at 51
+was found broken at byte 15 and was then refused as stale at every beat, so
+beats 1 and 3, whose only source is the continuation, had no copy. The
+bench's own halves (22 flits after the flits of 63 equal bytes) passed with
+seeds 1 to 30.
+
+Not met or not checked
+----------------------
+
+- Halves after random flits go in one beat in 79.9% of flits with attempt 2
+  (89.2% before), under the 9 in 10 that the interface names for repeated
+  flits. Before the change they missed it too.
+- Some repeated flits of these shapes were sent raw: 26 of 8,640 before,
+  13 with attempt 2 and 25 with attempt 3 (seeds 1 to 6). The interface asks
+  that every flit that repeats the flit before be compressed. Three causes
+  were seen, none of them changed here. The first flit after the position
+  wrapped at 65,536 went raw, because with no marker since reset the byte
+  count since the window base is taken modulo 2^16, and the transmitter
+  refuses every copy for the next 1,952 bytes. The halves of 0xbf and 0x40
+  went raw at every flit, because every index and check bit of the hash is
+  the parity of an even number of prefix bits, so a prefix and its
+  complement always find each other's entry. Halves of 0x00 and 0xff,
+  sent the same way, were compressed in 96 of 288 flits before and in none
+  with attempts 2 and 3, and went in one beat in none (seeds 1 and 2). A flit of
+  runs of three values went raw where its candidates at 64 ranked behind
+  the four that are read. The bench sends none of these.
+- A continuation found broken at byte 15 blocks every later continuation at
+  the same distance until a continuation at another distance is compared,
+  however many beats later. This is the stale check of the unchanged RTL,
+  and it is what turns a wrong continuation into a lasting loss above.
+- The extended ``sizes`` run of the bench had not landed, so the target over
+  all 64 places is judged by the probe only.
+- The design was placed, not routed, and sign-off timing, the gate-level
+  simulation and the mutant check of attempt 3 were not run.

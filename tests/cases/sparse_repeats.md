@@ -17,16 +17,21 @@ beat before.
 - Expect: every judged flit compressed, and at least 9 of 10 of them in one
   link beat.
 
-## Result on the current RTL
+## Result
 
-Every judged flit was compressed. With `b` at some places every judged flit
-went in two link beats, so the one-beat share over all 64 places was under
-the target:
+Before commit `cd09eca` every judged flit was compressed, but with `b` at
+some places every judged flit went in two link beats, so the one-beat share
+over all 64 places was under the target:
 
-| Seed | Places sent in two beats | Flits in one beat |
-| --- | --- | --- |
-| 1 | 6, 8, 21 to 23, 25, 31, 37 to 40, 52, 54, 55 | 300 of 384 (78%) |
-| 2 | 6, 8, 21 to 24, 26, 31, 37 to 39, 41, 52, 54, 55 | 294 of 384 (77%) |
+| RTL | Seed | Places sent in two beats | Flits in one beat |
+| --- | --- | --- | --- |
+| before, first copy of the bench | 1 | 6, 8, 21 to 23, 25, 31, 37 to 40, 52, 54, 55 | 300 of 384 (78%) |
+| before, first copy of the bench | 2 | 6, 8, 21 to 24, 26, 31, 37 to 39, 41, 52, 54, 55 | 294 of 384 (77%) |
+| `6b69d2b`, probe of `runs/tx_sparse_repeats.rst` | 1 | 6, 8, 21 to 24, 26, 31, 37 to 39, 41, 52, 54, 55 | 294 of 384 (77%) |
+| `cd09eca`, the same probe | 1 to 10 | none | 384 of 384 with each seed |
 
-With `b` at place 63, and for a flit in halves of 32 bytes `a` and 32 bytes
-`b`, the target is met, and the `sizes` run sends those two shapes.
+Every judged flit was compressed with `cd09eca` as well. The cause and the
+change are in `runs/tx_sparse_repeats.rst`. The `sizes` run sends `b` at
+place 63 and a flit in halves of 32 bytes `a` and 32 bytes `b`, and met the
+target before and after with seeds 1 to 30. Halves sent after random flits
+went in one beat less often after the change, as the run record shows.

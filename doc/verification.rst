@@ -172,15 +172,18 @@ watchdog ends a run that has not finished after 150,000 cycles.
    * - ``sizes``
      - Loopback. 40 random flits, 20 equal-byte pairs, 40 repeated pairs,
        periodic data at periods 16 to 24, 64 and 1,024 after a warm-up of
-       one period plus 64 bytes. Then two runs of 22 equal flits of two
-       byte values, one with 63 equal bytes and another at byte 63, one in
-       halves of 32 bytes.
+       one period plus 64 bytes. Then 22 equal flits in halves of 32 bytes
+       of two byte values. Then, for each place from 0 to 63, eight equal
+       flits of 63 equal bytes and another byte at that place, followed by
+       four random flits (tests/cases/sparse_repeats.md).
      - Random flits always raw, equal-byte repeats in one beat, repeats
        compressed every time and in one beat in 9 of 10, each period
        compressed in 9 of 10, and period 64, where each flit repeats the
-       one before, in one beat in 9 of 10. The runs of two byte values,
-       after their first two flits, compressed every time and in one beat
-       in 9 of 10. Prints each period's share in one beat.
+       one before, in one beat in 9 of 10. The halves after their first two
+       flits, and the flits of one other byte from the third of each eight
+       on, compressed every time and in one beat in 9 of 10, the latter
+       over all 64 places together. Prints each period's share in one beat
+       and the places whose flits went in two beats.
      - Sizes, O3
    * - ``window``
      - Loopback. 1,100 flits (positions wrap) of compressible filler with
@@ -358,11 +361,13 @@ which ``window`` takes 42.
        (and seed 1 in the four-state simulator), and none with the other
        seeds up to 12.
    * - ``sizes``
-     - pass
-     - Every share 1.000: random flits raw, equal-byte and repeated flits
-       in one beat, every period compressed and in one beat. 39 of the 40
-       repeated flits of two byte values in one beat (the halves lose
-       one), with seeds 1 to 12.
+     - fail
+     - Every other share 1.000: random flits raw, equal-byte and repeated
+       flits in one beat, every period compressed and in one beat, the
+       halves in one beat. Flits with one other byte were all compressed,
+       but only 301 of 384 (0.781) went in one beat, with the other byte at
+       places 6, 8, 21 to 23, 25, 31, 37 to 39, 41, 52, 54 and 55 in two
+       beats (Verilator, seed 1). Listed in ``signoff/pending``.
    * - ``window``
      - pass
      - 15 copies from 1,940 bytes or more, the longest 1,965, every one
@@ -640,12 +645,11 @@ and 108 above). Nor does it read ``ERROR`` in the first ring cycles after a
 clear, because the interface allows that read to be stale.
 
 The one-beat target for a flit that repeats the flit before it is not met
-on every kind of data. A copy of the bench, not kept, sent runs of eight
-equal flits of 63 equal bytes and one other byte, with the other byte at
-each of the 64 places in turn. Every flit after the first two was
-compressed, but with the other byte at 14 of the 64 places (6, 8, 21 to 23,
-25, 31, 37 to 40, 52, 54 and 55 with seed 1) each flit went in two beats, so
-300 of 384 flits (78%) went in one beat, under 9 of 10. Seed 2 gave 294 of
-384. The interface calls its sizes targets that the bench measures on its
-own data, so ``sizes`` judges only the two shapes of two byte values that
-it sends. The case is written up in tests/cases/sparse_repeats.md.
+on every kind of data. ``sizes`` sends runs of eight equal flits of 63
+equal bytes and one other byte, with the other byte at each of the 64
+places in turn. Every flit after the first two was compressed, but with the
+other byte at 14 of the 64 places each flit went in two beats, so 301 of
+384 flits (78%) went in one beat, under 9 of 10, and the run fails. A copy
+of the bench made earlier, not kept, gave 300 and 294 of 384 with seeds 1
+and 2. The case is written up in tests/cases/sparse_repeats.md, and the
+failure is listed in ``signoff/pending``.

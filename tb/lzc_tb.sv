@@ -1632,6 +1632,8 @@ module lzc_tb;
     int  periods [$];
     int  period_items [int][$];
     int  sparse_items [$];
+    int  place_items [64][$];
+    int  all_place_items [$];
     real value;
     real lowest;
 
@@ -1688,15 +1690,15 @@ module lzc_tb;
 
     // With few distinct prefixes the transmitter finds little in a beat but
     // the copy it continues from the beat before.
-    note("sizes: repeated flits of two byte values");
-    for (int shape = 0; shape < 2; shape++) begin
+    note("sizes: repeated flits of two byte values in halves");
+    begin
       bit [511:0] flit;
       bit [7:0]   low;
       bit [7:0]   high;
       low = 8'(rng.next());
       high = low ^ 8'(rng.range(1, 255));
       for (int j = 0; j < 64; j++)
-        flit[8*j +: 8] = ((shape == 0) ? (j == 63) : (j >= 32)) ? high : low;
+        flit[8*j +: 8] = (j >= 32) ? high : low;
       for (int f = 0; f < 22; f++) begin
         int item;
         item = add_flit(flit);
@@ -1704,7 +1706,32 @@ module lzc_tb;
           sparse_items.push_back(item);
       end
     end
-    drain(6000);
+
+    note("sizes: repeated flits of one byte value and another byte at each place");
+    for (int place = 0; place < 64; place++) begin
+      bit [511:0] flit;
+      bit [7:0]   low;
+      bit [7:0]   high;
+      low = 8'(rng.next());
+      high = low ^ 8'(rng.range(1, 255));
+      for (int j = 0; j < 64; j++)
+        flit[8*j +: 8] = (j == place) ? high : low;
+      for (int f = 0; f < 8; f++) begin
+        int item;
+        item = add_flit(flit);
+        if (f >= 2) begin
+          place_items[place].push_back(item);
+          all_place_items.push_back(item);
+        end
+      end
+      for (int f = 0; f < 4; f++) begin
+        int item;
+        item = add_flit(make_flit(KIND_RANDOM));
+        tx_items[item].raw_required = 1;
+        random_items.push_back(item);
+      end
+    end
+    drain(12000);
 
     value = share(random_items, 0, 0);
     $display("FIGURE size_random_raw_share %0.3f", value);
@@ -1740,12 +1767,33 @@ module lzc_tb;
       fail($sformatf("flits of period 64 in one beat: %0.3f, under 0.9", value));
     value = share(sparse_items, 1, 3);
     if (value < 1.0)
-      fail($sformatf("repeated flits of two byte values compressed: %0.3f", value));
+      fail($sformatf("repeated flits of two byte values in halves compressed: %0.3f", value));
     value = share(sparse_items, 1, 1);
-    note($sformatf("sizes: repeated flits of two byte values in one beat %0.3f", value));
+    $display("FIGURE size_halves_one_beat_share %0.3f", value);
     if (value < 0.9)
-      fail($sformatf("repeated flits of two byte values in one beat: %0.3f, under 0.9", value));
+      fail($sformatf("repeated flits of two byte values in halves in one beat: %0.3f, under 0.9", value));
+    value = share(all_place_items, 1, 3);
+    if (value < 1.0)
+      fail($sformatf("repeated flits with one other byte compressed: %0.3f", value));
     check_counters("sizes");
+
+    // Judge the one-beat share over every place last, so that every other
+    // check of the run has been made when it fails.
+    begin
+      string two_beat_places;
+      int    hits;
+      two_beat_places = "";
+      foreach (place_items[place])
+        if (share(place_items[place], 1, 1) < 1.0)
+          two_beat_places = {two_beat_places, $sformatf(" %0d", place)};
+      hits = int'(share(all_place_items, 1, 1) * all_place_items.size() + 0.5);
+      note($sformatf("sizes: other byte at places%s not always in one beat", two_beat_places));
+      note($sformatf("sizes: %0d of %0d repeated flits with one other byte in one beat", hits, all_place_items.size()));
+      value = share(all_place_items, 1, 1);
+      $display("FIGURE size_sparse_one_beat_share %0.3f", value);
+      if (value < 0.9)
+        fail($sformatf("repeated flits with one other byte in one beat: %0.3f over the 64 places, under 0.9", value));
+    end
   endtask
 
   // ---------------------------------------------------------------------------

@@ -19,14 +19,17 @@ beat before.
 
 ## Result on the current RTL
 
-Every judged flit was compressed. With `b` at some places every judged flit
-went in two link beats, so the one-beat share over all 64 places was under
-the target:
+The `sizes` run sends this case for every `k` from 0 to 63, and a flit in
+halves of 32 bytes `a` and 32 bytes `b` as well, and judges the one-beat
+share over all 384 judged flits of the 64 places. Every judged flit was
+compressed. With `b` at some places every judged flit went in two link
+beats, so the share was under the target and the run fails:
 
-| Seed | Places sent in two beats | Flits in one beat |
+| Run | Places sent in two beats | Flits in one beat |
 | --- | --- | --- |
-| 1 | 6, 8, 21 to 23, 25, 31, 37 to 40, 52, 54, 55 | 300 of 384 (78%) |
-| 2 | 6, 8, 21 to 24, 26, 31, 37 to 39, 41, 52, 54, 55 | 294 of 384 (77%) |
+| `sizes`, seed 1, Verilator | 6, 8, 21 to 23, 25, 31, 37 to 39, 41, 52, 54, 55 | 301 of 384 (78.1%) |
 
-With `b` at place 63, and for a flit in halves of 32 bytes `a` and 32 bytes
-`b`, the target is met, and the `sizes` run sends those two shapes.
+A copy of the bench made before this run, not kept, gave 300 of 384 (78%)
+with seed 1 and 294 of 384 (77%) with seed 2, with slightly different
+places, because the byte values differ. The halves met the target (20 of
+20 in one beat). The failure is listed in `signoff/pending`.

@@ -12,7 +12,8 @@ The figures come from a copy of the top-level testbench with a run of its
 own, kept in the build folder and not committed. It sends 40 random flits,
 then for each ``k`` from 0 to 63 eight equal flits with new ``a`` and ``b``
 and four random flits, and judges flits 3 to 8 (384 flits in all). The
-bench of the repository judges only the two shapes of its ``sizes`` run.
+bench's ``sizes`` run, extended in the same way and merged after the
+change, gave 384 of 384 as well (below).
 
 Cause
 -----
@@ -229,6 +230,14 @@ coverage,mutants`` run on ``cd09eca`` passed both, with the same seven
 survivors as before (3, 9, 15, 16, 96, 100 and 108). The placed netlist of
 ``6b69d2b`` was also proved equivalent to the RTL of ``9e906f2``.
 
+After the merge of the extended ``sizes`` run, the sign-off ``--only
+design,bench`` run passed 14 of 14 and 17 of 17, with
+``size_sparse_one_beat_share`` and ``size_halves_one_beat_share`` at 1.000.
+Before the pending row was cleared it failed only on that row ("nothing
+fails under the pending row"). The run's own note read "385 of 384 repeated
+flits with one other byte in one beat", because it adds a half to the share
+times the count before a cast that already rounds.
+
 Other data
 ----------
 
@@ -298,11 +307,12 @@ the unchanged function.
      - 1,548 (89.6%)
 
 Attempt 2 was kept for the target, which it meets at every place with
-every seed, where attempt 3 stays within six failing places of missing it.
-Its weakness is the last row. After random flits, 11 of 48 runs of halves
-with seed 1 took three link beats at every flit, where none did before. In
-each, beat 2 had no continuation in use and its highest candidate was
-``bbbb`` at 51, behind one prefix across the change. The continuation at 51
+every seed, where attempt 3 came within one failing place of missing it
+with four seeds of ten. Its weakness is the last row. After random flits,
+11 of 48 runs of halves with seed 1 took three link beats at every flit,
+where none did before. In run 4, traced beat by beat, beat 2 had no
+continuation in use and its highest candidate was ``bbbb`` at 51, behind
+one prefix across the change. The continuation at 51
 was found broken at byte 15 and was then refused as stale at every beat, so
 beats 1 and 3, whose only source is the continuation, had no copy. The
 bench's own halves (22 flits after the flits of 63 equal bytes) passed with
@@ -321,18 +331,17 @@ Not met or not checked
   wrapped at 65,536 went raw, because with no marker since reset the byte
   count since the window base is taken modulo 2^16, and the transmitter
   refuses every copy for the next 1,952 bytes. The halves of 0xbf and 0x40
-  went raw at every flit, because every index and check bit of the hash is
-  the parity of an even number of prefix bits, so a prefix and its
-  complement always find each other's entry. Halves of 0x00 and 0xff,
-  sent the same way, were compressed in 96 of 288 flits before and in none
-  with attempts 2 and 3, and went in one beat in none (seeds 1 and 2). A flit of
-  runs of three values went raw where its candidates at 64 ranked behind
-  the four that are read. The bench sends none of these.
+  went raw at 4 of 6 judged flits before and at 6 of 6 after, because every
+  index and check bit of the hash is the parity of an even number of prefix
+  bits, so a prefix and its complement always find each other's entry.
+  Halves of 0x00 and 0xff, sent the same way, were compressed in 96 of 288
+  flits before and in none with attempts 2 and 3, and went in one beat in
+  none (seeds 1 and 2). A flit of runs of three values went raw where its
+  candidates at 64 ranked behind the four that are read. The bench sends
+  none of these.
 - A continuation found broken at byte 15 blocks every later continuation at
   the same distance until a continuation at another distance is compared,
   however many beats later. This is the stale check of the unchanged RTL,
   and it is what turns a wrong continuation into a lasting loss above.
-- The extended ``sizes`` run of the bench had not landed, so the target over
-  all 64 places is judged by the probe only.
 - The design was placed, not routed, and sign-off timing, the gate-level
   simulation and the mutant check of attempt 3 were not run.

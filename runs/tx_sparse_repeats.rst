@@ -236,7 +236,9 @@ design,bench`` run passed 14 of 14 and 17 of 17, with
 Before the pending row was cleared it failed only on that row ("nothing
 fails under the pending row"). The run's own note read "385 of 384 repeated
 flits with one other byte in one beat", because it adds a half to the share
-times the count before a cast that already rounds.
+times the count before a cast that already rounds. The sign-off ``--only
+coverage,mutants`` run on the merged tree passed both again, with the same
+seven survivors.
 
 Other data
 ----------

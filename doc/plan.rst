@@ -24,13 +24,17 @@ transmit path hashes, probes and verifies in one cycle. The design point is
 16, so the transmit path takes one 16-byte beat a cycle and one flit every
 four cycles. The transmit rate scales as ``64 / POSITIONS`` cycles per flit.
 The macros, the history sizes, the interface widths and the receive path do
-not change with it. The README gives the rate for the value that was built.
+not change with it. The RTL builds only 16. The top passes ``POSITIONS`` to
+the units that it sizes (``tx_hash``, ``tx_probe``, ``tx_history`` and
+``tx_verify``), and elaboration stops with an error at any other value,
+because no unit spreads a beat over several cycles. The README gives the
+rate for the value that was built.
 Trial synthesis gave about 45,000 cells at 16, the largest value allowed, so
 the planned size is about 45,000 synthesized cells, and the first estimate of
 82,000 no longer stands.
 Every cycle count in this plan is for ``POSITIONS`` = 16. A smaller value
-spreads a beat over several cycles, so the transmit latency and the distance
-bound below must then be derived again.
+would spread a beat over several cycles, so the units, the transmit latency
+and the distance bound below would then have to be built and derived again.
 
 Units
 -----
@@ -183,11 +187,22 @@ across. The candidates they find are compared against the next beat's bytes.
 Each history copy returns 16 bytes from an 8-byte boundary, so a new
 candidate is verified for at least 9 bytes from its probe. A match that
 reaches the end of its beat continues through a speculative continuation of
-the previous beat's first-ranked candidate at the same distance. It is
-chosen before the previous compare is known, reads 24 bytes from two copies
-so that it covers the whole beat at any alignment, and is kept only when the
-previous compare reached byte 15. The other copies take new candidates, so
-each cycle verifies four new candidates, or two and the continuation.
+a candidate of the previous beat at the same distance. It is chosen before
+the previous compare is known, reads 24 bytes from two copies so that it
+covers the whole beat at any alignment, and is kept only when the previous
+compare reached byte 15. The other copies take new candidates, so each cycle
+verifies four new candidates, or two and the continuation.
+
+The continuation takes the candidate that was read for the previous beat
+with the highest probe position, because that one is the most likely to run
+into the next beat. A continuation in use yields only to a second new
+candidate. A prefix that repeats through a beat (a run of equal bytes, say)
+is probed and inserted only at its lowest position, so its candidate ranks
+first and its distance is the run's own spacing, 16 from one beat to the
+next. When the first-ranked candidate was continued, the continuation kept
+that distance, and on repeated flits of one byte value with one other byte a
+copy at 16 breaks in the beat that holds the other byte and in the beat
+after it (``runs/tx_sparse_repeats.rst``).
 
 The block has two one-cycle loops. The forwarding of inserts into the probes
 of the next window closes in +2, and the token-start carry closes in +9

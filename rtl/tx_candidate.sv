@@ -206,8 +206,9 @@ module tx_candidate (
   end
 
   // The continuation rereads the source of a candidate of the previous beat at the same
-  // distance, 24 bytes from two copies. A compare that shows it broken at byte 15 drops it,
-  // so that a new candidate can take its place.
+  // distance, 24 bytes from two copies. A compare that shows it broken at byte 15 drops it
+  // from the beat in this stage in the next cycle, three beats on when beats are back to
+  // back, so that a new candidate can take its place. Later beats may continue it again.
   assign stale = verify_continue_valid & verify_continue_broken & (verify_continue_dist == continue_dist);
   assign use_continue = found_valid & continue_valid & found_contiguous & !stale;
   assign continue_start = found_pos[10:0] - continue_dist;

@@ -90,15 +90,16 @@ module tx_verify #(
     .gated_clk   (gated_clk)
   );
 
+  // The continuation result is valid for one cycle only, so it judges the one beat then in
+  // the candidate stage. Held until the next continuation compare, it could refuse its
+  // distance for good, because a refused continuation is never compared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ver_valid <= 1'b0;
       verify_continue_valid <= 1'b0;
     end else begin
       ver_valid <= read_valid;
-      if (read_valid & read_continue) begin
-        verify_continue_valid <= 1'b1;
-      end
+      verify_continue_valid <= read_valid & read_continue;
     end
   end
 

@@ -188,10 +188,19 @@ Each history copy returns 16 bytes from an 8-byte boundary, so a new
 candidate is verified for at least 9 bytes from its probe. A match that
 reaches the end of its beat continues through a speculative continuation of
 a candidate of the previous beat at the same distance. It is chosen before
-the previous compare is known, reads 24 bytes from two copies so that it
-covers the whole beat at any alignment, and is kept only when the previous
-compare reached byte 15. The other copies take new candidates, so each cycle
-verifies four new candidates, or two and the continuation.
+the previous compare is known and reads 24 bytes from two copies, so that it
+covers the whole beat at any alignment. The other copies take new
+candidates, so each cycle verifies four new candidates, or two and the
+continuation.
+
+The compare of a continuation is registered at the end of +7 and is valid
+for one cycle. In that cycle it judges the beat at +5, which is three beats
+later when beats are back to back. If the compare did not reach byte 15 and
+that beat would continue at the same distance, the beat drops the
+continuation and takes four new candidates. The result judges no other beat,
+so the next beat can continue that distance again. A refused continuation is
+not compared, and a result held until the next compare could therefore
+refuse a distance for good.
 
 The continuation takes the candidate that was read for the previous beat
 with the highest probe position, because that one is the most likely to run

@@ -7,6 +7,8 @@ times back to back, went in two link beats at every judged flit for 14 to
 which candidate the transmitter continues from one beat into the next.
 Commit ``cd09eca`` continues another candidate and puts every judged flit in
 one link beat, within the existing pipeline, table and four candidates.
+Commit ``d57f29b`` then limits the stale check to one beat, which had turned
+a wrong continuation into a lasting loss on flits in halves (`Stale check`_).
 
 The figures come from a copy of the top-level testbench with a run of its
 own, kept in the build folder and not committed. It sends 40 random flits,
@@ -318,14 +320,188 @@ one prefix across the change. The continuation at 51
 was found broken at byte 15 and was then refused as stale at every beat, so
 beats 1 and 3, whose only source is the continuation, had no copy. The
 bench's own halves (22 flits after the flits of 63 equal bytes) passed with
-seeds 1 to 30.
+seeds 1 to 30 before the merge of the extended ``sizes`` run. On the merged
+bench, where the halves follow the periodic data, they fail with seeds 25
+and 29 (below).
+
+Stale check
+-----------
+
+``tx_verify`` kept the result of the last continuation compare until the
+next one, and ``tx_candidate`` refused every continuation at that distance
+while the result said broken at byte 15. A refused continuation is not
+compared, so the result could not change. Once the run's own distance in a
+flit of halves (51) had been found broken, beats 1 and 3 of every later flit
+lost their only source. Run 4 of seed 1 in the shapes probe on ``f882a8a``
+(the transmit RTL of ``cd09eca``), at +5, from the third flit on::
+
+   T13 P5 pos 22192 new: | cont_valid 1 cont_d 51 stale 1 use 0 contig 1
+   T14 P5 pos 22208 new: r0 d51 | cont_valid 0 cont_d 0 stale 0 use 0 contig 1
+   T15 P5 pos 22224 new: | cont_valid 1 cont_d 51 stale 1 use 0 contig 1
+   T16 P5 pos 22240 new: r0 d64 r1 d51 | cont_valid 0 cont_d 0 stale 0 use 0 contig 1
+
+Commit ``d57f29b`` makes the result valid for one cycle, in which it judges
+the beat at +5, three beats after the compared one when beats are back to
+back. The next beat may continue the distance again. The check itself, the
+choice of the next continuation and the copies are unchanged. The change is
+the next-state term of one register (``verify_continue_valid``).
+
+The figures come from the shapes probe described above, the 64-place probe,
+the simulator's ``sizes`` and ``workload`` runs, and the sign-off ``--only
+design,bench`` run ``build/signoff/tx_bench2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - ``d57f29b``
+   * - halves after random flits in one beat, seeds 1 to 6
+     - 1,380 of 1,728 (79.9%)
+     - 1,638 of 1,728 (94.8%)
+   * - the same, seeds 1 to 10
+     - 2,344 of 2,880 (81.4%)
+     - 2,736 of 2,880 (95.0%)
+   * - runs of halves in three beats at every flit, seed 1
+     - 11 of 48
+     - 4 of 48
+   * - 32 bytes ``a``, 32 bytes ``c`` and one ``b``, seeds 1 to 6
+     - 1,619 (93.7%)
+     - 1,672 (96.8%)
+   * - 63 bytes ``a`` and one ``b``, 64 places, seeds 1 to 10
+     - 384 of 384 each
+     - 384 of 384 each
+   * - bench ``sizes``, seeds 1 to 30 in the simulator
+     - 28 pass, 25 and 29 fail
+     - 28 pass, 25 and 29 fail
+   * - ``workload``, compressed flits, seeds 1 to 4
+     - 2,393, 2,376, 2,298, 2,323
+     - 2,393, 2,376, 2,298, 2,323
+   * - ``workload``, flits in one beat, seeds 1 to 4
+     - 1,138, 1,172, 1,069, 1,132
+     - 1,139, 1,172, 1,069, 1,132
+   * - sign-off ``--only design,bench``
+     - 14 of 14, 17 of 17
+     - 14 of 14, 17 of 17
+   * - TX latency and rate (``bench_tx_latency_cycles``,
+       ``bench_tx_cycles_per_flit``)
+     - 15, 4
+     - 15, 4
+   * - synthesized cells
+     - 45,074
+     - 44,851
+   * - floorplan need of the frozen core
+     - 62.09%
+     - 62.00%
+   * - setup WNS at SS, placement
+     - +11.2 ps
+     - +9.6 ps
+
+The probe and ``sizes`` figures before the change were run again on the
+merged tree (``f882a8a``), whose transmit RTL is that of ``cd09eca``. The
+workload figures before are those of ``cd09eca``, the sign-off figures
+those of the merged tree, and the synthesis and placement figures those of
+``cd09eca``, all recorded above.
+``make check-floorplan`` passed on the placement of ``d57f29b``, and ``make
+equiv EQUIV_STAGE=5_place`` proved its placed netlist equivalent to its RTL
+(exit 0, 19 s). From ``reports/place_summary.txt``::
+
+   d57f29b    setup_wns_ps 9.6   setup_tns_ps 0.0  hold_wns_ps 16.5  cells 49503  routable 1
+
+The paths below were timed as in `Loops`_. ``tx_packer`` and ``tx_probe``
+are unchanged, so the figures of both loops moved by synthesis and placement
+alone. The worst path of the design now ends at
+``verify_continue_broken``, whose logic is also unchanged. It runs from the
+history macro through the byte compare, and the compare into
+``ver_cand_match`` lost 10 ps in the same placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - ``cd09eca``
+     - ``d57f29b``
+   * - token-start carry, worst into ``b_choose``, ``b_chosen``,
+       ``carry_valid``, ``carry_dist``
+     - 13 levels, 575.3 ps, +40.7 ps
+     - ``b_chosen`` to ``carry_dist[4]``, 13 levels, 521.2 ps, +104.5 ps
+   * - token-start carry, back into ``b_choose``, ``b_chosen``
+     - 13 levels, 540.2 ps, +92.6 ps
+     - ``b_chosen`` to itself, 12 levels, 496.1 ps, +133.0 ps
+   * - insert forwarding, worst into ``probe_forward``, ``probe_conflict``
+     - 15 levels, 600.3 ps, +18.7 ps
+     - ``u_tx_hash.hash_probe[0]`` to ``probe_forward[2]``, 15 levels,
+       597.2 ps, +21.6 ps
+   * - insert forwarding, from ``table_write_entry``
+     - 4 levels, 354.3 ps, +274.9 ps
+     - 5 levels, 370.4 ps, +248.4 ps
+   * - changed register, from ``verify_continue_valid``
+     - to ``continue_dist[5]``, 9 levels, 466.9 ps, +157.2 ps
+     - to ``continue_dist[5]``, 8 levels, 438.2 ps, +190.3 ps
+   * - changed register, into ``verify_continue_valid`` from
+       ``read_valid``
+     - 2 levels, 258.3 ps, +356.7 ps
+     - 3 levels, 296.3 ps, +320.2 ps
+   * - stale compare, from ``verify_continue_dist``
+     - 11 levels, 525.7 ps, +96.7 ps
+     - 11 levels, 531.5 ps, +97.0 ps
+   * - worst into ``u_tx_candidate.continue_dist``
+     - 16 levels, 594.4 ps, +45.3 ps
+     - from ``found[2]``, 17 levels, 598.5 ps, +19.9 ps
+   * - worst into ``verify_continue_broken``
+     - 8 levels, 586.8 ps, +31.5 ps
+     - 9 levels, 608.9 ps, +9.6 ps
+   * - worst into ``ver_cand_match``
+     - 7 levels, 568.4 ps, +27.3 ps
+     - 9 levels, 597.5 ps, +17.5 ps
+
+The worst path into ``continue_dist`` starts at the ranking registers and
+does not pass the changed register, whose own paths gained slack.
+
+Four runs of seed 1 still take three beats at every flit, and 23 of 480
+runs with seeds 1 to 10. In run 4 of seed 1, beat 2 reads two candidates,
+``aaab`` at 64 and ``bbbb`` at 51 behind it, because the probes of ``aabb``
+and ``abbb`` find no entry. Whether the continuation is refused there or
+in use, the next one is 51 (the highest candidate, or the second new one),
+and it breaks in beat 3. Its break refuses 51 at the next beat 2, and its
+break in beat 1 at the next beat 0, so the same four beats repeat with a
+copy of three bytes in beats 1 and 3::
+
+   T10 P5 pos 22144 new: r0 d51 | cont_valid 1 cont_d 51 stale 1 use 0 contig 1
+   T11 P5 pos 22160 new: | cont_valid 1 cont_d 51 stale 0 use 1 contig 1
+   T12 P5 pos 22176 new: r0 d64 r1 d51 | cont_valid 1 cont_d 51 stale 1 use 0 contig 1
+   T13 P5 pos 22192 new: | cont_valid 1 cont_d 51 stale 0 use 1 contig 1
+
+The bench's halves with seed 25 fail in the same four beats after the
+change, with the same two candidates in beat 2, and before it by the lasting
+refusal. Seed 29 was not traced.
+
+A further rule was tried in the probes and not committed: a beat whose
+continuation is refused does not take a candidate at the refused distance as
+the next continuation, unless it has no other. It gave 2,786 of 2,880
+halves (96.7%, seeds 1 to 10) and 384 of 384 at each of seeds 1 to 10. The
+bench ``sizes`` run still failed with seeds 25 and 29, where the
+continuation at 64, now in use at beat 2, yields to ``bbbb`` at 51 as the
+second new candidate. The rule adds a compare of each bank's distance to the
+continuation's and was neither synthesized nor placed. Three more rules were
+run in the probes only. Keeping the last broken distance and never taking a
+candidate at it, either as held until the next compare or as held until the
+next broken compare, gave 1,514 of 1,728 halves (87.6%) with the first and
+failed the 64 places (0.859 to 0.875 in the bench ``sizes`` run) with the
+second. A continuation whose compare reached byte 15 and never yields failed
+the 64 places as well (0.859 to 0.891), because it keeps the continuation at
+16 in the beat that holds ``b``.
 
 Not met or not checked
 ----------------------
 
-- Halves after random flits go in one beat in 79.9% of flits with attempt 2
-  (89.2% before), under the 9 in 10 that the interface names for repeated
-  flits. Before the change they missed it too.
+- Halves after random flits go in one beat in 94.8% of flits with
+  ``d57f29b`` (seeds 1 to 6), against 79.9% with attempt 2 and 89.2% before
+  it. A few runs (4 of 48 with seed 1) still take three beats at every
+  flit, as described under `Stale check`_.
+- The bench ``sizes`` run fails with seeds 25 and 29 in the simulator on the
+  merged tree, before and after ``d57f29b``, with the halves in one beat at
+  0.000. The sign-off bench run passes.
 - Some repeated flits of these shapes were sent raw: 26 of 8,640 before,
   13 with attempt 2 and 25 with attempt 3 (seeds 1 to 6). The interface asks
   that every flit that repeats the flit before be compressed. Three causes
@@ -341,9 +517,8 @@ Not met or not checked
   none (seeds 1 and 2). A flit of runs of three values went raw where its
   candidates at 64 ranked behind the four that are read. The bench sends
   none of these.
-- A continuation found broken at byte 15 blocks every later continuation at
-  the same distance until a continuation at another distance is compared,
-  however many beats later. This is the stale check of the unchanged RTL,
-  and it is what turns a wrong continuation into a lasting loss above.
 - The design was placed, not routed, and sign-off timing, the gate-level
   simulation and the mutant check of attempt 3 were not run.
+- For ``d57f29b`` the design was placed, not routed. Sign-off timing, the
+  gate-level simulation and the sign-off coverage and mutant checks were not
+  run, and the shapes probe was not run in Verilator.

@@ -1761,6 +1761,19 @@ module lzc_tb;
     if (lowest < 0.9)
       fail($sformatf("periodic data compressed in %0.3f of flits at the worst period, under 0.9", lowest));
 
+    // One copy and three continued copies carry every period of 16 to 24
+    // bytes in 9 token bytes, and the speculative continuation of the
+    // design review (O3) is there so that the transmitter finds them.
+    lowest = 1.0;
+    foreach (periods[p]) begin
+      value = share(period_items[periods[p]], 1, 1);
+      if (value < lowest)
+        lowest = value;
+      if (value < 0.9)
+        fail($sformatf("flits of period %0d in one beat: %0.3f, under 0.9", periods[p], value));
+    end
+    $display("FIGURE size_periodic_one_beat_share %0.3f", lowest);
+
     // At a period of 64 bytes every flit repeats the flit before it
     value = share(period_items[64], 1, 1);
     if (value < 0.9)
@@ -2103,6 +2116,86 @@ module lzc_tb;
     end
   endtask
 
+  // Receive latency of uncontended flits whose first output beat needs the
+  // second link beat: a literal (17 token bytes), or a copy of one or two
+  // bytes with its literals (17 or 18). Flits whose first output beat fits
+  // in the first link beat are measured beside them. The flits are spread
+  // over two periods of the receive clock drift.
+  task automatic straddle_latency();
+    int straddled [$];
+    int fitting [$];
+    int worst;
+
+    send_marker();
+    send_raw(rng.flit());
+    send_raw(rng.flit());
+    stream_wait(0);
+    drain();
+    for (int i = 0; i < 24; i++) begin
+      desc_t      plan [4];
+      beat_t      beats_out [$];
+      bit [511:0] flit;
+      int         good;
+      int         bytes;
+      int         measured;
+      int         first_bytes;
+
+      for (int k = 0; k < 4; k++) begin
+        plan[k].kind = DESC_CONTINUE;
+        plan[k].start = 0;
+        plan[k].length = 16;
+        plan[k].distance = 0;
+      end
+      case (i % 4)
+        0: plan[0].kind = DESC_LITERAL;
+        1: begin
+          plan[0].kind = DESC_COPY;
+          plan[0].start = (i / 4) % 2 ? 15 : 0;
+          plan[0].length = 1;
+        end
+        2: begin
+          plan[0].kind = DESC_COPY;
+          plan[0].start = rng.range(0, 14);
+          plan[0].length = 2;
+        end
+        default: begin
+          plan[0].kind = DESC_COPY;
+          plan[0].start = 0;
+          plan[0].length = 16;
+        end
+      endcase
+      if (plan[0].kind == DESC_COPY)
+        plan[0].distance = rng.range(MIN_DISTANCE, rx_encoder.distance_limit(0));
+      else begin
+        plan[1].kind = DESC_COPY;
+        plan[1].distance = rng.range(MIN_DISTANCE, rx_encoder.distance_limit(1));
+      end
+      first_bytes = (plan[0].kind == DESC_LITERAL) ? 17 : 19 - plan[0].length;
+
+      rx_encoder.compressed(plan, beats_out, BAD_NONE, 0, flit, good, bytes);
+      measured_data.push_back(flit);
+      measured = rx_latencies.size();
+      send_flit_beats(beats_out);
+      for (int k = 0; k < 44; k++)
+        stream_push(idle_beat());
+      stream_wait(0);
+      drain();
+      if (rx_latencies.size() != measured + 1)
+        fail($sformatf("no receive latency measured for the flit with %0d bytes in its first token", first_bytes));
+      if (first_bytes > 16)
+        straddled.push_back(rx_latencies[measured]);
+      else
+        fitting.push_back(rx_latencies[measured]);
+    end
+
+    worst = max_of(straddled);
+    note($sformatf("rx_tokens: %0d straddling flits out within %0d cycles of capture, %0d others within %0d",
+                   straddled.size(), worst, fitting.size(), max_of(fitting)));
+    $display("FIGURE rx_straddle_latency_cycles %0d", worst);
+    if (worst > 12)
+      fail($sformatf("receive latency %0d cycles for a first output beat across two link beats, over 12", worst));
+  endtask
+
   task automatic test_rx_tokens();
     desc_t plan [4];
     int    flits_since_marker;
@@ -2110,6 +2203,9 @@ module lzc_tb;
     int    n;
     int    cases;
     int    discarded;
+
+    note("rx_tokens: uncontended flits whose first output beat crosses a link beat");
+    straddle_latency();
 
     note("rx_tokens: every descriptor kind, every s and n");
     send_marker();

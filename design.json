@@ -58,6 +58,7 @@
       "+test=reset_rx",
       "+test=reset_ring",
       "+test=reset_all",
+      "+test=reset_cross",
       "+test=ring"
     ]
   },

@@ -2936,6 +2936,173 @@ module lzc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: reset_cross
+
+  // Wait for the response to the access sent last, and return its data
+  task automatic access_response(string what, output bit [15:0] value);
+    int waited;
+    waited = 0;
+    while (ring_responses.size() == 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 12)
+        fail($sformatf("no ring response to the %s", what));
+    end
+    value = ring_responses[0].data_out;
+    void'(ring_responses.pop_front());
+  endtask
+
+  // Repeated flits after CONTROL has settled; the link checker holds them to
+  // the CONTROL value that the core must have taken
+  task automatic control_traffic();
+    wait_cycles(ring_in_core(70));
+    for (int i = 0; i < 2; i++) begin
+      bit [511:0] f;
+      int         item;
+      f = make_flit(KIND_RANDOM);
+      void'(add_flit(f));
+      item = add_flit(f);
+      tx_items[item].compress_required = 1;
+    end
+    wait_transmit();
+    wait_acked();
+  endtask
+
+  // ring_rst_n alone, asserted k ring cycles after a CONTROL write. The two
+  // handshakes between the ring node and the core run all the time, and one
+  // four-phase round of either takes about six ring cycles, so twelve steps
+  // put the reset into every ring cycle of one round. The access is taken on
+  // the third ring_clk edge after the release, the first at which the node
+  // is out of reset behind its two synchronizer flops.
+  task automatic ring_reset_in_handshake(int k);
+    bit [15:0] value;
+    int        access;
+    string     what;
+
+    access = k % 3;
+    ring_write(REG_CONTROL, 16'h0003);
+    wait_ring_cycles(k);
+    #(0.3 + 0.29 * (k % 7));
+    ring_reset_assert();
+    #(16.0 * ring_period_ns);
+    ring_reset_release();
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #0.1;
+    ring_responses.delete();
+    case (access)
+      0: begin
+        what = "read of CONTROL after a ring reset";
+        ring_send(1'b0, 1'b0, 5'd0, REG_CONTROL, 16'h0000);
+      end
+      1: begin
+        what = "write of CONTROL after a ring reset";
+        ring_send(1'b0, 1'b1, 5'd0, REG_CONTROL, 16'h0003);
+      end
+      default: begin
+        what = "read of ERROR after a ring reset";
+        ring_send(1'b0, 1'b0, 5'd0, REG_ERROR, 16'h0000);
+      end
+    endcase
+    access_response(what, value);
+    if (access == 0 && value != CONTROL_RESET)
+      fail($sformatf("%s: %04h, expected %04h", what, value, CONTROL_RESET));
+    if (access == 1 && value != 16'h0003)
+      fail($sformatf("%s: %04h, expected 0003", what, value));
+    // The copy of the status is cleared by the reset and refreshed later
+    if (access == 2 && value != 16'h0000 && value != expect_error[15:0])
+      fail($sformatf("%s: %04h, expected 0000 or %04h", what, value, expect_error[15:0]));
+    note($sformatf("reset_cross: ring reset %0d ring cycles after a CONTROL write, %s reads %04h", k, what, value));
+    control_traffic();
+    check_counters($sformatf("reset_cross ring %0d", k), 0);
+  endtask
+
+  // core_rst_n alone, in the same steps. The ring holds CONTROL.RAW, and the
+  // access is a ring request whose header is taken on the first ring_clk
+  // edge at least half a ring cycle after the release: a read of CONTROL,
+  // after which the core must take RAW again, or a write of COMPRESS, which
+  // the core must take instead.
+  task automatic core_reset_in_handshake(int k);
+    bit [15:0] value;
+    bit        write_after;
+    string     what;
+
+    write_after = k % 2;
+    ring_write(REG_CONTROL, 16'h0003);
+    wait_cycles(ring_in_core(70));
+    ack_force = 1;
+    wait_cycles(4);
+    wait_ring_cycles(k);
+    #(0.25 * ring_period_ns * (k % 4));
+    @(posedge core_clk);
+    #((0.2 + 0.1 * (k % 6)) * period_ns);
+    core_reset_assert();
+    #(16.0 * period_ns);
+    core_reset_release();
+    if (ring_clk === 1'b0)
+      @(posedge ring_clk);
+    #0.1;
+    ring_responses.delete();
+    what = write_after ? "write of CONTROL after a core reset" : "read of CONTROL after a core reset";
+    ring_send(1'b0, write_after, 5'd0, REG_CONTROL, write_after ? CONTROL_RESET : 16'h0000);
+    access_response(what, value);
+    if (value != (write_after ? CONTROL_RESET : 16'h0003))
+      fail($sformatf("%s: %04h, expected %04h", what, value, write_after ? CONTROL_RESET : 16'h0003));
+    note($sformatf("reset_cross: core reset %0d ring cycles after a CONTROL write, %s", k, what));
+    control_traffic();
+    check_counters($sformatf("reset_cross core %0d", k), 0);
+  endtask
+
+  // rx0_rst_n or rx1_rst_n in each core cycle around a FIFO write, as in
+  // reset_rx, from this run's random start
+  task automatic lane_reset_steps(int n, int steps);
+    for (int step = 0; step < steps; step++) begin
+      longint target;
+      stream_wait(0);
+      wait_cycles(4);
+      send_marker();
+      send_mixed_stream(3);
+      target = stream_base + rx_stream.size();
+      for (int i = 0; i < 6; i++)
+        send_raw(rng.flit());
+      while (lane_index[n] <= target)
+        @(posedge rx_clock[n]);
+      #((step + 0.1 + 0.13 * (step % 4)) * period_ns);
+      lane_reset_assert(n);
+      #(16.0 * period_ns + 0.02);
+      lane_reset_release(n);
+      wait_cycles(8);
+      send_marker(step % 2);
+      send_mixed_stream(3);
+    end
+    stream_wait(0);
+    drain();
+  endtask
+
+  task automatic test_reset_cross();
+    note("reset_cross: ring_rst_n alone in each ring cycle of the handshakes");
+    ack_force = 1;
+    wait_cycles(4);
+    expect_error = 1 << ERR_TX_ACK_UNDERFLOW;
+    for (int k = 0; k < 12; k++)
+      ring_reset_in_handshake(k);
+
+    note("reset_cross: core_rst_n alone in each ring cycle of the handshakes");
+    expect_error = 0;
+    for (int k = 0; k < 12; k++)
+      core_reset_in_handshake(k);
+    ring_write(REG_CONTROL, CONTROL_RESET);
+    control_traffic();
+
+    for (int n = 0; n < 2; n++) begin
+      note($sformatf("reset_cross: rx%0d_rst_n in each core cycle around a FIFO write", n));
+      lane_reset_steps(n, 8);
+    end
+    check_error_register("reset_cross");
+    check_counter(REG_RX_FLITS, rx_whole, rx_whole);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: ring
 
   task automatic test_ring();
@@ -3265,7 +3432,7 @@ module lzc_tb;
       rx_slew[n] = 0.0;
       rx_slew_cycles[n] = 0;
     end
-    if (test_name == "rx_tokens" || test_name == "rx_faults" || test_name == "reset_rx")
+    if (test_name == "rx_tokens" || test_name == "rx_faults" || test_name == "reset_rx" || test_name == "reset_cross")
       loopback = 0;
 
     watchdog_cycles = 150000;
@@ -3304,6 +3471,7 @@ module lzc_tb;
       "reset_rx":    test_reset_rx();
       "reset_ring":  test_reset_ring();
       "reset_all":   test_reset_all();
+      "reset_cross": test_reset_cross();
       "ring":        test_ring();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase

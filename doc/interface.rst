@@ -422,6 +422,12 @@ then takes the next 64 positions, whether it was sent raw or compressed.
 A start beat while a flit is in progress cuts that flit, sets ``RX_MALFORMED``
 and makes the receiver discard everything up to the next marker.
 
+Once the receiver has taken a marker, a link beat that is not a start beat
+and arrives while no flit is in progress is dropped and sets
+``RX_MALFORMED``. Before the first marker after a reset, and while the
+receiver discards beats up to the next marker, such beats are dropped
+without a flag.
+
 Receiving a malformed flit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -585,7 +591,8 @@ Other addresses read 0 and ignore writes. Counters are 16 bits and wrap.
      - an acknowledge with no flit outstanding
    * - 2
      - ``RX_MALFORMED``
-     - a malformed descriptor, or a start beat inside a flit
+     - a malformed descriptor, a start beat inside a flit, or a later beat
+       outside a flit after a marker
    * - 3
      - ``RX_OVERFLOW0``
      - an overflow of lane group 0's FIFO

@@ -261,6 +261,7 @@ package lzc_model;
     int       markers;
     int       malformed_count;
     int       stray_beats;
+    int       quiet_beats;
     bit [15:0] last_marker;
     int       straddles;
     int       far_copies;
@@ -277,6 +278,7 @@ package lzc_model;
       markers         = 0;
       malformed_count = 0;
       stray_beats     = 0;
+      quiet_beats     = 0;
       straddles       = 0;
       far_copies      = 0;
       max_distance    = 0;
@@ -416,9 +418,12 @@ package lzc_model;
           end
         end
         BEAT_LATER: begin
-          if (!synced) begin
-            // discarded while waiting for a marker
-          end
+          // Dropped without a flag before the first marker and while
+          // waiting for a marker, and with RX_MALFORMED once a marker has
+          // been taken. Decoding goes on, because whether the receiver then
+          // waits for a marker is left open.
+          if (!synced)
+            quiet_beats++;
           else if (state == IDLE) begin
             if (transmit_rules)
               fail("later beat outside a flit");

@@ -701,6 +701,11 @@ module lzc_tb;
   localparam int READY_HIGH    = 0;
   localparam int READY_PATTERN = 1;
   localparam int READY_LOW     = 2;
+  localparam int READY_TAKES   = 3;
+  localparam int READY_RANDOM  = 4;
+
+  int             rx_takes_left;
+  int             rx_ready_percent;
 
   function automatic void stream_push(beat_t b, bit [1:0] blank = 2'b00);
     stream_beat_t s;
@@ -950,6 +955,8 @@ module lzc_tb;
       fail("pl_rx beat without pl_rx_first");
     rx_open_data[128*rx_open_beats +: 128] = pl_rx_data;
     rx_open_beats++;
+    if (rx_ready_mode == READY_TAKES && rx_takes_left > 0)
+      rx_takes_left--;
     if (pl_rx_last && rx_open_beats != 4)
       fail($sformatf("pl_rx_last on beat %0d", rx_open_beats));
     if (rx_open_beats == 4) begin
@@ -996,6 +1003,8 @@ module lzc_tb;
     case (rx_ready_mode)
       READY_PATTERN: pl_rx_ready <= (core_cycle % 4) != 1;
       READY_LOW:     pl_rx_ready <= 1'b0;
+      READY_TAKES:   pl_rx_ready <= rx_takes_left > 0;
+      READY_RANDOM:  pl_rx_ready <= rng_drive.chance(rx_ready_percent);
       default:       pl_rx_ready <= 1'b1;
     endcase
   endfunction
@@ -2573,10 +2582,116 @@ module lzc_tb;
     drain();
   endtask
 
+  // Output buffer at each occupancy. Four flits fill all 16 beat places
+  // while pl_rx_ready is low, exactly 16 - t beats are taken, and two more
+  // flits arrive with t places in use. The first must be kept if t is 12 or
+  // less and the second if t + 4 is, and the rest dropped whole. Then eight
+  // flits arrive back to back with pl_rx_ready low one cycle in four or at
+  // random, which holds the buffer at its drop threshold. Every fill writes
+  // all 15 entries, so the indexes wrap in each case.
+  int egress_sent;
+  int egress_delivered;
+
+  task automatic take_beats(int count);
+    int waited;
+    rx_takes_left = count;
+    rx_ready_mode = READY_TAKES;
+    waited = 0;
+    while (rx_takes_left > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 100)
+        fail($sformatf("%0d of %0d beats taken from a full output buffer", count - rx_takes_left, count));
+    end
+    rx_ready_mode = READY_LOW;
+  endtask
+
+  task automatic egress_case(int used, int pattern);
+    int window;
+    int start_count;
+    int kept;
+
+    wait_pl_rx_idle();
+    rx_ready_mode = READY_LOW;
+    wait_cycles(2);
+    start_count = rx_whole;
+    send_mixed_stream(4);
+    stream_wait(0);
+    wait_cycles(30);
+    take_beats(16 - used);
+    wait_cycles(4);
+
+    window = open_window($realtime, 1);
+    send_mixed_stream(2);
+    stream_wait(0);
+    wait_cycles(30);
+    close_window(window, $realtime);
+    kept = 4 + (used <= 12) + (used <= 8);
+    rx_ready_mode = READY_HIGH;
+    wait_pl_rx_idle();
+    if (rx_whole - start_count != kept)
+      fail($sformatf("%0d of 6 flits kept with %0d of 16 output beat places in use, expected %0d",
+                     rx_whole - start_count, used, kept));
+    egress_sent += 6;
+    egress_delivered += rx_whole - start_count;
+
+    rx_ready_mode = READY_LOW;
+    wait_cycles(2);
+    start_count = rx_whole;
+    send_mixed_stream(4);
+    stream_wait(0);
+    wait_cycles(30);
+    take_beats(16 - used);
+    window = open_window($realtime, 1);
+    rx_ready_percent = 60 + 10 * (used % 4);
+    rx_ready_mode = pattern ? READY_RANDOM : READY_PATTERN;
+    send_mixed_stream(8);
+    stream_wait(0);
+    wait_cycles(30);
+    rx_ready_mode = READY_HIGH;
+    wait_pl_rx_idle();
+    close_window(window, $realtime);
+    forget_lost();
+    if (rx_whole - start_count < 4)
+      fail($sformatf("%0d flits delivered of the four that filled the output buffer", rx_whole - start_count));
+    egress_sent += 12;
+    egress_delivered += rx_whole - start_count;
+  endtask
+
+  task automatic egress_occupancy();
+    bit [15:0] dropped_before;
+    bit [15:0] dropped_after;
+    ring_read_settled(REG_RX_DROPPED, dropped_before);
+    egress_sent = 0;
+    egress_delivered = 0;
+    send_marker();
+    for (int pattern = 0; pattern < 2; pattern++)
+      for (int used = 0; used <= 16; used++)
+        egress_case(used, pattern);
+    note($sformatf("rx_faults: %0d of %0d flits through the output buffer at every occupancy", egress_delivered, egress_sent));
+    ring_read_settled(REG_RX_DROPPED, dropped_after);
+    if (16'(dropped_after - dropped_before) != egress_sent - egress_delivered)
+      fail($sformatf("RX_DROPPED rose by %0d, but %0d flits were not delivered", 16'(dropped_after - dropped_before),
+                     egress_sent - egress_delivered));
+  endtask
+
   task automatic test_rx_faults();
     int window;
     int count_before;
     int delivered;
+    bit [15:0] value;
+
+    // A later beat with no flit open is dropped without a flag before the
+    // first marker after a reset.
+    note("rx_faults: later beats before the first marker");
+    stream_push(data_beat({rng.next(), rng.next(), rng.next(), rng.next()}, 1'b0, 1'b0));
+    stream_push(idle_beat());
+    stream_push(data_beat('0, 1'b0, 1'b0));
+    stream_wait(0);
+    wait_cycles(10);
+    if (rx_model.decoder.quiet_beats != 2)
+      fail($sformatf("model dropped %0d later beats before the first marker, expected 2", rx_model.decoder.quiet_beats));
+    check_error_register("rx_faults before the first marker");
 
     note("rx_faults: pl_rx_ready low one cycle in four");
     rx_ready_mode = READY_PATTERN;
@@ -2613,6 +2728,9 @@ module lzc_tb;
     send_marker();
     send_mixed_stream(6);
     drain();
+
+    note("rx_faults: output buffer held at each occupancy");
+    egress_occupancy();
 
     note("rx_faults: receive FIFO overflow, lane group 0 running fast");
     overflow_lane(0);
@@ -2672,8 +2790,9 @@ module lzc_tb;
     send_mixed_stream(4);
     drain();
 
-    // The interface does not say what a later beat with no flit open does, so
-    // the flits up to the next marker may be lost, and RX_MALFORMED may be set.
+    // A later beat with no flit open sets RX_MALFORMED once a marker has been
+    // taken. Whether the receiver then waits for the next marker is open, so
+    // the flits up to it may be lost.
     note("rx_faults: later beats with no flit open");
     send_marker();
     send_mixed_stream(3);
@@ -2689,12 +2808,16 @@ module lzc_tb;
     stream_wait(0);
     wait_cycles(10);
     close_window(window, $realtime);
-    allow_error |= 1 << ERR_RX_MALFORMED;
     send_marker();
     send_mixed_stream(4);
     drain();
     if (rx_model.decoder.stray_beats != 2)
       fail($sformatf("model saw %0d later beats with no flit open, expected 2", rx_model.decoder.stray_beats));
+    expect_error |= 1 << ERR_RX_MALFORMED;
+
+    ring_read_settled(REG_ERROR, value);
+    if (!value[ERR_RX_MALFORMED])
+      fail($sformatf("later beats with no flit open after a marker left RX_MALFORMED clear, ERROR reads %04h", value));
 
     if (rx_model.align_errors != 2)
       fail($sformatf("model saw %0d misaligned pairs, expected 2", rx_model.align_errors));
@@ -3392,6 +3515,8 @@ module lzc_tb;
     rx_open_beats = 0;
     rx_open_cycle = 0;
     rx_ready_mode = READY_HIGH;
+    rx_takes_left = 0;
+    rx_ready_percent = 100;
     rx_whole = 0;
     rx_cut = 0;
     rx_lost = 0;

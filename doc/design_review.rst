@@ -45,7 +45,8 @@ fix below is in the plan (doc/plan.rst) and the interface specification
      - Speculative continuation of the previous beat's first-ranked
        candidate, 24 bytes from two copies, kept only when the previous
        compare reached byte 15.
-     - ``test=sizes``
+     - ``test=sizes``, which requires at least 9 of 10 flits in one link
+       beat at each period of 16 to 24, 64 and 1,024 bytes
    * - O4
      - A receive clock 100 ppm fast overflows the 8-deep FIFO after tens of
        thousands of beats of raw traffic, because the receiver cannot slow
@@ -84,7 +85,8 @@ fix below is in the plan (doc/plan.rst) and the interface specification
      - Receive resets are synchronized into ``core_clk``, where reads of both
        FIFOs are held, that FIFO's read pointer is reset and the other is
        flushed. A marker has start high and valid low on each group.
-     - ``test=reset_rx``
+     - ``test=reset_rx``, ``test=reset_cross`` (in each core cycle around a
+       FIFO write, also from a random start state in the simulator)
    * - L4
      - With ``pl_tx_valid`` and ``pl_tx_ready`` high when ``core_rst_n``
        fell, the sender counted a beat that the ingress dropped, and the
@@ -103,7 +105,10 @@ fix below is in the plan (doc/plan.rst) and the interface specification
      - Own address stage. The first beat is out in cycle 11, or 12 when the
        first descriptor straddles two link beats.
      - placed and routed timing at SS (runs/), ``rx_latency_cycles`` of
-       ``test=workload``
+       ``test=workload`` and ``rx_straddle_latency_cycles`` of
+       ``test=rx_tokens``, which measures uncontended flits whose first
+       output beat takes 17 or 18 token bytes and so needs the second link
+       beat, each at most 12
    * - B2
      - Transmit stage +4 needed 12 levels and +5 needed 15 levels plus
        wire, 112 ps short at LVT, while +3 had slack.
@@ -195,12 +200,14 @@ and by the bench's latency figures. B1 to B3 close in routed run R6
 sign-off slack check. For B4, run R6 holds 2,882 hold buffers in its final netlist, against 1,500 to 5,000
 estimated, and hold +6.3 ps at FF.
 
-Two covering tests are weaker than the table claims. For O3, ``test=sizes``
-requires periods 16 to 24 to be compressed in 9 of 10 flits, and a flit
-with a period of 17 that took three link beats would still pass; the bench
-prints each period's one-beat share (all 1.000 in the last run), but no
-target bounds it. For B1, no measured flit reaches the straddling case of
-12 cycles, so only the 11-cycle case is measured.
+For O3, the one-beat share at periods of 16 to 24 and 1,024 bytes is a
+claim of this review and not a target of the interface, which asks only
+that such flits be compressed in 9 of 10. ``test=sizes`` judges both. A
+copy of the RTL without the speculative continuation still compressed
+every periodic flit, but put only 0.800 of the flits of period 17 in one
+beat, so the run failed. For B1, the straddling flits of ``test=rx_tokens`` came out 11 cycles after
+their capture with seed 1, the same as the other flits, so the twelfth
+cycle that the plan allows for them was not seen.
 
 The first review also worked through these cases and found them sound: the
 transmit latency, the receive three-word read, the forwarding of the two

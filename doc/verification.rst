@@ -178,8 +178,10 @@ watchdog ends a run that has not finished after 150,000 cycles.
        four random flits (tests/cases/sparse_repeats.md).
      - Random flits always raw, equal-byte repeats in one beat, repeats
        compressed every time and in one beat in 9 of 10, each period
-       compressed in 9 of 10, and period 64, where each flit repeats the
-       one before, in one beat in 9 of 10. The halves after their first two
+       compressed in 9 of 10 and in one beat in 9 of 10. The interface asks
+       one beat only of period 64, where each flit repeats the one before,
+       and the other periods are held to the design review's claim for O3.
+       The halves after their first two
        flits, and the flits of one other byte from the third of each eight
        on, compressed every time and in one beat in 9 of 10, the latter
        over all 64 places together. Prints each period's share in one beat
@@ -209,11 +211,16 @@ watchdog ends a run that has not finished after 150,000 cycles.
        kind at each output beat, a raw flit cut by a start, each followed
        by a discarded flit, a marker and good flits. Each malformed kind is
        sent four times at each output beat with new bytes, 155 cases in
-       all.
+       all. The run starts with 24 flits, each 44 idle beats after the one
+       before, whose first output beat takes 17 or 18 token bytes (a
+       literal, or a copy of one or two bytes with its literals) in 18 of
+       them and 3 bytes in the other six.
      - Every good flit whole and exact, malformed flits cut after the good
        beats, nothing until the next marker, ``RX_MALFORMED`` set,
        ``RX_DROPPED`` at least the malformed count, ``RX_MARKERS`` exact.
-     - Token stream, malformed descriptors, receive decoding
+       ``rx_straddle_latency_cycles``, the largest latency of the 18 flits
+       whose first output beat needs the second link beat, at most 12.
+     - Token stream, malformed descriptors, receive decoding, B1
    * - ``retry``
      - Loopback. Retries with 0, 1, 32, 33 and 64 outstanding (the 64th
        flit held after its first beat), during a raw flit on the link, four
@@ -227,21 +234,24 @@ watchdog ends a run that has not finished after 150,000 cycles.
        seen and the retries sent.
      - Retry, L1, L2, S2, S5
    * - ``rx_faults``
-     - Receive stream. ``pl_rx_ready`` low one cycle in four, then held low
-       for 16 raw flits. The lane group 0 clock runs 10% fast for 100 cycles
+     - Receive stream. Two later beats before the first marker. Then
+       ``pl_rx_ready`` low one cycle in four, then held low for 16 raw
+       flits. Then the output buffer at each occupancy (below). The lane
+       group 0 clock runs 10% fast for 100 cycles
        during raw traffic and then returns. ``ERROR`` is cleared, and the
        lane group 1 clock does the same. Lane group 1 loses a raw flit
        before a compressed flit, and lane group 0 a compressed flit before a
        raw flit. A later beat follows a raw flit, and a zero later beat a
        one-beat compressed flit, with no flit open.
-     - No loss under the pattern, four or five flits kept when held low and
-       the rest dropped whole with ``RX_DROPPED`` exact, ``RX_EGRESS``,
+     - ``ERROR`` zero after the beats before the first marker. No loss
+       under the pattern, four or five flits kept when held low and the
+       rest dropped whole with ``RX_DROPPED`` exact, ``RX_EGRESS``,
        ``RX_OVERFLOW0`` after the first overflow, ``RX_OVERFLOW1`` after the
-       second, ``RX_ALIGN``, decoding resumed at the next marker. The
-       interface does not say what a later beat with no flit open does, so
-       the flits up to the next marker may be lost and ``RX_MALFORMED`` may
-       be set.
-     - Output buffer, O4, lane alignment
+       second, ``RX_ALIGN``, decoding resumed at the next marker.
+       ``RX_MALFORMED`` set by the later beats with no flit open. Whether
+       the receiver then waits for a marker is open, so the flits up to the
+       next marker may be lost.
+     - Output buffer, O4, lane alignment, receive decoding
    * - ``reset_core``
      - Loopback. ``core_rst_n`` for 16 cycles, six times, while both
        ``pl_tx`` and ``pl_rx`` take mid-flit beats, alternately continuing
@@ -278,6 +288,19 @@ watchdog ends a run that has not finished after 150,000 cycles.
        arriving in the first cycle after.
      - As for the single resets, with traffic resuming at once.
      - Resets together
+   * - ``reset_cross``
+     - Receive stream, transmit traffic judged at the link. ``ring_rst_n``
+       alone, then ``core_rst_n`` alone, each at its minimum length, 0 to 11
+       ring cycles after a write of ``CONTROL.RAW``, with a ring access
+       taken in the first ring cycle after the release (below). Then
+       ``rx0_rst_n`` and ``rx1_rst_n``, each at eight points one core cycle
+       apart after a flit reaches the pins, with beats in the first cycle
+       after the release.
+     - Each access answered with the right value, ``CONTROL`` in the core
+       as the ring holds it (repeated flits compressed or raw as required),
+       ``ERROR`` and the counters exact after each reset, every flit after
+       the next marker delivered.
+     - L3, handshakes between clocks, resets alone
    * - ``ring``
      - Reads and writes of every register and of unused addresses, requests
        for hop counts 1 to 31, responses passing through, six packets back
@@ -289,6 +312,68 @@ watchdog ends a run that has not finished after 150,000 cycles.
        after its clear.
      - Register ring
 
+Output buffer at each occupancy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rx_faults`` holds the output buffer at each occupancy from 0 to 16 beat
+places (15 entries and the ``pl_rx`` register). With ``pl_rx_ready`` low,
+four flits fill all 16 places, and then exactly ``16 - t`` beats are taken,
+one a cycle. Two more flits then arrive while ``t`` places are in use. The
+first must be kept if ``t`` is 12 or less, and the second if ``t + 4`` is,
+and the bench counts the flits that come out once ``pl_rx_ready`` is high
+again. Then the buffer is filled to ``t`` the same way and eight flits
+arrive back to back, with ``pl_rx_ready`` low one cycle in four in the
+first pass over ``t`` and high with a chance of 60% to 90% in the second,
+so the buffer sits at its drop threshold and drops some of them whole.
+Every beat out is checked in order, no flit may be cut, and at the end the
+rise of ``RX_DROPPED`` must equal the flits not delivered. Every fill
+writes all 15 entries, so the write index wraps from the last entry to the
+first in each of the 34 cases, and because each flit moves the indexes by
+four entries, the cases start at many index values.
+
+Resets between clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+``CONTROL`` and its clears go from the ring node to the core, and a status
+snapshot from the core to the node, by handshakes that run all the time.
+One round of a request and its acknowledge takes about six ring cycles,
+because each side synchronizes the other's signal in two flops.
+``reset_cross`` writes ``CONTROL.RAW`` and then asserts one reset alone k
+ring cycles later, for k from 0 to 11, each time at another fraction of
+the cycle, so the resets fall into each ring cycle of a round. The bench
+cannot see the handshakes. A copy of the bench, not kept, printed the
+handshake registers at each reset (four-state simulator, seed 1): in both
+sweeps the resets met each of the six ring cycles of a ``CONTROL`` round,
+either level of the request and each of the three cycles after its
+toggle, and the core resets met status snapshots 1 to 17 core cycles
+after their launch. The core sweep first met only four of the six, and the
+quarter ring cycle steps that it now takes were added for that.
+
+A ring reset lasts 16 ring cycles. The access after it is taken on the
+third ``ring_clk`` edge after ``ring_rst_n`` rises, the first at which the
+node is out of reset behind its two synchronizer flops. It is in turn a
+read of ``CONTROL``, which must give 0x0001, a write of ``CONTROL.RAW``,
+which the core must then take, or a read of ``ERROR``, which must give 0 or
+the core's flags. Before the sweep ``TX_ACK_UNDERFLOW`` is set, and
+``ERROR`` must show it again after each ring reset.
+
+A core reset lasts 16 core cycles. The access after it is a ring request
+taken on the first ``ring_clk`` edge at least half a ring cycle after the
+release: a read of ``CONTROL``, which must give 0x0003, after which the core
+must take ``RAW`` again, or a write of ``COMPRESS``, which the core must take
+instead. ``TX_ACK_UNDERFLOW`` is set before each core reset, and ``ERROR``
+must read 0 after it.
+
+After each reset the bench waits 70 ring cycles, sends two pairs of equal
+random flits, and holds them at the link to the ``CONTROL`` value that the
+core must have taken (raw, or the second of each pair compressed), then
+reads ``ERROR`` and the counters. ``reset_rx`` already asserts each lane
+group reset at 12 points half a core cycle apart after a flit reaches the
+pins, which covers every core cycle of a receive FIFO pointer crossing (a
+write, two synchronizer flops and the read). ``reset_cross`` repeats that at
+eight points one core cycle apart, so the lane group resets also run from
+a random start state.
+
 Running
 -------
 
@@ -297,6 +382,17 @@ The make include tools/sim.mk runs every run listed in design.json:
 state of the design, and ``make sim-verilator`` as the sign-off bench check
 builds it, which also fails when the runs take 40 seconds or more together.
 Logs go to build/sim/. tools/README.rst names the simulators.
+
+The sign-off bench check runs every run from a start state of zeros. Its
+Verilator build takes ``--x-initial unique``, so a run could ask for a
+random start with ``+verilator+rand+reset+2`` among its plusargs. The RTL's
+assertion ``consecutive_entries`` in tx_checkpoint.sv then fails at the
+first ``core_clk`` edge, before the reset has acted, because it is disabled
+only by the synchronized reset, which starts at a random value too. So the
+sign-off cannot run ``reset_cross`` from a random start, and the random
+starts are run in the simulator instead: ``make sim`` runs it from a random
+start state, and Verilator by hand with ``+verilator+rand+reset+2
++verilator+noassert``.
 
 Before the RTL existed the bench was brought up against a behavioural
 stand-in of the ports, kept outside the repository, in both simulators. Faults
@@ -341,9 +437,12 @@ seed, in both simulators and from a random start state. Both
 simulators give the same result for each run. The eleven runs took 3.0
 seconds together in Verilator as the sign-off bench check runs them (5.2
 seconds with start-up in ``make sim-verilator``), against the 40 seconds
-allowed. ``window`` takes 1.5 of them, with 87,265 cycles. In the four-state
-simulator the runs take 9.6 seconds, and 59 from a random start state, of
-which ``window`` takes 42.
+allowed. ``window`` takes 1.5 of them, with 87,265 cycles. In the
+four-state simulator the runs take 9.6 seconds, and 59 from a random start
+state, of which ``window`` takes 42. With ``reset_cross`` and the longer
+``sizes`` and ``rx_faults``, the twelve runs took 4.3 and 4.7 seconds in two timings, one after
+another with the build of sign-off run ``bench_final`` (seed 1), and 17.2
+seconds in the four-state simulator, 74 from a random start state.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +466,9 @@ which ``window`` takes 42.
        halves in one beat. Flits with one other byte were all compressed,
        but only 301 of 384 (0.781) went in one beat, with the other byte at
        places 6, 8, 21 to 23, 25, 31, 37 to 39, 41, 52, 54 and 55 in two
-       beats (Verilator, seed 1). Listed in ``signoff/pending``.
+       beats (Verilator, seed 1). Seeds 2 to 8 gave 295 (0.766) or 301.
+       Listed in ``signoff/pending``. ``size_periodic_one_beat_share``
+       1.000.
    * - ``window``
      - pass
      - 15 copies from 1,940 bytes or more, the longest 1,965, every one
@@ -376,23 +477,42 @@ which ``window`` takes 42.
    * - ``rx_tokens``
      - pass
      - 155 malformed cases, each cut where the model cuts it. Seeds 1 to 12
-       pass.
+       pass. ``rx_straddle_latency_cycles`` 11, and the six flits whose
+       first output beat fits in one link beat also took 11 (seed 1, both
+       simulators). Seeds 2 to 8 in Verilator also gave 11.
    * - ``retry``
      - pass
      - Marker on the link one cycle after the retry. 23 retries gave 22
        markers, the reset marker among them, because a retry that comes
        before the marker of the one before it shares that marker.
    * - ``rx_faults``
-     - pass
-     - Four of 16 flits kept with ``pl_rx_ready`` low, 12 dropped and
-       counted. ``ERROR`` 0x0058 after the lane group 0 overflow, with
-       ``RX_OVERFLOW1`` set as well as ``RX_OVERFLOW0``, and 0x0018 after
-       the lane group 1 overflow, again with both. 0x0038 at the end, so the
-       later beats with no flit open left ``RX_MALFORMED`` clear.
+     - fail
+     - ``ERROR`` 0 after the beats before the first marker. Four of 16
+       flits kept with ``pl_rx_ready`` low, 12 dropped and counted. At
+       every occupancy of the output buffer the expected flits were kept,
+       and 576 of 612 flits came out in all (578 in the four-state
+       simulator, whose random ``pl_rx_ready`` differs), with
+       ``RX_DROPPED`` up by the 36 others. ``ERROR`` 0x0058 after the lane
+       group 0 overflow, with ``RX_OVERFLOW1`` set as well as
+       ``RX_OVERFLOW0``, and 0x0018 after the lane group 1 overflow, again
+       with both. After the later beats with no flit open ``ERROR`` read
+       0x0038, with ``RX_MALFORMED`` clear, so the run fails ("later beats
+       with no flit open after a marker left RX_MALFORMED clear"). The
+       receive parser does not follow the interface there yet, and
+       ``signoff/pending`` lists the failure.
    * - ``reset_core``
      - pass
      - With ``test_mode`` set, both handshakes were low 0.1 cycle after
        ``core_rst_n`` fell.
+   * - ``reset_cross``
+     - pass
+     - Every access after a reset answered with the expected value: 0x0001
+       from ``CONTROL`` after a ring reset, 0 from ``ERROR`` right after the
+       ring reset (the cleared copy), 0x0003 from ``CONTROL`` after a core
+       reset. Seeds 1 to 3 also pass from a random start state in the
+       four-state simulator, and seeds 1 to 5 in Verilator with
+       ``+verilator+rand+reset+2 +verilator+noassert``. Seeds 2 to 8 pass
+       in Verilator from zeros.
    * - ``reset_rx``, ``reset_ring``, ``reset_all``
      - pass
      -
@@ -474,6 +594,58 @@ malformed flit", "Receive decoding"). The bench then met only four cases
 of each kind, too few to hit the fault with every seed, so it now sends
 sixteen. The next change to the parser removed the fault. To see every beat
 of a run, use ``+trace``.
+
+The checks added for sizes at every place, the O3 and B1 rows, the resets
+between clocks, the later beats outside a flit and the output buffer were
+each seen to fail. Where the current RTL does not fail them, a copy of the
+RTL with one change, or a copy of the bench with a wrong expectation, was
+run in the four-state simulator with seed 1. Neither copy was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Check
+     - Bad input
+     - Failure
+   * - ``sizes``, one other byte at every place
+     - the current RTL
+     - repeated flits with one other byte in one beat: 0.781 over the 64
+       places, under 0.9
+   * - ``sizes``, one beat at each period
+     - RTL without the speculative continuation (``use_continue`` held
+       low in tx_candidate)
+     - flits of period 17 in one beat: 0.800, under 0.9, after every period
+       had passed the compression check
+   * - ``rx_tokens``, straddling latency
+     - bench bound of 10 cycles instead of 12
+     - receive latency 11 cycles for a first output beat across two link
+       beats, over 10
+   * - ``reset_cross``, access after a ring reset
+     - access sent on the first ``ring_clk`` edge after the release,
+       while the node is still in reset
+     - no ring response to the read of CONTROL after a ring reset
+   * - ``reset_cross``, ``CONTROL`` after a ring reset
+     - RTL whose ring node resets ``CONTROL`` to 0x0003
+     - ring_out 03, expected 01 (CONTROL low byte)
+   * - ``reset_cross``, ``CONTROL`` taken after a core reset
+     - RTL whose core never leaves its hold after reset, ring sweep left
+       out; and the bench expecting the core to keep 0x0001
+     - item 1 sent compressed where it must be raw; item 1 repeats the
+       flit before it and was sent raw
+   * - ``rx_faults``, no flag before the first marker
+     - bench expecting ``RX_MALFORMED``
+     - rx_faults before the first marker: ERROR reads 0000, expected 0004
+   * - ``rx_faults``, flag after a marker
+     - the current RTL
+     - later beats with no flit open after a marker left RX_MALFORMED
+       clear, ERROR reads 0038
+   * - ``rx_faults``, flits kept at each occupancy
+     - RTL whose output buffer also drops a flit at 9 places in use
+     - 5 of 6 flits kept with 5 of 16 output beat places in use, expected 6
+   * - ``rx_faults``, ``RX_DROPPED`` against the flits lost
+     - bench counting one flit more as delivered
+     - RX_DROPPED rose by 34, but 35 flits were not delivered
 
 Coverage
 --------
@@ -643,6 +815,16 @@ flit sent raw. It checks the size targets instead, so a fault that only
 loses compression outside the target data goes unseen (mutants 3, 9, 15
 and 108 above). Nor does it read ``ERROR`` in the first ring cycles after a
 clear, because the interface allows that read to be stale.
+
+A later beat outside a flit while the receiver waits for a marker after a
+malformed flit or a misalignment is not sent, so only the case before the
+first marker checks that such beats set no flag. The output buffer test
+checks the flits kept only where the buffer has settled with
+``pl_rx_ready`` low. While ``pl_rx_ready`` moves, it checks order, whole
+flits and the count of drops, but not which flits should have been
+dropped. The resets between clocks are aimed at the handshake phases by
+time alone, and a copy of the bench saw them meet each phase with one
+seed only.
 
 The one-beat target for a flit that repeats the flit before it is not met
 on every kind of data. ``sizes`` sends runs of eight equal flits of 63

@@ -48,7 +48,10 @@ The package holds:
 * ``lzc_decoder``, which decodes link beats and the token stream of
   "Transmit link" and "Token stream" into flits against its own 64 KB
   history, with the window restarted at each marker. On the receive side it
-  cuts a flit at each malformed descriptor and then waits for a marker. In
+  cuts a flit at each malformed descriptor and then waits for a marker. It
+  counts a later beat outside a flit as flagged once a marker has been
+  taken, and as dropped without a flag before the first marker and while
+  it waits for one. In
   transmit mode it also applies the copy rule to every copied byte
   (``16 <= d``, ``d <= 1952 + i``, source at or after the last marker), and
   checks padding, marker format and framing.
@@ -512,7 +515,9 @@ seconds in the four-state simulator, 74 from a random start state.
        reset. Seeds 1 to 3 also pass from a random start state in the
        four-state simulator, and seeds 1 to 5 in Verilator with
        ``+verilator+rand+reset+2 +verilator+noassert``. Seeds 2 to 8 pass
-       in Verilator from zeros.
+       in Verilator from zeros. On the synthesized netlist, from a random start in
+       the four-state simulator, it passes too, as does ``rx_tokens``, and
+       ``rx_faults`` fails as on the RTL.
    * - ``reset_rx``, ``reset_ring``, ``reset_all``
      - pass
      -
@@ -649,6 +654,15 @@ run in the four-state simulator with seed 1. Neither copy was kept.
 
 Coverage
 --------
+
+The sign-off coverage and mutant checks need every run to pass without a
+mutant. While ``sizes`` and ``rx_faults`` fail on the current RTL, neither
+check can run: the coverage check of sign-off run ``cov_final`` stopped
+with "run test=sizes of lzc_tb does not pass". A copy of the project, not
+kept, in which those two checks print their result instead of failing,
+reached 100% of the lines (1,285) and branches (447) with the twelve runs
+in the sign-off coverage check. The other figures below and in `Mutation
+check`_ come from the bench before the two checks were added.
 
 All runs together reach 100% of the RTL's lines (1,285) and branches (447)
 in the sign-off coverage check, against 90% required, with no exclusion.

@@ -502,7 +502,10 @@ seconds in the four-state simulator, 74 from a random start state.
        0x0038, with ``RX_MALFORMED`` clear, so the run fails ("later beats
        with no flit open after a marker left RX_MALFORMED clear"). The
        receive parser does not follow the interface there yet, and
-       ``signoff/pending`` lists the failure.
+       ``signoff/pending`` lists the failure. A copy of the RTL whose parser sets the
+       flag for such a beat passed the run, both when the parser then went
+       on decoding and when it waited for the next marker, and so did
+       ``rx_tokens``, ``workload`` and the reset runs.
    * - ``reset_core``
      - pass
      - With ``test_mode`` set, both handshakes were low 0.1 cycle after

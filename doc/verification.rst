@@ -175,8 +175,9 @@ watchdog ends a run that has not finished after 150,000 cycles.
    * - ``sizes``
      - Loopback. 40 random flits, 20 equal-byte pairs, 40 repeated pairs,
        periodic data at periods 16 to 24, 64 and 1,024 after a warm-up of
-       one period plus 64 bytes. Then 22 equal flits in halves of 32 bytes
-       of two byte values. Then, for each place from 0 to 63, eight equal
+       one period plus 64 bytes. Then two runs of 22 equal flits of two
+       byte values, one in halves of 32 bytes and one with 63 equal bytes
+       and another at byte 63. Then, for each place from 0 to 63, eight equal
        flits of 63 equal bytes and another byte at that place, followed by
        four random flits (tests/cases/sparse_repeats.md).
      - Random flits always raw, equal-byte repeats in one beat, repeats
@@ -184,10 +185,10 @@ watchdog ends a run that has not finished after 150,000 cycles.
        compressed in 9 of 10 and in one beat in 9 of 10. The interface asks
        one beat only of period 64, where each flit repeats the one before,
        and the other periods are held to the design review's claim for O3.
-       The halves after their first two
-       flits, and the flits of one other byte from the third of each eight
-       on, compressed every time and in one beat in 9 of 10, the latter
-       over all 64 places together. Prints each period's share in one beat
+       The two runs of two byte values after their first two flits, and
+       the flits of one other byte from the third of each eight on,
+       compressed every time and in one beat in 9 of 10, the latter over
+       all 64 places together. Prints each period's share in one beat
        and the places whose flits went in two beats.
      - Sizes, O3
    * - ``window``
@@ -214,7 +215,7 @@ watchdog ends a run that has not finished after 150,000 cycles.
        kind at each output beat, a raw flit cut by a start, each followed
        by a discarded flit, a marker and good flits. Each malformed kind is
        sent four times at each output beat with new bytes, 155 cases in
-       all. The run starts with 24 flits, each 44 idle beats after the one
+       all. The run ends with 24 flits, each 44 idle beats after the one
        before, whose first output beat takes 17 or 18 token bytes (a
        literal, or a copy of one or two bytes with its literals) in 18 of
        them and 3 bytes in the other six.
@@ -465,8 +466,8 @@ seconds in the four-state simulator, 74 from a random start state.
    * - ``sizes``
      - fail
      - Every other share 1.000: random flits raw, equal-byte and repeated
-       flits in one beat, every period compressed and in one beat, the
-       halves in one beat. Flits with one other byte were all compressed,
+       flits in one beat, every period compressed and in one beat, the two
+       runs of two byte values in one beat. Flits with one other byte were all compressed,
        but only 301 of 384 (0.781) went in one beat, with the other byte at
        places 6, 8, 21 to 23, 25, 31, 37 to 39, 41, 52, 54 and 55 in two
        beats (Verilator, seed 1). Seeds 2 to 8 gave 295 (0.766) or 301.
@@ -664,8 +665,16 @@ check can run: the coverage check of sign-off run ``cov_final`` stopped
 with "run test=sizes of lzc_tb does not pass". A copy of the project, not
 kept, in which those two checks print their result instead of failing,
 reached 100% of the lines (1,285) and branches (447) with the twelve runs
-in the sign-off coverage check. The other figures below and in `Mutation
-check`_ come from the bench before the two checks were added.
+in the sign-off coverage check, and the mutant check gave 26 of 30 and 17
+of 20, with the same seven survivors as below (run ``mut_copy2``). An
+earlier version of the bench measured the straddling flits at the start of
+``rx_tokens`` and no longer sent the 22 flits with the other byte at place
+63. Its copy caught only 25 of 30: mutant 25 (``starved`` inverted in
+rx_parser), which had cut a flit in the first phase of ``rx_tokens``, met
+other data once the new flits came first, and mutant 95 had been caught by
+the place 63 flits. The straddling flits now come last, and the place 63
+flits are sent again. The other figures below and in `Mutation check`_
+come from the bench before the two checks were added.
 
 All runs together reach 100% of the RTL's lines (1,285) and branches (447)
 in the sign-off coverage check, against 90% required, with no exclusion.

@@ -1699,15 +1699,15 @@ module lzc_tb;
 
     // With few distinct prefixes the transmitter finds little in a beat but
     // the copy it continues from the beat before.
-    note("sizes: repeated flits of two byte values in halves");
-    begin
+    note("sizes: repeated flits of two byte values, in halves and with one other byte at place 63");
+    for (int shape = 0; shape < 2; shape++) begin
       bit [511:0] flit;
       bit [7:0]   low;
       bit [7:0]   high;
       low = 8'(rng.next());
       high = low ^ 8'(rng.range(1, 255));
       for (int j = 0; j < 64; j++)
-        flit[8*j +: 8] = (j >= 32) ? high : low;
+        flit[8*j +: 8] = ((shape == 0) ? (j >= 32) : (j == 63)) ? high : low;
       for (int f = 0; f < 22; f++) begin
         int item;
         item = add_flit(flit);
@@ -1789,11 +1789,11 @@ module lzc_tb;
       fail($sformatf("flits of period 64 in one beat: %0.3f, under 0.9", value));
     value = share(sparse_items, 1, 3);
     if (value < 1.0)
-      fail($sformatf("repeated flits of two byte values in halves compressed: %0.3f", value));
+      fail($sformatf("repeated flits of two byte values in halves or at place 63 compressed: %0.3f", value));
     value = share(sparse_items, 1, 1);
-    $display("FIGURE size_halves_one_beat_share %0.3f", value);
+    $display("FIGURE size_two_value_one_beat_share %0.3f", value);
     if (value < 0.9)
-      fail($sformatf("repeated flits of two byte values in halves in one beat: %0.3f, under 0.9", value));
+      fail($sformatf("repeated flits of two byte values in halves or at place 63 in one beat: %0.3f, under 0.9", value));
     value = share(all_place_items, 1, 3);
     if (value < 1.0)
       fail($sformatf("repeated flits with one other byte compressed: %0.3f", value));
@@ -2213,8 +2213,6 @@ module lzc_tb;
     int    cases;
     int    discarded;
 
-    note("rx_tokens: uncontended flits whose first output beat crosses a link beat");
-    straddle_latency();
 
     note("rx_tokens: every descriptor kind, every s and n");
     send_marker();
@@ -2329,6 +2327,10 @@ module lzc_tb;
     check_counter(REG_RX_FLITS, rx_whole, rx_whole);
     check_counter(REG_RX_DROPPED, cases, cases + discarded);
     check_counter(REG_RX_MARKERS, rx_model.markers, rx_model.markers);
+
+    // Last, so that the data of the phases above stays as it was
+    note("rx_tokens: uncontended flits whose first output beat crosses a link beat");
+    straddle_latency();
   endtask
 
   // ---------------------------------------------------------------------------

@@ -19,9 +19,10 @@ beat before.
 
 ## Result on the current RTL
 
-The `sizes` run sends this case for every `k` from 0 to 63, and a flit in
-halves of 32 bytes `a` and 32 bytes `b` as well, and judges the one-beat
-share over all 384 judged flits of the 64 places. Every judged flit was
+The `sizes` run sends this case for every `k` from 0 to 63 and judges the
+one-beat share over all 384 judged flits of the 64 places. Before that it
+sends 22 flits with `b` at place 63 and 22 flits in halves of 32 bytes `a`
+and 32 bytes `b`, and judges those 40 on their own. Every judged flit was
 compressed. With `b` at some places every judged flit went in two link
 beats, so the share was under the target and the run fails:
 
@@ -32,5 +33,5 @@ beats, so the share was under the target and the run fails:
 
 A copy of the bench made before this run, not kept, gave 300 of 384 (78%)
 with seed 1 and 294 of 384 (77%) with seed 2, with slightly different
-places, because the byte values differ. The halves met the target (20 of
-20 in one beat). The failure is listed in `signoff/pending`.
+places, because the byte values differ. The 40 flits of place 63 and of
+the halves met the target (40 of 40 in one beat). The failure is listed in `signoff/pending`.

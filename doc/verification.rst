@@ -468,9 +468,10 @@ seconds in the four-state simulator, 74 from a random start state.
      - Every other share 1.000: random flits raw, equal-byte and repeated
        flits in one beat, every period compressed and in one beat, the two
        runs of two byte values in one beat. Flits with one other byte were all compressed,
-       but only 301 of 384 (0.781) went in one beat, with the other byte at
+       but only 300 of 384 (0.781) went in one beat, with the other byte at
        places 6, 8, 21 to 23, 25, 31, 37 to 39, 41, 52, 54 and 55 in two
-       beats (Verilator, seed 1). Seeds 2 to 8 gave 295 (0.766) or 301.
+       beats (Verilator, seed 1). Seeds 2 to 8 gave 282 to 300 (0.734 to
+       0.781).
        Listed in ``signoff/pending``. ``size_periodic_one_beat_share``
        1.000.
    * - ``window``
@@ -856,7 +857,7 @@ The one-beat target for a flit that repeats the flit before it is not met
 on every kind of data. ``sizes`` sends runs of eight equal flits of 63
 equal bytes and one other byte, with the other byte at each of the 64
 places in turn. Every flit after the first two was compressed, but with the
-other byte at 14 of the 64 places each flit went in two beats, so 301 of
+other byte at 14 of the 64 places each flit went in two beats, so 300 of
 384 flits (78%) went in one beat, under 9 of 10, and the run fails. A copy
 of the bench made earlier, not kept, gave 300 and 294 of 384 with seeds 1
 and 2. The case is written up in tests/cases/sparse_repeats.md, and the

@@ -1808,7 +1808,10 @@ module lzc_tb;
       foreach (place_items[place])
         if (share(place_items[place], 1, 1) < 1.0)
           two_beat_places = {two_beat_places, $sformatf(" %0d", place)};
-      hits = int'(share(all_place_items, 1, 1) * all_place_items.size() + 0.5);
+      hits = 0;
+      foreach (all_place_items[i])
+        if (item_link_beats.exists(all_place_items[i]) && item_link_beats[all_place_items[i]] == 1)
+          hits++;
       note($sformatf("sizes: other byte at places%s not always in one beat", two_beat_places));
       note($sformatf("sizes: %0d of %0d repeated flits with one other byte in one beat", hits, all_place_items.size()));
       value = share(all_place_items, 1, 1);

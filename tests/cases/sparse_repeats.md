@@ -28,8 +28,8 @@ beats, so the share was under the target and the run fails:
 
 | Run | Places sent in two beats | Flits in one beat |
 | --- | --- | --- |
-| `sizes`, seed 1, Verilator | 6, 8, 21 to 23, 25, 31, 37 to 39, 41, 52, 54, 55 | 301 of 384 (78.1%) |
-| `sizes`, seeds 2 to 8, Verilator | not listed | 295 (76.6%) or 301 of 384 |
+| `sizes`, seed 1, Verilator | 6, 8, 21 to 23, 25, 31, 37 to 39, 41, 52, 54, 55 | 300 of 384 (78.1%) |
+| `sizes`, seeds 2 to 8, four-state simulator | not listed | 282 to 300 of 384 (73.4% to 78.1%) |
 
 A copy of the bench made before this run, not kept, gave 300 of 384 (78%)
 with seed 1 and 294 of 384 (77%) with seed 2, with slightly different

@@ -444,9 +444,10 @@ seconds with start-up in ``make sim-verilator``), against the 40 seconds
 allowed. ``window`` takes 1.5 of them, with 87,265 cycles. In the
 four-state simulator the runs take 9.6 seconds, and 59 from a random start
 state, of which ``window`` takes 42. With ``reset_cross`` and the longer
-``sizes`` and ``rx_faults``, the twelve runs took 4.3 and 4.7 seconds in two timings, one after
-another with the build of sign-off run ``bench_final`` (seed 1), and 17.2
-seconds in the four-state simulator, 74 from a random start state.
+``sizes`` and ``rx_faults``, the twelve runs took 4.3 to 5.1 seconds in
+four timings, one run after another, with the builds of sign-off runs
+``bench_final`` to ``bench_final3`` (seed 1). In the four-state simulator
+they took 16.8 seconds, and 84 from a random start state.
 
 .. list-table::
    :header-rows: 1

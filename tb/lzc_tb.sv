@@ -2132,7 +2132,7 @@ module lzc_tb;
   // second link beat: a literal (17 token bytes), or a copy of one or two
   // bytes with its literals (17 or 18). Flits whose first output beat fits
   // in the first link beat are measured beside them. The flits are spread
-  // over two periods of the receive clock drift.
+  // over several periods of the receive clock drift.
   task automatic straddle_latency();
     int straddled [$];
     int fitting [$];

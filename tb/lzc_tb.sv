@@ -701,6 +701,11 @@ module lzc_tb;
   localparam int READY_HIGH    = 0;
   localparam int READY_PATTERN = 1;
   localparam int READY_LOW     = 2;
+  localparam int READY_TAKES   = 3;
+  localparam int READY_RANDOM  = 4;
+
+  int             rx_takes_left;
+  int             rx_ready_percent;
 
   function automatic void stream_push(beat_t b, bit [1:0] blank = 2'b00);
     stream_beat_t s;
@@ -950,6 +955,8 @@ module lzc_tb;
       fail("pl_rx beat without pl_rx_first");
     rx_open_data[128*rx_open_beats +: 128] = pl_rx_data;
     rx_open_beats++;
+    if (rx_ready_mode == READY_TAKES && rx_takes_left > 0)
+      rx_takes_left--;
     if (pl_rx_last && rx_open_beats != 4)
       fail($sformatf("pl_rx_last on beat %0d", rx_open_beats));
     if (rx_open_beats == 4) begin
@@ -996,6 +1003,8 @@ module lzc_tb;
     case (rx_ready_mode)
       READY_PATTERN: pl_rx_ready <= (core_cycle % 4) != 1;
       READY_LOW:     pl_rx_ready <= 1'b0;
+      READY_TAKES:   pl_rx_ready <= rx_takes_left > 0;
+      READY_RANDOM:  pl_rx_ready <= rng_drive.chance(rx_ready_percent);
       default:       pl_rx_ready <= 1'b1;
     endcase
   endfunction
@@ -1690,15 +1699,15 @@ module lzc_tb;
 
     // With few distinct prefixes the transmitter finds little in a beat but
     // the copy it continues from the beat before.
-    note("sizes: repeated flits of two byte values in halves");
-    begin
+    note("sizes: repeated flits of two byte values, in halves and with one other byte at place 63");
+    for (int shape = 0; shape < 2; shape++) begin
       bit [511:0] flit;
       bit [7:0]   low;
       bit [7:0]   high;
       low = 8'(rng.next());
       high = low ^ 8'(rng.range(1, 255));
       for (int j = 0; j < 64; j++)
-        flit[8*j +: 8] = (j >= 32) ? high : low;
+        flit[8*j +: 8] = ((shape == 0) ? (j >= 32) : (j == 63)) ? high : low;
       for (int f = 0; f < 22; f++) begin
         int item;
         item = add_flit(flit);
@@ -1761,17 +1770,30 @@ module lzc_tb;
     if (lowest < 0.9)
       fail($sformatf("periodic data compressed in %0.3f of flits at the worst period, under 0.9", lowest));
 
+    // One copy and three continued copies carry every period of 16 to 24
+    // bytes in 9 token bytes, and the speculative continuation of the
+    // design review (O3) is there so that the transmitter finds them.
+    lowest = 1.0;
+    foreach (periods[p]) begin
+      value = share(period_items[periods[p]], 1, 1);
+      if (value < lowest)
+        lowest = value;
+      if (value < 0.9)
+        fail($sformatf("flits of period %0d in one beat: %0.3f, under 0.9", periods[p], value));
+    end
+    $display("FIGURE size_periodic_one_beat_share %0.3f", lowest);
+
     // At a period of 64 bytes every flit repeats the flit before it
     value = share(period_items[64], 1, 1);
     if (value < 0.9)
       fail($sformatf("flits of period 64 in one beat: %0.3f, under 0.9", value));
     value = share(sparse_items, 1, 3);
     if (value < 1.0)
-      fail($sformatf("repeated flits of two byte values in halves compressed: %0.3f", value));
+      fail($sformatf("repeated flits of two byte values in halves or at place 63 compressed: %0.3f", value));
     value = share(sparse_items, 1, 1);
-    $display("FIGURE size_halves_one_beat_share %0.3f", value);
+    $display("FIGURE size_two_value_one_beat_share %0.3f", value);
     if (value < 0.9)
-      fail($sformatf("repeated flits of two byte values in halves in one beat: %0.3f, under 0.9", value));
+      fail($sformatf("repeated flits of two byte values in halves or at place 63 in one beat: %0.3f, under 0.9", value));
     value = share(all_place_items, 1, 3);
     if (value < 1.0)
       fail($sformatf("repeated flits with one other byte compressed: %0.3f", value));
@@ -1786,7 +1808,10 @@ module lzc_tb;
       foreach (place_items[place])
         if (share(place_items[place], 1, 1) < 1.0)
           two_beat_places = {two_beat_places, $sformatf(" %0d", place)};
-      hits = int'(share(all_place_items, 1, 1) * all_place_items.size() + 0.5);
+      hits = 0;
+      foreach (all_place_items[i])
+        if (item_link_beats.exists(all_place_items[i]) && item_link_beats[all_place_items[i]] == 1)
+          hits++;
       note($sformatf("sizes: other byte at places%s not always in one beat", two_beat_places));
       note($sformatf("sizes: %0d of %0d repeated flits with one other byte in one beat", hits, all_place_items.size()));
       value = share(all_place_items, 1, 1);
@@ -2103,6 +2128,86 @@ module lzc_tb;
     end
   endtask
 
+  // Receive latency of uncontended flits whose first output beat needs the
+  // second link beat: a literal (17 token bytes), or a copy of one or two
+  // bytes with its literals (17 or 18). Flits whose first output beat fits
+  // in the first link beat are measured beside them. The flits are spread
+  // over several periods of the receive clock drift.
+  task automatic straddle_latency();
+    int straddled [$];
+    int fitting [$];
+    int worst;
+
+    send_marker();
+    send_raw(rng.flit());
+    send_raw(rng.flit());
+    stream_wait(0);
+    drain();
+    for (int i = 0; i < 24; i++) begin
+      desc_t      plan [4];
+      beat_t      beats_out [$];
+      bit [511:0] flit;
+      int         good;
+      int         bytes;
+      int         measured;
+      int         first_bytes;
+
+      for (int k = 0; k < 4; k++) begin
+        plan[k].kind = DESC_CONTINUE;
+        plan[k].start = 0;
+        plan[k].length = 16;
+        plan[k].distance = 0;
+      end
+      case (i % 4)
+        0: plan[0].kind = DESC_LITERAL;
+        1: begin
+          plan[0].kind = DESC_COPY;
+          plan[0].start = (i / 4) % 2 ? 15 : 0;
+          plan[0].length = 1;
+        end
+        2: begin
+          plan[0].kind = DESC_COPY;
+          plan[0].start = rng.range(0, 14);
+          plan[0].length = 2;
+        end
+        default: begin
+          plan[0].kind = DESC_COPY;
+          plan[0].start = 0;
+          plan[0].length = 16;
+        end
+      endcase
+      if (plan[0].kind == DESC_COPY)
+        plan[0].distance = rng.range(MIN_DISTANCE, rx_encoder.distance_limit(0));
+      else begin
+        plan[1].kind = DESC_COPY;
+        plan[1].distance = rng.range(MIN_DISTANCE, rx_encoder.distance_limit(1));
+      end
+      first_bytes = (plan[0].kind == DESC_LITERAL) ? 17 : 19 - plan[0].length;
+
+      rx_encoder.compressed(plan, beats_out, BAD_NONE, 0, flit, good, bytes);
+      measured_data.push_back(flit);
+      measured = rx_latencies.size();
+      send_flit_beats(beats_out);
+      for (int k = 0; k < 44; k++)
+        stream_push(idle_beat());
+      stream_wait(0);
+      drain();
+      if (rx_latencies.size() != measured + 1)
+        fail($sformatf("no receive latency measured for the flit with %0d bytes in its first token", first_bytes));
+      if (first_bytes > 16)
+        straddled.push_back(rx_latencies[measured]);
+      else
+        fitting.push_back(rx_latencies[measured]);
+    end
+
+    worst = max_of(straddled);
+    note($sformatf("rx_tokens: %0d straddling flits out within %0d cycles of capture, %0d others within %0d",
+                   straddled.size(), worst, fitting.size(), max_of(fitting)));
+    $display("FIGURE rx_straddle_latency_cycles %0d", worst);
+    if (worst > 12)
+      fail($sformatf("receive latency %0d cycles for a first output beat across two link beats, over 12", worst));
+  endtask
+
   task automatic test_rx_tokens();
     desc_t plan [4];
     int    flits_since_marker;
@@ -2110,6 +2215,7 @@ module lzc_tb;
     int    n;
     int    cases;
     int    discarded;
+
 
     note("rx_tokens: every descriptor kind, every s and n");
     send_marker();
@@ -2224,6 +2330,10 @@ module lzc_tb;
     check_counter(REG_RX_FLITS, rx_whole, rx_whole);
     check_counter(REG_RX_DROPPED, cases, cases + discarded);
     check_counter(REG_RX_MARKERS, rx_model.markers, rx_model.markers);
+
+    // Last, so that the data of the phases above stays as it was
+    note("rx_tokens: uncontended flits whose first output beat crosses a link beat");
+    straddle_latency();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2477,10 +2587,116 @@ module lzc_tb;
     drain();
   endtask
 
+  // Output buffer at each occupancy. Four flits fill all 16 beat places
+  // while pl_rx_ready is low, exactly 16 - t beats are taken, and two more
+  // flits arrive with t places in use. The first must be kept if t is 12 or
+  // less and the second if t + 4 is, and the rest dropped whole. Then eight
+  // flits arrive back to back with pl_rx_ready low one cycle in four or at
+  // random, which holds the buffer at its drop threshold. Every fill writes
+  // all 15 entries, so the indexes wrap in each case.
+  int egress_sent;
+  int egress_delivered;
+
+  task automatic take_beats(int count);
+    int waited;
+    rx_takes_left = count;
+    rx_ready_mode = READY_TAKES;
+    waited = 0;
+    while (rx_takes_left > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 100)
+        fail($sformatf("%0d of %0d beats taken from a full output buffer", count - rx_takes_left, count));
+    end
+    rx_ready_mode = READY_LOW;
+  endtask
+
+  task automatic egress_case(int used, int pattern);
+    int window;
+    int start_count;
+    int kept;
+
+    wait_pl_rx_idle();
+    rx_ready_mode = READY_LOW;
+    wait_cycles(2);
+    start_count = rx_whole;
+    send_mixed_stream(4);
+    stream_wait(0);
+    wait_cycles(30);
+    take_beats(16 - used);
+    wait_cycles(4);
+
+    window = open_window($realtime, 1);
+    send_mixed_stream(2);
+    stream_wait(0);
+    wait_cycles(30);
+    close_window(window, $realtime);
+    kept = 4 + (used <= 12) + (used <= 8);
+    rx_ready_mode = READY_HIGH;
+    wait_pl_rx_idle();
+    if (rx_whole - start_count != kept)
+      fail($sformatf("%0d of 6 flits kept with %0d of 16 output beat places in use, expected %0d",
+                     rx_whole - start_count, used, kept));
+    egress_sent += 6;
+    egress_delivered += rx_whole - start_count;
+
+    rx_ready_mode = READY_LOW;
+    wait_cycles(2);
+    start_count = rx_whole;
+    send_mixed_stream(4);
+    stream_wait(0);
+    wait_cycles(30);
+    take_beats(16 - used);
+    window = open_window($realtime, 1);
+    rx_ready_percent = 60 + 10 * (used % 4);
+    rx_ready_mode = pattern ? READY_RANDOM : READY_PATTERN;
+    send_mixed_stream(8);
+    stream_wait(0);
+    wait_cycles(30);
+    rx_ready_mode = READY_HIGH;
+    wait_pl_rx_idle();
+    close_window(window, $realtime);
+    forget_lost();
+    if (rx_whole - start_count < 4)
+      fail($sformatf("%0d flits delivered of the four that filled the output buffer", rx_whole - start_count));
+    egress_sent += 12;
+    egress_delivered += rx_whole - start_count;
+  endtask
+
+  task automatic egress_occupancy();
+    bit [15:0] dropped_before;
+    bit [15:0] dropped_after;
+    ring_read_settled(REG_RX_DROPPED, dropped_before);
+    egress_sent = 0;
+    egress_delivered = 0;
+    send_marker();
+    for (int pattern = 0; pattern < 2; pattern++)
+      for (int used = 0; used <= 16; used++)
+        egress_case(used, pattern);
+    note($sformatf("rx_faults: %0d of %0d flits through the output buffer at every occupancy", egress_delivered, egress_sent));
+    ring_read_settled(REG_RX_DROPPED, dropped_after);
+    if (16'(dropped_after - dropped_before) != egress_sent - egress_delivered)
+      fail($sformatf("RX_DROPPED rose by %0d, but %0d flits were not delivered", 16'(dropped_after - dropped_before),
+                     egress_sent - egress_delivered));
+  endtask
+
   task automatic test_rx_faults();
     int window;
     int count_before;
     int delivered;
+    bit [15:0] value;
+
+    // A later beat with no flit open is dropped without a flag before the
+    // first marker after a reset.
+    note("rx_faults: later beats before the first marker");
+    stream_push(data_beat({rng.next(), rng.next(), rng.next(), rng.next()}, 1'b0, 1'b0));
+    stream_push(idle_beat());
+    stream_push(data_beat('0, 1'b0, 1'b0));
+    stream_wait(0);
+    wait_cycles(10);
+    if (rx_model.decoder.quiet_beats != 2)
+      fail($sformatf("model dropped %0d later beats before the first marker, expected 2", rx_model.decoder.quiet_beats));
+    check_error_register("rx_faults before the first marker");
 
     note("rx_faults: pl_rx_ready low one cycle in four");
     rx_ready_mode = READY_PATTERN;
@@ -2517,6 +2733,9 @@ module lzc_tb;
     send_marker();
     send_mixed_stream(6);
     drain();
+
+    note("rx_faults: output buffer held at each occupancy");
+    egress_occupancy();
 
     note("rx_faults: receive FIFO overflow, lane group 0 running fast");
     overflow_lane(0);
@@ -2576,8 +2795,9 @@ module lzc_tb;
     send_mixed_stream(4);
     drain();
 
-    // The interface does not say what a later beat with no flit open does, so
-    // the flits up to the next marker may be lost, and RX_MALFORMED may be set.
+    // A later beat with no flit open sets RX_MALFORMED once a marker has been
+    // taken. Whether the receiver then waits for the next marker is open, so
+    // the flits up to it may be lost.
     note("rx_faults: later beats with no flit open");
     send_marker();
     send_mixed_stream(3);
@@ -2593,12 +2813,16 @@ module lzc_tb;
     stream_wait(0);
     wait_cycles(10);
     close_window(window, $realtime);
-    allow_error |= 1 << ERR_RX_MALFORMED;
     send_marker();
     send_mixed_stream(4);
     drain();
     if (rx_model.decoder.stray_beats != 2)
       fail($sformatf("model saw %0d later beats with no flit open, expected 2", rx_model.decoder.stray_beats));
+    expect_error |= 1 << ERR_RX_MALFORMED;
+
+    ring_read_settled(REG_ERROR, value);
+    if (!value[ERR_RX_MALFORMED])
+      fail($sformatf("later beats with no flit open after a marker left RX_MALFORMED clear, ERROR reads %04h", value));
 
     if (rx_model.align_errors != 2)
       fail($sformatf("model saw %0d misaligned pairs, expected 2", rx_model.align_errors));
@@ -2837,6 +3061,173 @@ module lzc_tb;
       drain();
       check_counters($sformatf("reset_all %0d", i), 0);
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: reset_cross
+
+  // Wait for the response to the access sent last, and return its data
+  task automatic access_response(string what, output bit [15:0] value);
+    int waited;
+    waited = 0;
+    while (ring_responses.size() == 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 12)
+        fail($sformatf("no ring response to the %s", what));
+    end
+    value = ring_responses[0].data_out;
+    void'(ring_responses.pop_front());
+  endtask
+
+  // Repeated flits after CONTROL has settled; the link checker holds them to
+  // the CONTROL value that the core must have taken
+  task automatic control_traffic();
+    wait_cycles(ring_in_core(70));
+    for (int i = 0; i < 2; i++) begin
+      bit [511:0] f;
+      int         item;
+      f = make_flit(KIND_RANDOM);
+      void'(add_flit(f));
+      item = add_flit(f);
+      tx_items[item].compress_required = 1;
+    end
+    wait_transmit();
+    wait_acked();
+  endtask
+
+  // ring_rst_n alone, asserted k ring cycles after a CONTROL write. The two
+  // handshakes between the ring node and the core run all the time, and one
+  // four-phase round of either takes about six ring cycles, so twelve steps
+  // put the reset into every ring cycle of one round. The access is taken on
+  // the third ring_clk edge after the release, the first at which the node
+  // is out of reset behind its two synchronizer flops.
+  task automatic ring_reset_in_handshake(int k);
+    bit [15:0] value;
+    int        access;
+    string     what;
+
+    access = k % 3;
+    ring_write(REG_CONTROL, 16'h0003);
+    wait_ring_cycles(k);
+    #(0.3 + 0.29 * (k % 7));
+    ring_reset_assert();
+    #(16.0 * ring_period_ns);
+    ring_reset_release();
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #0.1;
+    ring_responses.delete();
+    case (access)
+      0: begin
+        what = "read of CONTROL after a ring reset";
+        ring_send(1'b0, 1'b0, 5'd0, REG_CONTROL, 16'h0000);
+      end
+      1: begin
+        what = "write of CONTROL after a ring reset";
+        ring_send(1'b0, 1'b1, 5'd0, REG_CONTROL, 16'h0003);
+      end
+      default: begin
+        what = "read of ERROR after a ring reset";
+        ring_send(1'b0, 1'b0, 5'd0, REG_ERROR, 16'h0000);
+      end
+    endcase
+    access_response(what, value);
+    if (access == 0 && value != CONTROL_RESET)
+      fail($sformatf("%s: %04h, expected %04h", what, value, CONTROL_RESET));
+    if (access == 1 && value != 16'h0003)
+      fail($sformatf("%s: %04h, expected 0003", what, value));
+    // The copy of the status is cleared by the reset and refreshed later
+    if (access == 2 && value != 16'h0000 && value != expect_error[15:0])
+      fail($sformatf("%s: %04h, expected 0000 or %04h", what, value, expect_error[15:0]));
+    note($sformatf("reset_cross: ring reset %0d ring cycles after a CONTROL write, %s reads %04h", k, what, value));
+    control_traffic();
+    check_counters($sformatf("reset_cross ring %0d", k), 0);
+  endtask
+
+  // core_rst_n alone, in the same steps. The ring holds CONTROL.RAW, and the
+  // access is a ring request whose header is taken on the first ring_clk
+  // edge at least half a ring cycle after the release: a read of CONTROL,
+  // after which the core must take RAW again, or a write of COMPRESS, which
+  // the core must take instead.
+  task automatic core_reset_in_handshake(int k);
+    bit [15:0] value;
+    bit        write_after;
+    string     what;
+
+    write_after = k % 2;
+    ring_write(REG_CONTROL, 16'h0003);
+    wait_cycles(ring_in_core(70));
+    ack_force = 1;
+    wait_cycles(4);
+    wait_ring_cycles(k);
+    #(0.25 * ring_period_ns * (k % 4));
+    @(posedge core_clk);
+    #((0.2 + 0.1 * (k % 6)) * period_ns);
+    core_reset_assert();
+    #(16.0 * period_ns);
+    core_reset_release();
+    if (ring_clk === 1'b0)
+      @(posedge ring_clk);
+    #0.1;
+    ring_responses.delete();
+    what = write_after ? "write of CONTROL after a core reset" : "read of CONTROL after a core reset";
+    ring_send(1'b0, write_after, 5'd0, REG_CONTROL, write_after ? CONTROL_RESET : 16'h0000);
+    access_response(what, value);
+    if (value != (write_after ? CONTROL_RESET : 16'h0003))
+      fail($sformatf("%s: %04h, expected %04h", what, value, write_after ? CONTROL_RESET : 16'h0003));
+    note($sformatf("reset_cross: core reset %0d ring cycles after a CONTROL write, %s", k, what));
+    control_traffic();
+    check_counters($sformatf("reset_cross core %0d", k), 0);
+  endtask
+
+  // rx0_rst_n or rx1_rst_n in each core cycle around a FIFO write, as in
+  // reset_rx, from this run's random start
+  task automatic lane_reset_steps(int n, int steps);
+    for (int step = 0; step < steps; step++) begin
+      longint target;
+      stream_wait(0);
+      wait_cycles(4);
+      send_marker();
+      send_mixed_stream(3);
+      target = stream_base + rx_stream.size();
+      for (int i = 0; i < 6; i++)
+        send_raw(rng.flit());
+      while (lane_index[n] <= target)
+        @(posedge rx_clock[n]);
+      #((step + 0.1 + 0.13 * (step % 4)) * period_ns);
+      lane_reset_assert(n);
+      #(16.0 * period_ns + 0.02);
+      lane_reset_release(n);
+      wait_cycles(8);
+      send_marker(step % 2);
+      send_mixed_stream(3);
+    end
+    stream_wait(0);
+    drain();
+  endtask
+
+  task automatic test_reset_cross();
+    note("reset_cross: ring_rst_n alone in each ring cycle of the handshakes");
+    ack_force = 1;
+    wait_cycles(4);
+    expect_error = 1 << ERR_TX_ACK_UNDERFLOW;
+    for (int k = 0; k < 12; k++)
+      ring_reset_in_handshake(k);
+
+    note("reset_cross: core_rst_n alone in each ring cycle of the handshakes");
+    expect_error = 0;
+    for (int k = 0; k < 12; k++)
+      core_reset_in_handshake(k);
+    ring_write(REG_CONTROL, CONTROL_RESET);
+    control_traffic();
+
+    for (int n = 0; n < 2; n++) begin
+      note($sformatf("reset_cross: rx%0d_rst_n in each core cycle around a FIFO write", n));
+      lane_reset_steps(n, 8);
+    end
+    check_error_register("reset_cross");
+    check_counter(REG_RX_FLITS, rx_whole, rx_whole);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3129,6 +3520,8 @@ module lzc_tb;
     rx_open_beats = 0;
     rx_open_cycle = 0;
     rx_ready_mode = READY_HIGH;
+    rx_takes_left = 0;
+    rx_ready_percent = 100;
     rx_whole = 0;
     rx_cut = 0;
     rx_lost = 0;
@@ -3169,7 +3562,7 @@ module lzc_tb;
       rx_slew[n] = 0.0;
       rx_slew_cycles[n] = 0;
     end
-    if (test_name == "rx_tokens" || test_name == "rx_faults" || test_name == "reset_rx")
+    if (test_name == "rx_tokens" || test_name == "rx_faults" || test_name == "reset_rx" || test_name == "reset_cross")
       loopback = 0;
 
     watchdog_cycles = 150000;
@@ -3208,6 +3601,7 @@ module lzc_tb;
       "reset_rx":    test_reset_rx();
       "reset_ring":  test_reset_ring();
       "reset_all":   test_reset_all();
+      "reset_cross": test_reset_cross();
       "ring":        test_ring();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase

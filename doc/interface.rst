@@ -423,10 +423,12 @@ A start beat while a flit is in progress cuts that flit, sets ``RX_MALFORMED``
 and makes the receiver discard everything up to the next marker.
 
 Once the receiver has taken a marker, a link beat that is not a start beat
-and arrives while no flit is in progress is dropped and sets
-``RX_MALFORMED``. Before the first marker after a reset, and while the
-receiver discards beats up to the next marker, such beats are dropped
-without a flag.
+and arrives while no flit is in progress is dropped, sets ``RX_MALFORMED``
+and makes the receiver discard everything up to the next marker, because a
+start beat has been lost and the two histories no longer agree. It is not
+counted in ``RX_DROPPED``, because no flit was open. Before the first marker
+after a reset, and while the receiver discards beats up to the next marker,
+such beats are dropped without a flag.
 
 Receiving a malformed flit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -721,5 +723,7 @@ Where requests meet
      - the flit is cut and dropped, and the receiver waits for a marker
    * - a start beat inside a flit
      - as a malformed descriptor
+   * - a later beat with no flit open, after a marker
+     - dropped, ``RX_MALFORMED`` set, and the receiver waits for a marker
    * - two ``CONTROL`` writes close together
      - the later value wins; the order in which the core sees them is free

@@ -3,6 +3,7 @@
 set core_period 677.9
 set ring_period 4000.0
 set crossing_bound 677.9
+set clock_slew_limit 80.0
 
 # core clock
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -19,6 +20,14 @@ create_clock -name rx_fclk1 -period $core_period [get_ports rx_fclk1]
 
 # register ring clock
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# clock slew
+# Every clock pin is held to the 60 ps typical bar scaled to SS by the clock buffers' own
+# transition tables, so that the bar holds at every corner.
+set_max_transition -clock_path $clock_slew_limit [get_clocks core_clk]
+set_max_transition -clock_path $clock_slew_limit [get_clocks {tx_fclk0 tx_fclk1}]
+set_max_transition -clock_path $clock_slew_limit [get_clocks {rx_fclk0 rx_fclk1}]
+set_max_transition -clock_path $clock_slew_limit [get_clocks ring_clk]
 
 # margins
 set_clock_uncertainty -setup 20 [all_clocks]

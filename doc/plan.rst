@@ -629,6 +629,53 @@ south-east corner, are about 105 + 140 = 245 um of wire from the pin.
      - no target
      - no target
 
+Clock slew
+~~~~~~~~~~
+
+Every pin of every clock tree is held to 80 ps of transition at SS: the tree
+buffers and inverters, the clock gates, the register and register file clock
+pins, and the forwarded clock outputs. The sign-off bar for register clock
+pins on ASAP7 is 60 ps at the typical corner, and it is scaled to SS by the
+transition tables of the leaf buffers, which drive the registers. At the
+median leaf of run R7, the kit's Liberty gives the following greater of rise
+and fall transition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf buffer
+     - Input slew, load
+     - SS
+     - TT
+     - FF
+     - SS / TT
+   * - ``BUFx12f_ASAP7_75t_SL`` (273 leaves)
+     - 26.8 ps, 16.3 fF
+     - 20.8 ps
+     - 15.1 ps
+     - 12.4 ps
+     - 1.37
+   * - ``BUFx6f_ASAP7_75t_SL`` (246 leaves)
+     - 28.1 ps, 13.7 fF
+     - 28.1 ps
+     - 19.6 ps
+     - 15.2 ps
+     - 1.44
+
+The smaller ratio gives 60 x 1.37 = 82 ps, which is rounded down to 80 ps, so
+a pin at the limit is at most 58 ps at TT. The clock gates and the lane
+output buffers are RVT and slow more from TT to SS (1.6 times), so for them
+the limit is tighter than the bar. Both modes' constraints set the limit on
+every clock with ``set_max_transition -clock_path``, so it applies at every
+corner. At FF the leaf buffers' transitions are 0.54 to 0.60 times those at
+SS, so a tree that meets 80 ps at SS reads under 50 ps at FF, and the limit
+never binds there.
+
+A forwarded clock leaves through the lane output buffer into its 10 fF pin
+load, and ``BUFx2`` gives 81.5 ps there at SS. The lane output buffers, data
+and clocks alike, are therefore ``BUFx4``, which has about the delay of
+``BUFx2`` at that load and gives about 46 ps.
+
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
@@ -756,6 +803,10 @@ Budgets
    * - ``core_clk`` insertion and skew
      - 380 ps, 60 ps
      - LVT or SLVT tree from the north middle
+     - extracted timing
+   * - clock slew
+     - 80 ps at SS on every clock tree pin
+     - SLVT leaf buffers, ``BUFx4`` lane output buffers
      - extracted timing
    * - transmit data-to-clock skew
      - 40 ps per group

@@ -24,6 +24,7 @@ include model/model.mk
 include signoff.mk
 include route.mk
 include layout_checks.mk
+include clock_slew.mk
 include handoff.mk
 
 .PHONY: synth floorplan scan place picture check-floorplan clean

@@ -37,6 +37,7 @@ fi
 
 check power-sources make check-power-sources
 check layout-checks make layout-checks THREADS="$threads"
+check clock-slew make clock-slew THREADS="$threads"
 check scan-shift make scan-sim
 check reset-x make reset-x-sim
 check handoff make handoff-check THREADS="$threads"

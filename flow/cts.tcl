@@ -22,11 +22,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 
+# Swap the lane group output buffers, data and forwarded clocks alike, for the lane buffer. The
+# held BUFx2 left each forwarded clock at 81.5 ps of slew at its 10 fF pin at SS, over the clock
+# slew limit. BUFx4 meets the limit with about the same delay, so data and clock still match.
+set lane_buffers [get_cells -of_objects [get_pins -of_objects \
+    [get_nets -of_objects [get_ports {phy_tx0_* phy_tx1_* tx_fclk0 tx_fclk1}]] -filter "direction == output"]]
+unset_dont_touch $lane_buffers
+foreach buffer $lane_buffers {
+    replace_cell $buffer $lane_buffer
+}
+set_dont_touch $lane_buffers
+puts "cts: [llength $lane_buffers] lane group output buffers swapped for $lane_buffer"
+
 # Build every tree from SLVT clock cells. With LVT cells the receive trees reached 155 ps, over
 # their 150 ps limit, through seven stages from the pin to the FIFO registers.
 set_cts_config -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -root_buf BUFx16f_ASAP7_75t_SL
-clock_tree_synthesis -max_skew 40 -apply_ndr none
+
+# Cap the leaf clusters at 24 sinks. The tree builder takes its slew aim from the constraints'
+# clock slew limit, and at that aim it built larger leaves, many on BUFx4, which spread
+# core_clk to 20.3 ps of skew at FF against 13.8 ps before the limit.
+clock_tree_synthesis -max_skew 40 -apply_ndr none -sink_clustering_size 24
 report_cts -out_file $reports/cts_tree.txt
 
 # Delay each forwarded clock inverter by two buffers, which stand in for the clock to output
@@ -45,14 +61,8 @@ foreach group {0 1} {
     }
 }
 
-# Keep repairs off the nets into the lane group output buffers and into the gates that drive
-# them. Hold repair at global route otherwise put buffers on some data bits alone, which moved
-# them 20 ps later against the forwarded clock.
-set lane_buffers [get_cells -of_objects [get_pins -of_objects \
-    [get_nets -of_objects [get_ports {phy_tx0_* phy_tx1_* tx_fclk0 tx_fclk1}]] -filter "direction == output"]]
-
-# Scan inputs on those nets get a buffer of their own first, so that hold repair can still
-# reach the shift paths between the lane flops.
+# Scan inputs on the lane group nets get a buffer of their own first, so that hold repair can
+# still reach the shift paths between the lane flops.
 proc isolate_scan_inputs {net} {
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         if {[get_property $pin lib_pin_name] ne "SI"} continue
@@ -60,6 +70,10 @@ proc isolate_scan_inputs {net} {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name $name -net_name $name
     }
 }
+
+# Keep repairs off the nets into the lane group output buffers and into the gates that drive
+# them. Hold repair at global route otherwise put buffers on some data bits alone, which moved
+# them 20 ps later against the forwarded clock.
 set scan_isolations 0
 foreach buffer $lane_buffers {
     set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]

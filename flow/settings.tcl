@@ -122,3 +122,6 @@ set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.70
 set wire_rc_clock_layer M5
+
+# clock trees
+set lane_buffer BUFx4_ASAP7_75t_R

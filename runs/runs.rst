@@ -210,8 +210,26 @@ without fillers, taps and register files.
      - 52,717
      - 11.8%
      - ``grid_drop.rst``, ``signoff_run2.rst``
+   * - R8
+     - clock slew limit in the constraints, ``BUFx4`` lane output buffers
+     - +18.2
+     - +7.6
+     - 0
+     - not read
+     - 12.7%
+     - ``clock_slew.rst``
+   * - R9
+     - leaf clusters of 24 sinks at most
+     - +14.2
+     - +8.5
+     - 0
+     - 52,880
+     - 14.6%
+     - ``clock_slew.rst``
 
 R0 and R1 ran on the RTL of ``3d13a35``, R2 to R4 on that of ``b03571e`` with
 the reset bypass of R4, and R5, the grid trials, R6 and R7 on the frozen RTL.
 R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
-to the SLVT trees of R3. The first whole sign-off run was made on R5.
+to the SLVT trees of R3. The first whole sign-off run was made on R5. R8 and
+R9 ran on the frozen RTL at four threads, and their placement differs from
+R7's because it reads the new clock path limit.

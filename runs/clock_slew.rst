@@ -48,8 +48,9 @@ the leaf that feeds it. It reads the late slew, rise or fall, at every pin of
 every tree in both modes at SS, FF and TT, takes the limit of each mode from
 its constraints, and prints one ``PASS`` or ``FAIL`` line per clock, mode and
 corner with the worst pin and the pin count. It exits 1 on a pin over the
-limit, a clock without pins, a pin without a slew, a mode without a limit, an
-unreadable input or a clock net without wires. Figures go to
+limit, a clock without pins, a clock that reaches no register, a pin without
+a slew, a mode without a limit, an unreadable input or a clock net without
+wires. Figures go to
 ``build/lzc/reports/clock_slew.txt``. A run takes about one minute with four
 threads. ``make signoff`` runs it after the layout checks.
 
@@ -244,6 +245,10 @@ check and the layout tool's own ``report_check_types -max_slew`` both read
 So the sign-off report, as read, does not show the clock path limit binding,
 and ``make clock-slew`` is what holds it.
 
+On R9, ``make scan-sim`` passed all 20 chains, ``make equiv
+EQUIV_STAGE=9_final`` proved the final netlist equal to the RTL, and
+``make layout-checks`` passed 25 of 25.
+
 Bad inputs
 ----------
 
@@ -267,8 +272,8 @@ A database that does not exist was run by hand and exited 1 with
 Not checked
 -----------
 
-- The fail on a clock without pins and on a mode without a limit was not seen,
-  since no bad constraints file was run.
+- The fail on a clock without pins or registers and on a mode without a limit
+  was not seen, since no bad constraints file was run.
 - ``core_clk`` skew at FF is 2.4 ps over R7's, at 16.2 against the 60 ps
   limit. No tree of the trials came back to R7's 13.8 on the moved placement.
 - The register files have typical views only, so their clock pins load the
@@ -276,6 +281,8 @@ Not checked
 - The script takes the limit from the ``clock_slew_limit`` variable of each
   constraints file. It does not prove that the file's
   ``set_max_transition -clock_path`` lines use it.
+- ``make handoff-check`` and ``make reset-x-sim`` were not run on R9, nor a
+  whole sign-off run.
 - ``runs/signoff.csv`` still holds R7's figures, and R9's hold slack is over
   2% from them, so the ``record`` check of the next whole run will fail until
   that run records afresh.

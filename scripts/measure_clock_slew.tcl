@@ -205,6 +205,9 @@ dict for {name tree} $clocks {
     puts "clock slew: $name has $count pins, $kinds(cell) on tree cells, $kinds(register) register clock pins,\
         $kinds(macro) register file clock pins and $kinds(port) ports"
     if {!$count} { fail "$name has no pins" }
+    if {![get_property [get_clocks $name] is_generated] && !($kinds(register) + $kinds(macro))} {
+        fail "$name reaches no register or register file clock pin"
+    }
     lappend tree_nets {*}$nets
 }
 if {![dict size $clocks]} { fail "the constraints define no clock" }

@@ -42,7 +42,7 @@ set_cts_config -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t
 # Cap the leaf clusters at 24 sinks. The tree builder takes its slew aim from the constraints'
 # clock slew limit, and at that aim it built larger leaves, many on BUFx4, which spread
 # core_clk to 20.3 ps of skew at FF against 13.8 ps before the limit.
-clock_tree_synthesis -max_skew 40 -apply_ndr none -sink_clustering_size 24
+clock_tree_synthesis {*}$tree_options -apply_ndr none -sink_clustering_size 24
 report_cts -out_file $reports/cts_tree.txt
 
 # Delay each forwarded clock inverter by two buffers, which stand in for the clock to output
@@ -107,7 +107,7 @@ foreach scene $scenes {
 
 # Repair the scan enable tree, which case analysis hides from timing, then setup, then hold in
 # every scene with a little margin for the routes to come.
-repair_design -case_ports
+repair_design {*}$repair_options
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -44,16 +44,16 @@ foreach scene $scenes {
 }
 if {$failing} {
     global_route -start_incremental
-    repair_design -case_ports
+    repair_design {*}$repair_options
     repair_timing -setup
     repair_timing -hold -hold_margin 2
     detailed_placement
     global_route -end_incremental
-    detailed_route -output_drc $reports/eco_drc.rpt -top_routing_layer $signal_layer_top -droute_time_limit 3600 -verbose 1
+    detailed_route -output_drc $reports/eco_drc.rpt -top_routing_layer $signal_layer_top {*}$route_options -verbose 1
     extract_parasitics -for_timing -ext_model_file $rules
 } else {
     puts "eco: setup and hold are met in every scene, so nothing is repaired"
-    detailed_route -check_only -output_drc $reports/eco_drc.rpt
+    check_routes $reports/eco_drc.rpt
 }
 
 # Report

@@ -40,3 +40,15 @@ proc save_stage {name} {
     write_def $::build_dir/$name.def
     puts "saved $::build_dir/$name.odb and $name.def"
 }
+
+# Options that only the layout tool takes come from the file that the make include names, so
+# that the stages run as plain OpenROAD without it.
+set tree_options {}
+set repair_options {}
+set route_options {}
+proc check_routes {report} {
+    detailed_route -output_drc $report -top_routing_layer $::signal_layer_top
+}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+    source $::env(LAYOUT_OPTIONS)
+}

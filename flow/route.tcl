@@ -40,7 +40,7 @@ foreach scene $scenes {
         [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 global_route -start_incremental
-repair_design -case_ports
+repair_design {*}$repair_options
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -52,7 +52,7 @@ foreach scene $scenes {
 }
 
 # Route in detail, signals up to M7.
-detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $signal_layer_top -droute_time_limit 3600 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $signal_layer_top {*}$route_options -verbose 1
 
 # Time the routed design on extracted wires.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

@@ -92,8 +92,11 @@ module tx_candidate (
   logic [3:0]           new_first_odd;
   logic [3:0][6:0]      new_even_row;
   logic [3:0][6:0]      new_odd_row;
+  logic [7:0]           whole;
+  logic [3:0]           new_whole;
   logic                 continue_valid;
   logic [10:0]          continue_dist;
+  logic                 next_valid;
   logic [10:0]          next_dist;
   logic                 stale;
   logic                 use_continue;
@@ -167,7 +170,7 @@ module tx_candidate (
     end
   end
 
-  // rank the candidates by probe position, lowest first
+  // rank the candidates by probe index, lowest first
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       below[b] = '0;
@@ -184,10 +187,18 @@ module tx_candidate (
     end
   end
 
+  // find the reads that cover byte 15
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      whole[b] = (found_shift[b] == 3'd0) | found_upper[b];
+    end
+  end
+
   // take the four lowest
   always_comb begin
     for (int r = 0; r < SLOTS; r++) begin
       new_valid[r] = |select[r];
+      new_whole[r] = |(select[r] & whole);
       new_dist[r] = '0;
       new_shift[r] = '0;
       new_upper[r] = 1'b0;
@@ -225,22 +236,24 @@ module tx_candidate (
     if (!rst_n) begin
       continue_valid <= 1'b0;
     end else if (found_valid) begin
-      continue_valid <= use_continue | new_valid[0];
+      continue_valid <= next_valid;
     end
   end
 
-  // Continue the read candidate probed nearest the end of the beat. A prefix that repeats
-  // through the beat is probed only at its lowest position, so the first candidate of such a
-  // beat has the run's own distance, usually 16, and a candidate behind it more likely runs
-  // into the next beat. A continuation in use yields only to a second candidate, because a
-  // lone first one is most often that run.
+  // Continue the read candidate probed nearest the end of the beat whose read covers byte 15,
+  // because only such a copy can run into the next beat. A continuation in use covers the
+  // whole beat and yields only to such a new candidate. It is in use when the previous beat
+  // chose it and the stale check does not refuse it, both from registers, so no compare of
+  // this beat enters the choice.
   always_comb begin
     if (use_continue) begin
-      next_dist = new_valid[1] ? new_dist[1] : continue_dist;
+      next_valid = 1'b1;
+      next_dist = new_whole[1] ? new_dist[1] : new_whole[0] ? new_dist[0] : continue_dist;
     end else begin
+      next_valid = |new_whole;
       next_dist = new_dist[0];
       for (int r = 1; r < SLOTS; r++) begin
-        if (new_valid[r]) begin
+        if (new_whole[r]) begin
           next_dist = new_dist[r];
         end
       end

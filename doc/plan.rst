@@ -66,7 +66,7 @@ on ``core_clk``.
      - eight table banks, bank and half selection
    * - ``tx_candidate``
      - core
-     - check compare, forwarded inserts, copy rule, lowest-position search,
+     - check compare, forwarded inserts, copy rule, lowest-index search,
        history addresses
    * - ``tx_history``
      - core
@@ -141,7 +141,7 @@ seven cycles, and the engine never stalls.
        a 16-bit check
    * - +2
      - ``tx_probe``
-     - one probe and one insert per bank (lowest position wins each), table
+     - one probe and one insert per bank (lowest index wins each), table
        read issued, probes compared with the inserts of the window ahead,
        which are written in this cycle
    * - +3
@@ -151,7 +151,7 @@ seven cycles, and the engine never stalls.
    * - +4
      - ``tx_candidate``
      - check compare, forwarded inserts substituted, copy rule, first levels
-       of the lowest-position search
+       of the lowest-index search
    * - +5
      - ``tx_candidate``
      - up to four candidates chosen, history addresses registered
@@ -183,6 +183,9 @@ The prefixes of the last three bytes of a beat run into the next beat, so
 they are hashed and probed with that beat. They are joined to it only when
 its position follows by 16, so a position jump at a retry is never probed
 across. The candidates they find are compared against the next beat's bytes.
+Each prefix of a window is known by its index ``j``, from -3 for the first
+crossing prefix to 12, and every ranking of probes, inserts and candidates
+compares indices. Positions are never compared, because they wrap at 2^16.
 
 Each history copy returns 16 bytes from an 8-byte boundary, so a new
 candidate is verified for at least 9 bytes from its probe. A match that
@@ -202,16 +205,44 @@ so the next beat can continue that distance again. A refused continuation is
 not compared, and a result held until the next compare could therefore
 refuse a distance for good.
 
-The continuation takes the candidate that was read for the previous beat
-with the highest probe position, because that one is the most likely to run
-into the next beat. A continuation in use yields only to a second new
-candidate. A prefix that repeats through a beat (a run of equal bytes, say)
-is probed and inserted only at its lowest position, so its candidate ranks
-first and its distance is the run's own spacing, 16 from one beat to the
-next. When the first-ranked candidate was continued, the continuation kept
-that distance, and on repeated flits of one byte value with one other byte a
-copy at 16 breaks in the beat that holds the other byte and in the beat
-after it (``runs/tx_sparse_repeats.rst``).
+A new candidate probed at byte ``j`` reads 16 bytes from the 8-byte word
+that holds the source of byte 0, or from the word after it when the source
+of byte ``j`` lies beyond the first word. A crossing probe reads from the
+word of byte 0. The read reaches byte 15 only when the source of byte ``j``
+lies at an offset of at most ``j`` in its word (offset 0 for a crossing
+probe). The test follows from the source offset and the choice of word, both
+registered at +4. Only a candidate whose read reaches byte 15 can carry a
+copy into the next beat.
+
+The continuation of the next beat is chosen at +5 from the candidates read
+for this beat, as follows:
+
+* Of the new candidates whose read reaches byte 15, the one with the
+  highest index is taken, because it is the most likely to run into the
+  next beat.
+* A continuation in use covers the whole beat and counts as reaching byte
+  15. It yields only to a second such candidate, that is, to a new
+  candidate that reaches byte 15 as well, and is otherwise carried.
+* A beat with neither gives the next beat no continuation, and that beat
+  takes four new candidates.
+
+A continuation is in use in a beat when the previous beat chose it, the beat
+follows that one by 16 positions, and the stale check does not refuse it.
+All three are registered facts at the start of +5, so no compare result of
+the beat enters the choice, and no path runs from the history macros into
+the +5 address registers. The stale check does take part. A refused
+continuation that was still carried would keep a broken distance for as long
+as no new candidate reaches byte 15 (``runs/tx_sparse_repeats.rst``).
+
+Copies have a minimum distance of 16 bytes. A prefix that repeats through a
+beat (a run of equal bytes, say) is probed and inserted only at its lowest
+index, so its candidate ranks first. In the second beat of a run the
+crossing probe at byte 13 of the first beat finds the insert of that beat at
+byte ``j`` through forwarding, at a distance of ``13 - j``, which is under 16
+and is rejected. From the third beat on each beat finds the insert of the
+beat before at the same index, at a distance of 16. A continuation that
+kept such a distance breaks on repeated flits of one byte value with one
+other byte, in the beat that holds the other byte and in the beat after it.
 
 The block has two one-cycle loops. The forwarding of inserts into the probes
 of the next window closes in +2, and the token-start carry closes in +9

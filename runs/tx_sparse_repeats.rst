@@ -9,6 +9,8 @@ Commit ``cd09eca`` continues another candidate and puts every judged flit in
 one link beat, within the existing pipeline, table and four candidates.
 Commit ``d57f29b`` then limits the stale check to one beat, which had turned
 a wrong continuation into a lasting loss on flits in halves (`Stale check`_).
+Commit ``c987013`` continues only a candidate whose read reaches byte 15
+(`Reach of the continuation`_).
 
 The figures come from a copy of the top-level testbench with a run of its
 own, kept in the build folder and not committed. It sends 40 random flits,
@@ -492,6 +494,220 @@ second. A continuation whose compare reached byte 15 and never yields failed
 the 64 places as well (0.859 to 0.891), because it keeps the continuation at
 16 in the beat that holds ``b``.
 
+Reach of the continuation
+-------------------------
+
+A review of the plan found that a continuation in use yielded to the second
+new candidate whatever that candidate's read covered. A new candidate reads
+16 bytes from an 8-byte boundary, so its read reaches byte 15 only when the
+source of its probe byte ``j`` lies at an offset of at most ``j`` in its
+word. A continuation that covered the whole beat could therefore be handed
+to a candidate that cannot carry a copy into the next beat. The review's
+model gave about 14 literal bytes and 3.7 copy starts a flit for a random
+block repeated at a distance of 1,004 (4 mod 8), and partial losses at
+periods 17 to 23 and 100. It also found "in use" undefined, and the ranking
+by probe position unsafe at the position wrap.
+
+The RTL keys the continuation by its distance alone, so a handover to a
+candidate at the same distance changes nothing. The probe showed no literal
+byte at 1,004 before the change, one copy start a flit, and every flit in
+one beat. The loss showed instead as copy starts at periods 18 to 23 and
+100, where the continuation moved among multiples of the period. A
+continuation was in use (``use_continue``) when the previous beat chose it,
+the beat followed by 16 positions and the stale check did not refuse it.
+All three are registers at +5, the stale flag being the registered compare
+of an earlier beat, so no path ran from the history macros into the +5
+address registers. The ranking compares window indices, in ``cand_table``
+(``probe_index``) and in the grants of ``tx_probe``, so only the plan's text
+named positions.
+
+Commit ``c987013`` marks each read that starts at the source of byte 0 or
+reads the upper word, both registered at +4, and continues the highest-index read
+candidate so marked. A continuation in use counts as reaching byte 15 and
+yields only to such a new candidate, and a beat with neither gives the next
+beat no continuation. The definition of "in use" is unchanged and is now
+written in the plan, together with the ranking by index and the minimum
+distance of 16.
+
+Three other rules were run in the probe and not committed:
+
+- Yielding only when both read new candidates reach byte 15 put 360 of 384
+  flits in one beat at every seed of the 64 places (places 6 to 9 in two
+  beats). The beat that holds ``b`` reads the run's crossing candidate at 19,
+  which does not reach, and a ``b`` prefix at 64, which does.
+- The same rule with a refused continuation still carried (the stale flag
+  kept out of the choice) left 1.88 literal bytes a flit at 1,004 and lost
+  flits to two beats at periods 18, 19 and 21 to 23. A continuation at 400, taken over
+  from the preceding data of period 100, was carried while refused at every
+  third beat. With the kept rule, carrying a refused continuation left 0.04
+  to 0.20 literal bytes a flit at periods 18, 22 and 23.
+- With the rule of the second item, falling back to the highest candidate
+  when none reaches byte 15 gave the same figures as leaving the next beat
+  without a continuation.
+
+The probe's periodic data are 40 random flits, then for each period 40
+judged flits after a warm-up of one period plus 64 bytes, each followed by
+four random flits. Copy starts and literal bytes are counted from the link
+by a copy of the model in the build folder. The table gives seeds 1 to 4
+(160 flits a period). Every judged flit went in one beat with no literal
+byte, before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period or distance
+     - Copy starts a flit, before
+     - Copy starts a flit, ``c987013``
+   * - 17
+     - 1.45
+     - 1.58
+   * - 18
+     - 3.12
+     - 1.36
+   * - 19
+     - 3.35
+     - 1.04
+   * - 20
+     - 1.85
+     - 1.10
+   * - 21
+     - 3.25
+     - 1.01
+   * - 22
+     - 3.14
+     - 1.19
+   * - 23
+     - 3.18
+     - 1.01
+   * - 100
+     - 2.53
+     - 1.43
+   * - 1,004
+     - 1.00
+     - 1.00
+
+The figures before are of ``47d2e37``, whose RTL is that of ``d57f29b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - ``c987013``
+   * - 63 bytes ``a`` and one ``b``, 64 places, seeds 1 to 10
+     - 384 of 384 each
+     - 384 of 384 each
+   * - halves after random flits in one beat, seeds 1 to 6
+     - 1,638 of 1,728 (94.8%)
+     - 1,722 of 1,728 (99.7%)
+   * - the same, seeds 1 to 10
+     - 2,736 of 2,880 (95.0%)
+     - 2,874 of 2,880 (99.8%)
+   * - runs of halves in three beats at every flit, seed 1
+     - 4 of 48
+     - none
+   * - two bytes ``b`` at random places, seeds 1 to 6
+     - 1,059
+     - 1,014
+   * - each byte ``b`` with 10% chance
+     - 333
+     - 546
+   * - runs of 1 to 24 bytes of three values
+     - 1,466
+     - 1,478
+   * - 32 bytes ``a``, 32 bytes ``c`` and one ``b``
+     - 1,672
+     - 1,720
+   * - repeated flits of these shapes sent raw, halves of 0x00 and 0xff
+       left out
+     - 12 of 8,640
+     - 18 of 8,640
+   * - bench ``sizes``, seeds 1 to 30 in the simulator
+     - 28 pass, 25 and 29 fail
+     - 30 pass
+   * - ``workload``, compressed flits, seeds 1 to 4
+     - 2,393, 2,376, 2,298, 2,323
+     - 2,403, 2,381, 2,296, 2,326
+   * - ``workload``, flits in one beat, seeds 1 to 4
+     - 1,139, 1,172, 1,069, 1,132
+     - 1,141, 1,161, 1,066, 1,131
+   * - sign-off ``--only design,bench``
+     - 14 of 14, 17 of 17
+     - 14 of 14, 17 of 17 (``build/signoff/tx_bench3``)
+   * - TX latency and rate (``bench_tx_latency_cycles``,
+       ``bench_tx_cycles_per_flit``)
+     - 15, 4
+     - 15, 4
+   * - synthesized cells
+     - 44,851
+     - 44,889
+   * - floorplan need of the frozen core
+     - 62.00%
+     - 62.07%
+   * - setup WNS at SS, placement
+     - +9.6 ps
+     - +8.8 ps
+
+The sign-off, synthesis and placement figures before are those of
+``d57f29b`` recorded above. ``make check-floorplan`` passed on the placement
+of ``c987013``, and ``make equiv EQUIV_STAGE=5_place`` proved its placed
+netlist equivalent to its RTL (exit 0, 11 s). From
+``reports/place_summary.txt``::
+
+   c987013    setup_wns_ps 8.8   setup_tns_ps 0.0  hold_wns_ps 16.6  cells 49573  routable 1
+
+The worst endpoint is the output ``phy_tx0_data[12]`` (+8.8 ps), whose path
+does not pass the change, followed by ``u_tx_checkpoint.rewind_flit[5]``
+(+9.9 ps) and ``verify_continue_broken`` (+10.3 ps). The paths below were
+timed as in `Loops`_. ``tx_packer`` and ``tx_probe`` are unchanged, so the
+figures of both loops moved by synthesis and placement alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - ``d57f29b``
+     - ``c987013``
+   * - token-start carry, worst into ``b_choose``, ``b_chosen``,
+       ``carry_valid``, ``carry_dist``
+     - 13 levels, 521.2 ps, +104.5 ps
+     - ``b_chosen`` to ``carry_dist[2]``, 15 levels, 521.2 ps, +94.7 ps
+   * - token-start carry, back into ``b_choose``, ``b_chosen``
+     - 12 levels, 496.1 ps, +133.0 ps
+     - ``b_chosen`` to itself, 14 levels, 489.4 ps, +143.1 ps
+   * - insert forwarding, worst into ``probe_forward``, ``probe_conflict``
+     - 15 levels, 597.2 ps, +21.6 ps
+     - ``u_tx_hash.hash_bank[19]`` to ``probe_forward[3]``, 15 levels,
+       593.2 ps, +23.8 ps
+   * - insert forwarding, from ``table_write_*``
+     - 5 levels, 370.4 ps, +248.4 ps
+     - ``table_write_row[31]``, 6 levels, 360.4 ps, +257.1 ps
+   * - worst into ``u_tx_candidate.continue_dist``
+     - from ``found[2]``, 17 levels, 598.5 ps, +19.9 ps
+     - from ``found[1]``, 13 levels, 604.7 ps, +29.6 ps
+   * - worst into ``u_tx_candidate.continue_valid``
+     - not timed
+     - from ``found[0]``, 15 levels, 519.7 ps, +97.4 ps
+   * - reach mark, from ``found_shift``, ``found_upper``
+     - not present
+     - ``found_upper[1]`` to ``continue_dist[7]``, 11 levels, 544.1 ps,
+       +90.2 ps
+   * - stale compare, from ``verify_continue_dist``
+     - 11 levels, 531.5 ps, +97.0 ps
+     - 10 levels, 543.4 ps, +91.0 ps
+   * - from ``verify_continue_valid``
+     - 8 levels, 438.2 ps, +190.3 ps
+     - 7 levels, 437.3 ps, +197.0 ps
+   * - worst into ``verify_continue_broken``
+     - 9 levels, 608.9 ps, +9.6 ps
+     - 8 levels, 609.4 ps, +10.3 ps
+
+The new raw flits are one run of each byte ``b`` with 10% chance (seed 2,
+run 9), all six judged flits. Its candidates at 64 rank third and fourth
+behind two that are read beside the continuation, the cause already listed
+for runs of three values below. The loss on two bytes ``b`` at random places
+(45 of 1,728 flits) was not traced.
+
 Not met or not checked
 ----------------------
 
@@ -519,6 +735,19 @@ Not met or not checked
   none of these.
 - The design was placed, not routed, and sign-off timing, the gate-level
   simulation and the mutant check of attempt 3 were not run.
+- The review's loss at a distance of 1,004 was not seen in the RTL before
+  the change, and the change was judged on copy starts and on the other
+  probes instead.
+- "In use" keeps the registered stale flag, so the compare of an earlier
+  beat still enters the choice of the next continuation, although not the
+  compare of the beat itself. Keeping it out cost flits at periods 18, 22
+  and 23 in the probe (`Reach of the continuation`_).
+- One more run of repeated flits was sent raw with ``c987013`` (seed 2 of
+  the shapes probe), and two bytes ``b`` at random places lost 45 flits in
+  one beat.
+- For ``c987013`` the design was placed, not routed. Sign-off timing, the
+  gate-level simulation and the sign-off coverage and mutant checks were not
+  run, and the probes ran in the simulator only.
 - For ``d57f29b`` the design was placed, not routed. Sign-off timing, the
   gate-level simulation and the sign-off coverage and mutant checks were not
   run, and the shapes probe was not run in Verilator.

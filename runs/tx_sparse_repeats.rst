@@ -651,7 +651,9 @@ The figures before are of ``47d2e37``, whose RTL is that of ``d57f29b``.
 The sign-off, synthesis and placement figures before are those of
 ``d57f29b`` recorded above. ``make check-floorplan`` passed on the placement
 of ``c987013``, and ``make equiv EQUIV_STAGE=5_place`` proved its placed
-netlist equivalent to its RTL (exit 0, 11 s). From
+netlist equivalent to its RTL (exit 0, 11 s). The sign-off ``--only
+coverage,mutants`` run ``build/signoff/tx_covmut3`` passed both, with the
+same seven survivors (3, 9, 15, 16, 96, 100 and 108). From
 ``reports/place_summary.txt``::
 
    c987013    setup_wns_ps 8.8   setup_tns_ps 0.0  hold_wns_ps 16.6  cells 49573  routable 1
@@ -745,9 +747,9 @@ Not met or not checked
 - One more run of repeated flits was sent raw with ``c987013`` (seed 2 of
   the shapes probe), and two bytes ``b`` at random places lost 45 flits in
   one beat.
-- For ``c987013`` the design was placed, not routed. Sign-off timing, the
-  gate-level simulation and the sign-off coverage and mutant checks were not
-  run, and the probes ran in the simulator only.
+- For ``c987013`` the design was placed, not routed. Sign-off timing and the
+  gate-level simulation were not run, and the probes ran in the simulator
+  only.
 - For ``d57f29b`` the design was placed, not routed. Sign-off timing, the
   gate-level simulation and the sign-off coverage and mutant checks were not
   run, and the shapes probe was not run in Verilator.

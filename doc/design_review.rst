@@ -251,3 +251,75 @@ the plan and the specification. The cases worked through were these:
      - its compare is against the next beat, whose bound holds with that
        beat's own byte index, and the slot reused in that cycle is never
        admitted
+
+Review of the continuation change
+---------------------------------
+
+After the RTL freeze, the speculative continuation of O3 was changed so that
+repeated flits of one byte value with one other byte go in one link beat
+(``runs/tx_sparse_repeats.rst``). It now takes the read candidate with the
+highest window index rather than the first-ranked one, a continuation in use
+yields only to a new candidate, and a broken continuation compare refuses
+its distance for one beat only. The changed plan was reviewed by the same
+method, with the statement of work and the plan alone. The review worked
+its cases with a small model of the plan, not with the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A random block repeated at a distance of 1,004 (4 modulo 8). A kept
+       continuation that covers the whole beat yields to a new candidate at
+       byte 1 of the same distance, whose read ends at byte 11, so the next
+       beat loses its continuation and sends bytes 12 to 15 as literals.
+     - serious
+     - A candidate may take the continuation only if its read reaches byte
+       15. A continuation in use counts as reaching. In the RTL the
+       continuation is named by its distance alone, so the 1,004 case was
+       already clean, but the rule cut the copy starts at periods 18 to 100
+       to about one a flit.
+     - probe figures in ``runs/tx_sparse_repeats.rst``, ``test=sizes``
+       (one beat at every period)
+   * - C2
+     - "In use" was undefined. Read as "kept by the last compare", it would
+       add a path from the history macros through the compare into the +5
+       address registers, outside the two one-cycle loops.
+     - serious until defined
+     - Defined as chosen for the previous beat, following it by 16
+       positions and not refused by the registered stale flag, which holds
+       the compare of a beat three beats earlier. No compare of the current
+       beat enters the choice. The review's stricter reading, with no
+       compare result at all, was not taken, because in the probe it left
+       a broken continuation locked in and cost literal bytes.
+     - placement timing into ``continue_dist`` at SS (13 levels, +29.6 ps)
+   * - C3
+     - In a run of equal bytes, the probe at byte 13 of the run's second
+       beat finds the forwarded insert at a distance under 16, which the
+       copy rule refuses, so the plan's "16 from one beat to the next" is
+       wrong for that beat. The plan did not state the minimum distance.
+     - minor
+     - The plan states the minimum of 16 and the sentence is corrected. No
+       hardware change, because no size target covers the first two beats
+       of a run after random data.
+     - ``test=window`` (no descriptor with a distance under 16)
+   * - C4
+     - "Highest probe position" (and "lowest position") picks the wrong
+       candidate where the window holds positions 65,533 to 65,535 and 0
+       to 12.
+     - minor
+     - The RTL already ranks by the index in the window, from -3 to 12. The
+       plan now says so.
+     - ``test=workload`` (more than 1,024 flits, so positions wrap)
+
+The review also found sound: repeated flits and periodic data at 16, 24, 64
+and 1,024, one other byte at several places, halves of two byte values,
+the first beat of a flit and the prefixes that cross a beat, the distance
+rule for a continuation (its bytes under the bound of the next beat are
+masked before the packer), a continuation into the first beat after a
+marker, the two one-cycle loops, the transmit latency and the rate.

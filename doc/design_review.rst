@@ -315,7 +315,7 @@ its cases with a small model of the plan, not with the RTL.
      - minor
      - The RTL already ranks by the index in the window, from -3 to 12. The
        plan now says so.
-     - ``test=workload`` (more than 1,024 flits, so positions wrap)
+     - ``test=window`` (over 1,024 flits, so positions wrap)
 
 The review also found sound: repeated flits and periodic data at 16, 24, 64
 and 1,024, one other byte at several places, halves of two byte values,

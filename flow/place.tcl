@@ -41,6 +41,86 @@ foreach group {0 1} {
 }
 puts "place: [llength $lane_buffers] lane group output buffers held as $port_buffer"
 
+# Fix every other port buffer in the free sites nearest its pin. A buffer between a pin and one
+# load costs the same wire anywhere between the two, so the placer left some of them up to
+# 110 um from their pins, and a timing view lumps that wire into the pin capacitance.
+set dbu [$block getDbUnitsPerMicron]
+set site_step [expr {round($site_width * $dbu)}]
+set row_step [expr {round($row_height * $dbu)}]
+
+# Index the row pieces and the fixed cells by row.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_pieces([$box yMin]) [list [$box xMin] [$box xMax]]
+    set row_orient([$box yMin]) [$row getOrient]
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_step} {
+        lappend taken($y) [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc site_free {x y width} {
+    if {![info exists ::row_pieces($y)]} { return 0 }
+    set inside 0
+    foreach piece $::row_pieces($y) {
+        if {$x >= [lindex $piece 0] && $x + $width <= [lindex $piece 1]} { set inside 1 }
+    }
+    if {!$inside || ![info exists ::taken($y)]} { return $inside }
+    foreach span $::taken($y) {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { return 0 }
+    }
+    return 1
+}
+
+# Search up to eight rows either side of each pin, taken into the core, for the free site
+# closest to it.
+set core [$block getCoreArea]
+set edge_buffers [lmap buffer $port_buffers { expr {$buffer in $lane_buffers ? [continue] : $buffer} }]
+set farthest 0.0
+foreach buffer $edge_buffers {
+    set inst [$block findInst [get_full_name $buffer]]
+    set width [[$inst getMaster] getWidth]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { set pin [[lindex [$net getBTerms] 0] getBBox] }
+    }
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+    set want_x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set want_x [expr {[$core xMin] + round(double($want_x - [$core xMin]) / $site_step) * $site_step}]
+    set want_row [expr {min(max(($pin_y - [$core yMin]) / $row_step, 0), [$core dy] / $row_step - 1)}]
+    set best {}
+    for {set offset 0} {$offset <= 8} {incr offset} {
+        foreach row [lsort -unique [list [expr {$want_row - $offset}] [expr {$want_row + $offset}]]] {
+            set y [expr {[$core yMin] + $row * $row_step}]
+            for {set step 0} {$step <= 400} {incr step} {
+                set found ""
+                foreach x [list [expr {$want_x + $step * $site_step}] [expr {$want_x - $step * $site_step}]] {
+                    if {[site_free $x $y $width]} { set found $x; break }
+                }
+                if {$found ne ""} break
+            }
+            if {$found eq ""} continue
+            set cost [expr {abs($found + $width / 2 - $pin_x) + abs($y + $row_step / 2 - $pin_y)}]
+            if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $found $y] }
+        }
+    }
+    if {![llength $best]} { error "no free site near the pin of [$inst getName]" }
+    lassign $best cost x y
+    $inst setOrient $row_orient($y)
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend taken($y) [list $x [expr {$x + $width}]]
+    set farthest [expr {max($farthest, double($cost) / $dbu)}]
+}
+puts [format "place: %d port buffers fixed beside their pins, the farthest %.2f um from its pin" \
+    [llength $edge_buffers] $farthest]
+
 # Place, clock gates and flops together, with timing driving the net weights.
 global_placement -timing_driven -density $place_density
 

@@ -40,3 +40,10 @@ paths: $(LAYOUT_DB)
 		LAYOUT_DB=$(LAYOUT_DB) PATHS_MODE=$$mode $(layout_command) scripts/report_paths.tcl \
 			2>&1 | tee $(LOGS)/paths_$$mode.log || exit 1; \
 	done
+
+.PHONY: port-wires
+
+# List every port with the wire to the cell at its other end, on extracted wires.
+port-wires: $(LAYOUT_DB)
+	@mkdir -p $(LOGS)
+	LAYOUT_DB=$(LAYOUT_DB) $(layout_command) scripts/port_wires.tcl 2>&1 | tee $(LOGS)/port_wires.log

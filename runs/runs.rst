@@ -210,8 +210,25 @@ without fillers, taps and register files.
      - 52,717
      - 11.8%
      - ``grid_drop.rst``, ``signoff_run2.rst``
+   * - R8
+     - M9 strap pairs centred under their bumps (``e330ddb``)
+     - +11.8
+     - +6.1
+     - 0
+     - 53,178
+     - 11.6%
+     - ``port_buffers.rst``
+   * - R9
+     - port buffers fixed beside their pins
+     - +15.4
+     - +4.5
+     - 0
+     - 52,970
+     - 12.4%
+     - ``port_buffers.rst``
 
 R0 and R1 ran on the RTL of ``3d13a35``, R2 to R4 on that of ``b03571e`` with
 the reset bypass of R4, and R5, the grid trials, R6 and R7 on the frozen RTL.
 R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
-to the SLVT trees of R3. The first whole sign-off run was made on R5.
+to the SLVT trees of R3. The first whole sign-off run was made on R5. R8 and
+R9 ran with four threads.

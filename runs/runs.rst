@@ -226,10 +226,28 @@ without fillers, taps and register files.
      - 52,880
      - 14.6%
      - ``clock_slew.rst``
+   * - R10
+     - M9 strap pairs centred under their bumps (``e330ddb``)
+     - +11.8
+     - +6.1
+     - 0
+     - 53,178
+     - 11.6%
+     - ``port_buffers.rst``
+   * - R11
+     - port buffers fixed beside their pins
+     - +15.4
+     - +4.5
+     - 0
+     - 52,970
+     - 12.4%
+     - ``port_buffers.rst``
 
 R0 and R1 ran on the RTL of ``3d13a35``, R2 to R4 on that of ``b03571e`` with
 the reset bypass of R4, and R5, the grid trials, R6 and R7 on the frozen RTL.
 R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
 to the SLVT trees of R3. The first whole sign-off run was made on R5. R8 and
 R9 ran on the frozen RTL at four threads, and their placement differs from
-R7's because it reads the new clock path limit.
+R7's because it reads the new clock path limit. R10 and R11 ran at four
+threads on the RTL with the two receive changes after the freeze
+(``runs/rtl_freeze.rst``), without the clock path limit.

@@ -127,11 +127,23 @@ set probes [dict get {
         outputs {phy_tx0_data[0] phy_tx1_data[63] pl_rx_data[0] ring_out[0]}
         inputs {pl_tx_data[0] phy_rx0_data[0] phy_rx1_data[63] ring_in[0]}
     }
-    shift {
-        outputs {scan_out[7] scan_out[19]}
-        inputs {scan_in[0] scan_in[19]}
-    }
+    shift {}
 } $mode]
+
+# Compare every scan port that OpenSTA times in shift mode. With none timed on either side the
+# check has nothing to compare, so it fails.
+if {$mode eq "shift"} {
+    set timed_outputs {}
+    set timed_inputs {}
+    foreach port [get_ports {scan_in[*] scan_out[*]}] {
+        set name [get_full_name $port]
+        if {$name in $untimed} continue
+        if {[get_property $port direction] eq "input"} { lappend timed_inputs $name } else { lappend timed_outputs $name }
+    }
+    judge [expr {[llength $timed_outputs] && [llength $timed_inputs]}] \
+        "shift: [llength $timed_outputs] scan outputs and [llength $timed_inputs] scan inputs timed, each compared"
+    set probes [dict create outputs [lsort -dictionary $timed_outputs] inputs [lsort -dictionary $timed_inputs]]
+}
 set figures [open $work_dir/flat_${mode}_$corner.txt w]
 foreach port [dict get $probes outputs] {
     foreach {name delay} {late max early min} {

@@ -30,3 +30,11 @@ layout-checks-selftest: $(BUILD)/6_cts.odb $(BUILD)/9_final.odb
 	grep -qE '^layout checks: 0 passed, [1-9][0-9]* failed$$' $(LOGS)/layout_checks_unmet.log
 	! grep -q '^FAIL .* not measured' $(LOGS)/layout_checks_unmet.log
 	@echo "selftest: passed, every check failed on a bad input"
+
+.PHONY: clock-insertion
+
+# Measure the mean and spread of each clock's insertion on extracted wires. The script exits 1
+# on a figure that it cannot measure.
+clock-insertion: $(LAYOUT_DB)
+	@mkdir -p $(LOGS)
+	LAYOUT_DB=$(LAYOUT_DB) $(layout_command) scripts/clock_insertion.tcl 2>&1 | tee $(LOGS)/clock_insertion.log

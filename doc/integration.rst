@@ -1,14 +1,15 @@
-LZC integration notes
+LZC integration guide
 =====================
 
-``lzc`` is a flat hard block of 184.248 x 122.850 um that sits between one
-port's protocol layer and its PHY adapter. Place it with its north edge
-toward the protocol and link layers, its south edge toward the PHY adapter,
-and its west edge toward the register ring and the test controller. The east
-edge has no pins. The outline was fixed at RTL freeze. Everything seen at
-the ports is specified in the interface
-specification (doc/interface.rst), and the design behind it is in the plan
-(doc/plan.rst).
+``lzc`` is the link compression engine of one chip-to-chip port, delivered
+as a flat hard block of 184.248 x 122.850 um on ASAP7. It runs at 1.475 GHz
+at SS (0.63 V, 100 C) and holds 20 register file macros. You place it between
+the port's protocol layer and its PHY adapter, with its north edge toward the
+protocol and link layers, its south edge toward the PHY adapter and its west
+edge toward the register ring and the test controller. The east edge has no
+pins. Everything seen at the ports is specified in the interface
+specification (``doc/interface.rst``), the design behind it is in the plan
+(``doc/plan.rst``), and ``README.rst`` lists what is closed and what is open.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +28,15 @@ specification (doc/interface.rst), and the design behind it is in the plan
      - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
 
+Signal pins are on M5 at the north and south edges and on M4 at the west
+edge. The block uses M1 to M7 for signals and M8 and M9 for its power grid,
+and its abstract obstructs M1 to M9 over the whole outline, so you route
+around it and reach its pins at the edge.
+
+The measured figures in this guide come from run R7 (``runs/runs.rst``), the
+layout of commit ``1db9bed`` that gave the sign-off pass. Each table names
+its run, so that it can be replaced by the figures of the release run.
+
 Clocks
 ------
 
@@ -42,46 +52,176 @@ Clocks
      - north, middle
      - 1.475 GHz
      - chip clock tree
-     - at most 380 ps to every flop and macro, skew at most 60 ps
+     - every core register and the clock pins of all 20 register files
    * - ``tx_fclk0``, ``tx_fclk1``
      - south, output
      - 1.475 GHz
      - ``core_clk`` inverted in the block
-     - launched from the leaf of its lane group's registers
+     - driven from the leaf of its lane group's launch registers
    * - ``rx_fclk0``, ``rx_fclk1``
      - south, input
      - 1.475 GHz
      - PHY, one per receive lane group
-     - at most 150 ps to the capture and FIFO registers
+     - the capture registers and the FIFO write side of its lane group
    * - ``ring_clk``
      - west
      - 250 MHz
      - register ring
-     - asynchronous to the others
+     - the ring node, asynchronous to the other clocks
 
-Balance the neighbours of the block to its ``core_clk`` insertion of 380 ps.
-The north and west budgets count from the mean clock arrival at the block's
-registers, so they hold when the neighbours' registers see the same edge at
-the same time.
+Clock insertion
+~~~~~~~~~~~~~~~
 
-The receive clocks must come from the same reference as ``core_clk`` and be
-locked to it in frequency. Only their phase may differ. Each lane group
-writes into an 8-deep FIFO that absorbs the phase. From an even start (the
-phase at the last reset) a receive clock may gain up to three cycles
-(2.0 ns) on ``core_clk``. Losing phase costs only bubbles. A larger gain, or
-any frequency offset under sustained traffic, overflows the FIFO, which
-sets ``RX_OVERFLOW0`` or ``RX_OVERFLOW1`` and loses flits until the next
-marker. The link layer then recovers them by retry.
+You balance the clocks of the neighbouring logic to the block's insertion.
+Use the nominal mean in the table below, which is the arrival midway between
+early and late, averaged over every sink of the tree. The port budgets of
+this guide count from that same mean. The late arrival carries the 5% OCV
+derate and is the figure that the specification's limits (380 ps for
+``core_clk`` and 150 ps for the receive clocks) are checked against. The
+register file clock pins are counted as ``core_clk`` sinks.
 
-Forwarded clocks and the PHY window
------------------------------------
+.. list-table:: Clock insertion at the sinks, run R7 (ps)
+   :header-rows: 1
 
-Each transmit lane group leaves with its own forwarded clock, which is
-``core_clk`` inverted. Its rising edge sits half a period after the data
-launch, in the middle of the data eye. The receive side expects the same
-format from the far port, captured on the rising edge of ``rx_fclkN``. Both
-windows hold at the block's pins, so the wiring between the block and the PHY
-adapter comes out of the PHY's share.
+   * - Clock
+     - Corner
+     - Sinks
+     - Nominal mean
+     - Nominal range
+     - Late range
+   * - ``core_clk``
+     - SS
+     - 10,515
+     - 179.9
+     - 173.2 to 188.9
+     - 187.1 to 204.0
+   * - ``core_clk``
+     - FF
+     - 10,515
+     - 116.2
+     - 110.4 to 123.5
+     - 119.0 to 132.8
+   * - ``rx_fclk0``
+     - SS
+     - 613
+     - 105.6
+     - 104.0 to 106.7
+     - 113.2 to 116.1
+   * - ``rx_fclk0``
+     - FF
+     - 613
+     - 68.2
+     - 66.4 to 69.5
+     - 71.3 to 75.2
+   * - ``rx_fclk1``
+     - SS
+     - 613
+     - 105.9
+     - 104.4 to 107.4
+     - 115.4 to 118.8
+   * - ``rx_fclk1``
+     - FF
+     - 613
+     - 66.9
+     - 63.7 to 68.9
+     - 70.2 to 76.1
+   * - ``ring_clk``
+     - SS
+     - 173
+     - 89.2
+     - 88.6 to 90.0
+     - 95.0 to 96.8
+   * - ``ring_clk``
+     - FF
+     - 173
+     - 55.0
+     - 54.2 to 56.0
+     - 58.2 to 60.1
+
+Each forwarded clock leaves its pin with a rising edge half a period after
+the ``core_clk`` edge that launches its lane group's data. The table gives
+the delay from the ``core_clk`` pin to that rising edge at the ``tx_fclkN``
+pin, less the half period.
+
+.. list-table:: Forwarded clocks at their pins, run R7 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Nominal
+     - Early to late
+   * - ``tx_fclk0``
+     - SS
+     - 329.2
+     - 304.5 to 353.9
+   * - ``tx_fclk0``
+     - FF
+     - 191.2
+     - 177.0 to 205.4
+   * - ``tx_fclk1``
+     - SS
+     - 318.8
+     - 294.8 to 342.9
+   * - ``tx_fclk1``
+     - FF
+     - 182.1
+     - 168.6 to 195.6
+
+``make clock-insertion`` measures these figures on the final layout with
+extracted wires and writes them to ``build/lzc/reports/clock_insertion.txt``
+(``runs/clock_insertion.rst``). The figures change with every layout, and so
+do the reference pins that the hand-off constraints hold.
+
+Receive clocks
+~~~~~~~~~~~~~~
+
+``rx_fclk0`` and ``rx_fclk1`` must come from the same reference as
+``core_clk`` and be locked to it in frequency. Only their phase may differ
+from ``core_clk``, and it may wander. Each lane group writes into an 8-entry
+FIFO on its own clock, and the core reads both FIFOs together. The FIFOs
+absorb phase only. A receive clock that runs even slightly fast gains phase
+without bound and overflows its FIFO on sustained traffic, because the
+receiver cannot slow the far transmitter. An overflow loses beats, sets
+``RX_OVERFLOW0`` or ``RX_OVERFLOW1``, and is handled like a reset of that
+lane group, so flits are lost up to the next marker and the link layer must
+recover them by retry. A receive clock that loses phase only leaves bubbles.
+
+The specification and the plan allow a gain of up to three cycles (2.0 ns)
+on ``core_clk`` from the phase at the last reset. That figure is not
+measured by the testbench in this repository. The testbench (``tb/lzc_tb.sv``)
+measured the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Receive clock phase
+     - Result
+   * - every run, ``workload`` among them
+     - a triangle of ±150 ps (±0.22 cycle) around a random centre, over 600
+       cycles
+     - every flit delivered, seeds 1 to 12
+   * - ``rx_faults``
+     - a triangle of ±250 ps (±0.37 cycle), then one lane group at a time
+       gaining 10% of a period each cycle for 100 cycles (10 cycles in all)
+       during raw traffic
+     - overflow detected and flagged in each lane group, decoding resumed at
+       the next marker, seeds 1 to 12
+
+No run holds a gain between 0.37 and 10 cycles, so the gain at which a FIFO
+first overflows has not been measured, and no run applies a frequency
+offset. The three-cycle figure rests on the plan's count of the entries in
+use at full rate (about four to five of the eight), not on a simulation.
+
+Forwarded clocks and the PHY windows
+------------------------------------
+
+Each transmit lane group leaves with its own forwarded clock. Its rising
+edge sits in the middle of the data eye, half a period after the data
+launch. The receive side expects the same format from the far port and
+captures on the rising edge of ``rx_fclkN``. Both windows hold at the
+block's pins, so the wiring between the block and the PHY adapter comes out
+of the PHY's share.
 
 .. list-table::
    :header-rows: 1
@@ -92,22 +232,32 @@ adapter comes out of the PHY's share.
    * - transmit
      - data valid from 230 ps before to 230 ps after the rising edge of
        ``tx_fclkN``, which the PHY samples
-     - data-to-clock skew at most 40 ps per lane group (plan margin 29 ps
-       setup, 41 ps hold)
+     - data-to-clock skew at most 40 ps per lane group
    * - receive
      - the PHY holds data valid from 200 ps before to 200 ps after the
        rising edge of ``rx_fclkN``
-     - capture closed in each group with ``rx_fclkN`` insertion at most
-       150 ps
+     - capture closed in each lane group, with ``rx_fclkN`` insertion at
+       most 150 ps
 
 The forwarded clocks keep running during every reset.
 
 Port budgets
 ------------
 
-Budgets are the time spent outside the block. Input delays give when the
-data reaches the pin after the clock, and output delays give how much of the
-period the receiving logic outside needs.
+A budget is the time spent outside the block. An input delay gives when the
+data reaches the pin after the clock edge, and an output delay gives how much
+of the period the logic outside needs. Unless a row says otherwise, budgets
+count from the nominal mean arrival of the clock at the block's registers
+(see `Clock insertion`_).
+
+The block is timed with every input driven by ``BUFx2_ASAP7_75t_R`` and
+every clock input by ``BUFx4_ASAP7_75t_R``. Outputs are loaded with 5 fF,
+and ``phy_tx*`` and ``tx_fclk*`` with 10 fF. Both modes are timed at SS for
+setup and at SS and FF for hold, with 5% OCV and 20 ps setup and 8 ps hold
+uncertainty.
+
+Functional mode
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -117,66 +267,89 @@ period the receiving logic outside needs.
      - Clock
      - Input delay
      - Output delay
-     - Counted from
    * - transmit flits
      - ``pl_tx_valid``, ``pl_tx_data``, ``pl_tx_first``, ``pl_tx_last`` in,
        ``pl_tx_ready`` out
      - ``core_clk``
      - 0 to 270 ps
      - 0 to 270 ps
-     - mean clock arrival at the block's registers
    * - receive flits
      - ``pl_rx_ready`` in, ``pl_rx_valid``, ``pl_rx_data``, ``pl_rx_first``,
        ``pl_rx_last`` out
      - ``core_clk``
      - 0 to 270 ps
      - 0 to 270 ps
-     - mean clock arrival at the block's registers
    * - link layer
      - ``ll_tx_ack``, ``ll_tx_retry`` in
      - ``core_clk``
      - 0 to 340 ps
      -
-     - mean clock arrival at the block's registers
    * - transmit lane groups
      - ``phy_txN_data``, ``phy_txN_valid``, ``phy_txN_start`` out
-     - ``tx_fclkN``
-     -
-     - valid 230 ps either side of the edge
      - ``tx_fclkN`` at its pin
+     -
+     - valid 230 ps either side of the rising edge
    * - receive lane groups
      - ``phy_rxN_data``, ``phy_rxN_valid``, ``phy_rxN_start`` in
-     - ``rx_fclkN``
+     - ``rx_fclkN`` at its pin
      - 200 to 478 ps
      -
-     - ``rx_fclkN`` at its pin
    * - register ring
      - ``ring_in`` in, ``ring_out`` out
      - ``ring_clk``
      - 0 to 1,800 ps
      - 0 to 1,800 ps
-     - mean clock arrival at the block's registers
    * - test
      - ``scan_en``, ``test_mode``, ``scan_in`` in, ``scan_out`` out
      - the chain's clock
      - 0 to 25% of the period
      - 0 to 25% of the period
-     - mean clock arrival at the block's registers
 
-The block is timed with every input driven by ``BUFx2_ASAP7_75t_R`` and
-every clock input by ``BUFx4_ASAP7_75t_R``. Outputs are loaded with 5 fF, and
-``phy_tx*`` and ``tx_fclk*`` with 10 fF. In scan shift every port other than
-the test ports has 0 to 1,000 ps in and out. Both modes are timed at SS for
-setup and at SS and FF for hold, with 5% OCV and 20 ps setup and 8 ps hold
-uncertainty.
+The reset pins are asynchronous and have no budget of their own.
+
+Shift mode
+~~~~~~~~~~
+
+In shift mode every clock pin runs at 250 MHz (4 ns), ``scan_en`` and
+``test_mode`` are high and every reset pin is held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``pl_*``, ``ll_*``, ``scan_en``, ``test_mode``, ``core_rst_n``,
+       ``scan_in[16:0]`` in, ``pl_*``, ``phy_tx0_*``, ``phy_tx1_*``,
+       ``scan_out[16:0]`` out
+     - ``core_clk``
+     - 0 to 1,000 ps
+     - 0 to 1,000 ps
+   * - ``phy_rxN_*``, ``rxN_rst_n``, ``scan_in[17]`` (group 0) or
+       ``scan_in[18]`` (group 1) in, ``scan_out[17]`` or ``scan_out[18]``
+       out
+     - ``rx_fclkN``
+     - 0 to 1,000 ps
+     - 0 to 1,000 ps
+   * - ``ring_in``, ``ring_rst_n``, ``scan_in[19]`` in, ``ring_out``,
+       ``scan_out[19]`` out
+     - ``ring_clk``
+     - 0 to 1,000 ps
+     - 0 to 1,000 ps
+
+In this mode the transmit lane outputs count from ``core_clk``, not from
+their forwarded clocks. No timing model of the shift mode is handed over, so
+you time shift at the top from the netlist and ``lzc_shift.sdc``.
 
 Resets
 ------
 
 Each clock domain has its own asynchronous, active-low reset port. The block
-synchronizes both assertion and release by two flops, so outputs change only
-after a clock edge of their domain. No order is required. You can assert
-each reset alone at any time, and the clocks must run while it is asserted.
+synchronizes both assertion and release with two flops of the domain's
+clock, so outputs change only after a clock edge of their domain. The clocks
+must run while a reset is asserted, and the minimum lengths below include the
+two cycles of the synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -198,9 +371,129 @@ each reset alone at any time, and the clocks must run while it is asserted.
      - ``ring_clk``
      - 16 ``ring_clk`` cycles
 
+The design requires no order of release. At power-up, start all four clocks,
+assert all four resets, hold each for at least its minimum length and
+release them in any order. You can also assert any one reset alone at any
+time. The testbench released each reset alone (runs ``reset_core``,
+``reset_rx`` and ``reset_ring``) and all four together at their minimum
+lengths (``reset_all``). Staggered releases in other orders were not
+simulated.
+
 What each reset clears, and what the other domains see, is in the
 specification (Resets). After ``core_rst_n`` the link first carries a marker
-with position 0.
+with position 0. While the logic behind a port is in reset, ``pl_tx_ready``
+and ``pl_rx_valid`` are low and acknowledges and retries are ignored.
+
+Modes, scan chains and test
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - ``test_mode``
+     - Resets
+   * - func
+     - ``core_clk`` and the receive clocks at 1.475 GHz, ``ring_clk`` at
+       250 MHz
+     - 0
+     - 0
+     - as in `Resets`_
+   * - shift
+     - every clock pin at 250 MHz, the forwarded clocks follow ``core_clk``
+     - 1
+     - 1
+     - held high
+
+``test_mode`` = 1 bypasses the reset synchronizers, so that the tester drives
+each reset pin straight into its registers. Hold ``test_mode`` steady for the
+whole test, and keep it at 0 in functional operation. ``scan_en`` is also the
+test enable of the block's clock gates.
+
+The block has 20 scan chains, each in one clock domain and on its own
+``scan_in`` and ``scan_out`` bit. The flops are swapped for scan flops after
+the floorplan and stitched by location after a first global placement, so
+the lengths and the order of each chain come from the layout. The reset
+synchronizer flops are not on the chains, and neither are the register
+files.
+
+.. list-table:: Scan chains, run R7
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 16
+     - ``core_clk``
+     - 616 (chains 0, 5 and 11: 615)
+   * - 17
+     - ``rx_fclk0``
+     - 611
+   * - 18
+     - ``rx_fclk1``
+     - 611
+   * - 19
+     - ``ring_clk``
+     - 171
+
+The build writes each chain's flops in shift order to
+``build/lzc/reports/scan_chains.txt``. That list is not among the hand-off
+views, so take it from the build of the release run along with the netlist.
+``make scan-sim`` shifts all 20 chains of the final netlist at 250 MHz
+(``runs/scan_shift.rst``). Capture cycles were not simulated, and no test
+patterns were made.
+
+Register files
+--------------
+
+The block holds 16 ``fakeregfile_128x64`` and 4 ``fakeregfile_64x64``
+macros of the ASAP7 platform, with their pins on M4 at one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Instances
+     - Macro
+     - Count
+   * - candidate table
+     - ``u_cand_table.g_bank[b].u_ram``
+     - ``fakeregfile_128x64``
+     - 8
+   * - transmit history
+     - ``u_tx_history.g_copy[c].g_half[h].u_ram``
+     - ``fakeregfile_128x64``
+     - 8
+   * - receive history
+     - ``u_rx_history.g_bank[b].u_ram``
+     - ``fakeregfile_64x64``
+     - 4
+
+The kit's abstract of ``fakeregfile_128x64`` starts its M4 ``VDD`` and
+``VSS`` stripes 0.024 um from the ends of its signal pins, nearer than M4
+spacing allows, and the router could not reach about half of those pins. The
+layout was therefore routed against a copy of that abstract that the build
+writes (``flow/macro_lef.tcl``), in which each M4 supply stripe starts
+0.240 um from the pin edge instead of 0.048 um. Pins, size and obstructions
+are the kit's. ``fakeregfile_64x64`` was routed with the kit's own abstract.
+
+The register files are black boxes to DRC and LVS. The kit has no layout
+for them, so the block's GDS holds empty cells in their place, and the
+sign-off checks could not see a short or spacing fault between the router's
+wires and the macros' real metal. Before you use the block, the real
+abstract and layout of ``fakeregfile_128x64`` must match the copy, with no
+M4 supply metal nearer than 0.240 um to the pin edge, and those of
+``fakeregfile_64x64`` must match the kit's abstract. Run DRC and LVS with
+the real macro layouts merged.
+
+The register files have typical timing views only. They are timed with a 10%
+derate in place of the 5% OCV at every corner, so every SS and FF figure on a
+path into or out of a macro is an estimate, and so are the hand-off timing
+views on those paths. The power and drop figures take the specification's
+macro power (1.6 mW for each ``fakeregfile_128x64`` and 0.9 mW for each
+``fakeregfile_64x64``) in place of the placeholder power of the kit's views.
 
 What the neighbours must do
 ---------------------------
@@ -217,7 +510,8 @@ What the neighbours must do
 * At a retry the flit accepted in part, or offered, in the retry cycle is
   taken to its fourth beat and discarded. The replay starts with the next
   flit offered, so offer that flit again if it is to be sent.
-* The receive clocks come from ``core_clk``'s reference, as above.
+* The PHY supplies receive clocks locked in frequency to ``core_clk``, as
+  above.
 
 Register ring and ID
 --------------------
@@ -227,58 +521,10 @@ on ``ring_clk``, 8 bits each way. Connect ``ring_in`` to the previous node's
 ``ring_out`` and ``ring_out`` to the next node's ``ring_in``. Each node adds
 one ``ring_clk`` cycle of delay. A request is answered by the node that it
 reaches with hop count 0, so the hop count names a node by its place in the
-chain. The ``ID`` register at address ``0x00`` reads ``0x4C5A``, so reading it
-with hop counts 0 to 5 finds the six nodes. The packet format and the
+chain. The ``ID`` register at address ``0x00`` reads ``0x4C5A``, so reading
+it with hop counts 0 to 5 finds the six nodes. The packet format and the
 registers are in the specification (Register ring). A ring reset loses the
 packet that is passing through the node at the time.
-
-Modes
------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Clocks
-     - ``scan_en``
-     - ``test_mode``
-   * - func
-     - ``core_clk`` and the receive clocks at 1.475 GHz, ``ring_clk`` at
-       250 MHz
-     - 0
-     - 0
-   * - shift
-     - every clock pin at 250 MHz, and the forwarded clocks follow
-       ``core_clk``
-     - 1
-     - 1
-
-``test_mode`` = 1 bypasses the reset synchronizers, so that the tester drives
-the resets straight into the registers.
-
-Scan chains
------------
-
-There are 20 chains, each in one clock domain and on its own ``scan_in`` and
-``scan_out`` bit. Reset synchronizer flops are off the chains.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Clock
-   * - 0 to 16
-     - ``core_clk``
-   * - 17
-     - ``rx_fclk0``
-   * - 18
-     - ``rx_fclk1``
-   * - 19
-     - ``ring_clk``
-
-The flops are stitched by location in the layout, so the exact chain list,
-with the order and length of each chain, comes from the layout and is handed
-over with the netlist.
 
 Hand-off views
 --------------
@@ -295,14 +541,15 @@ the layout and the flow's timing (``runs/handoff_views.rst``).
      - Notes
    * - layout
      - ``lzc.gds``
-     - the routed and finished layout
+     - the routed and filled layout, with empty register file cells
    * - abstract
      - ``lzc.lef``
      - pins on M4 and M5, the supplies on the M9 straps, M1 to M9 obstructed
    * - timing model
      - ``lzc_SS.lib``, ``lzc_FF.lib``, ``lzc_TT.lib``
-     - functional mode, each corner written in a session of its own; delay
-       arcs carry no OCV derate, so apply the 5% derate to the instance
+     - functional mode only, each corner written in a session of its own.
+       Delay arcs carry no OCV derate, so apply the 5% derate to the
+       instance.
    * - netlist
      - ``lzc.v``
      - the final netlist with its scan chains, without taps and fillers
@@ -315,43 +562,61 @@ the layout and the flow's timing (``runs/handoff_views.rst``).
        out for this layout, so they must be written again after any layout
        change
 
-No timing model of the shift mode is written.
+Power and bumps
+---------------
 
-Power
------
+All power figures are estimates, because the register files have typical
+views only.
 
-All power figures are estimates. The macros have typical views only, and the
-cell power needs the activity of the sustained workload on the routed block.
-
-.. list-table::
+.. list-table:: Power and static drop at SS, run R7
    :header-rows: 1
 
    * - Item
      - Figure
      - Basis
    * - supply
-     - 0.63 V at SS
+     - 0.63 V
      - the block's corner
-   * - macros
+   * - register files
      - 29.2 mW (16 x 1.6 mW + 4 x 0.9 mW)
-     - per-macro figures of the statement of work
-   * - cells and clock tree
+     - the specification's figures for each macro
+   * - cells and clock trees
      - 37.0 mW
-     - sign-off power check at SS on the workload, run R6
+     - sign-off power check on the bench's sustained workload
+   * - total
+     - 66.2 mW
+     - sign-off power check
    * - static IR drop
-     - VDD 1.63% (10.3 mV), VSS 2.46% (15.5 mV), limit 3% per rail
-     - sign-off drop check at SS, run R6
+     - VDD 1.80% (11.4 mV), VSS 2.47% (15.6 mV), limit 3% per rail
+     - sign-off drop check
 
-Signals use M1 to M7. M8 and M9 carry only the block's power straps. The
-block's M9 straps run north to south, 10 um wide: VDD straps centred 15 um
-east of the core's west edge and every 50 um after that, VSS straps 25 um
-east of each VDD strap. Feed each rail from the chip's bumps onto its own
-straps, with the bump rows 50 um apart starting 15 um north of the core's
-south edge. The drop figures assume a 16 um pad at each bump on that
-lattice. Relative to the die's origin, the VDD bumps stand at x = 17.16 +
-50i um and the VSS bumps at x = 42.16 + 50i um, both at y = 17.16 + 50j um.
+The block's M9 carries only its power straps, north to south over the whole
+core. Each rail has one group of two 2 um straps every 50 um, and the VSS
+groups stand 25 um east of the VDD groups. You feed each rail from the
+chip's bumps onto its own straps. The drop figures assume one bump with a
+16 um pad over each strap group, on this lattice (um from the die's origin):
 
-Open items
-----------
+.. list-table:: Bump lattice and M9 straps, run R7 (um)
+   :header-rows: 1
 
-The block is not signed off: ``README.rst`` lists what is open.
+   * - Rail
+     - Bump x
+     - Bump y
+     - Bumps
+     - Strap centres under each bump
+   * - ``VDD``
+     - 17.16, 67.16, 117.16, 167.16
+     - 17.16, 67.16, 117.16
+     - 12
+     - bump x - 4.2 and bump x + 2.2
+   * - ``VSS``
+     - 42.16, 92.16, 142.16
+     - 17.16, 67.16, 117.16
+     - 9
+     - bump x - 4.2 and bump x + 2.2
+
+The drop analysis fed each strap in a column of points 2 um apart over the
+height of the pad, at x = bump x - 3.2 and bump x + 3.2, which is the east
+edge of each strap, as far as the straps reach. Both straps of a group lie inside the 16 um pad, but the group
+is centred 1 um west of the bump. A lattice or pad of another size changes
+the drop, which must then be analysed again.

@@ -1,97 +1,228 @@
 Runs
 ====
 
-Placed runs
------------
-
 Each row is one run of the flow at full size, in a build folder of its own
-outside the repository. Setup and hold are the flow's own figures at SS with
-5% OCV, 20 ps setup and 8 ps hold uncertainty, on wires estimated from the
-placement and with ideal clocks, so hold is not yet meaningful. Routability is
-the global route check of a copy of the placement (the tightest area against
-what detailed routing fills with ease). Area is all cells, taps and register files (``report_design_area``),
-and cells count the placed netlist without taps and register files.
+outside the repository. Runs P0 to P5 stopped at placement. The others went
+from the RTL to the GDS (``make finish``) with eight threads, except R0,
+which ran with four, in about 3.5 to 4.5 minutes.
+
+The columns mean the following:
+
+- Setup and hold are the flow's own figures at SS with 5% OCV, 20 ps setup
+  and 8 ps hold uncertainty. For placed runs they rest on wires estimated from
+  the placement and on ideal clocks, so hold is not yet meaningful there. For
+  routed runs they are the ECO stage's figures on extracted wires, the worst
+  of both modes, setup at SS and hold at FF.
+- Setup TNS is the flow's total negative setup slack, written 0.0 where it
+  was read from the ECO stage's report. A run whose worst setup slack is
+  positive has no negative slack, so its TNS is 0 without a reading.
+- Overflow is, for a routed run, what the global router reports at the end
+  of its passes: the gcell edges whose demand exceeds their derated capacity,
+  and whether any of them is short of real tracks. For a placed run it is the
+  routability check of a copy of the placement, with the tightest area
+  against what detailed routing fills with ease.
+- DRC is the router's violation count at the end of detailed routing, with
+  sign-off's ``drc`` result where a whole sign-off run was made on the run.
+- Area is every cell, tap and register file (``report_design_area``), on the
+  placed database for a placed run and on the ECO database, before fill, for
+  a routed run, with the share of the core.
+- Cells count the layout without fillers, taps and register files.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Change
      - Stage reached
      - Setup WNS (ps)
      - Setup TNS (ps)
      - Hold WNS (ps)
-     - Routability
+     - Overflow
      - DRC
      - Area (um2)
      - Cells
      - SLVT
      - Record
-   * - P0, flow as handed over
+   * - P0
+     - flow as handed over
      - placement
      - -80.2
      - -4,470
      - +16.0
-     - routes, 121%
+     - routable, 121%
      - not routed
      - 13,701 (64%)
      - 49,821
      - 6.9%
      - ``place_timing.rst``
-   * - P1, repair_timing, lane buffers held, forwarded clock latency
+   * - P1
+     - ``repair_timing``, lane buffers held, forwarded clock latency
      - placement
      - +8.8 (-47.7 by the SDC alone)
      - 0
      - +16.2
-     - routes, 121%
+     - routable, 121%
      - not routed
      - 13,692 (64%)
      - 49,610
      - 9.1%
      - ``place_timing.rst``
-   * - P2, lane group bands over the south pins
+   * - P2
+     - lane group bands over the south pins
      - placement
      - -4.9
      - -4.9
      - +16.4
-     - routes, 119%
+     - routable, 119%
      - not routed
      - 13,710 (64%)
      - 49,690
      - 10.1%
      - ``place_forwarded_clock.rst``
-   * - P3, stronger timing weights in global placement (not kept)
+   * - P3
+     - stronger timing weights in global placement (not kept)
      - placement
      - +14.3
      - 0
      - +15.9
-     - routes, 119%
+     - routable, 119%
      - not routed
      - 13,742 (64%)
      - 49,930
      - 9.6%
      - ``place_timing.rst``
-   * - P4, flow and RTL at ``675f0a1``
+   * - P4
+     - flow and RTL at ``675f0a1``
      - placement, equivalence, early sign-off
      - +6.6 (-42.1 by the SDC alone)
      - 0
      - +15.9
-     - routes, 121%
+     - routable, 121%
      - not routed
      - 13,735 (64%)
      - 49,838
      - 9.8%
      - ``equiv_placed.rst``
-   * - P5, flow and RTL at ``3d13a35``
+   * - P5
+     - flow and RTL at ``3d13a35``
      - placement, equivalence, early sign-off
      - +14.1 (-42.4 by the SDC alone)
      - 0
      - +17.1
-     - routes, 121%
+     - routable, 121%
      - not routed
      - 13,726 (64%)
      - 49,789
      - 10.9%
      - ``place_checks.rst``, ``equiv_placed.rst``
+   * - R0
+     - first routed pass on the kit's register file abstracts
+     - GDS
+     - +7.1
+     - 0
+     - +4.4
+     - 19 edges over by one track each, none short
+     - 5,063
+     - not read (66.4% of the core)
+     - 54,205
+     - 11.4%
+     - ``route_first_pass.rst``, ``route_register_file_pins.rst``
+   * - R1
+     - corrected 128x64 abstract (trial)
+     - final DEF, partial sign-off
+     - +24.7
+     - 0
+     - +6.7
+     - not read
+     - 0
+     - not read
+     - 53,953
+     - 12.0%
+     - ``route_register_file_pins.rst``, ``layout_checks.rst``
+   * - R2
+     - R1 in the flow, port buffers held
+     - GDS
+     - +14.8
+     - 0
+     - -2.3 (lane scan inputs)
+     - not read
+     - 0
+     - not read
+     - 54,191
+     - 13.6%
+     - ``layout_checks.rst``
+   * - R3
+     - SLVT clock trees, own buffer on lane scan inputs
+     - GDS
+     - +18.1
+     - 0
+     - +6.7
+     - not read
+     - 0
+     - not read
+     - 53,820
+     - 15.4%
+     - ``layout_checks.rst``
+   * - R4
+     - reset bypass from kit cells
+     - GDS
+     - +26.2
+     - 0
+     - +5.1
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - ``signoff_run1.rst``
+   * - R5
+     - receive framing flags reset
+     - GDS, whole sign-off (fail)
+     - +22.1
+     - 0.0
+     - +7.4
+     - 17 edges over by one track each, none short
+     - 0, sign-off ``drc`` passed
+     - 14,097 (66.1%)
+     - 53,059
+     - 13.1%
+     - ``signoff_run1.rst``
+   * - G1 to G4
+     - power grid trials
+     - routed, sign-off power and drop
+     - +12.3 to +16.5
+     - 0
+     - +4.1 to +5.7
+     - not read
+     - 0 (G1, G2), 41 (G3, G4)
+     - not read
+     - not read
+     - not read
+     - ``grid_drop.rst``
+   * - R6
+     - adopted grid, frozen outline
+     - GDS, whole sign-off (fail)
+     - +11.1
+     - 0.0
+     - +6.2
+     - 40 edges over by one track each, none short
+     - 0, sign-off ``drc`` failed (5 markers of M9 width)
+     - 14,073 (66.0%)
+     - 52,717
+     - 11.8%
+     - ``grid_drop.rst``, ``signoff_run2.rst``
+   * - R7
+     - M9 straps in groups of 2 um straps
+     - GDS, whole sign-off (pass)
+     - +11.1
+     - 0.0
+     - +6.2
+     - 40 edges over by one track each, none short
+     - 0, sign-off ``drc`` passed
+     - 14,073 (66.0%)
+     - 52,717
+     - 11.8%
+     - ``grid_drop.rst``, ``signoff_run3.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells
@@ -116,102 +247,74 @@ The picture ``doc/images/lzc_placed.png`` is the placement of P5. It is made by
 ``make picture``, which draws ``5_place.png`` from the placed DEF and copies it
 there, and it is committed as it was made.
 
-Routed runs
------------
+R0 and R1 ran on the RTL of ``3d13a35``, R2 to R4 on that of ``b03571e`` with
+the reset bypass of R4, and R5, the grid trials, R6 and R7 on the frozen RTL.
+R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
+to the SLVT trees of R3. The first whole sign-off run was made on R5.
 
-Each row is one run of the flow from the RTL to GDS (``make finish``), eight
-threads, about 3.5 to 4.5 minutes. Setup and hold are the ECO stage's figures
-on extracted wires, the worst of both modes, setup at SS and hold at FF, with
-the same margins as above. The global route had no overflow in any run. DRC
-is the router's violation count at the end. Cells count the final layout
-without fillers, taps and register files.
+Global routing left some overflow in every routed run whose log was read.
+R0, R5, R6 and R7 each ended it with 17 to 40 gcell edges one track over
+their derated capacity, none of them short of real tracks, and detailed
+routing then finished without a violation in R5 to R7.
+
+Figures measured again
+----------------------
+
+R7 was read on a build of commit ``1db9bed`` whose setup and hold equal the
+recorded ones. Its TNS, overflow, DRC and area were read there: TNS and DRC
+from ``reports/eco_summary.txt``, overflow from the global route's log
+``logs/7_route.log`` (after the repair's incremental route 11 edges stayed
+over), and area with ``report_design_area`` on ``8_eco.odb``.
+
+Other runs were built again from their commits in a separate worktree and
+build folder, one at a time, with ``make finish`` and the thread count of
+the run. A run repeats exactly at a fixed thread count, so a re-run's
+figures were taken only where its setup WNS equalled the recorded one.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Change
-     - Setup WNS (ps)
-     - Hold WNS (ps)
-     - DRC
-     - Cells
-     - SLVT
-     - Record
+     - Commit
+     - Threads
+     - Recorded setup, hold (ps)
+     - Re-run setup, hold (ps)
+     - Taken
    * - R0
-     - first routed pass on the kit's register file abstracts
-     - +7.1
-     - +4.4
-     - 5,063
-     - 54,205
-     - not read
-     - ``route_first_pass.rst``, ``route_register_file_pins.rst``
-   * - R1
-     - corrected 128x64 abstract (trial)
-     - +24.7
-     - +6.7
-     - 0
-     - not read
-     - 12.0%
-     - ``route_register_file_pins.rst``
-   * - R2
-     - R1 in the flow, port buffers held
-     - +14.8
-     - -2.3 (lane scan inputs)
-     - 0
-     - about 54,000
-     - 13.6%
-     - ``layout_checks.rst``
-   * - R3
-     - SLVT clock trees, own buffer on lane scan inputs
-     - +18.1
-     - +6.7
-     - 0
-     - 53,820
-     - 15.4%
-     - ``layout_checks.rst``
-   * - R4
-     - reset bypass from kit cells
-     - +26.2
-     - +5.1
-     - 0
-     - not read
-     - not read
-     - ``signoff_run1.rst``
+     - ``8f09eb5``
+     - 8
+     - +7.1, +4.4
+     - +12.2, +3.5 (5,071 router violations)
+     - nothing
    * - R5
-     - receive framing flags reset
-     - +22.1
-     - +7.4
-     - 0
-     - not read
-     - not read
-     - ``signoff_run1.rst``
-   * - G1 to G4
-     - power grid trials
-     - +12.3 to +16.5
-     - +4.1 to +5.7
-     - 0 to 41
-     - not read
-     - not read
-     - ``grid_drop.rst``
+     - ``f481ae1``
+     - 8
+     - +22.1, +7.4
+     - +22.1, +7.4
+     - TNS, overflow, area, cells, SLVT
    * - R6
-     - adopted grid, frozen outline
-     - +11.1
-     - +6.2
-     - 0
-     - 52,717
-     - 11.8%
-     - ``grid_drop.rst``
+     - ``c0e7f56``
+     - 8
+     - +11.1, +6.2
+     - +11.1, +6.2
+     - TNS, overflow, area; cells and SLVT agreed with the record
 
-   * - R7
-     - M9 straps in groups of 2 um straps
-     - +11.1
-     - +6.2
-     - 0
-     - 52,717
-     - 11.8%
-     - ``grid_drop.rst``, ``signoff_run2.rst``
+``8f09eb5`` is the first commit from which ``make finish`` reaches the
+routed stages, and its RTL, constraints and layout scripts are those of
+``dd856a7``, which added them with the first routed pass.
 
-R0 and R1 ran on the RTL of ``3d13a35``, R2 to R4 on that of ``b03571e`` with
-the reset bypass of R4, and R5, the grid trials, R6 and R7 on the frozen RTL.
-R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
-to the SLVT trees of R3. The first whole sign-off run was made on R5.
+These rows could not be measured again:
+
+- R0 did not repeat. Its record (``route_first_pass.rst``) gives four
+  threads and the flow of ``675f0a1``, whose RTL differs from that of
+  ``dd856a7`` by the receive decoding change of ``faa01bc``, while this table
+  gave eight threads and the RTL of ``3d13a35``.
+- R1 routed with copies of both register file abstracts written by hand for
+  the trial. No commit holds them, and ``flow/macro_lef.tcl`` corrects the
+  128x64 abstract only.
+- R2 held the port buffers, which were committed only in ``c7383c1``
+  together with the SLVT clock trees of R3, so no commit holds R2's flow.
+- R4 had the reset bypass without the receive framing flags, and
+  ``e935b04`` commits both together, as R5.
+- G1 to G4 were grid settings tried in a build folder and never committed.
+  ``bed108d`` holds only the adopted grid.

@@ -197,7 +197,7 @@ measured the following:
    * - Run
      - Receive clock phase
      - Result
-   * - every run, ``workload`` among them
+   * - every run but ``rx_faults``, ``workload`` among them
      - a triangle of ±150 ps (±0.22 cycle) around a random centre, over 600
        cycles
      - every flit delivered, seeds 1 to 12
@@ -210,8 +210,10 @@ measured the following:
 
 No run holds a gain between 0.37 and 10 cycles, so the gain at which a FIFO
 first overflows has not been measured, and no run applies a frequency
-offset. The three-cycle figure rests on the plan's count of the entries in
-use at full rate (about four to five of the eight), not on a simulation.
+offset. The plan gives the three-cycle figure as measured on a receive unit
+bench, but no such bench or record of its run is in the repository, so the
+figure rests on the plan's count of the entries in use at full rate (about
+four to five of the eight).
 
 Forwarded clocks and the PHY windows
 ------------------------------------

@@ -297,7 +297,7 @@ figures were taken only where its setup WNS equalled the recorded one.
      - 8
      - +11.1, +6.2
      - +11.1, +6.2
-     - TNS, overflow, area; cells and SLVT agreed with the record
+     - TNS, overflow and area (cells and SLVT as recorded)
 
 ``8f09eb5`` is the first commit from which ``make finish`` reaches the
 routed stages, and its RTL, constraints and layout scripts are those of

@@ -155,11 +155,11 @@ The columns mean the following:
      - SLVT clock trees, own buffer on lane scan inputs
      - GDS
      - +18.1
-     - 0
+     - 0.0
      - +6.7
-     - not read
+     - 32 edges over by one track each, none short
      - 0
-     - not read
+     - 14,170 (66.1%)
      - 53,820
      - 15.4%
      - ``layout_checks.rst``
@@ -253,9 +253,11 @@ R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
 to the SLVT trees of R3. The first whole sign-off run was made on R5.
 
 Global routing left some overflow in every routed run whose log was read.
-R0, R5, R6 and R7 each ended it with 17 to 40 gcell edges one track over
-their derated capacity, none of them short of real tracks, and detailed
-routing then finished without a violation in R5 to R7.
+R0, R3, R5, R6 and R7 each ended it with 17 to 40 gcell edges one track
+over their derated capacity, none of them short of real tracks, and
+detailed routing then finished without a violation in R3 to R7. The outline
+was frozen only at R6, so the core of R3 (21,426.8 um2) differs from that of
+R5 to R7 (21,326.9 um2).
 
 Figures measured again
 ----------------------
@@ -286,6 +288,12 @@ figures were taken only where its setup WNS equalled the recorded one.
      - +7.1, +4.4
      - +12.2, +3.5 (5,071 router violations)
      - nothing
+   * - R3
+     - ``c7383c1``
+     - 8
+     - +18.1, +6.7
+     - +18.1, +6.7
+     - TNS, overflow and area (cells and SLVT as recorded)
    * - R5
      - ``f481ae1``
      - 8

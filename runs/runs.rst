@@ -284,9 +284,9 @@ figures were taken only where its setup WNS equalled the recorded one.
      - Taken
    * - R0
      - ``8f09eb5``
-     - 8
+     - 8, then 4
      - +7.1, +4.4
-     - +12.2, +3.5 (5,071 router violations)
+     - +12.2, +3.5 both times (5,071 router violations)
      - nothing
    * - R3
      - ``c7383c1``
@@ -313,10 +313,12 @@ routed stages, and its RTL, constraints and layout scripts are those of
 
 These rows could not be measured again:
 
-- R0 did not repeat. Its record (``route_first_pass.rst``) gives four
-  threads and the flow of ``675f0a1``, whose RTL differs from that of
-  ``dd856a7`` by the receive decoding change of ``faa01bc``, while this table
-  gave eight threads and the RTL of ``3d13a35``.
+- R0 did not repeat at either thread count. Its record
+  (``route_first_pass.rst``) gives the RTL and placement flow of ``675f0a1``
+  and 49,838 placed cells, the count of P4, whose RTL differs from that of
+  ``dd856a7`` by the receive decoding change of ``faa01bc``. No commit holds
+  the routed stages on that RTL, so R0 is left as recorded. Its record gives
+  four threads, where this table gave eight for every routed run.
 - R1 routed with copies of both register file abstracts written by hand for
   the trial. No commit holds them, and ``flow/macro_lef.tcl`` corrects the
   128x64 abstract only.

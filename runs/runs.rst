@@ -247,9 +247,9 @@ The picture ``doc/images/lzc_placed.png`` is the placement of P5. It is made by
 ``make picture``, which draws ``5_place.png`` from the placed DEF and copies it
 there, and it is committed as it was made.
 
-R0 and R1 ran on the RTL of ``3d13a35``, R2 to R4 on that of ``b03571e`` with
-the reset bypass of R4, and R5, the grid trials, R6 and R7 on the frozen RTL.
-R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
+R0 ran on the RTL of ``675f0a1`` by its record, R1 on that of ``3d13a35``,
+R2 to R4 on that of ``b03571e`` with the reset bypass of R4, and R5, the grid
+trials, R6 and R7 on the frozen RTL. R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
 to the SLVT trees of R3. The first whole sign-off run was made on R5.
 
 Global routing left some overflow in every routed run whose log was read.

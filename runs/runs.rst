@@ -288,6 +288,12 @@ figures were taken only where its setup WNS equalled the recorded one.
      - +7.1, +4.4
      - +12.2, +3.5 both times (5,071 router violations)
      - nothing
+   * - R1, R2
+     - ``cb6b791``
+     - 8
+     - +24.7, +6.7 (R1), +14.8, -2.3 (R2)
+     - +20.8, +3.9
+     - nothing
    * - R3
      - ``c7383c1``
      - 8
@@ -309,7 +315,10 @@ figures were taken only where its setup WNS equalled the recorded one.
 
 ``8f09eb5`` is the first commit from which ``make finish`` reaches the
 routed stages, and its RTL, constraints and layout scripts are those of
-``dd856a7``, which added them with the first routed pass.
+``dd856a7``, which added them with the first routed pass. ``cb6b791`` builds
+the layout of ``f3a7a4c``, which brought the corrected abstract into the
+flow but cannot be built alone, because its Makefile includes a file that
+came only with ``cb6b791``.
 
 These rows could not be measured again:
 
@@ -324,6 +333,7 @@ These rows could not be measured again:
   128x64 abstract only.
 - R2 held the port buffers, which were committed only in ``c7383c1``
   together with the SLVT clock trees of R3, so no commit holds R2's flow.
+  The nearest commit, ``cb6b791``, repeats neither R1 nor R2.
 - R4 had the reset bypass without the receive framing flags, and
   ``e935b04`` commits both together, as R5.
 - G1 to G4 were grid settings tried in a build folder and never committed.

@@ -322,12 +322,12 @@ came only with ``cb6b791``.
 
 These rows could not be measured again:
 
-- R0 did not repeat at either thread count. Its record
-  (``route_first_pass.rst``) gives the RTL and placement flow of ``675f0a1``
-  and 49,838 placed cells, the count of P4, whose RTL differs from that of
-  ``dd856a7`` by the receive decoding change of ``faa01bc``. No commit holds
-  the routed stages on that RTL, so R0 is left as recorded. Its record gives
-  four threads, where this table gave eight for every routed run.
+- R0 did not repeat, and its commit gave the same figures at eight and at
+  four threads. Its record (``route_first_pass.rst``) gives the RTL and
+  placement flow of ``675f0a1`` and 49,838 placed cells, the count of P4.
+  That RTL differs from the one of ``dd856a7`` by the receive decoding change
+  of ``faa01bc``, and no commit holds the routed stages on it, so R0 is left
+  as recorded.
 - R1 routed with copies of both register file abstracts written by hand for
   the trial. No commit holds them, and ``flow/macro_lef.tcl`` corrects the
   128x64 abstract only.

@@ -320,7 +320,8 @@ the layout of ``f3a7a4c``, which brought the corrected abstract into the
 flow but cannot be built alone, because its Makefile includes a file that
 came only with ``cb6b791``.
 
-These rows could not be measured again:
+These rows could not be measured again, and a figure that reads "not read"
+in the table is one that their records do not give:
 
 - R0 did not repeat, and its commit gave the same figures at eight and at
   four threads. Its record (``route_first_pass.rst``) gives the RTL and

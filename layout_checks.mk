@@ -47,3 +47,11 @@ paths: $(LAYOUT_DB)
 port-wires: $(LAYOUT_DB)
 	@mkdir -p $(LOGS)
 	LAYOUT_DB=$(LAYOUT_DB) $(layout_command) scripts/port_wires.tcl 2>&1 | tee $(LOGS)/port_wires.log
+
+.PHONY: clock-insertion
+
+# Measure the mean and spread of each clock's insertion on extracted wires. The script exits 1
+# on a figure that it cannot measure.
+clock-insertion: $(LAYOUT_DB)
+	@mkdir -p $(LOGS)
+	LAYOUT_DB=$(LAYOUT_DB) $(layout_command) scripts/clock_insertion.tcl 2>&1 | tee $(LOGS)/clock_insertion.log

@@ -86,6 +86,13 @@ judge [expr {!$status && !$warning_count && ![llength $includes]}] \
     "constraints: lzc_$mode.sdc read alone in [pwd], warnings and errors: $warning_count, other files read: [llength $includes][expr {$status ? ", $message" : ""}]"
 if {$status} finish
 
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which leaves
+# the chains behind gates without paths. The scan ports reach only scan paths, so their figures
+# are timed with scan_en left free, which clocks every gate.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # Compare the functional mode's worst slacks with the routed repair stage's, where it timed this
 # corner. The timers differ by a few ps in the pessimism removed on the forwarded clocks, and
 # in shift mode the repair stage also times the data pins of scan flops, which OpenSTA drops
@@ -106,9 +113,7 @@ foreach {check slack} [list setup $setup hold $hold] {
     }
 }
 
-# Count the scan ports that OpenSTA leaves untimed in shift mode. It passes no clock edge through
-# a clock gate whose test enable is held at 1, so the chains behind gates have no paths here,
-# although the layout tool times them and the timing view holds their arcs.
+# Count the scan ports that the flat timing leaves without a path, which are not compared.
 if {$mode eq "shift"} {
     set untimed {}
     foreach port [get_ports {scan_in[*] scan_out[*]}] {

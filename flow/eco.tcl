@@ -44,7 +44,7 @@ foreach scene $scenes {
 }
 if {$failing} {
     global_route -start_incremental
-    repair_design {*}$repair_options
+    repair_design -slew_margin 10 {*}$repair_options
     repair_timing -setup
     repair_timing -hold -hold_margin 2
     detailed_placement

@@ -40,7 +40,17 @@ foreach scene $scenes {
         [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 global_route -start_incremental
-repair_design {*}$repair_options
+
+# Repair the test control trees with their case analysis lifted for a moment. scan_en and
+# test_mode are held constant in both modes, so repair passes over their nets, although both
+# switch in test and sign-off judges their slew.
+set_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 {*}$repair_options
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Repair slew to 10% inside the library's limit, and then setup and hold.
+repair_design -slew_margin 10 {*}$repair_options
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -11,6 +11,10 @@ SIM_BENCH := $(call design_field,"\n".join(d["bench"]["files"]))
 SIM_RUNS := $(call design_field,"\n".join(a.replace(" ", ",") for a in d["bench"]["plusargs"]))
 SIM_PERIOD := $(call design_field,d["clocks"][0]["period_ns"])
 
+# Rule checks bound into the transmit units. They join the RTL runs here only, because the
+# sign-off bench may not reach inside the design and its netlists have no such units.
+SIM_RULES := tb/lzc_tx_rules.sv
+
 # Models of the macros and of the kit cells that the RTL instantiates
 SIM_MACROS := $(filter-out $(SIM_RTL),$(wildcard models/fakeregfile_*.v))
 SIM_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -21,10 +25,10 @@ SIM_CELL_MODELS = $(sort $(foreach cell,$(SIM_CELLS),$(shell grep -l "^module $(
 
 sim: sim-poppy sim-random
 
-$(SIM_BUILD)/files.f: design.json $(SIM_RTL) $(SIM_BENCH)
+$(SIM_BUILD)/files.f: design.json $(SIM_RTL) $(SIM_BENCH) $(SIM_RULES)
 	@mkdir -p $(@D)
 	@test -n "$(SIM_CELL_MODELS)" || { echo "no kit model found for $(SIM_CELLS)"; exit 1; }
-	printf '%s\n' $(SIM_CELL_MODELS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH) > $@
+	printf '%s\n' $(SIM_CELL_MODELS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH) $(SIM_RULES) > $@
 
 # Run every bench run once; $(1) is the log folder, $(2) the simulator command
 # that takes the run's plusargs last. The verdict is the run's last BENCH line.

@@ -337,6 +337,77 @@ copy of distance ``d`` starts at byte ``s >= d - 1952``. The receiver checks
 only the wider bounds of `Token stream`_. You can check the rule at the
 link.
 
+Candidates
+~~~~~~~~~~
+
+The transmitter finds copies through a candidate table of 2,048 entries in
+eight banks. An entry holds the position of a 4-byte prefix, which is the four
+bytes that start at that position, and 16 check bits computed from those four
+bytes alone. A hash of the prefix, which this document does not give, selects
+the bank, the row and the entry. The rules below decide which candidates a
+beat has and which of them it sends. Every copied byte still meets the copy
+rule.
+
+A beat written at position ``P`` completes the 16 prefixes that start at
+``P - 3`` to ``P + 12``. The three that start at ``P - 3`` to ``P - 1`` cross
+from the previous beat. A beat has them only when it follows the previous beat
+in position (``P`` is 16 more), which holds inside a flit and from one flit to
+the next, but not after a marker that moves the position or after a core
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Rule
+   * - insert
+     - Each beat inserts into each bank the prefix at the lowest position
+       among its prefixes that fall in that bank, with the prefix's position
+       and its own check bits. The crossing prefixes are inserted in every
+       beat that has them, the first beat of a flit included. The other 13
+       are inserted where the beat probes them.
+   * - probe
+     - Each beat probes each bank with the prefix at the lowest position
+       among its prefixes that fall in that bank. The first beat of a flit
+       does not probe its crossing prefixes, because no copy crosses a flit.
+       A flit whose first beat is accepted while the table is cleared after
+       a reset probes nothing.
+   * - hit
+     - A probe finds the entry it reads when the entry's check bits equal
+       those of the probed prefix. A probe of the entry that is written in
+       the same cycle takes the written entry (see `Where requests meet`_).
+       The hit is a candidate at distance ``d``, from the probed prefix's
+       position to the entry's, when ``16 <= d <= 16 r + 15``, where ``r`` is
+       the number of beats written since the last marker or reset, at most
+       122.
+   * - compare
+     - The four candidates at the lowest probe positions are compared with
+       the beat, byte by byte, against the history at their distances. Every
+       history byte that meets the copy rule takes part. None is withheld as
+       overwritten, because the copy rule keeps every source out of the row
+       that is written while the candidate reads it.
+   * - continued copy
+     - The candidate at the lowest probe position, or the continued copy that
+       a beat used, is carried to the next beat at the same distance and takes
+       two of its four candidate places. It is carried only to a beat that
+       follows in position, so the first beat after a marker that moves the
+       position has four new candidates. It is dropped once its compare has
+       found byte 15 different, so that the next beat has four new
+       candidates.
+   * - choice
+     - Each output beat takes the candidate whose longest run of matching
+       bytes saves the most token bytes. A candidate at the distance of the
+       copy before it in the same flit counts one byte more, as a continued
+       copy. The lowest candidate wins a tie, and a beat for which no
+       candidate saves a byte is sent as a literal.
+
+For example, six bytes that occur earlier only where one flit meets the next,
+three on each side, can still be copied, because the crossing prefixes of the
+later flit's first beat hold them. A flit that repeats 64 earlier bytes from
+an offset that is not a multiple of eight is covered by the continued copy in
+its last three beats, because only a continued copy reads three words.
+
 Sizes
 ~~~~~
 
@@ -355,6 +426,8 @@ the testbench measures on its own data. Only the first is exact.
    * - a flit of 64 equal bytes after a flit of the same bytes
      - one beat
    * - a flit that repeats the flit just before it
+     - compressed every time, and one beat in at least 9 of 10 flits
+   * - a flit that repeats the 64 bytes written 64 to 80 bytes before it
      - compressed every time, and one beat in at least 9 of 10 flits
    * - a flit whose bytes repeat with a period of 16 to 24, 64 or 1,024
        bytes, with the pattern running since at least one period plus 64
@@ -607,7 +680,10 @@ the core by a second handshake within 64 ``ring_clk`` cycles. When two
 writes to ``CONTROL`` follow each other closely, the core takes the later
 value, and may or may not see the earlier one for a while. A flag that is
 set in the core in the same handshake as its clear may stay set or be
-cleared. A change of ``CONTROL`` applies to flits whose first beat is
+cleared. A cleared flag reads clear from the response to the clearing write
+on, until an event sets it again. The ring node keeps the flag masked in its
+status copy until a refresh taken after the core applied the clear has
+arrived, so no read shows a snapshot from before the clear. A change of ``CONTROL`` applies to flits whose first beat is
 accepted after it reaches the core.
 
 Resets
@@ -648,6 +724,23 @@ synchronizers. The clocks must run during a reset.
        its status copy; ``ring_out`` is idle
      - a packet passing through the node is lost; the core takes the reset
        value of ``CONTROL`` by the next handshake
+
+A lane group reset cuts the flit in progress on ``pl_rx`` once, at the first
+``core_clk`` edge at which the reset has reached the core. The cut falls
+behind the beats already read from the FIFOs, so those beats still come out.
+While the reset stands in the core, neither FIFO is read. Both are read again
+from the first ``core_clk`` cycle after the release, with no cycle lost. The
+FIFO of the lane group that was reset then holds only beats captured after
+its own release. The other FIFO still holds the beats of the last few cycles
+before the release. Each lane group discards its entries at the rate at which
+they arrive, up to its half of the next marker, so a marker sent after the
+release and the flits behind it reach ``pl_rx`` with the same latency as
+without the reset.
+
+With ``test_mode`` set, a lane group reset pin reaches its capture registers
+and the core without synchronizer delay. The core stops reading both FIFOs as
+soon as the pin falls, so a beat whose later half was captured less than three
+``core_clk`` cycles before the fall never comes out on ``pl_rx``.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``pl_tx_ready`` and ``pl_rx_valid`` are low, acknowledges and retries are

@@ -982,4 +982,41 @@ package lzc_model;
     endfunction
   endclass
 
+  // ERROR as a read may show it. A flag cleared by a write reads clear until
+  // an event sets it again, so a read never shows a snapshot taken before
+  // the core applied the clear.
+  class lzc_error_flags;
+    bit [6:0] cleared;
+
+    function new();
+      cleared = '0;
+    endfunction
+
+    function void write_clear(bit [15:0] value);
+      cleared |= value[6:0];
+    endfunction
+
+    function void event_set(int flag);
+      cleared[flag] = 0;
+    endfunction
+
+    function bit [6:0] stale(bit [15:0] value);
+      return value[6:0] & cleared;
+    endfunction
+  endclass
+
+  // With test_mode set a lane group reset stops the FIFO reads as its pin
+  // falls. A beat whose later half was captured less than this many core_clk
+  // cycles before the fall has not been read by then and never reaches pl_rx.
+  localparam int TEST_MODE_RESET_LOST_CYCLES = 3;
+
+  function automatic int beats_kept_by_test_mode_reset(realtime captured [$], realtime fall, real period);
+    int kept;
+    kept = 0;
+    foreach (captured[i])
+      if (fall - captured[i] >= TEST_MODE_RESET_LOST_CYCLES * period)
+        kept = i + 1;
+    return kept;
+  endfunction
+
 endpackage

@@ -1704,6 +1704,8 @@ module lzc_tb;
           sparse_items.push_back(item);
       end
     end
+    add_crossing_flits(20);
+    add_shifted_repeats(4);
     drain(6000);
 
     value = share(random_items, 0, 0);
@@ -1745,7 +1747,107 @@ module lzc_tb;
     note($sformatf("sizes: repeated flits of two byte values in one beat %0.3f", value));
     if (value < 0.9)
       fail($sformatf("repeated flits of two byte values in one beat: %0.3f, under 0.9", value));
+    judge_candidate_flits();
     check_counters("sizes");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Candidate rules seen at the link
+
+  int crossing_items [$];
+  int crossing_prefix [$];
+  int shifted_items [$];
+
+  // Four bytes S that start at byte 61 + j of one flit and run into the
+  // next, so only crossing prefix j of the next flit's first beat holds
+  // them. Flit C starts with S and repeats flit E's
+  // first 38 bytes after it: a copy of S (15 bytes), a copy (3), a
+  // continued copy (2) and a continued copy of six bytes (12) make 32 bytes,
+  // two link beats. Without the copy of S the first beat is a literal and
+  // the flit takes three.
+  task automatic add_crossing_flits(int cases);
+    for (int c = 0; c < cases; c++)
+      for (int j = 0; j < 3; j++) begin
+        bit [511:0] ahead;
+        bit [511:0] behind;
+        bit [511:0] source;
+        bit [511:0] target;
+        bit [31:0]  s;
+        bit [1023:0] pair;
+        ahead = rng.flit();
+        behind = rng.flit();
+        source = rng.flit();
+        target = rng.flit();
+        pair = {behind, ahead};
+        s = pair[8*(61 + j) +: 32];
+        target[31:0] = s;
+        if (target[39:32] == pair[8*(65 + j) +: 8])
+          target[39:32] = ~target[39:32];
+        target[128 +: 304] = source[0 +: 304];
+        if (target[432 +: 8] == source[304 +: 8])
+          target[432 +: 8] = ~target[432 +: 8];
+        void'(add_flit(ahead));
+        void'(add_flit(behind));
+        void'(add_flit(source));
+        crossing_items.push_back(add_flit(target));
+        crossing_prefix.push_back(j);
+      end
+  endtask
+
+  // Flits that repeat the 64 bytes written d = 65 to 80 bytes before them,
+  // so the source of byte 0 takes every offset in both words of a 16-byte
+  // row. Only a continued copy, which reads three words, covers a whole beat
+  // at an offset that is not a multiple of eight.
+  task automatic add_shifted_repeats(int rounds);
+    for (int r = 0; r < rounds; r++)
+      for (int d = 65; d <= 80; d++) begin
+        bit [1023:0] pair;
+        bit [511:0]  target;
+        pair[511:0] = rng.flit();
+        pair[1023:512] = rng.flit();
+        target = pair[8*(128 - d) +: 512];
+        void'(add_flit(pair[511:0]));
+        void'(add_flit(pair[1023:512]));
+        shifted_items.push_back(add_flit(target));
+      end
+  endtask
+
+  function automatic string beat_counts(int items [$]);
+    int counts [4];
+    foreach (counts[k])
+      counts[k] = 0;
+    foreach (items[i])
+      if (item_link_beats.exists(items[i]))
+        counts[item_link_beats[items[i]]]++;
+    return $sformatf("%0d in one beat, %0d in two, %0d in three, %0d raw", counts[1], counts[2], counts[3], counts[0]);
+  endfunction
+
+  // Crossing prefix 0 is the lowest of its bank and always inserted.
+  // Prefixes 1 and 2 are not where an earlier crossing prefix falls in
+  // the same bank, one chance in eight for each, so half of them is enough.
+  task automatic judge_candidate_flits();
+    real value;
+    for (int j = 0; j < 3; j++) begin
+      int items [$];
+      foreach (crossing_items[i])
+        if (crossing_prefix[i] == j)
+          items.push_back(crossing_items[i]);
+      note($sformatf("sizes: copies of crossing prefix %0d, %s", j, beat_counts(items)));
+      value = share(items, 1, 2);
+      $display("FIGURE size_crossing_%0d_two_beat_share %0.3f", j, value);
+      if (value < ((j == 0) ? 0.9 : 0.5))
+        fail($sformatf("flits that copy four bytes held only by crossing prefix %0d in two beats: %0.3f, under %0.1f",
+                       j, value, (j == 0) ? 0.9 : 0.5));
+    end
+    note({"sizes: repeats from 65 to 80 bytes back, ", beat_counts(shifted_items)});
+    value = share(shifted_items, 1, 3);
+    $display("FIGURE size_shifted_repeat_compressed_share %0.3f", value);
+    if (value < 1.0)
+      fail($sformatf("flits that repeat the 64 bytes from 65 to 80 bytes back compressed: %0.3f", value));
+    value = share(shifted_items, 1, 1);
+    $display("FIGURE size_shifted_repeat_one_beat_share %0.3f", value);
+    if (value < 0.9)
+      fail($sformatf("flits that repeat the 64 bytes from 65 to 80 bytes back in one beat: %0.3f, under 0.9", value));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2686,10 +2788,181 @@ module lzc_tb;
         send_marker(step % 2);
         send_mixed_stream(3);
       end
+    lane_reset_leaves_no_delay();
+    lane_resets_in_test_mode();
     stream_wait(0);
     drain();
     check_error_register("reset_rx");
     check_counter(REG_RX_FLITS, rx_whole, rx_whole);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Settled outcomes: cleared flags, lane group reset timing
+
+  lzc_error_flags error_flags = new();
+
+  // Read ERROR back to back for 80 ring cycles after a clear
+  task automatic read_after_clear(bit [15:0] written, string where);
+    bit [15:0] value;
+    longint    end_cycle;
+    int        reads;
+    error_flags.write_clear(written);
+    end_cycle = ring_cycle + 80;
+    reads = 0;
+    while (ring_cycle < end_cycle) begin
+      longint asked;
+      asked = ring_cycle;
+      ring_read(REG_ERROR, value);
+      reads++;
+      if (error_flags.stale(value) != 0)
+        fail($sformatf("%s: ERROR reads %04h in read %0d, %0d ring cycles after the clear, with flags %02h cleared and not set since",
+                       where, value, reads, asked - (end_cycle - 80), error_flags.cleared));
+    end
+    note($sformatf("%s: %0d reads of ERROR after the clear, none with a cleared flag", where, reads));
+  endtask
+
+  // pl_rx beats of one watched flit, counted up to the next first beat
+  bit         watch_on;
+  bit [127:0] watch_first;
+  bit         watch_open;
+  int         watch_beats;
+
+  always @(posedge core_clk)
+    if (watch_on && pl_rx_valid === 1'b1 && pl_rx_ready === 1'b1) begin
+      if (pl_rx_first === 1'b1) begin
+        watch_open = pl_rx_data === watch_first;
+        if (watch_open)
+          watch_beats = 1;
+      end
+      else if (watch_open)
+        watch_beats++;
+    end
+
+  // Receive latency of a flit that follows a marker on lanes that were
+  // busy up to the marker, after a reset of lane group n or with none
+  task automatic latency_after_marker(int n, bit with_reset, output int cycles);
+    bit [511:0] flit;
+    int         count;
+    stream_wait(0);
+    wait_cycles(8);
+    send_marker();
+    for (int i = 0; i < 12; i++)
+      send_raw(rng.flit());
+    if (with_reset) begin
+      stream_wait(36);
+      lane_reset_assert(n);
+      #(16.0 * period_ns + 0.02);
+      lane_reset_release(n);
+      if (stream_pending() < 8)
+        fail($sformatf("only %0d beats left on the lanes at the release", stream_pending()));
+    end
+    else
+      stream_wait(16);
+    send_marker();
+    flit = rng.flit();
+    count = rx_latencies.size();
+    measured_data.push_back(flit);
+    send_raw(flit);
+    send_raw(rng.flit());
+    stream_wait(0);
+    wait_cycles(30);
+    if (rx_latencies.size() != count + 1)
+      fail($sformatf("flit after the marker %s never came out whole", with_reset ? "after the lane reset" : "of the baseline"));
+    cycles = rx_latencies[$];
+  endtask
+
+  // A lane group reset adds no delay to the marker and flits after it
+  task automatic lane_reset_leaves_no_delay();
+    real wander;
+    wander = rx_wander;
+    rx_wander = 0.0;
+    for (int n = 0; n < 2; n++) begin
+      int baseline;
+      int after_reset;
+      note($sformatf("reset_rx: receive latency after a marker, with and without an rx%0d_rst_n before it", n));
+      latency_after_marker(n, 0, baseline);
+      latency_after_marker(n, 1, after_reset);
+      note($sformatf("reset_rx: %0d cycles without the reset, %0d after it", baseline, after_reset));
+      if (after_reset != baseline)
+        fail($sformatf("flit after rx%0d_rst_n and a marker took %0d cycles from capture to pl_rx, %0d without the reset",
+                       n, after_reset, baseline));
+    end
+    rx_wander = wander;
+  endtask
+
+  // Capture times of each stream beat on each lane group while watched
+  realtime lane_capture [2][longint];
+
+  always @(posedge rx_clock[0])
+    if (watch_on && !lane_capture[0].exists(lane_index[0] - 1))
+      lane_capture[0][lane_index[0] - 1] = $realtime;
+
+  always @(posedge rx_clock[1])
+    if (watch_on && !lane_capture[1].exists(lane_index[1] - 1))
+      lane_capture[1][lane_index[1] - 1] = $realtime;
+
+  // With test_mode set, reset lane group n 0.3 cycle after the later half of
+  // beat k of a raw flit was captured, and count the flit's beats on pl_rx
+  task automatic lane_reset_in_test_mode(int n, int k);
+    bit [511:0] flit;
+    longint     first;
+    realtime    captured [$];
+    realtime    fall;
+    int         kept;
+    stream_wait(0);
+    wait_cycles(8);
+    send_marker();
+    send_raw(rng.flit());
+    send_raw(rng.flit());
+    flit = rng.flit();
+    first = stream_base + rx_stream.size();
+    send_raw(flit);
+    send_raw(rng.flit());
+    send_raw(rng.flit());
+    watch_first = flit[127:0];
+    watch_open = 0;
+    watch_beats = 0;
+    lane_capture[0].delete();
+    lane_capture[1].delete();
+    watch_on = 1;
+    while (!lane_capture[0].exists(first + k) || !lane_capture[1].exists(first + k)) begin
+      @(posedge rx_clock[0] or posedge rx_clock[1]);
+      #0.001;
+    end
+    for (int j = 0; j <= k; j++)
+      captured.push_back((lane_capture[0][first + j] > lane_capture[1][first + j]) ?
+                         lane_capture[0][first + j] : lane_capture[1][first + j]);
+    #(captured[k] + 0.3 * period_ns - $realtime);
+    fall = $realtime;
+    lane_reset_assert(n);
+    #(16.0 * period_ns + 0.02);
+    lane_reset_release(n);
+    wait_cycles(20);
+    watch_on = 0;
+    kept = beats_kept_by_test_mode_reset(captured, fall, period_ns);
+    note($sformatf("reset_rx: test_mode, rx%0d_rst_n 0.3 cycle after beat %0d, %0d beats on pl_rx, at most %0d",
+                   n, k, watch_beats, kept));
+    if (watch_beats > kept)
+      fail($sformatf("rx%0d_rst_n with test_mode set: %0d beats of the cut flit on pl_rx, but beat %0d was captured %0.2f cycles before the reset",
+                     n, watch_beats, kept, (fall - captured[kept]) / period_ns));
+    send_marker();
+    send_mixed_stream(3);
+  endtask
+
+  task automatic lane_resets_in_test_mode();
+    real wander;
+    wander = rx_wander;
+    rx_wander = 0.0;
+    stream_wait(0);
+    wait_cycles(8);
+    test_mode = 1'b1;
+    for (int n = 0; n < 2; n++)
+      for (int k = 2; k < 4; k++)
+        lane_reset_in_test_mode(n, k);
+    stream_wait(0);
+    wait_cycles(8);
+    test_mode = 1'b0;
+    rx_wander = wander;
   endtask
 
   // Ring packets: requests for this node and the next ones, and responses
@@ -2930,15 +3203,19 @@ module lzc_tb;
     expect_error = (1 << ERR_TX_FRAMING) | (1 << ERR_TX_ACK_UNDERFLOW) | (1 << ERR_RX_EGRESS);
     check_counters("ring flags");
     ring_write(REG_ERROR, 16'(1 << ERR_TX_FRAMING));
+    read_after_clear(16'(1 << ERR_TX_FRAMING), "ring after clearing TX_FRAMING");
     expect_error = (1 << ERR_TX_ACK_UNDERFLOW) | (1 << ERR_RX_EGRESS);
     wait_ring_cycles(70);
     check_error_register("ring after clearing TX_FRAMING");
     ring_write(REG_ERROR, 16'hFFFF);
+    read_after_clear(16'hFFFF, "ring after clearing every flag");
     expect_error = 0;
     wait_ring_cycles(70);
     check_error_register("ring after clearing every flag");
 
     note("ring: flags set again after their clear");
+    error_flags.event_set(ERR_TX_FRAMING);
+    error_flags.event_set(ERR_TX_ACK_UNDERFLOW);
     item = add_flit(make_flit(KIND_TEXT));
     tx_items[item].last_beat = 2;
     drain();
@@ -2948,6 +3225,7 @@ module lzc_tb;
     expect_error = (1 << ERR_TX_FRAMING) | (1 << ERR_TX_ACK_UNDERFLOW);
     check_error_register("ring after a second framing error and underflow");
     ring_write(REG_ERROR, 16'(1 << ERR_TX_ACK_UNDERFLOW));
+    read_after_clear(16'(1 << ERR_TX_ACK_UNDERFLOW), "ring after clearing TX_ACK_UNDERFLOW again");
     expect_error = 1 << ERR_TX_FRAMING;
     wait_ring_cycles(70);
     check_error_register("ring after clearing TX_ACK_UNDERFLOW again");

@@ -1704,8 +1704,12 @@ module lzc_tb;
           sparse_items.push_back(item);
       end
     end
-    add_crossing_flits(20);
+    // Keep these clear of the position wrap at flit 1,024 (see
+    // tests/cases/position_wrap.md).
     add_shifted_repeats(4);
+    add_crossing_flits(30);
+    if (tx_items.size() > 1020)
+      fail($sformatf("sizes sends %0d flits, past the position wrap", tx_items.size()));
     drain(6000);
 
     value = share(random_items, 0, 0);
@@ -1822,9 +1826,10 @@ module lzc_tb;
     return $sformatf("%0d in one beat, %0d in two, %0d in three, %0d raw", counts[1], counts[2], counts[3], counts[0]);
   endfunction
 
-  // Crossing prefix 0 is the lowest of its bank and always inserted.
-  // Prefixes 1 and 2 are not where an earlier crossing prefix falls in
-  // the same bank, one chance in eight for each, so half of them is enough.
+  // Prefixes 1 and 2 lose their insert where an earlier crossing prefix
+  // falls in the same bank, one chance in eight for each, and any entry can
+  // be overwritten before flit C probes it, so a third of each is enough.
+  // A prefix that is never inserted leaves none.
   task automatic judge_candidate_flits();
     real value;
     for (int j = 0; j < 3; j++) begin
@@ -1835,9 +1840,9 @@ module lzc_tb;
       note($sformatf("sizes: copies of crossing prefix %0d, %s", j, beat_counts(items)));
       value = share(items, 1, 2);
       $display("FIGURE size_crossing_%0d_two_beat_share %0.3f", j, value);
-      if (value < ((j == 0) ? 0.9 : 0.5))
-        fail($sformatf("flits that copy four bytes held only by crossing prefix %0d in two beats: %0.3f, under %0.1f",
-                       j, value, (j == 0) ? 0.9 : 0.5));
+      if (value < 0.333)
+        fail($sformatf("flits that copy four bytes held only by crossing prefix %0d in two beats: %0.3f, under a third",
+                       j, value));
     end
     note({"sizes: repeats from 65 to 80 bytes back, ", beat_counts(shifted_items)});
     value = share(shifted_items, 1, 3);

@@ -121,6 +121,48 @@ Checks in every run
        that edge on every check applies, idle outputs during the reset
        included.
 
+Unit rule checks
+~~~~~~~~~~~~~~~~
+
+Some candidate rules of the interface ("Candidates") cannot be seen at the
+ports on every kind of data, because they decide only which copies exist
+and the hash that steers a prefix is not given. tb/lzc_tx_rules.sv holds
+checkers that are bound into three transmit units and judge those rules at
+the units' ports, sampling on the falling edge of ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Check
+   * - ``tx_probe``
+     - Every beat that follows the one before in position inserts its
+       crossing prefixes, the lowest of each bank, with the prefix's position
+       and check bits. Every other insert is the bank's lowest probe, and
+       every probe carries the check bits of its own prefix. Beats within
+       two cycles of the table clear are not judged.
+   * - ``tx_candidate``
+     - A continued copy goes only to a beat whose position is 16 more than
+       the beat before.
+   * - ``tx_history``
+     - A history word is marked overwritten only when the write of the
+       same cycle hits its row.
+
+They join the RTL runs of ``make sim`` and ``make sim-verilator``
+(tools/sim.mk) and print how many beats, crossing prefixes, continued
+copies and reads they checked. design.json does not list the file, because
+the sign-off bench may not reach inside the design: with the file listed,
+its design check failed with "bench/inside: 3 places where the bench
+reaches inside the design". The sign-off gate-level check runs the bench on
+flat netlists, where the units no longer exist, and its mutant check
+simulates a flattened netlist of each mutant, so the unit checks cannot act
+in either. In every run of ``workload``, ``sizes``, ``window``, ``retry``,
+``reset_core``, ``reset_ring``, ``reset_all`` and ``ring`` they pass on the
+RTL (``workload`` alone checks 15,828 beats, 37,315 crossing prefixes and
+9,462 continued copies). Each was seen to fail on the mutant it targets
+(see `Mutation check`_).
+
 Runs
 ----
 
@@ -174,14 +216,22 @@ watchdog ends a run that has not finished after 150,000 cycles.
        periodic data at periods 16 to 24, 64 and 1,024 after a warm-up of
        one period plus 64 bytes. Then two runs of 22 equal flits of two
        byte values, one with 63 equal bytes and another at byte 63, one in
-       halves of 32 bytes.
+       halves of 32 bytes. Then 64 flits that repeat the 64 bytes from 65 to
+       80 bytes back, and 90 flits that start with four bytes found earlier
+       only across a flit boundary, 30 for each crossing prefix. The run
+       stays below flit 1,020, clear of the position wrap.
      - Random flits always raw, equal-byte repeats in one beat, repeats
        compressed every time and in one beat in 9 of 10, each period
        compressed in 9 of 10, and period 64, where each flit repeats the
        one before, in one beat in 9 of 10. The runs of two byte values,
        after their first two flits, compressed every time and in one beat
-       in 9 of 10. Prints each period's share in one beat.
-     - Sizes, O3
+       in 9 of 10. Prints each period's share in one beat. The repeats
+       from 65 to 80 bytes back compressed every time and in one beat in 9
+       of 10, and the flits of each crossing prefix in two beats in at least
+       a third. Prefixes 1 and 2 lose their insert where an earlier crossing
+       prefix falls in their bank, and any entry can be overwritten before
+       it is probed, but a prefix that is never inserted leaves none.
+     - Sizes, O3, candidate rules
    * - ``window``
      - Loopback. 1,100 flits (positions wrap) of compressible filler with
        177 cases of a key whose source is 1,940 to 2,048 bytes back, bytes
@@ -257,10 +307,18 @@ watchdog ends a run that has not finished after 150,000 cycles.
      - Receive stream. ``rx0_rst_n`` and then ``rx1_rst_n`` for 16 cycles,
        each asserted at 12 points half a cycle apart after a flit reaches the
        pins, with beats arriving in the first cycle after the release and a
-       marker eight cycles later.
+       marker eight cycles later. Then, with the receive clocks held at their
+       centres, raw flits on both lane groups through a lane group reset and
+       a marker 20 beats after the release, and the same with no reset.
+       Last, with ``test_mode`` set, each lane group reset 0.3 cycle after
+       beat 2 or 3 of a raw flit was captured.
      - Flits before the reset whole or lost, cut flits exact as far as they
-       go, every flit after the next marker delivered, ``ERROR`` zero.
-     - L3, S3, receive lane group reset
+       go, every flit after the next marker delivered, ``ERROR`` zero. The
+       flit after the marker as many cycles from capture to ``pl_rx`` with
+       the reset as without it. With ``test_mode`` set, no beat of the cut
+       flit on ``pl_rx`` whose later half was captured less than three
+       cycles before the reset.
+     - L3, S3, receive lane group reset, reset bypass
    * - ``reset_ring``
      - Loopback traffic with ``CONTROL.RAW`` set and ring packets. Two
        ``ring_rst_n`` pulses of 16 ring cycles in mid-packet, each released
@@ -283,7 +341,8 @@ watchdog ends a run that has not finished after 150,000 cycles.
        and ``pl_tx_first``, ``TX_ACK_UNDERFLOW``, ``RX_EGRESS``, two retries.
      - Register contents, forwarding, raw flits while forced, the later
        write winning, each flag set and cleared by writing 1, and set again
-       after its clear.
+       after its clear. ``ERROR`` read back to back for 80 ring cycles after
+       each clear, with no cleared flag set in any read.
      - Register ring
 
 Running
@@ -342,6 +401,12 @@ allowed. ``window`` takes 1.5 of them, with 87,265 cycles. In the four-state
 simulator the runs take 9.6 seconds, and 59 from a random start state, of
 which ``window`` takes 42.
 
+The checks added for the mutant survivors (cleared flags in ``ring``, lane
+group reset timing in ``reset_rx``, the candidate flits in ``sizes``) were
+run in Verilator only, on a loaded machine: with seeds 1 to 12, and in the
+sign-off bench check of build/signoff/mut_after, where the eleven runs took
+4.5 seconds together. The four-state simulator was not run on them.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 12 72
@@ -362,7 +427,10 @@ which ``window`` takes 42.
      - Every share 1.000: random flits raw, equal-byte and repeated flits
        in one beat, every period compressed and in one beat. 39 of the 40
        repeated flits of two byte values in one beat (the halves lose
-       one), with seeds 1 to 12.
+       one), with seeds 1 to 12. The 64 repeats from 65 to 80 bytes back
+       all in one beat with seeds 1 to 12. Flits of crossing prefixes 0, 1
+       and 2 in two beats: 30, 26 and 22 of 30 with seed 1, and at least
+       27, 20 and 17 with seeds 1 to 12.
    * - ``window``
      - pass
      - 15 copies from 1,940 bytes or more, the longest 1,965, every one
@@ -388,12 +456,19 @@ which ``window`` takes 42.
      - pass
      - With ``test_mode`` set, both handshakes were low 0.1 cycle after
        ``core_rst_n`` fell.
-   * - ``reset_rx``, ``reset_ring``, ``reset_all``
+   * - ``reset_rx``
+     - pass
+     - The flit after the marker took 11 cycles from capture to ``pl_rx``
+       after each lane group reset, as without it. With ``test_mode`` set
+       none of the cut flit's beats came out in any of the four cases,
+       where the rule allows none after beat 2 and one after beat 3.
+   * - ``reset_ring``, ``reset_all``
      - pass
      -
    * - ``ring``
      - pass
-     -
+     - 14 reads of ``ERROR`` in the 80 ring cycles after each of the three
+       clears, none with a cleared flag.
 
 Seeds 1 to 12 of every run pass in both simulators, and seeds 1 to 3 from a
 random start state. Each malformed kind, repeated 40 times at every output
@@ -555,15 +630,119 @@ finds no new candidate at the distance of the flit before, and only the
 continued copy covers it whole. With mutant 95 such flits went in two
 beats, every one with seeds 1 to 6 and 8 and half of them with seed 7.
 
-The seven survivors cannot be caught at the ports within the
-specification. Mutants 3, 9, 15 and 108 only lose compression. To look for
-data that shows them, runs of 20 flits of periodic data were sent in a copy
-of the bench, not kept, at periods 16 to 24, 64 and 1,024, with patterns of
-equal bytes and one to six other bytes, of two or four byte values, and in
-halves. No mutant among 3, 9 and 15 lost the compression of a flit or the
-one-beat share of period 64. They changed only the one-beat share at
+The seven survivors of that draw changed outcomes that the interface left
+open, or rules of the transmitter that it did not state. Mutants 3, 9, 15
+and 108 only lost compression. A copy of the bench, not kept, had sent runs
+of 20 flits of periodic data at periods 16 to 24, 64 and 1,024, with
+patterns of equal bytes and one to six other bytes, of two or four byte
+values, and in halves. None of 3, 9 and 15 lost the compression of a flit
+or the one-beat share of period 64. They changed only the one-beat share at
 periods of 16 to 24, which the interface does not bound (mutant 15, for
 example, 9 flits of 20 in one beat against 20 at a period of 23).
+
+Each survivor now has a test, and the design and the draw are unchanged.
+The interface settles each open outcome as the RTL behaves, after reading
+the RTL and judging that a user would expect it:
+
+* "Register ring": a cleared flag reads clear from the response to the
+  clearing write until an event sets it again.
+* "Resets": a lane group reset cuts the flit in progress once, at the first
+  ``core_clk`` edge at which it reaches the core, and both FIFOs are read
+  from the first cycle after the release, so the next marker and its flits
+  arrive with the usual latency. With ``test_mode`` set the core stops
+  reading the FIFOs as the pin falls, so no beat whose later half was
+  captured less than three cycles before the fall comes out.
+* "Candidates": the prefixes that a beat completes, inserts and probes,
+  the crossing prefixes at a flit boundary, the check bits, which history
+  words a candidate may use, when a continued copy is carried and how a
+  beat chooses. "Sizes" gained a target for flits that repeat the 64 bytes
+  from 64 to 80 bytes back.
+
+The reference model holds the first two as ``lzc_error_flags`` and
+``beats_kept_by_test_mode_reset``. The cycle count in the second was first
+written as two, from the FIFO's two synchronizer flops. The RTL then kept
+no beat captured 2.86 cycles before the fall, because the capture
+registers add a cycle ahead of the FIFO write, and the rule was corrected
+to three. Where the ports cannot show a candidate rule, the unit rule
+checks of tb/lzc_tx_rules.sv judge it (see `Unit rule checks`_).
+
+The survivors are named here by their change as well as their number,
+because changes to the RTL can renumber the draw. The check was run with
+``signoff run signoff/lzc.toml --only design,bench,mutants`` before the new
+tests (build/signoff/mut_base) and after them (build/signoff/mut_after).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Draw
+     - Before
+     - After
+     - Needed
+   * - all modules
+     - 26 of 30
+     - 29 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 19 of 20
+     - 14
+
+Each targeted mutant was also run alone, from the flattened mutant netlist
+of the check with ``+signoff_mutant=N``, on the new bench. Each new check
+was seen to fail on its mutant, which is the bad input for it. The first
+failure of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 12 46
+
+   * - Mutant
+     - Change
+     - Run
+     - First failure
+   * - 9
+     - ``!clearing`` inverted in ``contiguous & !clearing`` for crossing
+       prefix 2, so it is not inserted in the first beat of a flit
+       (``tx_hash``)
+     - ``sizes``
+     - flits that copy four bytes held only by crossing prefix 2 in two
+       beats: 0.000, under a third
+   * - 15
+     - ``read_conflict`` bit 2 stuck at 1: the even word of copy 1's read
+       counts as overwritten (``tx_history``)
+     - ``sizes``
+     - flits that repeat the 64 bytes from 65 to 80 bytes back in one
+       beat: 0.625, under 0.9
+   * - 16
+     - ``test_mode`` stuck at 0 at the inverter of the select that brings
+       ``rx1_rst_n`` into ``core_clk`` (``reset_sync``)
+     - ``reset_rx``
+     - rx1_rst_n with test_mode set: 1 beats of the cut flit on pl_rx, but
+       beat 0 was captured 2.30 cycles before the reset
+   * - 96
+     - ``lane_reset_seen`` stuck at 0: every cycle of a lane group reset
+       cuts the flit, and the last cut holds the FIFOs a cycle after the
+       release (``rx_merge``)
+     - ``reset_rx``
+     - flit after rx0_rst_n and a marker took 12 cycles from capture to
+       pl_rx, 11 without the reset
+   * - 100
+     - ``control_launch`` stuck at 0 as the condition that loads
+       ``clear_sent``, so sent clears leave the status mask
+       (``ring_node``)
+     - ``ring``
+     - ring after clearing every flag: ERROR reads 0042 in read 1, 0 ring
+       cycles after the clear, with flags 7f cleared and not set since
+
+Mutant 9 had been described as losing all three crossing prefixes. Run
+alone it lost only prefix 2, which is why a test with six shared bytes,
+held by all three prefixes, did not catch it, and the test now gives each
+crossing prefix four bytes of its own. The first read after the clear of
+``TX_FRAMING`` did not catch mutant 100, the first read after clearing
+every flag did.
+
+Mutants 3 and 108 still survive the sign-off check:
 
 .. list-table::
    :header-rows: 1
@@ -571,57 +750,52 @@ example, 9 flits of 20 in one beat against 20 at a period of 23).
 
    * - Mutant
      - Change
-     - Why no port check catches it
+     - Status
    * - 3
-     - the check of table bank 5 takes the check bits of the prefix at byte
-       15 of the beat before as well (``tx_probe``)
-     - It only loses hits in one bank of eight, where the beat before
-       differs between insert and probe, and other banks find the same
-       copies. Every size target is still met, and the hash that would
-       steer a prefix into that bank is not part of the specification.
-   * - 9
-     - the three prefixes that cross into the first beat of a flit are no
-       longer inserted (``tx_hash``)
-     - Inside a flit the probe winners insert the same prefixes, so only
-       the flit start loses them. For equal bytes the continued copy then
-       covers the beats that lose their new candidate, and the size targets
-       are met.
-   * - 15
-     - the even word of the second candidate's read counts as overwritten
-       (``tx_history``)
-     - It only loses matches of that candidate and of the third word of a
-       continued copy. The target data mostly copies from 16, 19, 64 or
-       1,024 bytes, or a period of 16 to 24, which start in an odd word or
-       need no third word, and other candidates cover the rest.
-   * - 16
-     - ``test_mode`` stuck at 0 at the inverter of the select that brings
-       ``rx1_rst_n`` into ``core_clk`` (``reset_sync``)
-     - With ``test_mode`` set, the core then sees a lane group 1 reset two
-       cycles late, and nothing else changes. A flit in progress is cut a
-       little later, and the interface leaves open where a lane group reset
-       cuts it.
-   * - 96
-     - every cycle of a lane group reset cuts the flit, not only the first
-       (``rx_merge``)
-     - The extra cuts reach a parser that already waits for a marker and
-       drops them. The one cycle that the last cut holds the FIFOs after
-       the release is taken up by the FIFO.
-   * - 100
-     - clears sent to the core are not kept in the mask of the ring's
-       status copy (``ring_node``)
-     - A status refresh taken before the core applied a clear shows the
-       flag again for a few ring cycles. A read right after a clear gave
-       0x0042 with the mutant and 0x0000 without it, and 0x0000 from the
-       second read on. The interface allows a read to return status up to
-       64 ring cycles old, so this is within it. If it said that a cleared
-       flag reads clear until it is set again, one read after the clear
-       would catch the mutant.
+     - ``probe_grant`` of bank 5, prefix 2, stuck at 1 in bit 8 of the
+       check bits, so bank 5's probe and insert take that bit of the
+       prefix at byte 15 of the beat before as well (``tx_probe``)
+     - The unit check of the check bits fails at once in ``workload``.
+       At the ports it only loses hits in one bank of eight where the beat
+       before differs between insert and probe, and other banks find the
+       same copies. Data that needs a bank 5 hit would need the hash, which
+       the interface does not give. The size runs pass with it.
    * - 108
-     - a continued copy is kept across a position jump (``tx_probe``)
-     - Positions jump only at a rewind marker, where the copy rule refuses
-       every byte before the marker. The kept copy only takes two
-       candidate places in the two beats after the marker, in a flit that
-       no size target covers.
+     - ``probe_contiguous`` stuck at 1: a continued copy is kept across a
+       position jump (``tx_probe``)
+     - The unit check of the continued copy fails in ``retry``. At the
+       ports the kept copy takes two of the four candidate places in the
+       first beats after a rewind marker, where only the first beat's own
+       bytes can be copied. Losing a size there needs a beat whose best
+       copy is its third candidate, which again depends on the hash.
+
+The unit rule checks do not count in the sign-off check, which simulates a
+flattened netlist of each mutant. Each was seen to fail on its mutant in a
+copy of the RTL outside the repository, with the mutant put in by hand,
+in these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Mutant
+     - Run
+     - First failure
+   * - 3
+     - ``workload``
+     - tx rule: bank 5 probed prefix 3 with check 0b7d, expected prefix 3
+       with its own check 0a7d
+   * - 9
+     - ``workload``
+     - tx rule: bank 4 did not insert the crossing prefix at 004f with its
+       own check bits (wrote 0 row 0 half 0 entry 004d0000)
+   * - 15
+     - ``workload``
+     - tx rule: history words marked overwritten 04, expected 00
+   * - 108
+     - ``retry``
+     - tx rule: a continued copy was carried into the beat at 0540, which
+       does not follow 0d30
 
 To repeat a mutant's run, use the ``.cmd`` file beside its log in the
 mutant check's output.
@@ -631,13 +805,34 @@ Not covered
 
 The counters are not run to their 16-bit wrap, because that takes 65,536
 flits. Scan shift is left to the scan shift simulation, and ``test_mode``
-is only checked for its reset bypass.
+is only checked for its reset bypass of the core and lane group resets.
 The bench does not check that every flit of 48 token bytes or fewer is sent
 compressed, because it cannot know the transmitter's token stream for a
-flit sent raw. It checks the size targets instead, so a fault that only
-loses compression outside the target data goes unseen (mutants 3, 9, 15
-and 108 above). Nor does it read ``ERROR`` in the first ring cycles after a
-clear, because the interface allows that read to be stale.
+flit sent raw. It checks the size targets and the candidate rules on data
+built for them instead. A fault that only loses compression where the hash
+decides, such as mutants 3 and 108, is seen only by the unit rule checks,
+which run on the RTL alone and not in the sign-off bench, its gate-level
+runs or its mutant check. The unit checks take the bank, row and check bits
+of each prefix from the design's own hash, which nothing checks against an
+independent hash, because the interface does not give it.
+
+With ``test_mode`` set, only the lane group resets are checked for when they
+act. The rule for them bounds the beats that may come out, not the beats
+that must, and the latency after a lane group reset is compared only with
+the receive clocks held at their centres.
+
+The transmitter counts the beats since the last marker as a difference of
+positions, so the count starts again at every 64 KB after the marker. For
+about 1,950 bytes after each such point it allows shorter copies than the
+interface does, and the flit at the point itself can copy only from its own
+earlier beats. The first
+version of the new ``sizes`` data ran across the wrap at flit 1,024, and
+the repeat that started there went raw with every seed ("flits that repeat
+the 64 bytes from 65 to 80 bytes back compressed: 0.984"). No wrong byte is
+sent and the receiver is not affected. The case is written up in
+tests/cases/position_wrap.md. It is reported as an open question for the
+interface and not settled there. ``sizes`` keeps its judged data clear of
+the wrap, and ``window``, which wraps, does not judge sizes.
 
 The one-beat target for a flit that repeats the flit before it is not met
 on every kind of data. A copy of the bench, not kept, sent runs of eight

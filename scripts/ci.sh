@@ -30,6 +30,7 @@ check() {
 }
 
 check signoff-function signoff run signoff/lzc.toml --only lock,design,bench,coverage,mutants
+check rtl-rules make sim-verilator
 check flow make finish THREADS="$threads"
 check floorplan-targets make check-floorplan
 check signoff-early make early

@@ -136,42 +136,103 @@ module tx_probe_rules (
 
 endmodule
 
-// A continued copy only into the beat that follows it in position
+// The continuation that each beat hands to the next, at the chosen copies
 module tx_candidate_rules (
-  input logic        clk,
-  input logic        rst_n,
-  input logic        pick_valid,
-  input logic [15:0] pick_pos,
-  input logic        pick_continue
+  input logic            clk,
+  input logic            rst_n,
+  input logic            verify_continue_valid,
+  input logic [10:0]     verify_continue_dist,
+  input logic            verify_continue_broken,
+  input logic            pick_valid,
+  input logic [15:0]     pick_pos,
+  input logic [3:0]      pick_slot_valid,
+  input logic [3:0][10:0] pick_dist,
+  input logic [3:0][2:0] pick_shift,
+  input logic [3:0]      pick_upper,
+  input logic            pick_continue
 );
 
   bit          previous_valid;
   logic [15:0] previous_pos;
+  bit          carried;
+  logic [10:0] carried_dist;
+  bit          broken;
+  logic [10:0] broken_dist;
   longint      continued;
+  longint      refused;
   longint      jumps;
 
+  // A new candidate can run into the next beat only if its read reaches byte 15
+  function automatic bit reaches(int slot);
+    return pick_slot_valid[slot] && (pick_shift[slot] == 3'd0 || pick_upper[slot]);
+  endfunction
+
+  // Sample on the falling edge. A beat shown at the chosen copies was in the
+  // stage before them one cycle earlier, where the compare result of that
+  // cycle judged it.
   always @(negedge clk) begin
-    if (rst_n !== 1'b1)
+    if (rst_n !== 1'b1) begin
       previous_valid = 0;
-    else if (pick_valid === 1'b1) begin
-      bit follows;
-      follows = previous_valid && pick_pos == previous_pos + 16'd16;
-      if (!follows)
-        jumps++;
-      if (pick_continue === 1'b1) begin
-        continued++;
+      carried = 0;
+      broken = 0;
+    end
+    else begin
+      if (pick_valid === 1'b1) begin
+        bit follows;
+        bit stale;
+        bit expect_continue;
+        follows = previous_valid && pick_pos == previous_pos + 16'd16;
+        stale = broken && broken_dist == carried_dist;
+        expect_continue = carried && follows && !stale;
         if (!follows)
-          $error("tx rule: a continued copy was carried into the beat at %04h, which does not follow %04h",
-                 pick_pos, previous_pos);
+          jumps++;
+        if (carried && follows && stale)
+          refused++;
+
+        // check the continuation of this beat
+        if (pick_continue !== expect_continue)
+          $error("tx rule: beat at %04h %s the continuation at distance %0d (%s, %s, %s)",
+                 pick_pos, pick_continue ? "used" : "did not use", carried_dist,
+                 carried ? "carried" : "none carried", follows ? "follows" : "does not follow",
+                 stale ? "compare broken" : "no broken compare");
+        else if (expect_continue && pick_dist[0] !== carried_dist)
+          $error("tx rule: beat at %04h continued at distance %0d, expected %0d", pick_pos, pick_dist[0],
+                 carried_dist);
+        if (expect_continue)
+          continued++;
+
+        // Form the continuation of the next beat. Of the new candidates read,
+        // the highest-ranked one that reaches byte 15 is taken. A continuation
+        // in use counts as reaching and yields to any such new candidate.
+        if (expect_continue) begin
+          carried = 1;
+          if (reaches(3))
+            carried_dist = pick_dist[3];
+          else if (reaches(2))
+            carried_dist = pick_dist[2];
+        end
+        else begin
+          carried = 0;
+          for (int slot = 0; slot < 4; slot++)
+            if (reaches(slot)) begin
+              carried = 1;
+              carried_dist = pick_dist[slot];
+            end
+        end
+        previous_valid = 1;
+        previous_pos = pick_pos;
       end
-      previous_valid = 1;
-      previous_pos = pick_pos;
+
+      // keep this cycle's compare result for the beat shown next
+      broken = verify_continue_valid === 1'b1 && verify_continue_broken === 1'b1;
+      broken_dist = verify_continue_dist;
     end
   end
 
   final
     if (continued > 0)
-      $display("tx rules: %0d continued copies, %0d position jumps", continued, jumps);
+      $display("tx rules: %0d continued copies, %0d refused after a broken compare, %0d position jumps", continued,
+               refused, jumps);
 
 endmodule
 

@@ -349,11 +349,13 @@ beat has and which of them it sends. Every copied byte still meets the copy
 rule.
 
 A beat written at position ``P`` completes the 16 prefixes that start at
-``P - 3`` to ``P + 12``. The three that start at ``P - 3`` to ``P - 1`` cross
-from the previous beat. A beat has them only when it follows the previous beat
-in position (``P`` is 16 more), which holds inside a flit and from one flit to
-the next, but not after a marker that moves the position or after a core
-reset.
+``P - 3`` to ``P + 12``, which take the indexes -3 to 12 in that order.
+Every rule below ranks prefixes and candidates by this index and never by
+position, because positions wrap. The three that start at ``P - 3`` to
+``P - 1`` cross from the previous beat. A beat has them only when it follows
+the previous beat in position (``P`` is 16 more), which holds inside a flit
+and from one flit to the next, but not after a marker that moves the
+position or after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -362,13 +364,13 @@ reset.
    * - Step
      - Rule
    * - insert
-     - Each beat inserts into each bank the prefix at the lowest position
+     - Each beat inserts into each bank the prefix with the lowest index
        among its prefixes that fall in that bank, with the prefix's position
        and its own check bits. The crossing prefixes are inserted in every
        beat that has them, the first beat of a flit included. The other 13
        are inserted where the beat probes them.
    * - probe
-     - Each beat probes each bank with the prefix at the lowest position
+     - Each beat probes each bank with the prefix with the lowest index
        among its prefixes that fall in that bank. The first beat of a flit
        does not probe its crossing prefixes, because no copy crosses a flit.
        A flit whose first beat is accepted while the table is cleared after
@@ -382,25 +384,41 @@ reset.
        the number of beats written since the last marker or reset, at most
        122.
    * - compare
-     - The four candidates at the lowest probe positions are compared with
-       the beat, byte by byte, against the history at their distances. Every
-       history byte that meets the copy rule takes part. None is withheld as
-       overwritten, because the copy rule keeps every source out of the row
-       that is written while the candidate reads it.
+     - The four candidates with the lowest indexes are compared with the
+       beat, byte by byte, against the history at their distances, or the
+       two lowest when the beat uses a continued copy, which takes the
+       other two places. Every history byte that meets the copy rule takes
+       part. None is withheld as overwritten, because the copy rule keeps
+       every source out of the row that is written while the candidate
+       reads it.
    * - continued copy
-     - The candidate at the lowest probe position, or the continued copy that
-       a beat used, is carried to the next beat at the same distance and takes
-       two of its four candidate places. It is carried only to a beat that
-       follows in position, so the first beat after a marker that moves the
-       position has four new candidates. It is dropped once its compare has
-       found byte 15 different, so that the next beat has four new
-       candidates.
+     - Each beat hands at most one continued copy to the next beat, at one
+       distance, and chooses it before any compare of its own is known. A
+       new candidate can be chosen only if its read reaches byte 15, that
+       is, if the source of its prefix lies at an offset of at most ``i``
+       in its 8-byte word (the source position modulo 8 is at most ``i``),
+       where ``i`` is the place of the prefix in the beat (0 to 12). A
+       candidate of a crossing prefix reaches byte 15 only if the source of
+       byte 0 lies at offset 0. Of the compared new candidates that reach byte
+       15, the one with the highest index is handed on. A continued copy
+       that the beat uses counts as reaching byte 15 and yields to any such
+       new candidate, so it is handed on again only when none reaches. A
+       beat with neither hands on none.
+   * - continued copy, use
+     - The next beat uses the continued copy only if it follows in position
+       (``P`` is 16 more), so the first beat after a marker that moves the
+       position, or after a core reset, has four new candidates. A compare
+       that finds byte 15 of a continued copy different refuses that
+       distance to one beat only, the beat whose candidates are chosen in
+       the cycle after the compare, which is three beats later when beats
+       come back to back. That beat takes four new candidates, and the beat
+       after it may continue the same distance again.
    * - choice
      - Each output beat takes the candidate whose longest run of matching
        bytes saves the most token bytes. A candidate at the distance of the
        copy before it in the same flit counts one byte more, as a continued
-       copy. The lowest candidate wins a tie, and a beat for which no
-       candidate saves a byte is sent as a literal.
+       copy. A tie goes to the continued copy and then to the lower index,
+       and a beat for which no candidate saves a byte is sent as a literal.
 
 For example, six bytes that occur earlier only where one flit meets the next,
 three on each side, can still be copied, because the crossing prefixes of the

@@ -276,6 +276,45 @@ module tx_history_rules (
 
 endmodule
 
+// A continuation compare result stands for the one cycle after its read
+module tx_verify_rules (
+  input logic            clk,
+  input logic            rst_n,
+  input logic            read_valid,
+  input logic            read_continue,
+  input logic [3:0][10:0] read_dist,
+  input logic            verify_continue_valid,
+  input logic [10:0]     verify_continue_dist
+);
+
+  bit          due;
+  logic [10:0] due_dist;
+  longint      results;
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1)
+      due = 0;
+    else begin
+      if (verify_continue_valid !== due)
+        $error("tx rule: continuation compare result %s in a cycle %s a continuation read",
+               verify_continue_valid ? "valid" : "not valid", due ? "after" : "not after");
+      else if (due && verify_continue_dist !== due_dist)
+        $error("tx rule: continuation compare result for distance %0d, the read was at %0d",
+               verify_continue_dist, due_dist);
+      if (due)
+        results++;
+      due = read_valid === 1'b1 && read_continue === 1'b1;
+      due_dist = read_dist[0];
+    end
+  end
+
+  final
+    if (results > 0)
+      $display("tx rules: %0d continuation compare results checked", results);
+
+endmodule
+
 bind tx_probe tx_probe_rules u_rules (.*);
 bind tx_candidate tx_candidate_rules u_rules (.*);
 bind tx_history tx_history_rules u_rules (.*);
+bind tx_verify tx_verify_rules u_rules (.*);

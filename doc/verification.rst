@@ -130,7 +130,7 @@ Unit rule checks
 Some candidate rules of the interface ("Candidates") cannot be seen at the
 ports on every kind of data, because they decide only which copies exist
 and the hash that steers a prefix is not given. tb/lzc_tx_rules.sv holds
-checkers that are bound into three transmit units and judge those rules at
+checkers that are bound into four transmit units and judge those rules at
 the units' ports, sampling on the falling edge of ``core_clk``:
 
 .. list-table::
@@ -146,11 +146,19 @@ the units' ports, sampling on the falling edge of ``core_clk``:
        every probe carries the check bits of its own prefix. Beats within
        two cycles of the table clear are not judged.
    * - ``tx_candidate``
-     - A continued copy goes only to a beat whose position is 16 more than
-       the beat before.
+     - From the copies chosen for each beat, the continuation that the beat
+       hands on: the highest-ranked new candidate whose read reaches byte
+       15 (a source offset of 0, or a read from the upper word), or else
+       the continuation that the beat used. The next beat must use exactly
+       that continuation, at that distance, if its position is 16 more and
+       the compare result of the cycle before does not show byte 15 of the
+       same distance broken, and must use none otherwise.
    * - ``tx_history``
      - A history word is marked overwritten only when the write of the
        same cycle hits its row.
+   * - ``tx_verify``
+     - The compare result of a continuation is valid in exactly the cycle
+       after its read, with the distance that was read.
 
 They join the RTL runs of ``make sim`` and ``make sim-verilator``
 (tools/sim.mk) and print how many beats, crossing prefixes, continued
@@ -162,9 +170,36 @@ flat netlists, where the units no longer exist, and its mutant check
 simulates a flattened netlist of each mutant, so the unit checks cannot act
 in either. In every run of ``workload``, ``sizes``, ``window``, ``retry``,
 ``reset_core``, ``reset_ring``, ``reset_all`` and ``ring`` they pass on the
-RTL (``workload`` alone checks 15,828 beats, 37,315 crossing prefixes and
-9,462 continued copies). Each was seen to fail on the mutant it targets
-(see `Mutation check`_).
+RTL (``workload`` alone checks 15,828 beats, 37,315 crossing prefixes,
+11,324 continued copies and 1,095 continuations refused after a broken
+compare, in Verilator with seed 1). Each was seen to fail on the mutant it
+targets (see `Mutation check`_).
+
+The ``tx_candidate`` check takes the ranking of the new candidates from the
+order of the chosen copies, which it does not check itself. It was seen to
+fail on three copies of ``tx_candidate`` outside the repository, in
+``sizes`` with seed 1 in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - First failure
+   * - the unit as it was before the continuation change, which continues
+       the lowest candidate
+     - tx rule: beat at 0ca0 continued at distance 16, expected 288
+   * - a continuation in use that never yields to a new candidate
+     - tx rule: beat at 0ca0 continued at distance 16, expected 288
+   * - the stale check left out of ``use_continue``
+     - tx rule: beat at 0ab0 used the continuation at distance 16 (carried,
+       follows, compare broken)
+
+The ``tx_verify`` check failed on a copy of ``tx_verify`` that holds the
+result until the next continuation compare, as the unit did before the
+continuation change, with "tx rule: continuation compare result valid in a
+cycle not after a continuation read" in ``sizes``. Every run of the bench
+passes with that copy, so only the unit check sees it.
 
 Runs
 ----
@@ -512,9 +547,13 @@ they took 16.8 seconds, and 84 from a random start state.
 
 The checks added for the mutant survivors (cleared flags in ``ring``, lane
 group reset timing in ``reset_rx``, the candidate flits in ``sizes``) were
-run in Verilator only, on a loaded machine: with seeds 1 to 12, and in the
-sign-off bench check of build/signoff/mut_after, where the eleven runs took
-4.5 seconds together. The four-state simulator was not run on them.
+first run in Verilator only, with seeds 1 to 12, on the RTL before the
+continuation change. On the current RTL, with the place sweep and the
+candidate flits together in ``sizes``, all twelve runs pass with seed 1 in
+``make sim`` (four-state simulator, from reset and from a random start
+state) and in ``make sim-verilator``, where they took 5.7 seconds with
+start-up. In the sign-off bench check of build/signoff/reconcile they took
+3.9 seconds together. Other seeds were not run on the current tree.
 
 .. list-table::
    :header-rows: 1
@@ -733,8 +772,10 @@ Coverage
 --------
 
 The sign-off coverage and mutant checks need every run to pass without a
-mutant. While ``sizes`` and ``rx_faults`` fail on the current RTL, neither
-check can run: the coverage check of sign-off run ``cov_final`` stopped
+mutant. On the current tree every run passes, and sign-off run
+build/signoff/reconcile reached 100% of the lines (1,305) and branches
+(453) with no exclusion. Earlier, while ``sizes`` and ``rx_faults`` failed on
+the RTL of that time, neither check could run: the coverage check of sign-off run ``cov_final`` stopped
 with "run test=sizes of lzc_tb does not pass". A copy of the project, not
 kept, in which those two checks print their result instead of failing,
 reached 100% of the lines (1,285) and branches (447) with the twelve runs
@@ -749,8 +790,8 @@ the place 63 flits. The straddling flits now come last, and the place 63
 flits are sent again. The other figures below and in `Mutation check`_
 come from the bench before the two checks were added.
 
-All runs together reach 100% of the RTL's lines (1,285) and branches (447)
-in the sign-off coverage check, against 90% required, with no exclusion.
+Before them, all runs together reached 100% of the lines (1,285) and
+branches (447) of the RTL of that time in the sign-off coverage check, against 90% required, with no exclusion.
 On the RTL before commit e935b04, the bench without the later beats with no
 flit open in ``rx_faults``, the second retry in ``retry`` and the
 ``test_mode`` reset in ``reset_core`` reached 99.8% and 99.3%. The receive
@@ -762,6 +803,21 @@ still checks it.
 
 Mutation check
 --------------
+
+On the current tree, the RTL with the continuation change and the bench
+with the place sweep, the candidate flits and the unit rule checks, the
+check gives 29 of 30 over all modules and 19 of 20 in control logic,
+against 26 and 14 (``signoff run signoff/lzc.toml --only
+design,bench,coverage,mutants``, build/signoff/reconcile). The two
+survivors are the same changes as before the continuation change, and they
+kept their numbers: 3 (a check bit of bank 5's probe in ``tx_probe``) and
+108 (``probe_contiguous`` stuck at 1), both described below. Other numbers
+of the draw now name other changes, so the tables below name each mutant
+by its change. In this draw 10 inverts an output buffer bit in
+``rx_egress`` (caught by ``reset_rx``), 18 inverts a counter adder input in
+``core_regs`` (``rx_tokens``), and 95 holds the stale flag of
+``tx_candidate`` at 1, so a continuation is refused whenever the distance
+last compared equals its own, broken or not (``sizes``). The rest of this section gives the earlier draws.
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic, and the bench must catch 26 and 14 of them. Before the
@@ -970,6 +1026,16 @@ Mutants 3 and 108 still survive the sign-off check:
        bytes can be copied. Losing a size there needs a beat whose best
        copy is its third candidate, which again depends on the hash.
 
+On the current tree both were tried again. Neither is caught by a port
+check in any of the twelve runs of the sign-off check. Put into a copy of
+``tx_probe`` by hand, outside the repository, mutant 3 fails the unit check
+of the check bits in ``workload``, ``retry`` and ``sizes``, and mutant 108
+fails the continuation check in ``retry`` ("tx rule: beat at 0540 used the
+continuation at distance 1064 (carried, does not follow, no broken
+compare)") and passes ``workload`` and ``sizes``, which make no position
+jump with a continuation carried (the core reset in ``sizes`` clears it).
+No new port test was written for either, for the reasons in the table.
+
 The unit rule checks do not count in the sign-off check, which simulates a
 flattened netlist of each mutant. Each was seen to fail on its mutant in a
 copy of the RTL outside the repository, with the mutant put in by hand,
@@ -996,7 +1062,7 @@ in these runs:
    * - 108
      - ``retry``
      - tx rule: a continued copy was carried into the beat at 0540, which
-       does not follow 0d30
+       does not follow 0d30 (the check before the continuation change)
 
 To repeat a mutant's run, use the ``.cmd`` file beside its log in the
 mutant check's output.
@@ -1033,7 +1099,11 @@ the 64 bytes from 65 to 80 bytes back compressed: 0.984"). No wrong byte is
 sent and the receiver is not affected. The case is written up in
 tests/cases/position_wrap.md. It is reported as an open question for the
 interface and not settled there. ``sizes`` keeps its judged data clear of
-the wrap, and ``window``, which wraps, does not judge sizes.
+the wrap, and ``window``, which wraps, does not judge sizes. The place
+sweep and the other ``sizes`` data come to 1,781 flits, so ``sizes``
+resets the core before the sweep and fails if more than 1,020 flits follow
+either marker. Its first part sends 1,013 flits, the sweep 768. No run
+judges a size across a core reset, or after a marker that a retry sends.
 
 A later beat outside a flit while the receiver waits for a marker after a
 malformed flit or a misalignment is not sent, so only the case before the
@@ -1045,12 +1115,16 @@ dropped. The resets between clocks are aimed at the handshake phases by
 time alone, and a copy of the bench saw them meet each phase with one
 seed only.
 
-The one-beat target for a flit that repeats the flit before it is not met
-on every kind of data. ``sizes`` sends runs of eight equal flits of 63
-equal bytes and one other byte, with the other byte at each of the 64
-places in turn. Every flit after the first two was compressed, but with the
-other byte at 14 of the 64 places each flit went in two beats, so 300 of
-384 flits (78%) went in one beat, under 9 of 10, and the run fails. A copy
-of the bench made earlier, not kept, gave 300 and 294 of 384 with seeds 1
-and 2. The case is written up in tests/cases/sparse_repeats.md, and the
-failure is listed in ``signoff/pending``.
+Before the continuation change the one-beat target for a flit that repeats
+the flit before it was not met on every kind of data. ``sizes`` sends runs
+of eight equal flits of 63 equal bytes and one other byte, with the other
+byte at each of the 64 places in turn, and with the RTL of that time only
+300 of 384 flits (78%) went in one beat. On the current tree all 384 go in
+one beat with seed 1 in both simulators. The case is written up in
+tests/cases/sparse_repeats.md, and ``signoff/pending`` is empty.
+
+The unit check of the continuation judges the chosen copies only, and it
+takes the ranking of the new candidates from their order there. A compare
+result held for more than one cycle, which refuses a distance to later
+beats as well, passes every run of the bench with seed 1 and is seen only
+by the ``tx_verify`` unit check, which the sign-off checks do not run.

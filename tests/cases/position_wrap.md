@@ -28,5 +28,8 @@ The transmitter takes no copy in a beat at the wrap, and the distance it
 allows then grows by one beat per beat, so for about 1,950 bytes after each
 64 KB without a marker it finds fewer copies than the interface allows. No
 wrong byte is sent, and the receiver is not affected. The `sizes` run now
-keeps its data clear of the wrap and fails if it goes past flit 1,020. The
-outcome is reported and not settled in the interface.
+keeps its data clear of the wrap and fails if more than 1,020 flits follow
+one marker. Its place sweep of `sparse_repeats.md` does not fit under the
+wrap with the other data, so a core reset before the sweep starts the
+positions again from 0. The outcome is reported and not settled in the
+interface.

@@ -8,8 +8,8 @@ beat before.
 
 ## Case
 
-- After at least 40 random flits, so the candidate table clear is over,
-  pick two byte values `a` and `b`, with `b` not equal to `a`.
+- Once the candidate table clear after a reset is over (after at least 40
+  random flits, or 140 idle cycles after the release), pick two byte values `a` and `b`, with `b` not equal to `a`.
 - Build one flit of 63 bytes `a` and one byte `b` at place `k`.
 - Offer it eight times back to back, with compression enabled and no retry
   or reset in between. Judge flits 3 to 8.
@@ -20,7 +20,9 @@ beat before.
 ## Result
 
 The `sizes` run sends this case for every `k` from 0 to 63 and judges the
-one-beat share over all 384 judged flits of the 64 places. Before that it
+one-beat share over all 384 judged flits of the 64 places. It sends them
+after a core reset and 140 idle cycles, so that they start from position 0
+and stay clear of the position wrap (`position_wrap.md`). Before that it
 sends 22 flits with `b` at place 63 and 22 flits in halves of 32 bytes `a`
 and 32 bytes `b`, and judges those 40 on their own. Before commit `cd09eca`
 every judged flit was compressed, but with `b` at some places every judged

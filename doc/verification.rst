@@ -551,8 +551,8 @@ first run in Verilator only, with seeds 1 to 12, on the RTL before the
 continuation change. On the current RTL, with the place sweep and the
 candidate flits together in ``sizes``, all twelve runs pass with seed 1 in
 ``make sim`` (four-state simulator, from reset and from a random start
-state) and in ``make sim-verilator``, where they took 5.7 seconds with
-start-up. In the sign-off bench check of build/signoff/reconcile they took
+state) and in ``make sim-verilator``, where they took 5.7 seconds with start-up, and
+6.8 with the ``tx_verify`` check added, on a loaded machine. In the sign-off bench check of build/signoff/reconcile they took
 3.9 seconds together. Other seeds were not run on the current tree.
 
 .. list-table::

@@ -124,6 +124,83 @@ Checks in every run
        that edge on every check applies, idle outputs during the reset
        included.
 
+Unit rule checks
+~~~~~~~~~~~~~~~~
+
+Some candidate rules of the interface ("Candidates") cannot be seen at the
+ports on every kind of data, because they decide only which copies exist
+and the hash that steers a prefix is not given. tb/lzc_tx_rules.sv holds
+checkers that are bound into four transmit units and judge those rules at
+the units' ports, sampling on the falling edge of ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Check
+   * - ``tx_probe``
+     - Every beat that follows the one before in position inserts its
+       crossing prefixes, the lowest of each bank, with the prefix's position
+       and check bits. Every other insert is the bank's lowest probe, and
+       every probe carries the check bits of its own prefix. Beats within
+       two cycles of the table clear are not judged.
+   * - ``tx_candidate``
+     - From the copies chosen for each beat, the continuation that the beat
+       hands on: the highest-ranked new candidate whose read reaches byte
+       15 (a source offset of 0, or a read from the upper word), or else
+       the continuation that the beat used. The next beat must use exactly
+       that continuation, at that distance, if its position is 16 more and
+       the compare result of the cycle before does not show byte 15 of the
+       same distance broken, and must use none otherwise.
+   * - ``tx_history``
+     - A history word is marked overwritten only when the write of the
+       same cycle hits its row.
+   * - ``tx_verify``
+     - The compare result of a continuation is valid in exactly the cycle
+       after its read, with the distance that was read.
+
+They join the RTL runs of ``make sim`` and ``make sim-verilator``
+(tools/sim.mk) and print how many beats, crossing prefixes, continued
+copies and reads they checked. design.json does not list the file, because
+the sign-off bench may not reach inside the design: with the file listed,
+its design check failed with "bench/inside: 3 places where the bench
+reaches inside the design". The sign-off gate-level check runs the bench on
+flat netlists, where the units no longer exist, and its mutant check
+simulates a flattened netlist of each mutant, so the unit checks cannot act
+in either. In every run of ``workload``, ``sizes``, ``window``, ``retry``,
+``reset_core``, ``reset_ring``, ``reset_all`` and ``ring`` they pass on the
+RTL (``workload`` alone checks 15,828 beats, 37,315 crossing prefixes,
+11,324 continued copies and 1,095 continuations refused after a broken
+compare, in Verilator with seed 1). Each was seen to fail on the mutant it
+targets (see `Mutation check`_).
+
+The ``tx_candidate`` check takes the ranking of the new candidates from the
+order of the chosen copies, which it does not check itself. It was seen to
+fail on three copies of ``tx_candidate`` outside the repository, in
+``sizes`` with seed 1 in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - First failure
+   * - the unit as it was before the continuation change, which continues
+       the lowest candidate
+     - tx rule: beat at 0ca0 continued at distance 16, expected 288
+   * - a continuation in use that never yields to a new candidate
+     - tx rule: beat at 0ca0 continued at distance 16, expected 288
+   * - the stale check left out of ``use_continue``
+     - tx rule: beat at 0ab0 used the continuation at distance 16 (carried,
+       follows, compare broken)
+
+The ``tx_verify`` check failed on a copy of ``tx_verify`` that holds the
+result until the next continuation compare, as the unit did before the
+continuation change, with "tx rule: continuation compare result valid in a
+cycle not after a continuation read" in ``sizes``. Every run of the bench
+passes with that copy, so only the unit check sees it.
+
 Runs
 ----
 
@@ -177,9 +254,13 @@ watchdog ends a run that has not finished after 150,000 cycles.
        periodic data at periods 16 to 24, 64 and 1,024 after a warm-up of
        one period plus 64 bytes. Then two runs of 22 equal flits of two
        byte values, one in halves of 32 bytes and one with 63 equal bytes
-       and another at byte 63. Then, for each place from 0 to 63, eight equal
-       flits of 63 equal bytes and another byte at that place, followed by
-       four random flits (tests/cases/sparse_repeats.md).
+       and another at byte 63. Then 64 flits that repeat the 64 bytes from
+       65 to 80 bytes back, and 90 flits that start with four bytes found
+       earlier only across a flit boundary, 30 for each crossing prefix.
+       Then a core reset, and for each place from 0 to 63, eight equal flits
+       of 63 equal bytes and another byte at that place, followed by four
+       random flits (tests/cases/sparse_repeats.md). Each part sends at
+       most 1,020 flits after its marker, clear of the position wrap.
      - Random flits always raw, equal-byte repeats in one beat, repeats
        compressed every time and in one beat in 9 of 10, each period
        compressed in 9 of 10 and in one beat in 9 of 10. The interface asks
@@ -188,9 +269,15 @@ watchdog ends a run that has not finished after 150,000 cycles.
        The two runs of two byte values after their first two flits, and
        the flits of one other byte from the third of each eight on,
        compressed every time and in one beat in 9 of 10, the latter over
-       all 64 places together. Prints each period's share in one beat
-       and the places whose flits went in two beats.
-     - Sizes, O3
+       all 64 places together. The repeats from 65 to 80 bytes back
+       compressed every time and in one beat in 9 of 10, and the flits of
+       each crossing prefix in two beats in at least a third. Prefixes 1
+       and 2 lose their insert where an earlier crossing prefix falls in
+       their bank, and any entry can be overwritten before it is probed,
+       but a prefix that is never inserted leaves none. Prints each
+       period's share in one beat and the places whose flits went in two
+       beats.
+     - Sizes, O3, candidate rules
    * - ``window``
      - Loopback. 1,100 flits (positions wrap) of compressible filler with
        177 cases of a key whose source is 1,940 to 2,048 bytes back, bytes
@@ -274,10 +361,18 @@ watchdog ends a run that has not finished after 150,000 cycles.
      - Receive stream. ``rx0_rst_n`` and then ``rx1_rst_n`` for 16 cycles,
        each asserted at 12 points half a cycle apart after a flit reaches the
        pins, with beats arriving in the first cycle after the release and a
-       marker eight cycles later.
+       marker eight cycles later. Then, with the receive clocks held at their
+       centres, raw flits on both lane groups through a lane group reset and
+       a marker 20 beats after the release, and the same with no reset.
+       Last, with ``test_mode`` set, each lane group reset 0.3 cycle after
+       beat 2 or 3 of a raw flit was captured.
      - Flits before the reset whole or lost, cut flits exact as far as they
-       go, every flit after the next marker delivered, ``ERROR`` zero.
-     - L3, S3, receive lane group reset
+       go, every flit after the next marker delivered, ``ERROR`` zero. The
+       flit after the marker as many cycles from capture to ``pl_rx`` with
+       the reset as without it. With ``test_mode`` set, no beat of the cut
+       flit on ``pl_rx`` whose later half was captured less than three
+       cycles before the reset.
+     - L3, S3, receive lane group reset, reset bypass
    * - ``reset_ring``
      - Loopback traffic with ``CONTROL.RAW`` set and ring packets. Two
        ``ring_rst_n`` pulses of 16 ring cycles in mid-packet, each released
@@ -313,7 +408,8 @@ watchdog ends a run that has not finished after 150,000 cycles.
        and ``pl_tx_first``, ``TX_ACK_UNDERFLOW``, ``RX_EGRESS``, two retries.
      - Register contents, forwarding, raw flits while forced, the later
        write winning, each flag set and cleared by writing 1, and set again
-       after its clear.
+       after its clear. ``ERROR`` read back to back for 80 ring cycles after
+       each clear, with no cleared flag set in any read.
      - Register ring
 
 Output buffer at each occupancy
@@ -449,6 +545,16 @@ four timings, one run after another, with the builds of sign-off runs
 ``bench_final`` to ``bench_final3`` (seed 1). In the four-state simulator
 they took 16.8 seconds, and 84 from a random start state.
 
+The checks added for the mutant survivors (cleared flags in ``ring``, lane
+group reset timing in ``reset_rx``, the candidate flits in ``sizes``) were
+first run in Verilator only, with seeds 1 to 12, on the RTL before the
+continuation change. On the current RTL, with the place sweep and the
+candidate flits together in ``sizes``, all twelve runs pass with seed 1 in
+``make sim`` (four-state simulator, from reset and from a random start
+state) and in ``make sim-verilator``, where they took 5.7 seconds with start-up, and
+6.8 with the ``tx_verify`` check added, on a loaded machine. In the sign-off bench check of build/signoff/reconcile they took
+3.9 seconds together. Other seeds were not run on the current tree.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 12 72
@@ -465,16 +571,13 @@ they took 16.8 seconds, and 84 from a random start state.
        (and seed 1 in the four-state simulator), and none with the other
        seeds up to 12.
    * - ``sizes``
-     - fail
-     - Every other share 1.000: random flits raw, equal-byte and repeated
-       flits in one beat, every period compressed and in one beat, the two
-       runs of two byte values in one beat. Flits with one other byte were all compressed,
-       but only 300 of 384 (0.781) went in one beat, with the other byte at
-       places 6, 8, 21 to 23, 25, 31, 37 to 39, 41, 52, 54 and 55 in two
-       beats (Verilator, seed 1). Seeds 2 to 8 gave 282 to 300 (0.734 to
-       0.781).
-       Listed in ``signoff/pending``. ``size_periodic_one_beat_share``
-       1.000.
+     - pass
+     - Every share 1.000: random flits raw, equal-byte and repeated flits
+       in one beat, every period compressed and in one beat, the two runs
+       of two byte values in one beat. The 64 repeats from 65 to 80 bytes
+       back compressed, 63 in one beat. Flits of crossing prefixes 0, 1 and
+       2 in two beats: 30, 26 and 22 of 30. All 384 flits with one other
+       byte in one beat. Seed 1, both simulators.
    * - ``window``
      - pass
      - 15 copies from 1,940 bytes or more, the longest 1,965, every one
@@ -524,12 +627,19 @@ they took 16.8 seconds, and 84 from a random start state.
        in Verilator from zeros. On the synthesized netlist, from a random start in
        the four-state simulator, it passes too, as does ``rx_tokens``, and
        ``rx_faults`` fails as on the RTL.
-   * - ``reset_rx``, ``reset_ring``, ``reset_all``
+   * - ``reset_rx``
+     - pass
+     - The flit after the marker took 11 cycles from capture to ``pl_rx``
+       after each lane group reset, as without it. With ``test_mode`` set
+       none of the cut flit's beats came out in any of the four cases,
+       where the rule allows none after beat 2 and one after beat 3.
+   * - ``reset_ring``, ``reset_all``
      - pass
      -
    * - ``ring``
      - pass
-     -
+     - 14 reads of ``ERROR`` in the 80 ring cycles after each of the three
+       clears, none with a cleared flag.
 
 Seeds 1 to 12 of every run pass in both simulators, and seeds 1 to 3 from a
 random start state. Each malformed kind, repeated 40 times at every output
@@ -662,8 +772,10 @@ Coverage
 --------
 
 The sign-off coverage and mutant checks need every run to pass without a
-mutant. While ``sizes`` and ``rx_faults`` fail on the current RTL, neither
-check can run: the coverage check of sign-off run ``cov_final`` stopped
+mutant. On the current tree every run passes, and sign-off run
+build/signoff/reconcile reached 100% of the lines (1,305) and branches
+(453) with no exclusion. Earlier, while ``sizes`` and ``rx_faults`` failed on
+the RTL of that time, neither check could run: the coverage check of sign-off run ``cov_final`` stopped
 with "run test=sizes of lzc_tb does not pass". A copy of the project, not
 kept, in which those two checks print their result instead of failing,
 reached 100% of the lines (1,285) and branches (447) with the twelve runs
@@ -678,8 +790,8 @@ the place 63 flits. The straddling flits now come last, and the place 63
 flits are sent again. The other figures below and in `Mutation check`_
 come from the bench before the two checks were added.
 
-All runs together reach 100% of the RTL's lines (1,285) and branches (447)
-in the sign-off coverage check, against 90% required, with no exclusion.
+Before them, all runs together reached 100% of the lines (1,285) and
+branches (447) of the RTL of that time in the sign-off coverage check, against 90% required, with no exclusion.
 On the RTL before commit e935b04, the bench without the later beats with no
 flit open in ``rx_faults``, the second retry in ``retry`` and the
 ``test_mode`` reset in ``reset_core`` reached 99.8% and 99.3%. The receive
@@ -691,6 +803,21 @@ still checks it.
 
 Mutation check
 --------------
+
+On the current tree, the RTL with the continuation change and the bench
+with the place sweep, the candidate flits and the unit rule checks, the
+check gives 29 of 30 over all modules and 19 of 20 in control logic,
+against 26 and 14 (``signoff run signoff/lzc.toml --only
+design,bench,coverage,mutants``, build/signoff/reconcile). The two
+survivors are the same changes as before the continuation change, and they
+kept their numbers: 3 (a check bit of bank 5's probe in ``tx_probe``) and
+108 (``probe_contiguous`` stuck at 1), both described below. Other numbers
+of the draw now name other changes, so the tables below name each mutant
+by its change. In this draw 10 inverts an output buffer bit in
+``rx_egress`` (caught by ``reset_rx``), 18 inverts a counter adder input in
+``core_regs`` (``rx_tokens``), and 95 holds the stale flag of
+``tx_candidate`` at 1, so a continuation is refused whenever the distance
+last compared equals its own, broken or not (``sizes``). The rest of this section gives the earlier draws.
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic, and the bench must catch 26 and 14 of them. Before the
@@ -760,15 +887,119 @@ finds no new candidate at the distance of the flit before, and only the
 continued copy covers it whole. With mutant 95 such flits went in two
 beats, every one with seeds 1 to 6 and 8 and half of them with seed 7.
 
-The seven survivors cannot be caught at the ports within the
-specification. Mutants 3, 9, 15 and 108 only lose compression. To look for
-data that shows them, runs of 20 flits of periodic data were sent in a copy
-of the bench, not kept, at periods 16 to 24, 64 and 1,024, with patterns of
-equal bytes and one to six other bytes, of two or four byte values, and in
-halves. No mutant among 3, 9 and 15 lost the compression of a flit or the
-one-beat share of period 64. They changed only the one-beat share at
+The seven survivors of that draw changed outcomes that the interface left
+open, or rules of the transmitter that it did not state. Mutants 3, 9, 15
+and 108 only lost compression. A copy of the bench, not kept, had sent runs
+of 20 flits of periodic data at periods 16 to 24, 64 and 1,024, with
+patterns of equal bytes and one to six other bytes, of two or four byte
+values, and in halves. None of 3, 9 and 15 lost the compression of a flit
+or the one-beat share of period 64. They changed only the one-beat share at
 periods of 16 to 24, which the interface does not bound (mutant 15, for
 example, 9 flits of 20 in one beat against 20 at a period of 23).
+
+Each survivor now has a test, and the design and the draw are unchanged.
+The interface settles each open outcome as the RTL behaves, after reading
+the RTL and judging that a user would expect it:
+
+* "Register ring": a cleared flag reads clear from the response to the
+  clearing write until an event sets it again.
+* "Resets": a lane group reset cuts the flit in progress once, at the first
+  ``core_clk`` edge at which it reaches the core, and both FIFOs are read
+  from the first cycle after the release, so the next marker and its flits
+  arrive with the usual latency. With ``test_mode`` set the core stops
+  reading the FIFOs as the pin falls, so no beat whose later half was
+  captured less than three cycles before the fall comes out.
+* "Candidates": the prefixes that a beat completes, inserts and probes,
+  the crossing prefixes at a flit boundary, the check bits, which history
+  words a candidate may use, when a continued copy is carried and how a
+  beat chooses. "Sizes" gained a target for flits that repeat the 64 bytes
+  from 64 to 80 bytes back.
+
+The reference model holds the first two as ``lzc_error_flags`` and
+``beats_kept_by_test_mode_reset``. The cycle count in the second was first
+written as two, from the FIFO's two synchronizer flops. The RTL then kept
+no beat captured 2.86 cycles before the fall, because the capture
+registers add a cycle ahead of the FIFO write, and the rule was corrected
+to three. Where the ports cannot show a candidate rule, the unit rule
+checks of tb/lzc_tx_rules.sv judge it (see `Unit rule checks`_).
+
+The survivors are named here by their change as well as their number,
+because changes to the RTL can renumber the draw. The check was run with
+``signoff run signoff/lzc.toml --only design,bench,mutants`` before the new
+tests (build/signoff/mut_base) and after them (build/signoff/mut_after).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Draw
+     - Before
+     - After
+     - Needed
+   * - all modules
+     - 26 of 30
+     - 29 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 19 of 20
+     - 14
+
+Each targeted mutant was also run alone, from the flattened mutant netlist
+of the check with ``+signoff_mutant=N``, on the new bench. Each new check
+was seen to fail on its mutant, which is the bad input for it. The first
+failure of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 12 46
+
+   * - Mutant
+     - Change
+     - Run
+     - First failure
+   * - 9
+     - ``!clearing`` inverted in ``contiguous & !clearing`` for crossing
+       prefix 2, so it is not inserted in the first beat of a flit
+       (``tx_hash``)
+     - ``sizes``
+     - flits that copy four bytes held only by crossing prefix 2 in two
+       beats: 0.000, under a third
+   * - 15
+     - ``read_conflict`` bit 2 stuck at 1: the even word of copy 1's read
+       counts as overwritten (``tx_history``)
+     - ``sizes``
+     - flits that repeat the 64 bytes from 65 to 80 bytes back in one
+       beat: 0.625, under 0.9
+   * - 16
+     - ``test_mode`` stuck at 0 at the inverter of the select that brings
+       ``rx1_rst_n`` into ``core_clk`` (``reset_sync``)
+     - ``reset_rx``
+     - rx1_rst_n with test_mode set: 1 beats of the cut flit on pl_rx, but
+       beat 0 was captured 2.30 cycles before the reset
+   * - 96
+     - ``lane_reset_seen`` stuck at 0: every cycle of a lane group reset
+       cuts the flit, and the last cut holds the FIFOs a cycle after the
+       release (``rx_merge``)
+     - ``reset_rx``
+     - flit after rx0_rst_n and a marker took 12 cycles from capture to
+       pl_rx, 11 without the reset
+   * - 100
+     - ``control_launch`` stuck at 0 as the condition that loads
+       ``clear_sent``, so sent clears leave the status mask
+       (``ring_node``)
+     - ``ring``
+     - ring after clearing every flag: ERROR reads 0042 in read 1, 0 ring
+       cycles after the clear, with flags 7f cleared and not set since
+
+Mutant 9 had been described as losing all three crossing prefixes. Run
+alone it lost only prefix 2, which is why a test with six shared bytes,
+held by all three prefixes, did not catch it, and the test now gives each
+crossing prefix four bytes of its own. The first read after the clear of
+``TX_FRAMING`` did not catch mutant 100, the first read after clearing
+every flag did.
+
+Mutants 3 and 108 still survive the sign-off check:
 
 .. list-table::
    :header-rows: 1
@@ -776,57 +1007,62 @@ example, 9 flits of 20 in one beat against 20 at a period of 23).
 
    * - Mutant
      - Change
-     - Why no port check catches it
+     - Status
    * - 3
-     - the check of table bank 5 takes the check bits of the prefix at byte
-       15 of the beat before as well (``tx_probe``)
-     - It only loses hits in one bank of eight, where the beat before
-       differs between insert and probe, and other banks find the same
-       copies. Every size target is still met, and the hash that would
-       steer a prefix into that bank is not part of the specification.
-   * - 9
-     - the three prefixes that cross into the first beat of a flit are no
-       longer inserted (``tx_hash``)
-     - Inside a flit the probe winners insert the same prefixes, so only
-       the flit start loses them. For equal bytes the continued copy then
-       covers the beats that lose their new candidate, and the size targets
-       are met.
-   * - 15
-     - the even word of the second candidate's read counts as overwritten
-       (``tx_history``)
-     - It only loses matches of that candidate and of the third word of a
-       continued copy. The target data mostly copies from 16, 19, 64 or
-       1,024 bytes, or a period of 16 to 24, which start in an odd word or
-       need no third word, and other candidates cover the rest.
-   * - 16
-     - ``test_mode`` stuck at 0 at the inverter of the select that brings
-       ``rx1_rst_n`` into ``core_clk`` (``reset_sync``)
-     - With ``test_mode`` set, the core then sees a lane group 1 reset two
-       cycles late, and nothing else changes. A flit in progress is cut a
-       little later, and the interface leaves open where a lane group reset
-       cuts it.
-   * - 96
-     - every cycle of a lane group reset cuts the flit, not only the first
-       (``rx_merge``)
-     - The extra cuts reach a parser that already waits for a marker and
-       drops them. The one cycle that the last cut holds the FIFOs after
-       the release is taken up by the FIFO.
-   * - 100
-     - clears sent to the core are not kept in the mask of the ring's
-       status copy (``ring_node``)
-     - A status refresh taken before the core applied a clear shows the
-       flag again for a few ring cycles. A read right after a clear gave
-       0x0042 with the mutant and 0x0000 without it, and 0x0000 from the
-       second read on. The interface allows a read to return status up to
-       64 ring cycles old, so this is within it. If it said that a cleared
-       flag reads clear until it is set again, one read after the clear
-       would catch the mutant.
+     - ``probe_grant`` of bank 5, prefix 2, stuck at 1 in bit 8 of the
+       check bits, so bank 5's probe and insert take that bit of the
+       prefix at byte 15 of the beat before as well (``tx_probe``)
+     - The unit check of the check bits fails at once in ``workload``.
+       At the ports it only loses hits in one bank of eight where the beat
+       before differs between insert and probe, and other banks find the
+       same copies. Data that needs a bank 5 hit would need the hash, which
+       the interface does not give. The size runs pass with it.
    * - 108
-     - a continued copy is kept across a position jump (``tx_probe``)
-     - Positions jump only at a rewind marker, where the copy rule refuses
-       every byte before the marker. The kept copy only takes two
-       candidate places in the two beats after the marker, in a flit that
-       no size target covers.
+     - ``probe_contiguous`` stuck at 1: a continued copy is kept across a
+       position jump (``tx_probe``)
+     - The unit check of the continued copy fails in ``retry``. At the
+       ports the kept copy takes two of the four candidate places in the
+       first beats after a rewind marker, where only the first beat's own
+       bytes can be copied. Losing a size there needs a beat whose best
+       copy is its third candidate, which again depends on the hash.
+
+On the current tree both were tried again. Neither is caught by a port
+check in any of the twelve runs of the sign-off check. Put into a copy of
+``tx_probe`` by hand, outside the repository, mutant 3 fails the unit check
+of the check bits in ``workload``, ``retry`` and ``sizes``, and mutant 108
+fails the continuation check in ``retry`` ("tx rule: beat at 0540 used the
+continuation at distance 1064 (carried, does not follow, no broken
+compare)") and passes ``workload`` and ``sizes``, which make no position
+jump with a continuation carried (the core reset in ``sizes`` clears it).
+No new port test was written for either, for the reasons in the table.
+
+The unit rule checks do not count in the sign-off check, which simulates a
+flattened netlist of each mutant. Each was seen to fail on its mutant in a
+copy of the RTL outside the repository, with the mutant put in by hand,
+in these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Mutant
+     - Run
+     - First failure
+   * - 3
+     - ``workload``
+     - tx rule: bank 5 probed prefix 3 with check 0b7d, expected prefix 3
+       with its own check 0a7d
+   * - 9
+     - ``workload``
+     - tx rule: bank 4 did not insert the crossing prefix at 004f with its
+       own check bits (wrote 0 row 0 half 0 entry 004d0000)
+   * - 15
+     - ``workload``
+     - tx rule: history words marked overwritten 04, expected 00
+   * - 108
+     - ``retry``
+     - tx rule: a continued copy was carried into the beat at 0540, which
+       does not follow 0d30 (the check before the continuation change)
 
 To repeat a mutant's run, use the ``.cmd`` file beside its log in the
 mutant check's output.
@@ -836,13 +1072,38 @@ Not covered
 
 The counters are not run to their 16-bit wrap, because that takes 65,536
 flits. Scan shift is left to the scan shift simulation, and ``test_mode``
-is only checked for its reset bypass.
+is only checked for its reset bypass of the core and lane group resets.
 The bench does not check that every flit of 48 token bytes or fewer is sent
 compressed, because it cannot know the transmitter's token stream for a
-flit sent raw. It checks the size targets instead, so a fault that only
-loses compression outside the target data goes unseen (mutants 3, 9, 15
-and 108 above). Nor does it read ``ERROR`` in the first ring cycles after a
-clear, because the interface allows that read to be stale.
+flit sent raw. It checks the size targets and the candidate rules on data
+built for them instead. A fault that only loses compression where the hash
+decides, such as mutants 3 and 108, is seen only by the unit rule checks,
+which run on the RTL alone and not in the sign-off bench, its gate-level
+runs or its mutant check. The unit checks take the bank, row and check bits
+of each prefix from the design's own hash, which nothing checks against an
+independent hash, because the interface does not give it.
+
+With ``test_mode`` set, only the lane group resets are checked for when they
+act. The rule for them bounds the beats that may come out, not the beats
+that must, and the latency after a lane group reset is compared only with
+the receive clocks held at their centres.
+
+The transmitter counts the beats since the last marker as a difference of
+positions, so the count starts again at every 64 KB after the marker. For
+about 1,950 bytes after each such point it allows shorter copies than the
+interface does, and the flit at the point itself can copy only from its own
+earlier beats. The first
+version of the new ``sizes`` data ran across the wrap at flit 1,024, and
+the repeat that started there went raw with every seed ("flits that repeat
+the 64 bytes from 65 to 80 bytes back compressed: 0.984"). No wrong byte is
+sent and the receiver is not affected. The case is written up in
+tests/cases/position_wrap.md. It is reported as an open question for the
+interface and not settled there. ``sizes`` keeps its judged data clear of
+the wrap, and ``window``, which wraps, does not judge sizes. The place
+sweep and the other ``sizes`` data come to 1,781 flits, so ``sizes``
+resets the core before the sweep and fails if more than 1,020 flits follow
+either marker. Its first part sends 1,013 flits, the sweep 768. No run
+judges a size across a core reset, or after a marker that a retry sends.
 
 A later beat outside a flit while the receiver waits for a marker after a
 malformed flit or a misalignment is not sent, so only the case before the
@@ -854,12 +1115,16 @@ dropped. The resets between clocks are aimed at the handshake phases by
 time alone, and a copy of the bench saw them meet each phase with one
 seed only.
 
-The one-beat target for a flit that repeats the flit before it is not met
-on every kind of data. ``sizes`` sends runs of eight equal flits of 63
-equal bytes and one other byte, with the other byte at each of the 64
-places in turn. Every flit after the first two was compressed, but with the
-other byte at 14 of the 64 places each flit went in two beats, so 300 of
-384 flits (78%) went in one beat, under 9 of 10, and the run fails. A copy
-of the bench made earlier, not kept, gave 300 and 294 of 384 with seeds 1
-and 2. The case is written up in tests/cases/sparse_repeats.md, and the
-failure is listed in ``signoff/pending``.
+Before the continuation change the one-beat target for a flit that repeats
+the flit before it was not met on every kind of data. ``sizes`` sends runs
+of eight equal flits of 63 equal bytes and one other byte, with the other
+byte at each of the 64 places in turn, and with the RTL of that time only
+300 of 384 flits (78%) went in one beat. On the current tree all 384 go in
+one beat with seed 1 in both simulators. The case is written up in
+tests/cases/sparse_repeats.md, and ``signoff/pending`` is empty.
+
+The unit check of the continuation judges the chosen copies only, and it
+takes the ranking of the new candidates from their order there. A compare
+result held for more than one cycle, which refuses a distance to later
+beats as well, passes every run of the bench with seed 1 and is seen only
+by the ``tx_verify`` unit check, which the sign-off checks do not run.

@@ -42,6 +42,8 @@ module tx_ingress (
   output logic         ev_tx_framing
 );
 
+  localparam logic [15:0] REACH_BYTES = 16'd1968;
+
   logic        ready;
   logic [1:0]  count;
   logic        hunting;
@@ -143,11 +145,17 @@ module tx_ingress (
         discard_next <= 1'b0;
       end
 
+      // Slide the window base behind the position once it trails by 123 beats, so that the
+      // count of beats since the marker saturates and never wraps at 64 KB. The hash stage
+      // pairs the new base with the position before it, which still sees the full 122 beats.
       if (rewind_valid) begin
         pos <= rewind_pos;
         window_base <= rewind_pos;
       end else if (keep) begin
         pos <= pos + 16'd16;
+        if (16'(pos - window_base) >= REACH_BYTES) begin
+          window_base <= window_base + 16'd16;
+        end
       end
 
       in_valid <= keep;

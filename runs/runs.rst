@@ -271,6 +271,54 @@ The columns mean the following:
      - 52,970
      - 12.4%
      - ``port_buffers.rst``
+   * - R12
+     - the changes after the freeze merged (``4b3c9d9``)
+     - GDS, sign-off layout checks (``electrical`` failed)
+     - +21.5
+     - 0
+     - +6.9
+     - 30 edges over by one track each, none short
+     - 0
+     - 14,097 (66.1%)
+     - 53,179
+     - 13.0%
+     - ``closure_after_freeze.rst``
+   * - R13
+     - slew repaired to 10% inside the limit
+     - GDS, sign-off ``electrical`` (failed)
+     - +21.8
+     - 0
+     - +6.9
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - ``closure_after_freeze.rst``
+   * - R14
+     - test control trees repaired with their case analysis lifted
+     - GDS, whole sign-off (pass)
+     - +21.7
+     - 0
+     - +6.9
+     - 30 edges over by one track each, none short
+     - 0, sign-off ``drc`` passed
+     - 14,097 (66.1%)
+     - 53,180
+     - 13.0%
+     - ``closure_after_freeze.rst``
+   * - R15
+     - count of beats since the marker saturates (``d5d3950``), release layout
+     - GDS, whole sign-off, ``make signoff``
+     - +14.7
+     - 0
+     - +6.8
+     - 34 edges over by one track each, none short
+     - 0
+     - 14,118 (66.2%)
+     - 53,436
+     - 10.0%
+     - ``closure_after_freeze.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells
@@ -301,7 +349,10 @@ trials, R6 and R7 on the frozen RTL. R8 and R9 ran on the frozen RTL at four
 threads, and their placement differs from R7's because it reads the new
 clock path limit. R10 and R11 ran at four threads on the RTL with the two
 receive changes after the freeze (``runs/rtl_freeze.rst``), without the clock
-path limit. Their overflow and area were not read. R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
+path limit. Their overflow and area were not read. R12 to R15 ran with eight
+threads on main, and their area is the share of the core that every cell
+but the fillers takes in ``make layout-checks``. R15 is the release layout
+(``runs/release_1_0.rst``). R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
 to the SLVT trees of R3. The first whole sign-off run was made on R5.
 
 Global routing left some overflow in every routed run whose log was read.

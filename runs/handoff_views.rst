@@ -4,37 +4,46 @@ Hand-off views
 ``lzc`` goes to chip integration as a hard block. ``make handoff`` writes its
 views from the final layout (``build/lzc/9_final.odb``) into
 ``build/lzc/handoff/``, and ``make handoff-check`` checks each of them. The
-figures below come from the layout of run R7 (the flow and RTL of commit
-``1db9bed``), rebuilt in this worktree's build folder, with the hand-off
-scripts of this branch.
+figures below come from run R15, the release layout (``runs/runs.rst``), and
+were read in its build folder. Its hand-off sessions ran with four threads.
 
 .. list-table::
    :header-rows: 1
 
    * - File
+     - Size (bytes)
      - Contents
      - Written by
    * - ``lzc.gds``
+     - 90,507,394
      - a copy of ``9_final.gds``, top cell ``lzc``
      - make
    * - ``lzc.lef``
-     - the abstract: size, pins, supply straps and obstructions
+     - 95,926
+     - LEF 5.8, one ``MACRO lzc`` of ``CLASS BLOCK`` with its size, pins,
+       supply straps and obstructions
      - ``flow/handoff.tcl``, in the layout tool
    * - ``lzc.v``
-     - the netlist, 52,737 instances with the 20 register files, without
+     - 7,288,304
+     - module ``lzc``, 53,456 instances with the 20 register files, without
        taps and fillers
      - ``flow/handoff.tcl``
    * - ``lzc.spef``
-     - the parasitics of 54,420 nets
+     - 70,956,322
+     - IEEE 1481-1999, design ``lzc``, parasitics of 55,164 nets in ns, pF
+       and ohm
      - ``flow/handoff.tcl``
    * - ``lzc_func.sdc``, ``lzc_shift.sdc``
+     - 8,235 and 6,465
      - the constraints of both modes, reading with the hand-off folder alone
      - ``flow/handoff.tcl``
    * - ``lzc_crossings.sdc``
+     - 1,702
      - the bounds between the block's asynchronous clocks, for the top
      - ``flow/handoff.tcl``
    * - ``lzc_func_SS.lib``, ``_FF``, ``_TT``, ``lzc_shift_SS.lib``, ``_FF``,
        ``_TT``
+     - 1,562,501 to 1,626,388
      - a timing view of each mode at each corner
      - ``flow/handoff_model.tcl``, one session for each view
 
@@ -48,25 +57,50 @@ Abstract
 --------
 
 The abstract is 184.248 x 122.850 um with 600 pins. The 598 signal pins are
-the layout's own shapes, 60 on M4 at the west edge and 538 on M5 at the north
-and south edges. ``VDD`` and ``VSS`` are the M9 straps of the grid as built in
-R7, in pairs of 2.0 um straps 6.4 um apart, a pair every 50 um. The grid below
-them is covered by the obstructions and has no pins. It runs, at each rail's
-own pitch, M5 straps of 0.216 um at 5.4 um, M6 of 0.544 um and M7 of
-0.288 um at 10.8 um, and M8 of 2.0 um at 6.0 um.
+the layout's own shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4
+     - 60
+   * - north
+     - M5
+     - 268
+   * - south
+     - M5
+     - 270
+
+``VDD`` and ``VSS`` are the M9 straps of the grid as built in R15. Each rail
+has a pair of 2.0 um straps under every column of its bumps, 6.4 um apart
+and centred on the column, so the straps stand 3.2 um either side of it. The
+columns are 50 um apart, and those of ``VSS`` lie 25 um east of those of
+``VDD``. Every strap runs from y = 2.151 to 120.699 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - Straps
-     - Centres (x from the die's origin, um)
+     - Bump columns (x, um)
+     - Strap centres (x, um)
    * - ``VDD``
-     - 8 of 2.0 um, y 2.151 to 120.699 um
-     - 12.96, 19.36, 62.96, 69.36, 112.96, 119.36, 162.96, 169.36
+     - 8
+     - 17.16, 67.16, 117.16, 167.16
+     - 13.96, 20.36, 63.96, 70.36, 113.96, 120.36, 163.96, 170.36
    * - ``VSS``
-     - 6 of 2.0 um, y 2.151 to 120.699 um
-     - 37.96, 44.36, 87.96, 94.36, 137.96, 144.36
+     - 6
+     - 42.16, 92.16, 142.16
+     - 38.96, 45.36, 88.96, 95.36, 138.96, 145.36
+
+All x values are from the die's origin. The grid below M9 has no pins and is
+covered by the obstructions. ``flow/settings.tcl`` sets it at each rail's
+own pitch: M5 straps of 0.216 um at 5.4 um, M6 of 0.544 um and M7 of
+0.288 um at 10.8 um, and M8 of 2.0 um at 6.0 um.
 
 Every metal layer from M1 to M9, and the threshold-voltage layers, is one
 obstruction over the whole block, so the top routes around the block and
@@ -82,14 +116,15 @@ Netlist and parasitics
 ----------------------
 
 The netlist is written as ``flow/netlist.tcl`` writes it for the equivalence
-check, without power connections and without the taps and fillers.
+check, without power connections and without the taps and fillers. In R15
+it equals ``build/lzc/9_final.v`` byte for byte.
 
 The platform's extraction rules hold one RC corner, so one SPEF serves every
-Liberty corner. It keeps the coupling capacitances (748,028 of them) and
-totals 73.48 pF. The layout has 190 cell outputs that drive nothing (carry
-and sum outputs of full adders), which have no wire and no entry in the SPEF.
-OpenSTA lists them as unannotated drivers. Every net with a load is
-annotated.
+Liberty corner. It keeps the 367,344 coupling capacitances, each listed under
+both of its nets, and the nets' totals add up to 74.23 pF. The layout has
+187 cell outputs that drive nothing (carry and sum outputs of full adders),
+which have no wire and no entry in the SPEF. OpenSTA lists them as
+unannotated drivers. Every net with a load is annotated.
 
 Constraints
 -----------
@@ -104,28 +139,22 @@ constraints source any other file or still call a procedure of ``sdc.tcl``
 after the replacement, so a copy never depends on a file outside the
 hand-off. The reference pins are registers of ``lzc.v``, so the copies hold
 for this netlist only, as every other view does. Both modes count from the
-same pins.
+same pins. The clock path transition limits (``set_max_transition
+-clock_path``, 80 ps) are carried unchanged.
 
-.. list-table::
+.. list-table:: Reference pins, R15
    :header-rows: 1
 
    * - Clock
      - Reference pin
    * - ``core_clk``
-     - ``u_rx_copy.read_literals[15]$_DFF_P_/CLK``
+     - ``u_rx_copy.address_choice[2][0]$_DFF_P_/CLK``
    * - ``rx_fclk0``
-     - ``u_rx_fifo0.g_entry[0].stored[32]$_DFF_P_/CLK``
+     - ``u_rx_fifo0.g_entry[3].stored[54]$_DFF_P_/CLK``
    * - ``rx_fclk1``
-     - ``u_rx_fifo1.g_entry[4].stored[29]$_DFF_P_/CLK``
+     - ``u_rx_fifo1.g_entry[4].stored[47]$_DFF_P_/CLK``
    * - ``ring_clk``
-     - ``u_ring_node.counters[50]$_SDFFE_PP0P_/CLK``
-
-The scripts keep working when the constraints gain clock-path transition
-limits. A scratch copy of the repository whose two SDC files had
-``set_max_transition -clock_path`` lines added (one on a continued line) ran
-the hand-off session, the views of ``func`` at SS and ``shift`` at FF, their
-flat and view checks, and ``scripts/measure_layout.tcl`` without an error.
-The copies carry the lines unchanged, and the results equalled those below.
+     - ``u_ring_node.counters[30]$_SDFFE_PP0P_/CLK``
 
 Crossing bounds for the top
 ---------------------------
@@ -134,12 +163,17 @@ The timing views hold only arcs at the block's pins, so the bounds between
 the block's clocks are not in them. ``lzc_crossings.sdc`` carries the
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` lines
 between clocks from the block's constraints, with the bound written as a
-number, and names each clock through ``lzc_clock(NAME)``, which defaults to
-the block's name. The hand-off script stops if the two modes bound their
-crossings differently, since the one file serves both. The file holds
-8 lines, which cover 12 pairs of clocks. The bound on the reset ports, which
-is from ports and not between clocks, is left out. The integration notes
-explain the file under "Constraints for the top".
+number (677.9 ps, one core clock period), and names each clock through
+``lzc_clock(NAME)``, which defaults to the block's name. Set
+``lzc_clock(NAME)`` before you read the file where the top's clock at pin
+``NAME`` has another name. The hand-off script stops if the two modes bound
+their crossings differently, since the one file serves both.
+
+In R15 the file holds 8 exception lines, which give 12 bounds between two
+clocks. Each of the six ordered pairs between ``core_clk`` and ``rx_fclk0``,
+``rx_fclk1`` and ``ring_clk`` has a delay bound and no hold check. The bound
+on the reset ports, which is from ports and not between clocks, is left out.
+The integration notes explain the file under "Constraints for the top".
 
 Timing views
 ------------
@@ -147,13 +181,15 @@ Timing views
 Each view is written with propagated clocks on ``lzc.spef``, from the hand-off
 constraints of its mode without their ``set_driving_cell`` lines, because a
 driver on the clock port would count into every arc. It holds one cell,
-``lzc``, in ps and fF, with 598 pins and the supply pins ``VDD`` and ``VSS``,
-in a library named ``lzc_MODE_CORNER``.
+``lzc``, in ps and fF, with 598 pins (304 inputs, 294 outputs) and the
+supply pins ``VDD`` and ``VSS``, in a library named ``lzc_MODE_CORNER``. The
+operating point is 0.63 V at 100 C for SS, 0.77 V at 0 C for FF and 0.70 V
+at 25 C for TT.
 
-.. list-table::
+.. list-table:: Content of each view in R15, the same at every corner
    :header-rows: 1
 
-   * - Content, each corner
+   * - Content
      - ``func``
      - ``shift``
    * - setup checks at inputs
@@ -168,14 +204,19 @@ in a library named ``lzc_MODE_CORNER``.
    * - ``core_clk`` to ``tx_fclk0`` and ``tx_fclk1``, combinational
      - 4
      - 4
-   * - insertion of the four clocks
+   * - insertion of the four clocks, early and late
+     - 8
+     - 8
+   * - minimum pulse width and period of the four clocks
      - 8
      - 8
 
-The six setup checks without a hold check in ``func`` are those of the four
-reset ports (two each for ``rx0_rst_n`` and ``rx1_rst_n``), whose hold is
-false in the block's constraints. In ``shift`` the resets are held by case
-analysis and have no checks.
+The six setup checks without a hold check in ``func`` are those of the reset
+ports (one each on ``core_rst_n`` and ``ring_rst_n``, two each on
+``rx0_rst_n`` and ``rx1_rst_n``), whose hold is false in the block's
+constraints. In ``shift`` the resets are held by case analysis and have no
+checks. ``scan_en`` and ``test_mode`` are held in both modes and have no
+checks.
 
 You need to know three things when you use the views at the top:
 
@@ -185,13 +226,13 @@ You need to know three things when you use the views at the top:
 * Each output arc is given twice. The group with ``sdf_cond : "1'b1"`` holds
   the early times and the other the late ones. OpenSTA takes the larger for
   setup and the smaller for hold.
-* The ``area`` of the cell is the area of its cells, 13,836.717 um2, not the
-  outline. Take the outline from the abstract.
+* The ``area`` of the cell is the area of its cells, 13,879.869 um2 in R15,
+  not the outline. Take the outline from the abstract.
 
-Without drivers, the view sessions read a hold slack of -2.9 ps at FF, which
-the earlier record traced to an inner scan path of ``rx_fclk1`` whose clock
-arrivals change with the undriven clock port. With the constraints' drivers
-the block meets hold at FF by 6.2 ps, and a view holds no inner path.
+Without drivers, the view sessions of R15 read 8.3 ps of hold at FF in
+``func`` and 5.2 ps in ``shift``, against 9.6 ps and 6.8 ps with the
+constraints' drivers in the routed repair stage. A view holds no inner path,
+so this difference does not reach the top.
 
 Checks
 ------
@@ -227,8 +268,8 @@ closing line counts as failed.
    * - timing views
      - the view holds ``lzc`` with its supplies, links under the netlist's
        ports with one connected pin for each port bit, and reproduces the
-       flat timing of the same mode and corner within 3 ps at one output and
-       one input of each interface
+       flat timing of the same mode and corner within 3 ps at the ports
+       listed below
      - OpenSTA
    * - crossing bounds
      - read beside each view without a warning, every bound between two
@@ -244,138 +285,227 @@ the earliest time after the clock edge at which data at the input still
 meets setup and hold. The same figures come from the flat timing of the
 hand-off netlist, SPEF and constraints.
 
-.. list-table::
+In ``shift`` the flat timing leaves ``scan_en`` free. OpenSTA passes no clock
+edge through a clock gate whose test enable is held at 1, so with
+``scan_en`` held the chains behind gates would have no path. The scan ports
+reach only scan paths, so freeing ``scan_en`` adds no other path at them.
+The views themselves are written with ``scan_en`` held at 1.
+
+.. list-table:: Compared in R15
    :header-rows: 1
 
    * - Mode
-     - Outputs
-     - Inputs
+     - Corner
+     - Flat slack against the routed repair stage
+     - View against the flat timing
    * - ``func``
-     - ``phy_tx0_data[0]``, ``phy_tx1_data[63]``, ``pl_rx_data[0]``,
-       ``ring_out[0]``
-     - ``pl_tx_data[0]``, ``phy_rx0_data[0]``, ``phy_rx1_data[63]``,
-       ``ring_in[0]``
+     - SS, FF
+     - setup and hold
+     - 16 figures at ``phy_tx0_data[0]``, ``phy_tx1_data[63]``,
+       ``pl_rx_data[0]``, ``ring_out[0]``, ``pl_tx_data[0]``,
+       ``phy_rx0_data[0]``, ``phy_rx1_data[63]`` and ``ring_in[0]``
+   * - ``func``
+     - TT
+     - printed only, because the repair stage reports no TT figures
+     - the same 16 figures
    * - ``shift``
-     - ``scan_out[7]``, ``scan_out[19]``
-     - ``scan_in[0]``, ``scan_in[19]``
+     - SS, FF, TT
+     - printed only
+     - 80 figures at all 40 scan ports, ``scan_out[0]`` to ``[19]`` and
+       ``scan_in[0]`` to ``[19]``
 
-OpenSTA passes no clock edge through a clock gate whose test enable is held
-at 1, so in ``shift`` it leaves the chains behind gates untimed. 25 of the 40
-scan ports have no path in the flat timing (chains 1 to 6, 13 to 15, 17 and
-18 at both ends, and ``scan_out[0]``, ``scan_in[7]`` and ``scan_in[16]``),
-although the layout tool times them and the views hold their arcs. The
-``shift`` figures are therefore taken on chains 0, 7 and 19, and no receive
-clock chain is compared.
+Each output gives a late and an early clock-to-output, and each input a
+latest arrival for setup and an earliest arrival for hold. The flat
+``shift`` slacks are not compared because they are read with ``scan_en``
+free, which also times the functional paths of the scan flops that shift
+never uses. R15 read -1,698.4 ps of setup and -42.1 ps of hold at SS there,
+against 183.0 ps and 24.6 ps in the routed repair stage with ``scan_en``
+held.
 
 Results
 -------
 
-``make handoff-check`` closed with::
+In R15 ``make handoff-check`` passed every check and closed with::
 
-    handoff-check: 121 passed, 6 failed
+    handoff-check: 346 passed, 0 failed
 
-Every check of the GDS, the abstract, the netlist, SPEF and constraints, the
-``func`` views and the crossing bounds passed. The six failures are the
-``shift`` views at ``scan_in[19]``, described below. ``signoff/pending`` lists
-them, so ``make signoff`` counts the hand-off as a listed miss.
+.. list-table:: Checks passed in R15
+   :header-rows: 1
 
-.. list-table:: Worst slack, functional mode (ps)
+   * - Session
+     - SS
+     - FF
+     - TT
+   * - GDS and abstract, once
+     - 9
+     -
+     -
+   * - ``func`` flat
+     - 4
+     - 4
+     - 2
+   * - ``func`` view and crossings
+     - 21
+     - 21
+     - 21
+   * - ``shift`` flat
+     - 3
+     - 3
+     - 3
+   * - ``shift`` view and crossings
+     - 85
+     - 85
+     - 85
+
+The abstract, from ``logs/handoff_check_lef.log``::
+
+    PASS pin direction, use and shapes: 0 differ from the layout
+    PASS VDD: 8 straps in the abstract, 8 M9 straps in the layout's grid, widths 2.0 um, centred at x = 13.96, 20.36, 63.96, 70.36, 113.96, 120.36, 163.96, 170.36 um
+    PASS VSS: 6 straps in the abstract, 6 M9 straps in the layout's grid, widths 2.0 um, centred at x = 38.96, 45.36, 88.96, 95.36, 138.96, 145.36 um
+    PASS antenna: 0 antenna statements in the kit's technology and cell LEFs, 0 in the abstract
+    handoff-check lef: 8 passed, 0 failed
+
+The flat timing of ``func`` at SS and of ``shift`` at SS::
+
+    PASS parasitics: 0 nets with loads unannotated, 187 cell outputs drive nothing
+    PASS setup slack 17.4 ps, routed repair stage 14.7 ps (within 5.0)
+    PASS hold slack 24.6 ps, routed repair stage 24.6 ps (within 5.0)
+    handoff-check func SS: 4 passed, 0 failed
+
+    scan ports without a path in OpenSTA: 0 of 40, not compared ()
+    PASS shift: 20 scan outputs and 20 scan inputs timed, each compared
+    handoff-check shift SS: 3 passed, 0 failed
+
+The ``shift`` view at SS::
+
+    PASS pins: 598 in the view, 598 connected, 598 port bits in the netlist
+    PASS scan_out[16] late clock-to-output: view 422.6 ps, flat 421.6 ps (within 3.0)
+    PASS scan_in[19] latest arrival for setup: view 3862.8 ps, flat 3861.8 ps (within 3.0)
+    PASS scan_in[19] earliest arrival for hold: view -42.2 ps, flat -43.5 ps (within 3.0)
+    PASS crossings: 12 bounds between two clocks in lzc_shift.sdc, 12 in lzc_crossings.sdc, 12 set beside the view
+    handoff-check lzc_shift_SS.lib: 85 passed, 0 failed
+
+.. list-table:: Worst slack in ``func``, R15 (ps)
    :header-rows: 1
 
    * - Corner
      - Routed repair stage
      - OpenSTA, hand-off files
    * - setup at SS
-     - 11.1
-     - 11.3
+     - 14.7
+     - 17.4
    * - hold at SS
-     - 23.7
-     - 23.8
+     - 24.6
+     - 24.6
    * - setup at FF
+     - 63.8
      - 66.2
-     - 69.4
    * - hold at FF
-     - 6.2
-     - 6.5
+     - 9.6
+     - 9.4
+   * - setup at TT
+     - not reported
+     - 59.1
+   * - hold at TT
+     - not reported
+     - 16.6
 
-Setup at FF differs by 3.2 ps because OpenSTA removes more pessimism on the
-forwarded clocks. ``shift`` is only read, not compared, because the layout
-tool also times the data pins of scan flops on the crossing paths under
-``scan_en`` = 1, which OpenSTA leaves out (setup 197.3 ps against 416.7 ps
-at SS).
+Setup differs by 2.7 ps at SS and 2.4 ps at FF because OpenSTA removes more
+pessimism on the forwarded clocks.
 
-.. list-table:: View against flat timing at SS (ps)
+.. list-table:: View against flat timing at SS, R15 (ps)
    :header-rows: 1
 
    * - Figure
      - Flat
      - View
    * - ``phy_tx0_data[0]`` late clock-to-output
-     - 345.4
-     - 346.1
+     - 329.3
+     - 330.1
    * - ``phy_tx1_data[63]`` late clock-to-output
-     - 340.5
-     - 341.2
+     - 318.4
+     - 319.2
    * - ``pl_rx_data[0]`` late clock-to-output
-     - 327.0
-     - 327.5
+     - 358.5
+     - 359.2
    * - ``ring_out[0]`` late clock-to-output
-     - 295.2
-     - 296.9
+     - 307.4
+     - 309.2
    * - ``pl_tx_data[0]`` latest arrival for setup
-     - 700.1
-     - 700.2
+     - 705.4
+     - 705.6
    * - ``phy_rx0_data[0]`` earliest arrival for hold
-     - 64.1
-     - 64.3
+     - 47.8
+     - 48.0
    * - ``phy_rx1_data[63]`` earliest arrival for hold
-     - 54.3
-     - 54.6
+     - 57.9
+     - 58.1
    * - ``ring_in[0]`` earliest arrival for hold
-     - -5.9
-     - -4.5
+     - -16.5
+     - -15.2
    * - ``scan_out[19]`` late clock-to-output, ``shift``
-     - 300.2
-     - 301.6
+     - 248.6
+     - 250.2
    * - ``scan_in[0]`` latest arrival for setup, ``shift``
-     - 3990.8
-     - 3989.9
-   * - ``scan_in[19]`` latest arrival for setup, ``shift``
-     - 3890.8
-     - **3886.1**
+     - 4020.8
+     - 4021.1
    * - ``scan_in[19]`` earliest arrival for hold, ``shift``
-     - -1.3
-     - **-6.5**
+     - -43.5
+     - -42.2
 
-Of the 48 view figures at the three corners in ``func``, the largest
-difference is 2.1 ps (``ring_out[0]`` late at FF).
+Of the 48 ``func`` figures at the three corners, the largest difference is
+1.9 ps (``ring_out[0]`` late at FF). Of the 240 ``shift`` figures, it is
+2.0 ps (``scan_out[19]`` late at FF). No view figure is earlier than the
+flat one.
 
-``scan_in[19]``
-~~~~~~~~~~~~~~~
+By the times of its logs, ``make handoff-check`` took about 4 min 20 s, while
+other targets of the same build ran beside it.
 
-At ``scan_in[19]`` the ``shift`` views differ from the flat timing by 4.6 to
-5.6 ps at every corner::
+History
+-------
 
-    FAIL scan_in[19] latest arrival for setup: view 3886.1 ps, flat 3890.8 ps (within 3.0)
-    FAIL scan_in[19] earliest arrival for hold: view -6.5 ps, flat -1.3 ps (within 3.0)
+On R7's layout ``make handoff-check`` closed with 121 passed and 6 failed.
+At ``scan_in[19]`` the ``shift`` views missed the flat timing by 4.6 to
+5.6 ps at every corner, against the 3 ps tolerance. The port's input buffer
+stood far from the pin, and its 16.7 fF of port net cannot be carried by a
+Liberty pin. The flat reference then held ``scan_en`` at 1, so 25 of the 40
+scan ports had no path and only four were compared. The port buffers are now
+fixed beside their pins (``runs/port_buffers.rst``), and the flat reference
+times the scan ports with ``scan_en`` free. The hand-off row of
+``signoff/pending`` was then removed.
 
-The view is 4.7 ps pessimistic for setup and 5.2 ps optimistic for hold at
-SS. The port's net carries 16.7 fF, far more than any other input (the next
-are ``test_mode`` at 11.3 fF and ``scan_in[18]`` at 6.5 fF), because its
-input buffer stands far from the pin. Liberty gives the pin one lumped
-capacitance, and OpenSTA times the driver into it 7.6 ps faster (fall) than
-into the extracted RC of the flat net. The same holds for the clock port's
-driver. The view is a Liberty view and cannot carry the wire, so the miss
-stays listed. At the top it costs nothing in practice, because the shift
-budget of ``scan_in[19]`` starts 1,000 ps wide, but you should allow 6 ps of
-hold at that pin when you time the top on the views.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R7
+     - R15
+   * - ``make handoff-check``
+     - 121 passed, 6 failed
+     - 346 passed, 0 failed
+   * - scan ports without a flat path in ``shift``
+     - 25 of 40
+     - 0 of 40
+   * - scan ports compared in ``shift``, each corner
+     - 4
+     - 40
+   * - ``scan_in[19]`` setup at SS, view and flat (ps)
+     - 3886.1, 3890.8
+     - 3862.8, 3861.8
+   * - ``scan_in[19]`` hold at SS, view and flat (ps)
+     - -6.5, -1.3
+     - -42.2, -43.5
+   * - largest ``shift`` difference, view against flat (ps)
+     - 5.6
+     - 2.0
 
 Bad inputs
 ----------
 
-Each check ran once on faults put in by hand, with the check scripts run
-directly on a copy of the hand-off folder and a scratch build folder, and
-each fault failed.
+Each check ran once on faults put in by hand, on R7's layout, with the check
+scripts of that time run directly on a copy of the hand-off folder and a
+scratch build folder, and each fault failed. The figures in the results are
+those of R7.
 
 .. list-table::
    :header-rows: 1
@@ -415,25 +545,19 @@ The faults of the GDS, the pin list, the SPEF and a renamed reference pin
 were run on the earlier version of these checks and failed then. They were
 not run again.
 
-Run time
---------
-
-With four threads, ``make handoff`` took 1 min 3 s and ``make handoff-check``
-3 min 39 s, most of it in the six flat timing sessions. The first
-``make handoff`` of this build was ended by a termination signal after the
-SPEF was written, for no cause that the log shows. The same command then ran
-to its end.
-
 Not checked
 -----------
 
-The abstract was not used in a top-level placement or route. The GDS was
-only compared with the final GDS. The hand-off netlist was not proved equal
-to the RTL here, but ``make equiv EQUIV_STAGE=9_final`` proves the netlist
-that the same command writes. The views were read by OpenSTA only, and only
-the pins named above were compared with the flat timing, so the other pins,
-the clock insertion entries, the pin limits and the reset ports' checks were
-not. In ``shift`` no scan port of the receive clocks and none behind a clock
-gate was compared. The crossing file was read beside the views, but no path
-at a top was timed with it. The register files have typical views only, so
-every arc through them is an estimate at SS and FF.
+No fault was put in on R15, and the ``shift`` check that fails when no scan
+port has a flat path has never been made to fail. The abstract was not used
+in a top-level placement or route. The GDS was only compared with the final
+GDS. The hand-off netlist was not proved equal to the RTL here, but the same
+netlist of R15, without its scan outputs and with ``scan_en`` held at 0, was
+proved equal by ``make equiv EQUIV_STAGE=9_final``. The views were read by
+OpenSTA only, and only the ports named above were compared with the flat
+timing, so the other pins, the clock insertion, pulse width and period
+entries, the pin limits and the reset ports' checks were not. The ``shift``
+slacks and the ``func`` slacks at TT were not compared with the flow's. The
+crossing file was read beside the views, but no path at a top was timed with
+it. The register files have typical views only, so every arc through them is
+an estimate at SS and FF.

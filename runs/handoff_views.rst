@@ -541,6 +541,14 @@ those of R7.
      - the hand-off script stopped: ``the modes bound their crossings
        differently``
 
+On R15, the ``shift`` check that fails when no scan port has a flat path was
+run at SS on a copy of the hand-off folder whose netlist drives every
+``scan_out`` pin from nothing (each buffer's output renamed to a wire of its
+own), and it failed::
+
+    scan ports without a path in OpenSTA: 20 of 40, not compared (scan_out[0], scan_out[1], ...
+    FAIL shift: 0 scan outputs and 20 scan inputs timed, each compared
+
 The faults of the GDS, the pin list, the SPEF and a renamed reference pin
 were run on the earlier version of these checks and failed then. They were
 not run again.
@@ -548,8 +556,7 @@ not run again.
 Not checked
 -----------
 
-No fault was put in on R15, and the ``shift`` check that fails when no scan
-port has a flat path has never been made to fail. The abstract was not used
+No other fault was put in on R15. The abstract was not used
 in a top-level placement or route. The GDS was only compared with the final
 GDS. The hand-off netlist was not proved equal to the RTL here, but the same
 netlist of R15, without its scan outputs and with ``scan_en`` held at 0, was

@@ -1634,27 +1634,6 @@ module lzc_tb;
     return (items.size() > 0) ? real'(hits) / real'(items.size()) : 0.0;
   endfunction
 
-  // Fail if more than 1,020 flits follow the marker at item first, so that
-  // none of them reaches the position wrap at flit 1,024
-  function automatic void check_position_wrap(int first);
-    if (tx_items.size() - first > 1020)
-      fail($sformatf("sizes sends %0d flits after one marker, past the position wrap", tx_items.size() - first));
-    note($sformatf("sizes: %0d flits after the marker", tx_items.size() - first));
-  endfunction
-
-  // Reset the core while the link is idle. Flits wait out the 128 cycles of
-  // the candidate table clear after the release, because the transmitter
-  // sends them raw until it ends.
-  task automatic restart_positions();
-    note("sizes: core reset, positions start again from 0");
-    @(posedge core_clk);
-    #(0.4 * period_ns);
-    core_reset_assert();
-    #(16.0 * period_ns);
-    core_reset_release();
-    wait_cycles(140);
-  endtask
-
   task automatic test_sizes();
     int  random_items [$];
     int  equal_items [$];
@@ -1664,7 +1643,6 @@ module lzc_tb;
     int  sparse_items [$];
     int  place_items [64][$];
     int  all_place_items [$];
-    int  first_after_reset;
     real value;
     real lowest;
 
@@ -1738,17 +1716,11 @@ module lzc_tb;
       end
     end
 
-    // Keep these clear of the position wrap (see tests/cases/position_wrap.md)
     add_shifted_repeats(4);
     add_crossing_flits(30);
-    check_position_wrap(0);
     drain(6000);
-    check_counters("sizes, before the core reset");
+    check_counters("sizes, before the place sweep");
 
-    // Start the place sweep from position 0 again, because it does not fit
-    // under the wrap together with the data above.
-    restart_positions();
-    first_after_reset = tx_items.size();
     note("sizes: repeated flits of one byte value and another byte at each place");
     for (int place = 0; place < 64; place++) begin
       bit [511:0] flit;
@@ -1773,7 +1745,7 @@ module lzc_tb;
         random_items.push_back(item);
       end
     end
-    check_position_wrap(first_after_reset);
+    add_wrap_flits(0, random_items);
     drain(12000);
 
     value = share(random_items, 0, 0);
@@ -1832,6 +1804,7 @@ module lzc_tb;
     if (value < 1.0)
       fail($sformatf("repeated flits with one other byte compressed: %0.3f", value));
     judge_candidate_flits();
+    judge_wrap_flits();
     check_counters("sizes");
 
     // Judge the one-beat share over every place last, so that every other
@@ -1954,6 +1927,84 @@ module lzc_tb;
     $display("FIGURE size_shifted_repeat_one_beat_share %0.3f", value);
     if (value < 0.9)
       fail($sformatf("flits that repeat the 64 bytes from 65 to 80 bytes back in one beat: %0.3f, under 0.9", value));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Position wrap
+
+  localparam int WRAP_FLITS = 1024;
+  localparam int WRAP_WARM_FLITS = 18;
+  localparam int WRAP_JUDGED_FLITS = 31;
+
+  int wrap_period_items [$];
+  int wrap_repeat_items [$];
+
+  // Data of period 1,024 bytes across the next position wrap after the marker
+  // at item first. Each 16-flit period holds five flits that repeat the 64
+  // bytes from 65 to 80 bytes back, and one that repeats the flit before. The
+  // flit at the wrap is the first of those repeats, and the others reach back
+  // up to 1,024 bytes, so every one needs the full count of beats since the
+  // marker. Random flits, which must go raw, fill the gap up to the data.
+  task automatic add_wrap_flits(int first, ref int random_items [$]);
+    bit [511:0] period [16];
+    int         distances [5];
+    int         wrap;
+    int         start;
+
+    // draw one period
+    distances = '{65, 69, 72, 76, 80};
+    for (int g = 0; g < 5; g++) begin
+      bit [1023:0] pair;
+      pair[511:0] = rng.flit();
+      pair[1023:512] = rng.flit();
+      period[3*g] = pair[511:0];
+      period[3*g + 1] = pair[1023:512];
+      period[3*g + 2] = pair[8*(128 - distances[g]) +: 512];
+    end
+    period[15] = period[14];
+
+    // fill up to the warm-up before the next wrap
+    wrap = WRAP_FLITS;
+    while (first + wrap - WRAP_WARM_FLITS < tx_items.size())
+      wrap += WRAP_FLITS;
+    start = first + wrap - WRAP_WARM_FLITS;
+    note($sformatf("sizes: %0d random flits, then period 1024 across the wrap at flit %0d after the marker",
+                   start - tx_items.size(), wrap));
+    while (tx_items.size() < start) begin
+      int item;
+      item = add_flit(make_flit(KIND_RANDOM));
+      tx_items[item].raw_required = 1;
+      random_items.push_back(item);
+    end
+
+    // send the periods, judging the wrap flit and the 30 after it
+    for (int f = 0; f < WRAP_WARM_FLITS + WRAP_JUDGED_FLITS; f++) begin
+      int item;
+      item = add_flit(period[f % 16]);
+      if (f >= WRAP_WARM_FLITS) begin
+        wrap_period_items.push_back(item);
+        if (f % 16 % 3 == 2 || f % 16 == 15)
+          wrap_repeat_items.push_back(item);
+      end
+    end
+  endtask
+
+  task automatic judge_wrap_flits();
+    real value;
+    note({"sizes: repeats at and after the wrap, ", beat_counts(wrap_repeat_items)});
+    note({"sizes: period 1024 at and after the wrap, ", beat_counts(wrap_period_items)});
+    value = share(wrap_repeat_items, 1, 3);
+    $display("FIGURE size_wrap_repeat_compressed_share %0.3f", value);
+    if (value < 1.0)
+      fail($sformatf("flits that repeat recent data at and after the position wrap compressed: %0.3f", value));
+    value = share(wrap_repeat_items, 1, 1);
+    $display("FIGURE size_wrap_repeat_one_beat_share %0.3f", value);
+    if (value < 0.9)
+      fail($sformatf("flits that repeat recent data at and after the position wrap in one beat: %0.3f, under 0.9", value));
+    value = share(wrap_period_items, 1, 3);
+    $display("FIGURE size_wrap_period_compressed_share %0.3f", value);
+    if (value < 0.9)
+      fail($sformatf("flits of period 1024 at and after the position wrap compressed: %0.3f, under 0.9", value));
   endtask
 
   // ---------------------------------------------------------------------------

@@ -257,10 +257,14 @@ watchdog ends a run that has not finished after 150,000 cycles.
        and another at byte 63. Then 64 flits that repeat the 64 bytes from
        65 to 80 bytes back, and 90 flits that start with four bytes found
        earlier only across a flit boundary, 30 for each crossing prefix.
-       Then a core reset, and for each place from 0 to 63, eight equal flits
-       of 63 equal bytes and another byte at that place, followed by four
-       random flits (tests/cases/sparse_repeats.md). Each part sends at
-       most 1,020 flits after its marker, clear of the position wrap.
+       Then for each place from 0 to 63, eight equal flits of 63 equal
+       bytes and another byte at that place, followed by four random flits
+       (tests/cases/sparse_repeats.md). The first position wrap falls in
+       this sweep. Last, random flits up to 18 flits before the second
+       wrap, and 49 flits of a 16-flit pattern of period 1,024 bytes that
+       holds five repeats from 65 to 80 bytes back and a repeat of the
+       flit before, with a repeat at the wrap
+       (tests/cases/position_wrap.md). All 2,079 flits follow one marker.
      - Random flits always raw, equal-byte repeats in one beat, repeats
        compressed every time and in one beat in 9 of 10, each period
        compressed in 9 of 10 and in one beat in 9 of 10. The interface asks
@@ -276,8 +280,10 @@ watchdog ends a run that has not finished after 150,000 cycles.
        their bank, and any entry can be overwritten before it is probed,
        but a prefix that is never inserted leaves none. Prints each
        period's share in one beat and the places whose flits went in two
-       beats.
-     - Sizes, O3, candidate rules
+       beats. Of the flit at the second wrap and the 30 after it, the
+       twelve repeats compressed every time and in one beat in 9 of 10,
+       and all 31 compressed in 9 of 10.
+     - Sizes, O3, candidate rules, position wrap
    * - ``window``
      - Loopback. 1,100 flits (positions wrap) of compressible filler with
        177 cases of a key whose source is 1,940 to 2,048 bytes back, bytes
@@ -555,6 +561,14 @@ state) and in ``make sim-verilator``, where they took 5.7 seconds with start-up,
 6.8 with the ``tx_verify`` check added, on a loaded machine. In the sign-off bench check of build/signoff/reconcile they took
 3.9 seconds together. Other seeds were not run on the current tree.
 
+With commit ``d5d3950`` and the wrap case, all twelve runs pass with seed 1
+in ``make sim`` and ``make sim-verilator``. In Verilator they took 7.0
+seconds with start-up, against 7.1 just before the change on the same
+machine, and ``sizes`` 0.31 of them. ``sizes`` now sends 2,079 flits and
+ends at 6,578 ns, against 1,781 flits and 6,018 ns with the core reset. In
+the four-state simulator the runs took 19.2 seconds, and 83.9 from a random
+start state.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 12 72
@@ -577,7 +591,11 @@ state) and in ``make sim-verilator``, where they took 5.7 seconds with start-up,
        of two byte values in one beat. The 64 repeats from 65 to 80 bytes
        back compressed, 63 in one beat. Flits of crossing prefixes 0, 1 and
        2 in two beats: 30, 26 and 22 of 30. All 384 flits with one other
-       byte in one beat. Seed 1, both simulators.
+       byte in one beat. Seed 1, both simulators. At and after the second
+       position wrap, the 12 repeats and the 31 flits of period 1,024 in
+       one beat (``size_wrap_repeat_one_beat_share`` and
+       ``size_wrap_period_compressed_share`` 1.000, seed 1, four-state
+       simulator and Verilator).
    * - ``window``
      - pass
      - 15 copies from 1,940 bytes or more, the longest 1,965, every one
@@ -641,8 +659,12 @@ state) and in ``make sim-verilator``, where they took 5.7 seconds with start-up,
      - 14 reads of ``ERROR`` in the 80 ring cycles after each of the three
        clears, none with a cleared flag.
 
-Seeds 1 to 12 of every run pass in both simulators, and seeds 1 to 3 from a
-random start state. Each malformed kind, repeated 40 times at every output
+Seeds 1 to 12 of every run passed in both simulators on the RTL of that
+time, and seeds 1 to 3 from a random start state. On the current tree seed
+11 of ``sizes`` fails in the four-state simulator with "flits of period 23
+in one beat: 0.500, under 0.9", with the bench before the wrap case as well,
+so the failure is not due to it. Seeds 1 to 10 and 12 of ``sizes`` pass.
+The failure is listed here and not investigated. Each malformed kind, repeated 40 times at every output
 beat with new bytes, passes for three seeds.
 
 The sign-off gate-level check runs every run on the synthesized and the
@@ -767,14 +789,32 @@ run in the four-state simulator with seed 1. Neither copy was kept.
    * - ``rx_faults``, ``RX_DROPPED`` against the flits lost
      - bench counting one flit more as delivered
      - RX_DROPPED rose by 34, but 35 flits were not delivered
+   * - ``sizes``, flits at and after the position wrap
+     - transmit ingress of commit ``e9e8b96``, before ``d5d3950``
+     - flits that repeat recent data at and after the position wrap
+       compressed: 0.917
+
+You can repeat the position wrap failure without touching the tree. Write
+the old unit outside the repository with ``git show
+e9e8b96:rtl/tx_ingress.sv``, copy build/sim/files.f (written by ``make
+sim``) with absolute paths and that file in place of rtl/tx_ingress.sv, and
+run ``+test=sizes`` from the copy as tools/sim.mk does. In the four-state
+simulator with seeds 1 to 12, the repeat at the wrap went raw with every
+seed, and so did the ten flits of the first period after the wrap whose
+source is 1,024 bytes back (21 of 31 compressed). Every seed but 11 failed
+with the line above. The current RTL passes the same seeds but 11, with all
+12 repeats and all 31 flits compressed, and 29 to 31 of them in one beat.
 
 Coverage
 --------
 
 The sign-off coverage and mutant checks need every run to pass without a
-mutant. On the current tree every run passes, and sign-off run
+mutant. On the current tree every run passes. With commit ``d5d3950`` and
+the wrap case in ``sizes``, sign-off run build/signoff/wrap (design, bench
+and coverage only) passed all 18 bench items and reached 100% of the lines
+(1,307) and branches (455) with no exclusion. Before them, sign-off run
 build/signoff/reconcile reached 100% of the lines (1,305) and branches
-(453) with no exclusion. Earlier, while ``sizes`` and ``rx_faults`` failed on
+(453). Earlier, while ``sizes`` and ``rx_faults`` failed on
 the RTL of that time, neither check could run: the coverage check of sign-off run ``cov_final`` stopped
 with "run test=sizes of lzc_tb does not pass". A copy of the project, not
 kept, in which those two checks print their result instead of failing,
@@ -813,7 +853,9 @@ survivors are the same changes as before the continuation change, and they
 kept their numbers: 3 (a check bit of bank 5's probe in ``tx_probe``) and
 108 (``probe_contiguous`` stuck at 1), both described below. Other numbers
 of the draw now name other changes, so the tables below name each mutant
-by its change. In this draw 10 inverts an output buffer bit in
+by its change. The mutant check was not run again after the wrap case took the
+place of the core reset in ``sizes``, so every mutant figure here is from
+the bench before it. In this draw 10 inverts an output buffer bit in
 ``rx_egress`` (caught by ``reset_rx``), 18 inverts a counter adder input in
 ``core_regs`` (``rx_tokens``), and 95 holds the stale flag of
 ``tx_candidate`` at 1, so a continuation is refused whenever the distance
@@ -1033,7 +1075,8 @@ of the check bits in ``workload``, ``retry`` and ``sizes``, and mutant 108
 fails the continuation check in ``retry`` ("tx rule: beat at 0540 used the
 continuation at distance 1064 (carried, does not follow, no broken
 compare)") and passes ``workload`` and ``sizes``, which make no position
-jump with a continuation carried (the core reset in ``sizes`` clears it).
+jump with a continuation carried (the core reset that ``sizes`` then made
+cleared it).
 No new port test was written for either, for the reasons in the table.
 
 The unit rule checks do not count in the sign-off check, which simulates a
@@ -1088,22 +1131,17 @@ act. The rule for them bounds the beats that may come out, not the beats
 that must, and the latency after a lane group reset is compared only with
 the receive clocks held at their centres.
 
-The transmitter counts the beats since the last marker as a difference of
-positions, so the count starts again at every 64 KB after the marker. For
-about 1,950 bytes after each such point it allows shorter copies than the
-interface does, and the flit at the point itself can copy only from its own
-earlier beats. The first
-version of the new ``sizes`` data ran across the wrap at flit 1,024, and
-the repeat that started there went raw with every seed ("flits that repeat
-the 64 bytes from 65 to 80 bytes back compressed: 0.984"). No wrong byte is
-sent and the receiver is not affected. The case is written up in
-tests/cases/position_wrap.md. It is reported as an open question for the
-interface and not settled there. ``sizes`` keeps its judged data clear of
-the wrap, and ``window``, which wraps, does not judge sizes. The place
-sweep and the other ``sizes`` data come to 1,781 flits, so ``sizes``
-resets the core before the sweep and fails if more than 1,020 flits follow
-either marker. Its first part sends 1,013 flits, the sweep 768. No run
-judges a size across a core reset, or after a marker that a retry sends.
+Before commit ``d5d3950`` the transmitter counted the beats since the last
+marker as a difference of 16-bit positions, so the count started again at
+every 64 KB after the marker and for about 1,950 bytes it allowed shorter
+copies than the interface does. The count now saturates at its reach, and
+``sizes`` judges the flit at the second wrap after its reset and the 30
+after it (tests/cases/position_wrap.md). Only distances up to 1,024 bytes
+are judged there, because no size target covers a longer one. The far
+copies of ``window`` cross the first wrap too, but that run judges only the
+copy rule, not that a copy is found. A wrap after a marker that a retry
+sends, whose position is not 0, is not sent. No run judges a size across a
+core reset, or after a marker that a retry sends.
 
 A later beat outside a flit while the receiver waits for a marker after a
 malformed flit or a misalignment is not sent, so only the case before the

@@ -21,8 +21,8 @@ beat before.
 
 The `sizes` run sends this case for every `k` from 0 to 63 and judges the
 one-beat share over all 384 judged flits of the 64 places. It sends them
-after a core reset and 140 idle cycles, so that they start from position 0
-and stay clear of the position wrap (`position_wrap.md`). Before that it
+after 1,013 other flits and no reset, so the first position wrap falls
+among them (`position_wrap.md`). Before that it
 sends 22 flits with `b` at place 63 and 22 flits in halves of 32 bytes `a`
 and 32 bytes `b`, and judges those 40 on their own. Before commit `cd09eca`
 every judged flit was compressed, but with `b` at some places every judged

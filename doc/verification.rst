@@ -592,9 +592,9 @@ start state.
        back compressed, 63 in one beat. Flits of crossing prefixes 0, 1 and
        2 in two beats: 30, 26 and 22 of 30. All 384 flits with one other
        byte in one beat. Seed 1, both simulators. At and after the second
-       position wrap, the 12 repeats and the 31 flits of period 1,024 in
-       one beat (``size_wrap_repeat_one_beat_share`` and
-       ``size_wrap_period_compressed_share`` 1.000, seed 1, four-state
+       position wrap, the 12 repeats and the 31 flits of period 1,024 all
+       in one beat, with ``size_wrap_repeat_one_beat_share`` and
+       ``size_wrap_period_compressed_share`` at 1.000 (seed 1, four-state
        simulator and Verilator).
    * - ``window``
      - pass
@@ -660,12 +660,13 @@ start state.
        clears, none with a cleared flag.
 
 Seeds 1 to 12 of every run passed in both simulators on the RTL of that
-time, and seeds 1 to 3 from a random start state. On the current tree seed
-11 of ``sizes`` fails in the four-state simulator with "flits of period 23
-in one beat: 0.500, under 0.9", with the bench before the wrap case as well,
-so the failure is not due to it. Seeds 1 to 10 and 12 of ``sizes`` pass.
-The failure is listed here and not investigated. Each malformed kind, repeated 40 times at every output
-beat with new bytes, passes for three seeds.
+time, and seeds 1 to 3 from a random start state. Each malformed kind,
+repeated 40 times at every output beat with new bytes, passes for three
+seeds. On the current tree seed 11 of ``sizes`` fails in the four-state
+simulator with "flits of period 23 in one beat: 0.500, under 0.9", with the
+bench before the wrap case as well, so the failure is not due to it. Seeds
+1 to 10 and 12 of ``sizes`` pass. The failure is listed here and not
+investigated.
 
 The sign-off gate-level check runs every run on the synthesized and the
 final netlist, from all ones and from three random start states. All 22
@@ -852,14 +853,15 @@ design,bench,coverage,mutants``, build/signoff/reconcile). The two
 survivors are the same changes as before the continuation change, and they
 kept their numbers: 3 (a check bit of bank 5's probe in ``tx_probe``) and
 108 (``probe_contiguous`` stuck at 1), both described below. Other numbers
-of the draw now name other changes, so the tables below name each mutant
-by its change. The mutant check was not run again after the wrap case took the
+of the draw now name other changes, so the tables below name each mutant by
+its change. The mutant check was not run again after the wrap case took the
 place of the core reset in ``sizes``, so every mutant figure here is from
 the bench before it. In this draw 10 inverts an output buffer bit in
 ``rx_egress`` (caught by ``reset_rx``), 18 inverts a counter adder input in
 ``core_regs`` (``rx_tokens``), and 95 holds the stale flag of
 ``tx_candidate`` at 1, so a continuation is refused whenever the distance
-last compared equals its own, broken or not (``sizes``). The rest of this section gives the earlier draws.
+last compared equals its own, broken or not (``sizes``). The rest of this
+section gives the earlier draws.
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic, and the bench must catch 26 and 14 of them. Before the

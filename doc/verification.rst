@@ -805,6 +805,8 @@ seed, and so did the ten flits of the first period after the wrap whose
 source is 1,024 bytes back (21 of 31 compressed). Every seed but 11 failed
 with the line above. The current RTL passes the same seeds but 11, with all
 12 repeats and all 31 flits compressed, and 29 to 31 of them in one beat.
+A Verilator build of the same copy gave the same failure with seed 1, with
+``size_wrap_period_compressed_share`` at 0.677.
 
 Coverage
 --------

@@ -46,6 +46,9 @@ outside the repository for the old RTL.
 | 2, 6 | 11 of 12 | 10 of 31 | 12 of 12 | 29 of 31 (2 in two beats) |
 | 3 to 5, 7 to 10, 12 | 11 of 12 | 10 of 31 | 12 of 12 | 31 of 31 |
 
+In Verilator, seed 1 gave the same counts on both RTLs, and the old RTL
+failed with the same line (`size_wrap_period_compressed_share` 0.677).
+
 Seed 11 fails earlier in `sizes` on both RTLs, with "flits of period 23 in
 one beat: 0.500, under 0.9", before the wrap flits are judged. The bench
 before this case fails the same way with that seed, so the failure is not

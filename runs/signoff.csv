@@ -2,6 +2,10 @@ name,figure,value
 lzc,bench_cycles,17833
 lzc,bench_rx_cycles_per_flit,4
 lzc,bench_rx_latency_cycles,11
+lzc,bench_rx_straddle_latency_cycles,11
+lzc,bench_size_crossing_0_two_beat_share,1
+lzc,bench_size_crossing_1_two_beat_share,0.867
+lzc,bench_size_crossing_2_two_beat_share,0.733
 lzc,bench_size_equal_one_beat_share,1
 lzc,bench_size_period_1024_compressed_share,1
 lzc,bench_size_period_16_compressed_share,1
@@ -15,23 +19,31 @@ lzc,bench_size_period_23_compressed_share,1
 lzc,bench_size_period_24_compressed_share,1
 lzc,bench_size_period_64_compressed_share,1
 lzc,bench_size_periodic_compressed_share,1
+lzc,bench_size_periodic_one_beat_share,1
 lzc,bench_size_random_raw_share,1
 lzc,bench_size_repeat_compressed_share,1
 lzc,bench_size_repeat_one_beat_share,1
+lzc,bench_size_shifted_repeat_compressed_share,1
+lzc,bench_size_shifted_repeat_one_beat_share,0.984
+lzc,bench_size_sparse_one_beat_share,1
+lzc,bench_size_two_value_one_beat_share,1
+lzc,bench_size_wrap_period_compressed_share,1
+lzc,bench_size_wrap_repeat_compressed_share,1
+lzc,bench_size_wrap_repeat_one_beat_share,1
 lzc,bench_tx_cycles_per_flit,4
 lzc,bench_tx_latency_cycles,15
 lzc,bench_window_far_copies,15
 lzc,bench_window_max_distance,1965
-lzc,cell_area_um2,8516.4
+lzc,cell_area_um2,8559.55
 lzc,core_area_um2,21326.9
 lzc,die_area_um2,22634.9
 lzc,excepted_endpoints,1168
 lzc,exceptions,23
-lzc,hold_slack_ns,0.006159
+lzc,hold_slack_ns,0.006489
 lzc,max_delays_ns,0.6779
 lzc,period_ns,0.6779
-lzc,power_mw,66.1936
-lzc,setup_slack_ns,0.011484
-lzc,synth_cells,44828
-lzc,timed_endpoints,52325
-lzc,wire_length_um,409338
+lzc,power_mw,65.5154
+lzc,setup_slack_ns,0.020793
+lzc,synth_cells,45019
+lzc,timed_endpoints,52341
+lzc,wire_length_um,412939

@@ -33,9 +33,9 @@ edge. The block uses M1 to M7 for signals and M8 and M9 for its power grid,
 and its abstract obstructs M1 to M9 over the whole outline, so you route
 around it and reach its pins at the edge.
 
-The measured figures in this guide come from run R7 (``runs/runs.rst``), the
-layout of commit ``1db9bed`` that gave the sign-off pass. Each table names
-its run, so that it can be replaced by the figures of the release run.
+The measured figures in this guide come from run R15 (``runs/runs.rst``),
+the release run of ``make signoff`` on a clean checkout of release 1.0
+(``runs/release_1_0.rst``). Each table names its run.
 
 Clocks
 ------
@@ -80,7 +80,7 @@ derate and is the figure that the specification's limits (380 ps for
 ``core_clk`` and 150 ps for the receive clocks) are checked against. The
 register file clock pins are counted as ``core_clk`` sinks.
 
-.. list-table:: Clock insertion at the sinks, run R7 (ps)
+.. list-table:: Clock insertion at the sinks, release run R15 (ps)
    :header-rows: 1
 
    * - Clock
@@ -92,58 +92,58 @@ register file clock pins are counted as ``core_clk`` sinks.
    * - ``core_clk``
      - SS
      - 10,515
-     - 179.9
-     - 173.2 to 188.9
-     - 187.1 to 204.0
+     - 183.1
+     - 175.3 to 195.1
+     - 188.4 to 209.3
    * - ``core_clk``
      - FF
      - 10,515
-     - 116.2
-     - 110.4 to 123.5
-     - 119.0 to 132.8
+     - 114.2
+     - 106.0 to 120.9
+     - 114.5 to 129.9
    * - ``rx_fclk0``
      - SS
      - 613
-     - 105.6
-     - 104.0 to 106.7
-     - 113.2 to 116.1
+     - 106.9
+     - 105.8 to 108.5
+     - 113.9 to 117.8
    * - ``rx_fclk0``
      - FF
      - 613
      - 68.2
-     - 66.4 to 69.5
-     - 71.3 to 75.2
+     - 65.7 to 70.1
+     - 70.3 to 75.7
    * - ``rx_fclk1``
      - SS
      - 613
-     - 105.9
-     - 104.4 to 107.4
-     - 115.4 to 118.8
+     - 122.9
+     - 117.8 to 126.0
+     - 127.7 to 136.6
    * - ``rx_fclk1``
      - FF
      - 613
-     - 66.9
-     - 63.7 to 68.9
-     - 70.2 to 76.1
+     - 78.1
+     - 72.8 to 81.6
+     - 78.4 to 87.9
    * - ``ring_clk``
      - SS
      - 173
-     - 89.2
-     - 88.6 to 90.0
-     - 95.0 to 96.8
+     - 77.8
+     - 75.8 to 78.8
+     - 81.6 to 85.6
    * - ``ring_clk``
      - FF
      - 173
-     - 55.0
-     - 54.2 to 56.0
-     - 58.2 to 60.1
+     - 47.1
+     - 46.2 to 48.5
+     - 49.6 to 52.2
 
 Each forwarded clock leaves its pin with a rising edge half a period after
 the ``core_clk`` edge that launches its lane group's data. The table gives
 the delay from the ``core_clk`` pin to that rising edge at the ``tx_fclkN``
 pin, less the half period.
 
-.. list-table:: Forwarded clocks at their pins, run R7 (ps)
+.. list-table:: Forwarded clocks at their pins, release run R15 (ps)
    :header-rows: 1
 
    * - Clock
@@ -152,20 +152,20 @@ pin, less the half period.
      - Early to late
    * - ``tx_fclk0``
      - SS
-     - 329.2
-     - 304.5 to 353.9
+     - 317.6
+     - 294.6 to 340.6
    * - ``tx_fclk0``
      - FF
-     - 191.2
-     - 177.0 to 205.4
+     - 178.9
+     - 166.3 to 191.5
    * - ``tx_fclk1``
      - SS
-     - 318.8
-     - 294.8 to 342.9
+     - 315.2
+     - 291.8 to 338.5
    * - ``tx_fclk1``
      - FF
-     - 182.1
-     - 168.6 to 195.6
+     - 178.2
+     - 165.3 to 191.1
 
 ``make clock-insertion`` measures these figures on the final layout with
 extracted wires and writes them to ``build/lzc/reports/clock_insertion.txt``
@@ -240,6 +240,44 @@ of the PHY's share.
        rising edge of ``rx_fclkN``
      - capture closed in each lane group, with ``rx_fclkN`` insertion at
        most 150 ps
+
+Each lane group meets its budget on its own. The table gives each group's
+figures from the release layout with extracted wires, in ``func``, as
+``make layout-checks`` measures them (``build/lzc/reports/layout_figures.txt``).
+Window slack is the margin to the PHY's window on the side named. Skew is the
+largest offset of a data pin from its clock's edge.
+
+.. list-table:: Lane groups, release run R15 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Group 0
+     - Group 1
+   * - TX data-to-clock skew, SS / FF
+     - at most 40
+     - 28.2 / 10.1
+     - 24.6 / 7.8
+   * - TX window slack before the edge, SS / FF
+     - at least 0
+     - 59.5 / 69.5
+     - 66.2 / 71.4
+   * - TX window slack after the edge, SS / FF
+     - at least 0
+     - 44.4 / 76.6
+     - 44.2 / 77.0
+   * - RX capture setup slack, SS / FF
+     - at least 0
+     - 155.3 / 180.3
+     - 169.7 / 188.0
+   * - RX capture hold slack, SS / FF
+     - at least 0
+     - 138.5 / 147.9
+     - 124.4 / 139.3
+   * - ``rx_fclk`` insertion, SS / FF
+     - at most 150 at SS
+     - 117.8 / 75.7
+     - 136.6 / 87.9
 
 The forwarded clocks keep running during every reset.
 
@@ -421,7 +459,7 @@ the lengths and the order of each chain come from the layout. The reset
 synchronizer flops are not on the chains, and neither are the register
 files.
 
-.. list-table:: Scan chains, run R7
+.. list-table:: Scan chains, release run R15
    :header-rows: 1
 
    * - Chains
@@ -546,12 +584,15 @@ the layout and the flow's timing (``runs/handoff_views.rst``).
      - the routed and filled layout, with empty register file cells
    * - abstract
      - ``lzc.lef``
-     - pins on M4 and M5, the supplies on the M9 straps, M1 to M9 obstructed
-   * - timing model
-     - ``lzc_SS.lib``, ``lzc_FF.lib``, ``lzc_TT.lib``
-     - functional mode only, each corner written in a session of its own.
-       Delay arcs carry no OCV derate, so apply the 5% derate to the
-       instance.
+     - pins on M4 and M5, the supplies on the M9 straps, M1 to M9 obstructed.
+       The pins carry no antenna figures, because the ASAP7 kit has no
+       antenna rules and its cell abstracts give no gate or diffusion areas.
+   * - timing models
+     - ``lzc_func_SS.lib``, ``lzc_func_FF.lib``, ``lzc_func_TT.lib``,
+       ``lzc_shift_SS.lib``, ``lzc_shift_FF.lib``, ``lzc_shift_TT.lib``
+     - one model for each mode and corner, each written in a session of its
+       own from constraints without driving cells. Delay arcs carry no OCV
+       derate, so apply the 5% derate to the instance.
    * - netlist
      - ``lzc.v``
      - the final netlist with its scan chains, without taps and fillers
@@ -560,9 +601,13 @@ the layout and the flow's timing (``runs/handoff_views.rst``).
      - one RC corner, as the platform's extraction rules give
    * - constraints
      - ``lzc_func.sdc``, ``lzc_shift.sdc``
-     - the block's constraints with each port budget's reference pin written
-       out for this layout, so they must be written again after any layout
-       change
+     - the block's constraints for each mode, reading no other file. Each
+       port budget's reference pin is written out for this layout, so they
+       must be written again after any layout change.
+   * - crossing bounds
+     - ``lzc_crossings.sdc``
+     - the bounds between the block's asynchronous clocks, which the timing
+       models cannot hold (see `Constraints for the top`_)
 
 Power and bumps
 ---------------
@@ -570,7 +615,7 @@ Power and bumps
 All power figures are estimates, because the register files have typical
 views only.
 
-.. list-table:: Power and static drop at SS, run R7
+.. list-table:: Power and static drop at SS, release run R15
    :header-rows: 1
 
    * - Item
@@ -583,13 +628,13 @@ views only.
      - 29.2 mW (16 x 1.6 mW + 4 x 0.9 mW)
      - the specification's figures for each macro
    * - cells and clock trees
-     - 37.0 mW
+     - 36.0 mW
      - sign-off power check on the bench's sustained workload
    * - total
-     - 66.2 mW
+     - 65.5 mW
      - sign-off power check
    * - static IR drop
-     - VDD 1.80% (11.4 mV), VSS 2.47% (15.6 mV), limit 3% per rail
+     - VDD 1.63% (10.3 mV), VSS 2.69% (16.9 mV), limit 3% per rail
      - sign-off drop check
 
 The block's M9 carries only its power straps, north to south over the whole
@@ -598,7 +643,7 @@ groups stand 25 um east of the VDD groups. You feed each rail from the
 chip's bumps onto its own straps. The drop figures assume one bump with a
 16 um pad over each strap group, on this lattice (um from the die's origin):
 
-.. list-table:: Bump lattice and M9 straps, run R7 (um)
+.. list-table:: Bump lattice and M9 straps, release run R15 (um)
    :header-rows: 1
 
    * - Rail

@@ -643,8 +643,11 @@ start state.
        four-state simulator, and seeds 1 to 5 in Verilator with
        ``+verilator+rand+reset+2 +verilator+noassert``. Seeds 2 to 8 pass
        in Verilator from zeros. On the synthesized netlist, from a random start in
-       the four-state simulator, it passes too, as does ``rx_tokens``, and
-       ``rx_faults`` fails as on the RTL.
+       the four-state simulator, it passes too, as does ``rx_tokens``. That
+       netlist run was made before the receive parser flagged a later beat
+       outside a flit, when ``rx_faults`` failed there as on the RTL. The
+       sign-off ``gatesim`` check of the release run passes every run on
+       both netlists.
    * - ``reset_rx``
      - pass
      - The flit after the marker took 11 cycles from capture to ``pl_rx``

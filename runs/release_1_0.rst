@@ -84,6 +84,17 @@ The release run took 13 minutes, passed the same 29 checks with the same
 figures, and recorded ``release`` as true in its report. Nothing stood open,
 so the release bars were met.
 
+Landing check
+-------------
+
+``.ci/run`` (``make ci``) on a clean clone of ``803fa0c``, which differs from
+the release commit in documents only, with an empty ``HOME``, passed every
+check in 25 minutes: the sign-off function checks (159 s), the bench in the
+simulator with the unit rule checks (685 s, most of it building the
+simulator), the flow to GDS (236 s), the floorplan check, early sign-off,
+the routed sign-off checks, the feed points and equivalence. It ended
+``8 passed, 0 failed``.
+
 Open at release
 ---------------
 

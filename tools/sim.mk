@@ -1,19 +1,19 @@
 # Testbench runs in Poppy and Verilator
 
-SIM_BUILD := build/sim
+SIM_BUILD := $(if $(ECO),$(BUILD)/sim,build/sim)
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
 
 # Design and bench files, the bench runs and the core clock period, from design.json
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
-SIM_RTL := $(call design_field,"\n".join(d["files"]))
-SIM_BENCH := $(call design_field,"\n".join(d["bench"]["files"]))
+SIM_RTL := $(addprefix $(SOURCE_DIR),$(call design_field,"\n".join(d["files"])))
+SIM_BENCH := $(addprefix $(SOURCE_DIR),$(call design_field,"\n".join(d["bench"]["files"])))
 SIM_RUNS := $(call design_field,"\n".join(a.replace(" ", ",") for a in d["bench"]["plusargs"]))
 SIM_PERIOD := $(call design_field,d["clocks"][0]["period_ns"])
 
 # Rule checks bound into the transmit units. They join the RTL runs here only, because the
 # sign-off bench may not reach inside the design and its netlists have no such units.
-SIM_RULES := tb/lzc_tx_rules.sv
+SIM_RULES := $(SOURCE_DIR)tb/lzc_tx_rules.sv
 
 # Models of the macros and of the kit cells that the RTL instantiates
 SIM_MACROS := $(filter-out $(SIM_RTL),$(wildcard models/fakeregfile_*.v))

@@ -290,6 +290,53 @@ is read and written in the same cycle is never trusted. The forwarded insert
 replaces the entry when it is the same entry, and otherwise the probe finds
 nothing.
 
+Hash
+~~~~
+
+The hash is a linear map over GF(2) from the 32 bits of a prefix to 11 index
+bits and 16 check bits. Index bits 0 to 2 give the bank, bits 3 to 9 the row
+and bit 10 the half. Each index bit is the parity of a fixed set of prefix
+bits (its taps), and check bit ``k`` is the parity of prefix bits ``k`` and
+``16 + (k + 5) mod 16``. Each entry keeps only the last prefix inserted, so
+two prefixes that share an entry overwrite each other. The map must keep
+these rules, which ``make hash-taps`` checks on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Why
+   * - rank 27, so prefixes that agree on all 27 bits differ by one of 32
+       fixed collision patterns
+     - two prefixes in one entry pass each other's check only if they
+       differ by one of the 31 patterns other than zero
+   * - every collision pattern other than zero changes all four bytes and at
+       least eight bits
+     - prefixes that differ in one to three bytes never pass each other's
+       check
+   * - every index bit reads every byte
+     - a change in any one byte can move a prefix to another entry
+   * - no two prefixes made of bytes ``b`` and ``~b`` share an index, so a
+       prefix and its complement never share bank, row and half
+     - runs of 0x00 and 0xff (sign-extended integers, masks, cleared and
+       set fields) keep 16 entries, not 8
+
+In release 1.0 every index bit has six taps and every check bit two. A
+complement flips an even number of the bits that each output reads, so a
+prefix and its complement share bank, row, half and check, and data made of
+``b`` and ``~b`` goes raw. Release 1.1 gives index bit 5 (row bit 2) a
+seventh tap, prefix bit 24, the lowest bit of the prefix's last byte. That
+one odd row puts a prefix and its complement in different rows and keeps the
+other three rules. In the layout it is one two-input XOR a position, between
+the parity tree and the row register at +1, which had over 140 ps of slack at
+SS, so neither one-cycle loop nor the transmit latency changes.
+
+The last-insert rule still limits such data. A flit that repeats the flit
+before it goes in one beat only if its first beat finds a candidate at
+distance 64, which needs a prefix of that beat that did not occur again in
+the 64 bytes between. With few distinct prefixes that holds in about half of
+the flits, and a period of 1,024 finds no candidate at its period at all.
+
 Distances are taken modulo 2^16 and bounded by the bytes written since the
 last marker or reset, so stale, aliased, never-written and rewound entries
 all fail the copy rule and cost only a wasted read.

@@ -1,7 +1,18 @@
 # lzc block
 
 DESIGN := lzc
+
+# A functional ECO (make ECO=eco1 ...) builds in a folder of its own from a copy of the sources
+# with eco/$(ECO).patch applied. ECO_ONLY=tb applies only the patch's bench part.
+ECO ?=
+ECO_ONLY ?=
+ifeq ($(ECO),)
 BUILD := build/$(DESIGN)
+SOURCE_DIR :=
+else
+BUILD := build/$(DESIGN)_$(ECO)$(if $(ECO_ONLY),_$(ECO_ONLY))
+SOURCE_DIR := $(BUILD)/src/
+endif
 LOGS := $(BUILD)/logs
 
 SHELL := /bin/bash
@@ -9,7 +20,7 @@ SHELL := /bin/bash
 
 # RTL sources, from design.json once it exists; the register file models are never synthesized.
 ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))')
+RTL_FILES := $(addprefix $(SOURCE_DIR),$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))'))
 else
 RTL_FILES := $(wildcard rtl/*.sv)
 endif
@@ -26,6 +37,7 @@ include route.mk
 include layout_checks.mk
 include clock_slew.mk
 include handoff.mk
+include eco.mk
 
 .PHONY: synth floorplan scan place picture check-floorplan clean
 
@@ -55,17 +67,24 @@ $(BUILD)/1_synth.v: $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/l
 	@mkdir -p $(LOGS)
 	$(synth_command) 2>&1 | tee $(LOGS)/1_synth.log
 
+# The layout stages up to the clock trees exist for the base build only. An ECO starts from
+# the base build's final layout (eco.mk).
+ifeq ($(ECO),)
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
 	$(call layout_stage,floorplan)
 
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(call layout_stage,pdn)
 
+# The grid stage lists the bumps beside its database.
+$(BUILD)/reports/bumps.txt: $(BUILD)/3_pdn.odb ;
+
 $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON)
 	$(call layout_stage,scan)
 
 $(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl $(FLOW_COMMON)
 	$(call layout_stage,place)
+endif
 
 # Each layout stage writes its DEF beside its database.
 $(BUILD)/%.def: $(BUILD)/%.odb ;

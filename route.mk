@@ -10,11 +10,13 @@ routed: $(BUILD)/9_final.png
 	@mkdir -p doc/images
 	cp $< doc/images/lzc_routed.png
 
+ifeq ($(ECO),)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
 	$(call layout_stage,cts)
 
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call layout_stage,route)
+endif
 
 $(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl $(FLOW_COMMON)
 	$(call layout_stage,eco)

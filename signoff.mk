@@ -1,6 +1,7 @@
 # Sign-off runs and the landing checks
 
 SIGNOFF_CONFIG := signoff/lzc.toml
+signoff_name = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 .PHONY: ci signoff early routed-checks check-power-sources signoff-function
 
@@ -13,18 +14,18 @@ signoff:
 	scripts/signoff.sh
 
 # The drop analysis feed points in the configuration must be the grid's bumps.
-check-power-sources: $(BUILD)/3_pdn.odb scripts/power_sources.tcl
+check-power-sources: $(BUILD)/reports/bumps.txt scripts/power_sources.tcl
 	tclsh scripts/power_sources.tcl $(BUILD)/reports/bumps.txt $(BUILD)/reports/lzc.power.toml
 	diff signoff/lzc.power.toml $(BUILD)/reports/lzc.power.toml
 
 # constraints and taps of the placed design, in every mode and corner
 early: $(BUILD)/5_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out build/signoff/lzc.early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out build/signoff/$(signoff_name).early
 
 # legal macros, connected supplies, every net routed without a router violation, and slack in
 # every mode and corner, on the final layout
 routed-checks: $(BUILD)/9_final.def
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out build/signoff/lzc.routed
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out build/signoff/$(signoff_name).routed
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(signoff_name).function

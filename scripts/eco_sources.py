@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Patched sources of a functional ECO"""
+
+import argparse
+import filecmp
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+
+SOURCES = ["rtl", "tb", "models", "design.json"]
+
+
+def split_patch(text):
+    """Return the patch's pieces, one a file, keyed by the file's path."""
+    pieces = {}
+    for piece in re.split(r"(?m)^(?=diff --git )", text):
+        match = re.match(r"diff --git a/(\S+) b/(\S+)", piece)
+        if match:
+            pieces[match.group(2)] = piece
+        elif piece.strip():
+            sys.exit("eco_sources: text outside a file's diff in the patch")
+    return pieces
+
+
+def sync(source, target):
+    """Make target equal source, writing only the files whose content differs."""
+    written = 0
+    for folder, _, files in os.walk(source):
+        relative = os.path.relpath(folder, source)
+        os.makedirs(os.path.join(target, relative), exist_ok=True)
+        for name in files:
+            new = os.path.join(folder, name)
+            old = os.path.join(target, relative, name)
+            if not os.path.exists(old) or not filecmp.cmp(new, old, shallow=False):
+                shutil.copyfile(new, old)
+                written += 1
+    for folder, _, files in os.walk(target):
+        relative = os.path.relpath(folder, target)
+        for name in files:
+            if not os.path.exists(os.path.join(source, relative, name)):
+                os.remove(os.path.join(folder, name))
+                written += 1
+    return written
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("patch")
+    parser.add_argument("sources", help="folder for the patched copy")
+    parser.add_argument("design", help="design.json to write for the copy")
+    parser.add_argument("--only", help="apply only the patch's files under this folder")
+    args = parser.parse_args()
+
+    # Pick the patch's files.
+    with open(args.patch) as handle:
+        pieces = split_patch(handle.read())
+    if args.only:
+        pieces = {path: piece for path, piece in pieces.items() if path.startswith(args.only.rstrip("/") + "/")}
+    if not pieces:
+        sys.exit("eco_sources: nothing to apply from %s" % args.patch)
+    outside = [path for path in pieces if path.split("/")[0] not in SOURCES]
+    if outside:
+        sys.exit("eco_sources: the patch changes files outside the sources: %s" % " ".join(outside))
+    print("eco_sources: applying %s to %s" % (args.patch, " ".join(sorted(pieces))))
+
+    # Copy the sources and apply the patch; any rejected hunk stops the build.
+    parent = os.path.dirname(os.path.abspath(args.sources))
+    os.makedirs(parent, exist_ok=True)
+    with tempfile.TemporaryDirectory(dir=parent) as work:
+        for name in SOURCES:
+            if os.path.isdir(name):
+                shutil.copytree(name, os.path.join(work, name))
+            else:
+                shutil.copyfile(name, os.path.join(work, name))
+        result = subprocess.run(
+            ["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-r", "-", "-d", work],
+            input="".join(pieces.values()), text=True, capture_output=True)
+        print(result.stdout, end="")
+        if result.returncode != 0:
+            print(result.stderr, end="", file=sys.stderr)
+            sys.exit("eco_sources: the patch does not apply")
+        written = sync(work, args.sources)
+    print("eco_sources: %d files written in %s" % (written, args.sources))
+
+    # Write the copy's design.json with its paths from the project's root.
+    with open(os.path.join(args.sources, "design.json")) as handle:
+        design = json.load(handle)
+    with open("design.json") as handle:
+        base = json.load(handle)
+    if design["files"] != base["files"]:
+        sys.exit("eco_sources: the patch changes the list of design files")
+    prefix = os.path.relpath(args.sources) + "/"
+    design["files"] = [prefix + name for name in design["files"]]
+    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
+    design["model"] = prefix + design["model"]
+    text = json.dumps(design, indent=2) + "\n"
+    if not os.path.exists(args.design) or open(args.design).read() != text:
+        with open(args.design, "w") as handle:
+            handle.write(text)
+        print("eco_sources: wrote %s" % args.design)
+
+
+if __name__ == "__main__":
+    main()

@@ -323,3 +323,87 @@ the first beat of a flit and the prefixes that cross a beat, the distance
 rule for a continuation (its bytes under the bound of the next beat are
 masked before the packer), a continuation into the first beat after a
 marker, the two one-cycle loops, the transmit latency and the rate.
+
+Review of the hash change of release 1.1
+----------------------------------------
+
+Release 1.1 changes the transmit hash so that a prefix and its complement no
+longer share a table entry (the Hash section of the plan). The changed plan
+was reviewed by the same method, with the statement of work and the plan
+alone. The plan it reviewed gave index bit 5 prefix bit 24 and did not list
+the taps, so the review worked its cases on random tap sets that meet every
+property the plan stated for release 1.0, and with a small model of the
+plan's table, probe, check and copy rules. It found no fault that corrupts
+data, because every candidate is verified against the history.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - One odd tap separates a prefix from its complement, but the rule
+       that no two prefixes of bytes ``b`` and ``~b`` share an index also
+       needs the ten unchanged index bits to split the 16 prefixes into
+       the 8 complement pairs. A tap set that meets the 1.0 properties
+       but not that condition put 00 00 00 00 and 00 00 ff ff on index
+       0x000 in 1.1.
+     - moderate
+     - The plan lists the taps of both releases, and the rule is checked on
+       all 15 masks of whole bytes of the shipped taps: none keeps the
+       index.
+     - ``make ECO=eco1 hash-taps``
+   * - H2
+     - The added tap brings 16 new collision patterns. In 10 of 100 random
+       1.0 tap sets one of them left a byte unchanged, which breaks the
+       rule that every pattern changes all four bytes.
+     - moderate
+     - The rules hold only for listed taps, and the plan says so. On the
+       1.1 taps the narrowest pattern changes four bytes and eight bits.
+     - ``make ECO=eco1 hash-taps``
+   * - H3
+     - The plan's limit for data of ``b`` and ``~b`` left out that a prefix
+       and its complement still share a bank, so only the lower index of
+       the two probes and inserts in a window. Its "only if a candidate at
+       distance 64" is wrong for flits with a shorter period, and "about
+       half" was not derived.
+     - minor
+     - The paragraph names the shared bank and the shorter period, and
+       gives the bench's one-beat shares (52 to 58%, seeds 1 to 4). No
+       rule for the bank bits, because in the review's model separating
+       complements by bank halved the dropped probes without raising the
+       matched bytes.
+     - ``test=sizes``, goals of ``signoff/lzc_eco1.toml``
+   * - H4
+     - The odd tap can make a change confined to the prefix's last byte
+       keep the index, where the 1.0 difference was index bit 5 alone (3
+       of 100 random tap sets). Type, length and counter bytes are common
+       link data.
+     - minor
+     - A fifth rule: no change inside one byte keeps the index. The 1.0
+       taps break it once (byte 2 changed by 0x21). Of the single taps for
+       index bit 5 only prefix bits 16 and 21 meet all five rules, so the
+       tap moved from bit 24 to bit 16.
+     - ``make ECO=eco1 hash-taps``
+   * - H5
+     - The plan did not say whether release 1.1 is a new RTL freeze or an
+       ECO, so the hash rules and the equivalence proof could have been run
+       on the frozen 1.0 RTL.
+     - moderate
+     - The plan states that release 1.1 is a functional ECO: the change is
+       ``eco/eco1.patch`` on a copy of the sources, the rules are checked
+       and the layout is proved equal on that copy. The bench decodes the
+       transmit link and compares flits, so it needs no copy of the hash.
+     - ``make ECO=eco1 equiv``, ``equiv`` and ``rtl`` of
+       ``signoff/lzc_eco1.toml``
+
+The review also found sound: one XOR before the row register at +1 enters
+neither one-cycle loop and adds no stage, so the transmit latency is
+unchanged (15 cycles on the bench, against 17). The receive path
+does no hashing, so a release 1.1 transmitter works with a release 1.0
+receiver. In its model the change removed every false candidate on data of
+``b`` and ``~b`` and left random data unchanged.

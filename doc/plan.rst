@@ -290,16 +290,21 @@ is read and written in the same cycle is never trusted. The forwarded insert
 replaces the entry when it is the same entry, and otherwise the probe finds
 nothing.
 
+Distances are taken modulo 2^16 and bounded by the bytes written since the
+last marker or reset, so stale, aliased, never-written and rewound entries
+all fail the copy rule and cost only a wasted read.
+
 Hash
 ~~~~
 
 The hash is a linear map over GF(2) from the 32 bits of a prefix to 11 index
-bits and 16 check bits. Index bits 0 to 2 give the bank, bits 3 to 9 the row
-and bit 10 the half. Each index bit is the parity of a fixed set of prefix
-bits (its taps), and check bit ``k`` is the parity of prefix bits ``k`` and
-``16 + (k + 5) mod 16``. Each entry keeps only the last prefix inserted, so
-two prefixes that share an entry overwrite each other. The map must keep
-these rules, which ``make hash-taps`` checks on the RTL:
+bits and 16 check bits. Prefix bit ``8k + b`` is bit ``b`` of byte ``k``, and
+byte 0 is the one at the lowest position. Index bits 0 to 2 give the bank,
+bits 3 to 9 the row and bit 10 the half. Each index bit is the parity of a
+fixed set of prefix bits (its taps), and check bit ``k`` is the parity of
+prefix bits ``k`` and ``16 + (k + 5) mod 16``. Each entry keeps only the last
+prefix inserted, so two prefixes that share an entry overwrite each other.
+The map must keep these rules:
 
 .. list-table::
    :header-rows: 1
@@ -316,30 +321,67 @@ these rules, which ``make hash-taps`` checks on the RTL:
        check
    * - every index bit reads every byte
      - a change in any one byte can move a prefix to another entry
-   * - no two prefixes made of bytes ``b`` and ``~b`` share an index, so a
-       prefix and its complement never share bank, row and half
+   * - no change inside one byte keeps the index
+     - a type, length or counter byte that changes moves the prefix to
+       another entry
+   * - no two prefixes made of bytes ``b`` and ``~b`` share an index, which
+       covers all 15 masks of whole bytes, the complement among them
      - runs of 0x00 and 0xff (sign-extended integers, masks, cleared and
        set fields) keep 16 entries, not 8
 
+The taps, as 32-bit masks of prefix bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index bit
+     - Release 1.0
+     - Release 1.1
+   * - 0 to 2 (bank)
+     - ``02148208``, ``444004a0``, ``100a3001``
+     - unchanged
+   * - 3 and 4 (row)
+     - ``01214840``, ``28800112``
+     - unchanged
+   * - 5 (row)
+     - ``a0480804``
+     - ``a0490804``
+   * - 6 to 9 (row)
+     - ``0110028a``, ``42802030``, ``08214404``, ``14028140``
+     - unchanged
+   * - 10 (half)
+     - ``80041029``
+     - unchanged
+
 In release 1.0 every index bit has six taps and every check bit two. A
 complement flips an even number of the bits that each output reads, so a
-prefix and its complement share bank, row, half and check, and data made of
-``b`` and ``~b`` goes raw. Release 1.1 gives index bit 5 (row bit 2) a
-seventh tap, prefix bit 24, the lowest bit of the prefix's last byte. That
-one odd row puts a prefix and its complement in different rows and keeps the
-other three rules. In the layout it is one two-input XOR a position, between
-the parity tree and the row register at +1, which had over 140 ps of slack at
-SS, so neither one-cycle loop nor the transmit latency changes.
+prefix and its complement share bank, row, half and check, and each insert
+of one overwrites the other. Release 1.0 also keeps the index when byte 2
+changes by 0x21. Release 1.1 gives index bit 5 (row bit 2) a seventh tap,
+prefix bit 16, the lowest bit of byte 2. That one odd row puts a prefix and
+its complement in different rows, clears the byte-2 case and keeps the other
+rules, which only hold for the listed taps: of the 26 single taps that could
+be added to index bit 5, bit 16 and bit 21 are the only ones that meet all
+five. ``make ECO=eco1 hash-taps`` checks the rules on the RTL of release 1.1,
+and ``make hash-taps-selftest`` shows them failing on release 1.0.
 
-The last-insert rule still limits such data. A flit that repeats the flit
-before it goes in one beat only if its first beat finds a candidate at
-distance 64, which needs a prefix of that beat that did not occur again in
-the 64 bytes between. With few distinct prefixes that holds in about half of
-the flits, and a period of 1,024 finds no candidate at its period at all.
+Release 1.1 is a functional ECO on the release 1.0 layout, whose RTL and
+scripts stay frozen. The RTL and bench change is ``eco/eco1.patch``, which
+the build applies to a copy of the sources, and the layout gains one
+two-input XOR a position between the parity tree and the row register at +1.
+Those registers had at least 141 ps of slack at SS on the release layout
+(R15), so neither one-cycle loop nor the transmit latency changes. The ECO's
+netlist is proved equal to the patched RTL.
 
-Distances are taken modulo 2^16 and bounded by the bytes written since the
-last marker or reset, so stale, aliased, never-written and rewound entries
-all fail the copy rule and cost only a wasted read.
+The last-insert rule still limits such data. A prefix and its complement
+share a bank, because the bank bits keep six taps, so only the lower index of
+the two probes and inserts in a window. A flit that repeats the flit before
+it and has no shorter period goes in one beat only when its first beat finds
+a candidate at distance 64, which needs a prefix of that beat that did not
+occur again in the 64 bytes between and that won its bank both times. On the
+bench's flits of eight 8-byte fields of ``b`` and ``~b`` that held for 52 to
+58% of repeated flits (seeds 1 to 4), and a period of 1,024 bytes finds no
+candidate at its period.
 
 Distance bound
 ~~~~~~~~~~~~~~

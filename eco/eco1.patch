@@ -1,14 +1,15 @@
 diff --git a/rtl/tx_hash.sv b/rtl/tx_hash.sv
-index e1a1391..f890eb4 100644
+index e1a1391..124bba7 100644
 --- a/rtl/tx_hash.sv
 +++ b/rtl/tx_hash.sv
-@@ -48,14 +48,15 @@ module tx_hash #(
+@@ -48,14 +48,16 @@ module tx_hash #(
    // The hash is a GF(2) map of rank 27. Each index bit is the parity of six prefix bits, at
    // least one from every byte, and the index gives the bank (bits 2:0), row (9:3) and half
    // (10). Each check bit is the parity of two prefix bits. Prefixes that agree on all 27 bits
 -  // differ by one of 32 fixed patterns.
 +  // differ by one of 32 fixed patterns, each of which changes all four bytes. Index bit 5 takes
-+  // a seventh bit, so that a prefix and its complement fall in different rows.
++  // a seventh bit, prefix bit 16, so that a prefix and its complement fall in different rows
++  // and every change inside one byte moves the index.
    localparam logic [10:0][31:0] INDEX_TAPS = {
      32'h80041029,
      32'h14028140,
@@ -16,7 +17,7 @@ index e1a1391..f890eb4 100644
      32'h42802030,
      32'h0110028a,
 -    32'ha0480804,
-+    32'ha1480804,
++    32'ha0490804,
      32'h28800112,
      32'h01214840,
      32'h100a3001,

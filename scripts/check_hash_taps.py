@@ -88,6 +88,11 @@ def main():
                     % ("share" if 0xFFFFFFFF in same_index else "never share")))
     results.append((not shared, "byte masks that keep the index: %s" % (" ".join(shared) or "none")))
 
+    # every change inside one byte moves the index
+    kept = ["byte %d by %02x" % (byte, value) for byte in range(4) for value in range(1, 256)
+            if value << (8 * byte) in same_index]
+    results.append((not kept, "changes inside one byte that keep the index: %s" % (", ".join(kept) or "none")))
+
     for passed, text in results:
         print("%s %s" % ("PASS" if passed else "FAIL", text))
     failed = sum(1 for passed, _ in results if not passed)

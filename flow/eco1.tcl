@@ -245,4 +245,21 @@ puts $summary [format "edited_hold_ps %.1f" $hold]
 puts [format "eco1: edited registers, setup %.1f ps, hold %.1f ps" $setup $hold]
 close $summary
 
+# Stop if the edit left a path short of the margin. The routed repair stage that follows would
+# then repair the whole design, which the ECO must not do.
+set margin [expr {[info exists ::env(ECO_SLACK_MARGIN)] ? $::env(ECO_SLACK_MARGIN) : 0}]
+set failed {}
+foreach scene $scenes {
+    if {[worst_slack -max -scene $scene] < $margin || [worst_slack -min -scene $scene] < $margin} {
+        lappend failed $scene
+    }
+}
+if {$setup < $margin || $hold < $margin} {
+    lappend failed "edited registers"
+}
+if {[llength $failed]} {
+    puts "eco1: slack under $margin ps in [join $failed {, }]"
+    exit 1
+}
+
 save_stage 7_route

@@ -2,7 +2,7 @@
 
 ECO_LIST := eco1
 
-.PHONY: eco-finish
+.PHONY: eco-finish eco-sources
 
 # Build the release layout, then each ECO on it.
 eco-finish: finish
@@ -12,12 +12,15 @@ ifneq ($(ECO),)
 ECO_PATCH := eco/$(ECO).patch
 ECO_START := build/$(DESIGN)
 SIGNOFF_CONFIG := signoff/$(DESIGN)_$(ECO).toml
+ROUTED_CHECKS += frozen
 
 # Copy the sources and apply the patch. Files whose content did not change keep their dates.
 $(BUILD)/sources.stamp: $(ECO_PATCH) scripts/eco_sources.py design.json $(wildcard rtl/* tb/* models/*)
 	@mkdir -p $(BUILD)
 	python3 scripts/eco_sources.py $(if $(ECO_ONLY),--only $(ECO_ONLY)) $(ECO_PATCH) $(BUILD)/src $(BUILD)/design.json
 	touch $@
+
+eco-sources: $(BUILD)/sources.stamp
 
 $(BUILD)/design.json $(filter $(SOURCE_DIR)%,$(RTL_FILES) $(SIM_BENCH) $(SIM_RULES)): $(BUILD)/sources.stamp ;
 
@@ -51,3 +54,17 @@ hash-taps-selftest:
 	@if python3 scripts/check_hash_taps.py rtl/tx_hash.sv; then \
 		echo "hash-taps-selftest: FAIL, the release 1.0 hash passed"; exit 1; fi
 	@echo "hash-taps-selftest: passed, the release 1.0 hash fails the rules"
+
+ifneq ($(ECO),)
+.PHONY: eco-picture
+
+# Draw the ECO's gates and the wires of their nets over the macros, in the hash band.
+ECO_PICTURE_AREA := 75 95 165 122.85
+$(BUILD)/$(ECO)_edit.png: $(BUILD)/9_final.def flow/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PREFIX=$(ECO)_ PICTURE_AREA="$(ECO_PICTURE_AREA)" BUILD_DIR=$(BUILD) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl 2>&1 | tee $(LOGS)/$(ECO)_picture.log
+
+eco-picture: $(BUILD)/$(ECO)_edit.png
+	@mkdir -p doc/images
+	cp $< doc/images/lzc_$(ECO)_edit.png
+endif

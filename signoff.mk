@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/lzc.toml
 signoff_name = $(basename $(notdir $(SIGNOFF_CONFIG)))
+ROUTED_CHECKS := placement macros grid routing slack
 
 .PHONY: ci signoff early routed-checks check-power-sources signoff-function
 
@@ -23,9 +24,11 @@ early: $(BUILD)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def --out build/signoff/$(signoff_name).early
 
 # legal macros, connected supplies, every net routed without a router violation, and slack in
-# every mode and corner, on the final layout
+# every mode and corner, on the final layout; for an ECO also what it must keep
+comma := ,
 routed-checks: $(BUILD)/9_final.def
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out build/signoff/$(signoff_name).routed
+	signoff run $(SIGNOFF_CONFIG) --only $(subst $() ,$(comma),$(strip $(ROUTED_CHECKS))) --out build/signoff/$(signoff_name).routed
 
-signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(signoff_name).function
+# the sign-off checks of the sources alone
+signoff-function: $(if $(ECO),$(BUILD)/sources.stamp)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(signoff_name).function

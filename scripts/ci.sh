@@ -29,14 +29,26 @@ check() {
     fi
 }
 
-check signoff-function signoff run signoff/lzc.toml --only lock,design,bench,coverage,mutants
-check rtl-rules make sim-verilator
+eco=eco1
+
+# function of the current release, whose sources are release 1.0's with eco/$eco.patch
+check signoff-function make ECO=$eco signoff-function
+check rtl-rules make ECO=$eco sim-verilator SIM_THREADS="$threads"
+check hash-taps make ECO=$eco hash-taps
+check hash-taps-selftest make hash-taps-selftest
+
+# release 1.0 from the RTL to GDS
 check flow make finish THREADS="$threads"
 check floorplan-targets make check-floorplan
 check signoff-early make early
 check signoff-routed make routed-checks
 check power-sources make check-power-sources
 check equivalence make equiv EQUIV_STAGE=9_final THREADS="$threads"
+
+# the ECO on the release layout, through detailed routing
+check eco-flow make ECO=$eco finish THREADS="$threads"
+check eco-routed make ECO=$eco routed-checks
+check eco-equivalence make ECO=$eco equiv EQUIV_STAGE=9_final THREADS="$threads"
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

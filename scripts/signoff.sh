@@ -29,19 +29,27 @@ check() {
     fi
 }
 
-# Build to GDS first; nothing else can run without it.
-if ! make finish THREADS="$threads"; then
+# Build release 1.0 to GDS and the functional ECO of the current release on it; nothing else
+# can run without them.
+eco=${ECO:-eco1}
+if ! make finish THREADS="$threads" || ! make ECO="$eco" finish THREADS="$threads"; then
     echo "signoff: the layout did not build"
     exit 1
 fi
 
-check power-sources make check-power-sources
-check layout-checks make layout-checks THREADS="$threads"
-check clock-slew make clock-slew THREADS="$threads"
-check scan-shift make scan-sim
-check reset-x make reset-x-sim
-check handoff make handoff-check THREADS="$threads"
+# the project's own checks on the ECO's layout
+check power-sources make ECO="$eco" check-power-sources
+check layout-checks make ECO="$eco" layout-checks THREADS="$threads"
+check clock-slew make ECO="$eco" clock-slew THREADS="$threads"
+check scan-shift make ECO="$eco" scan-sim
+check reset-x make ECO="$eco" reset-x-sim
+check handoff make ECO="$eco" handoff-check THREADS="$threads"
+check hash-taps make ECO="$eco" hash-taps
+check equivalence make ECO="$eco" equiv EQUIV_STAGE=9_final THREADS="$threads"
+
+# the whole sign-off command on release 1.0 and on the ECO, one after the other
 check signoff signoff run signoff/lzc.toml ${SIGNOFF_ARGS:-}
+check signoff-$eco signoff run signoff/lzc_$eco.toml ${SIGNOFF_ARGS:-}
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

@@ -1,11 +1,15 @@
 include = ["signoff/lzc.limits.toml", "signoff/lzc.power.toml", "signoff/lzc.common.toml"]
-design = "build/lzc_eco1/design.json"
+design = "$build/design.json"
 
-# Release 1.1: the release 1.0 layout with the functional ECO of eco/eco1.patch
+# Release 1.1: the release 1.0 layout with the functional ECO of eco/eco1.patch. The bench part
+# of the patch alone runs on the release 1.0 RTL with -D build=build/lzc_eco1_tb.
+[vars]
+build = "build/lzc_eco1"
+
 [files]
-synth = "build/lzc_eco1/1_synth.v"
-def = "build/lzc_eco1/9_final.def"
-gds = "build/lzc_eco1/9_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/9_final.def"
+gds = "$build/9_final.gds"
 
 # The ECO adds gates and wires only.
 [frozen]

@@ -59,10 +59,11 @@ sim-poppy: $(SIM_BUILD)/files.f
 sim-random: $(SIM_BUILD)/files.f
 	$(call sim_runs,$(SIM_BUILD)/poppy-random,poppy sim -f $(SIM_BUILD)/files.f --timescale 1ns/1ps --top lzc_tb --seed $(SIM_SEED) --two-state=random:$(SIM_SEED) --two-state-module lzc)
 
-# Verilator, as the sign-off bench check builds it; the runs must stay under
-# 40 seconds together.
+# Verilator, as the sign-off bench check builds it, with the model split into groups that
+# compile side by side at light optimization; the runs must stay under 40 seconds together.
 $(SIM_BUILD)/verilator/Vlzc_tb: $(SIM_BUILD)/files.f
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		--output-groups $(SIM_THREADS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 		-j $(SIM_THREADS) --top-module lzc_tb -Mdir $(@D) -f $(SIM_BUILD)/files.f \
 		> $(SIM_BUILD)/verilator.log 2>&1 || { tail -20 $(SIM_BUILD)/verilator.log; exit 1; }
 

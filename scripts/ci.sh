@@ -29,13 +29,25 @@ check() {
     fi
 }
 
+# print the end of a background check's log and return its status
+background_result() {
+    tail -16 "$1"
+    return "$2"
+}
+
 eco=eco1
 
 # function of the current release, whose sources are release 1.0's with eco/$eco.patch
 check signoff-function make ECO=$eco signoff-function
-check rtl-rules make ECO=$eco sim-verilator SIM_THREADS="$threads"
 check hash-taps make ECO=$eco hash-taps
 check hash-taps-selftest make hash-taps-selftest
+
+# The simulator build of the rule checks spends about ten minutes on one core, so it runs
+# beside the flows and is counted at the end.
+mkdir -p build
+make ECO=$eco sim-verilator SIM_THREADS=4 > build/ci_rtl_rules.log 2>&1 &
+rules=$!
+rules_start=$SECONDS
 
 # release 1.0 from the RTL to GDS
 check flow make finish THREADS="$threads"
@@ -49,6 +61,12 @@ check equivalence make equiv EQUIV_STAGE=9_final THREADS="$threads"
 check eco-flow make ECO=$eco finish THREADS="$threads"
 check eco-routed make ECO=$eco routed-checks
 check eco-equivalence make ECO=$eco equiv EQUIV_STAGE=9_final THREADS="$threads"
+
+# the rule checks of the bench, started beside the flows
+wait "$rules"
+rules_status=$?
+echo "rtl-rules ran for $((SECONDS - rules_start)) s beside the flows"
+check rtl-rules background_result build/ci_rtl_rules.log "$rules_status"
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

@@ -68,3 +68,12 @@ eco-picture: $(BUILD)/$(ECO)_edit.png
 	@mkdir -p doc/images
 	cp $< doc/images/lzc_$(ECO)_edit.png
 endif
+
+ifneq ($(ECO),)
+.PHONY: handoff-compare
+
+# List what the ECO changed in the hand-off views against those of the release it starts from.
+handoff-compare: $(HANDOFF_VIEWS) scripts/compare_handoff.py
+	$(MAKE) --no-print-directory ECO= ECO_ONLY= handoff THREADS=$(THREADS)
+	python3 scripts/compare_handoff.py $(ECO_START)/handoff $(HANDOFF_DIR) | tee $(BUILD)/reports/handoff_compare.txt
+endif

@@ -35,7 +35,10 @@ around it and reach its pins at the edge.
 
 The measured figures in this guide come from run R15 (``runs/runs.rst``),
 the release run of ``make signoff`` on a clean checkout of release 1.0
-(``runs/release_1_0.rst``). Each table names its run.
+(``runs/release_1_0.rst``). Each table names its run. The layout of release
+1.1 is R15's with the ECO of `Changes from release 1.0 to 1.1`_, and its
+layout checks gave every clock, lane group and scan figure of R15 again, so
+these tables hold for both releases.
 
 Clocks
 ------
@@ -569,9 +572,11 @@ packet that is passing through the node at the time.
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/lzc/handoff`` from the final
-layout, and ``make handoff-check`` reads each one back and compares it with
-the layout and the flow's timing (``runs/handoff_views.rst``).
+``make ECO=eco1 handoff`` builds every view of release 1.1 into
+``build/lzc_eco1/handoff`` from its final layout, and ``make ECO=eco1
+handoff-check`` reads each one back and compares it with the layout and the
+flow's timing. Without ``ECO`` the same targets build and check the views of
+release 1.0 in ``build/lzc/handoff`` (``runs/handoff_views.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -608,6 +613,43 @@ the layout and the flow's timing (``runs/handoff_views.rst``).
      - ``lzc_crossings.sdc``
      - the bounds between the block's asynchronous clocks, which the timing
        models cannot hold (see `Constraints for the top`_)
+
+Changes from release 1.0 to 1.1
+-------------------------------
+
+Release 1.1 changes the transmit hash so that data made of bytes and their
+complements (0x00 and 0xff, say) keeps its candidates. It is a functional
+ECO on the release 1.0 layout: 16 gates were added in the hash stage and 60
+nets rerouted, and no other cell was moved, removed or resized
+(``runs/eco1.rst``). ``make ECO=eco1 handoff-compare`` lists the changes in
+the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - ports and pins
+     - none: the abstract's size, pins, shapes and obstructions are those of
+       release 1.0, and the netlist has the same ports
+   * - constraints
+     - none: ``lzc_func.sdc``, ``lzc_shift.sdc`` and ``lzc_crossings.sdc``
+       are those of release 1.0
+   * - timing models
+     - the same 904 arcs in functional mode and 898 in shift mode, with
+       values within 1.8 ps of release 1.0's (the largest change is the
+       setup arc of ``pl_tx_data[79]`` at SS)
+   * - netlist and layout
+     - 16 cells more (``eco1_hash_5_*``, one for each byte position of the
+       hash), and new wires on 60 nets
+   * - link format
+     - none. The transmitter finds copies in data of ``b`` and ``~b`` that
+       release 1.0 sent raw, so the tokens for such data differ, but every
+       token keeps its format. The receive path does no hashing, so a port
+       of release 1.1 and one of release 1.0 work with each other.
+   * - power and drop
+     - 65.5 mW at SS on the sustained workload, and the drop of release 1.0
+       (VDD 1.63%, VSS 2.69%)
 
 Power and bumps
 ---------------

@@ -451,6 +451,25 @@ the testbench measures on its own data. Only the first is exact.
        bytes, with the pattern running since at least one period plus 64
        bytes before the flit and after the last marker
      - compressed in at least 9 of 10 flits
+   * - a flit of eight 8-byte fields, each all ``b`` or all ``~b`` in any
+       order, after a flit with the same fields
+     - compressed every time, and one beat in at least 9 of 10 flits
+   * - a flit that repeats the 64 bytes written 64 to 80 bytes before it,
+       where the two flits before it are made of such fields on one ``b``
+     - compressed every time, and one beat in at least 9 of 10 flits
+   * - a flit whose bytes repeat with a period of 16 to 24, 64 or 1,024
+       bytes, with a pattern of ``b`` and ``~b`` only, running since at
+       least one period plus 64 bytes before the flit and after the last
+       marker
+     - compressed in at least 9 of 10 flits
+
+In the last three rows ``b`` is any byte value and ``~b`` its bitwise
+complement, as in runs of 0x00 and 0xff, sign-extended integers or masks.
+They are targets from release 1.1 on. Release 1.0 misses all three, because
+its hash gives a prefix and its complement one table entry, and can send such
+flits raw. Release 1.1 compresses every flit of the first two rows, and
+misses their one-beat shares and the period of 1,024 bytes, as the README
+lists.
 
 Receive link (``phy_rx0``, ``phy_rx1``)
 ---------------------------------------

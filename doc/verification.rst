@@ -260,11 +260,17 @@ watchdog ends a run that has not finished after 150,000 cycles.
        Then for each place from 0 to 63, eight equal flits of 63 equal
        bytes and another byte at that place, followed by four random flits
        (tests/cases/sparse_repeats.md). The first position wrap falls in
-       this sweep. Last, random flits up to 18 flits before the second
+       this sweep. Then random flits up to 18 flits before the second
        wrap, and 49 flits of a 16-flit pattern of period 1,024 bytes that
        holds five repeats from 65 to 80 bytes back and a repeat of the
        flit before, with a repeat at the wrap
-       (tests/cases/position_wrap.md). All 2,079 flits follow one marker.
+       (tests/cases/position_wrap.md). The bench of release 1.1
+       (``eco/eco1.patch``) then sends data of bytes ``b`` and ``~b``,
+       with ``b`` 0x00 in half of it and random in the rest: 40 repeated
+       pairs of flits of eight 8-byte fields, 48 flits that repeat such
+       fields from 65 to 80 bytes back, and runs of 1 to 8 bytes at the
+       periods above, each period twice with five judged flits after the
+       warm-up. All 2,487 flits (2,079 in release 1.0) follow one marker.
      - Random flits always raw, equal-byte repeats in one beat, repeats
        compressed every time and in one beat in 9 of 10, each period
        compressed in 9 of 10 and in one beat in 9 of 10. The interface asks
@@ -282,7 +288,12 @@ watchdog ends a run that has not finished after 150,000 cycles.
        period's share in one beat and the places whose flits went in two
        beats. Of the flit at the second wrap and the 30 after it, the
        twelve repeats compressed every time and in one beat in 9 of 10,
-       and all 31 compressed in 9 of 10.
+       and all 31 compressed in 9 of 10. From release 1.1 on, the data of
+       ``b`` and ``~b`` is judged last, so that every other check has been
+       made: the run fails unless its repeats and its repeats from 65 to 80
+       bytes back are compressed every time. Their one-beat shares and the
+       worst period's compressed share are printed as figures, which the
+       sign-off configuration of release 1.1 holds to 9 of 10 as goals.
      - Sizes, O3, candidate rules, position wrap
    * - ``window``
      - Loopback. 1,100 flits (positions wrap) of compressible filler with

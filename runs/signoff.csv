@@ -47,3 +47,56 @@ lzc,setup_slack_ns,0.020793
 lzc,synth_cells,45019
 lzc,timed_endpoints,52341
 lzc,wire_length_um,412939
+lzc_eco1,bench_cycles,17833
+lzc_eco1,bench_rx_cycles_per_flit,4
+lzc_eco1,bench_rx_latency_cycles,11
+lzc_eco1,bench_rx_straddle_latency_cycles,11
+lzc_eco1,bench_size_complement_periodic_compressed_share,0.6
+lzc_eco1,bench_size_complement_repeat_compressed_share,1
+lzc_eco1,bench_size_complement_repeat_one_beat_share,0.525
+lzc_eco1,bench_size_complement_shifted_compressed_share,1
+lzc_eco1,bench_size_complement_shifted_one_beat_share,0.167
+lzc_eco1,bench_size_crossing_0_two_beat_share,1
+lzc_eco1,bench_size_crossing_1_two_beat_share,0.9
+lzc_eco1,bench_size_crossing_2_two_beat_share,0.733
+lzc_eco1,bench_size_equal_one_beat_share,1
+lzc_eco1,bench_size_period_1024_compressed_share,1
+lzc_eco1,bench_size_period_16_compressed_share,1
+lzc_eco1,bench_size_period_17_compressed_share,1
+lzc_eco1,bench_size_period_18_compressed_share,1
+lzc_eco1,bench_size_period_19_compressed_share,1
+lzc_eco1,bench_size_period_20_compressed_share,1
+lzc_eco1,bench_size_period_21_compressed_share,1
+lzc_eco1,bench_size_period_22_compressed_share,1
+lzc_eco1,bench_size_period_23_compressed_share,1
+lzc_eco1,bench_size_period_24_compressed_share,1
+lzc_eco1,bench_size_period_64_compressed_share,1
+lzc_eco1,bench_size_periodic_compressed_share,1
+lzc_eco1,bench_size_periodic_one_beat_share,1
+lzc_eco1,bench_size_random_raw_share,1
+lzc_eco1,bench_size_repeat_compressed_share,1
+lzc_eco1,bench_size_repeat_one_beat_share,1
+lzc_eco1,bench_size_shifted_repeat_compressed_share,1
+lzc_eco1,bench_size_shifted_repeat_one_beat_share,0.984
+lzc_eco1,bench_size_sparse_one_beat_share,1
+lzc_eco1,bench_size_two_value_one_beat_share,1
+lzc_eco1,bench_size_wrap_period_compressed_share,1
+lzc_eco1,bench_size_wrap_repeat_compressed_share,1
+lzc_eco1,bench_size_wrap_repeat_one_beat_share,1
+lzc_eco1,bench_tx_cycles_per_flit,4
+lzc_eco1,bench_tx_latency_cycles,15
+lzc_eco1,bench_window_far_copies,13
+lzc_eco1,bench_window_max_distance,1965
+lzc_eco1,cell_area_um2,8562.35
+lzc_eco1,core_area_um2,21326.9
+lzc_eco1,die_area_um2,22634.9
+lzc_eco1,excepted_endpoints,1168
+lzc_eco1,exceptions,23
+lzc_eco1,hold_slack_ns,0.006489
+lzc_eco1,max_delays_ns,0.6779
+lzc_eco1,period_ns,0.6779
+lzc_eco1,power_mw,65.5223
+lzc_eco1,setup_slack_ns,0.021133
+lzc_eco1,synth_cells,45071
+lzc_eco1,timed_endpoints,52341
+lzc_eco1,wire_length_um,412979

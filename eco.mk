@@ -40,6 +40,23 @@ $(BUILD)/reports/bumps.txt: $(BUILD)/7_route.odb ;
 
 # The ECO's netlist is proved against the patched RTL's synthesis.
 finish: $(BUILD)/1_synth.v
+
+.PHONY: eco-picture handoff-compare
+
+# Draw the ECO's gates and the wires of their nets over the macros, in the hash band.
+ECO_PICTURE_AREA := 75 95 165 122.85
+$(BUILD)/$(ECO)_edit.png: $(BUILD)/9_final.def flow/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PREFIX=$(ECO)_ PICTURE_AREA="$(ECO_PICTURE_AREA)" BUILD_DIR=$(BUILD) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl 2>&1 | tee $(LOGS)/$(ECO)_picture.log
+
+eco-picture: $(BUILD)/$(ECO)_edit.png
+	@mkdir -p doc/images
+	cp $< doc/images/lzc_$(ECO)_edit.png
+
+# List what the ECO changed in the hand-off views against those of the release it starts from.
+handoff-compare: $(HANDOFF_VIEWS) scripts/compare_handoff.py
+	$(MAKE) --no-print-directory ECO= ECO_ONLY= handoff THREADS=$(THREADS)
+	python3 scripts/compare_handoff.py $(ECO_START)/handoff $(HANDOFF_DIR) | tee $(BUILD)/reports/handoff_compare.txt
 endif
 
 .PHONY: hash-taps hash-taps-selftest
@@ -55,25 +72,3 @@ hash-taps-selftest:
 		echo "hash-taps-selftest: FAIL, the release 1.0 hash passed"; exit 1; fi
 	@echo "hash-taps-selftest: passed, the release 1.0 hash fails the rules"
 
-ifneq ($(ECO),)
-.PHONY: eco-picture
-
-# Draw the ECO's gates and the wires of their nets over the macros, in the hash band.
-ECO_PICTURE_AREA := 75 95 165 122.85
-$(BUILD)/$(ECO)_edit.png: $(BUILD)/9_final.def flow/eco_picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PREFIX=$(ECO)_ PICTURE_AREA="$(ECO_PICTURE_AREA)" BUILD_DIR=$(BUILD) \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl 2>&1 | tee $(LOGS)/$(ECO)_picture.log
-
-eco-picture: $(BUILD)/$(ECO)_edit.png
-	@mkdir -p doc/images
-	cp $< doc/images/lzc_$(ECO)_edit.png
-endif
-
-ifneq ($(ECO),)
-.PHONY: handoff-compare
-
-# List what the ECO changed in the hand-off views against those of the release it starts from.
-handoff-compare: $(HANDOFF_VIEWS) scripts/compare_handoff.py
-	$(MAKE) --no-print-directory ECO= ECO_ONLY= handoff THREADS=$(THREADS)
-	python3 scripts/compare_handoff.py $(ECO_START)/handoff $(HANDOFF_DIR) | tee $(BUILD)/reports/handoff_compare.txt
-endif

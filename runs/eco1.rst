@@ -109,10 +109,20 @@ input and its old net, fed from the net of the new prefix bit's buffer tree
 that lies nearest the register, with an XNOR where that net carries the
 inverse. It then legalizes the new gates with every other cell locked,
 destroys the wires of the nets whose pins changed, routes them again
-incrementally, times the result on extracted wires and stops if any slack is
-under ``ECO_SLACK_MARGIN`` (0 ps). With a margin of 100 ps the stage failed
-as it must. The routed repair stage (``flow/eco.tcl``), fill and stream-out
-then run unchanged in ``build/lzc_eco1``.
+incrementally and times the result on extracted wires. Where an edited
+register misses ``ECO_SLACK_MARGIN`` (0 ps), it repairs that path alone: its
+new gate is sized up for setup, or drives the register through a buffer for
+hold, and only those cells are legalized and their nets routed again. The
+stage stops if any scene then has negative slack or an edited register
+misses the margin, because the routed repair stage (``flow/eco.tcl``) that
+runs next would otherwise repair the whole design. That stage, fill and
+stream-out then run unchanged in ``build/lzc_eco1``.
+
+At the margin of 0 ps nothing needed repair. A run at a margin of 70 ps
+showed the repair and the stop working: it sized one gate up (``XOR2x2``) and put a ``BUFx2`` after the other
+15, which took the edited registers from +65.0 to +41.1 ps of setup and from
++29.4 to +41.8 ps of hold, routed them with no violation and stopped because
+the margin was still missed.
 
 .. list-table:: The edit
    :header-rows: 1
@@ -169,3 +179,18 @@ equal to the patched RTL in 12 s. The same check with the release 1.0 final
 netlist against the patched RTL found no proof and no difference within its
 1,800 s budget and ended with exit 2 (inconclusive), so ``make equiv``
 failed on it.
+
+Not met
+-------
+
+- Three goals of ``signoff/lzc_eco1.toml`` are missed and stand in
+  ``signoff/pending``: repeats of such flits in one beat (0.525 against 0.9),
+  the same for repeats from 65 to 80 bytes back (0.167), and the compressed
+  share at a period of 1,024 bytes (0.6). They need a table that keeps more
+  than the latest insert of each prefix, which is not an ECO of the hash.
+- A prefix and its complement still share a bank, because the bank bits keep
+  six taps, so only the lower index of the two probes and inserts in a window.
+- The bad-input run of the ECO's equivalence ended by its time budget, not by
+  a counterexample.
+- The new rows were run at seeds 1 to 4 only. The per-period shares move in
+  steps of 0.1, with five judged flits for each ``b``.

@@ -319,6 +319,19 @@ The columns mean the following:
      - 53,436
      - 10.0%
      - ``closure_after_freeze.rst``
+   * - R16
+     - functional ECO 1 on R15: index bit 5 of the hash takes prefix bit 16
+       (``eco/eco1.patch``), release 1.1
+     - GDS, whole sign-off of both configurations, ``make signoff``
+     - +14.8
+     - 0
+     - +6.8
+     - incremental on the 48 edited nets, not read
+     - 0, sign-off ``drc`` passed
+     - 14,119 (66.2%)
+     - 53,452
+     - 10.0%
+     - ``eco1.rst``, ``release_1_1.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells
@@ -352,7 +365,9 @@ receive changes after the freeze (``runs/rtl_freeze.rst``), without the clock
 path limit. Their overflow and area were not read. R12 to R15 ran with eight
 threads on main, and their area is the share of the core that every cell
 but the fillers takes in ``make layout-checks``. R15 is the release layout
-(``runs/release_1_0.rst``). R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
+(``runs/release_1_0.rst``). R16 is not a run of the whole flow: it starts from
+R15's final database and runs only the ECO stage, the routed repair check,
+fill and stream-out (``runs/eco1.rst``), with eight threads. R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
 to the SLVT trees of R3. The first whole sign-off run was made on R5.
 
 Global routing left some overflow in every routed run whose log was read.

@@ -136,6 +136,79 @@ it was not traced. The worst path of each clock group
 worst ``core_clk`` path of the flow's timing at SS, which went from +14.7 to
 +14.8 ps.
 
+``make paths`` and ``make ECO=eco1 paths`` ran on builds whose final DEFs
+equal R15's and R16's.
+
+.. list-table:: Worst path of each clock group, flow timing on extracted wires (``make paths``, ps)
+   :header-rows: 1
+
+   * - Mode, check and group
+     - R15
+     - R16
+   * - func setup at SS, core_clk
+     - +14.7
+     - +14.8
+   * - func hold at FF, core_clk
+     - +9.6
+     - +9.6
+   * - func setup at SS, rx_fclk0
+     - +153.6
+     - +153.6
+   * - func hold at FF, rx_fclk0
+     - +11.0
+     - +11.0
+   * - func setup at SS, rx_fclk1
+     - +136.9
+     - +136.9
+   * - func hold at FF, rx_fclk1
+     - +11.6
+     - +11.6
+   * - func setup at SS, ring_clk
+     - +1558.7
+     - +1558.7
+   * - func hold at FF, ring_clk
+     - +18.9
+     - +18.9
+   * - func setup at SS, tx_fclk0
+     - +50.1
+     - +50.1
+   * - func hold at FF, tx_fclk0
+     - +72.9
+     - +72.9
+   * - func setup at SS, tx_fclk1
+     - +33.4
+     - +33.4
+   * - func hold at FF, tx_fclk1
+     - +68.8
+     - +68.8
+   * - func setup at SS, ``pr_distance`` to ``hist_rd_en``
+     - +110.8
+     - +110.8
+   * - shift setup at SS, core_clk
+     - +2616.9
+     - +2616.9
+   * - shift hold at FF, core_clk
+     - +9.6
+     - +9.6
+   * - shift setup at SS, rx_fclk0
+     - +2813.7
+     - +2813.7
+   * - shift hold at FF, rx_fclk0
+     - +8.2
+     - +8.2
+   * - shift setup at SS, rx_fclk1
+     - +2759.2
+     - +2759.2
+   * - shift hold at FF, rx_fclk1
+     - +6.8
+     - +6.8
+   * - shift setup at SS, ring_clk
+     - +2358.7
+     - +2358.7
+   * - shift hold at FF, ring_clk
+     - +18.9
+     - +18.9
+
 .. list-table:: Layout figures of both releases (``make layout-checks``)
    :header-rows: 1
 

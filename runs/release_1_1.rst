@@ -14,8 +14,8 @@ make signoff
 sources and applied the patch, synthesized the patched RTL, ran the ECO on
 release 1.0's final layout, then the routed repair check, fill and the GDS.
 It ran the project's own checks on the ECO layout and the whole sign-off
-command on both configurations, one after the other. It took 33 minutes 20 seconds. Its
-last lines::
+command on both configurations, one after the other. It took 33 minutes
+20 seconds. Its last lines::
 
     === signoff: signoff run signoff/lzc.toml
     SIGNOFF PASS lzc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -49,15 +49,15 @@ last lines::
    * - ``signoff``
      - ``signoff/lzc.toml``: SIGNOFF PASS, 29 checks
    * - ``signoff-eco1``
-     - ``signoff/lzc_eco1.toml``: SIGNOFF OPEN, 28 checks passed and
+     - ``signoff/lzc_eco1.toml``: SIGNOFF OPEN, 29 checks passed and
        ``goals`` open
 
 ``signoff/lzc.toml`` judges release 1.0, rebuilt from the same commit. Its
 final DEF equals R15's byte for byte, and it gave the figures of R15 again.
 The ECO's final DEF equals that of the ECO build on which
 ``runs/signoff.csv`` was recorded, so ``record`` passed with 55 of 55
-figures. ``signoff/lzc_eco1.toml`` judges release 1.1.
-All its checks passed but ``goals``, whose three misses are the rows of
+figures. ``signoff/lzc_eco1.toml`` judges release 1.1. All its checks
+passed but ``goals``, whose three misses are the rows of
 ``signoff/pending``::
 
     PASS  frozen       6 of 6 items passed, 199 s

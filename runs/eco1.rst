@@ -60,7 +60,10 @@ On release 1.1 every period from 16 to 64 bytes is compressed in every flit
 at every seed, and the worst period is always 1,024. The bench fails the run
 on the two compressed shares of repeats, which 1.1 meets. The one-beat shares
 and the worst period are goals of ``signoff/lzc_eco1.toml``, which 1.1
-misses (see `Not met`_). Every row of release 1.0 kept its figures.
+misses (see `Not met`_). Every check of release 1.0's rows still passes.
+The new hash moved two figures of the sign-off bench run: crossing prefix 1
+went in two beats in 0.900 of its flits against 0.867, and ``window`` made 13
+far copies against 15.
 
 A trial hash in which every index bit had an odd number of taps, not kept,
 gave one-beat shares of 0.350 to 0.475 and 0.062 to 0.167, and 0.500 to 0.600

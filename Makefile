@@ -6,7 +6,19 @@ DESIGN := lzc
 # with eco/$(ECO).patch applied. ECO_ONLY=tb applies only the patch's bench part.
 ECO ?=
 ECO_ONLY ?=
-ifeq ($(ECO),)
+# A speed grade (make GRADE=1600 ...) builds the release 1.1 sources from synthesis to GDS in a
+# folder of its own, with its own constraints (grade.mk).
+GRADE ?=
+ifneq ($(GRADE),)
+ifneq ($(ECO),)
+$(error GRADE and ECO name two different builds)
+endif
+BUILD := build/$(DESIGN)_$(GRADE)
+SOURCE_DIR := $(BUILD)/src/
+FUNC_SDC := constraints/$(DESIGN)_$(GRADE)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_$(GRADE)_shift.sdc
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+else ifeq ($(ECO),)
 BUILD := build/$(DESIGN)
 SOURCE_DIR :=
 else
@@ -14,6 +26,12 @@ BUILD := build/$(DESIGN)_$(ECO)$(if $(ECO_ONLY),_$(ECO_ONLY))
 SOURCE_DIR := $(BUILD)/src/
 endif
 LOGS := $(BUILD)/logs
+ifeq ($(GRADE),)
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+GRADE_SETTINGS :=
+endif
+export FUNC_SDC SHIFT_SDC GRADE_SETTINGS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -27,7 +45,7 @@ endif
 
 FLOW_HOME ?= /opt/orfs/flow
 MACRO_VIEWS := $(BUILD)/lef/fakeregfile_128x64.lef $(BUILD)/lib/fakeregfile_128x64.lib $(BUILD)/lib/fakeregfile_64x64.lib
-FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/lzc_func.sdc $(MACRO_VIEWS)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_SETTINGS) $(MACRO_VIEWS)
 
 .DEFAULT_GOAL := place
 include tools/*.mk
@@ -38,6 +56,7 @@ include layout_checks.mk
 include clock_slew.mk
 include handoff.mk
 include eco.mk
+include grade.mk
 
 .PHONY: synth floorplan scan place picture check-floorplan clean
 
@@ -63,7 +82,7 @@ $(BUILD)/lef/%.lef: flow/macro_lef.tcl
 $(BUILD)/lib/%.lib: flow/macro_lib.tcl
 	tclsh flow/macro_lib.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
-$(BUILD)/1_synth.v: $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/lzc_func.sdc $(MACRO_VIEWS)
+$(BUILD)/1_synth.v: $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(FUNC_SDC) $(GRADE_SETTINGS) $(MACRO_VIEWS)
 	@mkdir -p $(LOGS)
 	$(synth_command) 2>&1 | tee $(LOGS)/1_synth.log
 

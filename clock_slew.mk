@@ -1,7 +1,7 @@
 # Clock slew on the final layout
 
 CLOCK_SLEW_DB ?= $(BUILD)/9_final.odb
-CLOCK_SLEW_SDC := constraints/lzc_func.sdc constraints/lzc_shift.sdc
+CLOCK_SLEW_SDC := $(FUNC_SDC) $(SHIFT_SDC)
 
 .PHONY: clock-slew clock-slew-selftest
 

@@ -14,7 +14,7 @@ handoff: $(HANDOFF_VIEWS)
 
 # One session writes the abstract, the netlist, the parasitics, both modes' constraints and the
 # crossing bounds for the top.
-$(HANDOFF_DIR)/lzc.spef: $(BUILD)/9_final.odb flow/handoff.tcl $(FLOW_COMMON) constraints/lzc_shift.sdc
+$(HANDOFF_DIR)/lzc.spef: $(BUILD)/9_final.odb flow/handoff.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D) $(LOGS)
 	HANDOFF_DIR=$(HANDOFF_DIR) $(layout_command) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff.log
 

@@ -55,3 +55,14 @@ port-wires: $(LAYOUT_DB)
 clock-insertion: $(LAYOUT_DB)
 	@mkdir -p $(LOGS)
 	LAYOUT_DB=$(LAYOUT_DB) $(layout_command) scripts/clock_insertion.tcl 2>&1 | tee $(LOGS)/clock_insertion.log
+
+.PHONY: failing-paths
+
+# List every endpoint that fails setup at SS or hold at FF under this build's constraints, by
+# cause. LAYOUT_DB may name another build's layout, such as release 1.1's under the grade's.
+FAILING_PATHS := $(BUILD)/reports/failing_$(subst /,_,$(basename $(LAYOUT_DB)))
+failing-paths: $(LAYOUT_DB) scripts/failing_paths.tcl scripts/group_paths.py
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	LAYOUT_DB=$(LAYOUT_DB) PATHS_OUT=$(FAILING_PATHS).tsv $(layout_command) scripts/failing_paths.tcl \
+		2>&1 | tee $(LOGS)/failing_paths.log
+	python3 scripts/group_paths.py $(FAILING_PATHS).tsv | tee $(FAILING_PATHS).txt

@@ -9,6 +9,7 @@ foreach lib [concat $slow_libs $fast_libs $macro_libs] {
     read_liberty $lib
 }
 read_db $build_dir/5_place.odb
+layout_settings
 set_mode func
 define_scene func_slow -mode func -liberty [concat $slow_libs $macro_libs]
 define_scene func_fast -mode func -liberty [concat $fast_libs $macro_libs]
@@ -90,7 +91,6 @@ foreach buffer $lane_buffers {
 puts "cts: $scan_isolations scan inputs moved off the held lane group nets"
 
 # Time both modes at both corners, with port budgets against the registers' mean arrival.
-set shift_sdc constraints/lzc_shift.sdc
 set_mode shift
 define_scene shift_slow -mode shift -liberty [concat $slow_libs $macro_libs]
 define_scene shift_fast -mode shift -liberty [concat $fast_libs $macro_libs]

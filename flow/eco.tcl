@@ -8,9 +8,9 @@ foreach lib [concat $slow_libs $fast_libs $macro_libs] {
     read_liberty $lib
 }
 read_db $build_dir/7_route.odb
+layout_settings
 
 # Time both modes at both corners, with port budgets against the built trees.
-set shift_sdc constraints/lzc_shift.sdc
 set scenes {}
 foreach mode {func shift} {
     set_mode $mode

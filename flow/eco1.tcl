@@ -12,7 +12,6 @@ foreach lib [concat $slow_libs $fast_libs $macro_libs] {
 read_db $start_db
 
 # Time both modes at both corners, as the routing stage does.
-set shift_sdc constraints/lzc_shift.sdc
 set scenes {}
 foreach mode {func shift} {
     set_mode $mode

@@ -61,8 +61,8 @@ puts [format "  core             %7.3f x %7.3f um (%d rows of %d sites), %.1f um
 puts [format "  die              %7.3f x %7.3f um, ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "  derived core     %d rows of %d sites, frozen core %d rows of %d sites" $derived_rows $derived_sites $core_rows $core_sites]
 puts [format "  utilization      %.2f%% of the frozen core" [expr {100.0 * $frozen_utilization}]]
-if {$frozen_utilization > $core_utilization + 0.005} {
-    puts "floorplan: the netlist needs more than the frozen outline at [expr {100.0 * $core_utilization}]% utilization"
+if {$frozen_utilization > $outline_fill_limit} {
+    puts "floorplan: the netlist needs more than the frozen outline at [expr {100.0 * $outline_fill_limit}]% utilization"
     exit 1
 }
 

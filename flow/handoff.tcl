@@ -40,8 +40,9 @@ foreach mode {func shift} {
     define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libs $macro_libs]
 }
 set ::clock_tree_built 1
-read_sdc -mode func constraints/lzc_func.sdc
-read_sdc -mode shift constraints/lzc_shift.sdc
+read_sdc -mode func $synth_sdc
+read_sdc -mode shift $shift_sdc
+set mode_sdc [dict create func $synth_sdc shift $shift_sdc]
 
 # Return the lines of a constraints file with continued lines joined.
 proc sdc_lines {text} {
@@ -56,16 +57,16 @@ proc sdc_lines {text} {
 set crossings [dict create]
 foreach mode {func shift} {
     set_mode $mode
-    set in [open constraints/lzc_$mode.sdc]
+    set in [open [dict get $mode_sdc $mode]]
     set text [read $in]
     close $in
 
     set propagated "# The block is timed behind its built clock trees.\nset_propagated_clock \[all_clocks\]"
     if {[regsub -line {^source /opt/signoff/sdc\.tcl$} $text $propagated text] != 1} {
-        error "handoff: constraints/lzc_$mode.sdc does not source sdc.tcl exactly once"
+        error "handoff: [dict get $mode_sdc $mode] does not source sdc.tcl exactly once"
     }
     if {[regexp -line {^\s*source\s.*$} $text line]} {
-        error "handoff: constraints/lzc_$mode.sdc has another file to read ($line)"
+        error "handoff: [dict get $mode_sdc $mode] has another file to read ($line)"
     }
 
     set calls [dict create]
@@ -121,7 +122,7 @@ foreach line [dict get $crossings func] {
 }
 set out [open $handoff_dir/lzc_crossings.sdc w]
 puts $out "# lzc crossing bounds for the top"
-puts $out "# Written by flow/handoff.tcl from the crossing bounds of constraints/lzc_func.sdc and lzc_shift.sdc."
+puts $out "# Written by flow/handoff.tcl from the crossing bounds of $synth_sdc and [file tail $shift_sdc]."
 puts $out ""
 puts $out "# Set lzc_clock(NAME) before reading this file where the top's clock at the block's pin NAME"
 puts $out "# has another name."

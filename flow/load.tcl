@@ -20,12 +20,14 @@ proc read_netlist {netlist} {
     read_libraries
     read_verilog $netlist
     link_design $::design_top
+    layout_settings
 }
 
 # Read the database that the stage before saved.
 proc read_stage {name} {
     read_libraries
     read_db $::build_dir/$name.odb
+    layout_settings
 }
 
 # Read the functional constraints and the wire estimate.
@@ -46,6 +48,7 @@ proc save_stage {name} {
 set tree_options {}
 set repair_options {}
 set route_options {}
+proc layout_settings {} {}
 proc check_routes {report} {
     detailed_route -output_drc $report -top_routing_layer $::signal_layer_top
 }

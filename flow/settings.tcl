@@ -74,6 +74,7 @@ set core_margin 2.16
 # frozen netlist fills 62.0% of this core with cells, scan twins and macros.
 set frozen_core_rows 439
 set frozen_core_sites 3332
+set outline_fill_limit [expr {$core_utilization + 0.005}]
 set macro_halo 2.0
 set table_row_top 0.87
 set history_row_bottom 0.22
@@ -121,7 +122,23 @@ set scan_chain_clocks {core_clk rx_fclk0 rx_fclk1 ring_clk}
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.70
+
+# repair: percent of area that 1% of period is worth (0 leaves the tool's own price), effort
+set repair_area_per_period 0
+set repair_effort ""
 set wire_rc_clock_layer M5
 
 # clock trees
 set lane_buffer BUFx4_ASAP7_75t_R
+
+# constraints of both modes; a speed grade names its own, and a file of settings that it changes
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+    set synth_sdc $::env(FUNC_SDC)
+}
+set shift_sdc constraints/lzc_shift.sdc
+if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
+    set shift_sdc $::env(SHIFT_SDC)
+}
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

@@ -53,19 +53,26 @@ def main():
     parser.add_argument("sources", help="folder for the patched copy")
     parser.add_argument("design", help="design.json to write for the copy")
     parser.add_argument("--only", help="apply only the patch's files under this folder")
+    parser.add_argument("--then", action="append", default=[], metavar="PATCH",
+                        help="a further patch, applied after the first (repeatable)")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="give a clock of the copy's design.json this period (repeatable)")
     args = parser.parse_args()
 
-    # Pick the patch's files.
-    with open(args.patch) as handle:
-        pieces = split_patch(handle.read())
-    if args.only:
-        pieces = {path: piece for path, piece in pieces.items() if path.startswith(args.only.rstrip("/") + "/")}
-    if not pieces:
-        sys.exit("eco_sources: nothing to apply from %s" % args.patch)
-    outside = [path for path in pieces if path.split("/")[0] not in SOURCES]
-    if outside:
-        sys.exit("eco_sources: the patch changes files outside the sources: %s" % " ".join(outside))
-    print("eco_sources: applying %s to %s" % (args.patch, " ".join(sorted(pieces))))
+    # Pick each patch's files.
+    patches = []
+    for name in [args.patch] + args.then:
+        with open(name) as handle:
+            pieces = split_patch(handle.read())
+        if args.only:
+            pieces = {path: piece for path, piece in pieces.items() if path.startswith(args.only.rstrip("/") + "/")}
+        if not pieces:
+            sys.exit("eco_sources: nothing to apply from %s" % name)
+        outside = [path for path in pieces if path.split("/")[0] not in SOURCES]
+        if outside:
+            sys.exit("eco_sources: %s changes files outside the sources: %s" % (name, " ".join(outside)))
+        print("eco_sources: applying %s to %s" % (name, " ".join(sorted(pieces))))
+        patches.append((name, pieces))
 
     # Copy the sources and apply the patch; any rejected hunk stops the build.
     parent = os.path.dirname(os.path.abspath(args.sources))
@@ -76,13 +83,14 @@ def main():
                 shutil.copytree(name, os.path.join(work, name))
             else:
                 shutil.copyfile(name, os.path.join(work, name))
-        result = subprocess.run(
-            ["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-r", "-", "-d", work],
-            input="".join(pieces.values()), text=True, capture_output=True)
-        print(result.stdout, end="")
-        if result.returncode != 0:
-            print(result.stderr, end="", file=sys.stderr)
-            sys.exit("eco_sources: the patch does not apply")
+        for name, pieces in patches:
+            result = subprocess.run(
+                ["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-r", "-", "-d", work],
+                input="".join(pieces.values()), text=True, capture_output=True)
+            print(result.stdout, end="")
+            if result.returncode != 0:
+                print(result.stderr, end="", file=sys.stderr)
+                sys.exit("eco_sources: %s does not apply" % name)
         written = sync(work, args.sources)
     print("eco_sources: %d files written in %s" % (written, args.sources))
 
@@ -97,6 +105,12 @@ def main():
     design["files"] = [prefix + name for name in design["files"]]
     design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
     design["model"] = prefix + design["model"]
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1:
+            sys.exit("eco_sources: design.json has no clock %s" % port)
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
     text = json.dumps(design, indent=2) + "\n"
     if not os.path.exists(args.design) or open(args.design).read() != text:
         with open(args.design, "w") as handle:

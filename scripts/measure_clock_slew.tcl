@@ -33,7 +33,7 @@ proc finish {} {
 
 # Refuse inputs that cannot be read before any tool reads them.
 set corners {ss SS slow ff FF fast tt TT typical}
-set mode_sdcs [list func $synth_sdc shift constraints/lzc_shift.sdc]
+set mode_sdcs [list func $synth_sdc shift $shift_sdc]
 set libraries {}
 foreach {corner tag name} $corners {
     dict set libraries $corner [lmap lib $slow_libs { string map [list _SS_ _${tag}_] $lib }]

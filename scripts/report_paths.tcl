@@ -4,7 +4,7 @@ source flow/load.tcl
 set layout_db $build_dir/9_final.odb
 if {[info exists ::env(LAYOUT_DB)]} { set layout_db $::env(LAYOUT_DB) }
 set mode $::env(PATHS_MODE)
-set sdc [dict get {func constraints/lzc_func.sdc shift constraints/lzc_shift.sdc} $mode]
+set sdc [dict get [list func $synth_sdc shift $shift_sdc] $mode]
 set report_file $build_dir/reports/paths_$mode.txt
 set missing 0
 

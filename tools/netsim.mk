@@ -16,7 +16,7 @@ RESET_X_SKIP ?= core_rst_n
 
 netsim_command = $(NETSIM_TOOL) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(NETSIM_SEED) \
 	-f $(NETSIM_DIR)/cells.f $(NETSIM_MACROS)
-netsim_period = $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "$(1)"))')
+netsim_period = $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN_FILE)"))["clocks"] if c["port"] == "$(1)"))')
 
 .PHONY: scan-sim scan-sim-selftest reset-x-sim reset-x-sim-selftest
 

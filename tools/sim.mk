@@ -1,6 +1,6 @@
 # Testbench runs in Poppy and Verilator
 
-SIM_BUILD := $(if $(ECO),$(BUILD)/sim,build/sim)
+SIM_BUILD := $(if $(SOURCE_DIR),$(BUILD)/sim,build/sim)
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
 
@@ -9,7 +9,7 @@ design_field = $(shell python3 -c 'import json; d = json.load(open("design.json"
 SIM_RTL := $(addprefix $(SOURCE_DIR),$(call design_field,"\n".join(d["files"])))
 SIM_BENCH := $(addprefix $(SOURCE_DIR),$(call design_field,"\n".join(d["bench"]["files"])))
 SIM_RUNS := $(call design_field,"\n".join(a.replace(" ", ",") for a in d["bench"]["plusargs"]))
-SIM_PERIOD := $(call design_field,d["clocks"][0]["period_ns"])
+SIM_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 
 # Rule checks bound into the transmit units. They join the RTL runs here only, because the
 # sign-off bench may not reach inside the design and its netlists have no such units.

@@ -32,6 +32,8 @@ SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 GRADE_SETTINGS :=
 endif
 export FUNC_SDC SHIFT_SDC GRADE_SETTINGS
+# A grade's design.json has its own clock periods.
+DESIGN_FILE := $(if $(GRADE),$(BUILD)/design.json,design.json)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -10,7 +10,7 @@ ROUTED_CHECKS += frozen
 
 # The grade's sources are release 1.1's, release 1.0 with eco/eco1.patch, and the grade's own
 # patch where it has one. The core and receive clocks of its design.json take the period of its
-# constraints.
+# constraints, and its flow names the grade's constraints.
 GRADE_PATCHES := eco/eco1.patch $(wildcard grade/$(DESIGN)_$(GRADE).patch)
 GRADE_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 / 1000 }' $(FUNC_SDC))
 GRADE_CLOCKS := core_clk rx_fclk0 rx_fclk1
@@ -19,7 +19,7 @@ $(BUILD)/sources.stamp: $(GRADE_PATCHES) scripts/eco_sources.py design.json $(FU
 	@mkdir -p $(BUILD)
 	@test -n "$(GRADE_PERIOD_NS)" || { echo "grade: no core_period in $(FUNC_SDC)"; exit 1; }
 	python3 scripts/eco_sources.py $(firstword $(GRADE_PATCHES)) $(addprefix --then ,$(wordlist 2,9,$(GRADE_PATCHES))) \
-		$(foreach clock,$(GRADE_CLOCKS),--clock $(clock)=$(GRADE_PERIOD_NS)) $(BUILD)/src $(BUILD)/design.json
+		$(foreach clock,$(GRADE_CLOCKS),--clock $(clock)=$(GRADE_PERIOD_NS)) --sdc $(FUNC_SDC) $(BUILD)/src $(BUILD)/design.json
 	touch $@
 
 grade-sources: $(BUILD)/sources.stamp

@@ -62,6 +62,11 @@ check eco-flow make ECO=$eco finish THREADS="$threads"
 check eco-routed make ECO=$eco routed-checks
 check eco-equivalence make ECO=$eco equiv EQUIV_STAGE=9_final THREADS="$threads"
 
+# the speed grade of the current release from the RTL, through detailed routing
+check grade-flow make GRADE=1600 finish THREADS="$threads"
+check grade-routed make GRADE=1600 routed-checks
+check grade-equivalence make GRADE=1600 equiv EQUIV_STAGE=9_final THREADS="$threads"
+
 # the rule checks of the bench, started beside the flows
 wait "$rules"
 rules_status=$?

@@ -57,6 +57,8 @@ def main():
                         help="a further patch, applied after the first (repeatable)")
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                         help="give a clock of the copy's design.json this period (repeatable)")
+    parser.add_argument("--sdc", action="append", default=[], metavar="FILE",
+                        help="name this constraints file as the copy's flow SDC (repeatable)")
     args = parser.parse_args()
 
     # Pick each patch's files.
@@ -111,6 +113,8 @@ def main():
         if len(clocks) != 1:
             sys.exit("eco_sources: design.json has no clock %s" % port)
         clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
     text = json.dumps(design, indent=2) + "\n"
     if not os.path.exists(args.design) or open(args.design).read() != text:
         with open(args.design, "w") as handle:

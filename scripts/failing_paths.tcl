@@ -76,7 +76,7 @@ proc pin_name {object} {
 }
 
 set out [open $out_file w]
-puts $out "# [file tail $layout_db] under [file tail $func_sdc] and [file tail $shift_sdc], $wires"
+puts $out "# $layout_db under [file tail $func_sdc] and [file tail $shift_sdc], $wires"
 puts $out "check\tscene\tslack_ps\tstart\tend\tend_clock\tlevels\tcell_ps\twire_ps"
 set total 0
 foreach {check delay scenes} {setup max {func_slow shift_slow} hold min {func_fast shift_fast}} {
@@ -86,16 +86,25 @@ foreach {check delay scenes} {setup max {func_slow shift_slow} hold min {func_fa
         set paths [find_timing_paths -path_delay $delay -scene $scene -group_path_count $limit \
             -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
         set count 0
+        set skipped 0
         foreach path $paths {
+            set end_clock [pin_name [get_property $path endpoint_clock]]
+            if {!$clock_built && [string match tx_fclk* $end_clock]} {
+                incr skipped
+                continue
+            }
             set slack [get_property $path slack]
             lassign [path_shares $path] levels cells wires_ps
             puts $out [format "%s\t%s\t%.1f\t%s\t%s\t%s\t%d\t%.1f\t%.1f" $check $scene $slack \
                 [pin_name [get_property $path startpoint]] [pin_name [get_property $path endpoint]] \
-                [pin_name [get_property $path endpoint_clock]] $levels $cells $wires_ps]
+                $end_clock $levels $cells $wires_ps]
             incr count
         }
-        puts [format "failing: %s %s, %d failing endpoints, worst %s ps" $scene $check $count \
-            [expr {$count ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]]
+        puts [format "failing: %s %s, %d failing endpoints" $scene $check $count]
+        if {$skipped} {
+            puts "failing: $skipped ends on the forwarded clocks left out, since the PHY window needs the built trees"
+            puts $out "# $scene $check: $skipped ends on the forwarded clocks left out before the clock trees"
+        }
         incr total $count
     }
 }

@@ -6,20 +6,23 @@ import csv
 import re
 import sys
 
-# Each cause by the start and end of its paths, the first that matches counts.
+# Each cause by the check and the start and end of its paths; the first that matches counts.
+MACROS = r"u_(cand_table\.g_bank|tx_history\.g_copy|rx_history\.g_bank)\["
 CAUSES = [
-    ("TX window", lambda start, end, clock: clock.startswith("tx_fclk")),
-    ("RX capture", lambda start, end, clock: start.startswith("phy_rx")),
-    ("north ports", lambda start, end, clock: re.match(r"(ll|pl)_", start) or re.match(r"(ll|pl)_", end)),
-    ("insert forwarding loop", lambda start, end, clock: start.startswith("u_tx_hash.") and end.startswith("u_tx_probe.")),
-    ("table macro to candidate", lambda start, end, clock: start.startswith(("u_cand_table.", "u_tx_candidate."))
-     and end.startswith(("u_tx_candidate.", "u_tx_history."))),
-    ("history macro to verify", lambda start, end, clock: start.startswith("u_tx_history.") and end.startswith("u_tx_verify.")),
-    ("verify to packer, token carry", lambda start, end, clock: start.startswith(("u_tx_verify.", "u_tx_packer."))
-     and end.startswith("u_tx_packer.")),
-    ("ingress window", lambda start, end, clock: start.startswith("u_tx_ingress.") and end.startswith("u_tx_ingress.")),
-    ("receive parser and copy", lambda start, end, clock: start.startswith(("u_rx_parser.", "u_rx_copy.", "u_rx_history."))
-     and end.startswith(("u_rx_parser.", "u_rx_copy.", "u_rx_history."))),
+    ("hold into macros", lambda row: row["check"] == "hold" and re.match(MACROS, row["end"])),
+    ("TX window", lambda row: row["end_clock"].startswith("tx_fclk")),
+    ("RX capture", lambda row: row["start"].startswith("phy_rx")),
+    ("north ports", lambda row: re.match(r"(ll|pl)_", row["start"]) or re.match(r"(ll|pl)_", row["end"])),
+    ("insert forwarding loop", lambda row: row["start"].startswith("u_tx_hash.") and row["end"].startswith("u_tx_probe.")),
+    ("table macro to candidate", lambda row: row["start"].startswith(("u_cand_table.", "u_tx_candidate."))
+     and row["end"].startswith(("u_tx_candidate.", "u_tx_history."))),
+    ("history macro to verify", lambda row: row["start"].startswith("u_tx_history.") and row["end"].startswith("u_tx_verify.")),
+    ("verify to packer, token carry", lambda row: row["start"].startswith(("u_tx_verify.", "u_tx_packer."))
+     and row["end"].startswith("u_tx_packer.")),
+    ("ingress window", lambda row: row["start"].startswith("u_tx_ingress.") and row["end"].startswith("u_tx_ingress.")),
+    ("retry checkpoint", lambda row: row["start"].startswith("u_tx_checkpoint.") and row["end"].startswith("u_tx_checkpoint.")),
+    ("receive parser and copy", lambda row: row["start"].startswith(("u_rx_parser.", "u_rx_copy.", "u_rx_history."))
+     and row["end"].startswith(("u_rx_parser.", "u_rx_copy.", "u_rx_history."))),
 ]
 
 
@@ -31,7 +34,7 @@ def unit(pin):
 
 def cause(row):
     for name, test in CAUSES:
-        if test(row["start"], row["end"], row["end_clock"]):
+        if test(row):
             return name
     return "other"
 
@@ -41,8 +44,11 @@ def main():
         lines = handle.readlines()
     if not lines or not lines[0].startswith("#") or not lines[1].startswith("check\t"):
         sys.exit("group_paths: %s is not a list of failing paths" % sys.argv[1])
-    rows = list(csv.DictReader(lines[1:], delimiter="\t"))
+    notes = [line.strip() for line in lines[2:] if line.startswith("#")]
+    rows = list(csv.DictReader([line for line in lines[1:] if not line.startswith("#")], delimiter="\t"))
     print(lines[0].strip())
+    for note in notes:
+        print(note)
     if not rows:
         print("no failing endpoints")
         return

@@ -84,6 +84,12 @@ foreach clock $clocks {
 if {$mode eq "func"} {
     worst $file "func setup SS pr_distance to hist_rd_en" -path_delay max -scene func_slow \
         -from [get_cells {u_rx_parser.pr_distance*}] -to [get_cells {u_rx_copy.hist_rd_en*}]
+
+    # North inputs on the full 340 ps and 270 ps budgets, late at SS and early at FF
+    foreach port {ll_tx_retry ll_tx_ack pl_tx_first} {
+        worst $file "func setup SS from $port" -path_delay max -scene func_slow -from [get_ports $port]
+        worst $file "func hold FF from $port" -path_delay min -scene func_fast -from [get_ports $port]
+    }
 }
 close $file
 puts "paths: report in $report_file"

@@ -29,27 +29,34 @@ check() {
     fi
 }
 
-# Build release 1.0 to GDS and the functional ECO of the current release on it; nothing else
-# can run without them.
+# Build release 1.0 to GDS, the functional ECO of release 1.1 on it, and the speed grade of
+# release 1.1; nothing else can run without them.
 eco=${ECO:-eco1}
-if ! make finish THREADS="$threads" || ! make ECO="$eco" finish THREADS="$threads"; then
-    echo "signoff: the layout did not build"
+grade=${GRADE:-1600}
+if ! make finish THREADS="$threads" || ! make ECO="$eco" finish THREADS="$threads" \
+    || ! make GRADE="$grade" finish THREADS="$threads"; then
+    echo "signoff: a layout did not build"
     exit 1
 fi
 
-# the project's own checks on the ECO's layout
-check power-sources make ECO="$eco" check-power-sources
-check layout-checks make ECO="$eco" layout-checks THREADS="$threads"
-check clock-slew make ECO="$eco" clock-slew THREADS="$threads"
-check scan-shift make ECO="$eco" scan-sim
-check reset-x make ECO="$eco" reset-x-sim
-check handoff make ECO="$eco" handoff-check THREADS="$threads"
+# the project's own checks on each layout, named after the build they judge
+for build in "" "ECO=$eco" "GRADE=$grade"; do
+    name=${build#*=}
+    suffix=${name:+-$name}
+    check power-sources$suffix make $build check-power-sources
+    check layout-checks$suffix make $build layout-checks THREADS="$threads"
+    check clock-slew$suffix make $build clock-slew THREADS="$threads"
+    check scan-shift$suffix make $build scan-sim
+    check reset-x$suffix make $build reset-x-sim
+    check handoff$suffix make $build handoff-check THREADS="$threads"
+    check equivalence$suffix make $build equiv EQUIV_STAGE=9_final THREADS="$threads"
+done
 check hash-taps make ECO="$eco" hash-taps
-check equivalence make ECO="$eco" equiv EQUIV_STAGE=9_final THREADS="$threads"
 
-# the whole sign-off command on release 1.0 and on the ECO, one after the other
+# the whole sign-off command on each configuration, one after the other
 check signoff signoff run signoff/lzc.toml ${SIGNOFF_ARGS:-}
 check signoff-$eco signoff run signoff/lzc_$eco.toml ${SIGNOFF_ARGS:-}
+check signoff-$grade signoff run signoff/lzc_$grade.toml ${SIGNOFF_ARGS:-}
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

@@ -6,11 +6,11 @@ corner = "SS"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lzc_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lzc_shift.sdc"]
+sdc = ["$shift_sdc"]
 
 # The flow writes a copy of the kit's abstract with the M4 supply stripes moved off the pins,
 # and copies of the timing views without their placeholder power, so that each macro draws the

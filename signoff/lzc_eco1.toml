@@ -5,6 +5,8 @@ design = "$build/design.json"
 # of the patch alone runs on the release 1.0 RTL with -D build=build/lzc_eco1_tb.
 [vars]
 build = "build/lzc_eco1"
+func_sdc = "constraints/lzc_func.sdc"
+shift_sdc = "constraints/lzc_shift.sdc"
 
 [files]
 synth = "$build/1_synth.v"

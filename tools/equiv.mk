@@ -4,18 +4,22 @@ EQUIV_TOOL ?= eqcheck
 EQUIV_STAGE ?= 5_place
 EQUIV_BUDGET_S ?= 1800
 EQUIV_DIR := $(BUILD)/equiv
+EQUIV_FAULT_STAGE ?= 9_final
+EQUIV_FAULT ?= eco1_hash_5_0
+EQUIV_FAULT_BUDGET_S ?= 600
+EQUIV_FAULT_NETLIST := $(EQUIV_DIR)/$(EQUIV_FAULT_STAGE)_fault
 EQUIV_CLOCKS := core_clk, rx_fclk0, rx_fclk1, ring_clk
 EQUIV_RESETS := core_rst_n: 0, rx0_rst_n: 0, rx1_rst_n: 0, ring_rst_n: 0
 
 # Kit and register file libraries, as the flow reads them
 equiv_libraries = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_libs]' | tclsh)
 
-.PHONY: equiv
+.PHONY: equiv equiv-fault
 
 # Write the stage's netlist and its copy without the scan outputs.
-$(EQUIV_DIR)/$(EQUIV_STAGE).v: $(BUILD)/$(EQUIV_STAGE).odb flow/netlist.tcl
+$(EQUIV_DIR)/%.v: $(BUILD)/%.odb flow/netlist.tcl
 	@mkdir -p $(@D) $(LOGS)
-	NETLIST_STAGE=$(EQUIV_STAGE) EQUIV_NETLIST=$@ $(layout_command) flow/netlist.tcl 2>&1 | tee $(LOGS)/$(EQUIV_STAGE)_netlist.log
+	NETLIST_STAGE=$* EQUIV_NETLIST=$@ $(layout_command) flow/netlist.tcl 2>&1 | tee $(LOGS)/$*_netlist.log
 
 # Write the reference from the RTL without the scan outputs, which the RTL ties low.
 $(EQUIV_DIR)/ref.v: $(RTL_FILES) flow/settings.tcl
@@ -25,12 +29,12 @@ $(EQUIV_DIR)/ref.v: $(RTL_FILES) flow/settings.tcl
 
 # The reference holds x as the default of a few parallel selects, so x is a don't care.
 # The check reads its inputs below its own folder, which must be the real build folder.
-$(EQUIV_DIR)/$(EQUIV_STAGE).yaml: tools/equiv.mk flow/settings.tcl
+$(EQUIV_DIR)/%.yaml: tools/equiv.mk flow/settings.tcl
 	@mkdir -p $(@D)
 	{ \
 	echo "input_paths:"; \
 	echo "  - ['equiv/ref.v', 'equiv/ref.v.boxes']"; \
-	echo "  - ['equiv/$(EQUIV_STAGE).v', 'equiv/ref.v.boxes']"; \
+	echo "  - ['equiv/$*.v', 'equiv/ref.v.boxes']"; \
 	echo "verilog_design1_top: $(DESIGN)"; \
 	echo "verilog_design2_top: $(DESIGN)"; \
 	echo "liberty_files: [$$(echo $(equiv_libraries) | sed 's/ /, /g')]"; \
@@ -45,8 +49,8 @@ $(EQUIV_DIR)/$(EQUIV_STAGE).yaml: tools/equiv.mk flow/settings.tcl
 	echo "hints: ['synth/stages']"; \
 	echo "threads: $(THREADS)"; \
 	echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
-	echo "report_json: equiv/$(EQUIV_STAGE).json"; \
-	echo "log_file: equiv/$(EQUIV_STAGE).log"; \
+	echo "report_json: equiv/$*.json"; \
+	echo "log_file: equiv/$*.log"; \
 	} > $@
 
 # Prove the stage's netlist equal to the RTL, the placed one unless EQUIV_STAGE names
@@ -56,3 +60,42 @@ equiv: $(EQUIV_DIR)/$(EQUIV_STAGE).v $(EQUIV_DIR)/ref.v $(EQUIV_DIR)/$(EQUIV_STA
 	cd $$(realpath $(BUILD)) && $(EQUIV_TOOL) --config equiv/$(EQUIV_STAGE).yaml; status=$$?; \
 	echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# Copy the final netlist with one gate of the ECO swapped between XOR2 and XNOR2. The copy is
+# written on every run, so that it always holds the instance that EQUIV_FAULT names.
+$(EQUIV_FAULT_NETLIST).v: $(EQUIV_DIR)/$(EQUIV_FAULT_STAGE).v scripts/fault_netlist.py FORCE
+	python3 scripts/fault_netlist.py $< $@ $(EQUIV_FAULT)
+
+$(EQUIV_FAULT_NETLIST).yaml: EQUIV_BUDGET_S = $(EQUIV_FAULT_BUDGET_S)
+
+FORCE:
+
+# Pass only on exit 1 whose report holds a difference with a complete witness.
+define equiv_fault_verdict
+import json, sys
+
+path, status = sys.argv[1], int(sys.argv[2])
+try:
+    report = json.load(open(path))
+except (OSError, ValueError) as error:
+    sys.exit(f"equiv-fault: FAIL, no report ({error})")
+differences = report.get("comparison", {}).get("differences", [])
+witnessed = [difference for difference in differences if difference.get("witness_complete")]
+for difference in witnessed:
+    print(f"equiv-fault: golden {difference['golden']} and candidate {difference['candidate']}"
+          f" differ in frame {difference['frames']}")
+print(f"equiv-fault: {report.get('verdict')}: {report.get('why') or 'no reason given'}")
+if status != 1 or report.get("exit_code") != 1 or report.get("verdict") != "NOT-EQUIVALENT" or not witnessed:
+    sys.exit(f"equiv-fault: FAIL, exit {status} and {len(witnessed)} differences with a witness")
+print(f"equiv-fault: passed, {len(witnessed)} differences with a witness")
+endef
+export equiv_fault_verdict
+
+# Show the check failing with a counterexample on the faulty copy. A proof, no answer (exit 2)
+# or an error fails the target.
+equiv-fault: $(EQUIV_FAULT_NETLIST).v $(EQUIV_DIR)/ref.v $(EQUIV_FAULT_NETLIST).yaml
+	@start=$$(date +%s); \
+	cd $$(realpath $(BUILD)) && rm -f equiv/$(EQUIV_FAULT_STAGE)_fault.json && \
+	$(EQUIV_TOOL) --config equiv/$(EQUIV_FAULT_STAGE)_fault.yaml; status=$$?; \
+	echo "equiv-fault: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	python3 -c "$$equiv_fault_verdict" equiv/$(EQUIV_FAULT_STAGE)_fault.json $$status

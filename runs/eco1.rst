@@ -183,6 +183,47 @@ netlist against the patched RTL found no proof and no difference within its
 1,800 s budget and ended with exit 2 (inconclusive), so ``make equiv``
 failed on it.
 
+To see the check fail on a smaller fault, ``make ECO=eco1 equiv-fault``
+copies the final netlist with one of the 16 ECO gates swapped between XOR2
+and XNOR2, same drive and flavour (``scripts/fault_netlist.py``, which stops
+if the instance is missing or is no such gate). The copy gets the same job
+as ``make equiv`` with a budget of 600 s (``EQUIV_FAULT_BUDGET_S``), and the
+target passes only when the checker reports the designs different with a
+counterexample. ``EQUIV_FAULT`` names the gate, ``eco1_hash_5_0`` by
+default. It was run with four threads on copies of the ECO's final netlist
+and synthesis stages. The reference was rebuilt from the patched sources and
+matched the proved one byte for byte.
+
+.. list-table:: The check on faulty and unchanged copies (four threads)
+   :header-rows: 1
+
+   * - Candidate
+     - Checker
+     - Time
+     - ``equiv-fault``
+   * - unchanged copy of the final netlist
+     - exit 0, equal
+     - 14 s
+     - fails
+   * - ``eco1_hash_5_0``, ``XNOR2x1`` made ``XOR2x1``
+     - exit 2, no answer
+     - 596 s
+     - fails (job file run by hand)
+   * - ``eco1_hash_5_1``, ``XOR2x1`` made ``XNOR2x1``
+     - exit 2, no answer
+     - 593 s
+     - fails
+
+Neither fault gave a counterexample. Both runs used the whole budget, the
+hints were refuted and left 50,952 compare points undecided, and the report
+named no difference. Its unchecked diagnosis listed 6,931 differing points at
+the ports and table macros (``pl_rx_valid``, ``pl_tx_ready``, the macros'
+enables and addresses), much as in the run of the release 1.0 netlist, and
+no suspect in the hash, so it does not locate the fault. It also noted that
+the designs differ if the clocks do not tick in step after reset. No budget
+beyond 600 s and no other job (registers paired, another mode) was tried on
+the faults.
+
 Not met
 -------
 
@@ -193,7 +234,9 @@ Not met
   than the latest insert of each prefix, which is not an ECO of the hash.
 - A prefix and its complement still share a bank, because the bank bits keep
   six taps, so only the lower index of the two probes and inserts in a window.
-- The bad-input run of the ECO's equivalence ended by its time budget, not by
-  a counterexample.
+- The bad-input runs of the ECO's equivalence end by their time budget, not by
+  a counterexample: the release 1.0 netlist after 1,800 s, and the final
+  netlist with one ECO gate swapped after 600 s. ``make ECO=eco1
+  equiv-fault`` fails until the checker reports a counterexample.
 - The new rows were run at seeds 1 to 4 only. The per-period shares move in
   steps of 0.1, with five judged flits for each ``b``.

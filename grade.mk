@@ -26,6 +26,12 @@ grade-sources: $(BUILD)/sources.stamp
 
 $(BUILD)/design.json $(filter $(SOURCE_DIR)%,$(RTL_FILES) $(SIM_BENCH) $(SIM_RULES)): $(BUILD)/sources.stamp ;
 
+# List what the grade changes in the hand-off views against those of release 1.1.
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF_VIEWS) scripts/compare_handoff.py
+	$(MAKE) --no-print-directory GRADE= ECO=eco1 handoff THREADS=$(THREADS)
+	python3 scripts/compare_handoff.py build/$(DESIGN)_eco1/handoff $(HANDOFF_DIR) | tee $(BUILD)/reports/handoff_compare.txt
+
 # The frozen check compares the grade's outline and pins with release 1.0's final layout.
 routed-checks: build/$(DESIGN)/9_final.def
 build/$(DESIGN)/9_final.def:

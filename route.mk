@@ -8,7 +8,7 @@ eco: $(BUILD)/8_eco.odb
 finish: $(BUILD)/9_final.gds
 routed: $(BUILD)/9_final.png
 	@mkdir -p doc/images
-	cp $< doc/images/lzc_routed.png
+	cp $< doc/images/$(notdir $(BUILD))_routed.png
 
 ifeq ($(ECO),)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON)

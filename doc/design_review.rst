@@ -407,3 +407,126 @@ unchanged (15 cycles on the bench, against 17). The receive path
 does no hashing, so a release 1.1 transmitter works with a release 1.0
 receiver. In its model the change removed every false candidate on data of
 ``b`` and ``~b`` and left random data unchanged.
+
+Review of the 1.6 GHz grade plan
+--------------------------------
+
+The plan of the 1.6 GHz grade (its section in doc/plan.rst) was reviewed by
+the same method, with the statement of work, the grade's locked limits and
+that section alone. The reviewer checked the period budget's arithmetic and
+found it correct as printed, with its terms defined elsewhere in the plan. The
+findings below led to the plan's present text. Each is settled by a run on
+the grade's layout (T4, ``runs/grade_1600.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Useful skew at the lane registers, the plan's fallback for the north
+       ports, moves TX data against its forwarded clock and could push
+       ``core_clk`` skew past 60 ps (15.2 + 48.9 ps).
+     - major
+     - The plan allows useful skew only on registers that drive no TX pin
+       or forwarded clock. None was used: T4 closed without it. ``core_clk``
+       skew 19.5 ps, TX skew 26.3 and 20.2 ps.
+     - ``make GRADE=1600 layout-checks``
+   * - G2
+     - The TX window loses 26.5 ps a side at 0.625 ns, and the budget row
+       gave the whole 82.5 ps to skew without the 20 ps and 8 ps of
+       uncertainty. The plan did not say that repairs stay off the lane
+       paths, and the window rests on the clock's duty cycle.
+     - major
+     - The row now leaves 62.5 ps (setup) and 74.5 ps (hold), and the fix
+       keeps repairs off the lane output nets and their drivers' inputs as
+       in release 1.0. The lane registers all became SLVT, and the lane
+       buffers and forwarded clock cells are release 1.0's. Window setup
+       +27.1 and +16.1 ps at SS, hold +10.7 and +24.3 ps. The 50% duty
+       cycle is assumed, and no duty cycle error is budgeted.
+     - ``make GRADE=1600 layout-checks``, ``runs/grade_1600.rst``
+   * - G3
+     - The plan's "held port buffer" could read as the locked external
+       driver, and a faster port path loses hold at FF from inputs whose
+       minimum delay is 0.
+     - major
+     - The held buffer is a cell inside the block. The grade's constraints
+       keep ``BUFx2_ASAP7_75t_R`` as the driver, as the limits give it, and
+       the plan says so. From ``ll_tx_retry``: setup +15.8 ps, hold
+       +34.2 ps. ``ll_tx_ack``: +32.7 and +24.8 ps. ``pl_tx_first``: +58.9
+       and +22.2 ps.
+     - ``make GRADE=1600 paths``, ``constrained`` and ``sdc`` of
+       ``signoff/lzc_1600.toml``
+   * - G4
+     - The budget rows used their terms unevenly: no OCV on the north rows,
+       no row for north outputs, and no statement of the point from which
+       the north budgets count.
+     - minor
+     - The plan defines the terms, applies 5% to the north rows (229 and
+       295 ps), adds the ``pl_rx_*`` outputs (259 ps), and states that the
+       north budgets count from the mean register clock arrival.
+     - ``make GRADE=1600 paths``
+   * - G5
+     - "Each within 6%" was wrong for T0 (-61.1 ps, 9.8%), and the repair at
+       a higher price of period had no bound against the fixed outline.
+     - minor
+     - The text gives 6.1% routed and 9.8% placed. The placement density
+       (70%) bounds the repair, and the floorplan stage stops a netlist that
+       needs more. The outline is filled to 62.2% by the netlist and 67.0%
+       by the layout, with no global route overflow short of tracks and no
+       router violation.
+     - ``make GRADE=1600 check-floorplan``, ``layout-checks``
+   * - G6
+     - SLVT rises with every fix, the limits have no SLVT entry, and the
+       plan gave no counting rule. SLVT also speeds hold paths at FF.
+     - minor
+     - The plan states the rule (every standard cell of the final layout,
+       taps and fillers left out). SLVT is 19.8%, and hold at FF +5.5 ps
+       after the swaps.
+     - ``make GRADE=1600 layout-checks``, ``slack`` of
+       ``signoff/lzc_1600.toml``
+   * - G7
+     - The drop estimate counted only the macros, and a stronger grid or a
+       changed timing model would change what the integrator swaps in.
+     - minor
+     - Sign-off's drop takes the cells' power from the bench at 0.625 ns
+       and the grade's macro power: 2.31% on VDD and 2.81% on VSS, so the
+       grid stayed. The abstract is unchanged. The timing views change, as
+       the integration notes say.
+     - ``ir`` of ``signoff/lzc_1600.toml``, ``make GRADE=1600
+       handoff-compare``
+   * - G8
+     - No row for hold at SS, setup in shift mode, the crossing bounds at
+       0.625 ns, or RX slack and ``rx_fclk`` insertion per group. The
+       statement gives no synchronizer MTBF target.
+     - minor
+     - The plan adds rows for hold at SS and for the crossings. Sign-off
+       times both modes at SS, TT and FF (36 of 36). RX setup +187.3 and
+       +182.1 ps, hold +120.7 and +126.8 ps at SS, ``rx_fclk`` insertion
+       134.3 and 130.0 ps. No MTBF was computed, since no target names one.
+     - ``slack`` and ``crossings`` of ``signoff/lzc_1600.toml``, ``make
+       GRADE=1600 layout-checks``
+   * - G9
+     - The plan read the 80 ps clock slew bar at clock pins only, with no
+       corner or mode, and did not say where 80 ps comes from.
+     - minor
+     - The bar is the constraints' ``set_max_transition -clock_path`` (the
+       Clock slew section). The check reads every clock tree pin at SS, FF
+       and TT in both modes, the forwarded clock ports among them: worst
+       66.7 ps on ``core_clk`` at SS.
+     - ``make GRADE=1600 clock-slew``
+   * - G10
+     - The registered retry fallback acts one cycle later and reaches the
+       TX latency limit exactly, and the parser, the loop and the carry had
+       no fallback at all.
+     - minor
+     - The plan says that the registered retry changes the specification
+       and the retry tests, and that the other classes would set the
+       shortest period that passes. No RTL change was needed. The locked
+       bench passed at 0.625 ns: TX latency 15, RX 11, 4 cycles per flit
+       each way.
+     - ``bench`` and ``goals`` of ``signoff/lzc_1600.toml``

@@ -10,6 +10,8 @@ edge toward the register ring and the test controller. The east edge has no
 pins. Everything seen at the ports is specified in the interface
 specification (``doc/interface.rst``), the design behind it is in the plan
 (``doc/plan.rst``), and ``README.rst`` lists what is closed and what is open.
+Release 1.2 runs the same block at 1.6 GHz (`Release 1.2, the 1.6 GHz
+grade`_).
 
 .. list-table::
    :header-rows: 1
@@ -650,6 +652,69 @@ the views:
    * - power and drop
      - 65.5 mW at SS on the sustained workload, and the drop of release 1.0
        (VDD 1.63%, VSS 2.69%)
+
+Release 1.2, the 1.6 GHz grade
+------------------------------
+
+Release 1.2 is release 1.1 built again from synthesis for ``core_clk``,
+``rx_fclk0`` and ``rx_fclk1`` at 1.6 GHz (0.625 ns), in the same outline and
+pin positions, so you swap its views for those of release 1.1 and move
+nothing on the chip. ``make GRADE=1600 handoff`` builds its views into
+``build/lzc_1600/handoff``, ``make GRADE=1600 handoff-check`` reads them back,
+and ``make GRADE=1600 handoff-compare`` lists what differs from release
+1.1's. The figures below are those of run T4 (``runs/grade_1600.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``core_clk``, ``rx_fclk0``, ``rx_fclk1``
+     - 0.6779 ns
+     - 0.625 ns; ``ring_clk`` and scan shift unchanged
+   * - ports, pins and abstract
+     - release 1.0's
+     - the same size, pins, shapes and obstructions, and the same netlist
+       ports
+   * - receive input budget at the pin
+     - 200 to 478 ps
+     - 200 to 425 ps, the data held 200 ps either side of the edge
+   * - crossing bounds (``lzc_crossings.sdc``)
+     - 0.6779 ns
+     - 0.625 ns
+   * - ``core_clk`` insertion and skew at SS
+     - 199.7 ps, 15.2 ps
+     - 199.3 ps, 19.5 ps
+   * - ``rx_fclk0``, ``rx_fclk1`` insertion at SS
+     - 102.9 ps, 125.0 ps
+     - 134.3 ps, 130.0 ps
+   * - TX data-to-clock skew at SS, groups 0 and 1
+     - 29.1 ps, 27.9 ps
+     - 26.3 ps, 20.2 ps
+   * - late clock-to-output at SS, ``phy_tx0_data[0]``, ``pl_rx_data[0]``
+     - 330.1 ps, 359.2 ps
+     - 320.0 ps, 311.3 ps
+   * - latest arrival for setup at SS, ``pl_tx_data[0]``,
+       ``phy_rx0_data[0]``
+     - 705.6 ps, 645.3 ps
+     - 604.3 ps, 624.2 ps
+   * - earliest arrival for hold at SS, ``pl_tx_data[0]``
+     - 119.2 ps
+     - 87.5 ps
+   * - power at SS on the sustained workload, static drop
+     - 65.5 mW, VDD 1.63%, VSS 2.69%
+     - 72.9 mW, VDD 2.31%, VSS 2.81%
+   * - netlist and layout
+     - release 1.0's with 16 gates of the ECO
+     - a new synthesis and layout, 53,567 cells, 19.8% SLVT
+
+The timing models keep their 904 arcs in functional mode and 898 in shift
+mode, but every value comes from the new layout, and some tables have
+another size. Take the arcs from the release 1.2 views and balance the chip's
+clock to the new insertion. The function, the link format and the register
+map are release 1.1's, so a port of release 1.2 works with one of release
+1.0 or 1.1.
 
 Power and bumps
 ---------------

@@ -968,3 +968,220 @@ Budgets
 The outline, the cell count and the power figures are estimates until the
 first full pass. Timing that involves a macro rests on its typical-only model
 and stays an estimate after sign-off.
+
+1.6 GHz grade
+-------------
+
+The 1.6 GHz grade is release 1.1 with ``core_clk``, ``rx_fclk0`` and
+``rx_fclk1`` at 0.625 ns, in release 1.0's outline and pin positions, so that
+you can swap its views for those of release 1.1 and move nothing. Its limits
+are the block's, with the grade's period, a crossing bound of 0.625 ns, a
+receive input budget of 200 to 425 ps at the pin and macro power scaled with
+the clock rate to 1.74 and 0.98 mW. The port budgets stay absolute (270 and
+340 ps north, 230 ps either side of the forwarded clock at the TX pins). The
+function, the bench and the latency bounds (17 cycles TX, 12 RX) are those of
+release 1.1, and both one-cycle loops stay one cycle.
+
+``make GRADE=1600`` builds the grade in ``build/lzc_1600`` from the release
+1.1 sources (release 1.0 with ``eco/eco1.patch``), with
+``constraints/lzc_1600_func.sdc`` and ``lzc_1600_shift.sdc``, from synthesis
+at 0.625 ns to GDS and the hand-off views. ``flow/grade_1600.tcl`` holds the
+settings in which it differs from release 1.0's flow. An RTL change would
+come as ``grade/lzc_1600.patch`` on the release 1.1 sources, with the report
+that shows no layout change closes the path.
+
+Period budget at 0.625 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget is that of release 1.0 at the shorter period. A scan flop at SS
+has about 60 ps of clock to output and 25 ps of setup, a register file 218 ps
+and 50 ps, each with its derate (10% on the register files). The 20 ps of
+setup uncertainty covers the clock tree's skew between neighbouring stages.
+The north budgets count from the mean clock arrival at the registers, so the
+capture register's insertion drops out and only its offset from the mean
+counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Arithmetic (ps)
+     - Left for logic and wire
+   * - flop to flop
+     - (625 - 20 - 25) / 1.05 - 60
+     - about 492 ps, 14 levels of LVT at 35 ps
+   * - macro output to flop
+     - (625 - 20 - 218 x 1.1 - 25) / 1.05
+     - about 324 ps
+   * - flop to macro input
+     - (625 - 20 - 50 x 1.1) / 1.05 - 60
+     - about 464 ps less the wire to the macro pin
+   * - ``ll_tx_retry``, ``ll_tx_ack`` to a flop
+     - (625 - 340 - 20 - 25) / 1.05
+     - about 229 ps for the port buffer, the fan-out tree, the logic and
+       about 110 um of wire from the north pin to the lane groups
+   * - ``pl_*`` to a flop
+     - (625 - 270 - 20 - 25) / 1.05
+     - about 295 ps
+   * - a flop to a ``pl_rx_*`` output
+     - (625 - 270 - 20) / 1.05 - 60
+     - about 259 ps for the logic, the port buffer and the wire
+   * - TX lane group to its pins
+     - half period 312.5 less 230 either side, less 20 ps (setup) or 8 ps
+       (hold) of uncertainty
+     - 62.5 ps on the setup side and 74.5 ps on the hold side for
+       data-to-clock skew, with 5% OCV on both paths
+
+The forwarded clock launches on the falling edge of ``core_clk``, so the
+window assumes the 50% duty cycle of the constraints. No duty cycle error is
+budgeted.
+
+Where release 1.1 fails at 0.625 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two runs locate the misses. Release 1.1's routed layout was timed under the
+grade's constraints on extracted wires (``make GRADE=1600 failing-paths
+LAYOUT_DB=build/lzc_eco1/9_final.odb``), and release 1.1's sources were
+synthesized at 0.625 ns and placed on the release 1.0 floorplan with release
+1.1's flow settings (run T0 in ``runs/runs.rst``). On the routed layout only
+setup at SS fails, at 457 endpoints, all on ``core_clk``. Placed timing uses
+ideal clocks, so its hold figures and the PHY window are left to the built
+trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1 routed, endpoints and worst
+     - T0 placed, endpoints and worst
+   * - insert forwarding loop (``hash_bank`` to ``probe_forward``)
+     - 46, -38.1 ps
+     - 15, -55.4 ps
+   * - north ports (``ll_tx_retry`` to ``rewind_flit`` and the lane
+       registers, ``pl_tx_first`` to ``window_base``)
+     - 170, -36.4 ps
+     - 159, -48.9 ps
+   * - table macro to candidate (``table_index`` to ``found``)
+     - 54, -35.5 ps
+     - 32, -42.8 ps
+   * - history macro to verify (``ver_cand_match``)
+     - 57, -35.1 ps
+     - 28, -61.1 ps
+   * - receive parser and copy
+     - 94, -33.1 ps
+     - 66, -39.9 ps
+   * - verify to packer, token-start carry
+     - 28, -31.4 ps
+     - 1, -2.1 ps
+   * - ingress window and retry checkpoint
+     - 8, -25.6 ps
+     - 5, -43.2 ps
+   * - TX window (``tx_fclk0``, ``tx_fclk1``)
+     - met, +23.7 and +7.0 ps
+     - not judged before the trees
+   * - RX capture
+     - met, +84.0 ps worst into ``rx_fclk1``
+     - met
+   * - hold at FF, both modes
+     - met, +6.8 ps
+     - not judged before the trees
+   * - clock trees
+     - 199.7 ps insertion, 15.2 ps skew, unchanged by the period
+     - not built
+
+The misses are spread over every transmit stage and the receive parser. On
+the routed layout each is within 6.1% of the period, and on the T0 placement
+within 9.8% (the history macro path, -61.1 ps, and the forwarding loop,
+-55.4 ps). No class is far ahead of the others, so no single stage sets the
+grade, but the forwarding loop and the token-start carry must close as one
+cycle each. Two causes stand out in the reports. The flow prices period against area low (setup repair at
+placement ended 52.6 ps short with 5,247 um2 of the core free, stating that
+further steps gained less than they cost), and it leaves SLVT at 8 to 10% of
+cells against a limit of 28%. The north port paths also start with the held
+port buffer, an RVT ``BUFx2`` of 35 ps inside the block, which is 15% of
+their 229 ps. It is not the external driver of the limits, which stays
+``BUFx2_ASAP7_75t_R`` in the grade's constraints.
+
+Fixes and the figures they must reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is closed by the implementation. An RTL change is made only where a
+report shows that no layout change closes a path. Every fix keeps the outline,
+so the repair may fill the core up to the placement density of 70%, and the
+floorplan stage stops a netlist that needs more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Fix
+     - Figure to reach
+   * - every ``core_clk`` class (loop, table, history, packer, parser,
+       ingress)
+     - setup repair at the grade's price of period (20% of area for 1% of
+       period, near misses closed) and the layout tool's high effort, which
+       swaps cells on failing paths to LVT and SLVT
+     - setup at SS at least 0 in both modes after detailed routing, in the
+       flow and in sign-off; no global route overflow and no router
+       violation
+   * - insert forwarding loop
+     - the repair above; if the loop still fails at global route, a region
+       for the ``tx_hash`` bank registers and the ``tx_probe`` compare between
+       the table macro row and the ingress band, then SLVT on the loop's cells
+     - setup at least 0, the loop one cycle
+   * - north ports
+     - SLVT port buffers inside the block (``BUFx2_ASAP7_75t_SL``, about 20 ps
+       in place of 35); if ``ll_tx_retry`` still fails, the registered retry
+       of ``runs/tx_registered_retry.rst`` as the RTL step (TX latency 17,
+       and the retry acts one cycle later, so the interface specification
+       and the retry tests change with it)
+     - setup at SS and hold at FF at least 0 from ``ll_tx_retry``,
+       ``ll_tx_ack`` and ``pl_tx_first`` to every register
+   * - table and history macro paths
+     - the repair above; macro placement and pin access stay as in release
+       1.0 unless these paths lead after global route
+     - setup at least 0
+   * - TX window
+     - the lane bands, matched lane buffers and forwarded clock delays of
+       release 1.0, with repairs kept off the lane output nets and their
+       drivers' inputs as there; no useful skew on the lane registers or
+       the forwarded clock inverters
+     - setup and hold at least 0 per group at SS and FF, data-to-clock
+       skew at most 40 ps per group
+   * - RX capture
+     - unchanged
+     - setup and hold at least 0 per group, ``rx_fclk`` insertion at most
+       150 ps
+   * - hold at SS and FF
+     - hold repair with 5 ps of margin in both modes, as release 1.0, after
+       every Vt swap
+     - hold at least 0 in both modes at SS and FF, north inputs included
+   * - clock trees
+     - release 1.0's tree builder and settings; useful skew only on
+       registers that drive no TX pin or forwarded clock, and only where
+       setup repair leaves a miss
+     - ``core_clk`` insertion at most 380 ps and skew at most 60 ps; the
+       slew at every clock tree pin under the constraints' 80 ps at SS, FF
+       and TT in both modes (``make clock-slew``)
+   * - SLVT share
+     - counted by the project's layout check over every standard cell of the
+       final layout, taps and fillers left out, hold buffers counted
+     - at most 28%
+   * - static drop
+     - release 1.0's grid; the macros draw 8.7% more and the cells switch
+       8.5% faster, so a stronger grid only if sign-off's drop passes 3%
+     - at most 3% on each rail, with the grade's macro power and the
+       sustained bench's activity at 0.625 ns
+   * - crossings
+     - the bound of 0.625 ns on every crossing, as the limits set it
+     - every ``set_max_delay`` path met in both modes
+
+The receive parser and copy, the forwarding loop and the token-start carry
+have no RTL fallback inside the latency bounds that this plan relies on. If
+the implementation left them failing, the shortest period that passes would
+be recorded instead.
+
+A stronger grid above M7 would change the abstract's obstructions, and any
+change of the port arcs or of the clock latency changes the timing views, so
+the integration notes (doc/integration.rst) list what the grade changes for
+the chip.

@@ -332,6 +332,68 @@ The columns mean the following:
      - 53,452
      - 10.0%
      - ``eco1.rst``, ``release_1_1.rst``
+   * - T0
+     - 1.6 GHz grade: release 1.1 synthesized at 0.625 ns, placed with release
+       1.1's flow settings on the release 1.0 floorplan
+     - placement
+     - -61.1
+     - -9,038
+     - +16.3
+     - routable, 120%
+     - not routed
+     - 13,741 (64%)
+     - 49,861
+     - 7.9%
+     - ``grade_1600.rst``
+   * - T1
+     - T0 with repair at 20% of area for 1% of period, near misses closed
+     - placement
+     - -35.7
+     - -2,212
+     - +15.8
+     - routable, 121%
+     - not routed
+     - 13,771 (65%)
+     - 49,895
+     - 13.0%
+     - ``grade_1600.rst``
+   * - T2
+     - T1 with the layout tool's high effort
+     - placement
+     - -34.1
+     - -3,153
+     - +15.8
+     - routable, 121%
+     - not routed
+     - 13,765 (65%)
+     - 49,901
+     - 13.2%
+     - ``grade_1600.rst``
+   * - T3
+     - T2 at 30% of area for 1% of period
+     - placement
+     - -40.6
+     - -3,752
+     - +15.8
+     - routable, 121%
+     - not routed
+     - 13,763 (65%)
+     - 49,919
+     - 13.3%
+     - ``grade_1600.rst``
+   * - T4
+     - T2 with SLVT port buffers (``flow/grade_1600.tcl``), the grade's
+       build (``make GRADE=1600``)
+     - GDS, whole sign-off
+     - +15.8 (placed -8.1, global route -5.6 before repair)
+     - 0
+     - +5.1
+     - 16 gcell edges over the derated capacity, all with free tracks
+     - 0, sign-off ``drc`` passed
+     - 14,289 (67.0%)
+     - 53,567
+     - 19.8%
+     - ``grade_1600.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells
@@ -367,7 +429,9 @@ threads on main, and their area is the share of the core that every cell
 but the fillers takes in ``make layout-checks``. R15 is the release layout
 (``runs/release_1_0.rst``). R16 is not a run of the whole flow: it starts from
 R15's final database and runs only the ECO stage, the routed repair check,
-fill and stream-out (``runs/eco1.rst``), with eight threads. R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
+fill and stream-out (``runs/eco1.rst``), with eight threads. T0 to T4 are runs of the 1.6 GHz grade with its own constraints, with eight
+threads for T0 and T4 and four for the placement probes T1 to T3, which
+started from T0's scan database. R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
 to the SLVT trees of R3. The first whole sign-off run was made on R5.
 
 Global routing left some overflow in every routed run whose log was read.

@@ -100,19 +100,19 @@ def main():
         new_arcs = liberty_arcs(os.path.join(new, name))
         largest = 0.0
         where = None
+        reshaped = set()
         for key in set(old_arcs) & set(new_arcs):
             for old_values, new_values in zip(old_arcs[key], new_arcs[key]):
                 if len(old_values) != len(new_values):
-                    largest = float("inf")
-                    where = key
+                    reshaped.add(key)
                     continue
                 for before, after in zip(old_values, new_values):
                     if abs(after - before) > largest:
                         largest = abs(after - before)
                         where = key
-        print("%s: %d arcs, %d added, %d removed, largest change %g%s"
+        print("%s: %d arcs, %d added, %d removed, %d with tables of another size, largest change of the others %g%s"
               % (name, len(new_arcs), len(set(new_arcs) - set(old_arcs)), len(set(old_arcs) - set(new_arcs)),
-                 largest, " (%s from %s, %s)" % where if where else ""))
+                 len(reshaped), largest, " (%s from %s, %s)" % where if where else ""))
 
 
 if __name__ == "__main__":

@@ -186,43 +186,49 @@ failed on it.
 To see the check fail on a smaller fault, ``make ECO=eco1 equiv-fault``
 copies the final netlist with one of the 16 ECO gates swapped between XOR2
 and XNOR2, same drive and flavour (``scripts/fault_netlist.py``, which stops
-if the instance is missing or is no such gate). The copy gets the same job
-as ``make equiv`` with a budget of 600 s (``EQUIV_FAULT_BUDGET_S``), and the
-target passes only when the checker reports the designs different with a
-counterexample. ``EQUIV_FAULT`` names the gate, ``eco1_hash_5_0`` by
-default. It was run with four threads on copies of the ECO's final netlist
-and synthesis stages. The reference was rebuilt from the patched sources and
-matched the proved one byte for byte.
+if the instance is missing or is no such gate). ``EQUIV_FAULT`` names the
+gate, ``eco1_hash_5_0`` by default.
 
-.. list-table:: The check on faulty and unchanged copies (four threads)
+With the job of ``make equiv`` (mode replace, from the four resets) the
+checker found no answer on either fault. Both runs of 600 s and one of
+1,800 s ended with exit 2, the hints refuted and 50,952 compare points
+undecided, and mode reset and a run with ``core_clk`` as the only clock did
+the same in 600 s. Pairing the registers one to one was refused, because
+some registers of the layout have no partner. In mode settled, where the
+designs must agree from any start state once a few ticks have passed, the
+checker decides both ways, so the target runs that job on an unchanged copy
+as a control and on the faulty copy, and passes only if the control is
+proved and the fault is found different at a named point.
+
+.. list-table:: ``make ECO=eco1 equiv-fault``, mode settled, four threads
    :header-rows: 1
 
    * - Candidate
      - Checker
      - Time
-     - ``equiv-fault``
-   * - unchanged copy of the final netlist
-     - exit 0, equal
-     - 14 s
-     - fails
+     - Difference
+   * - unchanged copy (the control)
+     - exit 0, equivalent
+     - 13 to 14 s
+     - none
    * - ``eco1_hash_5_0``, ``XNOR2x1`` made ``XOR2x1``
-     - exit 2, no answer
-     - 596 s
-     - fails (job file run by hand)
+     - exit 1, not equivalent
+     - 80 s
+     - ``u_cand_table.g_bank[0].u_ram.u_macro.waddr_in[2]`` in frame 270
    * - ``eco1_hash_5_1``, ``XOR2x1`` made ``XNOR2x1``
-     - exit 2, no answer
-     - 593 s
-     - fails
+     - exit 1, not equivalent
+     - 89 s
+     - ``u_cand_table.g_bank[6].u_ram.u_macro.waddr_in[2]`` in frame 268
+   * - unchanged copy in place of the fault (bad input)
+     - exit 0, equivalent
+     - 13 s
+     - none, and the target failed
 
-Neither fault gave a counterexample. Both runs used the whole budget, the
-hints were refuted and left 50,952 compare points undecided, and the report
-named no difference. Its unchecked diagnosis listed 6,931 differing points at
-the ports and table macros (``pl_rx_valid``, ``pl_tx_ready``, the macros'
-enables and addresses), much as in the run of the release 1.0 netlist, and
-no suspect in the hash, so it does not locate the fault. It also noted that
-the designs differ if the clocks do not tick in step after reset. No budget
-beyond 600 s and no other job (registers paired, another mode) was tried on
-the faults.
+Each difference is at row address bit 2 of a table bank's write port, which
+index bit 5 of the hash drives, the bit that the faulty gate computes. The
+report marks the witness incomplete, since in mode settled the start state
+is free, and the target writes its trace to ``equiv/9_final_fault.vcd``. The
+proof of release 1.1 itself stays the mode replace job of ``make equiv``.
 
 Not met
 -------
@@ -234,9 +240,10 @@ Not met
   than the latest insert of each prefix, which is not an ECO of the hash.
 - A prefix and its complement still share a bank, because the bank bits keep
   six taps, so only the lower index of the two probes and inserts in a window.
-- The bad-input runs of the ECO's equivalence end by their time budget, not by
-  a counterexample: the release 1.0 netlist after 1,800 s, and the final
-  netlist with one ECO gate swapped after 600 s. ``make ECO=eco1
-  equiv-fault`` fails until the checker reports a counterexample.
+- The ECO's equivalence job (mode replace) finds no counterexample for a
+  one-gate fault: it ends with no answer after 1,800 s, as it did on the
+  release 1.0 netlist. The counterexample comes from the same inputs in mode
+  settled (``make ECO=eco1 equiv-fault``), with a witness that the report
+  marks incomplete.
 - The new rows were run at seeds 1 to 4 only. The per-period shares move in
   steps of 0.1, with five judged flits for each ``b``.

@@ -22,7 +22,7 @@ $(BUILD)/sources.stamp: $(ECO_PATCH) scripts/eco_sources.py design.json $(wildca
 
 eco-sources: $(BUILD)/sources.stamp
 
-$(BUILD)/design.json $(filter $(SOURCE_DIR)%,$(RTL_FILES) $(SIM_BENCH) $(SIM_RULES)): $(BUILD)/sources.stamp ;
+$(BUILD)/design.json $(filter $(SOURCE_DIR)%,$(RTL_FILES) $(SIM_BENCH) $(SIM_RULES)): | $(BUILD)/sources.stamp ;
 
 # The release layout comes from the base build.
 $(ECO_START)/9_final.odb:

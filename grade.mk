@@ -24,7 +24,7 @@ $(BUILD)/sources.stamp: $(GRADE_PATCHES) scripts/eco_sources.py design.json $(FU
 
 grade-sources: $(BUILD)/sources.stamp
 
-$(BUILD)/design.json $(filter $(SOURCE_DIR)%,$(RTL_FILES) $(SIM_BENCH) $(SIM_RULES)): $(BUILD)/sources.stamp ;
+$(BUILD)/design.json $(filter $(SOURCE_DIR)%,$(RTL_FILES) $(SIM_BENCH) $(SIM_RULES)): | $(BUILD)/sources.stamp ;
 
 # List what the grade changes in the hand-off views against those of release 1.1.
 .PHONY: handoff-compare

@@ -43,15 +43,15 @@ fi
 for build in "" "ECO=$eco" "GRADE=$grade"; do
     name=${build#*=}
     suffix=${name:+-$name}
-    check power-sources$suffix make $build check-power-sources
+    check power-sources$suffix make $build check-power-sources THREADS="$threads"
     check layout-checks$suffix make $build layout-checks THREADS="$threads"
     check clock-slew$suffix make $build clock-slew THREADS="$threads"
-    check scan-shift$suffix make $build scan-sim
-    check reset-x$suffix make $build reset-x-sim
+    check scan-shift$suffix make $build scan-sim THREADS="$threads"
+    check reset-x$suffix make $build reset-x-sim THREADS="$threads"
     check handoff$suffix make $build handoff-check THREADS="$threads"
     check equivalence$suffix make $build equiv EQUIV_STAGE=9_final THREADS="$threads"
 done
-check hash-taps make ECO="$eco" hash-taps
+check hash-taps make ECO="$eco" hash-taps THREADS="$threads"
 
 # the whole sign-off command on each configuration, one after the other
 check signoff signoff run signoff/lzc.toml ${SIGNOFF_ARGS:-}

@@ -662,7 +662,8 @@ pin positions, so you swap its views for those of release 1.1 and move
 nothing on the chip. ``make GRADE=1600 handoff`` builds its views into
 ``build/lzc_1600/handoff``, ``make GRADE=1600 handoff-check`` reads them back,
 and ``make GRADE=1600 handoff-compare`` lists what differs from release
-1.1's. The figures below are those of run T4 (``runs/grade_1600.rst``).
+1.1's. The figures below are those of run T4 (``runs/grade_1600.rst``), which
+the release run R17 rebuilt byte for byte.
 
 .. list-table::
    :header-rows: 1

@@ -995,8 +995,8 @@ Period budget at 0.625 ns
 
 The budget is that of release 1.0 at the shorter period. A scan flop at SS
 has about 60 ps of clock to output and 25 ps of setup, a register file 218 ps
-and 50 ps, each with its derate (10% on the register files). The 20 ps of
-setup uncertainty covers the clock tree's skew between neighbouring stages.
+and 50 ps, each with its derate (10% on the register files). Skew
+between the launching and the capturing register comes on top of each row.
 The north budgets count from the mean clock arrival at the registers, so the
 capture register's insertion drops out and only its offset from the mean
 counts.

@@ -822,6 +822,14 @@ with the line above. The current RTL passes the same seeds but 11, with all
 A Verilator build of the same copy gave the same failure with seed 1, with
 ``size_wrap_period_compressed_share`` at 0.677.
 
+The 1.6 GHz grade runs the bench unchanged, with ``+period_ns=0.625`` from
+the grade's design.json. In sign-off of the grade (T4 and R17), the bench,
+coverage, mutant and gate-level checks passed, and every figure that the
+bench prints was that of release 1.1 at 0.6779 ns but the cycle counts of
+the runs (17,895 cycles in all against 17,833), which follow the receive
+clocks' phases at the shorter period. The simulator runs of ``make sim``
+were not repeated at 0.625 ns.
+
 Coverage
 --------
 

@@ -100,7 +100,10 @@ limits stays ``BUFx2_ASAP7_75t_R`` in the grade's constraints.
 The closing run
 ---------------
 
-T4 is ``make GRADE=1600 finish`` with eight threads, from synthesis to GDS.
+T4 is ``make GRADE=1600 finish`` with eight threads, from synthesis to GDS,
+in about nine minutes, six of them in the clock tree stage's repair. The
+release run R17 and a CI run, each from a clean checkout, rebuilt its DEF
+byte for byte.
 
 .. list-table::
    :header-rows: 1

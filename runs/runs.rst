@@ -394,6 +394,19 @@ The columns mean the following:
      - 53,567
      - 19.8%
      - ``grade_1600.rst``
+   * - R17
+     - release run of ``eca094b``: releases 1.0 and 1.1 and the 1.6 GHz
+       grade from a clean checkout (``make signoff``), release 1.2
+     - GDS, whole sign-off of all three configurations
+     - +15.8 (grade; R15 and R16 again)
+     - 0
+     - +5.1
+     - as T4
+     - 0, sign-off ``drc`` passed on all three
+     - 14,289 (67.0%)
+     - 53,567
+     - 19.8%
+     - ``release_1_2.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells
@@ -429,7 +442,8 @@ threads on main, and their area is the share of the core that every cell
 but the fillers takes in ``make layout-checks``. R15 is the release layout
 (``runs/release_1_0.rst``). R16 is not a run of the whole flow: it starts from
 R15's final database and runs only the ECO stage, the routed repair check,
-fill and stream-out (``runs/eco1.rst``), with eight threads. T0 to T4 are runs of the 1.6 GHz grade with its own constraints, with eight
+fill and stream-out (``runs/eco1.rst``), with eight threads. R17 rebuilt R15, R16 and T4 byte for byte, and its figures are the grade's.
+T0 to T4 are runs of the 1.6 GHz grade with its own constraints, with eight
 threads for T0 and T4 and four for the placement probes T1 to T3, which
 started from T0's scan database. R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
 to the SLVT trees of R3. The first whole sign-off run was made on R5.

@@ -38,8 +38,8 @@ cells, 5.4% SLVT, against 45,071 and 8.0% at 0.6779 ns. Setup repair at
 placement ended at -52.6 ps and the legalized placement at -61.1 ps (TNS
 -9,038 ps), with 5,247 um2 of the core free. The repair stopped because its
 price of period against area was met: each further step gained less period
-than the area that it cost. It had swapped the threshold of 21,244 cells,
-mostly down to RVT, and left SLVT at 7.9%.
+than the area that it cost. It had changed the threshold of 21,244 cells and
+left SLVT at 7.9%.
 
 Placement probes
 ----------------

@@ -15,9 +15,12 @@ $(error GRADE and ECO name two different builds)
 endif
 BUILD := build/$(DESIGN)_$(GRADE)
 SOURCE_DIR := $(BUILD)/src/
-FUNC_SDC := constraints/$(DESIGN)_$(GRADE)_func.sdc
-SHIFT_SDC := constraints/$(DESIGN)_$(GRADE)_shift.sdc
-GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+# A variant of a grade (GRADE=1600_lp) takes the constraints and settings of its clock grade,
+# then settings of its own.
+GRADE_CLOCK := $(firstword $(subst _, ,$(GRADE)))
+FUNC_SDC := constraints/$(DESIGN)_$(GRADE_CLOCK)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_$(GRADE_CLOCK)_shift.sdc
+GRADE_SETTINGS := flow/grade_$(GRADE_CLOCK).tcl$(if $(filter-out $(GRADE_CLOCK),$(GRADE)), flow/grade_$(GRADE).tcl)
 else ifeq ($(ECO),)
 BUILD := build/$(DESIGN)
 SOURCE_DIR :=

@@ -1,6 +1,6 @@
 # Speed grades of release 1.1
 
-GRADE_LIST := 1600
+GRADE_LIST := 1600 1600_lp
 
 .PHONY: grade-sources
 
@@ -26,11 +26,19 @@ grade-sources: $(BUILD)/sources.stamp
 
 $(BUILD)/design.json $(filter $(SOURCE_DIR)%,$(RTL_FILES) $(SIM_BENCH) $(SIM_RULES)): | $(BUILD)/sources.stamp ;
 
-# List what the grade changes in the hand-off views against those of release 1.1.
+# List what the build changes in the hand-off views against those of the release before it:
+# release 1.1 for a clock grade, and the clock grade for a variant of it.
+ifeq ($(GRADE),$(GRADE_CLOCK))
+HANDOFF_BASE := GRADE= ECO=eco1
+HANDOFF_BASE_DIR := build/$(DESIGN)_eco1/handoff
+else
+HANDOFF_BASE := GRADE=$(GRADE_CLOCK)
+HANDOFF_BASE_DIR := build/$(DESIGN)_$(GRADE_CLOCK)/handoff
+endif
 .PHONY: handoff-compare
 handoff-compare: $(HANDOFF_VIEWS) scripts/compare_handoff.py
-	$(MAKE) --no-print-directory GRADE= ECO=eco1 handoff THREADS=$(THREADS)
-	python3 scripts/compare_handoff.py build/$(DESIGN)_eco1/handoff $(HANDOFF_DIR) | tee $(BUILD)/reports/handoff_compare.txt
+	$(MAKE) --no-print-directory $(HANDOFF_BASE) handoff THREADS=$(THREADS)
+	python3 scripts/compare_handoff.py $(HANDOFF_BASE_DIR) $(HANDOFF_DIR) | tee $(BUILD)/reports/handoff_compare.txt
 
 # The frozen check compares the grade's outline and pins with release 1.0's final layout.
 routed-checks: build/$(DESIGN)/9_final.def

@@ -139,6 +139,8 @@ set shift_sdc constraints/lzc_shift.sdc
 if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
     set shift_sdc $::env(SHIFT_SDC)
 }
-if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
-    source $::env(GRADE_SETTINGS)
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    foreach settings_file $::env(GRADE_SETTINGS) {
+        source $settings_file
+    }
 }

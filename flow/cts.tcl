@@ -109,7 +109,7 @@ foreach scene $scenes {
 # every scene with a little margin for the routes to come.
 repair_design {*}$repair_options
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

@@ -46,7 +46,7 @@ if {$failing} {
     global_route -start_incremental
     repair_design -slew_margin 10 {*}$repair_options
     repair_timing -setup
-    repair_timing -hold -hold_margin 2
+    repair_hold -hold_margin 2
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -top_routing_layer $signal_layer_top {*}$route_options -verbose 1

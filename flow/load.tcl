@@ -43,6 +43,17 @@ proc save_stage {name} {
     puts "saved $::build_dir/$name.odb and $name.def"
 }
 
+# Repair hold, with the delay cells that the settings name freed for this repair alone.
+proc repair_hold {args} {
+    if {[llength $::hold_cells]} {
+        unset_dont_use $::hold_cells
+    }
+    repair_timing -hold {*}$args
+    if {[llength $::hold_cells]} {
+        set_dont_use $::hold_cells
+    }
+}
+
 # Options that only the layout tool takes come from the file that the make include names, so
 # that the stages run as plain OpenROAD without it.
 set tree_options {}

@@ -52,7 +52,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Repair slew to 10% inside the library's limit, and then setup and hold.
 repair_design -slew_margin 10 {*}$repair_options
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -128,6 +128,9 @@ set repair_area_per_period 0
 set repair_effort ""
 set wire_rc_clock_layer M5
 
+# delay cells that hold repair alone may use, though the placement list bars them
+set hold_cells {}
+
 # clock trees
 set lane_buffer BUFx4_ASAP7_75t_R
 

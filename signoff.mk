@@ -32,3 +32,10 @@ routed-checks: $(BUILD)/9_final.def
 # the sign-off checks of the sources alone
 signoff-function: $(if $(ECO),$(BUILD)/sources.stamp)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(signoff_name).function
+
+# Power by unit and class, from the per-instance power of the last whole sign-off run
+.PHONY: power-units
+power-units: $(NETSIM_NETLIST) scripts/power_units.py
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/power_units.py $(NETSIM_NETLIST) build/signoff/$(signoff_name)/power/instances.tsv \
+		--out $(BUILD)/reports/power_units.tsv --flops $(BUILD)/reports/register_gates.tsv

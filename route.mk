@@ -18,7 +18,7 @@ $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call layout_stage,route)
 endif
 
-$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl $(FLOW_COMMON)
+$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/vt_recovery.tcl $(FLOW_COMMON)
 	$(call layout_stage,eco)
 
 # The final stage writes the GDS beside its database and DEF.

@@ -56,6 +56,11 @@ if {$failing} {
     check_routes $reports/eco_drc.rpt
 }
 
+# Raise thresholds where slack allows, if the build asks for it.
+if {$vt_recovery_margin ne ""} {
+    source flow/vt_recovery.tcl
+}
+
 # Report
 foreach scene $scenes {
     puts [format "eco: %s after the ECO, setup %.1f ps, hold %.1f ps" $scene \

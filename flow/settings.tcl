@@ -131,6 +131,11 @@ set wire_rc_clock_layer M5
 # clock trees
 set lane_buffer BUFx4_ASAP7_75t_R
 
+# routed repair: setup margin in ps kept by raising thresholds after the repair, empty for
+# none, and whether registers change threshold too
+set vt_recovery_margin ""
+set vt_recovery_registers 1
+
 # constraints of both modes; a speed grade names its own, and a file of settings that it changes
 if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
     set synth_sdc $::env(FUNC_SDC)

@@ -1,1 +1,18 @@
 # Settings of release 1.3, the power recovery of the 1.6 GHz grade, read after flow/grade_1600.tcl
+
+# Spare cells for metal-only fixes, in RVT for their leakage: inverters, a buffer, NAND, NOR,
+# AOI and OAI, XOR and XNOR, and AO22, which with an inverter stands in for the 2:1 mux that the
+# kit lacks.
+set spare_clusters 30
+set spare_mix {
+    INVx1_ASAP7_75t_R 2
+    BUFx2_ASAP7_75t_R 1
+    NAND2x1_ASAP7_75t_R 1
+    NOR2x1_ASAP7_75t_R 1
+    AOI22x1_ASAP7_75t_R 1
+    OAI22x1_ASAP7_75t_R 1
+    XOR2x1_ASAP7_75t_R 1
+    XNOR2x1_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R 1
+}
+set spare_flop DFFHQNx1_ASAP7_75t_R

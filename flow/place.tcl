@@ -153,6 +153,12 @@ foreach clock {tx_fclk0 tx_fclk1} {
 # Repair setup on the placed wires
 repair_timing -setup
 
+# Add the spare cells where the settings ask for them. They go in after setup repair, which
+# ended 5 ps worse into the lane registers when it worked around them.
+if {$spare_clusters > 0} {
+    source flow/spares.tcl
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring

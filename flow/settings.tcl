@@ -123,6 +123,16 @@ set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.70
 
+# spare cells: clusters, the cells of each (cell and count), a flop in every few clusters, the
+# weight of the logic bands against the macro rows and the space kept round the lane bands (um);
+# no clusters adds none
+set spare_clusters 0
+set spare_mix {}
+set spare_flop ""
+set spare_flop_step 2
+set spare_band_weight 2.0
+set spare_lane_clearance 10.0
+
 # repair: percent of area that 1% of period is worth (0 leaves the tool's own price), effort
 set repair_area_per_period 0
 set repair_effort ""

@@ -6,6 +6,11 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_SESSION := $(addprefix $(HANDOFF_DIR)/,lzc.lef lzc.v lzc_func.sdc lzc_shift.sdc lzc_crossings.sdc)
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lzc_$(mode)_$(corner).lib))
+# A build whose settings add spare cells lists them beside the other views.
+SPARE_CLUSTERS := $(shell GRADE_SETTINGS="$(GRADE_SETTINGS)" tclsh scripts/spare_settings.tcl | awk '$$1 == "clusters" { print $$2 }')
+ifneq ($(filter-out 0,$(SPARE_CLUSTERS)),)
+HANDOFF_SESSION += $(HANDOFF_DIR)/lzc_spares.tsv
+endif
 HANDOFF_VIEWS := $(HANDOFF_SESSION) $(HANDOFF_DIR)/lzc.spef $(HANDOFF_LIBS) $(HANDOFF_DIR)/lzc.gds
 
 .PHONY: handoff handoff-check

@@ -136,3 +136,26 @@ foreach line $lines {
 }
 close $out
 puts "handoff: wrote lzc_crossings.sdc, [llength $lines] exceptions"
+
+# List the spare cells for metal-only fixes, where the build has them, at their DEF place and
+# orientation.
+if {$spare_clusters > 0} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set def_orient {R0 N R90 W R180 S R270 E MY FN MYR90 FW MX FS MXR90 FE}
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_\d+_(\d+|tie)$} [$inst getName]]} { dict set spares [$inst getName] $inst }
+    }
+    set out [open $handoff_dir/lzc_spares.tsv w]
+    puts $out "# generated-by: flow/handoff.tcl from $build_dir/9_final.odb"
+    puts $out "instance\tcell\tx_um\ty_um\torient"
+    foreach name [lsort [dict keys $spares]] {
+        set inst [dict get $spares $name]
+        lassign [$inst getLocation] x y
+        puts $out [format "%s\t%s\t%.3f\t%.3f\t%s" $name [[$inst getMaster] getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $def_orient [$inst getOrient]]]
+    }
+    close $out
+    puts "handoff: wrote lzc_spares.tsv, [dict size $spares] spare cells and ties"
+}

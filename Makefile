@@ -60,6 +60,7 @@ include route.mk
 include layout_checks.mk
 include clock_slew.mk
 include handoff.mk
+include spares.mk
 include eco.mk
 include grade.mk
 

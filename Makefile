@@ -107,7 +107,7 @@ $(BUILD)/reports/bumps.txt: $(BUILD)/3_pdn.odb ;
 $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON)
 	$(call layout_stage,scan)
 
-$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl $(FLOW_COMMON)
+$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON)
 	$(call layout_stage,place)
 endif
 

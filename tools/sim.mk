@@ -77,3 +77,12 @@ sim-verilator: $(SIM_BUILD)/verilator/Vlzc_tb
 .PHONY: sim-verilator-runs
 sim-verilator-runs:
 	$(call sim_runs,$(SIM_BUILD)/verilator,$(SIM_BUILD)/verilator/Vlzc_tb)
+
+# The workload run with every signal of the design dumped, for the register load table
+SIM_DUMP := $(SIM_BUILD)/workload.vcd
+
+$(SIM_DUMP): $(SIM_BUILD)/files.f scripts/register_dump.sv
+	poppy sim -f $(SIM_BUILD)/files.f scripts/register_dump.sv --timescale 1ns/1ps --top lzc_tb --top register_dump \
+		--seed $(SIM_SEED) --threads $(SIM_THREADS) +vcd_arrays +register_vcd=$@ +test=workload +period_ns=$(SIM_PERIOD) \
+		> $(SIM_BUILD)/workload_dump.log 2>&1 || { tail -20 $(SIM_BUILD)/workload_dump.log; exit 1; }
+	@grep -qx 'BENCH PASS' $(SIM_BUILD)/workload_dump.log || { echo "workload run failed, see $(SIM_BUILD)/workload_dump.log"; rm -f $@; exit 1; }

@@ -62,6 +62,7 @@ include clock_slew.mk
 include handoff.mk
 include eco.mk
 include grade.mk
+include register_loads.mk
 
 .PHONY: synth floorplan scan place picture check-floorplan clean
 

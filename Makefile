@@ -63,6 +63,7 @@ include handoff.mk
 include spares.mk
 include eco.mk
 include grade.mk
+include register_loads.mk
 
 .PHONY: synth floorplan scan place picture check-floorplan clean
 

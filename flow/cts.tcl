@@ -46,6 +46,31 @@ set_cts_config -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t
 clock_tree_synthesis {*}$tree_options -apply_ndr none -sink_clustering_size 24
 report_cts -out_file $reports/cts_tree.txt
 
+# Move the SLVT cells of the trees that the settings name to another threshold flavour. The
+# receive trees stay SLVT for their insertion limit, and the RVT forwarded clock cells stay.
+foreach clock [dict keys $tree_flavours] {
+    set flavour [dict get $tree_flavours $clock]
+    set nets [get_nets -of_objects [get_ports $clock]]
+    set swapped 0
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                if {![regexp {^(BUF|CKINV|ICG)\w*_ASAP7_75t_(R|L|SL)$} $master -> kind old]} continue
+                if {![[$block findInst [get_full_name $cell]] isDoNotTouch] && $old eq "SL"} {
+                    replace_cell $cell [regsub {_(R|L|SL)$} $master _$flavour]
+                    incr swapped
+                }
+                lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+        set nets $next
+    }
+    puts "cts: $swapped cells of the $clock tree moved to the $flavour flavour"
+}
+
 # Delay each forwarded clock inverter by two buffers, which stand in for the clock to output
 # of the launch flops on the same leaf, so that data and clock reach the pins together.
 foreach group {0 1} {

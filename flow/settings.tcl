@@ -143,6 +143,8 @@ set hold_cells {}
 
 # clock trees
 set lane_buffer BUFx4_ASAP7_75t_R
+# threshold flavour of each tree that differs from the tree builder's list, by clock
+set tree_flavours {}
 
 # routed repair: setup margin in ps kept by raising thresholds after the repair, empty for
 # none, and whether registers change threshold too

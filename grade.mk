@@ -6,6 +6,12 @@ GRADE_LIST := 1600 1600_lp
 
 ifneq ($(GRADE),)
 SIGNOFF_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
+
+# Release 1.3 prices the workload's power in its layout stages, from a value dump of the run.
+ifeq ($(GRADE),1600_lp)
+POWER_TEST_VCD := $(SIM_DUMP)
+FLOW_COMMON += $(SIM_DUMP)
+endif
 ROUTED_CHECKS += frozen
 
 # The grade's sources are release 1.1's, release 1.0 with eco/eco1.patch, and the grade's own

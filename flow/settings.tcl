@@ -136,6 +136,12 @@ set spare_lane_clearance 10.0
 # repair: percent of area that 1% of period is worth (0 leaves the tool's own price), effort
 set repair_area_per_period 0
 set repair_effort ""
+
+# repair: percent of area that 1% of the workload's power is worth (0 leaves power unpriced),
+# and whether repair gives the slack beyond its target to area and power
+set repair_area_per_power 0
+set repair_spend_slack 0
+set power_test_scope lzc_tb/dut
 set wire_rc_clock_layer M5
 
 # delay cells that hold repair alone may use, though the placement list bars them

@@ -10,4 +10,6 @@ synth_command = SYNTH_DIR=$(BUILD)/synth SYNTH_NETLIST=$(BUILD)/1_synth.v THREAD
 
 # Each layout stage is one script, run to its end in a fresh session. The placement stage
 # adds laypnr's own reports from this folder.
-layout_command = BUILD_DIR=$(BUILD) PLACE_REPORTS=tools/place_reports.tcl LAYOUT_OPTIONS=tools/layout_options.tcl $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
+# A build that prices power at layout names the workload's value dump in POWER_TEST_VCD.
+POWER_TEST_VCD ?=
+layout_command = BUILD_DIR=$(BUILD) POWER_TEST_VCD=$(POWER_TEST_VCD) PLACE_REPORTS=tools/place_reports.tcl LAYOUT_OPTIONS=tools/layout_options.tcl $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit

@@ -22,4 +22,16 @@ proc layout_settings {} {
     if {$::repair_effort ne ""} {
         set_effort $::repair_effort
     }
+
+    # Price the power of the workload's run at the ports, which the build names by its dump.
+    if {$::repair_area_per_power > 0} {
+        if {![info exists ::env(POWER_TEST_VCD)] || ![file exists $::env(POWER_TEST_VCD)]} {
+            error "repair_area_per_power is set, but no workload dump is named (POWER_TEST_VCD)"
+        }
+        set_power_test -input_vcd $::env(POWER_TEST_VCD) -scope $::power_test_scope
+        set_opt_config -area_per_power $::repair_area_per_power
+    }
+    if {$::repair_spend_slack} {
+        set_opt_config -spend_slack 1
+    }
 }

@@ -124,6 +124,7 @@ set ::clock_tree_built 1
 read_sdc -mode func $synth_sdc
 read_sdc -mode shift $shift_sdc
 set_mode func
+price_power
 estimate_parasitics -placement
 foreach scene $scenes {
     puts [format "cts: %s before repair, setup %.1f ps, hold %.1f ps" $scene \

@@ -60,6 +60,7 @@ set tree_options {}
 set repair_options {}
 set route_options {}
 proc layout_settings {} {}
+proc price_power {} {}
 proc check_routes {report} {
     detailed_route -output_drc $report -top_routing_layer $::signal_layer_top
 }

@@ -3,6 +3,7 @@
 source flow/load.tcl
 read_stage 4_scan
 read_constraints
+price_power
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -22,6 +22,7 @@ set ::clock_tree_built 1
 read_sdc -mode func $synth_sdc
 read_sdc -mode shift $shift_sdc
 set_mode func
+price_power
 source $rc_file
 set_dont_use $layout_dont_use
 set_wire_rc -clock -layer $wire_rc_clock_layer

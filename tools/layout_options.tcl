@@ -22,8 +22,11 @@ proc layout_settings {} {
     if {$::repair_effort ne ""} {
         set_effort $::repair_effort
     }
+}
 
-    # Price the power of the workload's run at the ports, which the build names by its dump.
+# Price the power of the workload's run at the ports, which the build names by its dump, once
+# the constraints give the clocks.
+proc price_power {} {
     if {$::repair_area_per_power > 0} {
         if {![info exists ::env(POWER_TEST_VCD)] || ![file exists $::env(POWER_TEST_VCD)]} {
             error "repair_area_per_power is set, but no workload dump is named (POWER_TEST_VCD)"

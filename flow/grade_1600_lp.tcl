@@ -17,8 +17,9 @@ set spare_mix {
 }
 set spare_flop DFFHQNx1_ASAP7_75t_R
 
-# Build the core and ring clock trees in LVT.
-set tree_flavours {core_clk L ring_clk L}
+# Build the ring clock tree in LVT. The core tree in LVT cost 12 ps of setup into the lane
+# registers after routing, which the routed repair could not win back.
+set tree_flavours {ring_clk L}
 
 # Repair hold with the kit's delay cells, which give a hold buffer's delay several times over.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -20,14 +20,14 @@ Figure (mW)            Sign-off  Flow,       Flow,       Routed
                                                          sign-off
 ====================== ========= =========== =========== ========
 total                  72.94     73.42       65.17       +0.7%
-internal               24.65     24.62         20.97     -0.1%
-switching              15.52     16.03         11.81     +3.3%
-leakage                1.006     1.010         0.634     +0.4%
-clock                  7.53      7.66          1.08      +1.7%
-sequential             18.46     18.53         18.87     +0.4%
-combinational          14.81     15.08         13.10     +1.9%
-register files         32.14     32.16         32.12     +0.1%
-without register files 40.80     41.26         33.05     +1.1%
+internal               24.65     24.62       20.97       -0.1%
+switching              15.52     16.03       11.81       +3.3%
+leakage                1.006     1.010       0.634       +0.4%
+clock                  7.53      7.66        1.08        +1.7%
+sequential             18.46     18.53       18.87       +0.4%
+combinational          14.81     15.08       13.10       +1.9%
+register files         32.14     32.16       32.12       +0.1%
+without register files 40.80     41.26       33.05       +1.1%
 ====================== ========= =========== =========== ========
 
 At placement the clock trees are missing, so the clock group holds only the

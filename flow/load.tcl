@@ -61,6 +61,9 @@ set repair_options {}
 set route_options {}
 proc layout_settings {} {}
 proc price_power {} {}
+proc play_activity {dump scope} {
+    error "no layout tool named to play a value dump of the ports ($dump)"
+}
 proc check_routes {report} {
     detailed_route -output_drc $report -top_routing_layer $::signal_layer_top
 }

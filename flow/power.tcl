@@ -77,7 +77,11 @@ puts [format "power: %s parasitics in %.1f s" $wires [expr {([clock milliseconds
 
 # Annotate the workload's activity.
 set start [clock milliseconds]
-read_saif -scope $scope $activity
+if {[file extension $activity] eq ".vcd"} {
+    play_activity $activity $scope
+} else {
+    read_saif -scope $scope $activity
+}
 puts [format "power: activity read in %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 # Count the pins that the activity file reached. A share under the limit gives no figure.
@@ -88,7 +92,7 @@ foreach pin [get_pins -hierarchical *] {
     if {[[$pin instance] liberty_cell] eq "NULL"} continue
     if {[$pin net] eq "NULL"} continue
     incr pins
-    if {[lindex [get_property $pin activity] 2] in {saif vcd user}} {
+    if {[lindex [get_property $pin activity] 2] in {saif vcd user simulated}} {
         incr annotated
     }
 }

@@ -38,3 +38,9 @@ proc price_power {} {
         set_opt_config -spend_slack 1
     }
 }
+
+# Play the workload's dump of the ports through the stage's netlist, which sets the activity
+# of every pin for report_power.
+proc play_activity {dump scope} {
+    report_power_profile -input_vcd $dump -scope $scope -port_nets
+}

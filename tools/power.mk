@@ -14,7 +14,7 @@ POWER_MACROS := $(wildcard $(SOURCE_DIR)models/fakeregfile_*.v)
 # The harness names the bench's top lzc_tb, under which the bench's own lzc_tb lies.
 POWER_SCOPE := lzc_tb/lzc_tb/dut
 
-.PHONY: flow-power
+.PHONY: flow-power flow-power-ports
 
 # Write the stage's netlist with its scan chains, which the bench holds still through scan_en.
 $(POWER_NETLIST): $(BUILD)/$(POWER_STAGE).odb flow/netlist.tcl
@@ -54,4 +54,17 @@ flow-power: $(POWER_ACTIVITY) flow/power.tcl $(FLOW_COMMON)
 	grep -E '^power:' $(LOGS)/$(POWER_STAGE)_power.log; \
 	test -f $(POWER_REPORT) && sed -n '/^figure/,/^without/p' $(POWER_REPORT); \
 	echo "power: report in $$(( $$(date +%s) - start )) s, $(POWER_REPORT)"; \
+	exit $$status
+
+# The same figures from the RTL run's value dump, which the layout tool plays through the
+# stage's netlist from the ports in about a minute.
+flow-power-ports: $(SIM_DUMP) flow/power.tcl $(FLOW_COMMON)
+	@mkdir -p $(POWER_DIR) $(LOGS)
+	@start=$$(date +%s); \
+	POWER_STAGE=$(POWER_STAGE) POWER_WIRES=$(POWER_WIRES) POWER_ACTIVITY=$(SIM_DUMP) \
+		POWER_SCOPE=lzc_tb/dut POWER_REPORT=$(POWER_DIR)/$(POWER_STAGE)_ports.rpt \
+		$(layout_command) flow/power.tcl 2>&1 | grep -v STA-1212 > $(LOGS)/$(POWER_STAGE)_power_ports.log; status=$$?; \
+	grep -E '^power:' $(LOGS)/$(POWER_STAGE)_power_ports.log; \
+	test -f $(POWER_DIR)/$(POWER_STAGE)_ports.rpt && sed -n '/^figure/,/^without/p' $(POWER_DIR)/$(POWER_STAGE)_ports.rpt; \
+	echo "power: report in $$(( $$(date +%s) - start )) s, $(POWER_DIR)/$(POWER_STAGE)_ports.rpt"; \
 	exit $$status

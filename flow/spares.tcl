@@ -160,7 +160,8 @@ foreach point [lsort -real -decreasing -index 1 [lsort -real -index 0 $points]] 
     lassign $best cost place_x place_y orient
     set farthest [expr {max($farthest, $cost / $dbu)}]
 
-    set tie_net [odb::dbNet_create $block ${name}_tie]
+    # The tie net takes a name of its own, since a netlist can't give a cell and a net one name.
+    set tie_net [odb::dbNet_create $block ${name}_low]
     set index 0
     foreach master_name $masters {
         set master [$db findMaster $master_name]

@@ -29,18 +29,19 @@ check() {
     fi
 }
 
-# Build release 1.0 to GDS, the functional ECO of release 1.1 on it, and the speed grade of
-# release 1.1; nothing else can run without them.
+# Build release 1.0 to GDS, the functional ECO of release 1.1 on it, the speed grade of
+# release 1.1 and its power recovery; nothing else can run without them.
 eco=${ECO:-eco1}
 grade=${GRADE:-1600}
+power=${POWER_GRADE:-1600_lp}
 if ! make finish THREADS="$threads" || ! make ECO="$eco" finish THREADS="$threads" \
-    || ! make GRADE="$grade" finish THREADS="$threads"; then
+    || ! make GRADE="$grade" finish THREADS="$threads" || ! make GRADE="$power" finish THREADS="$threads"; then
     echo "signoff: a layout did not build"
     exit 1
 fi
 
 # the project's own checks on each layout, named after the build they judge
-for build in "" "ECO=$eco" "GRADE=$grade"; do
+for build in "" "ECO=$eco" "GRADE=$grade" "GRADE=$power"; do
     name=${build#*=}
     suffix=${name:+-$name}
     check power-sources$suffix make $build check-power-sources THREADS="$threads"
@@ -52,11 +53,15 @@ for build in "" "ECO=$eco" "GRADE=$grade"; do
     check equivalence$suffix make $build equiv EQUIV_STAGE=9_final THREADS="$threads"
 done
 check hash-taps make ECO="$eco" hash-taps THREADS="$threads"
+check spares-$power make GRADE="$power" check-spares THREADS="$threads"
+check spares-selftest make GRADE="$power" check-spares-selftest THREADS="$threads"
 
 # the whole sign-off command on each configuration, one after the other
 check signoff signoff run signoff/lzc.toml ${SIGNOFF_ARGS:-}
 check signoff-$eco signoff run signoff/lzc_$eco.toml ${SIGNOFF_ARGS:-}
 check signoff-$grade signoff run signoff/lzc_$grade.toml ${SIGNOFF_ARGS:-}
+check signoff-$power signoff run signoff/lzc_$power.toml ${SIGNOFF_ARGS:-}
+check release-$power signoff run signoff/lzc_$power.toml --release --out build/signoff/lzc_$power.release
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

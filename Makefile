@@ -64,6 +64,7 @@ include spares.mk
 include eco.mk
 include grade.mk
 include register_loads.mk
+include patch_proof.mk
 
 .PHONY: synth floorplan scan place picture check-floorplan clean
 

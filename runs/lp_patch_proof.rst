@@ -168,6 +168,13 @@ broken in a scratch copy (``alloc_valid`` alone, ``c_valid`` alone, and
 ``count_event[k]`` without ``!rst_n``). Each gave a counterexample at step 1
 on the register pairing.
 
+``make GRADE=1600_lp patch-equiv`` checks the same four modules another
+way, with the equivalence checker (``tools/README.rst``). That checker reads
+RTL only as the reference, so the patched module is synthesized and
+compared with release 1.1's RTL, registers unpaired, from two cycles of
+reset. All four were proved in 1 to 4 s each, and the broken ``tx_lanes``
+was found different. This also covers the synthesis of the patched modules.
+
 Limits
 ------
 

@@ -24,5 +24,12 @@ set tree_flavours {ring_clk L}
 # Repair hold with the kit's delay cells, which give a hold buffer's delay several times over.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Raise thresholds on the routed design down to 5 ps of setup slack.
-set vt_recovery_margin 5.0
+# Price the workload's power in every repair, 2% of area for 1% of power, and let repair give
+# the slack beyond its target to area and power. This left 1.7 mW less at routing than
+# the same layout without it, for 3.5 ps of setup.
+set repair_area_per_power 2
+set repair_spend_slack 1
+
+# Raise thresholds on the routed design down to 8 ps of setup slack in the flow's timing,
+# which sign-off read 2 ps lower.
+set vt_recovery_margin 8.0

@@ -62,10 +62,14 @@ check eco-flow make ECO=$eco finish THREADS="$threads"
 check eco-routed make ECO=$eco routed-checks
 check eco-equivalence make ECO=$eco equiv EQUIV_STAGE=9_final THREADS="$threads"
 
-# the speed grade of the current release from the RTL, through detailed routing
-check grade-flow make GRADE=1600 finish THREADS="$threads"
-check grade-routed make GRADE=1600 routed-checks
-check grade-equivalence make GRADE=1600 equiv EQUIV_STAGE=9_final THREADS="$threads"
+# the current release, the power recovery of the speed grade, from the RTL through detailed
+# routing; the speed grade itself is rebuilt only by make signoff, to keep this run near
+# 35 minutes
+check grade-flow make GRADE=1600_lp finish THREADS="$threads"
+check grade-routed make GRADE=1600_lp routed-checks
+check grade-equivalence make GRADE=1600_lp equiv EQUIV_STAGE=9_final THREADS="$threads"
+check grade-spares make GRADE=1600_lp check-spares
+check grade-spares-selftest make GRADE=1600_lp check-spares-selftest
 
 # the rule checks of the bench, started beside the flows
 wait "$rules"

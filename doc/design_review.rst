@@ -530,3 +530,127 @@ the grade's layout (T4, ``runs/grade_1600.rst``).
        bench passed at 0.625 ns: TX latency 15, RX 11, 4 cycles per flit
        each way.
      - ``bench`` and ``goals`` of ``signoff/lzc_1600.toml``
+
+Review of the power recovery plan
+---------------------------------
+
+The plan of release 1.3 (its section "Power recovery of the 1.6 GHz grade" in
+doc/plan.rst) was reviewed by the same method, with the statement of work,
+the grade's locked limits and that section alone, in the form it had before
+any layout run of release 1.3. The findings below led to the plan's present
+text, and each is settled by a run (``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The fixes, at the top of their stated ranges, saved 3.13 mW against
+       the 4.1 mW needed, and the plan left out what the new gates, hold
+       cells and tree repair cost.
+     - major
+     - Each fix now has its measured saving and price. The threshold
+       recovery saved far more than the leakage alone suggested, because
+       the SLVT cells that it swapped also drew more internal power, and
+       the priced repair was added. Release 1.3 reaches 36.7 mW with
+       margin.
+     - L1 to L5 and R18, sign-off ``power`` and ``goals``
+   * - P2
+     - The baseline disagreed with itself: the limits give the register
+       files 31.76 mW, not 32.1, and the unit table's rows left out the
+       register files' output nets.
+     - minor
+     - The plan states sign-off's register file figure (31.76 mW stated and
+       0.38 mW of output switching) and takes the target against sign-off's
+       own ``power_mw`` less ``macro_power_mw``, as the goal does. The unit
+       table now has that column and adds up.
+     - ``make GRADE=1600 power-units``
+   * - P3
+     - The later-beats gate is open whenever a flit may start or is sent,
+       so it saves little, and the gate range had no basis.
+     - minor
+     - Measured: the gate is open on 0.58 of cycles, and the lanes' gated
+       tree drew 0.22 mW more than the 384 flops saved, so the gate gains
+       about nothing. It stays, because the proof below covers it and a
+       gate per row would need rows that load apart, which this shift
+       register has not.
+     - ``make GRADE=1600_lp register-loads``, L1 power by unit
+   * - P4
+     - The later-beats gate changes what the register holds between flits,
+       which a combinational equivalence check can't clear; counters and
+       snapshot could miss a reset or clear.
+     - major
+     - Each patched unit is proved to drive the same outputs as release
+       1.1's on every cycle, for all inputs and resets, by k-induction on a
+       miter with the clock gate's latch model. A copy whose later-beats
+       gate leaves out ``start_free`` is refuted at the second edge.
+     - ``make GRADE=1600_lp patch-proof``, ``runs/lp_patch_proof.rst``
+   * - P5
+     - The threshold recovery's 0.4 to 0.5 mW seemed to need most SLVT cells
+       moved to RVT, with only 8.3 ps of margin to spend.
+     - minor
+     - Measured on the routed layout: it swapped 5,920 cells from SLVT and
+       6,188 from LVT with 10.8 ps of slack to spend (L4), and leakage fell
+       to 0.56 mW at sign-off.
+     - L4 and R18, sign-off ``power``
+   * - P6
+     - Neither threshold fix guarded the TX window and its 40 ps skew
+       limit.
+     - major
+     - The recovery holds the lane launch cells, the forwarded clock cells
+       and every clock cell, and the routed stage reports the TX skew of
+       each group after it. The core tree stays SLVT.
+     - R18, ``make GRADE=1600_lp layout-checks`` and sign-off ``slack``
+   * - P7
+     - The recovery's 5 ps margin is smaller than known gaps between the
+       flow's timing and sign-off's.
+     - major
+     - Seen: with 5.0 ps left in the flow, sign-off read +3.0 ps (L4). The
+       release keeps 8 ps in the flow.
+     - L4 and R18, sign-off ``slack``
+   * - P8
+     - The LVT core tree's insertion, slew and power were not shown.
+     - minor
+     - Tried (L2): insertion 226.7 ps against 195.7, clock power 0.82 mW
+       lower, but setup into the lane registers ended at -3.8 ps after
+       the routed repair, so the core tree stays SLVT.
+     - L2
+   * - P9
+     - The gates' price was understated: an ``ICGx1`` can't drive 128 or
+       384 clock pins, enables lose the gated tree's insertion, and hold
+       between gated and free branches costs buffers.
+     - minor
+     - The tree builder puts buffers behind each gate and resizes the gates;
+       clock pin slew stays under 80 ps. Enable setup is in every stage's
+       timing, and the hold buffers that the gates brought are counted
+       (895 more in L1).
+     - ``make GRADE=1600_lp clock-slew``, L1
+   * - P10
+     - The 15 spare flops with tied clocks could show as unclocked
+       registers in timing, scan and chain checks.
+     - minor
+     - The spares are on no chain and the chain check traces only chains
+       (``scan-sim`` passes). Sign-off's checks run on the layout with the
+       spares.
+     - R18, sign-off ``clocks`` and ``constrained``, ``scan-sim``
+   * - P11
+     - Spares 10 um from the lane bands add wire to a lane fix, and each tie
+       cell drives about 24 inputs.
+     - minor
+     - No fix: a spare inside a lane band would take a site from the
+       matched lane cells. The tie nets carry no switching, and sign-off's
+       electrical check covers their load.
+     - R18, sign-off ``electrical``
+   * - P12
+     - No fix stated its price as a figure that a run can check, drop
+       included.
+     - minor
+     - Each fix's saving and price are now figures of named runs, and the
+       release compares drop per rail, cell area and setup with release
+       1.2.
+     - ``runs/release_1_3.rst``

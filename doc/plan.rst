@@ -1185,3 +1185,331 @@ A stronger grid above M7 would change the abstract's obstructions, and any
 change of the port arcs or of the clock latency changes the timing views, so
 the integration notes (doc/integration.rst) list what the grade changes for
 the chip.
+
+Power recovery of the 1.6 GHz grade
+-----------------------------------
+
+Release 1.3 is release 1.2 built again for power, with the same function,
+period, outline and pins, and with spare cells for metal-only fixes. It is
+built by ``make GRADE=1600_lp`` from release 1.1's sources and the build's own
+patch (``grade/lzc_1600_lp.patch``). Power is sign-off's figure at SS in the
+functional mode on the whole ``workload`` run of the testbench at 0.625 ns.
+Sign-off counts 32.14 mW for the register files: the 31.76 mW that the
+limits give the 20 of them, and 0.38 mW of switching on their output nets.
+Every target below is sign-off's total less that figure, which is 40.80 mW
+for release 1.2.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 draws 72.9 mW, 40.8 mW of it outside the register files (run R17).
+By class, from sign-off's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - mW
+     - Share of 40.8 mW
+   * - sequential (flops and their clock pins)
+     - 18.46
+     - 45%
+   * - combinational (logic, hold buffers, port buffers)
+     - 14.81
+     - 36%
+   * - clock (tree buffers, clock gates, tree nets)
+     - 7.53
+     - 18%
+   * - internal / switching / leakage of all cells
+     - 24.65 / 15.52 / 1.01
+     -
+
+By unit, from sign-off's per-instance power (``make GRADE=1600 power-units``,
+which gives each logic and hold cell the unit of the first register that it
+feeds and each clock cell the unit of most of its registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Logic
+     - Hold buffers
+     - Clock
+     - Register file outputs
+     - Total (mW)
+   * - ``u_tx_packer``
+     - 3.32
+     - 1.78
+     - 0.01
+     - 1.30
+     - 0.00
+     - 6.41
+   * - ``u_tx_hash``
+     - 1.96
+     - 1.61
+     - 0.01
+     - 0.53
+     - 0.00
+     - 4.11
+   * - ``u_rx_copy``
+     - 1.83
+     - 1.41
+     - 0.00
+     - 0.55
+     - 0.00
+     - 3.79
+   * - ``u_tx_probe``
+     - 1.60
+     - 1.39
+     - 0.01
+     - 0.65
+     - 0.00
+     - 3.65
+   * - ``u_cand_table``
+     - 0.95
+     - 1.42
+     - 0.37
+     - 0.64
+     - 0.07
+     - 3.45
+   * - ``u_tx_candidate``
+     - 1.58
+     - 1.00
+     - 0.02
+     - 0.60
+     - 0.00
+     - 3.20
+   * - ``u_tx_verify``
+     - 0.55
+     - 1.61
+     - 0.03
+     - 0.20
+     - 0.00
+     - 2.40
+   * - ``u_tx_history``
+     - 0.74
+     - 0.56
+     - 0.05
+     - 0.64
+     - 0.26
+     - 2.25
+   * - ``u_rx_parser``
+     - 0.90
+     - 0.93
+     - 0.02
+     - 0.22
+     - 0.00
+     - 2.06
+   * - ``u_tx_lanes``
+     - 1.21
+     - 0.49
+     - 0.00
+     - 0.12
+     - 0.00
+     - 1.82
+   * - ``u_tx_checkpoint``
+     - 1.00
+     - 0.09
+     - 0.00
+     - 0.42
+     - 0.00
+     - 1.52
+   * - ``u_rx_egress``
+     - 0.74
+     - 0.44
+     - 0.01
+     - 0.28
+     - 0.00
+     - 1.47
+   * - ``u_tx_ingress``
+     - 0.62
+     - 0.19
+     - 0.20
+     - 0.19
+     - 0.00
+     - 1.20
+   * - ``u_rx_fifo0``, ``u_rx_fifo1``
+     - 0.50
+     - 0.11
+     - 0.01
+     - 0.55
+     - 0.00
+     - 1.17
+   * - the other units, ports and reset synchronizers
+     - 0.96
+     - 0.77
+     - 0.26
+     - 0.64
+     - 0.05
+     - 2.68
+   * - all units
+     - 18.46
+     - 13.82
+     - 1.00
+     - 7.52
+     - 0.38
+     - 41.18
+
+The 11,878 flops draw 45% of the power although 7,436 of them sit behind a
+clock gate, because the gates of the transmit pipeline are open in 89% of the
+cycles of the workload. The clock pins of a flop whose clock runs cost about
+1.3 uW whether or not its data changes. The 3,050 hold buffers draw 1.0 mW,
+850 of them on scan inputs. Leakage is 1.01 mW, of which the 9,265 SLVT logic
+cells give 0.57 mW, the 782 SLVT clock cells 0.18 mW and the 551 SLVT flops
+0.10 mW. RVT cells leak about 1.2 nW each and SLVT cells about 60 nW.
+
+Register loads
+~~~~~~~~~~~~~~
+
+``make GRADE=1600 register-loads`` counts, on the same workload run, the share
+of cycles in which each register group of 16 bits or more loads a new value
+(``runs/register_loads.rst``). The groups that hold on most cycles without a
+gate in release 1.2 set the RTL change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - Loads (share of cycles)
+     - Gate in release 1.2
+   * - ``u_tx_checkpoint.entry``
+     - 640
+     - 0.22, one entry of 64 a flit
+     - none
+   * - ``u_tx_lanes.later_beats``
+     - 384
+     - 0.69, but read only while a flit is sent
+     - none
+   * - ``u_tx_packer.raw``
+     - 512
+     - 0.82, one row of four each beat
+     - none
+   * - ``u_core_regs.status_counters``
+     - 96
+     - 0.05
+     - none
+   * - ``u_core_regs.counter``
+     - 96
+     - 0.44
+     - none
+   * - ``u_tx_packer.stream``
+     - 384
+     - 0.79
+     - none
+   * - 128-bit pipeline data of the transmit engine and receive copy
+     - 128 each
+     - 0.74
+     - open 0.89
+
+The pipeline gates open on every valid beat. Their registers change on 0.74
+of the cycles because some beats repeat the data before them, which no enable
+can see, so they are left as they are. ``u_tx_packer.stream`` loads on most
+cycles and is left too.
+
+Fixes
+~~~~~
+
+A fix is taken only where the figures above show its cause. Each was judged
+at placement or global route with the flow's own power on the workload
+(``make GRADE=1600_lp flow-power-ports``, which plays the RTL run's dump of the
+ports through the stage's netlist), then on the routed layout with sign-off's
+power. The runs L1 to L5 are in ``runs/release_1_3.rst``. The power needed is
+40.8 - 36.7 = 4.1 mW without the register files, and 0.31 mW of leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Fix
+     - Saving, measured
+     - Price, measured
+   * - sequential and clock
+     - clock gates in the RTL (the build's patch) on each checkpoint entry,
+       each raw beat row of the packer, the later beats of the lanes (open
+       while a flit may start or is sent), each core counter and the status
+       snapshot; 76 gates, test enable on ``scan_en``
+     - 1.6 mW at sign-off (L1 against release 1.2): sequential -1.98 mW,
+       clock -0.09 mW, since the 76 gates clock every cycle and the later
+       beats' gated tree drew 0.22 mW more than its registers saved
+     - 895 more hold buffers (3,945), 850 of them more on scan inputs
+       between gated and free branches; routed setup +6.5 ps against
+       +15.8 ps; leakage +0.15 mW from the repair's SLVT cells
+   * - leakage, internal and combinational
+     - threshold recovery by slack in the routed repair stage: SLVT to LVT,
+       then LVT to RVT, in batches by slack, with setup kept at the margin in
+       every scene and hold, slew and capacitance held; lane launch cells,
+       clock cells and held cells stay
+     - 3.6 mW at sign-off with delay cells for hold (L4 against L1),
+       leakage 1.15 to 0.56 mW, combinational 15.27 to 12.31 mW
+     - the setup slack above the margin (+10.8 to +5.0 ps in the flow, +3.0
+       ps at sign-off in L4, so the release keeps 8 ps in the flow); no
+       area, no route
+   * - combinational
+     - hold repair with the kit's delay cells (``HB1xp67`` to ``HB4xp67``),
+       which the placement list otherwise bars
+     - 3,546 hold cells in place of 3,945 for the same hold at the clock
+       tree stage; in L4 3,050, 2,904 of them delay cells
+     - none found at hold; the delay cells have weak drive and serve hold
+       alone
+   * - combinational and sequential
+     - the workload's power priced in every repair (2% of area for 1% of
+       power, from the RTL run's dump of the ports) and the slack beyond the
+       target given to area and power
+     - 1.1 mW at placement (29.1 against 30.2 mW) and 1.7 mW at routing
+       (35.3 against 36.9 mW) in the flow's own figure (L3 against L4)
+     - placed setup -20.6 against -10.6 ps, routed +7.3 against +10.8 ps;
+       the clock tree stage takes about twice as long
+   * - clock
+     - the core tree in LVT; the receive trees stay SLVT for their 150 ps
+       insertion limit
+     - 0.82 mW of clock power at sign-off (L2 against L4)
+     - ``core_clk`` insertion 226.7 ps against 195.7 ps; the lane registers
+       of group 1 ended 5.5 ps short after routing and the routed repair
+       left -3.8 ps, so it is not taken; only the ring tree is LVT
+   * - leakage
+     - spare cells in RVT, inputs tied low
+     - adds about 0.4 uW at SS
+     - 39 um2
+
+Not taken, and why:
+
+- Synthesis clock gating of the remaining enable registers: after the patch
+  no enable group of 64 bits or more is left ungated but
+  ``u_tx_packer.stream``, which loads on 79% of cycles.
+- Downsizing off the critical paths on the routed layout: a cell of another
+  size has another footprint, so it needs new routes. The threshold swap
+  takes the same slack without them, and the priced repair downsizes before
+  routing.
+- A lower repair price for period than release 1.2's: the grade met
+  0.625 ns with 13 ps of margin at that price, and the threshold recovery
+  spends what is left.
+- Gate placement and cloning in the tree: the tree builder already places
+  each gate by its registers, and the gates that matter are open on 89% of
+  cycles.
+- Gates on the 128-bit pipeline registers' repeated beats: these change on
+  0.74 of cycles against 0.89 open, and no enable sees the repeat.
+
+Spare cells
+~~~~~~~~~~~
+
+The base carries 30 clusters of spare cells for metal-only fixes. Each
+cluster holds two ``INVx1`` and one each of ``BUFx2``, ``NAND2x1``,
+``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1`` and ``AO22x1``,
+all RVT, and every second cluster a ``DFFHQNx1``: 315 spare cells in all. The
+kit has no 2:1 multiplexer, so an ``AO22x1`` with one of the inverters stands
+in for one. One ``TIELOx1`` per cluster ties every spare input, the flop's
+clock pin included, so no spare is on a clock tree or a scan chain. The
+outputs are left open, and every spare is ``dont_touch``.
+
+The clusters are denser by the transmit and receive datapaths. The receive
+third of the core has seven clusters in its north band (parser and copy) and
+seven in its south band (FIFOs and capture), on a grid of about 20 x 14.5 um.
+The transmit south band (packer and lanes) has seven at about 20 um, the
+transmit north band (ingress and hash) four at 30 um, the band between the
+transmit macro rows two at 60 um, and each macro row one. Every cluster keeps
+10 um from the lane bands. The spares are added after setup repair at
+placement, because placed before it they left the lane registers 5 ps worse.
+The hand-off file ``lzc_spares.tsv`` lists each spare by name, cell and
+place, and ``make GRADE=1600_lp check-spares`` holds the layout to it.

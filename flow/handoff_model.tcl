@@ -13,6 +13,10 @@ foreach lib [concat $corner_libs $macro_libs] {
 }
 read_db $build_dir/9_final.odb
 
+# Apply the layout tool's settings for timing views, so that the view is timed as the flat check
+# times the hand-off netlist.
+timing_view_settings
+
 # Time the mode on the hand-off parasitics and constraints, without driving cells, because a
 # driving cell on the clock port would count into every arc.
 read_spef $handoff_dir/lzc.spef

@@ -61,6 +61,7 @@ set repair_options {}
 set route_options {}
 proc layout_settings {} {}
 proc price_power {} {}
+proc timing_view_settings {} {}
 proc play_activity {dump scope} {
     error "no layout tool named to play a value dump of the ports ($dump)"
 }

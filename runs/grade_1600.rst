@@ -170,7 +170,8 @@ failed three, each by a few picoseconds:
   slack. In release 1.1 the same comparison differed by 0.8 ps. The grade's
   path starts with an SLVT port buffer driving nine loads and passes an
   ``OR2`` that drives 16, where the model's tables interpolate further from
-  the flat result. It was not traced further.
+  the flat result. It was not traced further here (see
+  ``handoff_ring_in.rst``).
 - At FF the hand-off netlist has 40.3 ps of setup slack and the routed repair
   stage reported 35.1 ps, 5.2 ps apart against 5.0 allowed. Sign-off reads
   41.2 ps. The routed repair stage times both corners in one session, where

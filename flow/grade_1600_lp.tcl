@@ -33,3 +33,7 @@ set repair_spend_slack 1
 # Raise thresholds on the routed design down to 8 ps of setup slack in the flow's timing,
 # which sign-off read 2 ps lower.
 set vt_recovery_margin 8.0
+
+# Write the timing views with the inputs of each gate timed one by one, as sign-off times
+# them. Release 1.2's views were 5.6 ps tighter than flat timing at ring_in[0] without it.
+set view_inputs_apart 1

@@ -147,6 +147,10 @@ set wire_rc_clock_layer M5
 # delay cells that hold repair alone may use, though the placement list bars them
 set hold_cells {}
 
+# hand-off views: whether the inputs of a gate that share a net are timed one by one, as
+# sign-off times them
+set view_inputs_apart 0
+
 # clock trees
 set lane_buffer BUFx4_ASAP7_75t_R
 # threshold flavour of each tree that differs from the tree builder's list, by clock

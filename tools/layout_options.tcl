@@ -28,7 +28,9 @@ proc layout_settings {} {
 # as switching together by default, which OpenSTA's flat check and sign-off do not, and on
 # ring_in[*] that put the views 5 to 6 ps tighter than flat timing at SS (runs/handoff_ring_in.rst).
 proc timing_view_settings {} {
-    set_joint_inputs 0
+    if {$::view_inputs_apart} {
+        set_joint_inputs 0
+    }
 }
 
 # Price the power of the workload's run at the ports, which the build names by its dump, once

@@ -32,3 +32,14 @@ check-spares-selftest: $(SPARE_DEF) $(SPARE_LIST) scripts/check_spares.py script
 	$(call spare_break,spare_on_signal,signal,every spare input on a spare tie net)
 	$(call spare_break,spare_missing,missing,count and mix)
 	@echo "check-spares-selftest: both broken layouts caught"
+
+# Draw the spare cells and their tie nets over the macros, on the whole die.
+.PHONY: spares-picture
+SPARE_PICTURE_AREA := 0 0 184.248 122.85
+$(BUILD)/spares.png: $(BUILD)/9_final.def flow/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PREFIX=spare_ PICTURE_AREA="$(SPARE_PICTURE_AREA)" PICTURE_RESOLUTION=0.2 \
+		BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl 2>&1 | tee $(LOGS)/spares_picture.log
+
+spares-picture: $(BUILD)/spares.png
+	@mkdir -p doc/images
+	cp $< doc/images/lzc_$(GRADE)_spares.png

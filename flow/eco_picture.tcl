@@ -1,4 +1,4 @@
-# Picture of an ECO's gates and wires
+# Picture of an ECO's gates or the spare cells, and their wires
 
 source flow/settings.tcl
 set def_file $::env(PICTURE_DEF)
@@ -40,8 +40,12 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
 }
 
-# Show the band of the hash stage above the table macros.
-save_image -area $::env(PICTURE_AREA) -resolution 0.05 \
+# Show the area that the make target names, by default at 0.05 um a pixel.
+set resolution 0.05
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -area $::env(PICTURE_AREA) -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $image_file

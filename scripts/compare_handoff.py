@@ -46,8 +46,8 @@ def liberty_arcs(path):
             arc = body[inner_start:inner]
             related = re.search(r"related_pin\s*:\s*\"?([^\s\";]+)", arc)
             kind = re.search(r"timing_type\s*:\s*\"?([^\s\";]+)", arc)
-            numbers = [float(value) for group in re.findall(r"values\s*\(([^)]*)\)", arc)
-                       for value in re.findall(r"-?\d+\.?\d*(?:[eE]-?\d+)?", group)]
+            numbers = [[float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE]-?\d+)?", group)]
+                       for group in re.findall(r"values\s*\(([^)]*)\)", arc)]
             key = (pin.group(1), related.group(1) if related else "", kind.group(1) if kind else "combinational")
             arcs.setdefault(key, []).append(numbers)
     return arcs
@@ -103,10 +103,11 @@ def main():
         reshaped = set()
         for key in set(old_arcs) & set(new_arcs):
             for old_values, new_values in zip(old_arcs[key], new_arcs[key]):
-                if len(old_values) != len(new_values):
+                # Compare table by table; an arc with any table of another shape is only counted.
+                if [len(table) for table in old_values] != [len(table) for table in new_values]:
                     reshaped.add(key)
                     continue
-                for before, after in zip(old_values, new_values):
+                for before, after in zip(sum(old_values, []), sum(new_values, [])):
                     if abs(after - before) > largest:
                         largest = abs(after - before)
                         where = key

@@ -11,7 +11,8 @@ pins. Everything seen at the ports is specified in the interface
 specification (``doc/interface.rst``), the design behind it is in the plan
 (``doc/plan.rst``), and ``README.rst`` lists what is closed and what is open.
 Release 1.2 runs the same block at 1.6 GHz (`Release 1.2, the 1.6 GHz
-grade`_).
+grade`_), and release 1.3 is that grade rebuilt for power, with spare cells
+(`Changes from release 1.2 to 1.3`_).
 
 .. list-table::
    :header-rows: 1
@@ -716,6 +717,82 @@ another size. Take the arcs from the release 1.2 views and balance the chip's
 clock to the new insertion. The function, the link format and the register
 map are release 1.1's, so a port of release 1.2 works with one of release
 1.0 or 1.1.
+
+Changes from release 1.2 to 1.3
+-------------------------------
+
+Release 1.3 is the 1.6 GHz grade built again for power, with the same
+function, period, outline and pins, so you swap its views for those of
+release 1.2 and move nothing on the chip. ``make GRADE=1600_lp handoff``
+builds its views into ``build/lzc_1600_lp/handoff``, ``make GRADE=1600_lp
+handoff-check`` reads them back (346 of 346 comparisons pass), and ``make
+GRADE=1600_lp handoff-compare`` lists what differs from release 1.2's. The
+figures below are those of run L5 (``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - power at SS on the sustained workload, without the register files
+     - 40.8 mW (72.9 mW in all)
+     - 34.9 mW (67.0 mW in all)
+   * - leakage at SS, clock power
+     - 1.01 mW, 7.53 mW
+     - 0.51 mW, 7.32 mW
+   * - ports, pins, abstract and netlist ports
+     - release 1.0's
+     - the same
+   * - ``core_clk`` insertion and skew at SS
+     - 199.3 ps, 19.5 ps
+     - 208.9 ps, 28.4 ps
+   * - ``rx_fclk0``, ``rx_fclk1`` insertion at SS
+     - 134.3 ps, 130.0 ps
+     - 117.5 ps, 129.3 ps
+   * - TX data-to-clock skew at SS, groups 0 and 1
+     - 26.3 ps, 20.2 ps
+     - 25.0 ps, 24.0 ps
+   * - registers that set the port budgets' clock arrival (the
+       ``-reference_pin`` of each clock in ``lzc_func.sdc`` and
+       ``lzc_shift.sdc``)
+     - four registers of release 1.2's layout
+     - four others, since the trees changed; the budgets are unchanged
+   * - spare cells
+     - none
+     - 315 in 30 clusters, listed in ``lzc_spares.tsv``
+
+The timing models keep their 904 arcs in functional mode and 898 in shift
+mode, every value comes from the new layout, and 65 to 181 arcs per model
+have tables of another size. The largest change of the others is on the
+register ring, whose tree is now LVT: 88 ps on the setup limit of
+``ring_in[3]`` at SS and 50 to 65 ps on the clock-to-output of ``ring_out``,
+against a 4 ns period. The lane group and north port arcs move by a few
+picoseconds. Release 1.3's views time two inputs of one gate on one net
+apart, as sign-off does, so its input limits agree with flat timing within
+1.2 ps. Release 1.2's views put ``ring_in[*]`` and ``pl_tx_last`` up to 6 ps
+tighter (``runs/handoff_ring_in.rst``).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 carries 315 spare cells for metal-only fixes, in 30 clusters.
+Each cluster holds two ``INVx1`` and one each of ``BUFx2``, ``NAND2x1``,
+``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1`` and ``AO22x1``
+(which with an inverter makes a 2:1 multiplexer, which the kit lacks), and
+every second cluster a ``DFFHQNx1``. All are RVT. One ``TIELOx1`` a cluster
+ties every input, clock pins included, the outputs are open, and the cells
+are ``dont_touch`` and on no scan chain. Their leakage, about 0.4 uW at SS, is
+in the power figures.
+
+The clusters are denser by the datapaths: 14 in the receive third of the
+core (about 20 x 14.5 um apart), 7 along the transmit packer and lanes
+(about 20 um apart), 4 over the transmit ingress and hash (30 um), 2 between
+the transmit macro rows (60 um) and one in each macro row. None stands within
+10 um of the lane bands, whose cells are matched. ``lzc_spares.tsv`` in the
+hand-off folder lists each spare with its cell and place, and ``make
+GRADE=1600_lp check-spares`` holds the layout to it. A fix that uses a spare
+cuts its tie net and routes its pins in metal alone.
 
 Power and bumps
 ---------------

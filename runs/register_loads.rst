@@ -40,7 +40,10 @@ Results
 -------
 
 The table gives the 16 groups with the most bits left unloaded in the power
-recovery build. Each release column gives the load share and the bit toggles per cycle, and
+recovery build, under release 1.2's names. In the power recovery build the
+checkpoint entries, the raw rows and the core counters are registers of
+their own generate blocks (``g_entry[*].value``, ``g_raw[*].row`` and
+``g_counter[*].count``), with the same loads. Each release column gives the load share and the bit toggles per cycle, and
 the last column gives the gates with their open share in the power recovery
 build.
 

@@ -1136,6 +1136,77 @@ in these runs:
 To repeat a mutant's run, use the ``.cmd`` file beside its log in the
 mutant check's output.
 
+Checkpoint table unit test
+--------------------------
+
+Release 1.3 writes each of the 64 entries of ``tx_checkpoint`` on a gated
+clock of its own (``g_entry[e].u_gate``). The sign-off mutant check of that
+release drew a mutant with the clock into entry 51's gate held at 0, so the
+entry is never written, and every run of ``lzc_tb`` passes with it, because
+no retry of the bench rewinds to a flit held in entry 51.
+tests/unit/tx_checkpoint_tb.sv tests the table alone, from its ports and
+the rules of "Retry and rewind" in the plan, and it fails on that mutant.
+
+The testbench keeps its own queue of outstanding flits. Allocations take
+consecutive flit positions, and after a retry they start again at the
+rewind point, as the ingress does. It changes the inputs on the falling
+edge and checks these outputs in every cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - Check
+   * - ``rewind_valid``, ``rewind_pos``
+     - valid exactly in the cycle after a retry, with the oldest
+       outstanding flit's position, or the second one's when an acknowledge
+       pops the head in the retry cycle, or ``next_pos`` when none remains.
+       An allocation in the retry cycle counts before the pop.
+   * - ``marker_req``, ``marker_pos``, ``ev_tx_retry``
+     - equal to ``rewind_valid`` and ``rewind_pos``
+   * - ``epoch``
+     - steps by one at every retry
+   * - ``full``, ``almost_full``
+     - set with 64 and with 63 or more flits outstanding, the allocation
+       of the cycle included
+   * - ``ev_tx_ack_underflow``
+     - set in the cycle after an acknowledge with nothing outstanding
+
+The traffic is held to what the ingress can present: at most 64 flits
+outstanding, no allocation in the cycle that loads the rewind point, and
+``scan_en`` at 0. Two sweeps first make every entry the head at a retry,
+once with one flit outstanding and once with two and an acknowledge in the
+retry cycle. The table is then filled, drained from full past underflow,
+and retried at 64, 63 and 0 outstanding. Last come 3,000 random rounds of
+bursts of 0 to 12 flits or 62 to 64, with gaps of up to two cycles, some
+acknowledges, a retry with an acknowledge or an allocation in the same
+cycle at random, and retries back to back. The test fails unless every
+entry was read as the head at a retry in both ways, head and tail wrapped
+at least twice, flit positions wrapped, and every retry case above was
+reached. With seed 1 it checks 3,888 retries in 71,705 cycles, and head
+and tail wrap over 600 times.
+
+Release 1.1's table has no ``scan_en`` port, so the testbench connects it
+only when ``CHECKPOINT_SCAN_EN`` is defined, which ``make checkpoint-unit``
+does where the module has the port. To run the test on a build's own table
+and the self-test on release 1.3:
+
+.. code-block:: sh
+
+   make GRADE=1600_lp checkpoint-unit
+   make GRADE=1600 checkpoint-unit
+   make GRADE=1600_lp checkpoint-unit-selftest
+
+The self-test builds copies of release 1.3's table with the gate clock of
+entry 51, 0 or 63 tied to 0 and runs each in four states and from a random
+start state. The table's own assertion of consecutive entries also fails on
+such a copy, so the self-test turns it off (``+no_rtl_asserts``), and each
+run must fail on a rewind point read from its entry. The results are in
+``runs/checkpoint_unit.rst``. The test is not part of ``make ci`` or the
+sign-off command, so the sign-off mutant check still counts the mutant as
+a survivor of ``lzc_tb``.
+
 Not covered
 -----------
 

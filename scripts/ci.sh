@@ -70,6 +70,8 @@ check grade-routed make GRADE=1600_lp routed-checks
 check grade-equivalence make GRADE=1600_lp equiv EQUIV_STAGE=9_final THREADS="$threads"
 check grade-spares make GRADE=1600_lp check-spares
 check grade-spares-selftest make GRADE=1600_lp check-spares-selftest
+check grade-checkpoint-unit make GRADE=1600_lp checkpoint-unit
+check grade-checkpoint-unit-selftest make GRADE=1600_lp checkpoint-unit-selftest
 
 # the rule checks of the bench, started beside the flows
 wait "$rules"

@@ -56,6 +56,8 @@ check hash-taps make ECO="$eco" hash-taps THREADS="$threads"
 check spares-$power make GRADE="$power" check-spares THREADS="$threads"
 check spares-selftest make GRADE="$power" check-spares-selftest THREADS="$threads"
 check patch-proof make GRADE="$power" patch-proof
+check checkpoint-unit make GRADE="$power" checkpoint-unit
+check checkpoint-unit-selftest make GRADE="$power" checkpoint-unit-selftest
 
 # the whole sign-off command on each configuration, one after the other
 check signoff signoff run signoff/lzc.toml ${SIGNOFF_ARGS:-}

@@ -39,3 +39,11 @@ power-units: $(NETSIM_NETLIST) scripts/power_units.py
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/power_units.py $(NETSIM_NETLIST) build/signoff/$(signoff_name)/power/instances.tsv \
 		--out $(BUILD)/reports/power_units.tsv --flops $(BUILD)/reports/register_gates.tsv
+
+# Another draw of the sign-off DRC windows, and the windows it checked with their markers
+.PHONY: drc-seed
+SEED ?= 2
+drc-seed:
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $(SEED) -j 2 --out build/signoff/$(signoff_name).drc_seed$(SEED)
+	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/$(signoff_name).drc_seed$(SEED)/drc \
+		--out build/signoff/$(signoff_name).drc_seed$(SEED)/windows.tsv

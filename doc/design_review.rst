@@ -557,9 +557,9 @@ text, and each is settled by a run (``runs/release_1_3.rst``).
      - Each fix now has its measured saving and price. The threshold
        recovery saved far more than the leakage alone suggested, because
        the SLVT cells that it swapped also drew more internal power, and
-       the priced repair was added. Release 1.3 reaches 36.7 mW with
-       margin.
-     - L1 to L5 and R18, sign-off ``power`` and ``goals``
+       the priced repair was added. Release 1.3 draws 36.49 mW, 0.21 mW
+       under the target; L5, a draw of the same flow, drew 34.94 mW.
+     - L1 to L6 and R18, sign-off ``power`` and ``goals``
    * - P2
      - The baseline disagreed with itself: the limits give the register
        files 31.76 mW, not 32.1, and the unit table's rows left out the
@@ -605,13 +605,14 @@ text, and each is settled by a run (``runs/release_1_3.rst``).
      - The recovery holds the lane launch cells, the forwarded clock cells
        and every clock cell, and the routed stage reports the TX skew of
        each group after it. The core tree stays SLVT.
-     - R18, ``make GRADE=1600_lp layout-checks`` and sign-off ``slack``
+     - R18, ``make GRADE=1600_lp layout-checks`` (TX skew 23.2 and
+       21.4 ps) and sign-off ``slack``
    * - P7
      - The recovery's 5 ps margin is smaller than known gaps between the
        flow's timing and sign-off's.
      - major
      - Seen: with 5.0 ps left in the flow, sign-off read +3.0 ps (L4). The
-       release keeps 8 ps in the flow.
+       release keeps 8 ps in the flow, and sign-off reads +7.4 ps (L6).
      - L4 and R18, sign-off ``slack``
    * - P8
      - The LVT core tree's insertion, slew and power were not shown.
@@ -626,9 +627,10 @@ text, and each is settled by a run (``runs/release_1_3.rst``).
        between gated and free branches costs buffers.
      - minor
      - The tree builder puts buffers behind each gate and resizes the gates;
-       clock pin slew stays under 80 ps. Enable setup is in every stage's
-       timing, and the hold buffers that the gates brought are counted
-       (895 more in L1).
+       clock pin slew stays under 80 ps (62.8 ps in L6). Enable setup is in
+       every stage's timing, and the hold buffers that the gates brought are
+       counted (895 more in L1). The receive gates' depth set ``rx_fclk1``'s
+       insertion to 152.1 ps in L6, over its 150 ps limit, a listed miss.
      - ``make GRADE=1600_lp clock-slew``, L1
    * - P10
      - The 15 spare flops with tied clocks could show as unclocked

@@ -725,9 +725,10 @@ Release 1.3 is the 1.6 GHz grade built again for power, with the same
 function, period, outline and pins, so you swap its views for those of
 release 1.2 and move nothing on the chip. ``make GRADE=1600_lp handoff``
 builds its views into ``build/lzc_1600_lp/handoff``, ``make GRADE=1600_lp
-handoff-check`` reads them back (346 of 346 comparisons pass), and ``make
+handoff-check`` reads them back, and ``make
 GRADE=1600_lp handoff-compare`` lists what differs from release 1.2's. The
-figures below are those of run L5 (``runs/release_1_3.rst``).
+figures below are those of run L6 (``runs/release_1_3.rst``), the release
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -737,22 +738,25 @@ figures below are those of run L5 (``runs/release_1_3.rst``).
      - Release 1.3
    * - power at SS on the sustained workload, without the register files
      - 40.8 mW (72.9 mW in all)
-     - 34.9 mW (67.0 mW in all)
+     - 36.5 mW (68.6 mW in all)
    * - leakage at SS, clock power
      - 1.01 mW, 7.53 mW
-     - 0.51 mW, 7.32 mW
+     - 0.57 mW, 7.82 mW
+   * - static drop at SS, VDD and VSS
+     - 2.31%, 2.81%
+     - 1.85%, 2.68%
    * - ports, pins, abstract and netlist ports
      - release 1.0's
      - the same
    * - ``core_clk`` insertion and skew at SS
      - 199.3 ps, 19.5 ps
-     - 208.9 ps, 28.4 ps
+     - 202.9 ps, 16.2 ps
    * - ``rx_fclk0``, ``rx_fclk1`` insertion at SS
      - 134.3 ps, 130.0 ps
-     - 117.5 ps, 129.3 ps
+     - 110.8 ps, 152.1 ps, over the 150 ps of the specification
    * - TX data-to-clock skew at SS, groups 0 and 1
      - 26.3 ps, 20.2 ps
-     - 25.0 ps, 24.0 ps
+     - 23.2 ps, 21.4 ps
    * - registers that set the port budgets' clock arrival (the
        ``-reference_pin`` of each clock in ``lzc_func.sdc`` and
        ``lzc_shift.sdc``)
@@ -762,16 +766,24 @@ figures below are those of run L5 (``runs/release_1_3.rst``).
      - none
      - 315 in 30 clusters, listed in ``lzc_spares.tsv``
 
+``rx_fclk1`` reaches its latest FIFO register 2.1 ps later than the
+specification allows. The receive capture still has 105 ps of slack or more
+at its pins, and the models carry the tree's latency, so balance the chip's
+receive clock to the views.
+
 The timing models keep their 904 arcs in functional mode and 898 in shift
-mode, every value comes from the new layout, and 65 to 181 arcs per model
-have tables of another size. The largest change of the others is on the
-register ring, whose tree is now LVT: 88 ps on the setup limit of
-``ring_in[3]`` at SS and 50 to 65 ps on the clock-to-output of ``ring_out``,
-against a 4 ns period. The lane group and north port arcs move by a few
-picoseconds. Release 1.3's views time two inputs of one gate on one net
+mode, every value comes from the new layout, and 82 to 231 arcs per model
+have tables of another size. The comparison's largest differences lie on the
+register ring's 4 ns paths (129 ps on the setup limit of ``ring_in[7]`` at
+SS) and on tables whose load axis moved, so they compare other points. At
+the first table point the lane outputs' clock-to-output moved by about 4 ps
+(``phy_tx1_data[34]`` at FF, 154.2 to 150.6 ps). Take every arc from the
+release 1.3 views. Release 1.3's views time two inputs of one gate on one net
 apart, as sign-off does, so its input limits agree with flat timing within
-1.2 ps. Release 1.2's views put ``ring_in[*]`` and ``pl_tx_last`` up to 6 ps
-tighter (``runs/handoff_ring_in.rst``).
+1.2 ps, where release 1.2's views put ``ring_in[*]`` and ``pl_tx_last`` up to
+6 ps tighter (``runs/handoff_ring_in.rst``). ``make GRADE=1600_lp
+handoff-check`` passes 345 of its 346 comparisons. The one miss is the flow's
+own FF setup figure, as in release 1.2, not a view.
 
 Spare cells
 ~~~~~~~~~~~

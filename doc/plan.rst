@@ -1415,7 +1415,9 @@ A fix is taken only where the figures above show its cause. Each was judged
 at placement or global route with the flow's own power on the workload
 (``make GRADE=1600_lp flow-power-ports``, which plays the RTL run's dump of the
 ports through the stage's netlist), then on the routed layout with sign-off's
-power. The runs L1 to L5 are in ``runs/release_1_3.rst``. The power needed is
+power. The runs L1 to L6 are in ``runs/release_1_3.rst``, and L6 is the
+release layout: 36.49 mW without the register files and 0.566 mW of leakage
+at sign-off. The power needed is
 40.8 - 36.7 = 4.1 mW without the register files, and 0.31 mW of leakage.
 
 .. list-table::
@@ -1468,6 +1470,12 @@ power. The runs L1 to L5 are in ``runs/release_1_3.rst``. The power needed is
      - ``core_clk`` insertion 226.7 ps against 195.7 ps; the lane registers
        of group 1 ended 5.5 ps short after routing and the routed repair
        left -3.8 ps, so it is not taken; only the ring tree is LVT
+   * - clock
+     - the tree builder allowed to copy clock gates, to take a level off
+       the receive trees (tried on the release layout's placement)
+     - none: 395 gate copies, and 39.43 against 35.44 mW in the flow's
+       own figure at the clock tree stage
+     - not taken, so ``rx_fclk1`` keeps its 152.1 ps
    * - leakage
      - spare cells in RVT, inputs tied low
      - adds about 0.4 uW at SS

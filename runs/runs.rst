@@ -407,6 +407,81 @@ The columns mean the following:
      - 53,567
      - 19.8%
      - ``release_1_2.rst``
+   * - L1
+     - release 1.3's build: the RTL clock gates of ``grade/lzc_1600_lp.patch``
+       on release 1.2's flow
+     - GDS, sign-off ``power``
+     - +6.5 (placed -10.6)
+     - 0
+     - +4.7
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - ``release_1_3.rst``
+   * - L2
+     - L1 with LVT core and ring trees, delay cells for hold, spare cells and
+       threshold recovery to 5 ps
+     - GDS, sign-off ``power``
+     - -3.8
+     - not read
+     - +8.2
+     - not read
+     - 0
+     - not read
+     - 53,366
+     - 5.1%
+     - ``release_1_3.rst``
+   * - L3
+     - L4 with the workload's power priced in the repairs, four threads
+     - GDS, sign-off ``power`` and ``slack``
+     - +5.1 (placed -20.6)
+     - 0
+     - +7.6
+     - not read
+     - 0
+     - not read
+     - 52,051
+     - 5.7%
+     - ``release_1_3.rst``
+   * - L4
+     - L2 with the core tree in SLVT
+     - GDS, sign-off ``power`` and ``slack``
+     - +5.0
+     - 0
+     - +8.1
+     - not read
+     - 0
+     - not read
+     - 52,326
+     - 7.0%
+     - ``release_1_3.rst``
+   * - L5
+     - L3 with 8 ps kept at threshold recovery, eight threads
+     - GDS, whole sign-off (``rtl`` could not read the sources)
+     - +7.4
+     - 0
+     - +7.6
+     - not read
+     - 0, sign-off ``drc`` passed
+     - 65.5% of the core
+     - 52,051
+     - 5.9%
+     - ``release_1_3.rst``
+   * - L6
+     - L5 with each gated entry, row and counter a register of its own:
+       release 1.3 (``make GRADE=1600_lp``)
+     - GDS, whole sign-off
+     - +8.0 (placed -8.6, global route -29.4 before repair)
+     - 0
+     - +7.1
+     - not read
+     - 0, sign-off ``drc`` passed
+     - 66.5% of the core
+     - 52,220
+     - 6.7%
+     - ``release_1_3.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells
@@ -443,7 +518,11 @@ but the fillers takes in ``make layout-checks``. R15 is the release layout
 (``runs/release_1_0.rst``). R16 is not a run of the whole flow: it starts from
 R15's final database and runs only the ECO stage, the routed repair check,
 fill and stream-out (``runs/eco1.rst``), with eight threads. R17 rebuilt R15, R16 and T4 byte for byte, and its figures are the grade's.
-T0 to T4 are runs of the 1.6 GHz grade with its own constraints, with eight
+L1 to L6 are runs of release 1.3, the power recovery of the grade, each from
+synthesis of its own sources in ``build/lzc_1600_lp`` (``runs/release_1_3.rst``).
+L2 to L4 read sign-off's power on a copy of the final DEF whose 30 spare tie
+nets were renamed, since their names equalled their tie cells'. Their areas
+were not read. T0 to T4 are runs of the 1.6 GHz grade with its own constraints, with eight
 threads for T0 and T4 and four for the placement probes T1 to T3, which
 started from T0's scan database. R2 read 168 ps of ``rx_fclk0`` insertion against the 150 ps limit, which led
 to the SLVT trees of R3. The first whole sign-off run was made on R5.

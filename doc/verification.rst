@@ -1136,6 +1136,21 @@ in these runs:
 To repeat a mutant's run, use the ``.cmd`` file beside its log in the
 mutant check's output.
 
+Release 1.3's clock gating patch
+--------------------------------
+
+Release 1.3 changes four units of release 1.1 by ``grade/lzc_1600_lp.patch``:
+each checkpoint entry, each raw beat row of the packer, each core counter and
+the status snapshot are registers on gated clocks of their own, and the
+lanes' later beats load only while a flit may start or is sent. The locked
+bench runs on the patched sources as on release 1.1's, and sign-off's checks
+run on release 1.3's netlists. ``make GRADE=1600_lp patch-proof`` also
+proves, for each of the four units, that with ``scan_en`` low the patched
+unit drives the same outputs as release 1.1's on every cycle, for all inputs
+and resets, by k-induction on a miter with the clock gate's latch model. A
+copy whose later-beats gate leaves out ``start_free`` must fail it, and does
+at the second clock edge (``runs/lp_patch_proof.rst``).
+
 Checkpoint table unit test
 --------------------------
 

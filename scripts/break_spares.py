@@ -18,7 +18,7 @@ def main():
     text = open(source).read()
 
     # Take the first input of the first spare gate off its tie net.
-    tie_net = re.search(r"^\s*- (spare_\d+_tie) \( spare_\d+_tie \w+ \)(.*?);", text, re.S | re.M)
+    tie_net = re.search(r"^\s*- (spare_\d+_\w+) \( spare_\d+_tie \w+ \)(.*?);", text, re.S | re.M)
     if not tie_net:
         fail("no spare tie net")
     load = re.search(r"\( (spare_\d+_\d+) (\w+) \)", tie_net[2])

@@ -454,8 +454,56 @@ Lines of the sign-off run on L6::
 DRC windows
 -----------
 
-The sign-off ``drc`` check reads a fifth of the die's windows, drawn by the
-seed. DRC_TEXT
+The sign-off ``drc`` check reads 50 of the die's 247 windows of 10 um,
+drawn by the seed. It ran on release 1.3's layout with its own draw and,
+through ``make GRADE=1600_lp drc-seed SEED=N``, with four more seeds, each
+with its own ``--out``. ``scripts/drc_windows.py`` lists each draw's windows by
+centre with the markers of each window's report in ``runs/drc_windows_1_3/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Windows
+     - New to the draws above
+     - Markers judged
+     - Markers in rules that stock blocks break
+     - Markers in the windows' reports
+   * - sign-off's own
+     - 50
+     - 50
+     - 0
+     - 35,649
+     - 44,508
+   * - 2
+     - 50
+     - 31
+     - 0
+     - 35,230
+     - 44,092
+   * - 3
+     - 50
+     - 23
+     - 0
+     - 33,607
+     - 41,739
+   * - 4
+     - 50
+     - 15
+     - 0
+     - 36,532
+     - 45,587
+   * - 5
+     - 50
+     - 12
+     - 0
+     - 34,831
+     - 43,646
+
+The five draws reached 131 window positions of the 247, and every draw
+passed. The windows' reports hold more markers than sign-off counts,
+because a window's clip takes in the cells and wires that cross its edge.
+The other 116 windows were not checked.
 
 Hand-off views
 --------------

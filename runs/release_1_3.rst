@@ -12,7 +12,46 @@ recovery of the 1.6 GHz grade" of ``doc/plan.rst``.
 Release run R18
 ---------------
 
-R18_TEXT
+R18 is ``make signoff`` on a clean checkout of ``18ef02a`` with eight threads.
+It took 127 minutes beside a CI run and the DRC draws below. It built releases
+1.0 to 1.3 and rebuilt the final DEFs of R15, R16, R17 and L6 byte for byte
+(md5 ``b25edaa0``, ``30bb756c``, ``54c6e67f`` and ``06af490d``). Its checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - own checks of releases 1.0, 1.1 and 1.2 (feed points, layout figures,
+       clock slew, scan shift, reset, hand-off, equivalence) and the hash
+       rules
+     - all passed, but ``handoff-1600``, release 1.2's listed miss
+   * - own checks of release 1.3
+     - all passed, but ``layout-checks-1600_lp`` (``rx_fclk1`` insertion) and
+       ``handoff-1600_lp`` (the flow's FF figure), both listed
+   * - spare cells, patch proof, checkpoint unit test and its self-test
+     - passed
+   * - spare check's self-test
+     - **failed**: its break script looked for a spare tie net under the tie
+       cell's name, which the net no longer takes, and stopped. Mended in
+       ``db31c4a`` after the release commit, where both broken layouts are
+       caught on the release layout.
+   * - ``signoff/lzc.toml``
+     - **SIGNOFF PASS**, 29 passed
+   * - ``signoff/lzc_eco1.toml``, ``lzc_1600.toml``
+     - **SIGNOFF OPEN**, 29 passed, ``goals`` open on release 1.1's three size
+       rows
+   * - ``signoff/lzc_1600_lp.toml``
+     - **SIGNOFF OPEN**, 29 passed (both power goals, ``record`` within 2% of
+       L6's figures), ``goals`` open on the same three size rows
+   * - ``signoff/lzc_1600_lp.toml --release``
+     - **SIGNOFF FAIL** on the same three goals, 29 passed, listed
+
+The make signoff summary::
+
+    failed: spares-selftest
+    4 listed misses, see signoff/pending
+    34 passed, 1 failed
 
 Runs of the power recovery
 --------------------------

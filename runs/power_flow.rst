@@ -53,15 +53,17 @@ Runtime
 
 At four threads the netlist is written in 2 s and the bench built in 13 to
 18 s. The workload itself runs for about 15.5 minutes on one thread in the
-Poppy build (937 s on the final netlist). The report takes 12 to 15 s on a
+simulator's build (937 s on the final netlist). The report takes 12 to 15 s on a
 routed stage, of which extraction is 3 to 4 s, and 5 s at placement. The
 whole target on ``5_place`` took 16 minutes.
 
 Not done
 --------
 
-``poppy sim --activity`` ran the workload in 73 s with four threads, but its
-SAIF holds the nets of the top scope only, and the report read activity for
-1.8% of the pins and refused it. Verilator's own build of the same files was
+The simulator's own activity output ran the workload in 73 s with four
+threads, but its SAIF holds the nets of the top scope only, and the report
+read activity for 1.8% of the pins and refused it (``tools/README.rst``).
+``make flow-power-ports``, which the layout tool plays from the RTL run's
+dump of the ports, now gives the figure in about a minute. Verilator's own build of the same files was
 not finished. The clock grade's parasitics were not compared net by net with
 sign-off's SPEF.

@@ -65,6 +65,7 @@ include eco.mk
 include grade.mk
 include register_loads.mk
 include patch_proof.mk
+include rx_trees.mk
 
 .PHONY: synth floorplan scan place picture check-floorplan clean
 

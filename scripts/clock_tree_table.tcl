@@ -97,6 +97,7 @@ proc fanout {net} {
 
 # Walk each tree down from its port. Flops and latches end it, clock gates and all logic pass it.
 set table [open $table_file w]
+puts $table "# made by scripts/clock_tree_table.tcl"
 puts $table "# layout $layout_db"
 puts $table "# corner $corner"
 if {![catch {exec git describe --always --dirty} commit]} { puts $table "# commit $commit" }

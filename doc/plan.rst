@@ -1521,3 +1521,71 @@ transmit macro rows two at 60 um, and each macro row one. Every cluster keeps
 placement, because placed before it they left the lane registers 5 ps worse.
 The hand-off file ``lzc_spares.tsv`` lists each spare by name, cell and
 place, and ``make GRADE=1600_lp check-spares`` holds the layout to it.
+
+Receive tree repair (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 reaches the latest register of ``rx_fclk1`` 152.1 ps after the
+pin at SS, against 150 ps, while ``rx_fclk0`` reaches 110.8 ps. The tree
+builder builds each receive tree in two parts. The eight FIFO entry gates of
+a group are sinks of the top tree, beside the 66 capture registers and the 19
+pointer, synchronizer and reset registers. Under each gate it builds a
+subtree of two buffer levels, or three, to the gate's 66 registers, about
+60 ps from the gate's clock pin. It then pads every branch of the top tree to
+the latest subtree. The level at which the gates sit in the top tree follows
+the spread of the other sinks, and that comes from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Levels above the gates
+     - Gate clock pin at SS
+     - Latest register at SS
+   * - ``rx_fclk0``, release 1.3
+     - 1 (the root buffer)
+     - 45 to 49 ps
+     - 110.8 ps
+   * - ``rx_fclk1``, release 1.3
+     - 3
+     - 76 to 90 ps
+     - 152.1 ps
+   * - ``rx_fclk0``, release 1.2
+     - 3
+     - 74 to 75 ps
+     - 134.3 ps
+   * - ``rx_fclk1``, release 1.2
+     - 2
+     - 64 to 69 ps
+     - 130.0 ps
+
+In release 1.3 the pointer and synchronizer registers of group 1 were placed
+about 55 um north of the pin and the capture registers at its south edge, so
+the top tree of ``rx_fclk1`` took five levels. Each gate then hung behind a
+single-load ``BUFx4`` or ``BUFx12f`` leaf, and the capture branch went through
+five ``BUFx4``-sized levels of about 28 ps each. So a new draw moves the
+insertion by a level or two, 20 ps or more, and the tree builder's target
+and skew bound do not limit it.
+
+The fix is an ECO on release 1.3's routed database, in a stage of its own
+(``flow/rx_tree.tcl``, settings in ``flow/grade_1600_lp_rx.tcl``):
+
+- Hang the eight FIFO entry gates of group 1 on the net of the root buffer, as
+  in group 0, and remove the 12 buffers that then drive nothing.
+- Remove the levels that only padded a branch to the gates' old depth. Their
+  loads move up to the net that drives them: one and three ``BUFx4`` levels on
+  the capture branch, two on the pointer branch, and the middle level of the
+  two gate subtrees that had three (11 buffers).
+- Route the changed nets again, with every other cell and wire in place.
+
+A trial of these edits on release 1.3's database gave ``rx_fclk1`` 116.4 to
+126.5 ps at SS and 71.9 to 79.8 ps at FF, with the worst slack of every scene
+unchanged. The capture registers then reach 120.7 to 124.8 ps, 25 to 30 ps
+earlier, which adds that much to the capture hold against the PHY's window
+and takes it from the setup side, which had 176.7 ps. The hold between the
+capture registers and the FIFO entries stays at 12.4 ps at FF (12.1 ps
+before). The price is none in area or cells: 23 clock buffers fewer, no cell
+added, sized or moved, and only the tree's changed nets routed again, so the
+clock power falls a little and nothing else changes. Group 0 is left as it
+is. The gates add their clock pins to the root net, whose slew must stay
+within the plan's 80 ps.

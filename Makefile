@@ -1,6 +1,8 @@
 # lzc block
 
 DESIGN := lzc
+empty :=
+space := $(empty) $(empty)
 
 # A functional ECO (make ECO=eco1 ...) builds in a folder of its own from a copy of the sources
 # with eco/$(ECO).patch applied. ECO_ONLY=tb applies only the patch's bench part.
@@ -16,11 +18,17 @@ endif
 BUILD := build/$(DESIGN)_$(GRADE)
 SOURCE_DIR := $(BUILD)/src/
 # A variant of a grade (GRADE=1600_lp) takes the constraints and settings of its clock grade,
-# then settings of its own.
+# then settings of its own; a variant of a variant (GRADE=1600_lp_rx) those of each in turn.
 GRADE_CLOCK := $(firstword $(subst _, ,$(GRADE)))
+GRADE_PARTS := $(subst _, ,$(GRADE))
+GRADE_CHAIN := $(foreach count,$(shell seq $(words $(GRADE_PARTS))),$(subst $(space),_,$(wordlist 1,$(count),$(GRADE_PARTS))))
+GRADE_PARENT := $(lastword $(filter-out $(GRADE),$(GRADE_CHAIN)))
 FUNC_SDC := constraints/$(DESIGN)_$(GRADE_CLOCK)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_$(GRADE_CLOCK)_shift.sdc
-GRADE_SETTINGS := flow/grade_$(GRADE_CLOCK).tcl$(if $(filter-out $(GRADE_CLOCK),$(GRADE)), flow/grade_$(GRADE).tcl)
+GRADE_SETTINGS := $(foreach name,$(GRADE_CHAIN),$(wildcard flow/grade_$(name).tcl))
+# Release 1.4 (GRADE=1600_lp_rx) repairs release 1.3's routed layout, as an ECO does.
+LAYOUT_GRADES := 1600_lp_rx
+LAYOUT_BASE := $(if $(filter $(GRADE),$(LAYOUT_GRADES)),build/$(DESIGN)_$(GRADE_PARENT))
 else ifeq ($(ECO),)
 BUILD := build/$(DESIGN)
 SOURCE_DIR :=
@@ -96,8 +104,8 @@ $(BUILD)/1_synth.v: $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(FUNC_SDC) $
 	$(synth_command) 2>&1 | tee $(LOGS)/1_synth.log
 
 # The layout stages up to the clock trees exist for the base build only. An ECO starts from
-# the base build's final layout (eco.mk).
-ifeq ($(ECO),)
+# the base build's final layout (eco.mk), and release 1.4 from release 1.3's (grade.mk).
+ifeq ($(ECO)$(LAYOUT_BASE),)
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
 	$(call layout_stage,floorplan)
 

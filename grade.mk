@@ -1,6 +1,6 @@
 # Speed grades of release 1.1
 
-GRADE_LIST := 1600 1600_lp
+GRADE_LIST := 1600 1600_lp 1600_lp_rx
 
 .PHONY: grade-sources
 
@@ -14,10 +14,10 @@ FLOW_COMMON += $(SIM_DUMP)
 endif
 ROUTED_CHECKS += frozen
 
-# The grade's sources are release 1.1's, release 1.0 with eco/eco1.patch, and the grade's own
-# patch where it has one. The core and receive clocks of its design.json take the period of its
-# constraints, and its flow names the grade's constraints.
-GRADE_PATCHES := eco/eco1.patch $(wildcard grade/$(DESIGN)_$(GRADE).patch)
+# The grade's sources are release 1.1's, release 1.0 with eco/eco1.patch, and the patch of
+# each grade in its chain where it has one. The core and receive clocks of its design.json take
+# the period of its constraints, and its flow names the grade's constraints.
+GRADE_PATCHES := eco/eco1.patch $(foreach name,$(GRADE_CHAIN),$(wildcard grade/$(DESIGN)_$(name).patch))
 GRADE_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 / 1000 }' $(FUNC_SDC))
 GRADE_CLOCKS := core_clk rx_fclk0 rx_fclk1
 
@@ -38,13 +38,30 @@ ifeq ($(GRADE),$(GRADE_CLOCK))
 HANDOFF_BASE := GRADE= ECO=eco1
 HANDOFF_BASE_DIR := build/$(DESIGN)_eco1/handoff
 else
-HANDOFF_BASE := GRADE=$(GRADE_CLOCK)
-HANDOFF_BASE_DIR := build/$(DESIGN)_$(GRADE_CLOCK)/handoff
+HANDOFF_BASE := GRADE=$(GRADE_PARENT)
+HANDOFF_BASE_DIR := build/$(DESIGN)_$(GRADE_PARENT)/handoff
 endif
 .PHONY: handoff-compare
 handoff-compare: $(HANDOFF_VIEWS) scripts/compare_handoff.py
 	$(MAKE) --no-print-directory $(HANDOFF_BASE) handoff THREADS=$(THREADS)
 	python3 scripts/compare_handoff.py $(HANDOFF_BASE_DIR) $(HANDOFF_DIR) | tee $(BUILD)/reports/handoff_compare.txt
+
+# Release 1.4 edits release 1.3's final layout, with its scan chains and bumps, and then takes
+# the routed repair and final stages of every build. Its netlist is proved against the
+# synthesis of its own sources, which are release 1.3's.
+ifneq ($(LAYOUT_BASE),)
+$(LAYOUT_BASE)/9_final.odb:
+	$(MAKE) --no-print-directory GRADE=$(GRADE_PARENT) finish THREADS=$(THREADS)
+
+$(BUILD)/7_route.odb: $(LAYOUT_BASE)/9_final.odb flow/rx_tree.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	cp $(LAYOUT_BASE)/reports/scan_chains.txt $(LAYOUT_BASE)/reports/bumps.txt $(BUILD)/reports/
+	ECO_START_DB=$(LAYOUT_BASE)/9_final.odb $(layout_command) flow/rx_tree.tcl 2>&1 | tee $(LOGS)/7_route.log
+
+$(BUILD)/reports/bumps.txt: $(BUILD)/7_route.odb ;
+
+finish: $(BUILD)/1_synth.v
+endif
 
 # The frozen check compares the grade's outline and pins with release 1.0's final layout.
 routed-checks: build/$(DESIGN)/9_final.def

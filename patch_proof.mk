@@ -5,7 +5,7 @@
 PATCH_PROOF_MODULES := tx_checkpoint tx_packer core_regs tx_lanes
 PATCH_PROOF_DIR := $(BUILD)/formal/lp_patch
 
-ifeq ($(GRADE),1600_lp)
+ifneq ($(filter 1600_lp,$(GRADE_CHAIN)),)
 PATCH_PROOF_BASE := build/$(DESIGN)_$(GRADE_CLOCK)/src/rtl
 PATCH_PROOF_FILES := $(wildcard tests/formal/lp_patch/*)
 

@@ -10,7 +10,7 @@ routed: $(BUILD)/9_final.png
 	@mkdir -p doc/images
 	cp $< doc/images/$(notdir $(BUILD))_routed.png
 
-ifeq ($(ECO),)
+ifeq ($(ECO)$(LAYOUT_BASE),)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
 	$(call layout_stage,cts)
 

@@ -62,16 +62,19 @@ check eco-flow make ECO=$eco finish THREADS="$threads"
 check eco-routed make ECO=$eco routed-checks
 check eco-equivalence make ECO=$eco equiv EQUIV_STAGE=9_final THREADS="$threads"
 
-# the current release, the power recovery of the speed grade, from the RTL through detailed
-# routing; the speed grade itself is rebuilt only by make signoff, to keep this run near
-# 35 minutes
-check grade-flow make GRADE=1600_lp finish THREADS="$threads"
-check grade-routed make GRADE=1600_lp routed-checks
-check grade-equivalence make GRADE=1600_lp equiv EQUIV_STAGE=9_final THREADS="$threads"
-check grade-spares make GRADE=1600_lp check-spares
-check grade-spares-selftest make GRADE=1600_lp check-spares-selftest
-check grade-checkpoint-unit make GRADE=1600_lp checkpoint-unit
-check grade-checkpoint-unit-selftest make GRADE=1600_lp checkpoint-unit-selftest
+# the current release, the receive tree repair on the power recovery of the speed grade,
+# which is built from the RTL through detailed routing first; the speed grade itself is
+# rebuilt only by make signoff, and release 1.3's layout is judged there, to keep this run
+# near 35 minutes
+check grade-base-flow make GRADE=1600_lp finish THREADS="$threads"
+check grade-flow make GRADE=1600_lp_rx finish THREADS="$threads"
+check grade-routed make GRADE=1600_lp_rx routed-checks
+check grade-layout-checks make GRADE=1600_lp_rx layout-checks THREADS="$threads"
+check grade-equivalence make GRADE=1600_lp_rx equiv EQUIV_STAGE=9_final THREADS="$threads"
+check grade-spares make GRADE=1600_lp_rx check-spares
+check grade-spares-selftest make GRADE=1600_lp_rx check-spares-selftest
+check grade-checkpoint-unit make GRADE=1600_lp_rx checkpoint-unit
+check grade-checkpoint-unit-selftest make GRADE=1600_lp_rx checkpoint-unit-selftest
 
 # the rule checks of the bench, started beside the flows
 wait "$rules"

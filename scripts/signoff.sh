@@ -30,18 +30,23 @@ check() {
 }
 
 # Build release 1.0 to GDS, the functional ECO of release 1.1 on it, the speed grade of
-# release 1.1 and its power recovery; nothing else can run without them.
+# release 1.1, its power recovery, and the receive tree repair on that; nothing else can run
+# without them.
 eco=${ECO:-eco1}
 grade=${GRADE:-1600}
 power=${POWER_GRADE:-1600_lp}
+release=${RELEASE_GRADE:-1600_lp_rx}
 if ! make finish THREADS="$threads" || ! make ECO="$eco" finish THREADS="$threads" \
-    || ! make GRADE="$grade" finish THREADS="$threads" || ! make GRADE="$power" finish THREADS="$threads"; then
+    || ! make GRADE="$grade" finish THREADS="$threads" || ! make GRADE="$power" finish THREADS="$threads" \
+    || ! make GRADE="$release" finish THREADS="$threads"; then
     echo "signoff: a layout did not build"
     exit 1
 fi
+md5sum build/lzc/9_final.def build/lzc_$eco/9_final.def build/lzc_$grade/9_final.def \
+    build/lzc_$power/9_final.def build/lzc_$release/9_final.def
 
 # the project's own checks on each layout, named after the build they judge
-for build in "" "ECO=$eco" "GRADE=$grade" "GRADE=$power"; do
+for build in "" "ECO=$eco" "GRADE=$grade" "GRADE=$power" "GRADE=$release"; do
     name=${build#*=}
     suffix=${name:+-$name}
     check power-sources$suffix make $build check-power-sources THREADS="$threads"
@@ -53,18 +58,22 @@ for build in "" "ECO=$eco" "GRADE=$grade" "GRADE=$power"; do
     check equivalence$suffix make $build equiv EQUIV_STAGE=9_final THREADS="$threads"
 done
 check hash-taps make ECO="$eco" hash-taps THREADS="$threads"
-check spares-$power make GRADE="$power" check-spares THREADS="$threads"
-check spares-selftest make GRADE="$power" check-spares-selftest THREADS="$threads"
-check patch-proof make GRADE="$power" patch-proof
-check checkpoint-unit make GRADE="$power" checkpoint-unit
-check checkpoint-unit-selftest make GRADE="$power" checkpoint-unit-selftest
+for spared in "$power" "$release"; do
+    check spares-$spared make GRADE="$spared" check-spares THREADS="$threads"
+    check spares-selftest-$spared make GRADE="$spared" check-spares-selftest THREADS="$threads"
+done
+check rx-trees-$release make GRADE="$release" rx-trees THREADS="$threads"
+check patch-proof make GRADE="$release" patch-proof
+check checkpoint-unit make GRADE="$release" checkpoint-unit
+check checkpoint-unit-selftest make GRADE="$release" checkpoint-unit-selftest
 
 # the whole sign-off command on each configuration, one after the other
 check signoff signoff run signoff/lzc.toml ${SIGNOFF_ARGS:-}
 check signoff-$eco signoff run signoff/lzc_$eco.toml ${SIGNOFF_ARGS:-}
 check signoff-$grade signoff run signoff/lzc_$grade.toml ${SIGNOFF_ARGS:-}
 check signoff-$power signoff run signoff/lzc_$power.toml ${SIGNOFF_ARGS:-}
-check release-$power signoff run signoff/lzc_$power.toml --release --out build/signoff/lzc_$power.release
+check signoff-$release signoff run signoff/lzc_$release.toml ${SIGNOFF_ARGS:-}
+check release-$release signoff run signoff/lzc_$release.toml --release --out build/signoff/lzc_$release.release
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

@@ -86,3 +86,21 @@ $(SIM_DUMP): $(SIM_BUILD)/files.f scripts/register_dump.sv
 		--seed $(SIM_SEED) --threads $(SIM_THREADS) +vcd_arrays +register_vcd=$@ +test=workload +period_ns=$(SIM_PERIOD) \
 		> $(SIM_BUILD)/workload_dump.log 2>&1 || { tail -20 $(SIM_BUILD)/workload_dump.log; exit 1; }
 	@grep -qx 'BENCH PASS' $(SIM_BUILD)/workload_dump.log || { echo "workload run failed, see $(SIM_BUILD)/workload_dump.log"; rm -f $@; exit 1; }
+
+# The sizes run at SIM_SEED, which also goes to the bench as +seed, with every signal of the
+# design dumped, and the continuation trace of its periodic flits of TRACE_PERIOD bytes. A
+# failing run still gives its trace, so only a run without a verdict stops here.
+TRACE_PERIOD ?= 23
+SIZES_DUMP := $(SIM_BUILD)/sizes_seed$(SIM_SEED).vcd
+SIZES_TRACE := $(SIM_BUILD)/sizes_seed$(SIM_SEED)_period$(TRACE_PERIOD).txt
+
+.PHONY: sizes-trace
+sizes-trace: $(SIM_BUILD)/files.f scripts/register_dump.sv scripts/trace_periodic.py
+	@echo "sizes-trace: sizes run, seed $(SIM_SEED), dump in $(SIZES_DUMP)"
+	-poppy sim -f $(SIM_BUILD)/files.f scripts/register_dump.sv --timescale 1ns/1ps --top lzc_tb --top register_dump \
+		--seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +register_vcd=$(SIZES_DUMP) \
+		+test=sizes +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/sizes_dump.log 2>&1
+	@grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/sizes_dump.log || { echo "sizes-trace: no verdict, see $(SIM_BUILD)/sizes_dump.log"; exit 1; }
+	python3 scripts/trace_periodic.py --period $(TRACE_PERIOD) $(SIZES_DUMP) > $(SIZES_TRACE)
+	@grep -E '^period ' $(SIZES_TRACE)
+	@echo "sizes-trace: beats in $(SIZES_TRACE)"

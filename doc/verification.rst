@@ -679,8 +679,9 @@ repeated 40 times at every output beat with new bytes, passes for three
 seeds. On the current tree seed 11 of ``sizes`` fails in the four-state
 simulator with "flits of period 23 in one beat: 0.500, under 0.9", with the
 bench before the wrap case as well, so the failure is not due to it. Seeds
-1 to 10 and 12 of ``sizes`` pass. The failure is listed here and not
-investigated.
+1 to 10 and 12 of ``sizes`` pass. `Period 23 with seed 11`_ traces the
+failure to the start of the continuation, which the design's rules allow
+only from a compared candidate.
 
 The sign-off gate-level check runs every run on the synthesized and the
 final netlist, from all ones and from three random start states. All 22
@@ -829,6 +830,171 @@ bench prints was that of release 1.1 at 0.6779 ns but the cycle counts of
 the runs (17,895 cycles in all against 17,833), which follow the receive
 clocks' phases at the shorter period. The simulator runs of ``make sim``
 were not repeated at 0.625 ns.
+
+Period 23 with seed 11
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``+seed=11`` the ``sizes`` run puts 10 of its 20 judged flits of period
+23 in one link beat, on the RTL of releases 1.0, 1.1 and 1.3 alike. These
+flits repeat a pattern of 23 random bytes. They are the third to the 22nd of
+that phase, at positions 20,224 to 21,440, right after the phase of period
+22, and the first two flits warm the pattern up. Every output beat of every
+judged flit is sent as a copy, so no beat is lost outright. Each copy misses
+the last one or two bytes of its beat, though, which then go as literals.
+The ten flits that miss have a token stream of 17 or 18 bytes, so their
+second link beat carries only the one or two bytes over the 16 of the first.
+The ten that fit have 13 to 16.
+
+A copy at distance ``23k`` is read as 16 bytes from the 8-byte word that
+holds the source of byte 0. Beats start at multiples of 16, so that source
+lies at offset ``k mod 8`` in its word, and the read ends at byte ``15 - (k
+mod 8)``. At distance 23 byte 15 is a literal, and at 46 bytes 14 and 15
+are. Only the continuation reads 24 bytes and covers the whole beat. The
+candidate stage (tx_candidate) chooses the continuation of the next beat at
++5 from the candidates read for this beat, which are the four with the
+lowest indexes, or two beside a continuation in use, as the candidate rules
+of the interface (doc/interface.rst) ask. A candidate probed at index ``j``
+reaches byte 15 only when ``j + (k mod 8)`` is 8 or more. That is index 7 or
+higher at distance 23, 6 at 46 and 5 at 69. The table holds such entries: 66
+of the 80 judged beats have a legal hit at distance 23 that reaches byte 15.
+In each of them that hit ranks fifth to eighth by index, because every bank
+hits on a pattern that has run for a while and the four lowest indexes lie
+between -3 and 4. So ``next_valid`` stays low in all 80 beats, and no copy
+of the run is a continuation.
+
+A continuation therefore starts, if at all, in the warm-up, while few of the
+pattern's prefixes are in the table and a high index can rank among the
+first four. Once started it is kept, because a continuation in use covers
+the whole beat and never breaks on periodic data. With seed 11 the first
+beat with hits (position 20,128) had five, and the one hit that reaches byte
+15 ranked fifth. The continuation of the period-22 phase, at distance 176,
+was still in use there and took two of the reads. The next beat refused that
+continuation after its compare broke, and none of its four hits reached byte
+15. From 20,160 on every beat had six to eight hits, and none that reaches
+ranked among the first four. With seed 1 the beat at 20,112 found a single
+hit, at index 7 and distance 23, so the continuation started there and every
+judged flit took 3 + 2 + 2 + 2 = 9 bytes. With seed 20 it started only at
+20,832, from a crossing hit at distance 368 (16 periods, offset 0), and 14
+of the 20 flits went in one beat.
+
+The table below is from release 1.3 with seed 11. The cycle is the bench's
+core cycle in which tx_candidate chooses at +5. A hit is given as index,
+distance and bank, and the hits in brackets were not read. A star marks a
+hit whose read reaches byte 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 36 40
+
+   * - Cycle
+     - Flit, beat
+     - Hits
+     - Decision
+   * - 1419
+     - 20,096 (warm-up), beat 2
+     - -3/23/b2, 1/23/b4, (4/23/b0), (6/23/b3), (12/23*/b5)
+     - Continuation at 176 in use, so two new candidates are read. The
+       only reaching hit is fifth, and 176 is handed on. Copy at 23, 15
+       bytes.
+   * - 1420
+     - 20,096 (warm-up), beat 3
+     - -1/46/b7, 0/46/b6, 3/46/b0, 4/23/b2
+     - 176 refused by its broken compare. No read hit reaches, so no
+       continuation is handed on. This is the last beat that could have
+       started one.
+   * - 1425 to 1428
+     - 20,224, beats 0 to 3
+     - beat 0: 0/46/b0, 1/46/b2, 2/23/b3, 3/69/b4, (4/23/b7), (6/23/b1),
+       (7/23*/b6), (8/23*/b5)
+     - No continuation. Copies at 23 of 15 bytes in all four beats, tokens
+       4 + 3 + 3 + 3 = 13 bytes, one link beat.
+   * - 1429
+     - 20,288, beat 0
+     - 0/115/b6, 1/46/b7, 2/46/b4, 3/69/b1, (5/23/b0), (6/23/b2),
+       (7/23*/b3)
+     - No candidate at 23 is read. Copy at 46 of 14 bytes, 5 token bytes.
+   * - 1432
+     - 20,288, beat 3
+     - -3/46/b1, -2/46/b6, -1/46/b7, 0/46/b4, (3/69/b0), (4/23/b2),
+       (5/23/b3), (11/23*/b5)
+     - Copy at 46 of 14 bytes after a beat copied at 23, 5 token bytes.
+       The flit takes 5 + 4 + 3 + 5 = 17 bytes, two link beats.
+
+This is a limit of the design as specified, not a fault of the RTL. The RTL
+follows the continued copy rule of the interface, and the unit rule checks,
+which hold every beat's continuation to that rule, reported no breach in
+these runs. The interface asks only that periodic flits of 16 to 24 bytes be
+compressed in 9 of 10, and period 23 is compressed in every flit. The
+one-beat share of 0.9 is the design review's claim for O3
+(doc/design_review.rst), which the bench holds the design to. Nor is the
+candidate table the limit, since it held a covering entry in 66 of the 80
+beats. The limit is that only a compared candidate may start a continuation.
+Period 23 is the worst case from 16 to 24, because a copy at one period
+reaches byte 15 only from index 7. Period 17 needs index 1, and periods 16
+and 24 any index. At period 22 the older distances 66 and 88 reach from
+index 2 and from any index, and no seed failed there.
+
+A fix needs gates only. When no continuation is in use and no read candidate
+reaches byte 15, the beat would hand on the highest-index legal hit that
+reaches byte 15, read or not. A continuation rereads the next beat at its
+distance and is judged by its own compare, so the hit need not be compared
+first. Its inputs (``found``, ``whole``, ``found_earlier`` and
+``found_dist``) are registered at +4, so the change is a highest-index pick
+over the eight banks and an 11-bit select into the ``continue_dist``
+register that exists. It needs no register and no memory. Reading more
+candidates would instead need a fifth history copy (two more 128x64 macros).
+A copy of release 1.3's RTL with the change, not kept, passed ``sizes`` with
+seeds 1 to 100, with period 23 at 1.000 in every seed. It raised
+``size_shifted_repeat_one_beat_share`` in 64 seeds (by 0.027 on average),
+and no figure fell in the 95 seeds whose release run printed them all.
+``workload`` and ``window`` passed with seeds 1 and 11. These runs left out
+the unit rule checks, which hold the present rule. Synthesis of
+``tx_candidate`` alone at 625 ps gave 3,747 cells and 517.2 um2 against
+3,659 and 505.4, with 749 registers in both. Its worst path moved to
+``continue_dist``, with 1 ps to spare by synthesis's own estimate, so the +5
+stage must be timed again in the layout. The interface's continued copy
+rule, the plan and tb/lzc_tx_rules.sv would change with the RTL.
+
+``make sizes-trace SIM_SEED=N`` runs ``sizes`` with ``+seed=N`` and a value
+dump of the design, and scripts/trace_periodic.py prints every beat of the
+period-23 flits to ``sim/sizes_seedN_period23.txt`` in the build folder
+(``TRACE_PERIOD`` selects another period). Note that ``make sim SIM_SEED=N``
+gives the seed to the simulator only, so the bench runs its seed 1. The
+trace above came from ``make GRADE=1600_lp sizes-trace SIM_SEED=11``, and
+the same target gave the same beats on release 1.1 (``ECO=eco1``) and
+release 1.0 (no option), 12 cycles earlier. Seeds 1 and 20 were traced on
+release 1.3. The seed counts below come from the ``sizes`` run alone in the
+four-state simulator from X, as tools/sim.mk runs it, with ``+seed=N``, and
+``make sizes-trace`` gives the same verdict and share for one seed. In every
+other seed period 23 was at 1.000 and the whole run passed, and periods 16
+to 22 and 24 were at 1.000 in every seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Seeds
+     - Failed (period 23 share)
+     - Passed under 1.000
+   * - release 1.3
+     - 1 to 100
+     - 11 (0.500), 20 (0.700), 29 (0.600), 35 (0.850), 43 (0.650)
+     - 23, 53 and 68 (0.950), 55 (0.900)
+   * - release 1.1
+     - 1 to 30
+     - 11 (0.500), 20 (0.700), 29 (0.600)
+     - 23 (0.950)
+   * - release 1.0
+     - 1 to 30
+     - 11 (0.500), 20 (0.350), 29 (0.600)
+     - 23 (0.950)
+
+The failure is therefore not particular to seed 11. It occurs with 5 of the
+100 seeds on release 1.3, and with the same three of the first 30 on
+releases 1.0 and 1.1. Verilator, random start states and the netlists were
+not run on these seeds. The complement runs of period 23 later in ``sizes``
+were not traced, and the trial change was not taken through synthesis of the
+block, layout, equivalence or the unit rule checks.
 
 Coverage
 --------

@@ -17,7 +17,7 @@ gds = "$build/9_final.gds"
 [frozen]
 start = "build/lzc_1600_lp/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
-except = ["clkbuf_*_rx_fclk1", "clkbuf_2_*__1327[56]_"]
+except = ["clkbuf_*_rx_fclk1", "clkbuf_2_*__f__13275_", "clkbuf_2_*__f__13276_"]
 reason = "the buffers of the rx_fclk1 tree that the ECO removes: the single-load buffers ahead of the FIFO entry gates of group 1, which now hang on the root net, and the levels that only padded the capture, pointer and two gated branches to the gates' old depth (flow/grade_1600_lp_rx.tcl)"
 
 # size targets of release 1.1 for data of bytes and their complements

@@ -43,3 +43,17 @@ rx-trees-selftest:
 		--build unclocked $(BUILD)/reports/rx_tree_unclocked.txt $(BUILD)/reports/rx_tree_unclocked.txt; then \
 		echo "selftest: FAIL, the tables took arrivals that were not measured"; exit 1; fi
 	@echo "selftest: passed, the table failed on both bad inputs"
+
+.PHONY: rx-tree-picture
+
+# Draw receive tree 1 of the final layout, its cells and wires over the macros, in the
+# receive group's third of the die.
+RX_TREE_PICTURE_AREA := 30 0 75 65
+$(BUILD)/rx_fclk1_tree.png: $(BUILD)/9_final.def flow/tree_picture.tcl
+	@mkdir -p $(LOGS)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_CLOCK=rx_fclk1 PICTURE_AREA="$(RX_TREE_PICTURE_AREA)" \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/tree_picture.tcl 2>&1 | tee $(LOGS)/rx_tree_picture.log
+
+rx-tree-picture: $(BUILD)/rx_fclk1_tree.png
+	@mkdir -p doc/images
+	cp $< doc/images/$(notdir $(BUILD))_rx_fclk1.png

@@ -12,6 +12,7 @@ ifneq ($(filter-out 0,$(SPARE_CLUSTERS)),)
 HANDOFF_SESSION += $(HANDOFF_DIR)/lzc_spares.tsv
 endif
 HANDOFF_VIEWS := $(HANDOFF_SESSION) $(HANDOFF_DIR)/lzc.spef $(HANDOFF_LIBS) $(HANDOFF_DIR)/lzc.gds
+HANDOFF_STAGE_TIMING := $(BUILD)/reports/eco_timing_SS.txt $(BUILD)/reports/eco_timing_FF.txt
 
 .PHONY: handoff handoff-check
 
@@ -34,6 +35,12 @@ $(HANDOFF_DIR)/lzc.gds: $(BUILD)/9_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The routed repair stage's database is timed one corner a session for the check, as the views
+# and sign-off are.
+$(BUILD)/reports/eco_timing_%.txt: $(BUILD)/8_eco.odb flow/eco_timing.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	ECO_TIMING_CORNER=$* $(layout_command) flow/eco_timing.tcl 2>&1 | tee $(LOGS)/eco_timing_$*.log
+
 # Run check $(1) with the command $(2) and log $(3). A check that ends without its closing line
 # has failed, whatever its status.
 define handoff_run
@@ -52,7 +59,7 @@ handoff_env = BUILD_DIR=$(abspath $(BUILD)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)
 # Check the abstract against the final layout. For each mode and corner, read the netlist,
 # parasitics and constraints alone in the hand-off folder and time them flat, against the routed
 # repair stage where it timed the same, then check the timing view against that flat timing.
-handoff-check: $(HANDOFF_VIEWS)
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_STAGE_TIMING)
 	@mkdir -p $(LOGS) $(HANDOFF_WORK)
 	@rm -f $(HANDOFF_WORK)/flat_*.txt
 	@passed=0; failed=0; \

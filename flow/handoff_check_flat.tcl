@@ -25,11 +25,13 @@ proc finish {} {
     exit [expr {$::failed > 0}]
 }
 
-# Read the routed repair stage's slacks, which are compared below.
-set summary [dict create]
-if {[file exists $build_dir/reports/eco_summary.txt]} {
-    set in [open $build_dir/reports/eco_summary.txt]
-    foreach {key value} [read $in] { dict set summary $key $value }
+# Read the routed repair stage's slacks at this corner, timed in a session of its own, which
+# are compared below.
+set stage_file $build_dir/reports/eco_timing_$corner.txt
+set stage [dict create]
+if {[file exists $stage_file]} {
+    set in [open $stage_file]
+    foreach {key value} [read $in] { dict set stage $key $value }
     close $in
 }
 
@@ -93,21 +95,29 @@ if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
 }
 
-# Compare the functional mode's worst slacks with the routed repair stage's, where it timed this
-# corner. The timers differ by a few ps in the pessimism removed on the forwarded clocks, and
-# in shift mode the repair stage also times the data pins of scan flops, which OpenSTA drops
+# Compare the functional mode's worst slacks with the routed repair stage's at this corner. The
+# layout tool removes less clock reconvergence pessimism than OpenSTA where a path launches and
+# captures on unlike edges of one tree, as on the forwarded clocks (5.4 ps at FF on release
+# 1.3), so the slacks are compared with that removal off on both sides and only reported with
+# it. In shift mode the repair stage also times the data pins of scan flops, which OpenSTA drops
 # under scan_en = 1, so shift mode is only reported.
 set setup [worst_slack -max]
 set hold [worst_slack -min]
+set sta_crpr_enabled 0
+set bare [dict create setup [worst_slack -max] hold [worst_slack -min]]
+set sta_crpr_enabled 1
 set scene [dict get {SS slow FF fast TT typical} $corner]
 foreach {check slack} [list setup $setup hold $hold] {
     set key ${mode}_${scene}_${check}_wns_ps
-    if {$mode eq "func" && [dict exists $summary $key]} {
-        set flow [dict get $summary $key]
-        judge [expr {abs($slack - $flow) <= $tolerance}] \
-            [format "%s slack %.1f ps, routed repair stage %.1f ps (within %.1f)" $check $slack $flow $tolerance]
+    set bare_key ${mode}_${scene}_${check}_wns_no_crpr_ps
+    if {$mode eq "func" && [dict exists $stage $key] && [dict exists $stage $bare_key]} {
+        set flow [dict get $stage $bare_key]
+        set flat [dict get $bare $check]
+        judge [expr {abs($flat - $flow) <= $tolerance}] \
+            [format "%s slack without reconvergence removal %.1f ps, routed repair stage %.1f ps (within %.1f); with it %.1f ps and %.1f ps" \
+                $check $flat $flow $tolerance $slack [dict get $stage $key]]
     } elseif {$mode eq "func" && $corner in {SS FF}} {
-        judge 0 "$check slack: $key missing from $build_dir/reports/eco_summary.txt"
+        judge 0 "$check slack: $key or $bare_key missing from $stage_file"
     } else {
         puts [format "%s slack %.1f ps, not compared" $check $slack]
     }

@@ -782,8 +782,7 @@ release 1.3 views. Release 1.3's views time two inputs of one gate on one net
 apart, as sign-off does, so its input limits agree with flat timing within
 1.2 ps, where release 1.2's views put ``ring_in[*]`` and ``pl_tx_last`` up to
 6 ps tighter (``runs/handoff_ring_in.rst``). ``make GRADE=1600_lp
-handoff-check`` passes 345 of its 346 comparisons. The one miss is the flow's
-own FF setup figure, as in release 1.2, not a view.
+handoff-check`` passes all 346 of its comparisons (``runs/handoff_corners.rst``).
 
 Spare cells
 ~~~~~~~~~~~

@@ -47,3 +47,23 @@ drc-seed:
 	signoff run $(SIGNOFF_CONFIG) --only drc --seed $(SEED) -j 2 --out build/signoff/$(signoff_name).drc_seed$(SEED)
 	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/$(signoff_name).drc_seed$(SEED)/drc \
 		--out build/signoff/$(signoff_name).drc_seed$(SEED)/windows.tsv
+
+# Every window of the die with the draws that read it: sign-off's own, from its last whole
+# run, and each seed of DRC_SEEDS. It fails while any window is unread.
+.PHONY: drc-coverage drc-coverage-selftest
+DRC_SEEDS ?=
+DRC_OWN := build/signoff/$(signoff_name)
+drc_draws = own=$(DRC_OWN)/windows.tsv $(foreach seed,$(DRC_SEEDS),$(seed)=$(DRC_OWN).drc_seed$(seed)/windows.tsv)
+
+$(DRC_OWN)/windows.tsv: scripts/drc_windows.py
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_OWN)/drc --out $@
+
+drc-coverage: $(DRC_OWN)/windows.tsv scripts/drc_coverage.py
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/drc_coverage.py $(drc_draws) --out $(BUILD)/reports/drc_coverage.tsv
+
+# Show the merge failing on sign-off's own draw alone, which reads 50 of the windows.
+drc-coverage-selftest: $(DRC_OWN)/windows.tsv scripts/drc_coverage.py
+	@if python3 scripts/drc_coverage.py own=$(DRC_OWN)/windows.tsv --out $(BUILD)/reports/drc_coverage_own.tsv; then \
+		echo "drc-coverage-selftest: FAIL, one draw read the whole die"; exit 1; fi
+	@echo "drc-coverage-selftest: passed, one draw leaves windows unread"

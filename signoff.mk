@@ -52,18 +52,20 @@ drc-seed:
 # run, and each seed of DRC_SEEDS. It fails while any window is unread.
 .PHONY: drc-coverage drc-coverage-selftest
 DRC_SEEDS ?=
-DRC_OWN := build/signoff/$(signoff_name)
-drc_draws = own=$(DRC_OWN)/windows.tsv $(foreach seed,$(DRC_SEEDS),$(seed)=$(DRC_OWN).drc_seed$(seed)/windows.tsv)
+drc_own = build/signoff/$(signoff_name)
+drc_draws = own=$(drc_own)/windows.tsv $(foreach seed,$(DRC_SEEDS),$(seed)=$(drc_own).drc_seed$(seed)/windows.tsv)
 
-$(DRC_OWN)/windows.tsv: scripts/drc_windows.py
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_OWN)/drc --out $@
-
-drc-coverage: $(DRC_OWN)/windows.tsv scripts/drc_coverage.py
+drc-coverage: scripts/drc_coverage.py scripts/drc_windows.py
 	@mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/drc_windows.py $(drc_own)/drc --out $(drc_own)/windows.tsv
 	python3 scripts/drc_coverage.py $(drc_draws) --out $(BUILD)/reports/drc_coverage.tsv
 
 # Show the merge failing on sign-off's own draw alone, which reads 50 of the windows.
-drc-coverage-selftest: $(DRC_OWN)/windows.tsv scripts/drc_coverage.py
-	@if python3 scripts/drc_coverage.py own=$(DRC_OWN)/windows.tsv --out $(BUILD)/reports/drc_coverage_own.tsv; then \
-		echo "drc-coverage-selftest: FAIL, one draw read the whole die"; exit 1; fi
-	@echo "drc-coverage-selftest: passed, one draw leaves windows unread"
+drc-coverage-selftest: scripts/drc_coverage.py scripts/drc_windows.py
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/drc_windows.py $(drc_own)/drc --out $(drc_own)/windows.tsv
+	@python3 scripts/drc_coverage.py own=$(drc_own)/windows.tsv --out $(BUILD)/reports/drc_coverage_own.tsv \
+		> $(BUILD)/reports/drc_coverage_own.log; status=$$?; grep -v '^drc_coverage: not read' $(BUILD)/reports/drc_coverage_own.log; \
+	if [ $$status -eq 1 ] && grep -qE '^drc_coverage: 50 of 247 windows read in 1 draws' $(BUILD)/reports/drc_coverage_own.log; then \
+		echo "drc-coverage-selftest: passed, one draw leaves 197 windows unread"; \
+	else echo "drc-coverage-selftest: FAIL, exit $$status on one draw"; exit 1; fi

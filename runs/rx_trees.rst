@@ -1,5 +1,5 @@
-Receive clock trees of releases 1.2 and 1.3
-===========================================
+Receive clock trees of releases 1.2, 1.3 and 1.4
+================================================
 
 Each lane group has a receive clock of its own, ``rx_fclk0`` and
 ``rx_fclk1``, which enters at a pin on the bottom edge (x = 17.0 um and
@@ -130,14 +130,82 @@ release 1.2's capture registers are LVT (SDFHx1_L) against RVT in
 release 1.3. In release 1.3's ``rx_fclk0`` at SS, a write pointer register
 and an entry 0 register tie as the latest at 110.8 ps.
 
+Release 1.4
+-----------
+
+Release 1.4 (run T1, ``runs/release_1_4.rst``) is L6 with the tree of
+``rx_fclk1`` repaired. Its tables come from ``make -j2 THREADS=2
+GRADE=1600_lp_rx rx-trees`` at commit ``0cc5c14`` on T1's final layout, are
+kept as ``runs/rx_trees/release_1_4_ss.txt`` and ``release_1_4_ff.txt``, and
+``runs/rx_trees/tables_1_4.rst`` is the RST that the target wrote. Summary of
+``rx_fclk1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Corner
+     - Levels to the gates
+     - Gate input
+     - Gate to register
+     - Capture levels
+     - Capture registers
+     - Insertion
+   * - 1.3 (L6)
+     - SS
+     - 3
+     - 76.2 to 89.7 ps
+     - 59.3 to 75.6 ps
+     - 5
+     - 148.8 to 150.4 ps
+     - 152.1 ps
+   * - 1.4 (T1)
+     - SS
+     - 1
+     - 54.8 to 59.2 ps
+     - 61.6 to 67.7 ps
+     - 3
+     - 120.7 to 124.8 ps
+     - 126.5 ps
+   * - 1.3 (L6)
+     - FF
+     - 3
+     - 46.1 to 55.5 ps
+     - 37.1 to 50.2 ps
+     - 5
+     - 91.0 to 92.5 ps
+     - 96.7 ps
+   * - 1.4 (T1)
+     - FF
+     - 1
+     - 33.0 to 37.6 ps
+     - 38.9 to 44.8 ps
+     - 3
+     - 73.7 to 77.8 ps
+     - 79.8 ps
+
+``rx_fclk0`` is the same in both. In release 1.4 the gates of both groups hang
+on the root buffer's net, and every gate has two buffer levels under it.
+The gates of group 1 see their clock 7 to 11 ps later than those of group 0
+at SS, because the root buffer of ``rx_fclk1`` stands 33 um from its pin (9 um in
+group 0) and
+drives the eight gates and two branches.
+
 Not checked
 -----------
 
 The shift mode and the TT corner were not tabulated, and the early arrivals
 were not read. The distances are measured to the cells' pins, not along the
-wires. The causes of the depths above are not analysed here.
+wires. The causes of the depths above are analysed in
+``runs/release_1_4.rst``.
 
 Results
 -------
 
 .. include:: rx_trees/tables.rst
+
+Release 1.4
+~~~~~~~~~~~
+
+.. include:: rx_trees/tables_1_4.rst
+

@@ -187,9 +187,8 @@ kept as ``runs/rx_trees/release_1_4_ss.txt`` and ``release_1_4_ff.txt``, and
 ``rx_fclk0`` is the same in both. In release 1.4 the gates of both groups hang
 on the root buffer's net, and every gate has two buffer levels under it.
 The gates of group 1 see their clock 7 to 11 ps later than those of group 0
-at SS, because the root buffer of ``rx_fclk1`` stands 33 um from its pin (9 um in
-group 0) and
-drives the eight gates and two branches.
+at SS, because the root buffer of ``rx_fclk1`` stands 33 um from its pin
+(9 um in group 0) and drives the eight gates and two branches.
 
 Not checked
 -----------

@@ -69,3 +69,18 @@ drc-coverage-selftest: scripts/drc_coverage.py scripts/drc_windows.py
 	if [ $$status -eq 1 ] && grep -qE '^drc_coverage: 50 of 247 windows read in 1 draws' $(BUILD)/reports/drc_coverage_own.log; then \
 		echo "drc-coverage-selftest: passed, one draw leaves 197 windows unread"; \
 	else echo "drc-coverage-selftest: FAIL, exit $$status on one draw"; exit 1; fi
+
+# Preview the draws of the seeds in DRC_PREVIEWS, three at a time, and order them by the windows
+# that each adds to sign-off's own draw.
+.PHONY: drc-plan
+DRC_PREVIEWS ?= $(shell seq 6 115)
+drc_preview_dir = $(BUILD)/reports/drc_previews
+
+drc-plan: scripts/drc_preview.sh scripts/drc_coverage.py scripts/drc_windows.py
+	@mkdir -p $(drc_preview_dir)
+	$(PYTHON_EXE) scripts/drc_windows.py $(drc_own)/drc --out $(drc_own)/windows.tsv
+	printf '%s\n' $(DRC_PREVIEWS) | xargs -P 3 -I{} sh -c 'test -s $(drc_preview_dir)/seed{}.tsv || \
+		scripts/drc_preview.sh $(SIGNOFF_CONFIG) {} $(drc_preview_dir)/seed{}.tsv'
+	-python3 scripts/drc_coverage.py --order own=$(drc_own)/windows.tsv \
+		$(foreach seed,$(DRC_PREVIEWS),$(seed)=$(drc_preview_dir)/seed$(seed).tsv) --out $(BUILD)/reports/drc_plan.tsv
+

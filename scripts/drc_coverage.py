@@ -20,7 +20,7 @@ def read_draw(path):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 6:
                 sys.exit(f"drc_coverage: {path}: cannot read '{line.strip()}'")
-            windows[(int(fields[3]), int(fields[4]))] = int(fields[5])
+            windows[(int(fields[3]), int(fields[4]))] = None if fields[5] == "-" else int(fields[5])
     if grid is None:
         sys.exit(f"drc_coverage: {path} gives no window grid")
     if not windows:
@@ -32,6 +32,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("draws", nargs="+", help="NAME=windows.tsv, one for each draw")
     parser.add_argument("--out", required=True, help="TSV of every window of the die")
+    parser.add_argument("--order", action="store_true",
+                        help="print the draws after the first in the order that reads new windows fastest")
     args = parser.parse_args()
 
     # Read each draw and hold them to one grid.
@@ -46,7 +48,21 @@ def main():
             sys.exit(f"drc_coverage: {path} has a {draw_grid} grid, the others {grid}")
         grid = draw_grid
         draws.append((name, windows))
-        print(f"drc_coverage: draw {name}, {len(windows)} windows, {sum(windows.values())} markers", flush=True)
+        markers = [count for count in windows.values() if count is not None]
+        print(f"drc_coverage: draw {name}, {len(windows)} windows, "
+              f"{sum(markers) if markers else 'no'} markers", flush=True)
+
+    # Order the draws after the first greedily by the windows that each adds.
+    if args.order:
+        covered = set(draws[0][1])
+        left = dict(draws[1:])
+        while left:
+            name = max(left, key=lambda key: len(set(left[key]) - covered))
+            gain = len(set(left[name]) - covered)
+            if not gain:
+                break
+            covered |= set(left.pop(name))
+            print(f"drc_coverage: order {name} adds {gain}, {len(covered)} read")
 
     # List every window with the draws that read it.
     unread = []
@@ -59,7 +75,7 @@ def main():
                 if not seen:
                     unread.append((column, row))
                 out.write(f"{column}\t{row}\t{','.join(name for name, _ in seen) or '-'}\t"
-                          f"{','.join(str(markers) for _, markers in seen) or '-'}\n")
+                          f"{','.join('-' if markers is None else str(markers) for _, markers in seen) or '-'}\n")
     total = grid[0] * grid[1]
     print(f"drc_coverage: {total - len(unread)} of {total} windows read in {len(draws)} draws, wrote {args.out}")
     if unread:

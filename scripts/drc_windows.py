@@ -16,6 +16,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("drc_folder", help="the drc folder of a sign-off run")
     parser.add_argument("--out", required=True, help="TSV of windows")
+    parser.add_argument("--windows-only", action="store_true",
+                        help="list the windows of a draw that was stopped before the deck ran")
     args = parser.parse_args()
 
     windows = sorted(glob.glob(os.path.join(args.drc_folder, "window*.gds")),
@@ -50,11 +52,14 @@ def main():
         row = min(rows_of_die - 1, int((box.center().y - die.bottom) / (die.height() / rows_of_die)))
         grid = (columns, rows_of_die)
         report = os.path.join(args.drc_folder, name + ".lyrdb")
-        if not os.path.exists(report):
+        if args.windows_only:
+            markers = "-"
+        elif not os.path.exists(report):
             sys.exit(f"drc_windows: {name} has no report")
-        database = rdb.ReportDatabase("")
-        database.load(report)
-        markers = database.num_items()
+        else:
+            database = rdb.ReportDatabase("")
+            database.load(report)
+            markers = database.num_items()
         rows.append((name, box.left, box.bottom, box.right, box.top, column, row, markers))
 
     with open(args.out, "w") as out:
@@ -63,7 +68,10 @@ def main():
         out.write("window\tcentre_x_um\tcentre_y_um\tcolumn\trow\tmarkers\n")
         for name, x0, y0, x1, y1, column, row, markers in rows:
             out.write(f"{name}\t{(x0 + x1) / 2:.1f}\t{(y0 + y1) / 2:.1f}\t{column}\t{row}\t{markers}\n")
-    print(f"drc_windows: wrote {args.out}, {sum(row[-1] for row in rows)} markers in all", flush=True)
+    if args.windows_only:
+        print(f"drc_windows: wrote {args.out}, windows only", flush=True)
+    else:
+        print(f"drc_windows: wrote {args.out}, {sum(row[-1] for row in rows)} markers in all", flush=True)
 
 
 if __name__ == "__main__":

@@ -11,8 +11,9 @@ pins. Everything seen at the ports is specified in the interface
 specification (``doc/interface.rst``), the design behind it is in the plan
 (``doc/plan.rst``), and ``README.rst`` lists what is closed and what is open.
 Release 1.2 runs the same block at 1.6 GHz (`Release 1.2, the 1.6 GHz
-grade`_), and release 1.3 is that grade rebuilt for power, with spare cells
-(`Changes from release 1.2 to 1.3`_).
+grade`_), release 1.3 is that grade rebuilt for power, with spare cells
+(`Changes from release 1.2 to 1.3`_), and release 1.4 is release 1.3 with its
+second receive clock tree repaired (`Changes from release 1.3 to 1.4`_).
 
 .. list-table::
    :header-rows: 1
@@ -804,6 +805,56 @@ the transmit macro rows (60 um) and one in each macro row. None stands within
 hand-off folder lists each spare with its cell and place, and ``make
 GRADE=1600_lp check-spares`` holds the layout to it. A fix that uses a spare
 cuts its tie net and routes its pins in metal alone.
+
+Changes from release 1.3 to 1.4
+-------------------------------
+
+Release 1.4 is release 1.3's routed layout with the receive clock tree of
+lane group 1 rebuilt by an ECO, so you swap its views for those of
+release 1.3 and move nothing on the chip. The ECO moved the eight FIFO entry
+gates of group 1 onto the root buffer's net and removed 23 clock buffers that
+only lengthened the tree. No cell was added, sized or moved, and only 30 nets
+were routed again. ``make GRADE=1600_lp_rx handoff`` builds the views into
+``build/lzc_1600_lp_rx/handoff``, and ``make GRADE=1600_lp_rx
+handoff-compare`` lists what differs from release 1.3's. The figures below
+are those of the release layout (``runs/release_1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - ``rx_fclk1`` insertion at SS and FF, latest register
+     - 152.1 ps, 96.7 ps
+     - 126.5 ps, 79.8 ps
+   * - ``rx_fclk1`` earliest register at SS and FF
+     - 148.2 ps, 91.0 ps
+     - 116.4 ps, 71.9 ps
+   * - receive capture slack of group 1 at SS, setup and hold
+     - 176.7 ps, 105.0 ps
+     - 148.0 ps, 129.6 ps
+   * - ``rx_fclk0``, ``core_clk``, ``ring_clk`` and the transmit lanes
+     - as in the table above
+     - the same
+   * - power at SS on the sustained workload, without the register files
+     - 36.49 mW
+     - 36.36 mW
+   * - ports, pins, abstract, netlist ports, spare cells
+     - release 1.3's
+     - the same
+
+The timing models keep their 904 arcs in functional mode and 898 in shift
+mode. The arcs that changed are those of ``rx_fclk1`` and of the
+``phy_rx1_*`` inputs that it captures: the clock tree path of ``rx_fclk1``
+is 25 to 32 ps shorter at SS (up to 21 ps at FF), and the inputs' setup
+limits rose and their hold limits fell by about as much. Every other arc differs by 0.04 ps
+or less. In ``lzc_func.sdc`` and ``lzc_shift.sdc`` the register that sets the
+``phy_rx1_*`` budgets' clock arrival (the ``-reference_pin`` of
+``rx_fclk1``) is now a FIFO entry register, because the tree's mean arrival
+moved, and nothing else changed. If your chip balanced the receive clock of
+group 1 to release 1.3's views, balance it again to release 1.4's.
+``make GRADE=1600_lp_rx handoff-check`` passes all 346 of its comparisons.
 
 Power and bumps
 ---------------

@@ -495,6 +495,19 @@ The columns mean the following:
      - 52,220
      - 6.7%
      - ``release_1_3.rst``
+   * - E1
+     - L6's final layout with ``rx_fclk1``'s gates on its root net and 23
+       padding buffers removed: release 1.4 (``make GRADE=1600_lp_rx``)
+     - GDS, whole sign-off
+     - +8.0
+     - 0
+     - +7.1
+     - not read
+     - 0, sign-off ``drc`` passed
+     - 66.5% of the core
+     - 52,197
+     - 6.7%
+     - ``release_1_4.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells
@@ -532,7 +545,9 @@ but the fillers takes in ``make layout-checks``. R15 is the release layout
 R15's final database and runs only the ECO stage, the routed repair check,
 fill and stream-out (``runs/eco1.rst``), with eight threads. R17 rebuilt R15, R16 and T4 byte for byte, and its figures are the grade's.
 R18 rebuilt R15, R16, R17 and L6 byte for byte, and its figures are release
-1.3's. L1 to L6 are runs of release 1.3, the power recovery of the grade, each from
+1.3's. E1 is not a run of the whole flow either: it starts from L6's final
+database and runs the receive tree stage, the routed repair check, fill and
+stream-out, with eight threads (``runs/release_1_4.rst``). L1 to L6 are runs of release 1.3, the power recovery of the grade, each from
 synthesis of its own sources in ``build/lzc_1600_lp`` (``runs/release_1_3.rst``).
 L2 to L4 read sign-off's power on a copy of the final DEF whose 30 spare tie
 nets were renamed, since their names equalled their tie cells'. Their areas

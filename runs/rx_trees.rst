@@ -133,9 +133,9 @@ and an entry 0 register tie as the latest at 110.8 ps.
 Release 1.4
 -----------
 
-Release 1.4 (run T1, ``runs/release_1_4.rst``) is L6 with the tree of
+Release 1.4 (run E1, ``runs/release_1_4.rst``) is L6 with the tree of
 ``rx_fclk1`` repaired. Its tables come from ``make -j2 THREADS=2
-GRADE=1600_lp_rx rx-trees`` at commit ``0cc5c14`` on T1's final layout, are
+GRADE=1600_lp_rx rx-trees`` at commit ``0cc5c14`` on E1's final layout, are
 kept as ``runs/rx_trees/release_1_4_ss.txt`` and ``release_1_4_ff.txt``, and
 ``runs/rx_trees/tables_1_4.rst`` is the RST that the target wrote. Summary of
 ``rx_fclk1``:
@@ -159,7 +159,7 @@ kept as ``runs/rx_trees/release_1_4_ss.txt`` and ``release_1_4_ff.txt``, and
      - 5
      - 148.8 to 150.4 ps
      - 152.1 ps
-   * - 1.4 (T1)
+   * - 1.4 (E1)
      - SS
      - 1
      - 54.8 to 59.2 ps
@@ -175,7 +175,7 @@ kept as ``runs/rx_trees/release_1_4_ss.txt`` and ``release_1_4_ff.txt``, and
      - 5
      - 91.0 to 92.5 ps
      - 96.7 ps
-   * - 1.4 (T1)
+   * - 1.4 (E1)
      - FF
      - 1
      - 33.0 to 37.6 ps

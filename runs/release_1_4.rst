@@ -55,10 +55,22 @@ byte (md5 ``b25edaa0``, ``30bb756c``, ``54c6e67f``, ``06af490d`` and
    * - ``signoff/lzc_1600_lp_rx.toml --release``
      - **SIGNOFF FAIL** on the same three goals, 29 passed, listed
 
-The make signoff summary::
+The make signoff summary, and lines of ``signoff/lzc_1600_lp_rx.toml``'s run
+in it::
 
     3 listed misses, see signoff/pending
     47 passed, 0 failed
+
+    PASS  slack        36 of 36 items passed, 185 s
+    PASS  frozen       7 of 7 items passed, 217 s
+            note: placement: frozen.except allows 23 changes
+    PASS  clocks       28 of 28 items passed, 525 s
+    PASS  power        6 of 6 items passed, 577 s
+    PASS  drc          3 of 3 items passed, 589 s
+    PASS  ir           2 of 2 items passed, 646 s
+    OPEN  goals        9 of 12 items passed, 0 s
+    PASS  record       56 of 56 items passed, 0 s
+    SIGNOFF OPEN lzc_1600_lp_rx (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
 
 The cause
 ---------

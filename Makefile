@@ -11,11 +11,13 @@ ECO_ONLY ?=
 # A speed grade (make GRADE=1600 ...) builds the release 1.1 sources from synthesis to GDS in a
 # folder of its own, with its own constraints (grade.mk).
 GRADE ?=
+# GRADE_ONLY=tb applies only the bench part of the grade's own patch, over its parent's sources.
+GRADE_ONLY ?=
 ifneq ($(GRADE),)
 ifneq ($(ECO),)
 $(error GRADE and ECO name two different builds)
 endif
-BUILD := build/$(DESIGN)_$(GRADE)
+BUILD := build/$(DESIGN)_$(GRADE)$(if $(GRADE_ONLY),_$(GRADE_ONLY))
 SOURCE_DIR := $(BUILD)/src/
 # A variant of a grade (GRADE=1600_lp) takes the constraints and settings of its clock grade,
 # then settings of its own; a variant of a variant (GRADE=1600_lp_rx) those of each in turn.

@@ -1,6 +1,6 @@
 # Speed grades of release 1.1
 
-GRADE_LIST := 1600 1600_lp 1600_lp_rx
+GRADE_LIST := 1600 1600_lp 1600_lp_rx 1600_lp_rx_cont
 
 .PHONY: grade-sources
 
@@ -25,6 +25,7 @@ $(BUILD)/sources.stamp: $(GRADE_PATCHES) scripts/eco_sources.py design.json $(FU
 	@mkdir -p $(BUILD)
 	@test -n "$(GRADE_PERIOD_NS)" || { echo "grade: no core_period in $(FUNC_SDC)"; exit 1; }
 	python3 scripts/eco_sources.py $(firstword $(GRADE_PATCHES)) $(addprefix --then ,$(wordlist 2,9,$(GRADE_PATCHES))) \
+		$(if $(GRADE_ONLY),--last-only $(GRADE_ONLY)) \
 		$(foreach clock,$(GRADE_CLOCKS),--clock $(clock)=$(GRADE_PERIOD_NS)) --sdc $(FUNC_SDC) $(BUILD)/src $(BUILD)/design.json
 	touch $@
 

@@ -47,17 +47,44 @@ handoff-compare: $(HANDOFF_VIEWS) scripts/compare_handoff.py
 	$(MAKE) --no-print-directory $(HANDOFF_BASE) handoff THREADS=$(THREADS)
 	python3 scripts/compare_handoff.py $(HANDOFF_BASE_DIR) $(HANDOFF_DIR) | tee $(BUILD)/reports/handoff_compare.txt
 
-# Release 1.4 edits release 1.3's final layout, with its scan chains and bumps, and then takes
-# the routed repair and final stages of every build. Its netlist is proved against the
-# synthesis of its own sources, which are release 1.3's.
+# Release 1.4 edits release 1.3's final layout, and release 1.5 release 1.4's, with its scan
+# chains and bumps; each then takes the routed repair and final stages of every build. The
+# netlist is proved against the synthesis of the build's own sources. Release 1.5's edit adds
+# gates synthesized alone from eco/far_continuation.sv.
+LAYOUT_SCRIPT_1600_lp_rx := flow/rx_tree.tcl
+LAYOUT_SCRIPT_1600_lp_rx_cont := flow/far_continuation.tcl
+ECO_GATES_1600_lp_rx_cont := far_continuation
 ifneq ($(LAYOUT_BASE),)
+LAYOUT_SCRIPT := $(LAYOUT_SCRIPT_$(GRADE))
+ECO_GATES := $(ECO_GATES_$(GRADE))
+ECO_GATES_NETLIST := $(if $(ECO_GATES),$(BUILD)/eco_gates/$(ECO_GATES).v)
+
 $(LAYOUT_BASE)/9_final.odb:
 	$(MAKE) --no-print-directory GRADE=$(GRADE_PARENT) finish THREADS=$(THREADS)
 
-$(BUILD)/7_route.odb: $(LAYOUT_BASE)/9_final.odb flow/rx_tree.tcl $(FLOW_COMMON)
+ifneq ($(ECO_GATES),)
+$(ECO_GATES_NETLIST): eco/$(ECO_GATES).sv constraints/$(ECO_GATES).sdc tools/eco_gates.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(LOGS)
+	$(eco_gates_command) 2>&1 | tee $(LOGS)/eco_gates.log
+endif
+
+# Map the same gates to the spare cells' mix and hold them against the spares near the registers
+# that they join.
+SPARE_CELLS = $(shell BUILD_DIR=$(BUILD) tclsh scripts/spare_settings.tcl | awk '$$1 == "mix" { print $$2 }')
+SPARE_FIT_REGISTERS := u_tx_candidate.found u_tx_candidate.continue_ u_tx_verify.verify_continue_
+.PHONY: spare-fit
+spare-fit: $(LAYOUT_BASE)/9_final.def $(LAYOUT_BASE)/handoff/lzc_spares.tsv scripts/spare_fit.py
+	@mkdir -p $(BUILD)/eco_gates/spares $(LOGS)
+	$(eco_gates_spare_command) > $(LOGS)/eco_gates_spares.log 2>&1 || { tail -20 $(LOGS)/eco_gates_spares.log; exit 1; }
+	python3 scripts/spare_fit.py $(LAYOUT_BASE)/9_final.def $(LAYOUT_BASE)/handoff/lzc_spares.tsv \
+		$(BUILD)/eco_gates/spares/$(ECO_GATES).v $(addprefix --register ,$(SPARE_FIT_REGISTERS)) \
+		--reach 20 --reach 40 --reach 60 | tee $(BUILD)/reports/spare_fit.txt
+
+$(BUILD)/7_route.odb: $(LAYOUT_BASE)/9_final.odb $(LAYOUT_SCRIPT) $(ECO_GATES_NETLIST) $(FLOW_COMMON)
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	cp $(LAYOUT_BASE)/reports/scan_chains.txt $(LAYOUT_BASE)/reports/bumps.txt $(BUILD)/reports/
-	ECO_START_DB=$(LAYOUT_BASE)/9_final.odb $(layout_command) flow/rx_tree.tcl 2>&1 | tee $(LOGS)/7_route.log
+	ECO_START_DB=$(LAYOUT_BASE)/9_final.odb ECO_GATES=$(ECO_GATES_NETLIST) \
+		$(layout_command) $(LAYOUT_SCRIPT) 2>&1 | tee $(LOGS)/7_route.log
 
 $(BUILD)/reports/bumps.txt: $(BUILD)/7_route.odb ;
 

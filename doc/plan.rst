@@ -1589,3 +1589,142 @@ added, sized or moved, and only the tree's changed nets routed again, so the
 clock power falls a little and nothing else changes. Group 0 is left as it
 is. The gates add their clock pins to the root net, whose slew must stay
 within the plan's 80 ps.
+
+Metal-only ECO (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 changes the continued copy rule of the interface: a beat that
+uses no continued copy hands on the candidate with the highest index that
+reaches byte 15, whether it is compared or not (`Period 23 with seed 11` in
+doc/verification.rst gives the cause). The RTL change is in
+``grade/lzc_1600_lp_rx_cont.patch``. It touches only the next state of the 12
+continuation registers of ``tx_candidate`` (``continue_dist`` and
+``continue_valid``), and every input that it needs is a register of the +4
+stage: ``found``, ``found_shift``, ``found_upper``, ``found_earlier`` and
+``found_dist``, with ``continue_valid``, ``found_contiguous``,
+``found_valid`` and the continuation compare result of ``tx_verify`` for the
+test of a continuation in use. So the new gates sit between the registered
+hits and the continuation registers, in the +5 stage, and no register or
+memory is added. The logic difference is written as a module of its own,
+``eco/far_continuation.sv``, whose ports are nets of release 1.4's layout:
+the registers' inverting outputs, the reset, and the present inputs of the 12
+registers, which give release 1.4's next state. Its outputs replace those
+inputs. With ``take_far`` the found stage's valid beat without a
+continuation in use, the gates are::
+
+    continue_dist_next  = take_far ? far_dist : continue_dist_next_old
+    continue_valid_next = continue_valid_next_old | (rst_n & found_valid & |reach)
+
+A first choice of the highest-index reaching hit, an 8-to-1 select of 11
+bits, and an 11-bit compare for the continuation in use make it up.
+
+Synthesis of the module alone at 625 ps (``make GRADE=1600_lp_rx_cont
+spare-fit``) gives 202 cells in SLVT, or 400 cells in the spare cells' mix
+of RVT inverters, NAND2, NOR2, AOI22, OAI22, AO22, XOR2 and XNOR2. The mix
+has no wide AND-OR cell, so the first choice and the select take 159
+inverters, 90 NOR2 and 61 NAND2. The spares near the registers that the
+gates join (482 registers, centre at 151.4, 67.1 um) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Needed
+     - Within 20 um
+     - Within 40 um
+     - Within 60 um
+     - Die
+   * - INVx1
+     - 159
+     - 2
+     - 6
+     - 18
+     - 60
+   * - NOR2x1
+     - 90
+     - 1
+     - 3
+     - 9
+     - 30
+   * - NAND2x1
+     - 61
+     - 1
+     - 3
+     - 9
+     - 30
+   * - OAI22x1
+     - 38
+     - 1
+     - 3
+     - 9
+     - 30
+   * - AOI22x1
+     - 24
+     - 1
+     - 3
+     - 9
+     - 30
+   * - AO22x1
+     - 17
+     - 1
+     - 3
+     - 10
+     - 30
+   * - XOR2x1, XNOR2x1
+     - 11
+     - 2
+     - 6
+     - 19
+     - 60
+   * - all
+     - 400
+     - 10
+     - 31
+     - 97
+     - 315
+
+The spares cannot carry the change. The whole die is short of 99 inverters,
+60 NOR2, 31 NAND2 and 8 OAI22, and the 31 spares within 40 um are under a
+tenth of what the gates need. The period would not allow the rest either:
+the continuation registers had 10 to 21 ps of setup slack at SS in release
+1.4 (the layout tool's timing), and release 1.4's 8.0 ps is the block's
+worst, so a path of about 20 RVT levels through spares 40 to 60 um apart
+cannot meet 625 ps. No spare is used, and all 315 stay tied.
+
+The edit is therefore made on the base layers, as release 1.1's was, in a
+scripted stage on release 1.4's routed database (``flow/far_continuation.tcl``,
+settings in ``flow/grade_1600_lp_rx_cont.tcl``):
+
+- Create the gates as new cells, connect their inputs to the registers'
+  nets, and move the 12 registers' inputs onto their outputs. The reset is
+  taken from the copy of the core reset whose driver has the most setup
+  slack, because the copies that feed the candidate stage are near the
+  limit.
+- Place each new cell at the mean of the pins that it joins, then size and
+  buffer the new cells alone on placement estimates, with every cell of
+  release 1.4 locked and untouched, and legalize them in free sites. The
+  fill is taken out for this and put back by the final stage.
+- Route the changed and new nets alone, with 0 router violations.
+- The continuation registers' inputs then meet 20 to 40 ps late, because
+  release 1.4's logic ahead of them had only 10 to 21 ps and the new output
+  gate takes about 25 ps. Give each cell on the worst path into an end that
+  misses its goal the SLVT flavour of the same cell, until every end meets
+  it: 10 ps at the continuation registers, and elsewhere the lesser of
+  10 ps and the end's slack before the edit. A flavour keeps the footprint
+  and the pins, so no cell moves and no wire changes.
+
+A trial of the stage added 316 cells (the 202 gates and 114 buffers from
+their sizing) and changed the flavour of 235 cells, and routed 540 nets
+again. The layout tool then gave the continuation registers 10.0 ps at SS
+and the block 8.1 ps (release 1.4: 8.0 ps), with hold at FF 7.1 ps in both
+modes. Sign-off's figures for both modes at SS, TT and FF are in
+runs/release_1_5.rst.
+
+For the next base, the spare plan should hold the cells that such a change
+needs near the stages that are most likely to change. The candidate stage
+is the first, with clusters within 20 um of its registers. The mix should
+add wide AND-OR cells (AO222, OA222) and three-input NAND and NOR, since a
+select over eight banks took most of its 400 cells in inverters and
+two-input gates; how far such a mix shrinks it was not synthesized. A change
+of this width would still need slack ahead of the registers that it joins,
+which the +5 stage does not have at 625 ps.

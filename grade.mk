@@ -80,6 +80,18 @@ spare-fit: $(LAYOUT_BASE)/9_final.def $(LAYOUT_BASE)/handoff/lzc_spares.tsv scri
 		$(BUILD)/eco_gates/spares/$(ECO_GATES).v $(addprefix --register ,$(SPARE_FIT_REGISTERS)) \
 		--reach 20 --reach 40 --reach 60 | tee $(BUILD)/reports/spare_fit.txt
 
+# Draw the ECO's cells and the wires of their nets over the macros, around the registers that
+# they join.
+ECO_PICTURE_AREA := 130 50 184.248 112
+.PHONY: eco-picture
+$(BUILD)/$(ECO_GATES)_edit.png: $(BUILD)/9_final.def flow/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PREFIX=far_ PICTURE_AREA="$(ECO_PICTURE_AREA)" BUILD_DIR=$(BUILD) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl 2>&1 | tee $(LOGS)/$(ECO_GATES)_picture.log
+
+eco-picture: $(BUILD)/$(ECO_GATES)_edit.png
+	@mkdir -p doc/images
+	cp $< doc/images/lzc_$(GRADE)_edit.png
+
 $(BUILD)/7_route.odb: $(LAYOUT_BASE)/9_final.odb $(LAYOUT_SCRIPT) $(ECO_GATES_NETLIST) $(FLOW_COMMON)
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	cp $(LAYOUT_BASE)/reports/scan_chains.txt $(LAYOUT_BASE)/reports/bumps.txt $(BUILD)/reports/

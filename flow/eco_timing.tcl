@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 set corner $::env(ECO_TIMING_CORNER)
-set scene_name [dict get {SS slow FF fast} $corner]
+set scene_name [dict get {SS slow TT typical FF fast} $corner]
 
 # Read the corner's libraries alone, then the routed repair stage's database.
 set corner_libs [lmap lib $slow_libs { string map [list _SS_ _${corner}_] $lib }]

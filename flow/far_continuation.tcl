@@ -272,7 +272,13 @@ proc repair_new_cells {} {
     foreach {net untouched} $net_statuses {
         $net setDoNotTouch $untouched
     }
-    return [lmap inst [$::block getInsts] { if {[dict exists $::old_names [$inst getName]]} continue; set inst }]
+    set added [lmap inst [$::block getInsts] { if {[dict exists $::old_names [$inst getName]]} continue; set inst }]
+    foreach inst $added {
+        if {![string match far_* [$inst getName]]} {
+            $inst rename "far_[$inst getName]"
+        }
+    }
+    return $added
 }
 
 # Route again only the given nets, and those of the new cells, and time the result.

@@ -43,9 +43,9 @@ check hash-taps make ECO=$eco hash-taps
 check hash-taps-selftest make hash-taps-selftest
 
 # The simulator build of the rule checks spends about ten minutes on one core, so it runs
-# beside the flows and is counted at the end.
+# beside the flows and is counted at the end. It checks the rules of the current release.
 mkdir -p build
-make ECO=$eco sim-verilator SIM_THREADS=4 > build/ci_rtl_rules.log 2>&1 &
+make GRADE=1600_lp_rx_cont sim-verilator SIM_THREADS=4 > build/ci_rtl_rules.log 2>&1 &
 rules=$!
 rules_start=$SECONDS
 
@@ -62,19 +62,20 @@ check eco-flow make ECO=$eco finish THREADS="$threads"
 check eco-routed make ECO=$eco routed-checks
 check eco-equivalence make ECO=$eco equiv EQUIV_STAGE=9_final THREADS="$threads"
 
-# the current release, the receive tree repair on the power recovery of the speed grade,
-# which is built from the RTL through detailed routing first; the speed grade itself is
-# rebuilt only by make signoff, and release 1.3's layout is judged there, to keep this run
+# the current release, the continuation ECO on release 1.4's layout, which is built from
+# the speed grade's power recovery through detailed routing first; the speed grade itself is
+# rebuilt only by make signoff, and releases 1.3 and 1.4 are judged there, to keep this run
 # near 35 minutes
 check grade-base-flow make GRADE=1600_lp finish THREADS="$threads"
-check grade-flow make GRADE=1600_lp_rx finish THREADS="$threads"
-check grade-routed make GRADE=1600_lp_rx routed-checks
-check grade-layout-checks make GRADE=1600_lp_rx layout-checks THREADS="$threads"
-check grade-equivalence make GRADE=1600_lp_rx equiv EQUIV_STAGE=9_final THREADS="$threads"
-check grade-spares make GRADE=1600_lp_rx check-spares
-check grade-spares-selftest make GRADE=1600_lp_rx check-spares-selftest
-check grade-checkpoint-unit make GRADE=1600_lp_rx checkpoint-unit
-check grade-checkpoint-unit-selftest make GRADE=1600_lp_rx checkpoint-unit-selftest
+check grade-tree-flow make GRADE=1600_lp_rx finish THREADS="$threads"
+check grade-flow make GRADE=1600_lp_rx_cont finish THREADS="$threads"
+check grade-routed make GRADE=1600_lp_rx_cont routed-checks
+check grade-layout-checks make GRADE=1600_lp_rx_cont layout-checks THREADS="$threads"
+check grade-equivalence make GRADE=1600_lp_rx_cont equiv EQUIV_STAGE=9_final THREADS="$threads"
+check grade-spares make GRADE=1600_lp_rx_cont check-spares
+check grade-spares-selftest make GRADE=1600_lp_rx_cont check-spares-selftest
+check grade-checkpoint-unit make GRADE=1600_lp_rx_cont checkpoint-unit
+check grade-checkpoint-unit-selftest make GRADE=1600_lp_rx_cont checkpoint-unit-selftest
 
 # the rule checks of the bench, started beside the flows
 wait "$rules"

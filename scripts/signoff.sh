@@ -35,18 +35,19 @@ check() {
 eco=${ECO:-eco1}
 grade=${GRADE:-1600}
 power=${POWER_GRADE:-1600_lp}
-release=${RELEASE_GRADE:-1600_lp_rx}
+tree=${TREE_GRADE:-1600_lp_rx}
+release=${RELEASE_GRADE:-1600_lp_rx_cont}
 if ! make finish THREADS="$threads" || ! make ECO="$eco" finish THREADS="$threads" \
     || ! make GRADE="$grade" finish THREADS="$threads" || ! make GRADE="$power" finish THREADS="$threads" \
-    || ! make GRADE="$release" finish THREADS="$threads"; then
+    || ! make GRADE="$tree" finish THREADS="$threads" || ! make GRADE="$release" finish THREADS="$threads"; then
     echo "signoff: a layout did not build"
     exit 1
 fi
 md5sum build/lzc/9_final.def build/lzc_$eco/9_final.def build/lzc_$grade/9_final.def \
-    build/lzc_$power/9_final.def build/lzc_$release/9_final.def
+    build/lzc_$power/9_final.def build/lzc_$tree/9_final.def build/lzc_$release/9_final.def
 
 # the project's own checks on each layout, named after the build they judge
-for build in "" "ECO=$eco" "GRADE=$grade" "GRADE=$power" "GRADE=$release"; do
+for build in "" "ECO=$eco" "GRADE=$grade" "GRADE=$power" "GRADE=$tree" "GRADE=$release"; do
     name=${build#*=}
     suffix=${name:+-$name}
     check power-sources$suffix make $build check-power-sources THREADS="$threads"
@@ -58,11 +59,14 @@ for build in "" "ECO=$eco" "GRADE=$grade" "GRADE=$power" "GRADE=$release"; do
     check equivalence$suffix make $build equiv EQUIV_STAGE=9_final THREADS="$threads"
 done
 check hash-taps make ECO="$eco" hash-taps THREADS="$threads"
-for spared in "$power" "$release"; do
+for spared in "$power" "$tree" "$release"; do
     check spares-$spared make GRADE="$spared" check-spares THREADS="$threads"
     check spares-selftest-$spared make GRADE="$spared" check-spares-selftest THREADS="$threads"
 done
+check rx-trees-$tree make GRADE="$tree" rx-trees THREADS="$threads"
 check rx-trees-$release make GRADE="$release" rx-trees THREADS="$threads"
+check spare-fit-$release make GRADE="$release" spare-fit THREADS="$threads"
+check rtl-rules-$release make GRADE="$release" sim-verilator SIM_THREADS=4
 check patch-proof make GRADE="$release" patch-proof
 check checkpoint-unit make GRADE="$release" checkpoint-unit
 check checkpoint-unit-selftest make GRADE="$release" checkpoint-unit-selftest
@@ -72,6 +76,7 @@ check signoff signoff run signoff/lzc.toml ${SIGNOFF_ARGS:-}
 check signoff-$eco signoff run signoff/lzc_$eco.toml ${SIGNOFF_ARGS:-}
 check signoff-$grade signoff run signoff/lzc_$grade.toml ${SIGNOFF_ARGS:-}
 check signoff-$power signoff run signoff/lzc_$power.toml ${SIGNOFF_ARGS:-}
+check signoff-$tree signoff run signoff/lzc_$tree.toml ${SIGNOFF_ARGS:-}
 check signoff-$release signoff run signoff/lzc_$release.toml ${SIGNOFF_ARGS:-}
 check release-$release signoff run signoff/lzc_$release.toml --release --out build/signoff/lzc_$release.release
 

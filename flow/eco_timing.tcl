@@ -37,6 +37,23 @@ set figures {}
 foreach scene $scenes {
     lappend figures ${scene}_setup_wns_ps [worst_slack -max -scene $scene] ${scene}_hold_wns_ps [worst_slack -min -scene $scene]
 }
+# Add the slack at the data pins of the registers that the settings name, where an ECO
+# changed their logic.
+if {[info exists eco_timing_registers]} {
+    set pins [get_pins -of_objects [get_cells $eco_timing_registers] -filter "direction == input && lib_pin_name == D"]
+    if {![llength $pins]} {
+        error "eco timing: no register matches $eco_timing_registers"
+    }
+    foreach scene $scenes {
+        set setup 1e9
+        set hold 1e9
+        foreach pin $pins {
+            set setup [expr {min($setup, [get_property $pin slack_max])}]
+            set hold [expr {min($hold, [get_property $pin slack_min])}]
+        }
+        lappend figures ${scene}_edited_setup_ps $setup ${scene}_edited_hold_ps $hold
+    }
+}
 set sta_crpr_enabled 0
 foreach scene $scenes {
     lappend figures ${scene}_setup_wns_no_crpr_ps [worst_slack -max -scene $scene] ${scene}_hold_wns_no_crpr_ps [worst_slack -min -scene $scene]

@@ -8,7 +8,9 @@ SIM_THREADS ?= 4
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
 SIM_RTL := $(addprefix $(SOURCE_DIR),$(call design_field,"\n".join(d["files"])))
 SIM_BENCH := $(addprefix $(SOURCE_DIR),$(call design_field,"\n".join(d["bench"]["files"])))
-SIM_RUNS := $(call design_field,"\n".join(a.replace(" ", ",") for a in d["bench"]["plusargs"]))
+# A patched build takes the bench runs of its own design.json, which its sources stamp writes,
+# so they are read when a recipe runs.
+SIM_RUNS = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print("\n".join(a.replace(" ", ",") for a in d["bench"]["plusargs"]))')
 SIM_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 
 # Rule checks bound into the transmit units. They join the RTL runs here only, because the
@@ -34,6 +36,7 @@ $(SIM_BUILD)/files.f: design.json $(SIM_RTL) $(SIM_BENCH) $(SIM_RULES)
 # that takes the run's plusargs last. The verdict is the run's last BENCH line.
 define sim_runs
 	@mkdir -p $(1)
+	@test -n "$(strip $(SIM_RUNS))" || { echo "no bench run in $(DESIGN_FILE)"; exit 1; }
 	@passed=0; failed=0; \
 	for run in $(SIM_RUNS); do \
 		args="$${run//,/ } +period_ns=$(SIM_PERIOD)"; \
@@ -104,3 +107,18 @@ sizes-trace: $(SIM_BUILD)/files.f scripts/register_dump.sv scripts/trace_periodi
 	python3 scripts/trace_periodic.py --period $(TRACE_PERIOD) $(SIZES_DUMP) > $(SIZES_TRACE)
 	@grep -E '^period ' $(SIZES_TRACE)
 	@echo "sizes-trace: beats in $(SIZES_TRACE)"
+
+# The sizes run once for each of SIZES_SEEDS, which go to the bench as +seed, in parallel, and
+# a table of every figure and verdict by seed.
+SIZES_SEEDS ?= $(shell seq 1 20)
+SIZES_TABLE := $(SIM_BUILD)/sizes_seeds.tsv
+
+.PHONY: sizes-seeds
+sizes-seeds: $(SIM_BUILD)/files.f scripts/sizes_table.py
+	@mkdir -p $(SIM_BUILD)/sizes_seeds
+	@rm -f $(SIM_BUILD)/sizes_seeds/*.log
+	printf '%s\n' $(SIZES_SEEDS) | xargs -P $(SIM_THREADS) -I{} sh -c 'poppy sim -f $(SIM_BUILD)/files.f \
+		--timescale 1ns/1ps --top lzc_tb --seed {} +test=sizes +seed={} +period_ns=$(SIM_PERIOD) \
+		> $(SIM_BUILD)/sizes_seeds/seed{}.log 2>&1; true'
+	python3 scripts/sizes_table.py $(addprefix $(SIM_BUILD)/sizes_seeds/seed,$(addsuffix .log,$(SIZES_SEEDS))) > $(SIZES_TABLE)
+	@echo "sizes-seeds: $(words $(SIZES_SEEDS)) seeds in $(SIZES_TABLE)"

@@ -3,6 +3,7 @@
 DESIGN := lzc
 empty :=
 space := $(empty) $(empty)
+comma := ,
 
 # A functional ECO (make ECO=eco1 ...) builds in a folder of its own from a copy of the sources
 # with eco/$(ECO).patch applied. ECO_ONLY=tb applies only the patch's bench part.
@@ -11,7 +12,8 @@ ECO_ONLY ?=
 # A speed grade (make GRADE=1600 ...) builds the release 1.1 sources from synthesis to GDS in a
 # folder of its own, with its own constraints (grade.mk).
 GRADE ?=
-# GRADE_ONLY=tb applies only the bench part of the grade's own patch, over its parent's sources.
+# GRADE_ONLY=tb applies only the bench part of the grade's own patch (tb/ and the bench runs of
+# design.json), over its parent's sources.
 GRADE_ONLY ?=
 ifneq ($(GRADE),)
 ifneq ($(ECO),)

@@ -25,7 +25,7 @@ $(BUILD)/sources.stamp: $(GRADE_PATCHES) scripts/eco_sources.py design.json $(FU
 	@mkdir -p $(BUILD)
 	@test -n "$(GRADE_PERIOD_NS)" || { echo "grade: no core_period in $(FUNC_SDC)"; exit 1; }
 	python3 scripts/eco_sources.py $(firstword $(GRADE_PATCHES)) $(addprefix --then ,$(wordlist 2,9,$(GRADE_PATCHES))) \
-		$(if $(GRADE_ONLY),--last-only $(GRADE_ONLY)) \
+		$(if $(GRADE_ONLY),--last-only $(GRADE_ONLY)$(if $(filter tb,$(GRADE_ONLY)),$(comma)design.json)) \
 		$(foreach clock,$(GRADE_CLOCKS),--clock $(clock)=$(GRADE_PERIOD_NS)) --sdc $(FUNC_SDC) $(BUILD)/src $(BUILD)/design.json
 	touch $@
 

@@ -55,7 +55,8 @@ def main():
     parser.add_argument("--only", help="apply only the patch's files under this folder")
     parser.add_argument("--then", action="append", default=[], metavar="PATCH",
                         help="a further patch, applied after the first (repeatable)")
-    parser.add_argument("--last-only", help="apply only the last patch's files under this folder")
+    parser.add_argument("--last-only", help="apply only the last patch's files under these folders or of these "
+                        "names, separated by commas")
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                         help="give a clock of the copy's design.json this period (repeatable)")
     parser.add_argument("--sdc", action="append", default=[], metavar="FILE",
@@ -70,7 +71,9 @@ def main():
             pieces = split_patch(handle.read())
         only = args.only or (args.last_only if name == names[-1] else None)
         if only:
-            pieces = {path: piece for path, piece in pieces.items() if path.startswith(only.rstrip("/") + "/")}
+            kept = [item.rstrip("/") for item in only.split(",")]
+            pieces = {path: piece for path, piece in pieces.items()
+                      if any(path == item or path.startswith(item + "/") for item in kept)}
         if not pieces:
             sys.exit("eco_sources: nothing to apply from %s" % name)
         outside = [path for path in pieces if path.split("/")[0] not in SOURCES]

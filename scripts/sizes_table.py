@@ -35,7 +35,8 @@ def read_table(path):
             sys.exit("sizes_table: %s is no sizes table" % path)
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            rows[int(fields[0])] = (fields[1], dict(zip(header[2:], map(float, fields[2:]))))
+            rows[int(fields[0])] = (fields[1], {name: float(value) for name, value in zip(header[2:], fields[2:])
+                                                if value != "-"})
     return rows
 
 
@@ -50,15 +51,18 @@ def main():
         seeds = sorted(set(before) & set(after))
         if not seeds:
             sys.exit("sizes_table: the tables share no seed")
-        names = sorted(set.intersection(*(set(before[seed][1]) | set(after[seed][1]) for seed in seeds)))
-        print("figure\tmean before\tmean after\tlowest before\tlowest after\tseeds lower\tseeds higher")
+        names = sorted(set().union(*(set(before[seed][1]) | set(after[seed][1]) for seed in seeds)))
+        print("figure\tseeds\tmean before\tmean after\tlowest before\tlowest after\tseeds lower\tseeds higher")
         for name in names:
-            old = [before[seed][1][name] for seed in seeds]
-            new = [after[seed][1][name] for seed in seeds]
-            lower = [str(seed) for seed, a, b in zip(seeds, old, new) if b < a - 1e-9]
+            both = [seed for seed in seeds if name in before[seed][1] and name in after[seed][1]]
+            if not both:
+                sys.exit("sizes_table: no seed has %s in both tables" % name)
+            old = [before[seed][1][name] for seed in both]
+            new = [after[seed][1][name] for seed in both]
+            lower = [str(seed) for seed, a, b in zip(both, old, new) if b < a - 1e-9]
             higher = sum(1 for a, b in zip(old, new) if b > a + 1e-9)
-            print("%s\t%.3f\t%.3f\t%.3f\t%.3f\t%s\t%d" % (name, sum(old) / len(old), sum(new) / len(new),
-                                                       min(old), min(new), ",".join(lower) or "none", higher))
+            print("%s\t%d\t%.3f\t%.3f\t%.3f\t%.3f\t%s\t%d" % (name, len(both), sum(old) / len(old), sum(new) / len(new),
+                                                           min(old), min(new), ",".join(lower) or "none", higher))
         print("verdict\t%d of %d failed\t%d of %d failed" % (
             sum(before[seed][0] == "FAIL" for seed in seeds), len(seeds),
             sum(after[seed][0] == "FAIL" for seed in seeds), len(seeds)))
@@ -69,11 +73,12 @@ def main():
         sys.exit("sizes_table: no log given")
     names = sorted(set().union(*(figures for _, _, figures in runs)))
     print("\t".join(["seed", "verdict"] + names))
+    # A failing run can stop before its later figures, which stand as "-".
     for seed, verdict, figures in runs:
         missing = [name for name in names if name not in figures]
-        if missing:
-            sys.exit("sizes_table: seed %d has no %s" % (seed, missing[0]))
-        print("\t".join([str(seed), verdict] + ["%.3f" % figures[name] for name in names]))
+        if missing and verdict == "PASS":
+            sys.exit("sizes_table: seed %d passed without %s" % (seed, missing[0]))
+        print("\t".join([str(seed), verdict] + ["%.3f" % figures[name] if name in figures else "-" for name in names]))
 
 
 if __name__ == "__main__":

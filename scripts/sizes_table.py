@@ -13,6 +13,7 @@ def read_log(path):
         sys.exit("sizes_table: no seed in the name %s" % path)
     figures = {}
     verdict = None
+    status = None
     with open(path) as handle:
         for line in handle:
             match = re.match(r"FIGURE (\S+) (\S+)$", line.strip())
@@ -20,8 +21,12 @@ def read_log(path):
                 figures[match.group(1)] = float(match.group(2))
             elif re.match(r"BENCH (PASS|FAIL)\b", line.strip()):
                 verdict = line.split()[1]
-    if verdict is None or not figures:
-        sys.exit("sizes_table: %s has no verdict or no figure" % path)
+            elif re.match(r"EXIT \d+$", line.strip()):
+                status = int(line.split()[1])
+    if verdict is None or not figures or status is None:
+        sys.exit("sizes_table: %s has no verdict, no figure or no exit status" % path)
+    if status != 0:
+        verdict = "FAIL"
     figures.pop("cycles", None)
     return int(seed.group(1)), verdict, figures
 

@@ -119,6 +119,6 @@ sizes-seeds: $(SIM_BUILD)/files.f scripts/sizes_table.py
 	@rm -f $(SIM_BUILD)/sizes_seeds/*.log
 	printf '%s\n' $(SIZES_SEEDS) | xargs -P $(SIM_THREADS) -I{} sh -c 'poppy sim -f $(SIM_BUILD)/files.f \
 		--timescale 1ns/1ps --top lzc_tb --seed {} +test=sizes +seed={} +period_ns=$(SIM_PERIOD) \
-		> $(SIM_BUILD)/sizes_seeds/seed{}.log 2>&1; true'
+		> $(SIM_BUILD)/sizes_seeds/seed{}.log 2>&1; echo "EXIT $$?" >> $(SIM_BUILD)/sizes_seeds/seed{}.log'
 	python3 scripts/sizes_table.py $(addprefix $(SIM_BUILD)/sizes_seeds/seed,$(addsuffix .log,$(SIZES_SEEDS))) > $(SIZES_TABLE)
 	@echo "sizes-seeds: $(words $(SIZES_SEEDS)) seeds in $(SIZES_TABLE)"

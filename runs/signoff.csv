@@ -208,6 +208,63 @@ lzc_1600_lp_rx,setup_slack_ns,0.008674
 lzc_1600_lp_rx,synth_cells,43137
 lzc_1600_lp_rx,timed_endpoints,52493
 lzc_1600_lp_rx,wire_length_um,404918
+lzc_1600_lp_rx_cont,bench_cycles,17895
+lzc_1600_lp_rx_cont,bench_period23_one_beat_share,1
+lzc_1600_lp_rx_cont,bench_prefix_two_beat_share,1
+lzc_1600_lp_rx_cont,bench_rewind_two_beat_share,0.953
+lzc_1600_lp_rx_cont,bench_rx_cycles_per_flit,4
+lzc_1600_lp_rx_cont,bench_rx_latency_cycles,11
+lzc_1600_lp_rx_cont,bench_rx_straddle_latency_cycles,11
+lzc_1600_lp_rx_cont,bench_size_complement_periodic_compressed_share,0.6
+lzc_1600_lp_rx_cont,bench_size_complement_repeat_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_complement_repeat_one_beat_share,0.525
+lzc_1600_lp_rx_cont,bench_size_complement_shifted_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_complement_shifted_one_beat_share,0.167
+lzc_1600_lp_rx_cont,bench_size_crossing_0_two_beat_share,1
+lzc_1600_lp_rx_cont,bench_size_crossing_1_two_beat_share,0.9
+lzc_1600_lp_rx_cont,bench_size_crossing_2_two_beat_share,0.733
+lzc_1600_lp_rx_cont,bench_size_equal_one_beat_share,1
+lzc_1600_lp_rx_cont,bench_size_period_1024_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_period_16_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_period_17_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_period_18_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_period_19_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_period_20_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_period_21_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_period_22_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_period_23_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_period_24_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_period_64_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_periodic_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_periodic_one_beat_share,1
+lzc_1600_lp_rx_cont,bench_size_random_raw_share,1
+lzc_1600_lp_rx_cont,bench_size_repeat_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont,bench_size_shifted_repeat_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_shifted_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont,bench_size_sparse_one_beat_share,1
+lzc_1600_lp_rx_cont,bench_size_two_value_one_beat_share,1
+lzc_1600_lp_rx_cont,bench_size_wrap_period_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_wrap_repeat_compressed_share,1
+lzc_1600_lp_rx_cont,bench_size_wrap_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont,bench_tx_cycles_per_flit,4
+lzc_1600_lp_rx_cont,bench_tx_latency_cycles,15
+lzc_1600_lp_rx_cont,bench_window_far_copies,13
+lzc_1600_lp_rx_cont,bench_window_max_distance,1965
+lzc_1600_lp_rx_cont,cell_area_um2,8648.08
+lzc_1600_lp_rx_cont,core_area_um2,21326.9
+lzc_1600_lp_rx_cont,die_area_um2,22634.9
+lzc_1600_lp_rx_cont,excepted_endpoints,1168
+lzc_1600_lp_rx_cont,exceptions,23
+lzc_1600_lp_rx_cont,hold_slack_ns,0.00651
+lzc_1600_lp_rx_cont,logic_power_mw,36.568
+lzc_1600_lp_rx_cont,max_delays_ns,0.625
+lzc_1600_lp_rx_cont,period_ns,0.625
+lzc_1600_lp_rx_cont,power_mw,68.6829
+lzc_1600_lp_rx_cont,setup_slack_ns,0.007764
+lzc_1600_lp_rx_cont,synth_cells,43542
+lzc_1600_lp_rx_cont,timed_endpoints,52493
+lzc_1600_lp_rx_cont,wire_length_um,408752
 lzc_eco1,bench_cycles,17833
 lzc_eco1,bench_rx_cycles_per_flit,4
 lzc_eco1,bench_rx_latency_cycles,11

@@ -394,16 +394,25 @@ position or after a core reset.
    * - continued copy
      - Each beat hands at most one continued copy to the next beat, at one
        distance, and chooses it before any compare of its own is known. A
-       new candidate can be chosen only if its read reaches byte 15, that
-       is, if the source of its prefix lies at an offset of at most ``i``
-       in its 8-byte word (the source position modulo 8 is at most ``i``),
-       where ``i`` is the place of the prefix in the beat (0 to 12). A
-       candidate of a crossing prefix reaches byte 15 only if the source of
-       byte 0 lies at offset 0. Of the compared new candidates that reach byte
-       15, the one with the highest index is handed on. A continued copy
-       that the beat uses counts as reaching byte 15 and yields to any such
-       new candidate, so it is handed on again only when none reaches. A
-       beat with neither hands on none.
+       new candidate can be chosen only if its read reaches byte 15. A
+       candidate reads 16 bytes from the 8-byte word that holds the source
+       of byte 0, at offset ``o`` in that word, or from the next word where
+       ``o`` is not 0 and ``o + i`` is 8 to 15, with ``i`` the place of the
+       prefix in the beat (0 to 12). So its read reaches byte 15 if ``o`` is
+       0, or if ``o + i`` is 8 to 15. A candidate of a crossing prefix reads
+       from the word of byte 0 and reaches byte 15 only if ``o`` is 0. A hit
+       that is not compared reaches byte 15 as if it were read. Where ``o +
+       i`` is 16 or more (a prefix at place 9 to 12), the read holds neither
+       the prefix nor byte 15, so such a candidate is compared on the
+       bytes that the read holds and is never handed on. A beat that uses no continued copy
+       hands on the candidate with the highest index that reaches byte 15,
+       whether it is compared or not. A beat that uses a continued copy
+       hands on the compared new candidate with the highest index that
+       reaches byte 15. The continued copy counts as reaching byte 15 and
+       yields to any such candidate, so it is handed on again only when
+       none reaches. A beat with neither hands on none. Releases 1.0 to 1.4
+       hand on only compared candidates, also without a continued copy in
+       use.
    * - continued copy, use
      - The next beat uses the continued copy only if it follows in position
        (``P`` is 16 more), so the first beat after a marker that moves the

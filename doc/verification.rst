@@ -996,6 +996,175 @@ not run on these seeds. The complement runs of period 23 later in ``sizes``
 were not traced, and the trial change was not taken through synthesis of the
 block, layout, equivalence or the unit rule checks.
 
+Release 1.5: the far continuation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 takes the fix above: a beat without a continuation in use hands
+on its highest-index candidate that reaches byte 15, read or not (the
+continued copy rule in doc/interface.rst). The bench part of
+``grade/lzc_1600_lp_rx_cont.patch`` was committed ahead of the RTL part. It
+changes the unit rule check of ``tx_candidate`` and adds three port tests.
+
+The rule check now rebuilds the legal hits of all eight banks from the
+candidate stage's own table inputs, ranks them by index, and checks that the
+compared candidates are the two or four lowest and that the beat hands on
+the hit that the rule names. Its first version took "reaches byte 15" from
+the interface's text of that time, the source of the prefix at an offset of
+at most ``i`` in its word. On the trial RTL it then failed in 19 of the 20
+``sizes`` seeds and in 8 of the 15 runs of that version with seed 1 ("tx rule: beat at 4520
+continued at distance 272, expected 17"). The cause is in the RTL of every
+release: ``tx_candidate`` forms ``upper`` from a 4-bit sum of the place and
+the offset of byte 0's source, which wraps where the sum is 16 or more
+(places 9 to 12). Such a candidate is read from byte 0's word, which holds
+neither its prefix nor byte 15. A copy of the trial with a 5-bit sum passed
+every run with the check, and gave the same ``sizes`` figures as the trial
+for seeds 1 to 20. The fix changes the read address ahead of the found
+stage's 128 row and word registers of the eight banks, whose paths have 7 to
+8 ps at SS, so release 1.5 keeps the read as it is. The interface now states
+the read that the RTL makes, and the rule check holds the RTL to it. The
+wrap stays a listed weakness, for the next base.
+
+The rule check fails on release 1.4's RTL in 8 of the 12 runs and passes on
+release 1.5's in all 12 (the four-state simulator, seed 1, ``make
+GRADE=1600_lp_rx_cont GRADE_ONLY=tb sim-poppy`` and ``make
+GRADE=1600_lp_rx_cont sim-poppy``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on release 1.4
+     - First failing line
+   * - ``workload``
+     - tx rule: beat at 0260 continued at distance 512, expected 371
+   * - ``sizes``
+     - tx rule: beat at 7da0 did not use the continuation at distance 78
+       (carried, follows, no broken compare)
+   * - ``window``, ``retry``, ``reset_core``, ``reset_ring``, ``reset_all``,
+       ``ring``
+     - the same kind of line
+
+The port tests judge the ports only, so they also run on netlists and in
+the sign-off bench. The limits allow 12 bench runs, so ``sizes`` goes on
+with ``period23`` and ``prefixes``, and ``retry`` with ``rewind``, each
+after a core reset. ``+test=period23``, ``+test=prefixes`` and
+``+test=rewind`` run one alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``period23``
+     - the data of ``sizes`` up to period 23 for seeds 11, 20, 29, 35 and
+       43, each after a core reset
+     - at least 0.9 of the period-23 flits of each seed in one link beat,
+       every one compressed
+   * - ``prefixes``
+     - 256 pairs of a random flit B and a flit C that starts with B's bytes
+       45 to 48, which only the first crossing prefix of B's last beat
+       holds, so the rules always find that copy
+     - every C in at most two link beats
+   * - ``rewind``
+     - 64 rounds of an acknowledged flit, a flit R and a repeated pair held
+       outstanding, and a retry back to R, so that every checkpoint entry is
+       the rewind point once
+     - every marker's position, and at least 0.9 of R's replays after the
+       marker in two link beats
+
+``period23`` reproduces ``sizes`` on release 1.4 (0.500, 0.700, 0.600,
+0.850 and 0.650), so ``sizes`` fails there with "flits of period 23 in one
+beat with the data of seed 11: 0.500, under 0.9". Run alone, it fails the
+same way on release 1.4's final netlist in gate simulation (four-state,
+``-nospecify``, the hand-off netlist with the kit's cell models), with the
+same five shares. It gives 1.000 for every seed on release 1.5's RTL.
+
+The two other tests were written for the mutants that the sign-off mutant
+check left alive on release 1.4. Each mutant was made as a copy of the RTL
+with the one change and run in the four-state simulator. On release 1.5's
+RTL, in the runs that the sign-off bench makes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run, seeds
+     - Failing line
+   * - 3, a check bit of bank 5 held in ``tx_probe``'s read check
+     - ``sizes`` (``prefixes``), 1 to 6
+     - flits that copy the first crossing prefix of the beat before in two
+       beats: 0.965 to 0.988
+   * - 17 (of the grades), the clock of checkpoint entry 51's gate held low
+     - ``retry`` (``rewind``), 1 to 3
+     - unknown on transmit lane group 0; run alone from a start state of
+       zeros, "marker with position 0, expected 12352"
+   * - 108, ``probe_contiguous`` held at 1
+     - ``retry`` (``rewind``), 1 to 3
+     - flits replayed first after a rewind marker that repeat their first
+       beat at distance 18 in two beats: 0.594 to 0.656, under 0.9
+
+Run alone over bench seeds 1 to 12 on release 1.4's RTL and its mutants,
+``prefixes`` gave 1.000 on release 1.4 and on the trial and 0.945 to 0.996
+on mutant 3, and ``rewind`` gave 0.953 to 1.000 on release 1.4, 0.969 to
+1.000 on the trial and 0.531 to 0.672 on mutant 108.
+Both rest on chance in the hash's spread. Each ``prefixes`` pair catches
+mutant 3 with a chance of about 1 in 32, and seed 5 caught it with one pair
+only. The 0.9 bound of ``rewind`` lies between about 0.95 on a correct
+design and 0.67 on the mutant. The mutants were run in the four-state
+simulator only. ``period23`` replays the random draws of ``sizes``, so it
+holds only while ``sizes`` draws in the same order.
+
+The ``sizes`` figures of seeds 1 to 20 on release 1.4 and 1.5 (``make
+GRADE=... sizes-seeds``, then ``python3 scripts/sizes_table.py --compare``)
+differ only where release 1.5 is higher. Seeds 11 and 20 fail on release
+1.4 at period 23 and stop before their later figures, so those figures are
+compared over 18 seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4, mean and lowest
+     - Release 1.5, mean and lowest
+     - Seeds higher
+   * - ``size_shifted_repeat_one_beat_share``
+     - 0.959, 0.906
+     - 0.976, 0.922
+     - 13
+   * - ``size_periodic_one_beat_share``
+     - 0.997, 0.950
+     - 1.000, 1.000
+     - 1
+   * - ``size_complement_repeat_one_beat_share`` (release 1.1's row)
+     - 0.540, 0.300
+     - 0.540, 0.300
+     - 0
+   * - ``size_complement_shifted_one_beat_share`` (release 1.1's row)
+     - 0.174, 0.104
+     - 0.174, 0.104
+     - 0
+   * - ``size_complement_periodic_compressed_share`` (release 1.1's row)
+     - 0.628, 0.200
+     - 0.628, 0.200
+     - 0
+   * - every other figure of ``sizes``
+     - the same in every seed
+     - the same in every seed
+     - 0
+   * - verdict
+     - 2 of 20 failed (seeds 11 and 20)
+     - 0 of 20 failed
+     -
+
+No figure falls, so there is no listed miss from the change. Release 1.1's
+three complement rows stay where they were, under 0.9, and the change does
+not touch their cause (runs/eco1.rst). Over seeds 1 to 100 (``SIZES_SEEDS``),
+release 1.5 passed ``sizes`` with the rule checks in every seed, with period
+23 at 1.000 in each, where release 1.4 fails seeds 11, 20, 29, 35 and 43. No
+figure fell in the 95 seeds that both complete, and
+``size_shifted_repeat_one_beat_share`` rose in 64 of them (mean 0.958 to
+0.975) and ``size_periodic_one_beat_share`` in 7.
+
 Coverage
 --------
 

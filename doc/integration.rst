@@ -12,8 +12,10 @@ specification (``doc/interface.rst``), the design behind it is in the plan
 (``doc/plan.rst``), and ``README.rst`` lists what is closed and what is open.
 Release 1.2 runs the same block at 1.6 GHz (`Release 1.2, the 1.6 GHz
 grade`_), release 1.3 is that grade rebuilt for power, with spare cells
-(`Changes from release 1.2 to 1.3`_), and release 1.4 is release 1.3 with its
-second receive clock tree repaired (`Changes from release 1.3 to 1.4`_).
+(`Changes from release 1.2 to 1.3`_), release 1.4 is release 1.3 with its
+second receive clock tree repaired (`Changes from release 1.3 to 1.4`_), and
+release 1.5 is release 1.4 with one transmit rule changed by an ECO
+(`Changes from release 1.4 to 1.5`_).
 
 .. list-table::
    :header-rows: 1
@@ -855,6 +857,60 @@ or less. In ``lzc_func.sdc`` and ``lzc_shift.sdc`` the register that sets the
 moved, and nothing else changed. If your chip balanced the receive clock of
 group 1 to release 1.3's views, balance it again to release 1.4's.
 ``make GRADE=1600_lp_rx handoff-check`` passes all 346 of its comparisons.
+
+Changes from release 1.4 to 1.5
+-------------------------------
+
+Release 1.5 is release 1.4's routed layout with 316 cells added in free
+sites by an ECO, so you swap its views for those of release 1.4 and move
+nothing on the chip. The ECO changes one rule of the transmitter: a beat
+that uses no continued copy now hands on its highest-index candidate that
+reaches byte 15, whether it was compared or not (the continued copy rule in
+``doc/interface.rst``). For the protocol side this changes only which
+copies the transmitter sends. Periodic flits of 23 bytes, which release 1.4
+could send in two link beats in up to half of the flits, now go in one beat,
+and no size target moves down. The token format, the receiver, the rate of
+four cycles a flit, both latencies, retry and the registers are unchanged,
+and a receiver of release 1.4 decodes release 1.5's stream. ``make
+GRADE=1600_lp_rx_cont handoff`` builds the views into
+``build/lzc_1600_lp_rx_cont/handoff``, and ``make GRADE=1600_lp_rx_cont
+handoff-compare`` lists what differs from release 1.4's. The figures are
+those of the release layout (``runs/release_1_5.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - power at SS on the sustained workload, without the register files
+     - 36.36 mW
+     - 36.57 mW
+   * - leakage at SS
+     - 0.561 mW
+     - 0.590 mW
+   * - cells, SLVT share
+     - 52,197, 6.7%
+     - 52,513, 7.5%
+   * - worst setup slack at SS, both modes
+     - +8.7 ps
+     - +7.8 ps
+   * - clocks, lane groups, receive capture, drop
+     - as in the tables above
+     - the same
+   * - ports, pins, abstract, netlist ports, constraints, spare cells
+     - release 1.4's
+     - the same
+
+No arc of the timing models moved by more than 0.16 ps (``lzc_func_TT.lib``,
+the clock tree path of ``core_clk``), and the LEF, the netlist's ports and
+the three constraint files are the same as release 1.4's. The setup slack
+above is internal: its worst path starts at ``ll_tx_retry``, whose budget is
+counted from a register that now sits 1.0 ps later on the tree, and the
+input's limit in the views did not move. ``make GRADE=1600_lp_rx_cont
+handoff-check`` passes all 346 of its comparisons. The 315 spare cells are
+release 1.4's, all tied and unused, because the change needed more gates of
+other kinds than the spares near the candidate stage hold.
 
 Power and bumps
 ---------------

@@ -521,6 +521,20 @@ The columns mean the following:
      - 52,197
      - 6.7%
      - ``release_1_4.rst``
+   * - E2
+     - E1's final layout with the far continuation gates of release 1.5 in
+       free sites and 233 cells given SLVT in place (``make
+       GRADE=1600_lp_rx_cont``)
+     - GDS, whole sign-off
+     - +8.1
+     - 0
+     - +7.1
+     - not read
+     - 0, sign-off ``drc`` passed
+     - 66.6% of the core
+     - 52,513
+     - 7.5%
+     - ``release_1_5.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells
@@ -561,7 +575,10 @@ R18 rebuilt R15, R16, R17 and L6 byte for byte, and its figures are release
 1.3's. E1 is not a run of the whole flow either: it starts from L6's final
 database and runs the receive tree stage, the routed repair check, fill and
 stream-out, with eight threads (``runs/release_1_4.rst``). R19 rebuilt R15,
-R16, R17, L6 and E1 byte for byte, and its figures are release 1.4's. L1 to L6 are runs of release 1.3, the power recovery of the grade, each from
+R16, R17, L6 and E1 byte for byte, and its figures are release 1.4's. E2
+starts from E1's final database in the same way and runs the continuation
+stage, the routed repair check, fill and stream-out, with eight threads
+(``runs/release_1_5.rst``). L1 to L6 are runs of release 1.3, the power recovery of the grade, each from
 synthesis of its own sources in ``build/lzc_1600_lp`` (``runs/release_1_3.rst``).
 L2 to L4 read sign-off's power on a copy of the final DEF whose 30 spare tie
 nets were renamed, since their names equalled their tie cells'. Their areas

@@ -1115,8 +1115,8 @@ simulator only. ``period23`` replays the random draws of ``sizes``, so it
 holds only while ``sizes`` draws in the same order.
 
 The ``sizes`` figures of seeds 1 to 20 on release 1.4 and 1.5 (``make
-GRADE=... sizes-seeds``, then ``python3 scripts/sizes_table.py --compare``)
-differ only where release 1.5 is higher. Seeds 11 and 20 fail on release
+GRADE=... sizes-seeds``, then ``python3 scripts/sizes_table.py --compare``,
+kept in ``runs/sizes_seeds/``) differ only where release 1.5 is higher. Seeds 11 and 20 fail on release
 1.4 at period 23 and stop before their later figures, so those figures are
 compared over 18 seeds:
 

@@ -1112,7 +1112,9 @@ mutant 3 with a chance of about 1 in 32, and seed 5 caught it with one pair
 only. The 0.9 bound of ``rewind`` lies between about 0.95 on a correct
 design and 0.67 on the mutant. The mutants were run in the four-state
 simulator only. ``period23`` replays the random draws of ``sizes``, so it
-holds only while ``sizes`` draws in the same order.
+holds only while ``sizes`` draws in the same order. All 12 runs of release
+1.5 pass in Verilator with the rule checks and take 8.9 s together, of the
+40 s allowed (``make GRADE=1600_lp_rx_cont sim-verilator``).
 
 The ``sizes`` figures of seeds 1 to 20 on release 1.4 and 1.5 (``make
 GRADE=... sizes-seeds``, then ``python3 scripts/sizes_table.py --compare``,

@@ -205,7 +205,12 @@ claim of this review and not a target of the interface, which asks only
 that such flits be compressed in 9 of 10. ``test=sizes`` judges both. A
 copy of the RTL without the speculative continuation still compressed
 every periodic flit, but put only 0.800 of the flits of period 17 in one
-beat, so the run failed. For B1, the straddling flits of ``test=rx_tokens`` came out 11 cycles after
+beat, so the run failed. Up to release 1.4 the claim failed at period 23
+with 5 of the ``sizes`` seeds 1 to 100, because a continuation could start
+only from a compared candidate. Release 1.5 lets a beat without a
+continuation in use start one from any candidate that reaches byte 15, and
+``test=sizes`` then passes with all 100 seeds (`Release 1.5: the far
+continuation` in doc/verification.rst). For B1, the straddling flits of ``test=rx_tokens`` came out 11 cycles after
 their capture with seed 1, the same as the other flits, so the twelfth
 cycle that the plan allows for them was not seen.
 

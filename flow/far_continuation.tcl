@@ -82,28 +82,9 @@ proc same_value_nets {net} {
     return [lmap item $tree { if {[lindex $item 1]} continue; lindex $item 0 }]
 }
 
-# Return the net of a list with a pin nearest to a cell.
-proc nearest_net {nets inst} {
-    lassign [$inst getLocation] x y
-    set best NULL
-    set distance 1e18
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            lassign [[$iterm getInst] getLocation] pin_x pin_y
-            set here [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-            if {$here < $distance} {
-                set distance $here
-                set best $net
-            }
-        }
-    }
-    return $best
-}
-
 # Map each input port bit of the gates to a net of the layout. Register bits are taken from the
-# register's inverting output, as the port names say. The continuation registers' present
-# inputs give the release 1.4 next state, and the reset is the copy of the core reset nearest
-# the continuation registers.
+# register's inverting output, as the port names say, and the continuation registers' present
+# inputs give the release 1.4 next state.
 proc register_name {port} {
     if {![regexp {^(\w+)_n(\[(\d+)\])?$} $port -> base index_part index]} {
         error "far_continuation: port $port names no register"
@@ -204,18 +185,11 @@ foreach {register port} $targets {
     $input connect [layout_net $port]
 }
 
-# Start each new cell at the mean of the pins that it joins, a few rounds over, then legalize the
-# new cells alone with every other cell locked.
-proc pin_location {iterm} {
-    set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] eq "NONE"} { return {} }
-    return [$inst getLocation]
-}
+# Start each new cell at the mean of the pins that it joins, a few rounds over.
 foreach inst $added {
-    $inst setLocation {*}[[register u_tx_candidate.continue_valid] getLocation]
+    $inst setLocation {*}[$continue_valid getLocation]
     $inst setPlacementStatus PLACED
 }
-set fixed_points [dict create]
 for {set round 0} {$round < 8} {incr round} {
     foreach inst $added {
         set xs {}

@@ -352,6 +352,20 @@ The project's own checks on E2 passed: feed points, layout figures (29 of
 and their self-test, the receive tree tables, the checkpoint unit test and
 its self-test, and the patch proof.
 
+DRC windows
+-----------
+
+The DRC deck reads 50 of the die's 247 windows a run. The ECO's cells lie in
+28 windows, and sign-off's own draw read 6 of them. Five more draws on E2
+(``make GRADE=1600_lp_rx_cont drc-seed SEED=N`` for seeds 103, 81, 6, 51 and
+59, chosen from release 1.4's previews of the window draw of each seed) read
+the other 22. Every draw passed, so the six read 165 windows, all 28 of the
+ECO among them, without a judged marker (``make GRADE=1600_lp_rx_cont
+drc-coverage DRC_SEEDS="103 81 6 51 59"``, records in
+``runs/drc_windows_1_5/``). The other 82 windows were read on release 1.4,
+whose base layers outside the ECO are the same, but not again on release
+1.5, and the 14 under register file pairs were never read.
+
 .. figure:: ../doc/images/lzc_1600_lp_rx_cont_edit.png
    :width: 400
    :alt: the ECO's cells and their wires

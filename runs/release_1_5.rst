@@ -66,7 +66,7 @@ The plan against the edit
      - 233 of release 1.4 and 2 new ones
    * - continuation registers, setup at SS (layout tool)
      - 10 ps
-     - +9.8 ps in the stage's SS session
+     - +10.0 ps in the stage, +9.8 ps in the stage timing's SS session
    * - nets routed again by the stage
      - the changed ones
      - 540, 0 router violations
@@ -355,16 +355,18 @@ its self-test, and the patch proof.
 DRC windows
 -----------
 
-The DRC deck reads 50 of the die's 247 windows a run. The ECO's cells lie in
-28 windows, and sign-off's own draw read 6 of them. Five more draws on E2
-(``make GRADE=1600_lp_rx_cont drc-seed SEED=N`` for seeds 103, 81, 6, 51 and
-59, chosen from release 1.4's previews of the window draw of each seed) read
-the other 22. Every draw passed, so the six read 165 windows, all 28 of the
-ECO among them, without a judged marker (``make GRADE=1600_lp_rx_cont
-drc-coverage DRC_SEEDS="103 81 6 51 59"``, records in
-``runs/drc_windows_1_5/``). The other 82 windows were read on release 1.4,
-whose base layers outside the ECO are the same, but not again on release
-1.5, and the 14 under register file pairs were never read.
+The DRC deck reads 50 of the die's 247 windows a run. The ECO changed 39
+windows: 28 hold its new cells, and 11 more hold only cells that took SLVT
+in place (the flavour changes the implant, not the footprint). The fill
+moved in none but these. Sign-off's own draw read 9 of the 39. Six more
+draws on E2 (``make GRADE=1600_lp_rx_cont drc-seed SEED=N`` for seeds
+103, 81, 6, 51, 59 and 10, chosen from release 1.4's previews of each seed's
+window draw) read the rest. Every draw passed, so the seven read 173
+windows, all that the ECO changed among them, without a judged marker
+(``make GRADE=1600_lp_rx_cont drc-coverage DRC_SEEDS="103 81 6 51 59 10"``,
+records in ``runs/drc_windows_1_5/``). Of the 74 windows not read on
+release 1.5, 60 were read on release 1.4 and hold no change, and the 14
+under register file pairs were never read.
 
 .. figure:: ../doc/images/lzc_1600_lp_rx_cont_edit.png
    :width: 400

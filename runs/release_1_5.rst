@@ -21,10 +21,71 @@ with every goal of release 1.4. The plan of the edit is the section
 
 The layout of release 1.5 is run E2, ``make GRADE=1600_lp_rx_cont finish`` at
 eight threads on E1's database, with the stage as committed in ``5a414c8``
-(final DEF md5 ``603d03d5``). The sign-off figures below are from the whole
-sign-off run on E2 with the sources of ``1028830`` (``signoff run ...
---record``, which wrote its rows of ``runs/signoff.csv``). Release 1.4's
+(final DEF md5 ``603d03d5``), which R20 rebuilt byte for byte from
+``d83d9fb``. The sign-off figures below are from the whole sign-off run on E2
+with the sources of ``1028830`` (``signoff run ... --record``, which wrote
+its rows of ``runs/signoff.csv``), and R20 gave the same. Release 1.4's
 figures are E1's and R19's (``runs/release_1_4.rst``).
+
+Release run R20
+---------------
+
+R20 is ``make signoff`` on a clean checkout of ``d83d9fb`` with eight
+threads. It took 154 minutes. It built releases 1.0 to 1.5 and rebuilt the
+final DEFs of R15, R16, R17, L6, E1 and E2 byte for byte (md5 ``b25edaa0``,
+``30bb756c``, ``54c6e67f``, ``06af490d``, ``fcdfbb01`` and ``603d03d5``).
+Its checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - own checks of releases 1.0 to 1.4 (feed points, layout figures, clock
+       slew, scan shift, reset, hand-off, equivalence) and the hash rules
+     - all passed, but ``handoff-1600`` (release 1.2's ``ring_in[0]``
+       figures) and ``layout-checks-1600_lp`` (release 1.3's ``rx_fclk1``
+       insertion), both listed
+   * - own checks of release 1.5
+     - all passed: layout figures 29 of 29, clock slew, scan shift of all 20
+       chains, reset, hand-off 346 of 346, equivalence
+   * - spare cells of releases 1.3 to 1.5 and their self-tests, the receive
+       tree tables of releases 1.4 and 1.5, release 1.5's spare fit, its
+       rule checks in Verilator, patch proof, checkpoint unit test and its
+       self-test
+     - passed
+   * - ``signoff/lzc.toml``
+     - **SIGNOFF PASS**, 29 passed
+   * - ``signoff/lzc_eco1.toml``, ``lzc_1600.toml``, ``lzc_1600_lp.toml``,
+       ``lzc_1600_lp_rx.toml``
+     - **SIGNOFF OPEN**, 29 passed, ``goals`` open on release 1.1's three
+       size rows
+   * - ``signoff/lzc_1600_lp_rx_cont.toml``
+     - **SIGNOFF OPEN**, 29 passed (``frozen``, ``mutants`` 30 of 30 and 20
+       of 20, both power goals, ``record`` within 2% of E2's figures),
+       ``goals`` open on the same three size rows
+   * - ``signoff/lzc_1600_lp_rx_cont.toml --release``
+     - **SIGNOFF FAIL** on the same three goals, 29 passed, listed
+
+The make signoff summary, and lines of ``signoff/lzc_1600_lp_rx_cont.toml``'s
+run in it::
+
+    3 listed misses, see signoff/pending
+    60 passed, 0 failed
+
+    PASS  slack        36 of 36 items passed, 168 s
+    PASS  frozen       6 of 6 items passed, 190 s
+    PASS  mutants      2 of 2 items passed, 554 s
+    PASS  drc          3 of 3 items passed, 556 s
+    PASS  gatesim      24 of 24 items passed, 613 s
+    PASS  power        6 of 6 items passed, 635 s
+    PASS  ir           2 of 2 items passed, 694 s
+    OPEN  goals        11 of 14 items passed, 0 s
+    PASS  record       59 of 59 items passed, 0 s
+    SIGNOFF OPEN lzc_1600_lp_rx_cont (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+``.ci/run`` on a clean clone of ``d83d9fb`` with an empty HOME passed 23 of
+23 checks in 34 minutes.
 
 The rule
 --------
@@ -331,7 +392,8 @@ Sign-off
 
 The whole sign-off run on E2 gave **SIGNOFF OPEN**: 28 checks passed, and
 ``goals`` is open only on release 1.1's three size rows, which
-``signoff/pending`` lists. The mutant check caught all 30 and all 20, where
+``signoff/pending`` lists. Its ``record`` check only wrote the figures; in
+R20 it compared them and passed, so R20 counts 29. The mutant check caught all 30 and all 20, where
 release 1.4 left mutants 3, 17 and 108 alive. Lines of its summary::
 
     PASS  equiv        6 of 6 items passed, 148 s

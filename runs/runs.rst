@@ -535,6 +535,19 @@ The columns mean the following:
      - 52,513
      - 7.5%
      - ``release_1_5.rst``
+   * - R20
+     - release run of ``d83d9fb``: releases 1.0 to 1.5 from a clean checkout
+       (``make signoff``), release 1.5
+     - GDS, whole sign-off of all six configurations
+     - as E2 (R15, R16, R17, L6 and E1 again)
+     - 0
+     - +7.1
+     - as E2
+     - 0, sign-off ``drc`` passed on all six
+     - 66.6% of the core
+     - 52,513
+     - 7.5%
+     - ``release_1_5.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells
@@ -578,7 +591,8 @@ stream-out, with eight threads (``runs/release_1_4.rst``). R19 rebuilt R15,
 R16, R17, L6 and E1 byte for byte, and its figures are release 1.4's. E2
 starts from E1's final database in the same way and runs the continuation
 stage, the routed repair check, fill and stream-out, with eight threads
-(``runs/release_1_5.rst``). L1 to L6 are runs of release 1.3, the power recovery of the grade, each from
+(``runs/release_1_5.rst``). R20 rebuilt R15, R16, R17, L6, E1 and E2 byte
+for byte, and its figures are release 1.5's. L1 to L6 are runs of release 1.3, the power recovery of the grade, each from
 synthesis of its own sources in ``build/lzc_1600_lp`` (``runs/release_1_3.rst``).
 L2 to L4 read sign-off's power on a copy of the final DEF whose 30 spare tie
 nets were renamed, since their names equalled their tie cells'. Their areas

@@ -1019,8 +1019,8 @@ the offset of byte 0's source, which wraps where the sum is 16 or more
 neither its prefix nor byte 15. A copy of the trial with a 5-bit sum passed
 every run with the check, and gave the same ``sizes`` figures as the trial
 for seeds 1 to 20. The fix changes the read address ahead of the found
-stage's 128 row and word registers of the eight banks, whose paths have 7 to
-8 ps at SS, so release 1.5 keeps the read as it is. The interface now states
+stage's 128 row and word registers of the eight banks, whose worst path has
+9.8 ps at SS in the layout tool, so release 1.5 keeps the read as it is. The interface now states
 the read that the RTL makes, and the rule check holds the RTL to it. The
 wrap stays a listed weakness, for the next base.
 

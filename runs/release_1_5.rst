@@ -442,7 +442,7 @@ Not done
 --------
 
 - The RTL's read wrap for prefixes at place 9 to 12 is kept and listed; its
-  fix changes logic ahead of 128 registers with 7 to 8 ps of slack.
+  fix changes logic ahead of 128 registers whose worst path has 9.8 ps.
 - The routed repair stage still times both corners in one session.
 - The new port tests rest on chance against two of the mutants
   (doc/verification.rst).

@@ -138,6 +138,27 @@ The model makes these choices at the read rather than at +4 and +5. That
 changes nothing, because the distance rule depends only on the beat and the
 distance, and the continuation is still chosen one beat ahead of its use.
 
+Release 1.6 adds the flit-back candidate, which compares a beat with the
+same place in the flit before. Its distance is one flit (``BEAT *
+FLIT_BEATS``, 8 positions in the model and 64 bytes in the design). The
+model offers it in every beat for which the distance rule passes at least
+one byte, whether or not the table leaves the last compare place free, and
+checks its read on every byte of the beat from byte 0. It can also be
+handed on as the continuation. The design hands it on only where no table
+hit reaches byte 15 and the beat uses no continued copy, so the free choice
+allows more than the design does. The other two changes of release 1.6, the
+drop of a hit at the distance of a lower one and the fix to the read word,
+do not change which positions are read, and the model leaves them out.
+
+To keep the run within the limit, the model stores no value that a later
+step cannot read. A history slot that is not fresh holds no position,
+because a read of it fails on freshness before the position is compared. A
+discarded beat drops its count of bytes since the marker and hands on no
+continuation, because the next beat to be read after it is either discarded
+too or the first beat of a flit, which uses no continuation. The verdict is
+the same as with those values kept, which gave 10,910,333 states and
+278,939,350 rules fired in 589 s with 4 threads, past the 300 s limit.
+
 .. list-table:: Pipeline model sizes
    :header-rows: 1
 
@@ -150,18 +171,24 @@ distance, and the continuation is still chosen one beat ahead of its use.
    * - beats per flit
      - 4
      - 4
-   * - position bits
-     - 5
-     - 16
+   * - positions
+     - 40
+     - 65,536
    * - history bytes
-     - 16
+     - 20
      - 2,048
    * - beats written between a beat's write and its read, read cycle included
      - 6
      - 6
    * - reach at index 0 (history less six beats)
-     - 4
+     - 8
      - 1,952
+   * - flit-back distance
+     - 8
+     - 64
+   * - beats since the marker, counted up to
+     - 5
+     - 122
    * - shortest copy distance
      - 2
      - 16
@@ -179,6 +206,16 @@ Three checkpoint entries are the fewest that let six beats stand behind a
 flit that has not yet been sent, so they are the fewest at which a read can
 meet a write six beats later. Banks and halves are symmetric, and the
 verifier merges states that differ only by their numbering.
+
+The history holds 20 bytes, the fewest that keep the flit-back distance
+within reach of byte 0, so the flit-back source of byte 0 is the oldest
+byte that a read may use. The positions wrap at twice the history, so that
+a slot can hold either of two positions and a read of an overwritten slot
+is seen. The count of beats since the marker stops one beat after the count
+at which it no longer limits any distance within reach, so that it stays
+exact also for the longer reach of ``FAULT=2``. With the earlier sizes (16
+history bytes, reach 4) the flit-back distance was out of reach, and the
+candidate would never have been compared.
 
 Pipeline checks
 ~~~~~~~~~~~~~~~
@@ -201,6 +238,17 @@ Pipeline checks
        place it, counting from the marker's position
    * - checkpoint table
      - no flit is sent without an entry
+   * - coverage
+     - some retry rewinds to a point at or before the flit-back source of a
+       beat in flight that has not been read, and some retry rewinds to a
+       point at or before the source of the continuation that the next beat
+       will use
+
+A cover that is never reached makes the verifier report an error, so the
+coverage rows fail the run like the checks above. With one checkpoint entry
+instead of three, no beat in flight lies a flit past the rewind point, and
+that run fails with ``cover "rewind past a flit-back source" not hit`` after
+225,304 states.
 
 Results
 -------
@@ -223,14 +271,20 @@ Both runs took 4 threads on this machine.
      - 1.1 GB
      - no error
    * - ``tx_pipeline``
-     - 3,336,295
-     - 81,077,820
-     - 131 to 144 s
-     - 0.3 GB
+     - 2,161,087
+     - 58,474,652
+     - 167 to 169 s
+     - 0.2 GB
      - no error
 
 Most of the message model's time goes to the deadlock check, which Rumur
-makes after the states are explored.
+makes after the states are explored. The pipeline figures are from four
+runs of the release 1.6 model, and its log shows both covers reached.
+
+.. code-block:: text
+
+   cover "rewind past a flit-back source" hit 61327408 times
+   cover "rewind past a continuation source" hit 11861760 times
 
 With the rules as they stand, the models show the following.
 
@@ -247,6 +301,13 @@ With the rules as they stand, the models show the following.
 * Beats in flight when a retry arrives can write the history and the
   table. Their writes come before every write of the replay, so the replay
   never reads them.
+* The count of beats since the marker withholds the flit-back candidate for
+  the first four beats after the marker (``64 <= 16 r + 15`` needs
+  ``r >= 4``), so the candidate never reads a byte from before the marker.
+  This holds when the rewind point lies before the flit-back source of a
+  beat in flight, whose source byte the history still holds. A count that
+  only a core reset restarts fails within the first flit of a replay
+  (``FAULT=9``).
 
 Counterexamples
 ---------------
@@ -309,11 +370,11 @@ later beat writes in the read cycle.
 
 #. A flit at position 8 (beats at 8, 10, 12 and 14 in the model) is
    followed back to back by the next flit.
-#. The beat at 10 probes position 9, the last position of the beat at 8.
-#. With the bound taken from byte 9's own index the distance 5 passes, and
-   the source is position 4.
-#. The read at +6 of the beat at 10 is the cycle in which the beat at 20,
-   five beats later, writes slots 4 and 5.
+#. The beat at 12 probes position 11, the last position of the beat at 10.
+#. With the bound taken from byte 11's own index the distance 9 passes, and
+   the source is position 2.
+#. The read at +6 of the beat at 12 is the cycle in which the beat at 22,
+   five beats later, writes slots 2 and 3.
 
 At full size this is byte 13 of beat ``k`` copied from 1,965 bytes back. Its
 source slot is the first byte of beat ``k+6``, which is written in the cycle
@@ -362,7 +423,7 @@ Planted faults
 --------------
 
 ``make model-faults`` runs each of these. Every run stopped with the error
-shown, and the thirteen runs took 56 s with compilation. The states are
+shown, and the fifteen runs took 58 s with compilation. The states are
 those explored up to the error. They vary from run to run, because four
 threads share the search.
 
@@ -376,7 +437,7 @@ threads share the search.
    * - messages
      - window not restarted by a rewind (``FAULT=1``)
      - copy reads different bytes at the receiver
-     - 2,614
+     - 5,856
    * - messages
      - checkpoint table kept on a retry (``FAULT=2``)
      - deadlock: with a full table the replay is never accepted
@@ -384,7 +445,7 @@ threads share the search.
    * - messages
      - every acknowledge passed on (``HOLD_ACKS=false``)
      - ``ll_tx_ack`` with no outstanding flit
-     - 1,207
+     - 493
    * - messages
      - the same, with the acknowledge ignored
      - deadlock check: an entry is never freed
@@ -400,33 +461,42 @@ threads share the search.
    * - pipeline
      - window not restarted by a rewind (``FAULT=1``)
      - copy reaches a byte not written since the marker
-     - 44,890
+     - 11,561
    * - pipeline
      - reach one byte longer (``FAULT=2``)
      - history slot read in the cycle it is written
-     - 81,444
+     - 133,821
    * - pipeline
      - bytes compared with the next beat bounded by their own index
        (``FAULT=3``)
      - history slot read in the cycle it is written
-     - 183,698
+     - 126,769
    * - pipeline
      - lower bound taken from the beat position, not the probe position
        (``FAULT=4``)
      - copy distance shorter than one beat
-     - 11,903
+     - 13,284
    * - pipeline
      - continuation not checked again (``FAULT=5``)
      - history slot read in the cycle it is written
-     - 227,291
+     - 129,492
    * - pipeline
      - probes compared with the inserts two beats ahead (``FAULT=6``)
      - table row read while it is written
-     - 103
+     - 109
    * - pipeline
      - discarded beats advance the write position (``FAULT=7``)
      - beat placed away from the marker position
-     - 80
+     - 79
+   * - pipeline
+     - flit-back candidate free of the count since the marker (``FAULT=8``)
+     - copy reaches a byte not written since the marker
+     - 1,539
+   * - pipeline
+     - flit-back candidate bounded by the beats since the core reset, not
+       since the marker (``FAULT=9``)
+     - copy reaches a byte not written since the marker
+     - 30,252
 
 Limits
 ------
@@ -444,6 +514,10 @@ against the rules.
   match lengths, data values and the output lanes.
 * The contents of the candidate table, more than one row per bank, and more
   than two banks.
+* Whether the table leaves the last compare place free, and which candidate
+  a beat hands on. The pipeline model offers the flit-back candidate in
+  every beat that the distance rule allows and hands on any candidate, which
+  allows more than the design does.
 * The stall of ``pl_tx_ready`` after a retry and after a reset, and the
   candidate-table clear after a reset. The models accept a beat in the next
   cycle, which allows more than the design does.

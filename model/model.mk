@@ -23,7 +23,9 @@ MODEL_FAULTS := \
   tx_pipeline:FAULT=4 \
   tx_pipeline:FAULT=5 \
   tx_pipeline:FAULT=6 \
-  tx_pipeline:FAULT=7
+  tx_pipeline:FAULT=7 \
+  tx_pipeline:FAULT=8 \
+  tx_pipeline:FAULT=9
 
 .PHONY: model model-faults
 .PRECIOUS: $(MODELS:%=$(MODEL_BUILD)/%)

@@ -3,11 +3,12 @@
 const
   BEAT: 2;
   FLIT_BEATS: 4;
-  POSITIONS: 32;
-  HISTORY: 16;
+  POSITIONS: 40;
+  HISTORY: 20;
   READ_BEATS: 6;
   REACH: HISTORY - READ_BEATS * BEAT;
-  SINCE_CAP: 6;
+  FLIT_BACK_DISTANCE: BEAT * FLIT_BEATS;
+  SINCE_CAP: REACH + BEAT;
   BANKS: 2;
   HALVES: 2;
   ENTRIES: 3;
@@ -17,7 +18,9 @@ const
   -- 1 window kept across a rewind, 2 reach one byte longer, 3 crossing bytes
   -- bounded by their index in their own beat, 4 lower bound taken from the
   -- beat position, 5 continuation not checked again, 6 probes compared with
-  -- the inserts two beats ahead, 7 discarded beats advance the position.
+  -- the inserts two beats ahead, 7 discarded beats advance the position,
+  -- 8 flit-back candidate free of the since bound, 9 flit-back candidate
+  -- bounded by the beats since the core reset instead of the marker.
   FAULT: 0;
 
 type
@@ -33,13 +36,14 @@ type
   choice_t: 0..CHOICES;
 
   probe_t: enum { ABSENT, DROPPED, READ, FORWARD };
-  kind_t: enum { OWN, CROSS, CONTINUE };
+  kind_t: enum { OWN, CROSS, CONTINUE, FLIT_BACK };
 
   beat_t: record
     full: boolean;
     pos: pos_t;
     index: index_t;
     since: since_t;
+    reset_since: since_t;
     discard: boolean;
     has_cross: boolean;
 
@@ -68,6 +72,7 @@ var
   in_discard: boolean;
   write_pos: pos_t;
   since: since_t;
+  reset_since: since_t;
   has_previous: boolean;
 
   -- checkpoint table
@@ -117,7 +122,17 @@ begin
     lowest := BEAT - 1;
   end;
 
-  return distance >= lowest & distance <= reach & distance <= bytes_since;
+  return distance >= lowest & distance <= reach
+         & (distance <= bytes_since | FAULT = 8 & kind = FLIT_BACK);
+end;
+
+-- count that bounds a candidate by the marker
+function since_of(beat: beat_t; kind: kind_t): since_t;
+begin
+  if FAULT = 9 & kind = FLIT_BACK then
+    return beat.reset_since;
+  end;
+  return beat.since;
 end;
 
 -- first compared index of a candidate
@@ -136,7 +151,7 @@ begin
     return true;
   end;
   for index := first_index(kind) to BEAT - 1 do
-    if byte_allowed(distance, index, beat.since, kind) then
+    if byte_allowed(distance, index, since_of(beat, kind), kind) then
       return true;
     end;
   end;
@@ -148,7 +163,7 @@ begin
   if FAULT = 5 & kind = CONTINUE then
     return true;
   end;
-  return byte_allowed(distance, index, beat.since, kind);
+  return byte_allowed(distance, index, since_of(beat, kind), kind);
 end;
 
 function slot_of(pos: pos_t): slot_t;
@@ -254,6 +269,27 @@ begin
   end;
 end;
 
+-- The rewind must be seen to pass sources that beats in flight still read.
+procedure cover_rewind(rewind: pos_t);
+var
+  ahead: pos_t;
+begin
+  for s: stage_t do
+    if stage[s].full & !stage[s].discard & !stage[s].read_done then
+      ahead := (stage[s].pos + POSITIONS - rewind) % POSITIONS;
+      cover "rewind past a flit-back source"
+        ahead >= FLIT_BACK_DISTANCE
+        & candidate_allowed(FLIT_BACK_DISTANCE, stage[s], FLIT_BACK);
+    end;
+  end;
+
+  if stage[5].full & !stage[5].discard & stage[5].index > 0 & !isundefined(continuation) then
+    ahead := (stage[5].pos + POSITIONS - rewind) % POSITIONS;
+    cover "rewind past a continuation source"
+      ahead >= continuation & candidate_allowed(continuation, stage[5], CONTINUE);
+  end;
+end;
+
 function rewind_point(): pos_t;
 begin
   if checkpoint_count > 0 then
@@ -279,6 +315,10 @@ begin
   in_discard := false;
   write_pos := 0;
   since := 0;
+  undefine reset_since;
+  if FAULT = 9 then
+    reset_since := 0;
+  end;
   has_previous := false;
 
   undefine checkpoint;
@@ -298,17 +338,34 @@ begin
          & candidate_allowed(continuation, stage[6], CONTINUE);
 end;
 
+-- The last beat of a flit hands on nothing. A discarded beat is followed only
+-- by discarded beats or the first beat of a flit, so its choice is never used
+-- and is not explored.
+function may_hand_on(): boolean;
+begin
+  return !stage[6].discard & stage[6].index < FLIT_BEATS - 1;
+end;
+
+function may_flit_back(): boolean;
+begin
+  return candidate_allowed(FLIT_BACK_DISTANCE, stage[6], FLIT_BACK);
+end;
+
 -- history read at +6
 -- A table entry or forwarded insert that passes the check can hold any
 -- position, so every distance is tried for each probe that was not dropped.
+-- The flit-back candidate is offered in every beat that the rule allows,
+-- whether or not the table leaves its place free.
 -- Only the first-ranked distance is kept, for the next beat of the flit.
 ruleset ranked: choice_t do
   rule "history read"
     stage[6].full & !stage[6].read_done
     & (ranked = 0
-       | probed(stage[6].own_probe) & candidate_allowed(distance_of(ranked), stage[6], OWN)
-       | probed(stage[6].cross_probe) & candidate_allowed(distance_of(ranked), stage[6], CROSS)
-       | may_continue() & continuation = distance_of(ranked))
+       | may_hand_on()
+         & (probed(stage[6].own_probe) & candidate_allowed(distance_of(ranked), stage[6], OWN)
+            | probed(stage[6].cross_probe) & candidate_allowed(distance_of(ranked), stage[6], CROSS)
+            | may_flit_back() & distance_of(ranked) = FLIT_BACK_DISTANCE
+            | may_continue() & continuation = distance_of(ranked)))
   ==>
   begin
     if !stage[6].discard then
@@ -319,6 +376,9 @@ ruleset ranked: choice_t do
         if probed(stage[6].cross_probe) & candidate_allowed(distance_of(choice), stage[6], CROSS) then
           check_read(distance_of(choice), stage[6], CROSS);
         end;
+      end;
+      if may_flit_back() then
+        check_read(FLIT_BACK_DISTANCE, stage[6], FLIT_BACK);
       end;
       if may_continue() then
         check_read(continuation, stage[6], CONTINUE);
@@ -344,6 +404,7 @@ ruleset offer: boolean; ack: boolean; retry: boolean;
     offered: boolean;
     ready: boolean;
     rewind: pos_t;
+    written: pos_t;
     incoming: beat_t;
   begin
     -- the protocol layer may pause between flits, never within one
@@ -371,6 +432,7 @@ ruleset offer: boolean; ack: boolean; retry: boolean;
     -- rewind
     if retry then
       rewind := rewind_point();
+      cover_rewind(rewind);
       undefine checkpoint;
       checkpoint_count := 0;
       sent_count := 0;
@@ -379,13 +441,18 @@ ruleset offer: boolean; ack: boolean; retry: boolean;
       if FAULT != 1 then
         since := 0;
       end;
+      -- Discarded beats and stale slots keep only what a later step reads, to
+      -- merge states that differ in nothing else.
       for s: stage_t do
         if stage[s].full then
           stage[s].discard := true;
+          undefine stage[s].since;
+          undefine stage[s].reset_since;
         end;
       end;
       for s: slot_t do
         history[s].fresh := false;
+        undefine history[s].pos;
       end;
       in_discard := offered | in_beat > 0;
     end;
@@ -408,8 +475,12 @@ ruleset offer: boolean; ack: boolean; retry: boolean;
     -- history write at +1
     if stage[1].full then
       for offset: offset_t do
-        history[slot_of((stage[1].pos + offset) % POSITIONS)].pos := (stage[1].pos + offset) % POSITIONS;
-        history[slot_of((stage[1].pos + offset) % POSITIONS)].fresh := !stage[1].discard;
+        written := (stage[1].pos + offset) % POSITIONS;
+        history[slot_of(written)].pos := written;
+        history[slot_of(written)].fresh := !stage[1].discard;
+        if stage[1].discard then
+          undefine history[slot_of(written)].pos;
+        end;
       end;
     end;
 
@@ -436,6 +507,12 @@ ruleset offer: boolean; ack: boolean; retry: boolean;
         incoming.pos := write_pos;
         incoming.index := in_beat;
         incoming.since := since;
+        if FAULT = 9 then
+          incoming.reset_since := reset_since;
+          if reset_since < SINCE_CAP then
+            reset_since := reset_since + BEAT;
+          end;
+        end;
         incoming.discard := false;
         incoming.has_cross := has_previous;
         incoming.read_done := false;

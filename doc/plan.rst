@@ -1728,3 +1728,211 @@ select over eight banks took most of its 400 cells in inverters and
 two-input gates; how far such a mix shrinks it was not synthesized. A change
 of this width would still need slack ahead of the registers that it joins,
 which the +5 stage does not have at 625 ps.
+
+Next base (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 is built anew from its sources at 625 ps, in release 1.0's
+outline and pins, with release 1.5's function and three changes: a
+candidate at the same place in the flit before, the drop of hits that repeat
+a distance, and the read word of a candidate at place 9 to 12. Its sources
+are release 1.5's with ``grade/lzc_1600_lp_rx_cont_flit.patch``, and its
+settings are ``flow/grade_1600_lp_rx_cont_flit.tcl`` over release 1.3's.
+
+Why the table cannot keep the sources
+`````````````````````````````````````
+
+Release 1.1's three size rows for data of bytes ``b`` and ``~b`` need a
+source 64, 65 to 80 or 1,024 bytes back. Such data holds about 16 prefixes,
+and each comes back in most beats. ``make candidate-trials`` dumps the beats
+of ``sizes`` (seed 1) at the probe stage, and ``scripts/prefix_count.py``
+counts for each probe of a judged flit how many inserts of the same prefix
+lie between the source and the probe. An entry that keeps the latest insert
+sees the source only when that count is 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Probes
+     - Source inserted
+     - Newer inserts 0
+     - 1
+     - 2
+     - 3
+     - 4 or more
+     - First beats that see the source, latest 1, 2 or 4 kept
+   * - repeat, 64 bytes back
+     - 370
+     - 348
+     - 75
+     - 173
+     - 84
+     - 16
+     - 0
+     - 0.100, 0.550, 0.825
+   * - shifted, 65 to 80 bytes back
+     - 484
+     - 253
+     - 58
+     - 137
+     - 45
+     - 10
+     - 3
+     - 0.083, 0.500, 0.688
+   * - period 1,024
+     - 132
+     - 109
+     - 0
+     - 2
+     - 0
+     - 0
+     - 107
+     - 0, 0, 0
+
+A probe sees at most the two entries of its row. Even an entry that kept the
+latest four inserts of its prefix would show the source to the first beat of
+at most 0.825, 0.688 and 0 of the judged flits, before the four compare
+places are counted, so no replacement rule of the table passes the count.
+Only a candidate whose distance does not come from the table can offer these
+sources.
+
+Organisations tried
+```````````````````
+
+Each organisation is a set of defines of ``tests/trials/candidate_trials.patch``
+over release 1.5's sources, run through ``sizes`` at seeds 1 to 20 (``make
+candidate-trials``, figures as minimum and mean, ``build/candidate_trials``,
+kept in ``runs/candidate_trials/``). The history reads are the copies read a
+beat, over the whole run. The cells are the candidate stage alone,
+synthesized at SS in RVT (``make candidate-cost``); the probe stage and the
+table are the same in every trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Organisation
+     - Seeds passed
+     - Repeats in one beat
+     - Shifted in one beat
+     - Period 1,024
+     - Reads a beat
+     - Cells, registers
+   * - release 1.5 with the read-word fix
+     - 20
+     - 0.300, 0.539
+     - 0.104, 0.173
+     - 0.200, 0.645
+     - 2.43
+     - 4,033, 749
+   * - flit-back candidate in copy 3 always
+     - 19
+     - 1.000, 1.000
+     - 0.021, 0.106
+     - 0.200, 0.445
+     - 3.08
+     - 4,120, 750
+   * - the same, handed on before the continuation
+     - 0
+     - stops at period 17
+     -
+     -
+     - 2.82
+     -
+   * - candidate at the last copy's distance (a copy that matched the whole
+       beat), in copy 3
+     - 18
+     - 0.425, 0.566
+     - 0.062, 0.111
+     - 0.200, 0.575
+     - 2.81
+     - 4,303, 762
+   * - flit-back candidate where copy 3 is free
+     - 20
+     - 0.600, 0.774
+     - 0.208, 0.265
+     - 0.300, 0.650
+     - 3.06
+     - 4,062, 750
+   * - the same, with hits that repeat a distance dropped (chosen)
+     - 20
+     - 0.900, 0.951
+     - 0.229, 0.283
+     - 0.500, 0.705
+     - 2.73
+     - 4,966, 750
+   * - the same, without the drop of a hit at the continuation's distance
+     - 20
+     - 0.875, 0.950
+     - 0.208, 0.271
+     - 0.500, 0.700
+     - 2.92
+     -
+   * - the same, flit-back candidate in the first beat always
+     - 20
+     - 0.875, 0.931
+     - 0.125, 0.195
+     - 0.400, 0.605
+     - 2.77
+     -
+   * - the chosen one with a candidate at 1,024 in a free copy too
+     - 20
+     - 0.875, 0.950
+     - 0.229, 0.283
+     - 0.600, 0.760
+     - 3.44
+     -
+   * - the chosen one with the last copy's distance in a free copy too
+     - 17
+     - 0.900, 0.957
+     - 0.229, 0.294
+     - 0.500, 0.712
+     - 2.92
+     -
+
+The flit-back candidate meets the repeated flits, because the source of a
+repeated flit is always 64 bytes back, at offset 0, so its read covers the
+beat. Taking a copy from the table for it every beat costs the other rows:
+periodic data needs all four of the table's candidates, and one seed fails
+``shifted`` compressed. In a free copy only, it costs nothing, and
+b and ``~b`` data leaves copies free once hits of one distance are dropped,
+since such data finds the same source through several banks. A candidate
+at the last copy's distance takes a copy from the table too, and its
+distance is first found only by a table hit or a continuation that matched
+a whole beat, which such data does not give for the shifted and periodic
+rows. A fixed candidate at 1,024 bytes lifts the periodic row to 0.600 at
+worst, still short of 0.9, costs the repeated flits a seed under 0.9, and
+stands only for the bench's period. So the chosen organisation meets the
+repeated flits at every seed from 1 to 20 and leaves the shifted and
+periodic rows open, as the count above says any organisation within the
+interface's four candidates and eight banks must.
+
+The chosen organisation
+```````````````````````
+
+The rules are in the Candidates section of doc/interface.rst. In the RTL
+(``tx_candidate``):
+
+- Two hits of one beat have the same distance when their sources lie the
+  same number of bytes before their prefixes. The +4 stage compares source
+  minus index of every pair of banks (eight 11-bit subtracts and 28
+  compares) beside the distance itself, and registers the 28 results. The +5
+  stage drops a hit that matches a hit of lower index, or whose distance
+  equals the continuation's, before the ranking.
+- The flit-back candidate needs no table: its distance is 64, its read
+  starts at the even word ``(P - 64) / 8``, and it is legal once 4 beats are
+  written since the marker. It joins copy 3 by an OR, since copy 3 is then
+  empty. Where copy 3 is free every remaining hit is compared, so "no
+  compared candidate at 64" is any legal hit at 64.
+- The read word takes a 5-bit sum of offset and place.
+
+The candidate stage grows from 4,021 cells and 749 registers (release 1.5)
+to 4,937 cells and 777 registers alone at SS. No cycle is added: the rate,
+both latencies, the copy distance bound and the hit rule are release 1.5's.
+The two one-cycle loops keep their logic. The forwarding of inserts into the
+next probes and the token start carry had 18.2 and 19.2 ps of setup slack
+at placement (release 1.3: 9.5 and 10.7 ps), and the continuation's own loop
+in +5 had 15.0 ps. The +4 and +5 registers had -2.3 and -0.4 ps at
+placement, against 4.4 and 4.5 ps in release 1.3, with the whole design at
+-8.8 ps (release 1.3: -8.6 ps); ``make GRADE=... stage-slack`` gives these
+figures at SS with the constraints' OCV and uncertainty and ideal clocks.

@@ -29,11 +29,13 @@ GRADE_CHAIN := $(foreach count,$(shell seq $(words $(GRADE_PARTS))),$(subst $(sp
 GRADE_PARENT := $(lastword $(filter-out $(GRADE),$(GRADE_CHAIN)))
 FUNC_SDC := constraints/$(DESIGN)_$(GRADE_CLOCK)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_$(GRADE_CLOCK)_shift.sdc
-GRADE_SETTINGS := $(foreach name,$(GRADE_CHAIN),$(wildcard flow/grade_$(name).tcl))
 # Release 1.4 (GRADE=1600_lp_rx) repairs release 1.3's routed layout, as an ECO does, and
 # release 1.5 (GRADE=1600_lp_rx_cont) edits release 1.4's.
 LAYOUT_GRADES := 1600_lp_rx 1600_lp_rx_cont
 LAYOUT_BASE := $(if $(filter $(GRADE),$(LAYOUT_GRADES)),build/$(DESIGN)_$(GRADE_PARENT))
+# A grade built anew from its sources (release 1.6, GRADE=1600_lp_rx_cont_flit) takes the
+# settings of its chain but those of the layout edits in it.
+GRADE_SETTINGS := $(foreach name,$(if $(LAYOUT_BASE),$(GRADE_CHAIN),$(filter-out $(LAYOUT_GRADES),$(GRADE_CHAIN))),$(wildcard flow/grade_$(name).tcl))
 else ifeq ($(ECO),)
 BUILD := build/$(DESIGN)
 SOURCE_DIR :=

@@ -1,14 +1,16 @@
 # Speed grades of release 1.1
 
-GRADE_LIST := 1600 1600_lp 1600_lp_rx 1600_lp_rx_cont
+GRADE_LIST := 1600 1600_lp 1600_lp_rx 1600_lp_rx_cont 1600_lp_rx_cont_flit
 
 .PHONY: grade-sources
 
 ifneq ($(GRADE),)
 SIGNOFF_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
 
-# Release 1.3 prices the workload's power in its layout stages, from a value dump of the run.
-ifeq ($(GRADE),1600_lp)
+# Releases 1.3 and 1.6 price the workload's power in their layout stages, from a value dump of
+# the run.
+POWER_PRICED_GRADES := 1600_lp 1600_lp_rx_cont_flit
+ifneq ($(filter $(GRADE),$(POWER_PRICED_GRADES)),)
 POWER_TEST_VCD := $(SIM_DUMP)
 FLOW_COMMON += $(SIM_DUMP)
 endif
@@ -102,6 +104,31 @@ $(BUILD)/reports/bumps.txt: $(BUILD)/7_route.odb ;
 
 finish: $(BUILD)/1_synth.v
 endif
+
+# Release 1.6 maps release 1.5's gates to its own spare cells, and lays their worst path on the
+# spares nearest the registers that they join.
+SPARE_FIT_GATES_1600_lp_rx_cont_flit := far_continuation
+ifneq ($(SPARE_FIT_GATES_$(GRADE)),)
+ECO_GATES := $(SPARE_FIT_GATES_$(GRADE))
+SPARE_CELLS = $(shell BUILD_DIR=$(BUILD) tclsh scripts/spare_settings.tcl | awk '$$1 == "mix" { print $$2 }')
+SPARE_FIT_REGISTERS := u_tx_candidate.found u_tx_candidate.continue_ u_tx_verify.verify_continue_
+.PHONY: spare-fit
+spare-fit: $(BUILD)/9_final.def $(BUILD)/handoff/lzc_spares.tsv $(BUILD)/reports/stage_slack_9_final.tsv scripts/spare_fit.py
+	@mkdir -p $(BUILD)/eco_gates/spares $(LOGS)
+	$(eco_gates_spare_command) > $(LOGS)/eco_gates_spares.log 2>&1 || { tail -20 $(LOGS)/eco_gates_spares.log; exit 1; }
+	python3 scripts/spare_fit.py $(BUILD)/9_final.def $(BUILD)/handoff/lzc_spares.tsv \
+		$(BUILD)/eco_gates/spares/$(ECO_GATES).v $(addprefix --register ,$(SPARE_FIT_REGISTERS)) \
+		--reach 20 --reach 40 --reach 60 --paths $(BUILD)/eco_gates/spares/paths.txt \
+		--slack $(BUILD)/reports/stage_slack_9_final.tsv | tee $(BUILD)/reports/spare_fit.txt
+endif
+
+# Setup slack into the transmit match stages of a saved stage, at SS.
+.PHONY: stage-slack
+$(BUILD)/reports/stage_slack_%.tsv: $(BUILD)/%.odb scripts/stage_slack.tcl $(FUNC_SDC)
+	@mkdir -p $(@D) $(LOGS)
+	LAYOUT_DB=$< STAGE_REPORT=$@ $(layout_command) scripts/stage_slack.tcl 2>&1 | tee $(LOGS)/stage_slack_$*.log
+
+stage-slack: $(BUILD)/reports/stage_slack_5_place.tsv
 
 # The frozen check compares the grade's outline and pins with release 1.0's final layout.
 routed-checks: build/$(DESIGN)/9_final.def

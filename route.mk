@@ -18,8 +18,29 @@ $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call layout_stage,route)
 endif
 
+# Release 1.6 times each routed repair session at one corner: setup and the threshold
+# recovery at the slow one, hold at the fast one, then each checked once more.
+ROUTED_SESSIONS_1600_lp_rx_cont_flit := slow fast slow fast
+ROUTED_SESSIONS := $(if $(GRADE),$(ROUTED_SESSIONS_$(GRADE)))
+
+# A build that names ROUTED_SESSIONS runs the routed repair as sessions of one corner each,
+# in that order, each from the database of the one before.
+ifeq ($(ROUTED_SESSIONS),)
 $(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/vt_recovery.tcl $(FLOW_COMMON)
 	$(call layout_stage,eco)
+else
+$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/vt_recovery.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	input=7_route; session=0; sessions="$(ROUTED_SESSIONS)"; count=$$(echo $$sessions | wc -w); \
+	for corner in $$sessions; do \
+		session=$$((session + 1)); \
+		output=$$([ $$session -eq $$count ] && echo 8_eco || echo 8_eco_$$session); \
+		echo "routed repair: session $$session of $$count at the $$corner corner, $$input to $$output"; \
+		ROUTED_CORNER=$$corner ROUTED_INPUT=$$input ROUTED_OUTPUT=$$output ROUTED_SESSION=$$session \
+			$(layout_command) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco_$$session.log || exit 1; \
+		input=$$output; \
+	done
+endif
 
 # The final stage writes the GDS beside its database and DEF.
 $(BUILD)/9_final.odb: $(BUILD)/8_eco.odb flow/finish.tcl $(FLOW_COMMON)

@@ -46,6 +46,93 @@ set_cts_config -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t
 clock_tree_synthesis {*}$tree_options -apply_ndr none -sink_clustering_size 24
 report_cts -out_file $reports/cts_tree.txt
 
+# Return the net that a cell drives.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# Set each receive tree's FIFO entry gates at one depth, on the net of the buffer at the pin.
+# The tree builder hangs the gates in its top tree wherever the other sinks' spread puts
+# them, and pads the other branches to the gates' depth, which took rx_fclk1 of release 1.3
+# to 152 ps. Buffers then left driving nothing go, and so do the links of single-load chains
+# of clock buffers, which only pad a branch.
+if {$rx_tree_plan} {
+    foreach group {0 1} {
+        set port_net [[$block findBTerm rx_fclk$group] getNet]
+        set root_buffers [lmap iterm [$port_net getITerms] { $iterm getInst }]
+        if {[llength $root_buffers] != 1} {
+            error "cts: rx_fclk$group drives [llength $root_buffers] cells, not one root buffer"
+        }
+        set root_buffer [lindex $root_buffers 0]
+        set root_net [output_net $root_buffer]
+        set touched {}
+        set moved 0
+        foreach gate [$block getInsts] {
+            if {![string match "u_rx_fifo$group.g_entry*.u_gate.u_icg" [$gate getName]]} continue
+            set clock_pin [$gate findITerm CLK]
+            set old_net [$clock_pin getNet]
+            if {$old_net eq $root_net} continue
+            $clock_pin disconnect
+            $clock_pin connect $root_net
+            lappend touched $old_net
+            incr moved
+        }
+        set removed 0
+        set nets $touched
+        while {[llength $nets]} {
+            set next {}
+            foreach net [lsort -unique $nets] {
+                if {[catch {$net getName}]} continue
+                if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+                set buffer [[lindex [$net getITerms] 0] getInst]
+                if {$buffer eq $root_buffer || ![string match BUF* [[$buffer getMaster] getName]]} continue
+                set input_net [[$buffer findITerm A] getNet]
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+                incr removed
+                lappend next $input_net
+            }
+            set nets $next
+        }
+        set bypassed 0
+        set changed 1
+        while {$changed} {
+            set changed 0
+            set tree {}
+            set nets [list $root_net]
+            while {[llength $nets]} {
+                set next {}
+                foreach net $nets {
+                    foreach iterm [$net getITerms] {
+                        set inst [$iterm getInst]
+                        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+                        lappend tree $inst
+                        lappend next [output_net $inst]
+                    }
+                }
+                set nets $next
+            }
+            foreach buffer $tree {
+                set output [output_net $buffer]
+                set loads [lmap iterm [$output getITerms] { if {[$iterm getInst] eq $buffer} continue; set iterm }]
+                if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+                set input_net [[$buffer findITerm A] getNet]
+                [lindex $loads 0] disconnect
+                [lindex $loads 0] connect $input_net
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+                incr bypassed
+                set changed 1
+                break
+            }
+        }
+        puts "cts: rx_fclk$group, $moved entry gates hung on the root buffer's net, $removed buffers left idle removed, $bypassed chain buffers bypassed"
+    }
+}
+
 # Move the SLVT cells of the trees that the settings name to another threshold flavour. The
 # receive trees stay SLVT for their insertion limit, and the RVT forwarded clock cells stay.
 foreach clock [dict keys $tree_flavours] {

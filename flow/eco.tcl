@@ -2,21 +2,41 @@
 
 source flow/load.tcl
 
-# Read the libraries of the slow and fast corners, then the design.
+# A build may run the stage as sessions of one corner each (ROUTED_CORNER), each reading the
+# database that the session before it saved. With both corners in one session, the fast scene
+# takes some slow delays and the repair chases hold misses that sign-off does not see.
+set corners {slow fast}
+set input_stage 7_route
+set output_stage 8_eco
+set tag eco
+if {[info exists ::env(ROUTED_CORNER)]} {
+    set corners [list $::env(ROUTED_CORNER)]
+    set input_stage $::env(ROUTED_INPUT)
+    set output_stage $::env(ROUTED_OUTPUT)
+    set tag eco_$::env(ROUTED_SESSION)
+}
+
+# Read the libraries of the corners, then the design.
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
-foreach lib [concat $slow_libs $fast_libs $macro_libs] {
+foreach corner $corners {
+    foreach lib [set ${corner}_libs] {
+        read_liberty $lib
+    }
+}
+foreach lib $macro_libs {
     read_liberty $lib
 }
-read_db $build_dir/7_route.odb
+read_db $build_dir/$input_stage.odb
 layout_settings
 
-# Time both modes at both corners, with port budgets against the built trees.
+# Time both modes at each corner, with port budgets against the built trees.
 set scenes {}
 foreach mode {func shift} {
     set_mode $mode
-    define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs $macro_libs]
-    define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libs $macro_libs]
-    lappend scenes ${mode}_slow ${mode}_fast
+    foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [concat [set ${corner}_libs] $macro_libs]
+        lappend scenes ${mode}_$corner
+    }
 }
 set ::clock_tree_built 1
 read_sdc -mode func $synth_sdc
@@ -38,7 +58,8 @@ foreach scene $scenes {
 }
 
 # Repair only what still fails on the extracted wires, since any repair also sizes cells that
-# met and so sends much of the design back through the router.
+# met and so sends much of the design back through the router. A session of one corner
+# repairs setup at the slow corner and hold at the fast one.
 set failing 0
 foreach scene $scenes {
     if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} { set failing 1 }
@@ -46,19 +67,25 @@ foreach scene $scenes {
 if {$failing} {
     global_route -start_incremental
     repair_design -slew_margin 10 {*}$repair_options
-    repair_timing -setup
-    repair_hold -hold_margin 2
+    if {"slow" in $corners} {
+        repair_timing -setup
+    }
+    if {"fast" in $corners} {
+        repair_hold -hold_margin 2
+    }
     detailed_placement
     global_route -end_incremental
-    detailed_route -output_drc $reports/eco_drc.rpt -top_routing_layer $signal_layer_top {*}$route_options -verbose 1
+    detailed_route -output_drc $reports/${tag}_drc.rpt -top_routing_layer $signal_layer_top {*}$route_options -verbose 1
     extract_parasitics -for_timing -ext_model_file $rules
 } else {
     puts "eco: setup and hold are met in every scene, so nothing is repaired"
-    check_routes $reports/eco_drc.rpt
+    check_routes $reports/${tag}_drc.rpt
 }
 
-# Raise thresholds where slack allows, if the build asks for it.
-if {$vt_recovery_margin ne ""} {
+# Raise thresholds where slack allows, if the build asks for it, in the session that first
+# has the slow corner.
+set recovery_session [expr {![info exists ::env(ROUTED_SESSION)] || $::env(ROUTED_SESSION) == 1}]
+if {$vt_recovery_margin ne "" && $recovery_session && "slow" in $corners} {
     source flow/vt_recovery.tcl
 }
 
@@ -67,9 +94,9 @@ foreach scene $scenes {
     puts [format "eco: %s after the ECO, setup %.1f ps, hold %.1f ps" $scene \
         [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
-report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_endpoints.txt
-report_checks -path_delay min -group_path_count 20 -format end >> $reports/eco_endpoints.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/${tag}_endpoints.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $reports/${tag}_endpoints.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${tag}_electrical.txt
 
 # Return the early and late arrivals of a pin or port in one scene from one clock edge, a pair
 # for each of its own edges that arrives, rising first.
@@ -131,24 +158,24 @@ proc report_lanes {summary scene} {
 }
 
 # Write the figures of the stage.
-set summary [open $reports/eco_summary.txt w]
+set summary [open $reports/${tag}_summary.txt w]
 foreach scene $scenes {
     puts $summary [format "%s_setup_wns_ps %.1f" $scene [worst_slack -max -scene $scene]]
     puts $summary [format "%s_hold_wns_ps %.1f" $scene [worst_slack -min -scene $scene]]
 }
-foreach scene {func_slow func_fast} {
+foreach corner $corners {
     foreach clock {core_clk rx_fclk0 rx_fclk1 ring_clk} {
-        report_tree $summary $clock $scene
+        report_tree $summary $clock func_$corner
     }
-    report_lanes $summary $scene
+    report_lanes $summary func_$corner
 }
 puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
-set drc [open $reports/eco_drc.rpt]
+set drc [open $reports/${tag}_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $drc]]
 close $drc
 puts $summary "router_violations $markers"
 puts "eco: $markers router violations"
 close $summary
 
-save_stage 8_eco
+save_stage $output_stage

@@ -232,6 +232,39 @@ set receive_width [expr {$receive_x1 - $core_x0}]
 place_lane_group [concat [bus phy_rx0_data 64] phy_rx0_valid rx0_rst_n phy_rx0_start] rx_fclk0 [expr {$core_x0 + 0.25 * $receive_width}]
 place_lane_group [concat [bus phy_rx1_data 64] phy_rx1_valid rx1_rst_n phy_rx1_start] rx_fclk1 [expr {$core_x0 + 0.75 * $receive_width}]
 
+# Hold each receive FIFO's write side, the capture, pointer and synchronizer registers and the
+# entry gates, in a band of rows over its lane group's pins, so that its tree stays short.
+if {$rx_write_band_rows > 0} {
+    foreach group {0 1} share {0.25 0.75} {
+        set x [expr {$core_x0 + $share * $receive_width}]
+        set half [expr {0.5 * 68 * $pin_pitch}]
+        set x0 [expr {round(($x - $half) / $site_width) * $site_width}]
+        set x1 [expr {round(($x + $half) / $site_width) * $site_width}]
+        set y1 [expr {$core_y0 + $rx_write_band_rows * $row_height}]
+        set name rx_write$group
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set band [odb::dbGroup_create $region $name]
+        set patterns [list "u_rx_capture$group.*" "u_rx_fifo$group.write_*" "u_rx_fifo$group.u_read_sync.*" \
+            "u_rx_fifo$group.overflow_toggle*" "u_rx_fifo$group.g_entry*.u_gate.*" "u_rx${group}_reset.*"]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} continue
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    $band addInst $inst
+                    incr members
+                    break
+                }
+            }
+        }
+        puts [format "floorplan: %s holds %d registers and gates in %.2f to %.2f um, %.2f to %.2f um" \
+            $name $members $x0 $x1 $core_y0 $y1]
+    }
+}
+
 # Place the scan chains, test controls and register ring on the west edge, chain 0 at the top.
 set west_pins {}
 for {set chain 0} {$chain < 20} {incr chain} {

@@ -50,9 +50,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 {*}$repair_options
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Repair slew to 10% inside the library's limit, and then setup and hold.
+# Repair slew to 10% inside the library's limit, and then setup, to the margin that the build
+# names, and hold.
 repair_design -slew_margin 10 {*}$repair_options
-repair_timing -setup
+if {$route_setup_margin > 0} {
+    repair_timing -setup -setup_margin $route_setup_margin
+} else {
+    repair_timing -setup
+}
 repair_hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt

@@ -132,6 +132,10 @@ set spare_flop ""
 set spare_flop_step 2
 set spare_band_weight 2.0
 set spare_lane_clearance 10.0
+# spare clusters aimed at the registers whose instance names match the patterns, beside the
+# clusters spread over the die
+set spare_target_clusters 0
+set spare_target_registers {}
 
 # repair: percent of area that 1% of period is worth (0 leaves the tool's own price), effort
 set repair_area_per_period 0
@@ -144,6 +148,9 @@ set repair_spend_slack 0
 set power_test_scope lzc_tb/dut
 set wire_rc_clock_layer M5
 
+# setup slack in ps that the repair on global routes aims for, 0 for the tool's own aim
+set route_setup_margin 0
+
 # delay cells that hold repair alone may use, though the placement list bars them
 set hold_cells {}
 
@@ -153,6 +160,10 @@ set view_inputs_apart 0
 
 # clock trees
 set lane_buffer BUFx4_ASAP7_75t_R
+# whether each receive tree's FIFO entry gates hang on the buffer at its pin, and the rows of a
+# band over each receive lane group that holds the FIFO's write side (0 for none)
+set rx_tree_plan 0
+set rx_write_band_rows 0
 # threshold flavour of each tree that differs from the tree builder's list, by clock
 set tree_flavours {}
 

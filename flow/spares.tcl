@@ -98,6 +98,52 @@ foreach part $parts count $counts weight $weights {
         [expr {$weight / $factor / ($dbu * $dbu)}]]
 }
 
+# Put the clusters that the settings aim at a set of registers on the centres of as many
+# groups of those registers, found by k-means from points spread along x.
+if {$spare_target_clusters > 0} {
+    set targets {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set name [$inst getName]
+        foreach pattern $spare_target_registers {
+            if {[string match $pattern $name]} {
+                set box [$inst getBBox]
+                lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+                break
+            }
+        }
+    }
+    if {[llength $targets] < $spare_target_clusters} {
+        error "spares: [llength $targets] registers match $spare_target_registers, fewer than $spare_target_clusters clusters"
+    }
+    set targets [lsort -real -index 0 $targets]
+    set centres {}
+    for {set index 0} {$index < $spare_target_clusters} {incr index} {
+        lappend centres [lindex $targets [expr {($index * 2 + 1) * [llength $targets] / (2 * $spare_target_clusters)}]]
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set sums [lrepeat $spare_target_clusters {0.0 0.0 0}]
+        foreach point $targets {
+            lassign $point x y
+            set best 0
+            set best_cost inf
+            for {set index 0} {$index < $spare_target_clusters} {incr index} {
+                lassign [lindex $centres $index] cx cy
+                set cost [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+                if {$cost < $best_cost} { set best $index; set best_cost $cost }
+            }
+            lassign [lindex $sums $best] sx sy count
+            lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [incr count]]
+        }
+        for {set index 0} {$index < $spare_target_clusters} {incr index} {
+            lassign [lindex $sums $index] sx sy count
+            if {$count > 0} { lset centres $index [list [expr {$sx / $count}] [expr {$sy / $count}]] }
+        }
+    }
+    lappend points {*}$centres
+    puts [format "spares: %2d clusters on %d registers of %s" $spare_target_clusters [llength $targets] $spare_target_registers]
+}
+
 # List a cluster's cells, the tie cell first, with a flop in every few clusters.
 set tie_master [$db findMaster [lindex $tie_low 0]]
 proc cluster_masters {cluster} {

@@ -1,7 +1,7 @@
 # Spare cell settings of a build
 
 source flow/settings.tcl
-puts "clusters $spare_clusters"
+puts "clusters [expr {$spare_clusters + $spare_target_clusters}]"
 puts "flop_step $spare_flop_step"
 if {$spare_flop ne ""} {
     puts "flop $spare_flop"

@@ -384,35 +384,45 @@ position or after a core reset.
        the number of beats written since the last marker or reset, at most
        122.
    * - compare
-     - The four candidates with the lowest indexes are compared with the
-       beat, byte by byte, against the history at their distances, or the
-       two lowest when the beat uses a continued copy, which takes the
-       other two places. Every history byte that meets the copy rule takes
-       part. None is withheld as overwritten, because the copy rule keeps
-       every source out of the row that is written while the candidate
-       reads it.
+     - A hit at the distance of a hit with a lower index, or of the
+       continued copy that the beat uses, is dropped. The four remaining
+       candidates with the lowest indexes are compared with the beat, byte
+       by byte, against the history at their distances, or the two lowest
+       when the beat uses a continued copy, which takes the other two
+       places. Where the last place is left free, it takes the flit-back
+       candidate: distance 64, the same place in the flit before, when
+       ``64 <= 16 r + 15`` and neither the continued copy in use nor a
+       compared candidate has distance 64. Every history byte that meets
+       the copy rule takes part. None is withheld as overwritten, because
+       the copy rule keeps every source out of the row that is written
+       while the candidate reads it. Releases 1.0 to 1.5 drop no hit for
+       its distance and have no flit-back candidate.
    * - continued copy
      - Each beat hands at most one continued copy to the next beat, at one
        distance, and chooses it before any compare of its own is known. A
        new candidate can be chosen only if its read reaches byte 15. A
        candidate reads 16 bytes from the 8-byte word that holds the source
        of byte 0, at offset ``o`` in that word, or from the next word where
-       ``o`` is not 0 and ``o + i`` is 8 to 15, with ``i`` the place of the
-       prefix in the beat (0 to 12). So its read reaches byte 15 if ``o`` is
-       0, or if ``o + i`` is 8 to 15. A candidate of a crossing prefix reads
+       ``o`` is not 0 and ``o + i`` is 8 or more, with ``i`` the place of
+       the prefix in the beat (0 to 12). That read holds the source of the
+       prefix and of byte 15, so the read reaches byte 15 if ``o`` is 0, or
+       if ``o + i`` is 8 or more. A candidate of a crossing prefix reads
        from the word of byte 0 and reaches byte 15 only if ``o`` is 0. A hit
-       that is not compared reaches byte 15 as if it were read. Where ``o +
-       i`` is 16 or more (a prefix at place 9 to 12), the read holds neither
-       the prefix nor byte 15, so such a candidate is compared on the
-       bytes that the read holds and is never handed on. A beat that uses no continued copy
-       hands on the candidate with the highest index that reaches byte 15,
-       whether it is compared or not. A beat that uses a continued copy
-       hands on the compared new candidate with the highest index that
-       reaches byte 15. The continued copy counts as reaching byte 15 and
-       yields to any such candidate, so it is handed on again only when
-       none reaches. A beat with neither hands on none. Releases 1.0 to 1.4
-       hand on only compared candidates, also without a continued copy in
-       use.
+       that is not compared reaches byte 15 as if it were read. The
+       flit-back candidate reads from the word of byte 0 at offset 0 and
+       reaches byte 15. A beat that uses no continued copy hands on the hit
+       with the highest index that reaches byte 15, whether it is compared
+       or not, or the flit-back candidate where it is compared and no hit
+       reaches. A beat that uses a continued copy hands on the compared new
+       candidate of the table with the highest index that reaches byte 15.
+       The continued copy counts as reaching byte 15 and yields to any such
+       candidate, but not to the flit-back candidate, so it is handed on
+       again only when none reaches. A beat with neither hands on none.
+       Releases 1.0 to 1.4 hand on only compared candidates, also without a
+       continued copy in use. Releases 1.0 to 1.5 form the word from a
+       4-bit sum, so where ``o + i`` is 16 or more (a prefix at place 9 to
+       12) they read from the word of byte 0, which holds neither the prefix
+       nor byte 15, and never hand such a candidate on.
    * - continued copy, use
      - The next beat uses the continued copy only if it follows in position
        (``P`` is 16 more), so the first beat after a marker that moves the

@@ -1167,6 +1167,106 @@ figure fell in the 95 seeds that both complete, and
 ``size_shifted_repeat_one_beat_share`` rose in 64 of them (mean 0.958 to
 0.975) and ``size_periodic_one_beat_share`` in 7.
 
+Release 1.6: the candidate rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 changes three candidate rules of the transmitter (the compare
+and continued copy rows of the interface's Candidates section): a hit that
+repeats a distance is dropped, a flit-back candidate at 64 takes a free last
+copy, and a prefix at place 9 to 12 reads the word that holds it. The bench
+part of ``grade/lzc_1600_lp_rx_cont_flit.patch`` was committed ahead of the
+RTL part. It holds:
+
+- ``tx_candidate_rules`` held to the new rules: for each beat it rebuilds
+  the legal hits from the table stage, drops those that repeat a distance,
+  and checks every copy's distance, history rows, odd-word flag and shift,
+  the flit-back candidate in copy 3 and the hand-on.
+- ``candidate_shadow``, a bench copy of the hash's taps and of the table's
+  insert, probe and read rules, fed every beat that the transmitter takes.
+  It chooses the bytes of the three port tests below: a draw is kept only
+  where the copy shows the planned copy chosen, and dropped where the
+  outcome would hang on beat timing (a probe that meets the last beat's
+  insert in the other half of its row).
+- ``upper_read`` (in ``sizes``, after ``prefixes``): 60 beats whose bytes 9
+  to 15 can be copied only by a candidate at place 9 to 12 with ``o + i`` of
+  16 or more, every such pair of place and offset in three beats, twice. A
+  read from byte 0's word holds none of those bytes, so on release 1.5's
+  read each such beat is a literal.
+- ``one_bank`` (in ``sizes``): 32 strings of 6 to 10 bytes whose every
+  4-byte window falls in bank 5, so that only bank 5's probe finds them, in
+  beats where the crossing prefix's check bit 8 differs between the insert
+  and the probe. Mutant 3 corrupts exactly that bit.
+- ``third_candidate`` (in ``retry``, after ``rewind``): 32 rewinds whose
+  second replayed beat copies three strings at three distances of 16 to 31,
+  with the longest the third candidate, after a beat that hands on a
+  continuation. Mutant 108 keeps that continuation across the rewind, so it
+  takes two compare places and the third candidate is not compared. The
+  first replayed beat can copy nothing, since nothing is written since the
+  marker.
+
+Each port test judges the decoded descriptor of its planned beat at the
+link, a copy at the planned distance, start and length, prints every miss
+and fails on any. The bench still has 12 runs, and the rule file stays out
+of sign-off's bench.
+
+On release 1.5's RTL (``make GRADE=1600_lp_rx_cont_flit GRADE_ONLY=tb
+sim-poppy``, seed 1) 9 of the 12 runs fail. The three that carry no
+transmit traffic (``rx_tokens``, ``rx_faults``, ``reset_rx``) pass::
+
+    test-sizes    BENCH FAIL upper_read: 60 of 60 beats without their planned copy, first: beat 1 of item 4728 is a literal, expected a copy at distance 41 of bytes 9 to 15
+    test-retry    BENCH FAIL third_candidate: 9 of 32 beats without their planned copy, first: beat 1 of item 583 is a copy at distance 17 of bytes 1 to 4, expected a copy at distance 25 of bytes 9 to 15
+    (7 runs)      tx rule: beat at 0040 compared none in copy 3, expected the flit-back distance 64
+    reset_cross   tx rule: beat at 0040 compared distance 64 in copy 1, expected none
+
+``upper_read`` alone fails every seed from 1 to 20 on release 1.5, with 0 of
+60 found. ``third_candidate`` fails every seed from 1 to 20 there with 22 to
+28 of 32 found. Its misses (145 in all) are draws whose third candidate
+lies at ``o + i`` of 16 or more, by the wrap formula in a debug copy of the
+bench that is not kept, and not by a waveform. ``one_bank`` passes 19 of
+those seeds on release 1.5 and misses one draw at seed 17, again a read-wrap
+case. Four copies of release 1.6's RTL that each take back one rule (the
+4-bit sum, the drop, the flit-back candidate, its hand-on) each fail the
+rule check with a line of its own kind.
+
+The mutants were made as copies of release 1.6's RTL with the one change
+and run without the rule check, as sign-off's bench runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Test alone, seeds 1 to 3
+     - In its run
+   * - 3, bank 5's probe check bit 8 ORed with the crossing prefix's
+     - ``one_bank``: 32 of 32 beats without their planned copy at each
+       seed ("beat 1 of item 9 is a literal, expected a copy at distance 33
+       of bytes 2 to 10", seed 1)
+     - ``sizes`` fails at seeds 1 to 3, first at ``prefixes`` (0.973,
+       0.965, 0.988), which stops the run before ``one_bank``
+   * - 108, ``probe_contiguous`` held at 1
+     - ``third_candidate``: 32 of 32 missed at each seed ("beat 1 of item
+       575 is a copy at distance 16 of bytes 0 to 3, expected a copy at
+       distance 21 of bytes 8 to 15", seed 1)
+     - ``retry`` fails at seeds 1 to 3 with the same lines
+
+With release 1.6's RTL, ``rewind`` no longer catches mutant 108 (1.000,
+1.000 and 0.969 at seeds 1 to 3, against its 0.9 bound), because the drop
+merges the two distance-16 candidates that it relied on. It stays in and
+passes, and ``third_candidate`` carries the catch. The three tests rest on
+the bench's copy of the hash and table rules: if the design changes them, a
+test fails with "no draw" or a missed copy, never passes silently, and the
+copy must follow the design. The mutants and release 1.5 were run in the
+four-state simulator only.
+
+On release 1.6's RTL all 12 runs pass with the rule check, in the four-state
+simulator (seed 1) and in Verilator, whose 12 runs took 11.7 s of the 40 s
+allowed. Two calls of the bench's random draw had to be moved out of an
+assignment pattern and a concatenation, where Verilator gave 0 or another
+order than the four-state simulator. A Verilator build of the bench now
+takes 28 to 30 minutes on this machine, against about 10 with release 1.5's
+bench, most of it in the compiler on the bench's main block. ``sizes``
+passes at every seed from 1 to 100 with the rule check.
+
 Coverage
 --------
 

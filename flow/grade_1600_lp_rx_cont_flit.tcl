@@ -33,3 +33,8 @@ set rx_tree_plan 1
 # Aim the repair on global routes at 10 ps of setup slack. At the tool's own aim it ended at
 # 1.6 ps and the routes at 1.4 ps, which left the threshold recovery no room above its 8 ps.
 set route_setup_margin 10
+
+# Price the workload's power at 3% of area for 1% of power. At release 1.3's 2% the layout drew
+# 37.3 mW without the register files and 0.730 mW of leakage, over both goals, because the
+# candidate stage's new logic added 1.1 mW.
+set repair_area_per_power 3

@@ -45,7 +45,7 @@ check hash-taps-selftest make hash-taps-selftest
 # The simulator build of the rule checks spends about ten minutes on one core, so it runs
 # beside the flows and is counted at the end. It checks the rules of the current release.
 mkdir -p build
-make GRADE=1600_lp_rx_cont sim-verilator SIM_THREADS=4 > build/ci_rtl_rules.log 2>&1 &
+make GRADE=1600_lp_rx_cont_flit sim-verilator SIM_THREADS=4 > build/ci_rtl_rules.log 2>&1 &
 rules=$!
 rules_start=$SECONDS
 
@@ -62,20 +62,18 @@ check eco-flow make ECO=$eco finish THREADS="$threads"
 check eco-routed make ECO=$eco routed-checks
 check eco-equivalence make ECO=$eco equiv EQUIV_STAGE=9_final THREADS="$threads"
 
-# the current release, the continuation ECO on release 1.4's layout, which is built from
-# the speed grade's power recovery through detailed routing first; the speed grade itself is
-# rebuilt only by make signoff, and releases 1.3 and 1.4 are judged there, to keep this run
-# near 35 minutes
-check grade-base-flow make GRADE=1600_lp finish THREADS="$threads"
-check grade-tree-flow make GRADE=1600_lp_rx finish THREADS="$threads"
-check grade-flow make GRADE=1600_lp_rx_cont finish THREADS="$threads"
-check grade-routed make GRADE=1600_lp_rx_cont routed-checks
-check grade-layout-checks make GRADE=1600_lp_rx_cont layout-checks THREADS="$threads"
-check grade-equivalence make GRADE=1600_lp_rx_cont equiv EQUIV_STAGE=9_final THREADS="$threads"
-check grade-spares make GRADE=1600_lp_rx_cont check-spares
-check grade-spares-selftest make GRADE=1600_lp_rx_cont check-spares-selftest
-check grade-checkpoint-unit make GRADE=1600_lp_rx_cont checkpoint-unit
-check grade-checkpoint-unit-selftest make GRADE=1600_lp_rx_cont checkpoint-unit-selftest
+# the current release 1.6, built from its sources through detailed routing; releases 1.2 to
+# 1.5 are rebuilt and judged only by make signoff, to keep this run near 35 minutes
+release=1600_lp_rx_cont_flit
+check grade-flow make GRADE=$release finish THREADS="$threads"
+check grade-routed make GRADE=$release routed-checks
+check grade-layout-checks make GRADE=$release layout-checks THREADS="$threads"
+check grade-rx-trees make GRADE=$release rx-trees THREADS="$threads"
+check grade-equivalence make GRADE=$release equiv EQUIV_STAGE=9_final THREADS="$threads"
+check grade-spares make GRADE=$release check-spares
+check grade-spares-selftest make GRADE=$release check-spares-selftest
+check grade-checkpoint-unit make GRADE=$release checkpoint-unit
+check grade-checkpoint-unit-selftest make GRADE=$release checkpoint-unit-selftest
 
 # the rule checks of the bench, started beside the flows
 wait "$rules"

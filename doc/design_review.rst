@@ -210,7 +210,10 @@ with 5 of the ``sizes`` seeds 1 to 100, because a continuation could start
 only from a compared candidate. Release 1.5 lets a beat without a
 continuation in use start one from any candidate that reaches byte 15, and
 ``test=sizes`` then passes with all 100 seeds (`Release 1.5: the far
-continuation` in doc/verification.rst). For B1, the straddling flits of ``test=rx_tokens`` came out 11 cycles after
+continuation` in doc/verification.rst). Release 1.6 drops hits that repeat
+a distance and adds a flit-back candidate; its period-23 share stays 1.000
+at every seed from 1 to 100, and the continuation's 24-byte read is
+unchanged (`Release 1.6: the candidate rules`). For B1, the straddling flits of ``test=rx_tokens`` came out 11 cycles after
 their capture with seed 1, the same as the other flits, so the twelfth
 cycle that the plan allows for them was not seen.
 

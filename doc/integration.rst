@@ -13,9 +13,11 @@ specification (``doc/interface.rst``), the design behind it is in the plan
 Release 1.2 runs the same block at 1.6 GHz (`Release 1.2, the 1.6 GHz
 grade`_), release 1.3 is that grade rebuilt for power, with spare cells
 (`Changes from release 1.2 to 1.3`_), release 1.4 is release 1.3 with its
-second receive clock tree repaired (`Changes from release 1.3 to 1.4`_), and
+second receive clock tree repaired (`Changes from release 1.3 to 1.4`_),
 release 1.5 is release 1.4 with one transmit rule changed by an ECO
-(`Changes from release 1.4 to 1.5`_).
+(`Changes from release 1.4 to 1.5`_), and release 1.6 is the grade laid out
+anew with a new candidate and more spare cells (`Changes from release 1.5
+to 1.6`_).
 
 .. list-table::
    :header-rows: 1
@@ -911,6 +913,73 @@ input's limit in the views did not move. ``make GRADE=1600_lp_rx_cont
 handoff-check`` passes all 346 of its comparisons. The 315 spare cells are
 release 1.4's, all tied and unused, because the change needed more gates of
 other kinds than the spares near the candidate stage hold.
+
+Changes from release 1.5 to 1.6
+-------------------------------
+
+Release 1.6 is the 1.6 GHz grade laid out anew from its sources in the same
+outline, pins, bumps and register file places, so you swap its views for
+those of release 1.5 and move nothing on the chip. Its function is release
+1.5's with three changes to the transmitter's candidates (the Candidates
+section of ``doc/interface.rst``): each beat may compare the bytes 64
+positions back, the same place in the flit before, in a compare place that
+the table leaves free; a hit at a distance that another hit or the continued
+copy already has is dropped; and a candidate whose prefix lies at place 9 to
+12 now reads the word that holds it. For the protocol side this changes only
+which copies the transmitter sends. A flit that repeats the flit before it
+now goes in one link beat at every seed of the bench, also for data of
+bytes ``b`` and ``~b``, and no size target moves down. The token format, the
+receiver, the rate of four cycles a flit, both latencies (15 and 11
+cycles), the copy distance bound, retry and the registers are unchanged, and
+a receiver of release 1.5 decodes release 1.6's stream. ``make
+GRADE=1600_lp_rx_cont_flit handoff`` builds the views into
+``build/lzc_1600_lp_rx_cont_flit/handoff``, and ``make
+GRADE=1600_lp_rx_cont_flit handoff-compare`` lists what differs from
+release 1.5's. The figures are those of the release layout
+(``runs/release_1_6.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - power at SS on the sustained workload, without the register files
+     - 36.57 mW
+     - 36.02 mW
+   * - leakage at SS
+     - 0.590 mW
+     - 0.560 mW
+   * - cells, SLVT share
+     - 52,513, 7.5%
+     - 54,840, 6.0%, with 1,053 spare cells and 54 tie cells
+   * - worst setup slack at SS, both modes
+     - +7.8 ps
+     - +2.3 ps
+   * - worst hold slack at FF, both modes
+     - +6.5 ps
+     - +9.0 ps
+   * - ``rx_fclk0`` and ``rx_fclk1`` insertion at SS
+     - 110.8 and 126.5 ps
+     - 130.2 and 131.6 ps
+   * - ``core_clk`` insertion and skew at SS
+     - 202.9 ps, 16.1 ps
+     - 209.2 ps, 30.5 ps
+   * - ports, pins, abstract, netlist ports, crossing bounds
+     - release 1.5's
+     - the same
+
+Every arc of the timing models is still there, but the new layout moves
+them. Of the arcs whose tables keep their size, the largest change is
+83.5 ps at SS (``pl_tx_data[31]`` setup to ``core_clk``), 57.9 ps at TT
+(``ring_out[7]`` from ``ring_clk``) and 37.3 ps at FF (``ring_in[3]``
+setup), and 87 to 291 arcs a view have tables of another size. The
+constraints differ only in the reference pin of each clock's port budget,
+the register nearest the clock's mean arrival, so the budgets themselves
+are release 1.5's. ``make GRADE=1600_lp_rx_cont_flit handoff-check`` passes
+all 346 of its comparisons. The spare cells are new: 54 clusters, 30 over the
+die and 24 on the candidate stage between the transmit macro rows, listed
+in ``lzc_spares.tsv``.
 
 Power and bumps
 ---------------

@@ -1936,3 +1936,44 @@ in +5 had 15.0 ps. The +4 and +5 registers had -2.3 and -0.4 ps at
 placement, against 4.4 and 4.5 ps in release 1.3, with the whole design at
 -8.8 ps (release 1.3: -8.6 ps); ``make GRADE=... stage-slack`` gives these
 figures at SS with the constraints' OCV and uncertainty and ideal clocks.
+
+The layout
+``````````
+
+The outline, pins, bumps and macro placement are release 1.0's, as in
+release 1.3. The organisation adds no macro and moves no read, so the
+register files stay where they were. Release 1.3's power methods carry over:
+its clock gating patch with its proofs, the workload's power priced in every
+repair, and threshold recovery on the routed database down to 8 ps of setup
+slack. Four methods are new, each a setting of
+``flow/grade_1600_lp_rx_cont_flit.tcl`` that earlier releases leave off:
+
+- Receive trees by their plan. A band of 12 rows over each receive lane
+  group's pins holds the capture registers, the write pointer, the read
+  pointer's synchronizer, the overflow toggle and the eight entry gates of
+  its FIFO (93 cells a group). After the tree builder, the clock stage hangs
+  the eight gates on the net of the buffer at the pin and removes the
+  buffers that then drive nothing and the links of single-load chains. Both
+  trees then have the gates at level 1, as group 0 had in release 1.3, and
+  the capture branch is no longer padded to a deep gate.
+- Spare cells for the next change. The mix adds NAND3, NOR3, AO222 and
+  OA222 to release 1.3's cells and takes five inverters and two each of
+  NAND2 and OA222 a cluster, from the 251 cells that release 1.5's gates map
+  to in this mix. Beside the 30 clusters spread over the die, 24 sit on
+  k-means centres of the candidate stage's registers, between the transmit
+  macro rows.
+- The routed repair times one corner a session: setup repair and threshold
+  recovery at the slow corner, hold repair at the fast one, then one more
+  session of each that only checks (``ROUTED_SESSIONS``).
+- The repair on global routes aims at 10 ps of setup slack, and the price of
+  power in repair is 3% of area for 1% of power.
+
+Two runs before the release layout showed why the last two are needed.
+With the repair's own aim, the routes ended at +1.4 ps, which left the
+threshold recovery no room, and sign-off read +0.8 ps (run N1). With the aim
+of 10 ps alone, sign-off read +4.1 ps but 37.32 mW without the register
+files and 0.730 mW of leakage, over both goals (run N2): the candidate
+stage drew 1.1 mW more than release 1.5's, and 9.8% of the cells were SLVT
+after recovery, against 7.5% in release 1.5. Registering only the 28 pairs that the drop reads, and a
+price of 3% for power, gave the routes +21.1 ps before recovery and the
+release layout (run N3) in ``runs/release_1_6.rst``.

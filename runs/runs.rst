@@ -548,6 +548,45 @@ The columns mean the following:
      - 52,513
      - 7.5%
      - ``release_1_5.rst``
+   * - N1
+     - release 1.6's sources from synthesis (``make
+       GRADE=1600_lp_rx_cont_flit``), receive write bands, spare clusters on
+       the candidate stage, routed repair one corner a session
+     - GDS, sign-off ``slack`` and ``electrical``
+     - +1.4 (sign-off +0.8)
+     - 0
+     - +5.8
+     - not read
+     - 0
+     - not read
+     - 55,790
+     - 10.7%
+     - ``release_1_6.rst``
+   * - N2
+     - N1 with the repair on global routes aimed at 10 ps of setup
+     - GDS, whole sign-off
+     - +2.2 (sign-off +4.1)
+     - 0
+     - +5.8
+     - not read
+     - 0, sign-off ``drc`` passed
+     - not read
+     - 55,541
+     - 9.8%
+     - ``release_1_6.rst``
+   * - N3
+     - N2 with 28 registers of equal distances in place of 56, and power
+       priced at 3% of area for 1%: release 1.6
+     - GDS, whole sign-off
+     - +8.1 (sign-off +2.3)
+     - 0
+     - +7.8
+     - not read
+     - 0, sign-off ``drc`` passed
+     - 67.4% of the core
+     - 54,840
+     - 6.0%
+     - ``release_1_6.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells
@@ -592,7 +631,12 @@ R16, R17, L6 and E1 byte for byte, and its figures are release 1.4's. E2
 starts from E1's final database in the same way and runs the continuation
 stage, the routed repair check, fill and stream-out, with eight threads
 (``runs/release_1_5.rst``). R20 rebuilt R15, R16, R17, L6, E1 and E2 byte
-for byte, and its figures are release 1.5's. L1 to L6 are runs of release 1.3, the power recovery of the grade, each from
+for byte, and its figures are release 1.5's. N1 to N3 are runs of release
+1.6 from synthesis of its own sources in ``build/lzc_1600_lp_rx_cont_flit``,
+with eight threads. N1 and N2 ran with the RTL part of its patch over
+release 1.5's bench, and N3 as well; a clean checkout of ``24c6e60``, with
+the bench part too, rebuilt N3 byte for byte, since the bench does not move
+the workload that prices power (``runs/release_1_6.rst``). L1 to L6 are runs of release 1.3, the power recovery of the grade, each from
 synthesis of its own sources in ``build/lzc_1600_lp`` (``runs/release_1_3.rst``).
 L2 to L4 read sign-off's power on a copy of the final DEF whose 30 spare tie
 nets were renamed, since their names equalled their tie cells'. Their areas

@@ -265,6 +265,66 @@ lzc_1600_lp_rx_cont,setup_slack_ns,0.007764
 lzc_1600_lp_rx_cont,synth_cells,43542
 lzc_1600_lp_rx_cont,timed_endpoints,52493
 lzc_1600_lp_rx_cont,wire_length_um,408752
+lzc_1600_lp_rx_cont_flit,bench_cycles,17895
+lzc_1600_lp_rx_cont_flit,bench_one_bank_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit,bench_period23_one_beat_share,1
+lzc_1600_lp_rx_cont_flit,bench_prefix_two_beat_share,1
+lzc_1600_lp_rx_cont_flit,bench_rewind_two_beat_share,1
+lzc_1600_lp_rx_cont_flit,bench_rx_cycles_per_flit,4
+lzc_1600_lp_rx_cont_flit,bench_rx_latency_cycles,11
+lzc_1600_lp_rx_cont_flit,bench_rx_straddle_latency_cycles,11
+lzc_1600_lp_rx_cont_flit,bench_size_complement_periodic_compressed_share,0.6
+lzc_1600_lp_rx_cont_flit,bench_size_complement_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_complement_repeat_one_beat_share,0.975
+lzc_1600_lp_rx_cont_flit,bench_size_complement_shifted_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_complement_shifted_one_beat_share,0.25
+lzc_1600_lp_rx_cont_flit,bench_size_crossing_0_two_beat_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_crossing_1_two_beat_share,0.9
+lzc_1600_lp_rx_cont_flit,bench_size_crossing_2_two_beat_share,0.733
+lzc_1600_lp_rx_cont_flit,bench_size_equal_one_beat_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_period_1024_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_period_16_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_period_17_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_period_18_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_period_19_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_period_20_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_period_21_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_period_22_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_period_23_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_period_24_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_period_64_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_periodic_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_periodic_one_beat_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_random_raw_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_shifted_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_shifted_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_sparse_one_beat_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_two_value_one_beat_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_wrap_period_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_wrap_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit,bench_size_wrap_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont_flit,bench_third_candidate_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit,bench_tx_cycles_per_flit,4
+lzc_1600_lp_rx_cont_flit,bench_tx_latency_cycles,15
+lzc_1600_lp_rx_cont_flit,bench_upper_read_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit,bench_window_far_copies,14
+lzc_1600_lp_rx_cont_flit,bench_window_max_distance,1965
+lzc_1600_lp_rx_cont_flit,cell_area_um2,8808.46
+lzc_1600_lp_rx_cont_flit,core_area_um2,21326.9
+lzc_1600_lp_rx_cont_flit,die_area_um2,22634.9
+lzc_1600_lp_rx_cont_flit,excepted_endpoints,1168
+lzc_1600_lp_rx_cont_flit,exceptions,23
+lzc_1600_lp_rx_cont_flit,hold_slack_ns,0.008995
+lzc_1600_lp_rx_cont_flit,logic_power_mw,36.0161
+lzc_1600_lp_rx_cont_flit,max_delays_ns,0.625
+lzc_1600_lp_rx_cont_flit,period_ns,0.625
+lzc_1600_lp_rx_cont_flit,power_mw,68.1978
+lzc_1600_lp_rx_cont_flit,setup_slack_ns,0.002269
+lzc_1600_lp_rx_cont_flit,synth_cells,44275
+lzc_1600_lp_rx_cont_flit,timed_endpoints,52605
+lzc_1600_lp_rx_cont_flit,wire_length_um,418971
 lzc_eco1,bench_cycles,17833
 lzc_eco1,bench_rx_cycles_per_flit,4
 lzc_eco1,bench_rx_latency_cycles,11

@@ -373,16 +373,63 @@ self-test, the receive tree tables, the spare fit, the patch proof, the
 checkpoint unit test and its self-test, and the 12 bench runs with the rule
 checks in Verilator (12 of 12).
 
-The run under ``--release`` on the same rebuild had not ended at this
-commit.
+The run under ``--release`` on the same rebuild gave **SIGNOFF FAIL** on
+the same two goals alone, which ``signoff/pending`` lists
+(``release-1600_lp_rx_cont_flit``), with 28 checks passed and the same two
+mutant survivors::
+
+    PASS  slack        36 of 36 items passed, 206 s
+    PASS  mutants      2 of 2 items passed, 2500 s
+    PASS  power        6 of 6 items passed, 3835 s
+    FAIL  goals        10 of 12 items passed, 0 s
+    PASS  record       62 of 62 items passed, 0 s
+    SIGNOFF FAIL lzc_1600_lp_rx_cont_flit (not signed off): 28 passed; failed: goals; not applicable: lock, antenna, rebuilt, levels, faults
+
+``.ci/run`` on a clean clone of ``7a1409d`` with an empty HOME passed 22 of
+22 checks in 47 minutes and rebuilt N3's final DEF byte for byte. The flow
+of release 1.6 took 20 minutes of it and the bench's Verilator build 44
+minutes beside the flows, on a machine shared with the run under
+``--release``, DRC draws and bench runs, so an idle machine should take
+less; that was not measured.
 
 DRC windows
 -----------
 
-Sign-off's own draw read 50 of the die's 247 windows without a judged
-marker. ``make GRADE=1600_lp_rx_cont_flit drc-plan`` previewed seeds 6 to 20
-and was stopped there to free the machine; no further draw was run, so 197
-windows of release 1.6 are unread.
+Sign-off's ``drc`` check reads 50 of the die's 247 windows a run, drawn by
+the seed and the layout. ``make GRADE=1600_lp_rx_cont_flit drc-plan``
+previewed seeds 6 to 20 (``runs/drc_windows_1_6/previews.tsv``) and was then
+stopped to free the machine. Nine of those seeds were run whole with ``make
+GRADE=1600_lp_rx_cont_flit drc-seed SEED=N``, in the order of the windows
+that each adds, and ``drc-coverage`` merges them with sign-off's own draw
+(``runs/drc_windows_1_6/``)::
+
+    drc_coverage: 194 of 247 windows read in 10 draws, wrote build/lzc_1600_lp_rx_cont_flit/reports/drc_coverage.tsv
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows read after it
+     - Markers judged
+     - Markers in the windows' reports
+   * - sign-off's own
+     - 50
+     - 0
+     - 42,769
+   * - seeds 20, 12, 7, 8, 9
+     - 166
+     - 0 in each
+     - 40,802 to 45,333
+   * - seeds 10, 15, 16, 13
+     - 194
+     - 0 in each
+     - 42,034 to 43,733
+
+Every draw passed ``drc`` with no judged marker. The markers that the check
+leaves unjudged, in rules that stock blocks break too, were not read one by
+one. 53 windows were not read. 14 of them are the windows under register file
+pairs that none of release 1.4's 110 previews drew; the others need
+more draws, which were not run for lack of time.
 
 Not run or not met
 ------------------
@@ -391,6 +438,6 @@ Not run or not met
   ``24c6e60`` rebuilt the final DEFs of R15, R16, R17, L6, E1 and E2 byte
   for byte, and N3's.
 - Mutants 8 and 11 of sign-off's draw survive, with no test written yet.
-- The DRC draws beyond sign-off's own (above).
+- 53 of the 247 DRC windows unread (above).
 - Two size goals of release 1.1 stay open and listed.
 - Sign-off's setup slack is +2.3 ps at SS.

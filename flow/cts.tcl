@@ -133,6 +133,84 @@ if {$rx_tree_plan} {
     }
 }
 
+# Drive each receive tree's registers outside the entry gates through two levels of buffers:
+# one at the middle of each half of the band and one over each run of registers along it. The
+# tree builder padded that branch to the depth at which it had hung the gates, with chains of
+# its weakest buffer, and it stayed there when the gates moved up to the buffer at the pin.
+if {$rx_capture_tree > 0} {
+    set middle_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+    set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+    foreach group {0 1} {
+        set port_net [[$block findBTerm rx_fclk$group] getNet]
+        set root_buffer [[lindex [$port_net getITerms] 0] getInst]
+        set root_net [output_net $root_buffer]
+        set buffers {}
+        set sinks {}
+        set nets [list $root_net]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {$inst eq $root_buffer || [$iterm getIoType] ne "INPUT"} continue
+                    set master [[$inst getMaster] getName]
+                    if {[string match ICG* $master]} continue
+                    if {[string match BUF* $master]} {
+                        lappend buffers $inst
+                        lappend next [output_net $inst]
+                    } elseif {[[$inst getMaster] isSequential]} {
+                        lappend sinks $iterm
+                    } else {
+                        error "cts: rx_fclk$group reaches [$inst getName] ($master) outside the entry gates"
+                    }
+                }
+            }
+            set nets $next
+        }
+        foreach sink $sinks {
+            $sink disconnect
+        }
+        foreach buffer $buffers {
+            set net [output_net $buffer]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        set sinks [lsort -real -index 0 [lmap sink $sinks {
+            list [lindex [[$sink getInst] getLocation] 0] [lindex [[$sink getInst] getLocation] 1] $sink
+        }]]
+        set halves [list [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]] [lrange $sinks [expr {[llength $sinks] / 2}] end]]
+        set leaves 0
+        foreach half $halves side {a b} {
+            set runs [expr {([llength $half] + $rx_capture_tree - 1) / $rx_capture_tree}]
+            set size [expr {([llength $half] + $runs - 1) / $runs}]
+            set middle_net [odb::dbNet_create $block rx${group}_capture_$side]
+            set middle [odb::dbInst_create $block $middle_master rx${group}_capture_$side]
+            set x [expr {round([::tcl::mathop::+ {*}[lmap sink $half { lindex $sink 0 }]] / [llength $half])}]
+            set y [expr {round([::tcl::mathop::+ {*}[lmap sink $half { lindex $sink 1 }]] / [llength $half])}]
+            $middle setLocation $x $y
+            $middle setPlacementStatus PLACED
+            [$middle findITerm A] connect $root_net
+            [$middle findITerm Y] connect $middle_net
+            for {set start 0} {$start < [llength $half]} {incr start $size} {
+                set run [lrange $half $start [expr {$start + $size - 1}]]
+                set name rx${group}_capture_$side[incr leaves]
+                set leaf_net [odb::dbNet_create $block $name]
+                set leaf [odb::dbInst_create $block $leaf_master $name]
+                set x [expr {round([::tcl::mathop::+ {*}[lmap sink $run { lindex $sink 0 }]] / [llength $run])}]
+                set y [expr {round([::tcl::mathop::+ {*}[lmap sink $run { lindex $sink 1 }]] / [llength $run])}]
+                $leaf setLocation $x $y
+                $leaf setPlacementStatus PLACED
+                [$leaf findITerm A] connect $middle_net
+                [$leaf findITerm Y] connect $leaf_net
+                foreach sink $run {
+                    [lindex $sink 2] connect $leaf_net
+                }
+            }
+        }
+        puts "cts: rx_fclk$group, [llength $sinks] registers outside the entry gates moved from [llength $buffers] buffers to 2 middle and $leaves leaf buffers"
+    }
+}
+
 # Move the SLVT cells of the trees that the settings name to another threshold flavour. The
 # receive trees stay SLVT for their insertion limit, and the RVT forwarded clock cells stay.
 foreach clock [dict keys $tree_flavours] {

@@ -248,7 +248,8 @@ if {$rx_write_band_rows > 0} {
             [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
         set band [odb::dbGroup_create $region $name]
         set patterns [list "u_rx_capture$group.*" "u_rx_fifo$group.write_*" "u_rx_fifo$group.u_read_sync.*" \
-            "u_rx_fifo$group.overflow_toggle*" "u_rx_fifo$group.g_entry*.u_gate.*" "u_rx${group}_reset.*"]
+            "u_rx_fifo$group.overflow_toggle*" "u_rx_fifo$group.u_stamp_sync.*" "u_rx_fifo$group.g_entry*.u_gate.*" \
+            "u_rx${group}_reset.*" "u_fifo${group}_reset.*" "u_flush${group}_sync.*"]
         set members 0
         foreach inst [$block getInsts] {
             if {![[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} continue
@@ -262,6 +263,35 @@ if {$rx_write_band_rows > 0} {
         }
         puts [format "floorplan: %s holds %d registers and gates in %.2f to %.2f um, %.2f to %.2f um" \
             $name $members $x0 $x1 $core_y0 $y1]
+    }
+}
+
+# Hold each receive FIFO's entries in the rows above its band, so that the tree under each
+# entry gate spans a block of the FIFO and not the whole receive third.
+if {$rx_entry_rows > 0} {
+    foreach group {0 1} share {0.25 0.75} {
+        set x [expr {$core_x0 + $share * $receive_width}]
+        set half [expr {0.5 * 68 * $pin_pitch}]
+        set x0 [expr {round(($x - $half) / $site_width) * $site_width}]
+        set x1 [expr {round(($x + $half) / $site_width) * $site_width}]
+        set y0 [expr {$core_y0 + $rx_write_band_rows * $row_height}]
+        set y1 [expr {$core_y0 + $rx_entry_rows * $row_height}]
+        set name rx_entries$group
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set entries [odb::dbGroup_create $region $name]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isSequential]} continue
+            if {[string match "u_rx_fifo$group.g_entry*.stored*" [$inst getName]]} {
+                $entries addInst $inst
+                incr members
+            }
+        }
+        puts [format "floorplan: %s holds %d entry registers in %.2f to %.2f um, %.2f to %.2f um" \
+            $name $members $x0 $x1 $y0 $y1]
     }
 }
 

@@ -160,10 +160,15 @@ set view_inputs_apart 0
 
 # clock trees
 set lane_buffer BUFx4_ASAP7_75t_R
-# whether each receive tree's FIFO entry gates hang on the buffer at its pin, and the rows of a
-# band over each receive lane group that holds the FIFO's write side (0 for none)
+# whether each receive tree's FIFO entry gates hang on the buffer at its pin, the rows of a
+# band over each receive lane group that holds the FIFO's write side, and the top row of the
+# area above it that holds the FIFO's entries (0 for none)
 set rx_tree_plan 0
 set rx_write_band_rows 0
+set rx_entry_rows 0
+# the most registers on each leaf buffer of a receive tree's branch outside the entry gates,
+# which the clock stage then builds anew (0 to keep the tree builder's branch)
+set rx_capture_tree 0
 # threshold flavour of each tree that differs from the tree builder's list, by clock
 set tree_flavours {}
 

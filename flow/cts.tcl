@@ -183,7 +183,7 @@ if {$rx_capture_tree > 0} {
         foreach half $halves side {a b} {
             set runs [expr {([llength $half] + $rx_capture_tree - 1) / $rx_capture_tree}]
             set size [expr {([llength $half] + $runs - 1) / $runs}]
-            set middle_net [odb::dbNet_create $block rx${group}_capture_$side]
+            set middle_net [odb::dbNet_create $block rx${group}_capture_${side}_clock]
             set middle [odb::dbInst_create $block $middle_master rx${group}_capture_$side]
             set x [expr {round([::tcl::mathop::+ {*}[lmap sink $half { lindex $sink 0 }]] / [llength $half])}]
             set y [expr {round([::tcl::mathop::+ {*}[lmap sink $half { lindex $sink 1 }]] / [llength $half])}]
@@ -194,7 +194,7 @@ if {$rx_capture_tree > 0} {
             for {set start 0} {$start < [llength $half]} {incr start $size} {
                 set run [lrange $half $start [expr {$start + $size - 1}]]
                 set name rx${group}_capture_$side[incr leaves]
-                set leaf_net [odb::dbNet_create $block $name]
+                set leaf_net [odb::dbNet_create $block ${name}_clock]
                 set leaf [odb::dbInst_create $block $leaf_master $name]
                 set x [expr {round([::tcl::mathop::+ {*}[lmap sink $run { lindex $sink 0 }]] / [llength $run])}]
                 set y [expr {round([::tcl::mathop::+ {*}[lmap sink $run { lindex $sink 1 }]] / [llength $run])}]

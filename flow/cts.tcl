@@ -211,6 +211,34 @@ if {$rx_capture_tree > 0} {
     }
 }
 
+# Then split each receive tree's root in two at the pin, each half driving the gates and
+# middle buffers on its side. One root drove 18 loads over 35 um and took 44 ps, so the entry
+# gates of group 0 were reached at up to 72 ps and its latest register at 151 ps.
+if {$rx_capture_tree > 0} {
+    foreach group {0 1} {
+        set port_net [[$block findBTerm rx_fclk$group] getNet]
+        set root_buffer [[lindex [$port_net getITerms] 0] getInst]
+        set root_net [output_net $root_buffer]
+        set loads [lsort -real -index 0 [lmap iterm [$root_net getITerms] {
+            if {[$iterm getInst] eq $root_buffer} continue
+            list [lindex [[$iterm getInst] getLocation] 0] $iterm
+        }]]
+        set second [odb::dbInst_create $block [$root_buffer getMaster] rx${group}_root_b]
+        set second_net [odb::dbNet_create $block rx${group}_root_b_clock]
+        $second setLocation {*}[$root_buffer getLocation]
+        $second setPlacementStatus PLACED
+        [$second findITerm A] connect $port_net
+        [$second findITerm Y] connect $second_net
+        set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+        foreach load $moved {
+            set iterm [lindex $load 1]
+            $iterm disconnect
+            $iterm connect $second_net
+        }
+        puts "cts: rx_fclk$group, root split, [llength $moved] of [llength $loads] loads on the second root buffer"
+    }
+}
+
 # Move the SLVT cells of the trees that the settings name to another threshold flavour. The
 # receive trees stay SLVT for their insertion limit, and the RVT forwarded clock cells stay.
 foreach clock [dict keys $tree_flavours] {

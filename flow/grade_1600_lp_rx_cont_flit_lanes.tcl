@@ -6,6 +6,7 @@
 set rx_entry_rows 120
 
 # Rebuild each receive tree's branch outside the entry gates as two levels of buffers, at most
-# 16 registers on a leaf. The tree builder's branch reached the capture registers at 158 and
-# 171 ps through four levels of BUFx4.
+# 16 registers on a leaf, and split its root at the pin in two. The tree builder's branch
+# reached the capture registers at 158 and 171 ps through four levels of BUFx4, and one root
+# took group 0's latest entry register to 151.2 ps.
 set rx_capture_tree 16

@@ -167,7 +167,8 @@ set rx_tree_plan 0
 set rx_write_band_rows 0
 set rx_entry_rows 0
 # the most registers on each leaf buffer of a receive tree's branch outside the entry gates,
-# which the clock stage then builds anew (0 to keep the tree builder's branch)
+# which the clock stage then builds anew below a root split in two (0 to keep the tree
+# builder's branch and root)
 set rx_capture_tree 0
 # threshold flavour of each tree that differs from the tree builder's list, by clock
 set tree_flavours {}

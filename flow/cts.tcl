@@ -133,10 +133,12 @@ if {$rx_tree_plan} {
     }
 }
 
-# Drive each receive tree's registers outside the entry gates through two levels of buffers:
-# one at the middle of each half of the band and one over each run of registers along it. The
-# tree builder padded that branch to the depth at which it had hung the gates, with chains of
-# its weakest buffer, and it stayed there when the gates moved up to the buffer at the pin.
+# Drive each receive tree's registers outside the entry gates through three levels of
+# buffers: two at the middle of each half of the band and one over each run of registers
+# along it. The tree builder padded that branch to the depth at which it had hung the gates,
+# with chains of its weakest buffer, and it stayed there when the gates moved up to the buffer
+# at the pin. The second middle buffer brings the lane group's port registers near the tree's
+# mean arrival, to which the constraints time the pins; with one, they came 33 ps early.
 if {$rx_capture_tree > 0} {
     set middle_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
     set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
@@ -190,7 +192,13 @@ if {$rx_capture_tree > 0} {
             $middle setLocation $x $y
             $middle setPlacementStatus PLACED
             [$middle findITerm A] connect $root_net
-            [$middle findITerm Y] connect $middle_net
+            set delay_net [odb::dbNet_create $block rx${group}_capture_${side}_delay_clock]
+            set delay [odb::dbInst_create $block $leaf_master rx${group}_capture_${side}_delay]
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            [$middle findITerm Y] connect $delay_net
+            [$delay findITerm A] connect $delay_net
+            [$delay findITerm Y] connect $middle_net
             for {set start 0} {$start < [llength $half]} {incr start $size} {
                 set run [lrange $half $start [expr {$start + $size - 1}]]
                 set name rx${group}_capture_$side[incr leaves]
@@ -207,7 +215,7 @@ if {$rx_capture_tree > 0} {
                 }
             }
         }
-        puts "cts: rx_fclk$group, [llength $sinks] registers outside the entry gates moved from [llength $buffers] buffers to 2 middle and $leaves leaf buffers"
+        puts "cts: rx_fclk$group, [llength $sinks] registers outside the entry gates moved from [llength $buffers] buffers to 4 middle and $leaves leaf buffers"
     }
 }
 

@@ -188,19 +188,22 @@ Receive clocks
 
 ``rx_fclk0`` and ``rx_fclk1`` must come from the same reference as
 ``core_clk`` and be locked to it in frequency. Only their phase may differ
-from ``core_clk``, and it may wander. Each lane group writes into an 8-entry
+from ``core_clk``, and it may wander. Each lane group writes into a 16-entry
 FIFO on its own clock, and the core reads both FIFOs together. The FIFOs
-absorb phase only. A receive clock that runs even slightly fast gains phase
-without bound and overflows its FIFO on sustained traffic, because the
-receiver cannot slow the far transmitter. An overflow loses beats, sets
-``RX_OVERFLOW0`` or ``RX_OVERFLOW1``, and is handled like a reset of that
-lane group, so flits are lost up to the next marker and the link layer must
-recover them by retry. A receive clock that loses phase only leaves bubbles.
+absorb phase only. Each lane group may move by three cycles either way from
+its own phase at the last reset, whatever the other group does, and the two
+groups must capture the halves of one beat within three cycles of each other.
+A receive clock that loses phase leaves bubbles, but on traffic without idle
+beats the other FIFO keeps the beats that it gained meanwhile, so every
+gain counts from the phase at the last reset. A receive clock that runs even
+slightly fast gains phase without bound and overflows its FIFO on sustained
+traffic, because the receiver cannot slow the far transmitter. An overflow
+loses beats, sets ``RX_OVERFLOW0`` or ``RX_OVERFLOW1``, and resets both
+FIFOs, so flits are lost up to the next marker and the link layer must
+recover them by retry.
 
-The specification and the plan allow a gain of up to three cycles (2.0 ns)
-on ``core_clk`` from the phase at the last reset. That figure is not
-measured by the testbench in this repository. The testbench (``tb/lzc_tb.sv``)
-measured the following:
+The testbench (``tb/lzc_tb.sv`` with release 1.7's bench patch) measured the
+following at seeds 1 to 12:
 
 .. list-table::
    :header-rows: 1
@@ -208,23 +211,24 @@ measured the following:
    * - Run
      - Receive clock phase
      - Result
-   * - every run but ``rx_faults``, ``workload`` among them
+   * - every run, ``workload`` among them
      - a triangle of ±150 ps (±0.22 cycle) around a random centre, over 600
-       cycles
-     - every flit delivered, seeds 1 to 12
-   * - ``rx_faults``
-     - a triangle of ±250 ps (±0.37 cycle), then one lane group at a time
-       gaining 10% of a period each cycle for 100 cycles (10 cycles in all)
-       during raw traffic
-     - overflow detected and flagged in each lane group, decoding resumed at
-       the next marker, seeds 1 to 12
+       cycles (±250 ps in ``rx_faults``)
+     - every flit delivered
+   * - ``reset_all``, case ``phase_tolerance``
+     - every domain reset at 12 pairs of phases, then both receive clocks
+       gaining 2.75 and 2.9 cycles and staying there, at 30 ps and at 3 ps a
+       cycle; one receive clock losing 2.5 cycles and coming back, then
+       gaining 1.5 cycles, all during raw flits back to back
+     - no overflow, every flit delivered
+   * - ``rx_faults``, cases ``overflow_reset`` and ``overflow_gaps``
+     - both receive clocks gaining 15 cycles during raw flits back to back;
+       one lane group at a time gaining ten cycles with 0 to 2 idle beats
+       between flits
+     - overflow flagged, both FIFOs reset, every flit after the next marker
+       delivered
 
-No run holds a gain between 0.37 and 10 cycles, so the gain at which a FIFO
-first overflows has not been measured, and no run applies a frequency
-offset. The plan gives the three-cycle figure as measured on a receive unit
-bench, but no such bench or record of its run is in the repository, so the
-figure rests on the plan's count of the entries in use at full rate (about
-four to five of the eight).
+No run applies a frequency offset.
 
 Forwarded clocks and the PHY windows
 ------------------------------------
@@ -574,8 +578,11 @@ one ``ring_clk`` cycle of delay. A request is answered by the node that it
 reaches with hop count 0, so the hop count names a node by its place in the
 chain. The ``ID`` register at address ``0x00`` reads ``0x4C5A``, so reading
 it with hop counts 0 to 5 finds the six nodes. The packet format and the
-registers are in the specification (Register ring). A ring reset loses the
-packet that is passing through the node at the time.
+registers are in the specification (Register ring). A ring reset loses
+whole every packet whose header reaches the node while the reset stands,
+and finishes a packet that has begun to leave. The ring must carry four idle
+symbols after power-up before its first packet, so that each node finds the
+packet framing.
 
 Hand-off views
 --------------

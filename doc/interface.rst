@@ -260,7 +260,9 @@ forwarded clock, which is ``core_clk`` inverted. A link beat is one of:
 
 A raw flit is exactly four beats. A compressed flit is one to three beats,
 and its last beat is padded with zero bytes. Beats of one flit are sent in
-consecutive cycles. Flit starts are at least four cycles apart.
+consecutive cycles. Flit starts are at least four cycles apart. A marker may
+be sent in any cycle outside a flit, also just before a flit's first beat or
+just after its last.
 
 A flit is sent compressed when ``CONTROL.COMPRESS`` is 1, ``CONTROL.RAW`` is
 0 and its token stream is 48 bytes or less. Otherwise it is sent raw.
@@ -451,7 +453,9 @@ Sizes
 The transmitter finds a copy only where the 4-byte prefix at some byte has
 been seen before and its candidate-table entry survived, so the compressed
 size depends on the data and on the hash. The sizes below are targets that
-the testbench measures on its own data. Only the first is exact.
+the testbench measures on its own data. Only the first two are exact, but
+releases 1.0 to 1.5 send the second raw while the candidate table is cleared
+after a core reset (see `Retry`_).
 
 .. list-table::
    :header-rows: 1
@@ -501,25 +505,59 @@ after that edge. Idle beats (``valid`` and ``start`` low) are not stored.
 Receive FIFOs
 ~~~~~~~~~~~~~
 
-Each lane group writes its beats into its own 8-entry FIFO on its own clock.
-The core side reads both FIFOs together, one entry of each, and joins them
-into one link beat. Because the receive clocks are locked to ``core_clk`` in
-frequency, the FIFOs absorb only phase. They tolerate a phase difference of
-up to three cycles between the lane groups and ``core_clk``, from wherever it
-stood at the last reset. A FIFO that overflows anyway loses the beat, sets
-``RX_OVERFLOW0`` or ``RX_OVERFLOW1``, and is handled like a reset of its lane
-group (see `Resets`_).
+Each lane group writes its beats into its own 16-entry FIFO on its own clock,
+and each entry keeps the ``core_clk`` cycle in which it was written. The core
+side reads both FIFOs together, one entry of each, and joins them into one
+link beat. Because the receive clocks are locked to ``core_clk`` in
+frequency, the FIFOs absorb only phase.
+
+Each lane group may move by up to three cycles, earlier or later, from its own
+phase at the last reset of the FIFOs, whatever the other lane group does. The
+two lane groups must capture the halves of one beat within three cycles of
+each other. The testbench holds the three cycles during raw flits back to back
+at 12 pairs of receive clock phases (run ``reset_all``). The three cycles
+count from the last reset and not from the present phase, because the FIFOs
+are read together: while one lane group is late, the other FIFO keeps the
+beats that arrive, and on traffic without idle beats it keeps them after the
+late group has come back. Idle beats drain them.
+
+A FIFO that overflows anyway loses the beat and sets ``RX_OVERFLOW0`` or
+``RX_OVERFLOW1``. The core then resets both FIFOs for ten ``core_clk`` cycles,
+as a lane group reset does (see `Resets`_). The flit in progress is cut,
+both FIFOs restart empty at the phase where their lane groups now stand, and
+decoding restarts at the next marker.
 
 Lane alignment
 ~~~~~~~~~~~~~~
 
-The two entries read together must be halves of one beat. A pair that is
-not (one half a marker and the other not, or ``valid`` or ``start`` unequal
-in a way the table above does not allow) sets ``RX_ALIGN``, cuts the flit in
-progress, and makes each lane group discard entries up to and including its
-own half of the next marker. Because a marker has ``start`` high and
-``valid`` low on each group, each group finds its own half without the
-other.
+The two entries read together must be halves of one beat. Two marker halves
+are one marker when they were written within four ``core_clk`` cycles of each
+other. The position in lane group 1's half is not compared.
+
+A pair that is not one beat sets ``RX_ALIGN``, cuts the flit in progress and
+starts a search for the next marker. Such a pair has one half a marker and
+the other not, two marker halves written further apart, or ``valid`` or
+``start`` unequal in a way the table above does not allow. Of the pair, the
+receiver drops
+
+* one entry of the lane group without the marker half, if the entry behind it
+  is that group's own marker half, so the marker is taken at once. This
+  realigns a lane group that lost or repeated the half of a later beat just
+  before a marker.
+* the older of two marker halves.
+* both halves otherwise.
+
+During the search each lane group discards entries up to its own half of the
+next marker. A marker half is dropped without a flag where the other lane
+group holds an entry of another kind written more than four cycles later,
+where the other holds a marker half written more than four cycles later, or
+where it has waited 16 cycles for its partner.
+
+A slip is seen only at a pair that the table does not allow: a marker half
+against a half that is not a marker, two marker halves written further apart,
+or the first half of a raw flit against the first half of a compressed flit.
+Pairs before that are taken as link beats and decoded, so a flit made of
+halves of different beats can reach ``pl_rx``.
 
 Receive flits (``pl_rx``)
 -------------------------
@@ -549,7 +587,9 @@ there, so no copy may reach a byte written before the marker. Every flit
 then takes the next 64 positions, whether it was sent raw or compressed.
 
 A start beat while a flit is in progress cuts that flit, sets ``RX_MALFORMED``
-and makes the receiver discard everything up to the next marker.
+and makes the receiver discard everything up to the next marker. A marker
+inside a flit cuts the flit and sets ``RX_MALFORMED``, and decoding restarts
+at that marker.
 
 Once the receiver has taken a marker, a link beat that is not a start beat
 and arrives while no flit is in progress is dropped, sets ``RX_MALFORMED``
@@ -557,7 +597,8 @@ and makes the receiver discard everything up to the next marker, because a
 start beat has been lost and the two histories no longer agree. It is not
 counted in ``RX_DROPPED``, because no flit was open. Before the first marker
 after a reset, and while the receiver discards beats up to the next marker,
-such beats are dropped without a flag.
+such beats are dropped without a flag. Flits discarded while the receiver
+waits for a marker are not counted in ``RX_DROPPED``.
 
 Receiving a malformed flit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -601,7 +642,10 @@ In a cycle with ``ll_tx_retry`` high the transmitter
 #. empties the checkpoint table; acknowledges after the retry refer only to
    flits accepted after it,
 #. finishes the flit or marker now on the link, and discards every flit
-   behind it that has not started on the link,
+   behind it that has not started on the link. A flit or marker whose first
+   beat would leave at the edge that takes the retry counts as not started.
+   The flit is discarded and the marker is replaced. No marker leaves while
+   ``ll_tx_retry`` is held high.
 #. sets its write position to the rewind point,
 #. sends a marker with the rewind point, and then the flits accepted after
    the retry, starting at the rewind point.
@@ -620,7 +664,9 @@ correct.
 After a core reset the checkpoint table is empty, the write position is 0,
 and the first thing sent on the link is a marker with position 0. The
 candidate table is cleared in the 128 cycles after the reset's synchronized
-release, and a flit whose first beat is accepted in that time is sent raw.
+release, and a flit whose first beat is accepted in that time probes nothing,
+so it is sent raw or, in release 1.6 and later, with copies of the flit-back
+candidate alone.
 
 Register ring
 -------------
@@ -650,7 +696,10 @@ less one. A request with ``h`` zero is for this node. The node performs the
 access and forwards a response in its place: the header with ``R`` set and
 ``h`` zero, the same address, and the register's value after the access. A
 response is forwarded unchanged. A read request's data symbols are ignored.
-Packets need no gap between them.
+Packets need no gap between them. Each node frames packets from the symbols
+it sees, also while it is held in reset. It finds the framing from four idle
+symbols in a row, so the ring must carry four idle symbols after power-up
+before its first packet.
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +748,7 @@ Packets need no gap between them.
      - ``RX_DROPPED``
      - read
      - 0
-     - flits dropped by the receiver
+     - flits dropped by the receiver (see `Receive decoding`_)
    * - ``0x08``
      - ``RX_MARKERS``
      - read
@@ -722,8 +771,8 @@ Other addresses read 0 and ignore writes. Counters are 16 bits and wrap.
      - an acknowledge with no flit outstanding
    * - 2
      - ``RX_MALFORMED``
-     - a malformed descriptor, a start beat inside a flit, or a later beat
-       outside a flit after a marker
+     - a malformed descriptor, a start beat or marker inside a flit, or a
+       later beat outside a flit after a marker
    * - 3
      - ``RX_OVERFLOW0``
      - an overflow of lane group 0's FIFO
@@ -737,19 +786,23 @@ Other addresses read 0 and ignore writes. Counters are 16 bits and wrap.
      - ``RX_EGRESS``
      - a flit dropped for lack of room in the output buffer
 
+Bits that the tables do not name read 0 and ignore writes.
+
 ``CONTROL``, the error flags and the counters live in the core. The ring
 node keeps a copy of the status that is refreshed by a handshake into the
 ring clock domain, so a read returns values at most 64 ``ring_clk`` cycles
-old. A write to ``CONTROL``, and the clear of a written ``ERROR`` bit, reach
-the core by a second handshake within 64 ``ring_clk`` cycles. When two
-writes to ``CONTROL`` follow each other closely, the core takes the later
-value, and may or may not see the earlier one for a while. A flag that is
-set in the core in the same handshake as its clear may stay set or be
-cleared. A cleared flag reads clear from the response to the clearing write
-on, until an event sets it again. The ring node keeps the flag masked in its
-status copy until a refresh taken after the core applied the clear has
-arrived, so no read shows a snapshot from before the clear. A change of ``CONTROL`` applies to flits whose first beat is
-accepted after it reaches the core.
+old. After a ring reset, ``ERROR`` and the counters read 0 until the first
+refresh, at most 64 ``ring_clk`` cycles after the release while the core is
+out of reset. A write to ``CONTROL``, and the clear of a written ``ERROR``
+bit, reach the core by a second handshake within 64 ``ring_clk`` cycles. When
+two writes to ``CONTROL`` follow each other closely, the core takes the later
+value, and may or may not see the earlier one for a while. A flag that is set
+in the core in the same handshake as its clear may stay set or be cleared. A
+cleared flag reads clear from the response to the clearing write on, until an
+event sets it again. The ring node keeps the flag masked in its status copy
+until a refresh taken after the core applied the clear has arrived, so no read
+shows a snapshot from before the clear. A change of ``CONTROL`` applies to
+flits whose first beat is accepted after it reaches the core.
 
 Resets
 ------
@@ -770,40 +823,47 @@ synchronizers. The clocks must run during a reset.
      - 16 ``core_clk`` cycles
      - the transmit pipeline, checkpoint table and write position; the
        receive decoder, copy engine and output buffer; the core's
-       ``CONTROL``, flags and counters. Both receive FIFOs are emptied by
-       moving their read pointers to the write pointers.
+       ``CONTROL``, flags and counters; both receive FIFOs, as a lane group
+       reset does
      - the link goes idle, then carries a marker with position 0; the ring
-       node reads reset values, and sends ``CONTROL`` again so that the
-       core takes the ring's value
+       node reads reset values, and sends ``CONTROL`` again within 64
+       ``ring_clk`` cycles of the release, so that the core takes the ring's
+       value; until then the core uses 0x0001
    * - ``rx0_rst_n``, ``rx1_rst_n``
      - 16 cycles of both ``rx_fclkN`` and ``core_clk``
-     - that lane group's capture registers and FIFO write side. The reset is
-       also synchronized into ``core_clk``, where, while it is asserted, reads
-       of both FIFOs stop, that FIFO's read pointer returns to zero and the
-       other FIFO is emptied.
-     - a flit in progress on ``pl_rx`` is cut; both lane groups then discard
-       entries up to their own halves of the next marker
+     - that lane group's capture registers, and both receive FIFOs: the write
+       side of each in its own receive clock domain and both read pointers in
+       ``core_clk``, where reads of both FIFOs stop while it is asserted
+     - a flit in progress on ``pl_rx`` is cut, and decoding restarts at the
+       next marker
    * - ``ring_rst_n``
      - 16 ``ring_clk`` cycles
      - the ring node, its copy of ``CONTROL`` (back to its reset value) and
-       its status copy; ``ring_out`` is idle
-     - a packet passing through the node is lost; the core takes the reset
-       value of ``CONTROL`` by the next handshake
+       its status copy, but not its packet framing; ``ring_out`` is idle but
+       for the end of a packet that has begun to leave
+     - every packet whose header reaches the node while the reset stands is
+       lost whole; the core takes the reset value of ``CONTROL`` by the next
+       handshake
 
-A lane group reset cuts the flit in progress on ``pl_rx`` once, at the first
-``core_clk`` edge at which the reset has reached the core. The cut falls
-behind the beats already read from the FIFOs, so those beats still come out.
-While the reset stands in the core, neither FIFO is read. Both are read again
-from the first ``core_clk`` cycle after the release, with no cycle lost. The
-FIFO of the lane group that was reset then holds only beats captured after
-its own release. The other FIFO still holds the beats of the last few cycles
-before the release. Each lane group discards its entries at the rate at which
-they arrive, up to its half of the next marker, so a marker sent after the
-release and the flits behind it reach ``pl_rx`` with the same latency as
-without the reset.
+A core reset, a lane group reset and a FIFO overflow each reset both receive
+FIFOs, so that both lane groups restart at one beat. The write side of each
+FIFO takes the reset through two flops of its own receive clock, and the
+read side through two flops of ``core_clk``. A lane group reset cuts the flit
+in progress on ``pl_rx`` once, at the first ``core_clk`` edge at which the
+reset has reached the core. The cut falls behind the beats already read from
+the FIFOs, so those beats still come out. While the reset stands in the core,
+neither FIFO is read. Both are read again from the first ``core_clk`` cycle
+after the release, with no cycle lost.
 
-With ``test_mode`` set, a lane group reset pin reaches its capture registers
-and the core without synchronizer delay. The core stops reading both FIFOs as
+After the release each FIFO stores the beats captured from the second edge of
+its own receive clock on. A marker captured from the third cycle after the
+release on, and the flits behind it, reach ``pl_rx`` with the same latency as
+without the reset. A marker captured at the edge where the two write sides
+start may be stored by one lane group only. Its half is then dropped (see
+`Lane alignment`_), and decoding starts at the next marker.
+
+With ``test_mode`` set, a lane group reset pin reaches its capture registers,
+both FIFOs and the core without synchronizer delay. The core stops reading both FIFOs as
 soon as the pin falls, so a beat whose later half was captured less than three
 ``core_clk`` cycles before the fall never comes out on ``pl_rx``.
 

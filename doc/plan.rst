@@ -88,7 +88,7 @@ on ``core_clk``.
      - capture registers at the pins
    * - ``rx_fifo0``, ``rx_fifo1``
      - ``rx_fclkN`` and core
-     - 8-entry FIFO with Gray pointers, overflow detection
+     - 16-entry FIFO with Gray pointers, write stamps, overflow detection
    * - ``rx_merge``
      - core
      - joins the lane groups, alignment, marker search, receive reset
@@ -472,9 +472,12 @@ Receive FIFO depth
 ~~~~~~~~~~~~~~~~~~
 
 The receive clocks are locked to ``core_clk`` in frequency, so the FIFOs
-absorb only phase. At one beat a cycle an entry is read about three cycles
-after it is written (write, two synchronizer stages, read), so about four of
-the eight entries are in use.
+absorb only phase. At one beat a cycle the write side sees about five to six
+entries in use: the write, two synchronizer stages into the core, the read,
+and two stages of the read pointer back. Both FIFOs are read together, so
+the reads follow the later lane group. On traffic without idle beats a FIFO
+therefore keeps its own gain and every cycle that the other group has ever
+been late since the last reset, and only idle beats drain them.
 
 .. list-table::
    :header-rows: 1
@@ -482,18 +485,23 @@ the eight entries are in use.
    * - Item
      - Value
    * - depth
-     - 8 entries
+     - 16 entries
    * - in use at full rate
-     - about 4 to 5, counting the fill time and the two-flop crossings each way
-   * - phase that the receive clock may gain on ``core_clk`` from an even
-       start
-     - 3 cycles (2.0 ns), measured on the receive unit bench
+     - 5 to 6
+   * - phase that each lane group may move from its own phase at the last
+       reset, whatever the other does
+     - 3 cycles (2.0 ns), earlier or later
+   * - skew between the lane groups' halves of one beat
+     - at most 3 cycles
+   * - worst use: 6 in flight, 3 of own gain, 3 of the other's lateness and
+       1 of skew at the reset
+     - 13 of 16
 
-A receive clock that falls behind only empties its FIFO and leaves bubbles.
-One that gains four cycles or more overflows it, and the overflow is
-handled like a reset of that lane group. A frequency offset would overflow a
-FIFO of any depth on sustained raw traffic, because the receiver cannot slow
-the far transmitter.
+A receive clock that gains beyond that overflows its FIFO. The overflow
+resets both FIFOs, as a lane group reset does, so both restart at the phase
+where their groups then stand. A frequency offset would overflow a FIFO of
+any depth on sustained raw traffic, because the receiver cannot slow the far
+transmitter.
 
 Retry and rewind
 ----------------
@@ -1977,3 +1985,60 @@ stage drew 1.1 mW more than release 1.5's, and 9.8% of the cells were SLVT
 after recovery, against 7.5% in release 1.5. Registering only the 28 pairs that the drop reads, and a
 price of 3% for power, gave the routes +21.1 ps before recovery and the
 release layout (run N3) in ``runs/release_1_6.rst``.
+
+Receive lanes, FIFOs and ring reset (release 1.7)
+-------------------------------------------------
+
+Release 1.7 is release 1.6 with four faults of the receive path and the
+ring node mended in the RTL, laid out once from its sources in release 1.0's
+outline and pins with release 1.6's settings. The transmitter, the token
+format, the rate and both latencies are unchanged.
+
+Both FIFOs restart together. The core reset, either lane group reset and an
+overflow reset both FIFOs, each write side through two flops of its own
+receive clock and both read pointers in the core. The two write sides thus
+leave the reset within a cycle of each other and cut the lane groups'
+streams at the same beat but for a marker at that very edge. Before, the
+core reset and a lane group reset emptied the other FIFO by reading it, which
+stopped at the release in the core and left beats captured before the
+release, so a marker half stored by one group only paired with the other
+group's half of a later marker. Reading never empties a FIFO on traffic
+without idle beats, so an overflow now resets both FIFOs too, for ten
+``core_clk`` cycles, which covers the two crossings each way.
+
+Each entry carries the ``core_clk`` cycle of its write, a 6-bit count in Gray
+code synchronized into each receive clock and stored in binary. The merge
+takes two marker halves as one marker only where they were written within
+four cycles (three of skew between the groups and one of the synchronizer),
+and otherwise drops the older. A marker half facing a later entry of another
+kind, or waiting 16 cycles, has lost its partner and is dropped. On a
+misaligned pair with one marker half, the merge looks at the entry behind
+the other half: where that is the other group's marker half, one entry goes
+and the marker is taken at once, as before, so a lost or repeated half of a
+later beat costs nothing more. Otherwise both halves go and both groups
+search. Lane group 1's marker position is not compared, because the
+receiver ignores it. The pointer one ahead of the read pointer is kept in
+both codes, so that the look at the next entry and a pop add no adder to the
+read path.
+
+The depth goes from 8 to 16 entries, for the count in `Receive FIFO
+depth`_. That adds about 560 um2 of cells inside release 1.0's outline,
+which the grade keeps, so the netlist fills 64.8% of the core against the
+62% at which the outline was sized.
+
+The layout keeps release 1.6's settings and adds three for the receive
+trees, which now hold 1,152 entry registers a group under 16 gates. The
+entries are held in 108 rows over their lane group, so that each gate's
+registers lie within about 30 um. After the tree builder, the clock stage
+drives the registers outside the gates from the buffer at the pin through
+two middle buffers and a leaf buffer for each run of at most 16 registers,
+which lands the port registers near the tree's mean arrival, where the
+constraints time the pins. It also splits the buffer at the pin in two, one
+for each side's gates, since one took 44 ps to its 18 loads.
+
+The ring node frames packets through its reset, from four idle symbols in a
+row at power-up. Its output passes a packet whose header left before the
+reset acted to its end and drives idle for every packet whose header
+arrives while the reset stands, the one still arriving at the release
+included. A write carried by a lost packet is not made.
+

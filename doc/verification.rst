@@ -345,7 +345,7 @@ watchdog ends a run that has not finished after 150,000 cycles.
      - Receive stream. Two later beats before the first marker. Then
        ``pl_rx_ready`` low one cycle in four, then held low for 16 raw
        flits. Then the output buffer at each occupancy (below). The lane
-       group 0 clock runs 10% fast for 100 cycles
+       group 0 clock runs 10% fast for 100 cycles (150 in release 1.7)
        during raw traffic and then returns. ``ERROR`` is cleared, and the
        lane group 1 clock does the same. Lane group 1 loses a raw flit
        before a compressed flit, and lane group 0 a compressed flit before a
@@ -1266,6 +1266,100 @@ order than the four-state simulator. A Verilator build of the bench now
 takes 28 to 30 minutes on this machine, against about 10 with release 1.5's
 bench, most of it in the compiler on the bench's main block. ``sizes``
 passes at every seed from 1 to 100 with the rule check.
+
+Release 1.7: receive lanes, FIFOs and ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 changes the receive FIFOs, the lane merge and the ring node
+(the interface's Receive FIFOs, Lane alignment, Resets and Register ring
+sections). The bench part of ``grade/lzc_1600_lp_rx_cont_flit_lanes.patch``
+adds seven cases, each at the end of an existing run, so the bench keeps its
+12 runs. ``+case=NAME`` runs one case alone after start-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Input
+     - Judged
+   * - ``lane_marker_race``
+     - ``reset_rx``
+     - raw flits one every four cycles, ``rx1_rst_n`` and then ``rx0_rst_n``
+       low for 20 cycles and released 1 to 6 cycles after a marker, two idle
+       beats, a marker and ten flits, at three pairs of receive clock phases
+     - the ten flits exact on ``pl_rx``
+   * - ``core_marker_race``
+     - ``reset_core``
+     - ``core_rst_n`` released 1 to 8 cycles after one marker or two back to
+       back, then a marker and ten flits, at six phase pairs with 135 and
+       345 ps and 504 and 132 ps among them
+     - the ten flits exact
+   * - ``marker_halves``
+     - ``rx_faults``
+     - lane group 0 loses its half of a marker, or sends it twice, then a few
+       flits, a marker and six flits; and a lane group that loses or repeats
+       the half of a later beat just before a marker
+     - the six flits exact; in the later-beat cases the flits behind that
+       marker exact
+   * - ``overflow_reset``
+     - ``rx_faults``
+     - raw flits back to back, both receive clocks gaining 15 cycles and
+       staying there, ``ERROR`` cleared, a marker and 250 flits
+     - the 250 flits exact, ``RX_OVERFLOW0`` and ``RX_OVERFLOW1`` not set again
+       after the clear
+   * - ``overflow_gaps``
+     - ``rx_faults``
+     - the integration guide's case: lane group 0, then lane group 1,
+       gaining ten cycles during raw traffic with 0 to 2 idle beats between
+       flits
+     - flits after the next marker exact; the overflow flags may be set
+   * - ``phase_tolerance``
+     - ``reset_all``
+     - every domain reset at 12 pairs of receive clock phases, then both
+       receive clocks gaining 2.9 cycles (at 30 ps and at 3 ps a cycle) and
+       2.75 cycles and staying; one receive clock losing 2.5 cycles and
+       coming back, then gaining 1.5 cycles
+     - no overflow flag, every flit exact
+   * - ``ring_reset_traffic``
+     - ``reset_ring``
+     - requests and responses of every kind and hop count 0 to 31 back to
+       back on ``ring_in``, ``ring_rst_n`` low for 17 ring cycles eight times
+     - ``ring_out`` packet by packet: a packet already leaving is finished,
+       every packet whose header arrives during the reset is lost whole,
+       every other packet forwarded or answered exactly
+
+The existing overflow test of ``rx_faults`` gains 15 cycles instead of 10,
+because a 16-entry FIFO does not overflow at 10. The receiver model drops the
+older of two marker halves captured more than four cycles apart, and the ring
+checker lets a packet that had begun to leave finish during a reset.
+
+On release 1.6's RTL, the bench part alone (``make
+GRADE=1600_lp_rx_cont_flit_lanes GRADE_ONLY=tb sim-poppy``, seed 1) fails
+four runs, and each case run alone (``+case=NAME``) fails as below::
+
+    test-rx_faults      BENCH FAIL lane group 0 lost its half of a marker: 6 flits never came out on pl_rx
+    test-reset_rx       BENCH FAIL rx1_rst_n released 1 cycles after a marker, then a marker and ten flits: 10 flits never came out on pl_rx
+    test-reset_ring     BENCH FAIL ring_out 18 at ring cycle 617, expected 00: symbol 1 of packet 14 (abda18bf) lost in the reset, ring_rst_n acting from cycle 600 to 616
+    test-reset_all      BENCH FAIL both receive clocks gain 2.9 cycles at 30 ps a cycle, receive clocks reset at +0.135 and +0.345 ns: 47 flits never came out on pl_rx
+    overflow_reset      BENCH FAIL flits after the marker that follows an overflow: 250 flits never came out on pl_rx
+    ring_reset_traffic  BENCH FAIL ring_out 03 at ring cycle 88, expected 00: symbol 1 of packet 14 (a8fc03cb) lost in the reset, ring_rst_n acting from cycle 71 to 87
+
+Two cases pass on release 1.6's RTL, so they show no fault there.
+``core_marker_race`` passes, and a sweep of the release time 0 to 8 cycles
+after one or two markers, with phase pairs on a 100 ps grid, found a failure
+only with the marker at the release itself, where the interface says nothing
+of that marker. ``overflow_gaps`` passes at seeds 1 to 8, where the
+receiver was seen dead after three markers with some seeds. Both are kept,
+as cases that must go on passing. ``lane_marker_race`` fails on release
+1.6's RTL only with the marker 1 to 2 cycles before the release, not at the
+larger leads that it also holds.
+
+On release 1.7's RTL all 12 runs pass at seeds 1 to 12 in the simulator, and
+at seed 1 from a random start state. The runs take 314,000 cycles in all,
+against 247,000 before. In Verilator the 12 runs passed at seed 1 in 18.3 s
+of the 40 s allowed, and a build of the bench took 43 minutes on a machine
+busy with layout runs, against 28 to 30 with release 1.6's bench.
 
 Coverage
 --------

@@ -587,6 +587,81 @@ The columns mean the following:
      - 54,840
      - 6.0%
      - ``release_1_6.rst``
+   * - M1
+     - release 1.7's first RTL, release 1.6's settings
+     - GDS
+     - +3.1
+     - not read
+     - +5.4
+     - not read
+     - 0
+     - not read
+     - not read
+     - 6.4%
+     - ``release_1_7.rst``
+   * - M2
+     - M1 with binary write stamps, the read pointer one ahead and the
+       overflow reset synchronized on its own
+     - GDS, sign-off ``slack``, ``electrical``, ``crossings``, ``clocks``
+     - +8.1 (sign-off ``slack`` passed)
+     - 0
+     - +5.2
+     - not read
+     - 0
+     - not read
+     - not read
+     - 6.2%
+     - ``release_1_7.rst``
+   * - M3
+     - M2 with the FIFO entries held over their lane group
+     - GDS
+     - +6.6
+     - not read
+     - +9.9
+     - not read
+     - 0
+     - not read
+     - not read
+     - 7.1%
+     - ``release_1_7.rst``
+   * - M4, M5
+     - M3 with the receive trees' capture branch rebuilt, and the bench
+       part in the patch
+     - GDS
+     - +8.0
+     - not read
+     - +10.6
+     - not read
+     - 0
+     - not read
+     - not read
+     - 6.7%
+     - ``release_1_7.rst``
+   * - M6
+     - M5 with each receive tree's root split at the pin
+     - GDS, sign-off to ``sdc`` (stopped)
+     - +8.1 (sign-off ``slack`` passed)
+     - 0
+     - +8.0
+     - 339 at global route, rerouted
+     - 0
+     - 70.8% of the core
+     - 57,861
+     - 7.0%
+     - ``release_1_7.rst``
+   * - M7
+     - M6 with a second middle buffer on each half of the capture branch:
+       release 1.7
+     - GDS, whole sign-off
+     - +8.1 (sign-off +6.6, FAIL on gatesim and power)
+     - 0
+     - +4.3 (sign-off)
+     - not read
+     - 0, sign-off ``drc`` passed
+     - 70.6% of the core
+     - 58,492
+     - 7.3%
+     - ``release_1_7.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells
@@ -636,7 +711,12 @@ for byte, and its figures are release 1.5's. N1 to N3 are runs of release
 with eight threads. N1 and N2 ran with the RTL part of its patch over
 release 1.5's bench, and N3 as well; a clean checkout of ``24c6e60``, with
 the bench part too, rebuilt N3 byte for byte, since the bench does not move
-the workload that prices power (``runs/release_1_6.rst``). L1 to L6 are runs of release 1.3, the power recovery of the grade, each from
+the workload that prices power (``runs/release_1_6.rst``). M1 to M6 are runs
+of release 1.7 from synthesis of its own sources in
+``build/lzc_1600_lp_rx_cont_flit_lanes``, with eight threads. M1 to M3 ran
+with the RTL part of its patch over release 1.6's bench, M4 to M6 with the
+bench part too, whose workload dump kept M3's md5. A clean checkout of
+``6a9a265`` rebuilt M6 byte for byte (``runs/release_1_7.rst``). L1 to L6 are runs of release 1.3, the power recovery of the grade, each from
 synthesis of its own sources in ``build/lzc_1600_lp`` (``runs/release_1_3.rst``).
 L2 to L4 read sign-off's power on a copy of the final DEF whose 30 spare tie
 nets were renamed, since their names equalled their tie cells'. Their areas

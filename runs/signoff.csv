@@ -325,6 +325,66 @@ lzc_1600_lp_rx_cont_flit,setup_slack_ns,0.002269
 lzc_1600_lp_rx_cont_flit,synth_cells,44275
 lzc_1600_lp_rx_cont_flit,timed_endpoints,52605
 lzc_1600_lp_rx_cont_flit,wire_length_um,418971
+lzc_1600_lp_rx_cont_flit_lanes,bench_cycles,17895
+lzc_1600_lp_rx_cont_flit_lanes,bench_one_bank_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit_lanes,bench_period23_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_prefix_two_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_rewind_two_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_rx_cycles_per_flit,4
+lzc_1600_lp_rx_cont_flit_lanes,bench_rx_latency_cycles,11
+lzc_1600_lp_rx_cont_flit_lanes,bench_rx_straddle_latency_cycles,11
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_complement_periodic_compressed_share,0.6
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_complement_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_complement_repeat_one_beat_share,0.975
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_complement_shifted_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_complement_shifted_one_beat_share,0.25
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_crossing_0_two_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_crossing_1_two_beat_share,0.9
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_crossing_2_two_beat_share,0.733
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_equal_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_period_1024_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_period_16_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_period_17_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_period_18_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_period_19_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_period_20_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_period_21_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_period_22_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_period_23_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_period_24_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_period_64_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_periodic_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_periodic_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_random_raw_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_shifted_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_shifted_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_sparse_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_two_value_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_wrap_period_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_wrap_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_size_wrap_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes,bench_third_candidate_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit_lanes,bench_tx_cycles_per_flit,4
+lzc_1600_lp_rx_cont_flit_lanes,bench_tx_latency_cycles,15
+lzc_1600_lp_rx_cont_flit_lanes,bench_upper_read_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit_lanes,bench_window_far_copies,14
+lzc_1600_lp_rx_cont_flit_lanes,bench_window_max_distance,1965
+lzc_1600_lp_rx_cont_flit_lanes,cell_area_um2,9508.57
+lzc_1600_lp_rx_cont_flit_lanes,core_area_um2,21326.9
+lzc_1600_lp_rx_cont_flit_lanes,die_area_um2,22634.9
+lzc_1600_lp_rx_cont_flit_lanes,excepted_endpoints,1376
+lzc_1600_lp_rx_cont_flit_lanes,exceptions,23
+lzc_1600_lp_rx_cont_flit_lanes,hold_slack_ns,0.004322
+lzc_1600_lp_rx_cont_flit_lanes,logic_power_mw,37.355
+lzc_1600_lp_rx_cont_flit_lanes,max_delays_ns,0.625
+lzc_1600_lp_rx_cont_flit_lanes,period_ns,0.625
+lzc_1600_lp_rx_cont_flit_lanes,power_mw,69.5785
+lzc_1600_lp_rx_cont_flit_lanes,setup_slack_ns,0.006566
+lzc_1600_lp_rx_cont_flit_lanes,synth_cells,46750
+lzc_1600_lp_rx_cont_flit_lanes,timed_endpoints,58017
+lzc_1600_lp_rx_cont_flit_lanes,wire_length_um,487597
 lzc_eco1,bench_cycles,17833
 lzc_eco1,bench_rx_cycles_per_flit,4
 lzc_eco1,bench_rx_latency_cycles,11

@@ -56,11 +56,12 @@ define sim_runs
 endef
 
 sim-poppy: $(SIM_BUILD)/files.f
-	$(call sim_runs,$(SIM_BUILD)/poppy,poppy sim -f $(SIM_BUILD)/files.f --timescale 1ns/1ps --top lzc_tb --seed $(SIM_SEED))
+	$(call sim_runs,$(SIM_BUILD)/poppy,poppy sim -f $(SIM_BUILD)/files.f --timescale 1ns/1ps --top lzc_tb --seed $(SIM_SEED) +seed=$(SIM_SEED))
 
-# Every run again from a random start state of the design
+# Every run again from a random start state of the design. SIM_SEED also goes to the bench as
+# +seed, which changes its data.
 sim-random: $(SIM_BUILD)/files.f
-	$(call sim_runs,$(SIM_BUILD)/poppy-random,poppy sim -f $(SIM_BUILD)/files.f --timescale 1ns/1ps --top lzc_tb --seed $(SIM_SEED) --two-state=random:$(SIM_SEED) --two-state-module lzc)
+	$(call sim_runs,$(SIM_BUILD)/poppy-random,poppy sim -f $(SIM_BUILD)/files.f --timescale 1ns/1ps --top lzc_tb --seed $(SIM_SEED) +seed=$(SIM_SEED) --two-state=random:$(SIM_SEED) --two-state-module lzc)
 
 # Verilator, as the sign-off bench check builds it, with the model split into groups that
 # compile side by side at light optimization; the runs must stay under 40 seconds together.

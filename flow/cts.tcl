@@ -272,6 +272,34 @@ foreach clock [dict keys $tree_flavours] {
     puts "cts: $swapped cells of the $clock tree moved to the $flavour flavour"
 }
 
+# Move the SLVT buffers under the core clock's gates to the flavour that the settings name. The
+# gates stay SLVT, since each one delays every register behind it, and no lane register hangs
+# under a gate, so the lanes keep their SLVT tree.
+if {$gated_tree_flavour ne ""} {
+    set nets [lmap net [get_nets -of_objects [get_ports core_clk]] { list $net 0 }]
+    set swapped 0
+    while {[llength $nets]} {
+        set next {}
+        foreach entry $nets {
+            lassign $entry net gated
+            foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                if {![regexp {^(BUF|CKINV|ICG)\w*_ASAP7_75t_(R|L|SL)$} $master -> kind old]} continue
+                if {$gated && $old eq "SL" && ![[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+                    replace_cell $cell [regsub {_(R|L|SL)$} $master _$gated_tree_flavour]
+                    incr swapped
+                }
+                foreach output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] {
+                    lappend next [list $output [expr {$gated || $kind eq "ICG"}]]
+                }
+            }
+        }
+        set nets $next
+    }
+    puts "cts: $swapped buffers under the core_clk gates moved to the $gated_tree_flavour flavour"
+}
+
 # Delay each forwarded clock inverter by two buffers, which stand in for the clock to output
 # of the launch flops on the same leaf, so that data and clock reach the pins together.
 foreach group {0 1} {

@@ -59,15 +59,18 @@ foreach scene $scenes {
 
 # Repair only what still fails on the extracted wires, since any repair also sizes cells that
 # met and so sends much of the design back through the router. A session of one corner
-# repairs setup at the slow corner and hold at the fast one.
+# repairs setup at the slow corner and hold at the fast one. Setup counts as failing below the
+# build's margin.
 set failing 0
 foreach scene $scenes {
-    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} { set failing 1 }
+    if {[worst_slack -max -scene $scene] < $eco_setup_margin || [worst_slack -min -scene $scene] < 0} { set failing 1 }
 }
 if {$failing} {
     global_route -start_incremental
     repair_design -slew_margin 10 {*}$repair_options
-    if {"slow" in $corners} {
+    if {"slow" in $corners && $eco_setup_margin > 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    } elseif {"slow" in $corners} {
         repair_timing -setup
     }
     if {"fast" in $corners} {

@@ -172,11 +172,15 @@ set rx_entry_rows 0
 set rx_capture_tree 0
 # threshold flavour of each tree that differs from the tree builder's list, by clock
 set tree_flavours {}
+# threshold flavour of the buffers under the core clock's gates, empty to keep SLVT
+set gated_tree_flavour ""
 
 # routed repair: setup margin in ps kept by raising thresholds after the repair, empty for
 # none, and whether registers change threshold too
 set vt_recovery_margin ""
 set vt_recovery_registers 1
+# setup slack in ps below which the routed repair repairs, and which it aims for
+set eco_setup_margin 0
 
 # constraints of both modes; a speed grade names its own, and a file of settings that it changes
 if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {

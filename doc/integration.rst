@@ -582,7 +582,8 @@ registers are in the specification (Register ring). A ring reset loses
 whole every packet whose header reaches the node while the reset stands,
 and finishes a packet that has begun to leave. The ring must carry four idle
 symbols after power-up before its first packet, so that each node finds the
-packet framing.
+packet framing. Hold ``ring_in`` idle during the power-up reset, so that
+``ring_out`` is idle from the third ``ring_clk`` edge of the reset.
 
 Hand-off views
 --------------

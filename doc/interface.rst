@@ -699,7 +699,9 @@ response is forwarded unchanged. A read request's data symbols are ignored.
 Packets need no gap between them. Each node frames packets from the symbols
 it sees, also while it is held in reset. It finds the framing from four idle
 symbols in a row, so the ring must carry four idle symbols after power-up
-before its first packet.
+before its first packet. With ``ring_in`` idle, ``ring_out`` is idle from the
+first ``ring_clk`` edge at which ``ring_rst_n`` has reached the node, whatever
+state the node powered up in.
 
 .. list-table::
    :header-rows: 1
@@ -840,7 +842,8 @@ synchronizers. The clocks must run during a reset.
      - 16 ``ring_clk`` cycles
      - the ring node, its copy of ``CONTROL`` (back to its reset value) and
        its status copy, but not its packet framing; ``ring_out`` is idle but
-       for the end of a packet that has begun to leave
+       for the end of a packet that has begun to leave, and the data symbols
+       of an answer of this node sent while the reset stands are 0
      - every packet whose header reaches the node while the reset stands is
        lost whole; the core takes the reset value of ``CONTROL`` by the next
        handshake

@@ -2040,5 +2040,34 @@ The ring node frames packets through its reset, from four idle symbols in a
 row at power-up. Its output passes a packet whose header left before the
 reset acted to its end and drives idle for every packet whose header
 arrives while the reset stands, the one still arriving at the release
-included. A write carried by a lost packet is not made.
+included. A write carried by a lost packet is not made. The data symbols of
+an answer that leaves while the reset stands are sent as 0. From power-up the
+node's framing registers hold any value, and every symbol but an answer's
+data is forwarded from ``ring_in``, so with ``ring_in`` idle the output is
+idle from the first edge at which the reset has reached the node.
 
+
+Power of the receive mends (release 1.8)
+----------------------------------------
+
+Release 1.7's 16-entry FIFOs, their write stamps and synchronizers added
+about 1.3 mW on the workload, which took the power without the register
+files to 37.36 mW against the 36.7 mW goal. Release 1.8 takes it back in
+three places, none of which changes a cycle at the ports:
+
+- The transmit stream of 384 bits is six registers of eight bytes, each on a
+  gated clock that runs at a flit's first beat, which clears the stream, and
+  where the beat's token has a byte that is not 0. A token of at most 17
+  bytes touches three of the six.
+- The 15 entries of the receive egress take their data through an AND with
+  the store strobe. They are written only while ``pl_rx_ready`` holds a
+  flit back, but their 1,950 data inputs followed every beat.
+- The buffers under the core clock's gates are LVT. No lane register hangs
+  under a gate, so the lanes keep their SLVT tree. The gates themselves stay
+  SLVT, because moving them too put the gated registers 22 ps later than the
+  others.
+
+The first two took 0.73 mW off the registers in the first layout. The AND
+puts ``pl_rx_ready`` on the path to 130 more loads, which made the egress
+entry gates the worst setup endpoint of the routed design, so the routed
+repair aims for 3 ps of setup.

@@ -1361,6 +1361,112 @@ against 247,000 before. In Verilator the 12 runs passed at seed 1 in 18.3 s
 of the 40 s allowed, and a build of the bench took 43 minutes on a machine
 busy with layout runs, against 28 to 30 with release 1.6's bench.
 
+Release 1.8: ring output in reset and four more cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 changes what the ring node sends while its reset stands (the
+interface's Resets and Register ring sections): an answer's data symbols are
+0, so from a random start state with ``ring_in`` idle, ``ring_out`` is idle
+from the first edge at which the reset has reached the node. The sign-off
+run of release 1.7's synthesized netlist from a random start failed there
+("ring_out 4c during ring reset" at 14.4 ns), because the node's framing
+registers, which have no reset, could finish a packet that never arrived.
+The bench part of ``grade/lzc_1600_lp_rx_cont_flit_lanes_quiet.patch``
+tightens one case and adds four, again inside the 12 runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Input
+     - Judged
+   * - ``ring_reset_traffic``
+     - ``reset_ring``
+     - as in release 1.7, with this node's answers moved between the
+       resets and three more added, so that seven answers are cut in their
+       data by a reset
+     - the data symbols of an answer sent while the reset acts are exactly
+       0, and every forwarded packet is exact; the run fails if fewer than
+       two answers are cut
+   * - ``marker_half_waits``
+     - ``rx_faults``
+     - lane group 0 alone sends a marker half, and the next marker comes 64
+       beats later, where the 6-bit write stamps match again; once after
+       ``rx1_rst_n`` and once between decoded flits
+     - the flits behind the later marker exact; ``ERROR`` 0x0000 after the
+       reset, ``RX_ALIGN`` between flits
+   * - ``lane_reset_cut``
+     - ``reset_rx``
+     - ``rx0_rst_n`` or ``rx1_rst_n`` in the middle of a flit, released so
+       that the next marker is captured 3 to 8 edges later, at three phase
+       pairs
+     - exactly one flit cut, and the marker and the flit behind it at the
+       latency without the reset
+   * - ``latency_gaps``
+     - ``rx_tokens``
+     - 400 mixed flits with idle gaps of 0 to 12 beats
+     - every flit on ``pl_rx`` within 12 cycles of the capture of its first
+       beat; the spread is reported
+   * - ``far_hit``
+     - ``sizes``
+     - six first flits after a core reset whose beat 1 has reaching hits at
+       distance 24 in place 8 and 20 in place 12
+     - beat 2 sent as a 16-byte copy at distance 20
+
+With the bench part alone on release 1.7's RTL (``make
+GRADE=1600_lp_rx_cont_flit_lanes_quiet GRADE_ONLY=tb sim-poppy``), 11 runs
+pass and ``reset_ring`` fails::
+
+    test-reset_ring     BENCH FAIL ring_out 5a at ring cycle 1158, expected 00: symbol 2 of packet 149 (46410080) finished across the reset, ring_rst_n acting from cycle 1158 to 1174
+
+The four added cases pass on release 1.7's RTL too. They were written for
+mutants that survived release 1.7's sign-off, and each was run against a
+hand-made copy of the mutated file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+     - Result
+   * - 13, ``wait0`` never counts
+     - ``marker_half_waits``
+     - BENCH FAIL, 6 flits never came out on ``pl_rx``
+   * - 7, ``far`` ignores a higher hit
+     - ``far_hit``
+     - BENCH FAIL, beat 2 a copy of bytes 0 to 11 only
+   * - 96, ``lane_reset_seen`` stuck at 0
+     - ``lane_reset_cut``
+     - BENCH PASS, not caught
+   * - 26, ``starved`` inverted
+     - ``latency_gaps``
+     - BENCH PASS, not caught
+
+Mutant 96 sets the cut again in each cycle of a lane reset, but the extra
+cuts are all dropped while the decoder hunts for a marker, and no FIFO entry
+can be read until three cycles after the release, so no case at the ports
+was found that shows it. Mutant 26 holds every flit one cycle after the
+pipeline runs dry: all 400 flits then take 11 cycles, where the design gives
+10 cycles to about 105 flits that follow short gaps and 11 to the rest. Both
+stay within the interface's 12 cycles, so a test would have to fix a
+latency that the interface does not give. The comment above ``starved`` in
+``rtl/rx_parser.sv``, that every flit leaves at the same latency, does not
+hold after a short gap. Mutant 10 could not be matched to one cell of the
+unrolled compare by hand; both readings tried already fail ``sizes``. These
+three stay open.
+
+On release 1.8's RTL all 12 runs pass at ``+seed=1`` to ``6`` in the
+simulator (``make GRADE=1600_lp_rx_cont_flit_lanes_quiet sim-poppy
+SIM_SEED=N``, which now passes the seed to the bench as well as to the
+simulator), and from a random start state at seeds 1 and 3. At seed 2 from a
+random start every run ends with BENCH PASS but fails on two RTL assertions
+(``tx_checkpoint.sv`` and ``tx_hash.sv``) that fire at 2 ns, before the
+core's synchronized reset has reached the transmit units, because their
+``disable iff`` takes that reset, which is random for its first two edges.
+Release 1.7's RTL fails the same way. This is a miss of the assertions, not
+of the design, and stays listed.
+
 Coverage
 --------
 

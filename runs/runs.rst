@@ -662,6 +662,90 @@ The columns mean the following:
      - 58,492
      - 7.3%
      - ``release_1_7.rst``
+   * - Q1
+     - release 1.8's RTL, release 1.7's settings
+     - GDS
+     - +7.3
+     - 0
+     - +5.4
+     - not read
+     - 0
+     - not read
+     - 59,496
+     - 7.9%
+     - ``release_1_8.rst``
+   * - Q2
+     - Q1's clock stage, hold repaired to 5 ps on the global routes before setup
+     - GDS
+     - +8.0
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - not read
+     - 60,880
+     - 7.9%
+     - ``release_1_8.rst``
+   * - Q3
+     - Q2 with the core clock's gates and the buffers under them in LVT
+     - GDS
+     - 0.0
+     - not read
+     - +7.9
+     - not read
+     - 0
+     - not read
+     - 61,113
+     - 6.8%
+     - ``release_1_8.rst``
+   * - Q4
+     - only the buffers under the gates in LVT, hold first to 2 ps
+     - GDS
+     - +8.0
+     - 0
+     - +7.2
+     - not read
+     - 0
+     - not read
+     - 61,089
+     - 6.5%
+     - ``release_1_8.rst``
+   * - Q5
+     - Q4's clock stage, hold first to 0 ps
+     - GDS
+     - +8.1
+     - 0
+     - +5.8
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - ``release_1_8.rst``
+   * - Q6
+     - Q4's clock stage, no hold repair first
+     - GDS
+     - -0.2
+     - not read
+     - +5.8
+     - not read
+     - 0
+     - not read
+     - 59,509
+     - 7.2%
+     - ``release_1_8.rst``
+   * - Q7
+     - Q6 with the routed repair aimed at 3 ps and six sessions: release 1.8
+     - GDS, whole sign-off
+     - +1.9 (sign-off +9.2)
+     - 0
+     - +5.8 (sign-off +5.0)
+     - not read
+     - 0
+     - 64.9% of the core
+     - 59,509
+     - 7.2%
+     - ``release_1_8.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells

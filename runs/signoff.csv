@@ -385,6 +385,68 @@ lzc_1600_lp_rx_cont_flit_lanes,setup_slack_ns,0.006566
 lzc_1600_lp_rx_cont_flit_lanes,synth_cells,46750
 lzc_1600_lp_rx_cont_flit_lanes,timed_endpoints,58017
 lzc_1600_lp_rx_cont_flit_lanes,wire_length_um,487597
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_cycles,17895
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_far_hit_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_one_bank_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_period23_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_prefix_two_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_rewind_two_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_rx_cycles_per_flit,4
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_rx_gap_latency_cycles,11
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_rx_latency_cycles,11
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_rx_straddle_latency_cycles,11
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_complement_periodic_compressed_share,0.6
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_complement_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_complement_repeat_one_beat_share,0.975
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_complement_shifted_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_complement_shifted_one_beat_share,0.25
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_crossing_0_two_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_crossing_1_two_beat_share,0.9
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_crossing_2_two_beat_share,0.733
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_equal_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_period_1024_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_period_16_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_period_17_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_period_18_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_period_19_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_period_20_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_period_21_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_period_22_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_period_23_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_period_24_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_period_64_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_periodic_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_periodic_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_random_raw_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_shifted_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_shifted_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_sparse_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_two_value_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_wrap_period_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_wrap_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_size_wrap_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_third_candidate_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_tx_cycles_per_flit,4
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_tx_latency_cycles,15
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_upper_read_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_window_far_copies,14
+lzc_1600_lp_rx_cont_flit_lanes_quiet,bench_window_max_distance,1965
+lzc_1600_lp_rx_cont_flit_lanes_quiet,cell_area_um2,9587.2
+lzc_1600_lp_rx_cont_flit_lanes_quiet,core_area_um2,21326.9
+lzc_1600_lp_rx_cont_flit_lanes_quiet,die_area_um2,22634.9
+lzc_1600_lp_rx_cont_flit_lanes_quiet,excepted_endpoints,1376
+lzc_1600_lp_rx_cont_flit_lanes_quiet,exceptions,23
+lzc_1600_lp_rx_cont_flit_lanes_quiet,hold_slack_ns,0.005033
+lzc_1600_lp_rx_cont_flit_lanes_quiet,logic_power_mw,36.6341
+lzc_1600_lp_rx_cont_flit_lanes_quiet,max_delays_ns,0.625
+lzc_1600_lp_rx_cont_flit_lanes_quiet,period_ns,0.625
+lzc_1600_lp_rx_cont_flit_lanes_quiet,power_mw,68.8596
+lzc_1600_lp_rx_cont_flit_lanes_quiet,setup_slack_ns,0.009214
+lzc_1600_lp_rx_cont_flit_lanes_quiet,synth_cells,47048
+lzc_1600_lp_rx_cont_flit_lanes_quiet,timed_endpoints,58029
+lzc_1600_lp_rx_cont_flit_lanes_quiet,wire_length_um,486773
 lzc_eco1,bench_cycles,17833
 lzc_eco1,bench_rx_cycles_per_flit,4
 lzc_eco1,bench_rx_latency_cycles,11

@@ -583,7 +583,7 @@ whole every packet whose header reaches the node while the reset stands,
 and finishes a packet that has begun to leave. The ring must carry four idle
 symbols after power-up before its first packet, so that each node finds the
 packet framing. Hold ``ring_in`` idle during the power-up reset, so that
-``ring_out`` is idle from the third ``ring_clk`` edge of the reset.
+``ring_out`` is idle from the fourth ``ring_clk`` edge of the reset.
 
 Hand-off views
 --------------

@@ -506,7 +506,9 @@ Receive FIFOs
 ~~~~~~~~~~~~~
 
 Each lane group writes its beats into its own 16-entry FIFO on its own clock,
-and each entry keeps the ``core_clk`` cycle in which it was written. The core
+and each entry keeps the ``core_clk`` cycle in which it was written. That
+count runs through a core reset and starts from the reset of every domain at
+power-up. The core
 side reads both FIFOs together, one entry of each, and joins them into one
 link beat. Because the receive clocks are locked to ``core_clk`` in
 frequency, the FIFOs absorb only phase.
@@ -531,12 +533,12 @@ Lane alignment
 ~~~~~~~~~~~~~~
 
 The two entries read together must be halves of one beat. Two marker halves
-are one marker when they were written within four ``core_clk`` cycles of each
-other. The position in lane group 1's half is not compared.
+are one marker when they carry the same position and were written within
+four ``core_clk`` cycles of each other.
 
 A pair that is not one beat sets ``RX_ALIGN``, cuts the flit in progress and
 starts a search for the next marker. Such a pair has one half a marker and
-the other not, two marker halves written further apart, or ``valid`` or
+the other not, two marker halves that are not one marker, or ``valid`` or
 ``start`` unequal in a way the table above does not allow. Of the pair, the
 receiver drops
 
@@ -544,20 +546,29 @@ receiver drops
   is that group's own marker half, so the marker is taken at once. This
   realigns a lane group that lost or repeated the half of a later beat just
   before a marker.
-* the older of two marker halves.
+* of two marker halves, the half of the lane group whose next entry is a
+  marker half where the other group's next entry is of another kind,
+  otherwise the older half, and where both were written in the same cycle,
+  both halves once the entries behind them have been written.
 * both halves otherwise.
 
 During the search each lane group discards entries up to its own half of the
-next marker. A marker half is dropped without a flag where the other lane
-group holds an entry of another kind written more than four cycles later,
-where the other holds a marker half written more than four cycles later, or
-where it has waited 16 cycles for its partner.
+next marker, and two marker halves that are not one marker are dropped as
+above, without a flag. A marker half is also dropped without a flag where
+the other lane group holds an entry of another kind written more than four
+cycles later, or where it has waited 16 cycles for its partner.
+
+A marker half that carries the position of the marker taken last, at the head
+of its FIFO while the other lane group's head is an entry of another kind, is
+dropped without a flag. It is the later of two markers with the same position
+whose earlier half the other lane group did not store, or a half that its
+lane group repeated.
 
 A slip is seen only at a pair that the table does not allow: a marker half
-against a half that is not a marker, two marker halves written further apart,
-or the first half of a raw flit against the first half of a compressed flit.
-Pairs before that are taken as link beats and decoded, so a flit made of
-halves of different beats can reach ``pl_rx``.
+against a half that is not a marker, two marker halves that are not one
+marker, or the first half of a raw flit against the first half of a
+compressed flit. Pairs before that are taken as link beats and decoded, so a
+flit made of halves of different beats can reach ``pl_rx``.
 
 Receive flits (``pl_rx``)
 -------------------------
@@ -699,9 +710,10 @@ response is forwarded unchanged. A read request's data symbols are ignored.
 Packets need no gap between them. Each node frames packets from the symbols
 it sees, also while it is held in reset. It finds the framing from four idle
 symbols in a row, so the ring must carry four idle symbols after power-up
-before its first packet. With ``ring_in`` idle, ``ring_out`` is idle from the
-first ``ring_clk`` edge at which ``ring_rst_n`` has reached the node, whatever
-state the node powered up in.
+before its first packet. With ``ring_in`` idle from power-up, ``ring_out`` is
+idle from the fourth ``ring_clk`` edge, whatever state the node powered up
+in. Before that it may carry the end of a packet that the start state
+framed.
 
 .. list-table::
    :header-rows: 1
@@ -842,8 +854,10 @@ synchronizers. The clocks must run during a reset.
      - 16 ``ring_clk`` cycles
      - the ring node, its copy of ``CONTROL`` (back to its reset value) and
        its status copy, but not its packet framing; ``ring_out`` is idle but
-       for the end of a packet that has begun to leave, and the data symbols
-       of an answer of this node sent while the reset stands are 0
+       for the end of a packet that has begun to leave. An answer of this
+       node that has begun to leave carries the value read at its address
+       symbol. A write whose low data symbol meets the reset is not made, and
+       its answer carries the register's reset value
      - every packet whose header reaches the node while the reset stands is
        lost whole; the core takes the reset value of ``CONTROL`` by the next
        handshake
@@ -859,11 +873,20 @@ neither FIFO is read. Both are read again from the first ``core_clk`` cycle
 after the release, with no cycle lost.
 
 After the release each FIFO stores the beats captured from the second edge of
-its own receive clock on. A marker captured from the third cycle after the
+its own receive clock on. After a lane group reset, that lane group's FIFO
+stores them from the third edge, because its capture registers leave the
+reset at the same edge as the write side. A marker captured from the third cycle after the
 release on, and the flits behind it, reach ``pl_rx`` with the same latency as
 without the reset. A marker captured at the edge where the two write sides
 start may be stored by one lane group only. Its half is then dropped (see
-`Lane alignment`_), and decoding starts at the next marker.
+`Lane alignment`_), and decoding starts at the next marker. This holds for
+markers at any spacing, after a lane group reset, a core reset and an
+overflow. The lane group that kept the lone half drops it when the other
+group's half of the next marker is read, and then drops the beats behind it
+up to its own half of that marker, one a cycle. So where beats lie between
+the two markers, the next marker and the flits behind it can reach
+``pl_rx`` up to three cycles later than without the reset (at most 14
+cycles from capture), until idle beats on the lanes take the delay back.
 
 With ``test_mode`` set, a lane group reset pin reaches its capture registers,
 both FIFOs and the core without synchronizer delay. The core stops reading both FIFOs as
@@ -898,7 +921,9 @@ Each direction sustains one flit every four cycles on any data, with
    * - receive
      - ``rx_fclk`` edge that captures a flit's first beat
      - ``core_clk`` edge after which its first beat is on ``pl_rx``
-     - at most 12
+     - at most 12, and at most 14 for a while after a restart of the
+       receive FIFOs that one lane group began with a lone marker half
+       (see `Resets`_)
 
 Where requests meet
 -------------------

@@ -2071,3 +2071,64 @@ The first two took 0.73 mW off the registers in the first layout. The AND
 puts ``pl_rx_ready`` on the path to 130 more loads, which made the egress
 entry gates the worst setup endpoint of the routed design, so the routed
 repair aims for 3 ps of setup.
+
+
+Marker pairing and ring answers (release 1.9)
+---------------------------------------------
+
+Release 1.9 is release 1.8 with two faults mended in the RTL and laid out
+once from its sources with release 1.8's settings. The transmitter, the
+token format and the rate are unchanged, and so are both latencies but for
+the case below.
+
+The FIFOs restart at one beat but for a marker captured at the edge where
+the two write sides start, which one lane group may store alone. Release
+1.8 took two marker halves as one marker where their write stamps were
+within four cycles, so such a half paired with the other group's half of a
+marker written up to four cycles later. The next pair was then misaligned
+and the flits behind the later marker were lost, or, with a short
+compressed flit between the markers, the halves of two flits were allowed
+pairs and decoded to a flit that was never sent. After a core reset the
+window was wider, because the count behind the stamps was held in the reset
+while the write sides restarted on their own receive clocks.
+
+Three changes mend it:
+
+- Two marker halves are one marker only where they also carry the same
+  position. Both lane groups carry the rewind position, so the position
+  tells two markers apart whenever a flit lies between them.
+- Of two marker halves that are not one marker, the merge drops the half of
+  the lane group whose next entry is another marker half while the other
+  group's next entry is not, and otherwise the older, so a lone half in
+  front of the next marker goes first. Where both were written in the same
+  cycle it waits for the entries behind them.
+- A marker half that repeats the position of the marker just taken, against
+  an entry of another kind, is dropped without a flag. It is the later of
+  two markers with the same position and nothing but idle beats between,
+  whose earlier half the other group missed.
+
+The count behind the stamps is reset only while the core and both lane
+groups are in reset together, which the power-up reset does, so a core
+reset alone no longer holds it.
+
+The lane group with the lone half drops it when the other group's half of
+the next marker is read, and the beats behind it one a cycle, so where a
+flit lies between the markers the flits behind the later one leave up to
+three cycles late, 14 cycles after their capture at most, until idle beats
+take the delay back. A search that jumps the read pointer over the lone half
+and its beats in one cycle keeps the latency. It was laid out in five
+forms (``runs/release_1_9.rst``): it met timing only once every entry was
+judged a cycle ahead against both heads that the other group may offer next,
+and then it added about 4,000 cells and 1.1 to 1.3 mW on the workload, with
+the search held still outside a search, against a margin of 0.37 mW to the
+power goal. Release 1.9 keeps the drop one entry a cycle and states the
+three cycles in the interface.
+
+The ring node sent an answer's data symbols as 0 while its reset stood, so
+an answer whose header was taken just before the reset arrived carried 0
+instead of the register's value. It now sends the value read at the address
+symbol. A write whose low data symbol meets the reset is not made, and its
+answer carries the register's reset value. From a random start state with
+``ring_in`` idle, the framing reaches a header phase within three edges, so
+``ring_out`` is idle from the fourth edge of the power-up reset instead of
+the third.

@@ -1467,6 +1467,124 @@ core's synchronized reset has reached the transmit units, because their
 Release 1.7's RTL fails the same way. This is a miss of the assertions, not
 of the design, and stays listed.
 
+Release 1.9: marker pairing after a restart, and ring answers in a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.9 changes the lane merge and the ring node (the interface's Lane
+alignment, Resets and Register ring sections). Two marker halves are one
+marker only where they carry the same position, and an answer that the ring
+node has begun to send carries the register's value when a ring reset
+arrives. The bench part of ``grade/lzc_1600_lp_rx_cont_flit_lanes_quiet_pair.patch``
+adds four cases inside the 12 runs and brings the model and five checks to
+the new rules. Each case can be run alone with ``+case=NAME``, and a sweep
+cut to one point with ``+point=N``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Input
+     - Judged
+   * - ``lane_start_edge``
+     - ``reset_rx``
+     - raw flits back to back, ``rx0_rst_n`` or ``rx1_rst_n`` low for 20
+       cycles and released in each gap between the two receive clocks' edges
+       before a marker M1, so that M1 is captured at edges 1/1 to 3/4 after
+       the release; then a) three idle beats, a marker M2 and ten raw flits,
+       or b) a compressed flit F of two beats, M2 four beats behind M1, a
+       compressed flit G and four raw flits; four phase pairs, lane group 0
+       earlier in two and lane group 1 in two (96 points)
+     - M2's flits whole and in order, no flit that was never sent, ``ERROR``
+       0x0000, and the first flit behind M2 at the latency of the same
+       beats without the reset, up to ``LONE_HALF_EXTRA`` (3) cycles more
+       where M1 is captured at edge 2 of either lane group
+   * - ``core_start_edge``
+     - ``reset_core``
+     - the same after ``core_rst_n``, with M2 one to seven beats behind M1,
+       M2 one to four beats behind M1 with M1's position, and the F and G
+       pattern with M2 four to seven beats behind (344 points)
+     - as above
+   * - ``marker_positions``
+     - ``rx_faults``
+     - a marker whose lane group 1 half carries another position than lane
+       group 0's, three raw flits, a good marker and six flits
+     - ``RX_ALIGN`` set, the three flits never out, the six flits out
+   * - ``ring_reset_answers``
+     - ``reset_ring``
+     - ``CONTROL`` written to 0x0002 or 0x0003, twelve reads of ``ID`` and
+       ``CONTROL`` for this node back to back, and ``ring_rst_n`` reaching
+       the node at each ring cycle of the first four reads, asserted 0.4 ns
+       and 3.3 ns after a ring edge (32 points)
+     - each read whose header was taken before the reset reached the node
+       answered whole with ``ID`` 0x4C5A or the ``CONTROL`` value written
+       before, each read whose header meets the reset lost whole, and reads
+       after the release exact; the run fails if the reset did not reach an
+       answer at its address, low and high data symbol
+
+The model and these checks changed with the rules: ``send_marker()`` sends
+equal positions in ``rx_tokens``, ``reset_rx`` and ``reset_cross``; the
+receiver model pairs marker halves by position and drops a repeated half;
+after a core reset the model stores the beats captured from the second edge
+of each receive clock; a lane group's repeated marker half leaves the three
+flits behind it optional; ``ring_edge`` and ``ring_reset_traffic`` expect
+a packet finished across a ring reset whole, with the register's value in an
+answer's data; and ``ring_out`` is checked from the fourth ``ring_clk`` edge
+of the power-up reset instead of the third.
+
+On release 1.8's RTL, with the bench of release 1.9, ``rx_faults``,
+``reset_core``, ``reset_rx`` and ``reset_ring`` fail at seeds 1 to 3 and
+``reset_all`` at seeds 2 and 3. Point by point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Points failing on release 1.8
+     - Failure
+   * - ``lane_start_edge`` a)
+     - 14 of 48
+     - the ten flits behind M2 never came out
+   * - ``lane_start_edge`` b)
+     - 14 of 48
+     - a flit joined from halves of F and G came out
+   * - ``core_start_edge`` a)
+     - 24 of 160
+     - the ten flits behind M2 never came out
+   * - ``core_start_edge`` a), same position
+     - 12 of 88
+     - the ten flits behind M2 never came out
+   * - ``core_start_edge`` b)
+     - 16 of 96
+     - a flit joined from halves of F and G came out
+   * - ``marker_positions``
+     - fails
+     - a flit behind the bad marker came out
+   * - ``ring_reset_answers``
+     - 20 of 32
+     - 0x00 in an answer's data symbols
+
+All failing points of ``core_start_edge`` lie where only the later lane
+group stored M1, with M2 two or more beats behind it. With M2 one beat
+behind M1 that point lies outside what the interface promises and is not
+run, so this distance shows no failure of release 1.8.
+
+On release 1.9's RTL all 12 runs pass at ``+seed=1`` to ``3`` and from a
+random start state at seeds 1 to 3. Of the 440 start-edge points, 380 give
+the flits behind M2 the latency that they have without the reset or one
+cycle less, and 60 need one to three cycles more, where the lane group with
+the lone half drops it and the beats behind it one a cycle (the interface's
+Resets). At 32 of them the first flit behind M2 takes 13 or 14 cycles from
+its capture, more than the 12 of normal operation. With ``LONE_HALF_EXTRA`` at 2 the
+run ``reset_core`` fails ("first flit behind M2 took 14 cycles from capture
+to pl_rx, 11 without the reset, over 2 more"), so the bound is exact. A copy
+of the ring node that drives ``ring_out`` to 0x01 while its reset stands
+fails ``ring`` at 18.4 ns ("ring_out 01 during ring reset"), so the check
+from the fourth edge of the power-up reset is live. The looser start of that
+check was not needed in the runs made: release 1.8's RTL from 8 random start
+states and an earlier form of release 1.9's from 48 sent no symbol after the
+third edge.
+
 Coverage
 --------
 

@@ -746,6 +746,66 @@ The columns mean the following:
      - 59,509
      - 7.2%
      - ``release_1_8.rst``
+   * - S1
+     - release 1.9's RTL with release 1.8's bench
+     - GDS
+     - +4.5 (sign-off +5.9)
+     - 0
+     - +5.5 (sign-off +5.9)
+     - not read
+     - 0
+     - 64.8% of the core
+     - 59,034
+     - 6.8%
+     - ``release_1_9.rst``
+   * - S7
+     - a search that jumps over a lone marker half, judged a cycle ahead
+     - GDS
+     - +4.0 (sign-off +4.8)
+     - 0
+     - +6.3 (sign-off +7.0)
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - ``release_1_9.rst``
+   * - S8
+     - S7 with the search held still outside a search
+     - GDS
+     - +3.7
+     - 0
+     - +4.3
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - ``release_1_9.rst``
+   * - S9
+     - S8 with the entries' compared fields held still
+     - GDS
+     - +3.9
+     - 0
+     - +6.7
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - ``release_1_9.rst``
+   * - S10
+     - S1's RTL with release 1.9's bench: release 1.9
+     - GDS, whole sign-off
+     - +4.5 (sign-off +5.9)
+     - 0
+     - +5.5 (sign-off +5.9)
+     - not read
+     - 0
+     - 64.8% of the core
+     - 59,034
+     - 6.8%
+     - ``release_1_9.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells

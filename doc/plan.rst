@@ -497,7 +497,7 @@ been late since the last reset, and only idle beats drain them.
        1 of skew at the reset
      - 13 of 16
 
-A receive clock that gains beyond that overflows its FIFO. The overflow
+A receive clock that gains beyond that may overflow its FIFO. The overflow
 resets both FIFOs, as a lane group reset does, so both restart at the phase
 where their groups then stand. A frequency offset would overflow a FIFO of
 any depth on sustained raw traffic, because the receiver cannot slow the far

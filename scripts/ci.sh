@@ -45,7 +45,7 @@ check hash-taps-selftest make hash-taps-selftest
 # The simulator build of the rule checks spends about ten minutes on one core, so it runs
 # beside the flows and is counted at the end. It checks the rules of the current release.
 mkdir -p build
-make GRADE=1600_lp_rx_cont_flit_lanes_quiet_pair sim-verilator SIM_THREADS=4 > build/ci_rtl_rules.log 2>&1 &
+make GRADE=1600_lp_rx_cont_flit_lanes_quiet_pair_start sim-verilator SIM_THREADS=4 > build/ci_rtl_rules.log 2>&1 &
 rules=$!
 rules_start=$SECONDS
 
@@ -62,9 +62,9 @@ check eco-flow make ECO=$eco finish THREADS="$threads"
 check eco-routed make ECO=$eco routed-checks
 check eco-equivalence make ECO=$eco equiv EQUIV_STAGE=9_final THREADS="$threads"
 
-# the current release 1.9, built from its sources through detailed routing; releases 1.2 to
-# 1.8 are rebuilt and judged only by make signoff, to keep this run near 40 minutes
-release=1600_lp_rx_cont_flit_lanes_quiet_pair
+# the current release 1.10, built from its sources through detailed routing; releases 1.2 to
+# 1.9 are rebuilt and judged only by make signoff, to keep this run near 40 minutes
+release=1600_lp_rx_cont_flit_lanes_quiet_pair_start
 check grade-flow make GRADE=$release finish THREADS="$threads"
 check grade-routed make GRADE=$release routed-checks
 check grade-layout-checks make GRADE=$release layout-checks THREADS="$threads"

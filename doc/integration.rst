@@ -202,6 +202,12 @@ loses beats, sets ``RX_OVERFLOW0`` or ``RX_OVERFLOW1``, and resets both
 FIFOs, so flits are lost up to the next marker and the link layer must
 recover them by retry.
 
+After a reset or an overflow the receiver decodes from the first marker that
+both lane groups store, with no cycle of latency lost. For that the two lane
+groups must capture the halves of one beat less than a cycle apart when the
+FIFOs restart (specification, Resets). The drift of three cycles above is
+allowed between restarts.
+
 The testbench (``tb/lzc_tb.sv`` with release 1.7's bench patch) measured the
 following at seeds 1 to 12:
 

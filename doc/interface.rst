@@ -508,7 +508,9 @@ Receive FIFOs
 Each lane group writes its beats into its own 16-entry FIFO on its own clock,
 and each entry keeps the ``core_clk`` cycle in which it was written. That
 count runs through a core reset and starts from the reset of every domain at
-power-up. The core
+power-up. Each entry also keeps its slot: the number of edges of its receive
+clock from the first edge at which the write side may store after its last
+reset to the edge of the write, counted up to 7. The core
 side reads both FIFOs together, one entry of each, and joins them into one
 link beat. Because the receive clocks are locked to ``core_clk`` in
 frequency, the FIFOs absorb only phase.
@@ -533,8 +535,14 @@ Lane alignment
 ~~~~~~~~~~~~~~
 
 The two entries read together must be halves of one beat. Two marker halves
-are one marker when they carry the same position and were written within
-four ``core_clk`` cycles of each other.
+are one marker when they carry the same position, were written within four
+``core_clk`` cycles of each other, and lie at most one slot apart. Both
+write sides leave a reset at the second edge of their own clock after one
+release, so the halves of one beat lie at most one slot apart where the two
+lane groups capture them less than a cycle apart at the restart. Two
+markers with the same position and a flit between them lie at least three
+slots apart, because a flit takes two link beats or more. The count stops
+at 7, so later halves are judged by position and time alone.
 
 A pair that is not one beat sets ``RX_ALIGN``, cuts the flit in progress and
 starts a search for the next marker. Such a pair has one half a marker and
@@ -558,11 +566,25 @@ above, without a flag. A marker half is also dropped without a flag where
 the other lane group holds an entry of another kind written more than four
 cycles later, or where it has waited 16 cycles for its partner.
 
+Only a marker half written in slot 0 or 1 can lack its partner after a
+restart, because only then may the other write side have started after the
+beat. Such a half is dropped without a flag as soon as the other lane
+group's head lies more than one slot later, or one slot later with an entry
+that is not a marker half. While a head lies in slots 0 to 3, the search
+drops that entry and the one behind it in one cycle where neither is a
+marker half, and takes the entry behind one head as the partner of the
+other head's marker half where the head itself is not. A lane group that
+kept a lone half so drops it and the beats behind it before the other
+group's half of the next marker arrives, and that marker is taken in the
+cycle in which it would be taken without the restart.
+
 A marker half that carries the position of the marker taken last, at the head
-of its FIFO while the other lane group's head is an entry of another kind, is
-dropped without a flag. It is the later of two markers with the same position
-whose earlier half the other lane group did not store, or a half that its
-lane group repeated.
+of its FIFO while the other lane group's head is an entry of another kind or
+its FIFO is empty, is dropped without a flag. It is the later of two markers
+with the same position and no flit between them, or a half that its lane
+group repeated. Such markers restart the window at the same place, so the
+receiver takes them as one. The search also drops such a half together with
+the marker it takes.
 
 A slip is seen only at a pair that the table does not allow: a marker half
 against a half that is not a marker, two marker halves that are not one
@@ -875,18 +897,27 @@ after the release, with no cycle lost.
 After the release each FIFO stores the beats captured from the second edge of
 its own receive clock on. After a lane group reset, that lane group's FIFO
 stores them from the third edge, because its capture registers leave the
-reset at the same edge as the write side. A marker captured from the third cycle after the
-release on, and the flits behind it, reach ``pl_rx`` with the same latency as
-without the reset. A marker captured at the edge where the two write sides
-start may be stored by one lane group only. Its half is then dropped (see
-`Lane alignment`_), and decoding starts at the next marker. This holds for
-markers at any spacing, after a lane group reset, a core reset and an
-overflow. The lane group that kept the lone half drops it when the other
-group's half of the next marker is read, and then drops the beats behind it
-up to its own half of that marker, one a cycle. So where beats lie between
-the two markers, the next marker and the flits behind it can reach
-``pl_rx`` up to three cycles later than without the reset (at most 14
-cycles from capture), until idle beats on the lanes take the delay back.
+reset at the same edge as the write side. A marker that both FIFOs store,
+and the flits behind it, reach ``pl_rx`` with the same latency as without
+the reset. A marker captured at the edge where the two write sides start may
+be stored by one lane group only. Its half is then dropped (see `Lane
+alignment`_) and pairs with no half of another marker, the beats between it
+and the next marker are not decoded, and decoding starts at the next marker.
+That marker and the flits behind it reach ``pl_rx`` no later than without
+the reset, and a cycle earlier where a flit that is no longer decoded would
+have delayed them. This holds for markers of any position and spacing, after
+a lane group reset, a core reset and an overflow, where the two lane groups
+capture the halves of one beat less than a cycle apart at the restart. A
+write side whose reset synchronizer resolves an edge late counts as a cycle
+of that skew. Where the halves lie a cycle or more apart at the restart, a
+lone half may pair with a later marker of the same position, markers written
+in the first seven slots may be dropped, and decoding may start at a later
+marker.
+
+Because the search after a restart may drop two entries of a FIFO in one
+cycle, the write side of that FIFO may then see up to two entries more in
+use than it holds, until a cycle in which the core reads nothing. The FIFO
+still absorbs the three cycles of phase of `Receive FIFOs`_.
 
 With ``test_mode`` set, a lane group reset pin reaches its capture registers,
 both FIFOs and the core without synchronizer delay. The core stops reading both FIFOs as
@@ -921,9 +952,7 @@ Each direction sustains one flit every four cycles on any data, with
    * - receive
      - ``rx_fclk`` edge that captures a flit's first beat
      - ``core_clk`` edge after which its first beat is on ``pl_rx``
-     - at most 12, and at most 14 for a while after a restart of the
-       receive FIFOs that one lane group began with a lone marker half
-       (see `Resets`_)
+     - at most 12
 
 Where requests meet
 -------------------

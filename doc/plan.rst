@@ -88,7 +88,8 @@ on ``core_clk``.
      - capture registers at the pins
    * - ``rx_fifo0``, ``rx_fifo1``
      - ``rx_fclkN`` and core
-     - 16-entry FIFO with Gray pointers, write stamps, overflow detection
+     - 16-entry FIFO with Gray pointers, write stamps and slots, overflow
+       detection
    * - ``rx_merge``
      - core
      - joins the lane groups, alignment, marker search, receive reset
@@ -496,6 +497,9 @@ been late since the last reset, and only idle beats drain them.
    * - worst use: 6 in flight, 3 of own gain, 3 of the other's lateness and
        1 of skew at the reset
      - 13 of 16
+   * - worst use seen by the write side after a restart whose search took
+       two entries a cycle, until a cycle without a read
+     - 15 of 16
 
 A receive clock that gains beyond that may overflow its FIFO. The overflow
 resets both FIFOs, as a lane group reset does, so both restart at the phase
@@ -2073,56 +2077,65 @@ entry gates the worst setup endpoint of the routed design, so the routed
 repair aims for 3 ps of setup.
 
 
-Marker pairing and ring answers (release 1.9)
----------------------------------------------
+Marker pairing after a restart (releases 1.9 and 1.10)
+------------------------------------------------------
 
-Release 1.9 is release 1.8 with two faults mended in the RTL and laid out
-once from its sources with release 1.8's settings. The transmitter, the
-token format and the rate are unchanged, and so are both latencies but for
-the case below.
+A core reset, a lane group reset and an overflow restart both FIFOs. Each
+write side leaves the reset at the second edge of its own receive clock
+after one release, so the two start at one beat but for a marker captured
+at the edge where they start, which one lane group may store alone. Such a
+lone half must pair with no half of another marker, and the next marker
+must be taken in the cycle in which it would be taken without the restart,
+because under traffic without idle beats every cycle that the merge loses
+stays in the FIFOs.
 
-The FIFOs restart at one beat but for a marker captured at the edge where
-the two write sides start, which one lane group may store alone. Release
-1.8 took two marker halves as one marker where their write stamps were
-within four cycles, so such a half paired with the other group's half of a
-marker written up to four cycles later. The next pair was then misaligned
-and the flits behind the later marker were lost, or, with a short
-compressed flit between the markers, the halves of two flits were allowed
-pairs and decoded to a flit that was never sent. After a core reset the
-window was wider, because the count behind the stamps was held in the reset
-while the write sides restarted on their own receive clocks.
+Write stamps cannot tell the lone half from the next marker. The halves of
+one beat may be written four cycles apart, and two markers with the same
+position, as two retries send with the replayed flit between them, may
+follow three beats apart. Release 1.9 added the position to the pairing,
+which parts markers of different positions only, and dropped the lone half
+and the beats behind it one a cycle, which left the flits behind the next
+marker up to three cycles late.
 
-Three changes mend it:
+Release 1.10 gives every entry its slot, the count of its write side's
+edges since the restart, up to 7. Both write sides count from one release,
+so the halves of one beat lie at most one slot apart while the two lane
+groups capture them less than a cycle apart, and a flit of two beats or
+more keeps two markers of one position three slots apart. The merge then
+works as follows.
 
-- Two marker halves are one marker only where they also carry the same
-  position. Both lane groups carry the rewind position, so the position
-  tells two markers apart whenever a flit lies between them.
-- Of two marker halves that are not one marker, the merge drops the half of
-  the lane group whose next entry is another marker half while the other
-  group's next entry is not, and otherwise the older, so a lone half in
-  front of the next marker goes first. Where both were written in the same
-  cycle it waits for the entries behind them.
-- A marker half that repeats the position of the marker just taken, against
-  an entry of another kind, is dropped without a flag. It is the later of
-  two markers with the same position and nothing but idle beats between,
-  whose earlier half the other group missed.
+- Two marker halves are one marker where they carry the same position,
+  were written within four cycles and lie at most one slot apart.
+- A lone half can only lie in slot 0 or 1, and its partner at most one slot
+  later in the other lane group. The half is dropped once the other group's
+  head lies past that slot, or at it with an entry that is not a marker
+  half, which is known two cycles after the lone half arrives.
+- While a head lies in slots 0 to 3, the search drops it and the entry
+  behind it in one cycle where neither is a marker half, and takes the entry
+  behind one head as the partner of the other head's marker half where the
+  head is not. Two such cycles take the lone half and two beats behind it,
+  so the lane group is back at its newest entry when the next marker's half
+  arrives, three beats after the lone one at the earliest.
+- A marker half that repeats the position of the marker just taken is
+  dropped against an entry of another kind or an empty FIFO, and with the
+  marker that the search takes. Two markers of one position with nothing
+  but idle beats between restart the window at the same place, so taking
+  the lone half with the later one changes nothing on ``pl_rx``.
 
-The count behind the stamps is reset only while the core and both lane
-groups are in reset together, which the power-up reset does, so a core
-reset alone no longer holds it.
+The read pointer that the write side sees advances one entry a cycle, so
+that it stays a Gray count, and follows a double drop when the core reads
+nothing. At most two double drops fall in the slots 0 to 3 of a restart,
+so the write side sees at most two entries more in use, 15 of 16 at the
+worst use of the depth table. Each FIFO offers the fields of the entry
+behind its head only during the search, and holds its multiplexer on entry
+0 otherwise, so the added compare does not switch with the traffic.
 
-The lane group with the lone half drops it when the other group's half of
-the next marker is read, and the beats behind it one a cycle, so where a
-flit lies between the markers the flits behind the later one leave up to
-three cycles late, 14 cycles after their capture at most, until idle beats
-take the delay back. A search that jumps the read pointer over the lone half
-and its beats in one cycle keeps the latency. It was laid out in five
-forms (``runs/release_1_9.rst``): it met timing only once every entry was
-judged a cycle ahead against both heads that the other group may offer next,
-and then it added about 4,000 cells and 1.1 to 1.3 mW on the workload, with
-the search held still outside a search, against a margin of 0.37 mW to the
-power goal. Release 1.9 keeps the drop one entry a cycle and states the
-three cycles in the interface.
+The slot count is exact in simulation. In silicon a reset synchronizer may
+resolve an edge late, which shifts the slots of one lane group by one. With
+that, or with the lane groups a cycle or more apart at the restart, a lone
+half may again pair with a marker of the same position three slots later,
+and the first markers after the restart may be dropped. The interface
+states this condition.
 
 The ring node sent an answer's data symbols as 0 while its reset stood, so
 an answer whose header was taken just before the reset arrived carried 0

@@ -41,11 +41,6 @@ reason = "asynchronous reset pins, each into a two-stage reset synchronizer of i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo0.write_gray", "u_rx_fifo0.read_gray", "u_rx_fifo1.write_gray", "u_rx_fifo1.read_gray"]
-reason = "Gray-coded FIFO pointers between a receive clock and core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_rx_fifo0.overflow_toggle", "u_rx_fifo1.overflow_toggle"]
 reason = "overflow event carried to core_clk as a level toggle"
 

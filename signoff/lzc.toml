@@ -1,4 +1,4 @@
-include = ["signoff/lzc.limits.toml", "signoff/lzc.power.toml", "signoff/lzc.common.toml"]
+include = ["signoff/lzc.limits.toml", "signoff/lzc.power.toml", "signoff/lzc.fifo_pointers.toml", "signoff/lzc.common.toml"]
 design = "design.json"
 
 [vars]

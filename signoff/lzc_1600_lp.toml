@@ -1,4 +1,4 @@
-include = ["signoff/lzc_1600.limits.toml", "signoff/lzc.power.toml", "signoff/lzc.common.toml"]
+include = ["signoff/lzc_1600.limits.toml", "signoff/lzc.power.toml", "signoff/lzc.fifo_pointers.toml", "signoff/lzc.common.toml"]
 design = "$build/design.json"
 
 # Release 1.3: release 1.2 rebuilt for power, with spare cells, in release 1.0's outline and pins

@@ -1,4 +1,4 @@
-include = ["signoff/lzc_1600.limits.toml", "signoff/lzc.power.toml", "signoff/lzc.common.toml"]
+include = ["signoff/lzc_1600.limits.toml", "signoff/lzc.power.toml", "signoff/lzc.fifo_pointers.toml", "signoff/lzc.common.toml"]
 design = "$build/design.json"
 
 # Release 1.6: release 1.5's function with the flit-back candidate, built anew from its sources

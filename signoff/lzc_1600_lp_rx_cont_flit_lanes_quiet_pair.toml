@@ -1,4 +1,4 @@
-include = ["signoff/lzc_1600.limits.toml", "signoff/lzc.power.toml", "signoff/lzc.common.toml"]
+include = ["signoff/lzc_1600.limits.toml", "signoff/lzc.power.toml", "signoff/lzc.fifo_pointers.toml", "signoff/lzc.common.toml"]
 design = "$build/design.json"
 
 # Release 1.9: release 1.8 with marker halves paired by their position as well as their write

@@ -14,6 +14,13 @@ synth = "$build/1_synth.v"
 def = "$build/9_final.def"
 gds = "$build/9_final.gds"
 
+# Release 1.10's write side reads a copy of the read pointer that advances one entry a cycle,
+# since the core may drop two entries at once.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo0.write_gray", "u_rx_fifo0.free_gray", "u_rx_fifo1.write_gray", "u_rx_fifo1.free_gray"]
+reason = "Gray-coded FIFO pointers between a receive clock and core_clk"
+
 # crossings that release 1.7 added to the receive FIFOs
 [[crossing]]
 scheme = "synchroniser"

@@ -1,4 +1,4 @@
-include = ["signoff/lzc.limits.toml", "signoff/lzc.power.toml", "signoff/lzc.common.toml"]
+include = ["signoff/lzc.limits.toml", "signoff/lzc.power.toml", "signoff/lzc.fifo_pointers.toml", "signoff/lzc.common.toml"]
 design = "$build/design.json"
 
 # Release 1.1: the release 1.0 layout with the functional ECO of eco/eco1.patch. The bench part

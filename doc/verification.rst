@@ -1585,6 +1585,125 @@ check was not needed in the runs made: release 1.8's RTL from 8 random start
 states and an earlier form of release 1.9's from 48 sent no symbol after the
 third edge.
 
+Release 1.10: the lone marker half after a restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.10 changes the lane merge and the receive FIFOs (the interface's
+Receive FIFOs, Lane alignment and Resets sections). The bench part of
+``grade/lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start.patch`` adds six
+cases inside ``reset_rx`` and ``reset_core``, judges the flit between the two
+markers of every start-edge case, and drops release 1.9's
+``LONE_HALF_EXTRA``.
+
+Every case holds a reset low for 20 cycles and releases it so that a marker
+M1 is captured at edges 1/1 to 3/4 of the two receive clocks after the
+release, earlier lane group first. The bench calls M1 stored in both FIFOs,
+in one or in neither by the interface's start edges, and a sweep fails if it
+misses one of the three. The baseline is the same traffic with no reset,
+with the lanes idle for 24 cycles ahead of M1, once per phase pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run and reset
+     - Traffic from M1 on
+     - Points
+   * - ``lane_same_marker``, ``core_same_marker``
+     - ``reset_rx`` (``rx0_rst_n``, ``rx1_rst_n``), ``reset_core``
+     - M1 at 0xfc80, a compressed flit F of two beats, M2 at 0xfc80 three
+       beats after M1, F again beat for beat, a flit of F's form with other
+       literal bytes, eight raw flits
+     - 72, 36
+   * - ``lane_zero_marker``, ``core_zero_marker``
+     - as above
+     - as above with M1 and M2 at position 0 and a new two-beat flit G
+       behind M2
+     - 72, 36
+   * - ``lane_busy_latency``, ``core_busy_latency``
+     - as above
+     - M1, a compressed flit of three beats, M2 at another position four
+       beats after M1, 16 raw flits with no idle beat
+     - 72, 36
+   * - ``lane_start_edge``, ``core_start_edge``
+     - as above
+     - release 1.9's patterns (Release 1.9)
+     - 96, 344
+
+The six new cases run at six phase pairs (+450/+150, +120/+380, +560/+640,
++300/+90, +20/+600 and +600/+20 ps), the start-edge cases at the first four.
+At every point the bench checks that
+
+* every flit behind M2 comes out whole and in order, and no flit that was
+  never sent comes out,
+* the flit between M1 and M2 comes out whole once, ahead of M2's flits, where
+  M1 is stored in both FIFOs, and not at all where it is stored in one or
+  neither,
+* each flit behind M2 (the first one in the start-edge cases) takes at most
+  12 cycles from the capture of its first beat to ``pl_rx``, in the baseline
+  and after the reset, exactly the baseline where M1 is stored in both FIFOs,
+  and no more than the baseline elsewhere, because there the flit between
+  is not decoded ahead of it,
+* ``ERROR`` reads as expected after each phase pair, so a lone half sets no
+  ``RX_ALIGN``.
+
+The receive model drops a marker half whose partner the other write side did
+not store after a core reset. It does not apply the start edges after a lane
+group reset, which the checks above do not need, since the bench judges the
+flit between from its own count.
+
+Failing points, one run per point at seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Points, lone-half points
+     - Release 1.9's RTL, 625 ps and 678 ps
+     - Release 1.10's RTL
+   * - each lane case of the six
+     - 72, 24
+     - 24 and 24
+     - 0
+   * - each core case of the six
+     - 36, 6
+     - 6 and 6
+     - 0
+   * - ``lane_start_edge``
+     - 96, 32
+     - 23 and 26
+     - 0
+   * - ``core_start_edge``
+     - 344, 52
+     - 25 and 34
+     - 0
+
+On release 1.9's RTL every lone-half point of the six new cases fails:
+``*_same_marker`` with "9 flits never came out on pl_rx", ``*_zero_marker``
+with a flit joined from halves of F and G ("pl_rx flit from cycle 498
+differs at byte 7"), and ``*_busy_latency`` with "flit 1 behind M2 took 14
+cycles from capture to pl_rx, over 12", all 16 flits at 14. The start-edge
+cases fail at every lone-half point with F between the markers (13 or 14
+cycles) and at some with idle beats between (12 against 11). On release
+1.10's RTL every point passes. At lone-half points with a flit between the
+markers the flits behind M2 take 11 cycles against a baseline of 11 or 12,
+as at points where M1 is stored nowhere. All 12 runs pass at seeds 1 to 3 at
+625 ps, at seed 1 at 678 ps and from a random start state at seed 1.
+
+Each new check was seen to fail. The 12-cycle bound of the start-edge cases
+trips on release 1.9's RTL. The check of the flit between was tripped in
+copies of the bench, not kept, that inverted the stored count ("flit between
+M1 and M2 never came out whole, but M1 was stored in both FIFOs"), marked F
+as not optional ("came out cut") and moved the first flit behind M2 ("0
+whole copies ... ahead of M2's flits and 1 behind them").
+
+These points stay weak. F and its replay carry the same data, so at points
+where M1 is stored in one FIFO or neither, a block that delivered F and lost
+its replay would pass the same_marker cases, since latency has no lower
+bound there. The start-edge cases time only the first flit behind M2. An
+overflow restart with a marker at the start edge is not simulated, and the
+sweeps run at seed 1 only.
+
 Coverage
 --------
 

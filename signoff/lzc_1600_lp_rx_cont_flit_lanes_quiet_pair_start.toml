@@ -1,6 +1,10 @@
 include = ["signoff/lzc_1600.limits.toml", "signoff/lzc.power.toml", "signoff/lzc.common.toml"]
 design = "$build/design.json"
 
+# The simulator's builds of release 1.10's bench and netlists had not finished after the 60
+# minutes that sign-off gives a tool by default, so every tool gets twice its time.
+patience = 2
+
 # Release 1.10: release 1.9 with each receive FIFO entry carrying the slot of its write after a
 # restart, marker halves paired only within one slot, and a search that takes two entries a
 # cycle after a restart, built anew from its sources in release 1.0's outline and pins

@@ -806,6 +806,43 @@ The columns mean the following:
      - 59,034
      - 6.8%
      - ``release_1_9.rst``
+   * - U1
+     - release 1.10's first RTL, the partner behind the head judged by
+       stamp as well
+     - placement (stopped)
+     - -21.1
+     - -1,009
+     - +6.0
+     - not read
+     - not routed
+     - not read
+     - not read
+     - not read
+     - ``release_1_10.rst``
+   * - U2
+     - U1 without the stamp window on the entry behind the head
+     - GDS
+     - +3.7
+     - 0
+     - +6.6
+     - not read
+     - 0
+     - 65.4% of the core
+     - 60,285
+     - 10.3%
+     - ``release_1_10.rst``
+   * - U3
+     - U2's RTL with release 1.10's bench: release 1.10
+     - GDS, whole sign-off
+     - +3.7 (sign-off +3.65)
+     - 0
+     - +6.6 (sign-off +4.0)
+     - not read
+     - 0
+     - 65.4% of the core
+     - 60,285
+     - 10.3%
+     - ``release_1_10.rst``
 
 P0 to P2 ran on the RTL of the tree before ``235de68``, P3 and P4 on that of
 ``675f0a1`` and P5 on that of ``3d13a35``. P5 synthesized to 45,097 cells

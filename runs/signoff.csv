@@ -447,6 +447,18 @@ lzc_1600_lp_rx_cont_flit_lanes_quiet,setup_slack_ns,0.009214
 lzc_1600_lp_rx_cont_flit_lanes_quiet,synth_cells,47048
 lzc_1600_lp_rx_cont_flit_lanes_quiet,timed_endpoints,58029
 lzc_1600_lp_rx_cont_flit_lanes_quiet,wire_length_um,486773
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,cell_area_um2,9724.38
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,core_area_um2,21326.9
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,die_area_um2,22634.9
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,excepted_endpoints,1532
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,exceptions,23
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,hold_slack_ns,0.003997
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,max_delays_ns,0.625
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,period_ns,0.625
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,setup_slack_ns,0.003652
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,synth_cells,47626
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,timed_endpoints,58593
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,wire_length_um,493567
 lzc_eco1,bench_cycles,17833
 lzc_eco1,bench_rx_cycles_per_flit,4
 lzc_eco1,bench_rx_latency_cycles,11

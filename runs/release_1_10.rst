@@ -172,8 +172,11 @@ started when the first four had been stopped. Release 1.9's run, stopped at
 The configuration now sets ``patience = 2``, and the checks that the
 time-out stopped ran again with it, as two runs with ``--only`` (``bench``,
 ``coverage`` and ``mutants`` in one, ``gatesim``, ``power``, ``ir`` and
-``goals`` in the other), with all six builds side by side. After 100
-minutes every build was still compiling its largest file, and the landing
-stopped both runs, so these seven checks have no verdict and release 1.10
-is not signed off. The project's own runs of the bench in the simulator
+``goals`` in the other), with all six builds side by side. The first run
+stopped its three builds again after 120 minutes (``make had not finished
+after 120 minutes``), each still compiling its largest file, and the second
+was stopped by the landing at the same point. So these seven checks have no
+verdict and release 1.10 is not signed off. The builds need more than two
+hours at sign-off's optimization, so a complete run needs ``patience = 3``
+or a bench whose C++ compiles faster, and about four hours. The project's own runs of the bench in the simulator
 (above) pass, but they do not stand in for the sign-off checks.

@@ -1,8 +1,8 @@
 include = ["signoff/lzc_1600.limits.toml", "signoff/lzc.power.toml", "signoff/lzc.common.toml"]
 design = "$build/design.json"
 
-# The simulator's builds of release 1.10's bench and netlists had not finished after the 60
-# minutes that sign-off gives a tool by default, so every tool gets twice its time.
+# Every tool gets twice the time that sign-off gives it by default, as a margin for the runs of
+# the bench on both netlists from four starts each.
 patience = 2
 
 # Release 1.10: release 1.9 with each receive FIFO entry carrying the slot of its write after a

@@ -35,9 +35,9 @@ $(HANDOFF_DIR)/lzc.gds: $(BUILD)/9_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The routed repair stage's database is timed one corner a session for the check, as the views
+# The last routed stage's database is timed one corner a session for the check, as the views
 # and sign-off are.
-$(BUILD)/reports/eco_timing_%.txt: $(BUILD)/8_eco.odb flow/eco_timing.tcl $(FLOW_COMMON)
+$(BUILD)/reports/eco_timing_%.txt: $(BUILD)/$(ROUTED_LAST).odb flow/eco_timing.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOGS)
 	ECO_TIMING_CORNER=$* $(layout_command) flow/eco_timing.tcl 2>&1 | tee $(LOGS)/eco_timing_$*.log
 

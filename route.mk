@@ -47,8 +47,20 @@ $(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/vt_recovery.tcl $(FLO
 	done
 endif
 
+# Release 1.10 moves two clock cells off a sagging ground rail on the routed layout, then checks
+# the edit at the fast corner in a session of its own. The final stage reads the last routed
+# stage.
+RAIL_RELIEF_GRADES := 1600_lp_rx_cont_flit_lanes_quiet_pair_start
+ROUTED_LAST := $(if $(filter $(GRADE),$(RAIL_RELIEF_GRADES)),8_rail,8_eco)
+export ROUTED_LAST
+
+$(BUILD)/8_rail.odb: $(BUILD)/8_eco.odb flow/rail_relief.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	$(layout_command) flow/rail_relief.tcl 2>&1 | tee $(LOGS)/8_rail.log
+	RAIL_CHECK=1 $(layout_command) flow/rail_relief.tcl 2>&1 | tee $(LOGS)/8_rail_check.log
+
 # The final stage writes the GDS beside its database and DEF.
-$(BUILD)/9_final.odb: $(BUILD)/8_eco.odb flow/finish.tcl $(FLOW_COMMON)
+$(BUILD)/9_final.odb: $(BUILD)/$(ROUTED_LAST).odb flow/finish.tcl $(FLOW_COMMON)
 	$(call layout_stage,finish)
 
 $(BUILD)/9_final.gds: $(BUILD)/9_final.odb ;

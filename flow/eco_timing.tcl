@@ -4,12 +4,12 @@ source flow/load.tcl
 set corner $::env(ECO_TIMING_CORNER)
 set scene_name [dict get {SS slow TT typical FF fast} $corner]
 
-# Read the corner's libraries alone, then the routed repair stage's database.
+# Read the corner's libraries alone, then the last routed stage's database, which make names.
 set corner_libs [lmap lib $slow_libs { string map [list _SS_ _${corner}_] $lib }]
 foreach lib [concat $corner_libs $macro_libs] {
     read_liberty $lib
 }
-read_db $build_dir/8_eco.odb
+read_db $build_dir/[expr {[info exists ::env(ROUTED_LAST)] ? $::env(ROUTED_LAST) : "8_eco"}].odb
 layout_settings
 
 # Time both modes behind the built trees, as the stage does.

@@ -1,7 +1,8 @@
 # lzc fill and stream out
 
 source flow/load.tcl
-read_stage 8_eco
+# the last routed stage, which make names
+read_stage [expr {[info exists ::env(ROUTED_LAST)] ? $::env(ROUTED_LAST) : "8_eco"}]
 
 # Fill the gaps in the rows with fillers of every flavour, since each must match its neighbours'
 # implant, and tie their rails.

@@ -1704,6 +1704,37 @@ bound there. The start-edge cases time only the first flit behind M2. An
 overflow restart with a marker at the start edge is not simulated, and the
 sweeps run at seed 1 only.
 
+The bench's main block calls each test inside a ``fork ... join`` of its
+own, so that the sign-off simulator builds each test as a C++ function of
+its own. With every test inlined into that block, the build was one function
+of about 382,000 lines, which the C++ compiler had not finished after two
+hours. The forks move no event: the logs of all 12 runs at seeds 1 to 3 in
+the project's simulator are the same as before but for the file's path, and
+the workload's value dump is the same byte for byte.
+
+Sign-off's bench, coverage and mutant checks on release 1.10 pass: 18 of 18
+bench items, line and branch coverage, and 26 of 30 mutants caught over all
+modules (at least 26 needed) and 19 of 20 in control logic (at least 14).
+The survivors are 8, 11, 27 and 96, which are release 1.8's 7, 10, 27 and
+96 (Release 1.8), and 6, which is new:
+
+- Mutant 6 inverts ``pair_marker`` as the condition of the search's last
+  branch in the logic of ``u_rx_fifo1.rd_pop_next``. FIFO 1 then no longer
+  drops a second entry in a cycle of the search that no marker pair, entry
+  behind the head or lone half decides; FIFO 0 still does. A copy of
+  ``rx_merge.sv`` that prints each cycle in which that second drop acts
+  (not kept) shows it at 2 points of ``reset_rx`` and 2 of ``rx_faults`` at
+  seed 1, and a hand-made copy of the mutant leaves every line of the logs
+  of ``reset_rx``, ``reset_core`` and the six ``lane_*`` and ``core_*``
+  cases unchanged at seed 1, and of ``rx_faults`` at seeds 1 to 3. Two
+  copies of the bench, not kept, tried to show it and did not: one sends a
+  raw flit of four beats between M1 and M2 in ``*_busy_latency``, the
+  other sweeps the release to edges 8/9 ahead of M1 (16 points instead of
+  6). At every point both give the same latency as the RTL. The entry taken
+  behind the head covers the one entry that the second drop would take in
+  every backlog that these cases build, so no case at the ports was found
+  that shows the mutant, and it stays open.
+
 Coverage
 --------
 

@@ -40,7 +40,8 @@ Runs
 
 Power figures are the flow's own (``flow-power-ports`` on ``9_final``,
 without the register files), and setup and hold are the flow's after the
-routed repair. Both runs are full builds at eight threads.
+routed repair. U1 to U3 are full builds at eight threads; U4 edits U3's
+routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +65,15 @@ routed repair. Both runs are full builds at eight threads.
      - U2's RTL with release 1.10's bench: ``make
        GRADE=1600_lp_rx_cont_flit_lanes_quiet_pair_start``
      - the same workload dump (md5 ``ccc5a776``), placement and figures as
-       U2, final DEF md5 ``d256a15f``; release 1.10
+       U2, final DEF md5 ``d256a15f``
+   * - U4
+     - U3 with the two root buffers of ``rx_fclk0`` moved off a shared
+       ground rail by the routed stage ``8_rail``
+       (``flow/rail_relief.tcl``), and the bench's tests in forks of their
+       own
+     - setup +3.7 ps and hold +6.6 ps in the flow as U3, ``rx_fclk0``
+       135.7 ps at SS (136.0), static drop VSS 2.49% (4.02%), final DEF md5
+       ``37d0c23c``; release 1.10
 
 U2 costs 0.85 mW more than release 1.9's S10 (36.33 mW), and 0.21 mW more
 leakage. By the unit split of the flow's per-cell power on the workload, the
@@ -90,7 +99,38 @@ miss as in releases 1.7 to 1.9). ``core_clk`` reaches its registers at
 148.6 ps.
 
 A clean checkout of ``dcacf4e`` rebuilt U3's final DEF byte for byte (md5
-``d256a15f``) at eight threads.
+``d256a15f``) at eight threads, and so did the work tree at ``1ae137b``,
+whose bench runs each test in a fork of its own, since its workload dump is
+the same byte for byte.
+
+U4 is release 1.10's layout. The second whole sign-off run on U3 failed
+only its static drop check, on VSS: 25.3 mV (4.02% against 3%) at
+``rx0_root_b`` in the core's lower left corner. The tree builder had placed
+the root buffer of ``rx_fclk0`` there, next to the FIFO entry gates that it
+drives, and the flow's split of that root put the second BUFx16f beside it,
+so both sat in rows that share the ground rail at y = 3.24 um, 3 to 4 um
+left of the first ground strap at x = 6.21 um. The drop fell along that rail
+from 25.3 mV to 12.8 mV at the strap, and no other rail passed 15.3 mV. From
+U3's routed repair, the stage ``8_rail`` (``flow/rail_relief.tcl``) moves
+``clkbuf_0_rx_fclk0`` onto the strap in its row (5.616, 3.240 um) and
+``rx0_root_b`` onto a rail of its own (4.104, 5.400 um), 1.5 um from the
+strap and 2 um from the capture branch buffers that it drives, reroutes the
+three nets of the two cells without a router violation, and checks the edit
+at the fast corner in a session of its own. A first place for
+``rx0_root_b`` at (11.016, 4.860 um), on the next strap, was judged with
+``signoff run ... --only power,ir,slack``: the drop passed (VSS 2.49%), but
+the capture registers of lane group 0 got their clock 2.5 ps later, and the
+lane group's pins kept only 0.3 ps of hold at FF in mode shift
+(``phy_rx0_data[62]``, 4.0 ps before), so that place was not kept. Four
+places nearer the capture branch, each timed by the stage alone, kept the
+stage's hold at its figures before the edit (6.6 ps at FF). The one kept
+puts the buffer at the pin onto the strap and the second root within 2 um
+of both the strap and the capture branch; the other three left a buffer
+farther from a strap or from the capture branch. On U4 the flow's setup
+and hold are U3's (+3.7 and +6.6 ps), ``rx_fclk0`` reaches its latest
+register at 135.7 ps at SS (136.0 on U3), and sign-off gives VSS 2.49% at
+the core's right edge (15.6 mV at the lower left corner), VDD 2.09%, setup
++3.65 ps as on U3 and hold +3.17 ps (4.0 on U3, in mode shift at FF).
 
 Checks
 ------
@@ -133,50 +173,122 @@ The project's own checks on U3, run one by one in the work tree at
    * - ``sizes-seeds``
      - 20 of 20 pass; every figure equals release 1.6's table
 
+On U4, in the work tree at ``d11fec9``, the layout's own checks were run
+again, one by one: ``layout-checks`` 28 of 29 with the same listed
+utilization, ``clock-slew`` 36 of 36 (worst 61.7 ps), ``rx-trees``
+(``rx_fclk0`` 135.7 ps and ``rx_fclk1`` 148.6 ps at SS, RX capture +114.2
+and +112.7 ps), ``check-spares`` 6 of 6 with its self-test,
+``scan-sim`` 20 of 20, ``reset-x-sim`` 2 of 2, ``check-power-sources``,
+``handoff-check`` 346 of 346 and ``equiv EQUIV_STAGE=9_final`` (exit 0).
+On ``d11fec9`` the bench's rule checks built in the sign-off simulator
+(``sim-verilator``, 12 of 12, all runs 21.8 s against 40 s),
+``patch-proof`` (4 modules proved), ``checkpoint-unit`` and its self-test
+(6 mutant runs caught) pass. A clean checkout of ``d11fec9`` rebuilt U4's
+final DEF byte for byte (md5 ``37d0c23c``) at eight threads.
+
+U4's RTL is U3's. Its bench runs each test in a fork of its own, and the
+simulator's logs of all 12 runs at seeds 1 to 3 were compared with those of
+U3's bench (the same but for the file's path); sign-off's ``bench`` and
+``gatesim`` ran the forked bench on U4 (below).
+
 Sign-off
 --------
 
-The whole run with ``--record`` on U3, in the work tree at ``c42d851``,
-passed 22 checks and gave **SIGNOFF FAIL**, because the simulator's builds
-had not finished after the 60 minutes that sign-off gives a tool by default:
+Three whole runs with ``--record`` were made, one at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout and tree
+     - Verdict
+   * - first
+     - U3, work tree at ``c42d851``
+     - SIGNOFF FAIL: 22 checks passed; ``bench``, ``coverage``, ``mutants``,
+       ``gatesim``, ``power``, ``ir`` and ``goals`` stopped by the time-out
+   * - second
+     - U3, work tree at ``ddcd6d6`` (the bench's tests in forks of their own)
+     - SIGNOFF FAIL: 27 checks passed; ``ir`` failed (VSS 4.02%), ``goals``
+       open on the four listed misses, in 17 minutes
+   * - third
+     - U4, work tree at ``d11fec9``
+     - **SIGNOFF OPEN**: 28 checks passed, ``goals`` open on the four listed
+       misses, in 14 minutes
+
+In the first run every build of the bench's or a netlist's C++ kept one
+core busy for the full hour that sign-off gives a tool by default (a file
+of 29.7 MB at -O1), and two runs with ``--only`` and ``patience = 2``
+stopped the same builds again after 120 minutes. The bench's main block
+called every test, so the simulator inlined all of them into one coroutine
+of about 382,000 lines. Since ``1ae137b`` each test runs in a ``fork ...
+join`` of its own: sign-off's build of the bench takes 2.6 minutes (largest
+file 4.9 MB) and of the bench with the final netlist 4.5 minutes, and the
+12 runs take 11.4 s together. The simulator's logs of all 12 runs at seeds
+1 to 3 are the same as before but for the file's path, and the workload's
+value dump is the same byte for byte (``doc/verification.rst``, Release
+1.10). The configuration keeps ``patience = 2`` as a margin for the gate
+level runs.
+
+The third run, on U4 (``signoff run
+signoff/lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start.toml --record``):
 
 ::
 
-    PASS  slack        36 of 36 items passed, 189 s
-    PASS  equiv        6 of 6 items passed, 205 s
-    PASS  lvs          7 of 7 items passed, 252 s
-    ERROR coverage     1 of 2 items passed, 3692 s
-            error run: make had not finished after 60 minutes (patience = 3 triples every time-out)
-    ERROR bench        0 of 1 items passed, 3745 s
-    ERROR mutants      0 of 1 items passed, 3777 s
-    PASS  rtl          6 of 6 items passed, 3807 s
-    PASS  routing      5 of 5 items passed, 3865 s
-    PASS  drc          3 of 3 items passed, 3944 s
-    PASS  clocks       28 of 28 items passed, 4274 s
-    ERROR power        0 of 1 items passed, 7346 s
-    ERROR ir           0 of 1 items passed, 7346 s
-    ERROR gatesim      0 of 2 items passed, 7466 s
-    ERROR goals        1 of 12 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 175 s
+    PASS  equiv        6 of 6 items passed, 165 s
+    PASS  lvs          7 of 7 items passed, 231 s
+    PASS  rtl          6 of 6 items passed, 492 s
+    PASS  bench        18 of 18 items passed, 622 s
+    PASS  coverage     3 of 3 items passed, 650 s
+    PASS  gatesim      24 of 24 items passed, 693 s
+    PASS  drc          3 of 3 items passed, 694 s
+    PASS  mutants      2 of 2 items passed, 792 s
+    PASS  power        6 of 6 items passed, 799 s
+    PASS  ir           2 of 2 items passed, 852 s
+    OPEN  goals        8 of 12 items passed, 0 s
+            fail bench_size_complement_shifted_one_beat_share: 0.25 (at least 0.9) [open: ...]
+            fail bench_size_complement_periodic_compressed_share: 0.6 (at least 0.9) [open: ...]
+            fail logic_power_mw: 37.288 (at most 36.7) [open: ...]
+            fail leakage_power_mw: 0.81795 (at most 0.7) [open: ...]
+    SIGNOFF OPEN lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 
 The other passed checks are ``lock``, ``placement``, ``size``, ``grid``,
 ``structure``, ``macros``, ``design``, ``crossings``, ``parasitics``,
-``electrical``, ``corners``, ``frozen``, ``constrained``, ``exceptions`` and
-``sdc``. ``goals`` lacked the bench's and the power's figures. Sign-off's
-setup slack is +3.65 ps and hold +4.0 ps, and the run wrote its 12 layout
-figures to ``runs/signoff.csv``. Each build of the bench's or a netlist's
-C++ kept one core busy for the full hour (a file of 29.7 MB at -O1), and
-the second pair of builds, for the activity and the final netlist, only
-started when the first four had been stopped. Release 1.9's run, stopped at
-108 minutes, was held up by the same builds.
+``electrical``, ``frozen``, ``corners``, ``routing``, ``constrained``,
+``clocks``, ``exceptions`` and ``sdc``. Its figures, written to
+``runs/signoff.csv``:
 
-The configuration now sets ``patience = 2``, and the checks that the
-time-out stopped ran again with it, as two runs with ``--only`` (``bench``,
-``coverage`` and ``mutants`` in one, ``gatesim``, ``power``, ``ir`` and
-``goals`` in the other), with all six builds side by side. The first run
-stopped its three builds again after 120 minutes (``make had not finished
-after 120 minutes``), each still compiling its largest file, and the second
-was stopped by the landing at the same point. So these seven checks have no
-verdict and release 1.10 is not signed off. The builds need more than two
-hours at sign-off's optimization, so a complete run needs ``patience = 3``
-or a bench whose C++ compiles faster, and about four hours. The project's own runs of the bench in the simulator
-(above) pass, but they do not stand in for the sign-off checks.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst (func, SS)
+     - +3.65 ps
+   * - hold slack, worst (shift, FF)
+     - +3.17 ps (+4.0 on U3)
+   * - power on the workload, SS, without and with the register files
+     - 37.29 mW (goal 36.7, listed) and 69.53 mW
+   * - leakage
+     - 0.818 mW (goal 0.70, listed)
+   * - static drop, VDD and VSS
+     - 2.09% and 2.49% (at most 3%)
+   * - coverage, lines and branches
+     - 1,454 of 1,454 and 510 of 510
+   * - mutants, all and control
+     - 26 of 30 (at least 26) and 19 of 20 (at least 14)
+   * - gate-level runs, synthesized and final netlists
+     - 24 of 24, each from three random starts and from all ones
+   * - receive latency, transmit latency (bench)
+     - 11 and 15 cycles
+
+``signoff run ... --release --out
+build/signoff/lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start.release`` on
+U4 passed 29 checks, ``record`` among them (64 of 64 figures as recorded),
+and gave SIGNOFF FAIL on ``goals`` alone, on the same four misses.
+
+The mutant survivors are 6, 8, 11, 27 and 96; 8, 11, 27 and 96 are release
+1.8's 7, 10, 27 and 96, and 6 is new (``doc/verification.rst``, Release
+1.10). Release 1.10 is not signed off: its goals stay open on the two size
+goals that release 1.6 set and release 1.10 carries over, and on both power
+goals.

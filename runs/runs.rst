@@ -832,11 +832,24 @@ The columns mean the following:
      - 10.3%
      - ``release_1_10.rst``
    * - U3
-     - U2's RTL with release 1.10's bench: release 1.10
-     - GDS, whole sign-off
+     - U2's RTL with release 1.10's bench
+     - GDS, two whole sign-offs
      - +3.7 (sign-off +3.65)
      - 0
      - +6.6 (sign-off +4.0)
+     - not read
+     - 0
+     - 65.4% of the core
+     - 60,285
+     - 10.3%
+     - ``release_1_10.rst``
+   * - U4
+     - U3 with the two roots of ``rx_fclk0`` moved off a shared ground
+       rail on the routed layout: release 1.10
+     - GDS, whole sign-off
+     - +3.7 (sign-off +3.65)
+     - 0
+     - +6.6 (sign-off +3.17)
      - not read
      - 0
      - 65.4% of the core

@@ -447,18 +447,68 @@ lzc_1600_lp_rx_cont_flit_lanes_quiet,setup_slack_ns,0.009214
 lzc_1600_lp_rx_cont_flit_lanes_quiet,synth_cells,47048
 lzc_1600_lp_rx_cont_flit_lanes_quiet,timed_endpoints,58029
 lzc_1600_lp_rx_cont_flit_lanes_quiet,wire_length_um,486773
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_cycles,17895
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_far_hit_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_one_bank_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_period23_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_prefix_two_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_rewind_two_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_rx_cycles_per_flit,4
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_rx_gap_latency_cycles,11
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_rx_latency_cycles,11
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_rx_straddle_latency_cycles,11
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_complement_periodic_compressed_share,0.6
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_complement_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_complement_repeat_one_beat_share,0.975
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_complement_shifted_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_complement_shifted_one_beat_share,0.25
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_crossing_0_two_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_crossing_1_two_beat_share,0.9
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_crossing_2_two_beat_share,0.733
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_equal_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_period_1024_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_period_16_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_period_17_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_period_18_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_period_19_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_period_20_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_period_21_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_period_22_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_period_23_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_period_24_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_period_64_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_periodic_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_periodic_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_random_raw_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_shifted_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_shifted_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_sparse_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_two_value_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_wrap_period_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_wrap_repeat_compressed_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_size_wrap_repeat_one_beat_share,1
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_third_candidate_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_tx_cycles_per_flit,4
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_tx_latency_cycles,15
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_upper_read_planned_copies_missed,0
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_window_far_copies,14
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,bench_window_max_distance,1965
 lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,cell_area_um2,9724.38
 lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,core_area_um2,21326.9
 lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,die_area_um2,22634.9
 lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,excepted_endpoints,1532
 lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,exceptions,23
-lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,hold_slack_ns,0.003997
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,hold_slack_ns,0.00317
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,logic_power_mw,37.2879
 lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,max_delays_ns,0.625
 lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,period_ns,0.625
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,power_mw,69.5253
 lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,setup_slack_ns,0.003652
 lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,synth_cells,47626
 lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,timed_endpoints,58593
-lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,wire_length_um,493567
+lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start,wire_length_um,493570
 lzc_eco1,bench_cycles,17833
 lzc_eco1,bench_rx_cycles_per_flit,4
 lzc_eco1,bench_rx_latency_cycles,11

@@ -4,8 +4,9 @@ SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 THREADS ?= 4
 
-# Synthesis runs the project's script; its inputs come from the environment.
-synth_command = SYNTH_DIR=$(BUILD)/synth SYNTH_NETLIST=$(BUILD)/1_synth.v THREADS=$(THREADS) \
+# Synthesis runs the project's script; its inputs come from the environment. BUILD_DIR names
+# the build whose corrected register file abstract it reads.
+synth_command = BUILD_DIR=$(BUILD) SYNTH_DIR=$(BUILD)/synth SYNTH_NETLIST=$(BUILD)/1_synth.v THREADS=$(THREADS) \
 	RTL_FILES="$(RTL_FILES)" $(SYNTH_TOOL) tools/synth.tcl
 
 # Each layout stage is one script, run to its end in a fresh session. The placement stage

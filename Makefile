@@ -35,8 +35,9 @@ LAYOUT_GRADES := 1600_lp_rx 1600_lp_rx_cont
 LAYOUT_BASE := $(if $(filter $(GRADE),$(LAYOUT_GRADES)),build/$(DESIGN)_$(GRADE_PARENT))
 # A grade built anew from its sources (release 1.6, GRADE=1600_lp_rx_cont_flit, release 1.7,
 # GRADE=1600_lp_rx_cont_flit_lanes, release 1.8, GRADE=1600_lp_rx_cont_flit_lanes_quiet, release 1.9,
-# GRADE=1600_lp_rx_cont_flit_lanes_quiet_pair, and release 1.10, GRADE=1600_lp_rx_cont_flit_lanes_quiet_pair_start)
-# takes the settings of its chain but those of the layout edits in it.
+# GRADE=1600_lp_rx_cont_flit_lanes_quiet_pair, release 1.10, GRADE=1600_lp_rx_cont_flit_lanes_quiet_pair_start,
+# and release 1.11, GRADE=1600_lp_rx_cont_flit_lanes_quiet_pair_start_skew) takes the settings of its
+# chain but those of the layout edits in it.
 GRADE_SETTINGS := $(foreach name,$(if $(LAYOUT_BASE),$(GRADE_CHAIN),$(filter-out $(LAYOUT_GRADES),$(GRADE_CHAIN))),$(wildcard flow/grade_$(name).tcl))
 else ifeq ($(ECO),)
 BUILD := build/$(DESIGN)

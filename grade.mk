@@ -1,15 +1,15 @@
 # Speed grades of release 1.1
 
-GRADE_LIST := 1600 1600_lp 1600_lp_rx 1600_lp_rx_cont 1600_lp_rx_cont_flit 1600_lp_rx_cont_flit_lanes 1600_lp_rx_cont_flit_lanes_quiet 1600_lp_rx_cont_flit_lanes_quiet_pair 1600_lp_rx_cont_flit_lanes_quiet_pair_start
+GRADE_LIST := 1600 1600_lp 1600_lp_rx 1600_lp_rx_cont 1600_lp_rx_cont_flit 1600_lp_rx_cont_flit_lanes 1600_lp_rx_cont_flit_lanes_quiet 1600_lp_rx_cont_flit_lanes_quiet_pair 1600_lp_rx_cont_flit_lanes_quiet_pair_start 1600_lp_rx_cont_flit_lanes_quiet_pair_start_skew
 
 .PHONY: grade-sources
 
 ifneq ($(GRADE),)
 SIGNOFF_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
 
-# Releases 1.3 and 1.6 to 1.10 price the workload's power in their layout stages, from a value
+# Releases 1.3 and 1.6 to 1.11 price the workload's power in their layout stages, from a value
 # dump of the run.
-POWER_PRICED_GRADES := 1600_lp 1600_lp_rx_cont_flit 1600_lp_rx_cont_flit_lanes 1600_lp_rx_cont_flit_lanes_quiet 1600_lp_rx_cont_flit_lanes_quiet_pair 1600_lp_rx_cont_flit_lanes_quiet_pair_start
+POWER_PRICED_GRADES := 1600_lp 1600_lp_rx_cont_flit 1600_lp_rx_cont_flit_lanes 1600_lp_rx_cont_flit_lanes_quiet 1600_lp_rx_cont_flit_lanes_quiet_pair 1600_lp_rx_cont_flit_lanes_quiet_pair_start 1600_lp_rx_cont_flit_lanes_quiet_pair_start_skew
 ifneq ($(filter $(GRADE),$(POWER_PRICED_GRADES)),)
 POWER_TEST_VCD := $(SIM_DUMP)
 FLOW_COMMON += $(SIM_DUMP)

@@ -18,14 +18,15 @@ $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call layout_stage,route)
 endif
 
-# Releases 1.6 to 1.10 time each routed repair session at one corner: setup and the threshold
+# Releases 1.6 to 1.11 time each routed repair session at one corner: setup and the threshold
 # recovery at the slow one, hold at the fast one, then each checked once more, and in release
-# 1.8 to 1.10 twice more.
+# 1.8 to 1.11 twice more.
 ROUTED_SESSIONS_1600_lp_rx_cont_flit := slow fast slow fast
 ROUTED_SESSIONS_1600_lp_rx_cont_flit_lanes := slow fast slow fast
 ROUTED_SESSIONS_1600_lp_rx_cont_flit_lanes_quiet := slow fast slow fast slow fast
 ROUTED_SESSIONS_1600_lp_rx_cont_flit_lanes_quiet_pair := slow fast slow fast slow fast
 ROUTED_SESSIONS_1600_lp_rx_cont_flit_lanes_quiet_pair_start := slow fast slow fast slow fast
+ROUTED_SESSIONS_1600_lp_rx_cont_flit_lanes_quiet_pair_start_skew := slow fast slow fast slow fast
 ROUTED_SESSIONS := $(if $(GRADE),$(ROUTED_SESSIONS_$(GRADE)))
 
 # A build that names ROUTED_SESSIONS runs the routed repair as sessions of one corner each,

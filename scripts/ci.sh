@@ -29,12 +29,6 @@ check() {
     fi
 }
 
-# print the end of a background check's log and return its status
-background_result() {
-    tail -16 "$1"
-    return "$2"
-}
-
 eco=eco1
 
 # function of the current release, whose sources are release 1.0's with eco/$eco.patch
@@ -42,12 +36,10 @@ check signoff-function make ECO=$eco signoff-function
 check hash-taps make ECO=$eco hash-taps
 check hash-taps-selftest make hash-taps-selftest
 
-# The simulator build of the rule checks spends about ten minutes on one core, so it runs
-# beside the flows and is counted at the end. It checks the rules of the current release.
+# The rule checks of the current release run before the flows, because their runs must stay
+# under 40 seconds together and release 1.11's runs take about 36 seconds on an idle machine.
 mkdir -p build
-make GRADE=1600_lp_rx_cont_flit_lanes_quiet_pair_start sim-verilator SIM_THREADS=4 > build/ci_rtl_rules.log 2>&1 &
-rules=$!
-rules_start=$SECONDS
+check rtl-rules make GRADE=1600_lp_rx_cont_flit_lanes_quiet_pair_start_skew sim-verilator SIM_THREADS=4
 
 # release 1.0 from the RTL to GDS
 check flow make finish THREADS="$threads"
@@ -62,9 +54,9 @@ check eco-flow make ECO=$eco finish THREADS="$threads"
 check eco-routed make ECO=$eco routed-checks
 check eco-equivalence make ECO=$eco equiv EQUIV_STAGE=9_final THREADS="$threads"
 
-# the current release 1.10, built from its sources through detailed routing; releases 1.2 to
-# 1.9 are rebuilt and judged only by make signoff, to keep this run near 40 minutes
-release=1600_lp_rx_cont_flit_lanes_quiet_pair_start
+# the current release 1.11, built from its sources through detailed routing; releases 1.2 to
+# 1.10 are rebuilt and judged only by make signoff, to keep this run near 40 minutes
+release=1600_lp_rx_cont_flit_lanes_quiet_pair_start_skew
 check grade-flow make GRADE=$release finish THREADS="$threads"
 check grade-routed make GRADE=$release routed-checks
 check grade-layout-checks make GRADE=$release layout-checks THREADS="$threads"
@@ -74,12 +66,6 @@ check grade-spares make GRADE=$release check-spares
 check grade-spares-selftest make GRADE=$release check-spares-selftest
 check grade-checkpoint-unit make GRADE=$release checkpoint-unit
 check grade-checkpoint-unit-selftest make GRADE=$release checkpoint-unit-selftest
-
-# the rule checks of the bench, started beside the flows
-wait "$rules"
-rules_status=$?
-echo "rtl-rules ran for $((SECONDS - rules_start)) s beside the flows"
-check rtl-rules background_result build/ci_rtl_rules.log "$rules_status"
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

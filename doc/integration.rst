@@ -203,10 +203,13 @@ FIFOs, so flits are lost up to the next marker and the link layer must
 recover them by retry.
 
 After a reset or an overflow the receiver decodes from the first marker that
-both lane groups store, with no cycle of latency lost. For that the two lane
-groups must capture the halves of one beat less than a cycle apart when the
-FIFOs restart (specification, Resets). The drift of three cycles above is
-allowed between restarts.
+both lane groups store, with no cycle of latency lost, and with the lane
+groups anywhere within the three cycles. It judges the markers by the skew
+of the lane groups that it learned from the pairs taken before the restart
+(specification, Lane alignment). Until it has taken a pair after power-up,
+it needs the two lane groups to capture the halves of one beat less than a
+cycle apart, so bring the link up with its markers after the resets of
+power-up, as the far transmitter does after its own core reset.
 
 The testbench (``tb/lzc_tb.sv`` with release 1.7's bench patch) measured the
 following at seeds 1 to 12:

@@ -534,15 +534,28 @@ decoding restarts at the next marker.
 Lane alignment
 ~~~~~~~~~~~~~~
 
-The two entries read together must be halves of one beat. Two marker halves
-are one marker when they carry the same position, were written within four
-``core_clk`` cycles of each other, and lie at most one slot apart. Both
-write sides leave a reset at the second edge of their own clock after one
-release, so the halves of one beat lie at most one slot apart where the two
-lane groups capture them less than a cycle apart at the restart. Two
-markers with the same position and a flit between them lie at least three
-slots apart, because a flit takes two link beats or more. The count stops
-at 7, so later halves are judged by position and time alone.
+The two entries read together must be halves of one beat. While the FIFOs
+stream, two marker halves are one marker when they carry the same position
+and were written within four ``core_clk`` cycles of each other.
+
+The receiver learns the skew of the lane groups from every pair that it
+takes, as the difference of the two entries' write stamps. For the halves of
+one beat that difference stays within one cycle of the skew, while the
+halves of two beats differ from it by about the number of beats between
+them. The skew is kept through a lane group reset, a core reset and an
+overflow, because these leave the lane groups where they stand. It is
+forgotten where all three resets are asserted at once (as at power-up), at
+``RX_ALIGN``, and where a pair taken was written more than four cycles
+apart.
+
+During the search for a marker the receiver judges with the skew where it
+knows it. Two marker halves are then one marker when they carry the same
+position and their stamps differ by the skew within one cycle. Two markers
+with the same position and a flit between them lie three beats apart or
+more, so their halves are never taken as one, whatever the skew. Without the
+skew, two marker halves are one marker in the search when they carry the
+same position, were written within four cycles and lie at most one slot
+apart.
 
 A pair that is not one beat sets ``RX_ALIGN``, cuts the flit in progress and
 starts a search for the next marker. Such a pair has one half a marker and
@@ -556,8 +569,8 @@ receiver drops
   before a marker.
 * of two marker halves, the half of the lane group whose next entry is a
   marker half where the other group's next entry is of another kind,
-  otherwise the older half, and where both were written in the same cycle,
-  both halves once the entries behind them have been written.
+  otherwise the older half, and where both are of one beat, both halves
+  once the entries behind them have been written.
 * both halves otherwise.
 
 During the search each lane group discards entries up to its own half of the
@@ -566,25 +579,36 @@ above, without a flag. A marker half is also dropped without a flag where
 the other lane group holds an entry of another kind written more than four
 cycles later, or where it has waited 16 cycles for its partner.
 
-Only a marker half written in slot 0 or 1 can lack its partner after a
-restart, because only then may the other write side have started after the
-beat. Such a half is dropped without a flag as soon as the other lane
-group's head lies more than one slot later, or one slot later with an entry
-that is not a marker half. While a head lies in slots 0 to 3, the search
-drops that entry and the one behind it in one cycle where neither is a
-marker half, and takes the entry behind one head as the partner of the
-other head's marker half where the head itself is not. A lane group that
-kept a lone half so drops it and the beats behind it before the other
-group's half of the next marker arrives, and that marker is taken in the
-cycle in which it would be taken without the restart.
+After a restart a marker half can lack its partner, where the other lane
+group captured that beat before its own write side started. With the skew
+known, such a half is dropped without a flag as soon as the other lane
+group's head is a later beat that is not a marker half, and against a
+marker half of a later beat it is dropped as the older half. A restart
+leaves at most one such half, in the first six slots of its FIFO. So where
+the skew parts two marker halves of one position for the second time before
+a marker is taken, or where the older of them lies in slot 6 or 7, the skew
+has changed, and the receiver forgets it and judges the pair again without
+it. Without the skew, only a half in slot 0 or 1 is taken as lone, once the
+other lane group's head lies more than one slot later, or one slot later
+with an entry that is not a marker half.
 
-A marker half that carries the position of the marker taken last, at the head
-of its FIFO while the other lane group's head is an entry of another kind or
-its FIFO is empty, is dropped without a flag. It is the later of two markers
-with the same position and no flit between them, or a half that its lane
-group repeated. Such markers restart the window at the same place, so the
-receiver takes them as one. The search also drops such a half together with
-the marker it takes.
+While a head lies in slots 0 to 3, the search drops that entry and the one
+behind it in one cycle where neither is a marker half, and takes the entry
+behind one head as the partner of the other head's marker half where the
+head itself is not. A lane group that kept a lone half so drops it and the
+beats behind it before the other group's half of the next marker arrives,
+and that marker is taken in the cycle in which it would be taken without
+the restart.
+
+A marker half that carries the position of the marker taken last, at the
+head of its FIFO while the other lane group's head is an entry of another
+kind, is dropped without a flag. Against an empty FIFO it is dropped once it
+has waited six cycles, because the other lane group's half of the same beat
+can arrive up to three cycles later and take a few cycles to cross. It is
+the later of two markers with the same position and no flit between them,
+or a half that its lane group repeated. Such markers restart the window at
+the same place, so the receiver takes them as one. The search also drops
+such a half together with the marker it takes.
 
 A slip is seen only at a pair that the table does not allow: a marker half
 against a half that is not a marker, two marker halves that are not one
@@ -906,13 +930,13 @@ and the next marker are not decoded, and decoding starts at the next marker.
 That marker and the flits behind it reach ``pl_rx`` no later than without
 the reset, and a cycle earlier where a flit that is no longer decoded would
 have delayed them. This holds for markers of any position and spacing, after
-a lane group reset, a core reset and an overflow, where the two lane groups
-capture the halves of one beat less than a cycle apart at the restart. A
-write side whose reset synchronizer resolves an edge late counts as a cycle
-of that skew. Where the halves lie a cycle or more apart at the restart, a
-lone half may pair with a later marker of the same position, markers written
-in the first seven slots may be dropped, and decoding may start at a later
-marker.
+a lane group reset, a core reset and an overflow, with the lane groups
+anywhere within the three cycles of `Receive FIFOs`_, once the receiver has
+taken a pair at their skew (see `Lane alignment`_). At a restart before
+that, as at the first one after power-up, it holds where the two lane groups
+capture the halves of one beat less than a cycle apart. Otherwise a lone
+half may then pair with a later marker of the same position, and markers
+written in the first seven slots may be dropped.
 
 Because the search after a restart may drop two entries of a FIFO in one
 cycle, the write side of that FIFO may then see up to two entries more in
@@ -950,7 +974,8 @@ Each direction sustains one flit every four cycles on any data, with
      - edge after which the flit's first link beat is at the pins
      - at most 17
    * - receive
-     - ``rx_fclk`` edge that captures a flit's first beat
+     - the later of the two ``rx_fclk`` edges that capture the halves of a
+       flit's first beat
      - ``core_clk`` edge after which its first beat is on ``pl_rx``
      - at most 12
 

@@ -2130,12 +2130,11 @@ worst use of the depth table. Each FIFO offers the fields of the entry
 behind its head only during the search, and holds its multiplexer on entry
 0 otherwise, so the added compare does not switch with the traffic.
 
-The slot count is exact in simulation. In silicon a reset synchronizer may
-resolve an edge late, which shifts the slots of one lane group by one. With
-that, or with the lane groups a cycle or more apart at the restart, a lone
-half may again pair with a marker of the same position three slots later,
-and the first markers after the restart may be dropped. The interface
-states this condition.
+The slots of one beat's halves lie about as many slots apart as the lane
+groups lie cycles apart, so these rules hold only while the two groups
+capture the halves less than a cycle apart at the restart. Release 1.11
+keeps them for the search before the receiver knows the skew and judges by
+the skew otherwise (section "Pairing by the learned skew (release 1.11)").
 
 The ring node sent an answer's data symbols as 0 while its reset stood, so
 an answer whose header was taken just before the reset arrived carried 0
@@ -2145,3 +2144,49 @@ answer carries the register's reset value. From a random start state with
 ``ring_in`` idle, the framing reaches a header phase within three edges, so
 ``ring_out`` is idle from the fourth edge of the power-up reset instead of
 the third.
+
+Pairing by the learned skew (release 1.11)
+------------------------------------------
+
+Every beat reaches the two lane groups at the same offset, and both write
+stamps count ``core_clk`` cycles, so the stamps of one beat's halves differ
+by the same amount in every beat. That amount is the skew of the lane
+groups in whole cycles, and a reset leaves it as it was, because the clocks
+keep running. The stamps of two beats n beats apart differ from it by about
+n. The merge keeps the stamp difference of the last pair that it took (four
+bits and a valid flag), so after a restart it can tell one beat's halves,
+within one cycle of the skew, from a lone half and a marker of the same
+position three beats later, whatever the skew within the three cycles.
+
+- The search takes two marker halves as one marker where they carry the
+  same position and their stamps differ by the skew within one cycle. A
+  marker half is lone once the other group's head is a later beat that is
+  not a marker half. The entry behind a head is matched by its stamp too,
+  so each FIFO also offers the stamp of that entry during the search.
+- While the FIFOs stream, the halves come in order, and a lane group may
+  have moved since the last pair, so a marker is judged there by position
+  and the stamp window of four cycles, as before. Every pair taken updates
+  the skew, so it follows a lane group that moves.
+- The skew is forgotten where all three resets are asserted at once, at
+  ``RX_ALIGN``, and where a pair taken was written more than four cycles
+  apart. A lane that moved while no pair was taken, or a PHY that came back
+  from its reset at another phase, leaves a skew that is wrong. A restart
+  yields at most one lone half, in the first six slots, so a second pair of
+  one position that the skew parts before a marker is taken, or one whose
+  older half lies in a later slot, makes the merge forget the skew and judge
+  again by the rules of release 1.10.
+- A marker half that repeats the marker just taken is dropped against an
+  empty FIFO only after six cycles at the head. Release 1.10 dropped it at
+  once, which took the leading group's half of the second of two markers P
+  while the lagging group's half was still on its way. That group's half of
+  P then met the leading group's half of the next marker Q and set
+  ``RX_ALIGN``, and the flits behind Q were lost. The six cycles cover the
+  three cycles of skew and the crossing of the write pointer.
+
+The search keeps release 1.10's double drop in the slots 0 to 3 and the
+take of the entry behind a head, which keep the latency after a restart
+where the leading group holds the lone half. Where the lagging group holds
+it, the other group's head is already a later beat when the lone half
+reaches the head, so the half is dropped in the cycle in which it is read
+and the beats behind it one a cycle as they arrive.
+

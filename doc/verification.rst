@@ -1735,6 +1735,104 @@ The survivors are 8, 11, 27 and 96, which are release 1.8's 7, 10, 27 and
   every backlog that these cases build, so no case at the ports was found
   that shows the mutant, and it stays open.
 
+Release 1.11: pairing by the learned skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.11 changes the lane merge and the receive FIFOs (the interface's
+Lane alignment and Resets sections). The bench part of
+``grade/lzc_1600_lp_rx_cont_flit_lanes_quiet_pair_start_skew.patch`` adds
+three cases and corrects the receive model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Traffic
+     - Points
+   * - ``skew_repeat_markers``
+     - ``rx_faults``
+     - raw flits, a marker P at 0xf6c0, P again, a marker Q at 0xf9c0 and
+       12 flits: no idle beat, one idle beat between the two P, or one
+       between the two P and one before Q
+     - 33
+   * - ``lane_skew_restart``
+     - ``reset_rx`` (``rx0_rst_n``, ``rx1_rst_n``)
+     - pattern a: raw flits, the reset for 20 cycles, M1 at 0x95c0 near the
+       release, four idle beats, M2 at position 0 and ten raw flits;
+       pattern b: M1 at 0xfe80, a compressed flit F of two beats, M2 at
+       0xfe80 three beats after M1, F again and eight raw flits
+     - 60
+   * - ``core_skew_restart``
+     - ``reset_core``
+     - patterns a and b around ``core_rst_n``
+     - 23
+
+``skew_repeat_markers`` runs at 11 skews, lane group 1 0, 0.53, 1.29, 1.54,
+2.36 and 2.9 cycles behind lane group 0 and the same with lane group 0
+behind. ``lane_skew_restart`` runs pattern a with lane group 0 1.6 cycles
+behind and pattern b with lane group 1 2.2 cycles behind, and
+``core_skew_restart`` both patterns with lane group 1 1.3 and lane group 0
+2.9 cycles behind. For each skew the bench resets every domain, holds the
+skew by stalling the later lane group by whole beats, and sends a marker and
+8 to 10 raw flits before the first point, so the merge has learned the skew
+before every restart. The release points lie between the two lane groups'
+edges, from where a write side still stores M1 to where both do, so M1 is
+stored in both FIFOs, in one or in neither. At every point the bench checks
+that every flit behind Q or M2 comes out whole and in order, that none
+takes more than 12 cycles from the later capture of its first beat to
+``pl_rx``, and, once per skew, that ``ERROR`` reads 0. Where ``ERROR`` is
+not 0, each point of the skew runs again alone to name the point.
+
+The receive model dropped a lone half only at the head of its queue. After
+a restart a lane group may hold flit halves ahead of its lone half, and the
+model then paired the lone half with a later marker of the same position. It
+now drops the lone half after the search step.
+
+Failing points at seed 1, each point run alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Points
+     - Release 1.10's RTL
+     - Release 1.11's RTL
+   * - ``skew_repeat_markers``
+     - 33
+     - 15
+     - 0
+   * - ``lane_skew_restart``
+     - 60
+     - 45
+     - 0
+   * - ``core_skew_restart``
+     - 23
+     - 17
+     - 0
+
+On release 1.10's RTL the failures are ``RX_ALIGN`` ("RX_ALIGN set, ERROR
+reads 0020") or lost flits ("flit 1 of the 12 behind Q never came out
+whole"). In ``skew_repeat_markers`` only the variants with an idle beat
+between the two P fail there. On release 1.11's RTL every point passes, and
+the flits behind Q and M2 take 10 to 12 cycles. In pattern b, F's replay
+and the flits behind it take 12 cycles without a reset too, so no margin is
+left under the limit there. The three runs also pass at 678 ps
+(``+period_ns=0.6779``), where every bench clock takes that period, so
+input a) runs at the run's period. With the new cases left out, the bench
+gives the cycle counts of release 1.10's bench on release 1.10's RTL.
+
+The overflow case of ``rx_faults`` slews lane group 0 by 15 cycles and back
+without a marker between, so the merge meets the next marker with a skew
+that no longer holds. It passes because the merge forgets the skew where the
+older of two halves of one position lies in slot 7, and it failed in a
+first form of the RTL that forgot the skew only at a second such pair.
+
+These points stay weak. No overflow restart with a marker at its start edge
+is simulated. A second such pair within the first six slots, and a restart
+before the first pair after power-up with the lane groups a cycle or more
+apart, have no case. The sweeps run at seed 1.
+
 Coverage
 --------
 
